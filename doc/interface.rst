@@ -1,0 +1,373 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and records of the flow counter table
+.. ============================================================================
+
+=========================================
+Ventotene-FCT interface specification
+=========================================
+
+1 Overview
+==========
+
+Ventotene-FCT counts the packets and bytes of every flow seen by one packet
+pipe. Each descriptor from the parser is hashed to a 24-bit fingerprint and to
+one bucket in each of four subtables. A descriptor whose flow is already held
+updates that flow's counters. Otherwise the flow is inserted into the
+least-loaded of its four buckets, and a full bucket gives up its oldest
+inserted slot, whose counters are exported as a victim record. Threshold
+crossings and key collisions are exported as well. Software reads counters and
+sets thresholds over a register port on its own clock.
+
+The table holds ``4 x 256 x SLOTS`` flows. ``SLOTS`` is 4 in this release, so
+the table holds 4,096 flows.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports of the top level ``fct`` are listed in the following table. Every
+input is sampled on the rising edge of the clock named, and every output is
+driven from a register clocked by it.
+
+========================  =====  =========  ==========================================
+Port                      Dir    Clock      Description
+========================  =====  =========  ==========================================
+``clk``                   in                core clock, 1.06 GHz
+``rst_n``                 in     async      core reset, active low
+``desc_valid``            in     clk        descriptor valid
+``desc_key[103:0]``       in     clk        flow key
+``desc_len[13:0]``        in     clk        packet length in bytes
+``desc_ts[31:0]``         in     clk        timestamp
+``desc_flags[7:0]``       in     clk        TCP flags
+``exp_tvalid``            out    clk        AXI4-Stream valid
+``exp_tready``            in     clk        AXI4-Stream ready
+``exp_tdata[255:0]``      out    clk        export record
+``exp_tlast``             out    clk        end of record, high on every beat
+``mgmt_clk``              in                management clock, 250 MHz
+``mgmt_rst_n``            in     async      management reset, active low
+``reg_req``               in     mgmt_clk   register request
+``reg_we``                in     mgmt_clk   write when high, read when low
+``reg_addr[15:0]``        in     mgmt_clk   byte address
+``reg_wdata[31:0]``       in     mgmt_clk   write data
+``reg_ack``               out    mgmt_clk   register acknowledge
+``reg_rdata[31:0]``       out    mgmt_clk   read data, valid while ``reg_ack`` is high
+``tck``                   in                test clock, 100 MHz
+``trst_n``                in     async      test reset, active low
+``tms``                   in     tck        test mode select
+``tdi``                   in     tck        test data in
+``tdo``                   out    tck        test data out, driven on the falling edge
+``scan_en``               in     static     scan shift enable
+``scan_in[39:0]``         in     clk        scan chain inputs
+``scan_out[39:0]``        out    clk        scan chain outputs
+========================  =====  =========  ==========================================
+
+The scan ports are tied off in the RTL and stitched after synthesis. Chains
+0 to 31 pass through the partitions (chains ``8k`` to ``8k+7`` through
+``u_sub<k>``), chains 32 to 38 hold the top's core flip-flops and chain 39 the
+management flip-flops, which shift on ``mgmt_clk``.
+
+2.2 Descriptor port
+-------------------
+
+A descriptor is one cycle of ``desc_valid`` high. There is no ready signal.
+The parser must leave at least one idle cycle between descriptors, which
+gives the rate of 530 M descriptors/s. A descriptor that arrives in the cycle
+right after a taken descriptor is dropped and counted in ``DESC_DROP``.
+Descriptors are also dropped and counted while MBIST owns the memories
+(section 6). During a core reset descriptors are ignored and not counted.
+
+The latency from ``desc_valid`` to the record write into the export FIFO is
+at most 16 cycles. With an idle export port, the first record of a
+descriptor appears on ``exp_tvalid`` 15 or 16 cycles after its
+``desc_valid`` (16 when it was aligned to the read phase), and its second
+record one cycle later.
+
+2.3 Export port
+---------------
+
+The export port is an AXI4-Stream master. Each record is one 256-bit beat with
+``exp_tlast`` high. Once ``exp_tvalid`` is high it stays high, with
+``exp_tdata`` stable, until the beat is taken with ``exp_tready`` high.
+Records leave in the order in which they were written to the FIFO. The
+FIFO holds 128 records. A record that finds the FIFO full is dropped and
+counted in ``EXP_DROP``. No backpressure reaches the parser.
+
+2.4 Register port
+-----------------
+
+The register port uses a four-phase handshake on ``mgmt_clk``. The requester
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and
+holds them until ``reg_ack`` is high. The block then raises ``reg_ack``, with
+``reg_rdata`` valid for a read (zero for a write). The requester lowers
+``reg_req``, and the block lowers ``reg_ack`` within three ``mgmt_clk``
+cycles after that. A new request may be raised once ``reg_ack`` is low. An
+access takes about 12 ``mgmt_clk`` cycles. Addresses are byte addresses of
+32-bit registers, so bits 1 and 0 are ignored. An address with no register
+reads zero and ignores writes, and is acknowledged like any other.
+
+2.5 Test access port
+--------------------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register.
+``tdo`` changes on the falling edge of ``tck``. The instructions are given in
+the following table. Every unlisted code selects BYPASS.
+
+=========  ======  ======  ===============================================
+Name       Code    Length  Data register
+=========  ======  ======  ===============================================
+IDCODE     0x1     32      ``0x1FC70001``, loaded in Capture-DR
+MBIST      0x8     46      MBIST control and status
+BYPASS     0xF     1       one bit, captures 0
+=========  ======  ======  ===============================================
+
+IDCODE is selected in Test-Logic-Reset. The MBIST data register is shifted
+LSB first. Its bits are given in the following table.
+
+=========  ======================================================================
+Bits       Meaning
+=========  ======================================================================
+0          start: Update-DR loads this bit into the start level; Capture-DR reads the level back
+1          done: every engine has finished since the start level rose
+2          fail: any bit of 45:6 set
+5:3        zero
+41:6       per-memory fail of the subtables: bit ``6 + 9k + m`` for memory ``m`` of ``u_sub<k>``
+45:42      per-macro fail of the export FIFO: bit ``42 + n`` for FIFO macro ``n``
+=========  ======================================================================
+
+The memories of a subtable are numbered ``m = 0`` (fingerprint bank),
+``m = 1 + 2s`` (key bank of slot ``s``) and ``m = 2 + 2s`` (count bank of
+slot ``s``). Bits 1, 2 and 6 to 45 are captured in Capture-DR, and only
+bit 0 is loaded in Update-DR.
+
+3 Operation
+===========
+
+3.1 Hashing
+-----------
+
+The fingerprint and the four bucket indices are linear functions of the key
+over GF(2). Bit ``i`` of a hash is the parity of ``desc_key & M[r]``, where
+``M[r]`` is a 104-bit row. Rows 0 to 23 give fingerprint bits 0 to 23, and
+rows ``24 + 8j`` to ``31 + 8j`` give the bucket of subtable ``j``. The rows are
+generated by ``model/hash_rows.py`` into ``rtl/fct_hash_pkg.sv``, which also
+holds them as the constant ``HASH_ROWS``.
+
+3.2 Lookup and update
+---------------------
+
+A descriptor is a lookup when its fingerprint matches a valid slot of its
+bucket in one or more subtables. Every subtable that matches reads that slot's
+key and compares it with the descriptor's key.
+
+* A full-key match is a hit. Bytes add ``desc_len``, packets add one, last
+  seen takes ``desc_ts`` and flags take the OR of the stored flags and
+  ``desc_flags``.
+* A lookup in which no subtable's key matches is a key collision. One
+  collision record is exported, from the lowest-numbered subtable that
+  matched the fingerprint, and nothing is inserted or updated.
+* A subtable whose fingerprint matched but whose key differs, in a lookup
+  where another subtable's key matched, exports nothing.
+
+Both counters saturate. Bytes stop at ``2^48 - 1`` and packets at
+``2^32 - 1``, and a saturated counter exports no further crossing record.
+
+3.3 Insert and eviction
+-----------------------
+
+A descriptor that matches no fingerprint is a miss. The load of a bucket is
+its number of valid slots. The flow is inserted into the bucket with the
+smallest load, and equal loads go to the lowest-numbered subtable. Within the
+bucket the lowest-numbered free slot is taken. When the bucket is full, the
+slot under the bucket's victim pointer is evicted: its counters are exported as
+a victim record, the new flow takes the slot and the pointer advances by one,
+modulo ``SLOTS``. The pointer moves only on an eviction. A new entry holds
+bytes ``desc_len``, packets 1, last seen ``desc_ts`` and flags
+``desc_flags``.
+
+3.4 Threshold crossings
+-----------------------
+
+A hit or insert exports a crossing record when bytes go from below
+``BYTE_THRESH`` to at or above it, or packets from below ``PKT_THRESH`` to at
+or above it. An insert counts from zero. A threshold of zero never crosses.
+The crossing record carries the counters after the update.
+
+3.5 Records
+-----------
+
+A descriptor exports at most two records: first a victim or collision record,
+then a crossing record. They are written to the FIFO on consecutive cycles in
+that order, and records of different descriptors are written in descriptor
+order. The record layout is given in the following table.
+
+===========  ======  ==========================================================
+Bits         Name    Contents
+===========  ======  ==========================================================
+255:252      kind    1 crossing, 2 victim, 3 collision
+251:250      sub     subtable index
+249:242      bucket  bucket index
+241:240      slot    slot index
+239          uncorr  the victim's record words were uncorrectable, data as read
+238          pktx    packets crossed ``PKT_THRESH`` (crossing records)
+237          bytex   bytes crossed ``BYTE_THRESH`` (crossing records)
+236:224      zero
+223:120      key     flow key
+119:72       bytes   byte counter
+71:40        pkts    packet counter
+39:8         seen    last seen timestamp
+7:0          flags   accumulated TCP flags
+===========  ======  ==========================================================
+
+A collision record carries the descriptor's own fields as a new entry would
+hold them (key, bytes ``desc_len``, packets 1, seen ``desc_ts``, flags
+``desc_flags``), with the bucket and slot of the colliding slot.
+
+3.6 Descriptors in flight
+-------------------------
+
+Descriptors are processed in order, and every descriptor sees the effect of
+every earlier one, whatever the spacing. In particular:
+
+* Two descriptors of one new flow at the minimum spacing insert the flow once;
+  the second is a hit on the first's entry.
+* A descriptor that evicts a slot updated by the previous descriptor exports
+  the updated counters.
+* A descriptor whose bucket was filled by the previous descriptor sees the new
+  load and the new victim pointer.
+
+3.7 Error correction
+--------------------
+
+Every bank word carries a SEC-DED code. A single-bit error is corrected on read
+and counted in ``ECC_CORR``. The stored word is not rewritten unless the
+descriptor writes it anyway. An uncorrectable word is counted in
+``ECC_UNCORR`` and handled as follows.
+
+================  ==========================================================
+Word              Outcome
+================  ==========================================================
+Fingerprint       The bucket reads as empty (no valid slot, pointer 0) for that descriptor.
+Key or count,     The slot is rewritten as a new entry of the descriptor's
+lookup            flow. The subtable counts as a key match, so no collision is
+                  exported, and ``INSERTS`` counts it in place of ``HITS``.
+Key or count,     The victim record is exported with ``uncorr`` set and the
+victim            words as read. The eviction proceeds.
+================  ==========================================================
+
+``ERR_INJECT`` plants errors for test. It arms one injection, which flips
+code bit 3 (single) or code bits 3 and 4 (double) of the next word written to
+the chosen bank kind of the chosen subtable, and then disarms.
+
+4 Registers
+===========
+
+The registers are given in the following table. Counters are 32 bits wide,
+wrap at ``2^32`` and are cleared by writing 1 to ``CTRL.clear`` or by a core
+reset. A counter increment in the same cycle as a clear is lost.
+
+=======  ===============  ====  =========  ================================================
+Addr     Name             Acc   Reset      Description
+=======  ===============  ====  =========  ================================================
+0x000    ID               RO    0x46435401 block identifier
+0x004    CTRL             WO    0          bit 0 clear: clears every counter
+0x008    PKT_THRESH       RW    0          packet threshold
+0x00C    BYTE_THRESH_LO   RW    0          byte threshold bits 31:0
+0x010    BYTE_THRESH_HI   RW    0          byte threshold bits 47:32 in bits 15:0
+0x014    ERR_INJECT       RW    0          error injection, see below
+0x018    STATUS           RO    0          bits 7:0 FIFO level (0 to 128), bit 8 MBIST active
+0x040    DESCRIPTORS      RO    0          descriptors taken
+0x044    HITS             RO    0          hits
+0x048    INSERTS          RO    0          inserts, with evictions
+0x04C    EVICTIONS        RO    0          victim records made
+0x050    COLLISIONS       RO    0          collision records made
+0x054    CROSSINGS        RO    0          crossing records made
+0x058    EXP_DROP         RO    0          records dropped at a full FIFO or by MBIST
+0x05C    DESC_DROP        RO    0          descriptors dropped
+0x060    ECC_CORR         RO    0          words corrected
+0x064    ECC_UNCORR       RO    0          uncorrectable words
+=======  ===============  ====  =========  ================================================
+
+The fields of ``ERR_INJECT`` are given in the following table. Writing it with
+``kind`` non-zero arms an injection. ``armed`` reads 1 until the word has been
+written.
+
+======  ======  ==========================================================
+Bits    Name    Meaning
+======  ======  ==========================================================
+1:0     kind    0 none, 1 single-bit, 2 double-bit
+3:2     bank    0 fingerprint, 1 key, 2 count
+5:4     sub     subtable
+8       armed   read only
+======  ======  ==========================================================
+
+The ``CTRL`` and ``ERR_INJECT`` writes act in the core domain at the end of
+the access. A threshold write applies to every descriptor that reaches its
+update stage at least four cycles after the core completes the write, so a
+descriptor on the descriptor port after ``reg_ack`` rises sees the new value.
+
+5 Resets
+========
+
+5.1 Core reset
+--------------
+
+``rst_n`` low for at least four ``clk`` cycles resets the core domain. The
+pipeline, the FIFO, the counters, the registers and the bucket bitmaps are
+cleared, so every flow is inserted afresh afterwards. ``exp_tvalid`` is low
+from the second cycle of the reset, and the beat on the port is lost. No
+descriptor is taken until the cycle after ``rst_n`` is sampled high twice.
+A core reset does not cut a register handshake. An access that the core has
+already acknowledged completes with its data. An access that the core has not
+yet acknowledged waits, and is carried out after the core leaves reset, so a
+write lands in the freshly reset register.
+
+5.2 Management reset
+--------------------
+
+``mgmt_rst_n`` low for at least four ``mgmt_clk`` cycles resets the
+management side of the register bridge. ``reg_ack`` is low during it. An access
+in progress is abandoned: a write may or may not have been carried out, and
+a read returns nothing. The core keeps running. An access raised in the first
+cycle after the reset ends is taken once the core side has dropped its
+acknowledge of any abandoned access.
+
+5.3 Test reset
+--------------
+
+``trst_n`` low resets the test access port to Test-Logic-Reset, which clears
+the MBIST start level. A running MBIST is aborted, see section 6.
+
+6 Memory BIST
+=============
+
+6.1 Sequence
+------------
+
+MBIST starts when the start level of the MBIST data register rises. The core
+then takes these steps in order.
+
+1. Descriptors are dropped and counted from the first cycle.
+2. The pipeline drains (16 cycles).
+3. The FIFO's queued records are discarded and counted in ``EXP_DROP``. A beat
+   already on the export port stays valid until it is taken.
+4. Every engine runs March C- on its memories at speed: the nine banks of
+   each subtable in parallel and the four FIFO macros.
+5. When every engine has finished, done is set. The FIFO pointers and the
+   bucket bitmaps are cleared again and traffic resumes.
+
+6.2 Abort
+---------
+
+When the start level falls before done, or ``trst_n`` is asserted, the
+engines stop, the FIFO pointers and bucket bitmaps are cleared and traffic
+resumes. No March data ever leaves as a record or is read as a bucket.
+
+6.3 Status
+----------
+
+Done and the fail bits hold until the start level falls, and are cleared
+when it rises again. The fail bit of a memory is set when any read during its
+March run differs from the expected word.
