@@ -243,8 +243,10 @@ every earlier one, whatever the spacing. In particular:
 
 Every bank word carries a SEC-DED code. A single-bit error is corrected on read
 and counted in ``ECC_CORR``. The stored word is not rewritten unless the
-descriptor writes it anyway. An uncorrectable word is counted in
-``ECC_UNCORR`` and handled as follows.
+descriptor writes it anyway. A word is counted only when the descriptor uses
+it: a bucket never written since reset or MBIST, and a bank word replaced by
+an in-flight write of an earlier descriptor, count nothing. An uncorrectable
+word is counted in ``ECC_UNCORR`` and handled as follows.
 
 ================  ==========================================================
 Word              Outcome
@@ -317,7 +319,7 @@ descriptor on the descriptor port after ``reg_ack`` rises sees the new value.
 ``rst_n`` low for at least four ``clk`` cycles resets the core domain. The
 pipeline, the FIFO, the counters, the registers and the bucket bitmaps are
 cleared, so every flow is inserted afresh afterwards. ``exp_tvalid`` is low
-from the second cycle of the reset, and the beat on the port is lost. No
+from the fourth cycle after ``rst_n`` falls, and the beat on the port is lost. No
 descriptor is taken until the cycle after ``rst_n`` is sampled high twice.
 A core reset does not cut a register handshake. An access that the core has
 already acknowledged completes with its data. An access that the core has not
@@ -368,6 +370,6 @@ resumes. No March data ever leaves as a record or is read as a bucket.
 6.3 Status
 ----------
 
-Done and the fail bits hold until the start level falls, and are cleared
+Done and the fail bits hold after the start level falls, and are cleared
 when it rises again. The fail bit of a memory is set when any read during its
 March run differs from the expected word.

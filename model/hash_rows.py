@@ -51,6 +51,7 @@ def bucket(key, subtable, rows=None):
 
 
 def package_text():
+    rows = hash_rows()
     lines = [
         "// " + "=" * 76,
         "// fct_hash_pkg.sv",
@@ -61,13 +62,23 @@ def package_text():
         "",
         f"  localparam int HASH_ROW_COUNT = {ROWS};",
         "",
-        f"  localparam logic [{KEY_W - 1}:0] HASH_ROWS [{ROWS}] = '{{",
+        "  // Row r occupies bits 104r+103:104r. A flat vector, because Icarus",
+        "  // takes no array constant in a package.",
+        f"  localparam logic [{ROWS * KEY_W - 1}:0] HASH_ROW_BITS = {{",
     ]
-    rows = hash_rows()
-    for index, row in enumerate(rows):
-        comma = "," if index + 1 < ROWS else ""
-        lines.append(f"    {KEY_W}'h{row:026x}{comma}")
-    lines += ["  };", "", "endpackage", ""]
+    for index in reversed(range(ROWS)):
+        comma = "," if index > 0 else ""
+        lines.append(f"    {KEY_W}'h{rows[index]:026x}{comma}")
+    lines += [
+        "  };",
+        "",
+        f"  function automatic logic [{KEY_W - 1}:0] hash_row(input int row);",
+        f"    return HASH_ROW_BITS[row * {KEY_W} +: {KEY_W}];",
+        "  endfunction",
+        "",
+        "endpackage",
+        "",
+    ]
     return "\n".join(lines)
 
 
