@@ -330,7 +330,9 @@ write lands in the freshly reset register.
 --------------------
 
 ``mgmt_rst_n`` low for at least four ``mgmt_clk`` cycles resets the
-management side of the register bridge. ``reg_ack`` is low during it. An access
+management side of the register bridge. ``reg_ack`` is low from the third
+``mgmt_clk`` edge after ``mgmt_rst_n`` falls until the reset ends, because the
+reset is synchronized before it acts. An access
 in progress is abandoned: a write may or may not have been carried out, and
 a read returns nothing. The core keeps running. An access raised in the first
 cycle after the reset ends is taken once the core side has dropped its
@@ -340,7 +342,10 @@ acknowledge of any abandoned access.
 --------------
 
 ``trst_n`` low resets the test access port to Test-Logic-Reset, which clears
-the MBIST start level. A running MBIST is aborted, see section 6.
+the MBIST start level. A running MBIST is aborted, see section 6. The test
+reset is synchronized to ``tck``, so the controller stays in
+Test-Logic-Reset through the first two rising edges of ``tck`` after
+``trst_n`` rises and follows ``tms`` from the third.
 
 6 Memory BIST
 =============
