@@ -1,0 +1,108 @@
+# ============================================================================
+# Makefile
+# Implementation flow of the partition and the top
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+PYTHON_EXE ?= python3
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# The platform assigns DONT_USE_CELLS outright, so additions go on ORFS's
+# command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# ORFS on one level: $(call orfs,LEVEL,BUILD_DIR)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  FCT_ROOT=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/$(2) \
+  RESULTS_DIR=$(CURDIR)/$(2)/results \
+  LOG_DIR=$(CURDIR)/$(2)/logs \
+  REPORTS_DIR=$(CURDIR)/$(2)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(2)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# OpenROAD on a saved stage: $(call openroad,BUILD_DIR) < script
+openroad = FCT_ROOT=$(CURDIR) openroad -no_init -threads $(NUM_CORES) -exit \
+  -log $(1)/logs/$(notdir $@).log /dev/stdin
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+.PHONY: help
+help:
+	@echo "part-synth part-floorplan part-place part-report part-image"
+	@echo "part-clean-synth part-clean-floorplan part-clean-place"
+
+# ============================================================================
+# Partition fct_subtable
+# ============================================================================
+
+PART_DIR    := flow/fct_subtable
+PART_BUILD  ?= build/fct_subtable
+PART        := $(PART_BUILD)/results
+PART_ORFS    = $(call orfs,fct_subtable,$(PART_BUILD))
+PART_RTL    := $(addprefix rtl/, fct_pkg.sv fct_secded_enc.sv fct_secded_dec.sv \
+                 fct_clock_gate.sv fct_sram_256x128.sv fct_march.sv \
+                 fct_bucket_bitmap.sv fct_fp_stage.sv fct_record_stage.sv \
+                 fct_export_stage.sv fct_subtable.sv)
+PART_SDC    := constraints/fct_subtable_func.sdc
+
+.PHONY: part-synth part-floorplan part-place part-report part-image
+part-synth:     $(PART)/1_synth.odb
+part-floorplan: $(PART)/2_floorplan.odb
+part-place:     $(PART)/3_place.odb
+
+# ---- synthesis
+$(PART)/1_synth.odb: $(PART_RTL) $(PART_SDC) $(PART_DIR)/config.mk
+	$(PART_ORFS) clean_synth
+	$(PART_ORFS) synth
+
+# ---- floorplan: outline, bank row, taps, power grid
+$(PART)/2_1_floorplan.odb: $(PART)/1_synth.odb $(PART_DIR)/floorplan.tcl $(PART_DIR)/setup.tcl $(FLOW_LIB)
+	$(PART_ORFS) do-2_1_floorplan
+
+$(PART)/2_2_floorplan_macro.odb: $(PART)/2_1_floorplan.odb $(PART_DIR)/macros.tcl
+	$(PART_ORFS) do-2_2_floorplan_macro
+
+$(PART)/2_3_floorplan_tapcell.odb: $(PART)/2_2_floorplan_macro.odb
+	$(PART_ORFS) do-2_3_floorplan_tapcell
+
+$(PART)/2_floorplan.odb: $(PART)/2_3_floorplan_tapcell.odb $(PART_DIR)/pdn.tcl
+	$(PART_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# ---- placement: global with ports, legalization and setup repair
+$(PART)/3_3_place_gp.odb: $(PART)/2_floorplan.odb $(PART_DIR)/pins.tcl
+	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Setup is repaired once on the legal placement, with ideal clocks, so that
+# the tree is built on a placement that already meets the cycle.
+$(PART)/3_place.odb: $(PART)/3_3_place_gp.odb
+	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_6_place_repair_timing
+	cp $(PART)/3_6_place_repair_timing.odb $@
+	$(PART_ORFS) do-3_place.sdc
+
+# ---- reports
+part-report: | $(PART)/3_place.odb
+	$(call openroad,$(PART_BUILD)) <<< 'read_db $(PART)/3_place.odb; source $(PART_DIR)/setup.tcl; \
+	  fct::report_size $(PART_BUILD)/reports/size.rpt'
+
+part-image: | $(PART)/3_place.odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(call openroad,$(PART_BUILD)) <<< 'read_db $(PART)/3_place.odb; \
+	  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	  runs/fct_subtable_place.png'
+
+# ---- restart from a stage
+part-clean-%:
+	$(PART_ORFS) clean_$*
+
+# ============================================================================
+# Other levels and checks
+# ============================================================================
+
+include $(sort $(wildcard mk/*.mk))

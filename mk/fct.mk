@@ -1,0 +1,94 @@
+# ============================================================================
+# fct.mk
+# Implementation flow of the top level
+# ============================================================================
+
+TOP_DIR      := flow/fct
+TOP_BUILD    ?= build/fct
+TOP          := $(TOP_BUILD)/results
+ABSTRACT     := $(PART_BUILD)/abstract
+
+# The partition flow runs beside this one on the same machine.
+TOP_CORES    ?= 6
+
+TOP_ORFS      = $(call orfs,fct,$(TOP_BUILD)) NUM_CORES=$(TOP_CORES) \
+                FCT_ABSTRACT=$(CURDIR)/$(ABSTRACT)
+TOP_RTL      := $(addprefix rtl/, fct_pkg.sv fct_hash_pkg.sv fct_clock_gate.sv \
+                  fct_sync.sv fct_reset_sync.sv fct_regfile_128x64.sv fct_march.sv \
+                  fct_hash.sv fct_ingress.sv fct_choose.sv fct_merge.sv \
+                  fct_export_fifo.sv fct_regs.sv fct_reg_bridge.sv fct_tap.sv \
+                  fct_mbist_ctrl.sv fct.sv)
+TOP_SDC      := constraints/fct_func.sdc
+ABSTRACT_VIEWS := $(ABSTRACT)/fct_subtable.lef \
+                  $(foreach corner,slow typical fast,$(ABSTRACT)/fct_subtable_$(corner).lib)
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-report top-image
+top-abstract:  $(ABSTRACT_VIEWS)
+top-synth:     $(TOP)/1_synth.odb
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place:     $(TOP)/3_place.odb
+
+# ---- partition abstract
+# Views of the placed partition, one openroad session each, run in the
+# partition's own ORFS setup.
+VIEW_ORFS     = $(call orfs,fct_subtable,$(ABSTRACT)) NUM_CORES=$(TOP_CORES) \
+                FCT_ABSTRACT=$(CURDIR)/$(ABSTRACT) \
+                FCT_VIEW_ODB=$(CURDIR)/$(PART)/3_place.odb \
+                FCT_VIEW_SDC=$(CURDIR)/$(ABSTRACT)/fct_subtable.sdc \
+                RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/abstract.tcl
+
+$(ABSTRACT)/fct_subtable.sdc: $(PART)/3_place.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ABSTRACT)/fct_subtable_%.lib: $(PART)/3_place.odb $(ABSTRACT)/fct_subtable.sdc $(TOP_DIR)/abstract.tcl
+	$(VIEW_ORFS) FCT_VIEW=$* RUN_LOG_NAME_STEM=view_$* run
+
+$(ABSTRACT)/fct_subtable.lef: $(PART)/3_place.odb $(TOP_DIR)/abstract.tcl
+	$(VIEW_ORFS) FCT_VIEW=lef RUN_LOG_NAME_STEM=view_lef run
+
+# ---- synthesis
+# The partition is a black box from its slow view, and every later stage reads
+# the views again, so a new abstract starts the top over.
+$(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_DIR)/config.mk $(ABSTRACT_VIEWS)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+# ---- floorplan: outline, partitions and FIFO, taps, supply grid
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.odb $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/setup.tcl $(FLOW_LIB)
+	$(TOP_ORFS) do-2_1_floorplan
+
+$(TOP)/2_2_floorplan_macro.odb: $(TOP)/2_1_floorplan.odb $(TOP_DIR)/macros.tcl
+	$(TOP_ORFS) do-2_2_floorplan_macro
+
+$(TOP)/2_3_floorplan_tapcell.odb: $(TOP)/2_2_floorplan_macro.odb
+	$(TOP_ORFS) do-2_3_floorplan_tapcell
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_3_floorplan_tapcell.odb $(TOP_DIR)/pdn.tcl
+	$(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# ---- placement: global with ports, legalization and setup repair
+$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb $(TOP_DIR)/pins.tcl
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The repair step reads 3_place.sdc, so that is written first.
+$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(TOP)/3_6_place_repair_timing.odb $@
+
+# ---- reports
+top-report: | $(TOP)/3_place.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/report.tcl RUN_LOG_NAME_STEM=top_report run
+
+top-image: | $(TOP)/3_place.odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) <<< 'read_db $(TOP)/3_place.odb; \
+	  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	  runs/fct_place.png'
+
+TOP_OPENROAD  = FCT_ROOT=$(CURDIR) openroad -no_init -threads $(TOP_CORES) -exit \
+                -log $(TOP_BUILD)/logs/$(notdir $@).log /dev/stdin
+
+# ---- restart from a stage
+top-clean-%:
+	$(TOP_ORFS) clean_$*
