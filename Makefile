@@ -33,6 +33,18 @@ openroad = FCT_ROOT=$(CURDIR) openroad -no_init -threads $(NUM_CORES) -exit \
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A fresh checkout gives every source a new date, so a stage depends on a
+# stamp that holds the hash of its sources and is rewritten only when that
+# hash changes. $(call stamp,NAME,FILES) names the stamp.
+STAMP_DIR := build/stamps
+stamp = $(shell mkdir -p $(STAMP_DIR) && \
+  hash=$$(sha256sum $(sort $(2)) 2>&1 | sha256sum) && \
+  { [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(STAMP_DIR)/$(1); } && \
+  echo $(STAMP_DIR)/$(1))
+
 .PHONY: help
 help:
 	@echo "part-synth part-floorplan part-place part-report part-image"
@@ -58,25 +70,25 @@ part-floorplan: $(PART)/2_floorplan.odb
 part-place:     $(PART)/3_place.odb
 
 # ---- synthesis
-$(PART)/1_synth.odb: $(PART_RTL) $(PART_SDC) $(PART_DIR)/config.mk
+$(PART)/1_synth.odb: $(call stamp,part_synth,$(PART_RTL) $(PART_SDC) $(PART_DIR)/config.mk)
 	$(PART_ORFS) clean_synth
 	$(PART_ORFS) synth
 
 # ---- floorplan: outline, bank row, taps, power grid
-$(PART)/2_1_floorplan.odb: $(PART)/1_synth.odb $(PART_DIR)/floorplan.tcl $(PART_DIR)/setup.tcl $(FLOW_LIB)
+$(PART)/2_1_floorplan.odb: $(PART)/1_synth.odb $(call stamp,part_floorplan,$(PART_DIR)/floorplan.tcl $(PART_DIR)/setup.tcl $(FLOW_LIB))
 	$(PART_ORFS) do-2_1_floorplan
 
-$(PART)/2_2_floorplan_macro.odb: $(PART)/2_1_floorplan.odb $(PART_DIR)/macros.tcl
+$(PART)/2_2_floorplan_macro.odb: $(PART)/2_1_floorplan.odb $(call stamp,part_macro,$(PART_DIR)/macros.tcl)
 	$(PART_ORFS) do-2_2_floorplan_macro
 
 $(PART)/2_3_floorplan_tapcell.odb: $(PART)/2_2_floorplan_macro.odb
 	$(PART_ORFS) do-2_3_floorplan_tapcell
 
-$(PART)/2_floorplan.odb: $(PART)/2_3_floorplan_tapcell.odb $(PART_DIR)/pdn.tcl
+$(PART)/2_floorplan.odb: $(PART)/2_3_floorplan_tapcell.odb $(call stamp,part_pdn,$(PART_DIR)/pdn.tcl)
 	$(PART_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # ---- placement: global with ports, legalization and setup repair
-$(PART)/3_3_place_gp.odb: $(PART)/2_floorplan.odb $(PART_DIR)/pins.tcl
+$(PART)/3_3_place_gp.odb: $(PART)/2_floorplan.odb $(call stamp,part_pins,$(PART_DIR)/pins.tcl)
 	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Setup is repaired once on the legal placement, with ideal clocks, so that

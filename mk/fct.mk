@@ -41,34 +41,34 @@ $(ABSTRACT)/fct_subtable.sdc: $(PART)/3_place.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(ABSTRACT)/fct_subtable_%.lib: $(PART)/3_place.odb $(ABSTRACT)/fct_subtable.sdc $(TOP_DIR)/abstract.tcl
+$(ABSTRACT)/fct_subtable_%.lib: $(PART)/3_place.odb $(ABSTRACT)/fct_subtable.sdc $(call stamp,top_abstract,$(TOP_DIR)/abstract.tcl)
 	$(VIEW_ORFS) FCT_VIEW=$* RUN_LOG_NAME_STEM=view_$* run
 
-$(ABSTRACT)/fct_subtable.lef: $(PART)/3_place.odb $(TOP_DIR)/abstract.tcl
+$(ABSTRACT)/fct_subtable.lef: $(PART)/3_place.odb $(call stamp,top_abstract,$(TOP_DIR)/abstract.tcl)
 	$(VIEW_ORFS) FCT_VIEW=lef RUN_LOG_NAME_STEM=view_lef run
 
 # ---- synthesis
 # The partition is a black box from its slow view, and every later stage reads
 # the views again, so a new abstract starts the top over.
-$(TOP)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_DIR)/config.mk $(ABSTRACT_VIEWS)
+$(TOP)/1_synth.odb: $(call stamp,top_synth,$(TOP_RTL) $(TOP_SDC) $(TOP_DIR)/config.mk) $(ABSTRACT_VIEWS)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
 # ---- floorplan: outline, partitions and FIFO, taps, supply grid
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.odb $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/setup.tcl $(FLOW_LIB)
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.odb $(call stamp,top_floorplan,$(TOP_DIR)/floorplan.tcl $(TOP_DIR)/setup.tcl $(FLOW_LIB))
 	$(TOP_ORFS) do-2_1_floorplan
 
-$(TOP)/2_2_floorplan_macro.odb: $(TOP)/2_1_floorplan.odb $(TOP_DIR)/macros.tcl
+$(TOP)/2_2_floorplan_macro.odb: $(TOP)/2_1_floorplan.odb $(call stamp,top_macro,$(TOP_DIR)/macros.tcl)
 	$(TOP_ORFS) do-2_2_floorplan_macro
 
 $(TOP)/2_3_floorplan_tapcell.odb: $(TOP)/2_2_floorplan_macro.odb
 	$(TOP_ORFS) do-2_3_floorplan_tapcell
 
-$(TOP)/2_floorplan.odb: $(TOP)/2_3_floorplan_tapcell.odb $(TOP_DIR)/pdn.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/2_3_floorplan_tapcell.odb $(call stamp,top_pdn,$(TOP_DIR)/pdn.tcl)
 	$(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # ---- placement: global with ports, legalization and setup repair
-$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb $(TOP_DIR)/pins.tcl
+$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb $(call stamp,top_pins,$(TOP_DIR)/pins.tcl)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # The repair step reads 3_place.sdc, so that is written first.
