@@ -47,7 +47,7 @@ stamp = $(shell mkdir -p $(STAMP_DIR) && \
 
 .PHONY: help
 help:
-	@echo "part-synth part-floorplan part-place part-report part-image"
+	@echo "part-synth part-floorplan part-gp part-place part-report part-timing part-image"
 	@echo "part-clean-synth part-clean-floorplan part-clean-place"
 
 # ============================================================================
@@ -64,9 +64,10 @@ PART_RTL    := $(addprefix rtl/, fct_pkg.sv fct_secded_enc.sv fct_secded_dec.sv 
                  fct_export_stage.sv fct_subtable.sv)
 PART_SDC    := constraints/fct_subtable_func.sdc
 
-.PHONY: part-synth part-floorplan part-place part-report part-image
+.PHONY: part-synth part-floorplan part-gp part-place part-report part-timing part-image
 part-synth:     $(PART)/1_synth.odb
 part-floorplan: $(PART)/2_floorplan.odb
+part-gp:        $(PART)/3_3_place_gp.odb
 part-place:     $(PART)/3_place.odb
 
 # ---- synthesis
@@ -88,20 +89,28 @@ $(PART)/2_floorplan.odb: $(PART)/2_3_floorplan_tapcell.odb $(call stamp,part_pdn
 	$(PART_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # ---- placement: global with ports, legalization and setup repair
-$(PART)/3_3_place_gp.odb: $(PART)/2_floorplan.odb $(call stamp,part_pins,$(PART_DIR)/pins.tcl)
+$(PART)/3_3_place_gp.odb: $(PART)/2_floorplan.odb $(call stamp,part_gp,$(PART_DIR)/pins.tcl $(PART_DIR)/scan_chains.tcl)
 	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Setup is repaired once on the legal placement, with ideal clocks, so that
-# the tree is built on a placement that already meets the cycle.
+# the tree is built on a placement that already meets the cycle. The repair
+# step reads 3_place.sdc, so that is written first.
 $(PART)/3_place.odb: $(PART)/3_3_place_gp.odb
-	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_6_place_repair_timing
+	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(PART_ORFS) do-3_6_place_repair_timing
 	cp $(PART)/3_6_place_repair_timing.odb $@
-	$(PART_ORFS) do-3_place.sdc
 
 # ---- reports
+# Cell counts of a stage: make part-report PART_STAGE=1_synth
+PART_STAGE ?= 3_place
 part-report: | $(PART)/3_place.odb
-	$(call openroad,$(PART_BUILD)) <<< 'read_db $(PART)/3_place.odb; source $(PART_DIR)/setup.tcl; \
-	  fct::report_size $(PART_BUILD)/reports/size.rpt'
+	$(call openroad,$(PART_BUILD)) <<< 'read_db $(PART)/$(PART_STAGE).odb; source $(PART_DIR)/setup.tcl; \
+	  fct::report_size $(PART_BUILD)/reports/size_$(PART_STAGE).rpt'
+
+# Setup at the slow corner: make part-timing PART_STAGE=3_5_place_dp
+part-timing: | $(PART)/3_place.odb
+	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/$(PART_DIR)/timing.tcl FCT_REPORT_STAGE=$(PART_STAGE) \
+	  RUN_LOG_NAME_STEM=timing_$(PART_STAGE) run
 
 part-image: | $(PART)/3_place.odb
 	mkdir -p runs

@@ -35,6 +35,50 @@ name = "mbist"
 sdc  = ["constraints/fct_subtable_mbist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The partition's share of each boundary cycle, derived from the d-left
+# choice cycle in the floorplan specification, section 3.2. Every port is
+# driven and loaded by one of the top's repeaters.
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "bist_run"
+input_ns  = [0.0, 0.443]
+driver    = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "bist_*"
+output_ns = [0.0, 0.300]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.743]
+output_ns = [0.0, 0.743]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
