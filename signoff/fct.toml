@@ -8,7 +8,7 @@ design   = "designs/fct.json"
 patience = 4
 
 [files]
-synth = "build/fct/results/1_synth.v"
+synth = "build/fct/results/1_2_yosys.v"
 odb   = "build/fct/results/6_final.odb"
 gds   = "build/fct/results/6_final.gds"
 
@@ -27,7 +27,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fct_subtable"
 lef  = "build/fct_subtable/abstract/fct_subtable.lef"
 gds  = "build/fct_subtable/results/6_final.gds"
-lib  = { slow = "build/fct_subtable/abstract/fct_subtable_slow.lib", fast = "build/fct_subtable/abstract/fct_subtable_fast.lib" }
+lib  = { slow = "build/fct_subtable/abstract/fct_subtable_slow.lib", typical = "build/fct_subtable/abstract/fct_subtable_typical.lib", fast = "build/fct_subtable/abstract/fct_subtable_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

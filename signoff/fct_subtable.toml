@@ -8,7 +8,7 @@ design  = "designs/fct_subtable.json"
 patience = 3
 
 [files]
-synth = "build/fct_subtable/results/1_synth.v"
+synth = "build/fct_subtable/results/1_2_yosys.v"
 odb   = "build/fct_subtable/results/6_final.odb"
 gds   = "build/fct_subtable/results/6_final.gds"
 
