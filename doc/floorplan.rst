@@ -60,7 +60,14 @@ Core   0.54, 0.54 to 209.52, 139.32      29,002
 =====  ============================  ==========
 
 The projected utilization after routing is 53.4%. The remaining 0.6% of the
-core is the headroom for netlist growth. The floorplan step stops the flow
+core is the headroom for netlist growth.
+
+The area table holds the first synthesis, which fixed the outline. The
+one-hot slot select of the record stage later brought the synthesized
+netlist to 12,017 cells and 1,454 um2, with 2,208 flip-flops, so the same
+basis gives 15,077 um2 and a projected 52.0% (run 2 in the partition's
+placement record). The outline is kept until the utilization of the routed
+partition is measured. The floorplan step stops the flow
 when the synthesized netlist and the banks fill more than 50.3% of the core,
 which is the point at which the projection reaches 54%. At that point the
 outline is derived again from the new netlist.

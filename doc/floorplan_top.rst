@@ -83,14 +83,14 @@ The partition's ports lie on its south edge within 80 um of its east end.
 The orientation of each copy brings that edge to the spine and that end to
 the channel, as given in the following table.
 
-==========  ===========  =====  ============  ==================  ================
-Instance    Position     Orient  Lower left    Port edge           Inner end
-==========  ===========  =====  ============  ==================  ================
-``u_sub0``  upper west   R0     10.032 190.440  south, y 190.440   east, x 220.092
-``u_sub1``  lower west   MX     10.032 0.000    north, y 140.040   east, x 220.092
-``u_sub2``  upper east   MY     232.092 190.440 south, y 190.440   west, x 232.092
-``u_sub3``  lower east   R180   232.092 0.000   north, y 140.040   west, x 232.092
-==========  ===========  =====  ============  ==================  ================
+==========  ===========  ======  ===============  ==================  ================
+Instance    Position     Orient  Lower left       Port edge           Inner end
+==========  ===========  ======  ===============  ==================  ================
+``u_sub0``  upper west   R0      10.032 190.440   south, y 190.440    east, x 220.092
+``u_sub1``  lower west   MX      10.032 0.000     north, y 140.040    east, x 220.092
+``u_sub2``  upper east   MY      232.092 190.440  south, y 190.440    west, x 232.092
+``u_sub3``  lower east   R180    232.092 0.000    north, y 140.040    west, x 232.092
+==========  ===========  ======  ===============  ==================  ================
 
 All four port windows therefore lie between x 140.09 and 312.09 um, a band of
 172 um at the die's centre line. The status and command wires of the d-left
@@ -136,16 +136,15 @@ the partition leaves free. They are spread evenly over a 100 um window, on
 every ninth M7 track, from which they run north to the register bridge, the
 test access port and the MBIST sequencer at the south-west end of the spine.
 
-=====================================  =====  ======  ========================
-Ports                                  Edge   Layer   Span (um)
-=====================================  =====  ======  ========================
-``clk``, ``rst_n``                     south  M5      x 5.0 to 6.2, west strip
-``desc_*``                             west   M4, M6  y 165.24 to 190.44
-``exp_*``                              west   M4, M6  y 140.04 to 165.24
-``mgmt_*``, ``reg_*``, ``tck``,        south  M7      x 15.0 to 113.0
-``trst_n``, ``tms``, ``tdi``, ``tdo``,
-``scan_*``
-=====================================  =====  ======  ========================
+===========================================  =====  ======  ========================
+Ports                                        Edge   Layer   Span (um)
+===========================================  =====  ======  ========================
+``clk``, ``rst_n``                           south  M5      x 5.0 to 6.2, west strip
+``desc_*``                                   west   M4, M6  y 165.24 to 190.44
+``exp_*``                                    west   M4, M6  y 140.04 to 165.24
+``mgmt_*``, ``reg_*``, ``tck``, ``trst_n``,  south  M7      x 15.0 to 113.0
+``tms``, ``tdi``, ``tdo``, ``scan_*``
+===========================================  =====  ======  ========================
 
 The south window lists the register port first, then the test access port,
 then the scan ports, west to east.

@@ -270,27 +270,27 @@ The registers are given in the following table. Counters are 32 bits wide,
 wrap at ``2^32`` and are cleared by writing 1 to ``CTRL.clear`` or by a core
 reset. A counter increment in the same cycle as a clear is lost.
 
-=======  ===============  ====  =========  ================================================
-Addr     Name             Acc   Reset      Description
-=======  ===============  ====  =========  ================================================
-0x000    ID               RO    0x46435401 block identifier
-0x004    CTRL             WO    0          bit 0 clear: clears every counter
-0x008    PKT_THRESH       RW    0          packet threshold
-0x00C    BYTE_THRESH_LO   RW    0          byte threshold bits 31:0
-0x010    BYTE_THRESH_HI   RW    0          byte threshold bits 47:32 in bits 15:0
-0x014    ERR_INJECT       RW    0          error injection, see below
-0x018    STATUS           RO    0          bits 7:0 FIFO level (0 to 128), bit 8 MBIST active
-0x040    DESCRIPTORS      RO    0          descriptors taken
-0x044    HITS             RO    0          hits
-0x048    INSERTS          RO    0          inserts, with evictions
-0x04C    EVICTIONS        RO    0          victim records made
-0x050    COLLISIONS       RO    0          collision records made
-0x054    CROSSINGS        RO    0          crossing records made
-0x058    EXP_DROP         RO    0          records dropped at a full FIFO or by MBIST
-0x05C    DESC_DROP        RO    0          descriptors dropped
-0x060    ECC_CORR         RO    0          words corrected
-0x064    ECC_UNCORR       RO    0          uncorrectable words
-=======  ===============  ====  =========  ================================================
+=======  ===============  ====  ==========  ================================================
+Addr     Name             Acc   Reset       Description
+=======  ===============  ====  ==========  ================================================
+0x000    ID               RO    0x46435401  block identifier
+0x004    CTRL             WO    0           bit 0 clear: clears every counter
+0x008    PKT_THRESH       RW    0           packet threshold
+0x00C    BYTE_THRESH_LO   RW    0           byte threshold bits 31:0
+0x010    BYTE_THRESH_HI   RW    0           byte threshold bits 47:32 in bits 15:0
+0x014    ERR_INJECT       RW    0           error injection, see below
+0x018    STATUS           RO    0           bits 7:0 FIFO level (0 to 128), bit 8 MBIST active
+0x040    DESCRIPTORS      RO    0           descriptors taken
+0x044    HITS             RO    0           hits
+0x048    INSERTS          RO    0           inserts, with evictions
+0x04C    EVICTIONS        RO    0           victim records made
+0x050    COLLISIONS       RO    0           collision records made
+0x054    CROSSINGS        RO    0           crossing records made
+0x058    EXP_DROP         RO    0           records dropped at a full FIFO or by MBIST
+0x05C    DESC_DROP        RO    0           descriptors dropped
+0x060    ECC_CORR         RO    0           words corrected
+0x064    ECC_UNCORR       RO    0           uncorrectable words
+=======  ===============  ====  ==========  ================================================
 
 The fields of ``ERR_INJECT`` are given in the following table. Writing it with
 ``kind`` non-zero arms an injection. ``armed`` reads 1 until the word has been

@@ -97,7 +97,31 @@ Code bits above ``DATA_W + 7`` of a 128-bit bank are written as zero and
 ignored on read. Error injection flips code-word bits 3 and 4, which are data
 bits.
 
-3.2 Export FIFO
+3.2 Slots
+---------
+
+The number of slots in a bucket is the package constant ``SLOTS``, which may
+range from 2 to 4. It sets the number of record banks and the width of the
+fingerprint word, and with it most of the partition's cells. The plan's
+estimates are about 22,000 placed instances for each partition and 15,000 at
+the top. ``SLOTS`` is set to 4, the largest value, because every smaller
+value moves the partition further below its estimate. The counts at this
+setting are given in the following table (placed instances include taps
+and macros).
+
+==================  =================  ==================  ===============================
+Level               Synthesized cells  Placed instances    Run
+==================  =================  ==================  ===============================
+``fct_subtable``    12,017             18,148              partition placement, run 2
+``fct``             10,985             TOPPLACED           top placement
+==================  =================  ==================  ===============================
+
+Only ``SLOTS`` = 4 has been synthesized and simulated. The partition lies
+3,852 instances below its estimate. The hold buffers on
+the bank inputs come with the clock tree and are not in this count. Nothing
+is added to reach the estimate.
+
+3.3 Export FIFO
 ---------------
 
 The FIFO is four ``fakeregfile_128x64`` side by side, 128 records of 256
@@ -106,7 +130,7 @@ bits ``64n+63:64n``. The kit's Verilog model of this macro has the wrong
 ports, so the project's own model stands in ``tb/models``. The FIFO has no
 ECC.
 
-3.3 Access phase
+3.4 Access phase
 ----------------
 
 A free-running phase bit toggles every cycle after reset. Descriptors are
@@ -250,13 +274,13 @@ partition at FPCMP, so the choice cycle carries no in-flight table.
 
 The clocks are given in the following table.
 
-============  ==========  ==========  ==========  ======================================
-Clock         Port        func        mbist       shift
-============  ==========  ==========  ==========  ======================================
-``clk``       ``clk``     0.943 ns    0.943 ns    10 ns
-``mgmt_clk``  ``mgmt_clk`` 4.0 ns     4.0 ns      10 ns
-``tck``       ``tck``     10 ns       10 ns       10 ns
-============  ==========  ==========  ==========  ======================================
+============  ============  ==========  ==========  ======================================
+Clock         Port          func        mbist       shift
+============  ============  ==========  ==========  ======================================
+``clk``       ``clk``       0.943 ns    0.943 ns    10 ns
+``mgmt_clk``  ``mgmt_clk``  4.0 ns      4.0 ns      10 ns
+``tck``       ``tck``       10 ns       10 ns       10 ns
+============  ============  ==========  ==========  ======================================
 
 5.2 Resets
 ----------
