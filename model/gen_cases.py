@@ -32,6 +32,7 @@ from fct_model import (
     Counts,
     Descriptor,
     FlowCounterTable,
+    code,
     mask,
     secded_encode,
 )
@@ -418,6 +419,23 @@ def hazard_case():
     expect(send(w, 900), [(KIND_CROSSING, 2, x_buckets[2], 0, w, 3, 1100)])
 
     scenario.section(
+        "fingerprint in a lower subtable than the hit",
+        "Flow R goes to subtable 2 (its subtable 0 and 1 buckets hold C and D). Flow Q has R's "
+        "fingerprint and R's subtable 1 bucket, and its other buckets hold E1 and E5, E3 and E4, "
+        "so Q takes slot 1 next to D in subtable 1. Later R packets match the fingerprint in "
+        "subtables 1 and 2 and hit only in subtable 2, so they export no collision from subtable "
+        "1. R's second packet follows Q's insert at once.",
+    )
+    r_buckets = {0: c_buckets[0], 1: d_buckets[1], 2: scenario.fresh_bucket(2), 3: scenario.fresh_bucket(3)}
+    r = new_key(r_buckets)
+    q = new_key({0: e_buckets[0], 1: d_buckets[1], 2: e_buckets[2], 3: e_buckets[3]}, fp=scenario.fingerprint(r))
+    expect(send(r, 100, SYN), [])
+    expect(send(q, 100, SYN), [])
+    expect(send(r, 100), [(KIND_CROSSING, 2, r_buckets[2], 0, r, 2, 200)])
+    expect(send(q, 100), [(KIND_CROSSING, 1, d_buckets[1], 1, q, 2, 200)])
+    expect(send(r, 900), [(KIND_CROSSING, 2, r_buckets[2], 0, r, 3, 1100)])
+
+    scenario.section(
         "true collision",
         "Flow Y goes to subtable 0. Flow Z has Y's fingerprint and Y's subtable 0 bucket and "
         "follows Y at once, twice; Z2 shares every bucket of Y. Each exports a collision record "
@@ -446,6 +464,29 @@ def hazard_case():
     expect(send(u, 180, SYN), [])
     expect(send(t, 190, SYN), [(KIND_COLLISION, 1, u_buckets[1], 0, t, 1, 190)])
     expect(send(u, 180), [(KIND_CROSSING, 1, u_buckets[1], 0, u, 2, 360)])
+
+    scenario.section(
+        "collision in all four subtables",
+        "Flows A0 to A3 share one fingerprint and go to subtables 0 to 3, each on the loaded "
+        "buckets of E1 to E4 to its left. Flow V has that fingerprint and the bucket of each, so "
+        "all four subtables match and none holds its key. One collision record comes from "
+        "subtable 0. V follows A3's insert at once. Second packets of A0 and A3 show that V "
+        "changed nothing.",
+    )
+    a_fp = scenario.fingerprint(new_key(fresh()))
+    a_keys = []
+    a_sets = []
+    for sub in range(SUBTABLES):
+        buckets = {other: e_buckets[other] if other < sub else scenario.fresh_bucket(other) for other in range(SUBTABLES)}
+        a_keys.append(new_key(buckets, fp=a_fp))
+        a_sets.append(buckets)
+    v4 = new_key({sub: a_sets[sub][sub] for sub in range(SUBTABLES)}, fp=a_fp)
+    for key in a_keys:
+        expect(send(key, 100, SYN), [])
+    assert all(probe.match is not None for probe in scenario.model.probe(v4))
+    expect(send(v4, 130, SYN), [(KIND_COLLISION, 0, a_sets[0][0], 0, v4, 1, 130)])
+    expect(send(a_keys[0], 100), [(KIND_CROSSING, 0, a_sets[0][0], 0, a_keys[0], 2, 200)])
+    expect(send(a_keys[3], 100), [(KIND_CROSSING, 3, a_sets[3][3], 0, a_keys[3], 2, 200)])
 
     return scenario.descriptors, scenario.model, hazard_notes(scenario)
 
@@ -572,9 +613,13 @@ def saturate_case():
     n3 = solver.key(rng, buckets=buckets)
     expect(send(n3, 64, SYN), [(KIND_VICTIM, 0, b0, 0, p1, PKTS_MAX, 1_000_000 + 1500)])
 
+    return descriptors, model, [("saturate_preload.hex", preload_text(preload))]
+
+
+def preload_text(preload):
     lines = [f"{entry[0] << 360 | entry[1] << 358 | entry[2] << 350 | entry[3] << 240 | entry[4] << 128 | entry[5]:091x}" for entry in preload]
     lines.append(f"{PRELOAD_END:091x}")
-    text = "\n".join(
+    return "\n".join(
         [
             BANNER,
             "// {sub[1:0], slot[1:0], bucket[7:0], fp_code[109:0], key_code[111:0], count_code[127:0]}",
@@ -583,7 +628,193 @@ def saturate_case():
             "",
         ]
     )
-    return descriptors, model, [("saturate_preload.hex", text)]
+
+
+def preload_buckets(model, solver, rng, buckets, layout):
+    """Write full buckets of chosen counts; return the keys by name and the preload lines."""
+    keys = {}
+    preload = []
+    for sub, (entries, pointer) in layout.items():
+        words = []
+        for name, counts in entries:
+            key = solver.key(rng, buckets={sub: buckets[sub]})
+            keys[name] = key
+            words.append((key, counts))
+        fps = tuple(hash_rows.fingerprint(key, solver.rows) for key, _ in words)
+        assert len(set(fps)) == SLOTS
+        fp_code = secded_encode(BucketWord(fps, (1,) * SLOTS, pointer).pack(), FP_WORD_W)
+        for slot, (key, counts) in enumerate(words):
+            key_code = secded_encode(key, KEY_WORD_W)
+            count_code = secded_encode(counts.pack(), COUNT_WORD_W)
+            model.write_words(sub, buckets[sub], fp_code, slot, key_code, count_code)
+            preload.append((sub, slot, buckets[sub], fp_code, key_code, count_code))
+    for name, key in keys.items():
+        matches = [probe.match is not None for probe in model.probe(key)]
+        assert matches.count(True) == 1, name
+    return keys, preload
+
+
+def threshold_case(seed, pkt_thresh, byte_thresh):
+    """Counters preloaded just below high thresholds in every subtable."""
+    rng = random.Random(seed)
+    solver = KeySolver()
+    model = FlowCounterTable(pkt_thresh=pkt_thresh, byte_thresh=byte_thresh)
+    buckets = {sub: rng.randrange(BUCKETS) for sub in range(SUBTABLES)}
+    ts = rng.getrandbits(32)
+
+    # Per subtable: bytes reach the threshold exactly, bytes miss it by one and
+    # then reach it, packets reach it, packets miss it by one and then reach it
+    # The other counter of each flow holds alternating bit patterns, so every
+    # bit of the count word is written as 0 and as 1 and read back.
+    pkts_a, pkts_b = 0x2AD5_AAD5, 0x152A_552A
+    bytes_a, bytes_b = 0x2AAA_5555_AAAA, 0x1555_AAAA_5555
+    assert max(pkts_a, pkts_b) + 3 < pkt_thresh and max(bytes_a, bytes_b) + 300 < byte_thresh
+    layout = {}
+    for sub in range(SUBTABLES):
+        entries = [
+            (f"B{sub}", Counts(byte_thresh - 1000, pkts_a, ts - 40, SYN)),
+            (f"C{sub}", Counts(byte_thresh - 1001, pkts_b, ts - 30, SYN | ACK)),
+            (f"P{sub}", Counts(bytes_a, pkt_thresh - 1, ts - 20, ACK)),
+            (f"Q{sub}", Counts(bytes_b, pkt_thresh - 2, ts - 10, ACK | PSH)),
+        ]
+        layout[sub] = (entries, sub)
+    keys, preload = preload_buckets(model, solver, rng, buckets, layout)
+
+    descriptors = []
+
+    def send(key, length, flags=ACK):
+        nonlocal ts
+        ts = (ts + 2) & mask(32)
+        desc = Descriptor(key, length, ts, flags)
+        descriptors.append(desc)
+        return model.process(desc)
+
+    for sub in range(SUBTABLES):
+        b, c, p, q = (keys[f"{name}{sub}"] for name in "BCPQ")
+        bucket = buckets[sub]
+        records = send(b, 1000)
+        expect(records, [(KIND_CROSSING, sub, bucket, 0, b, pkts_a + 1, byte_thresh)])
+        assert records[0].bytex and not records[0].pktx
+        expect(send(c, 1000), [])
+        expect(send(c, 1), [(KIND_CROSSING, sub, bucket, 1, c, pkts_b + 2, byte_thresh)])
+        records = send(p, 100)
+        expect(records, [(KIND_CROSSING, sub, bucket, 2, p, pkt_thresh, bytes_a + 100)])
+        assert records[0].pktx and not records[0].bytex
+        expect(send(q, 100), [])
+        expect(send(q, 100), [(KIND_CROSSING, sub, bucket, 3, q, pkt_thresh, bytes_b + 200)])
+
+    # Every flow again, out of reach of the forwarding, reads back the words
+    # written above
+    for sub in range(SUBTABLES):
+        for name in "BCPQ":
+            expect(send(keys[f"{name}{sub}"], 100), [])
+
+    # A new flow on the full buckets evicts subtable 0's slot under its pointer
+    n = solver.key(rng, buckets=buckets)
+    expect(send(n, 64, SYN), [(KIND_VICTIM, 0, buckets[0], 0, keys["B0"], pkts_a + 2, byte_thresh + 100)])
+    return descriptors, model, preload
+
+
+def error_bit(width, position=None, check=None, parity=False):
+    """Code word bit of the data bit at a Hamming position, of a check bit or of the parity."""
+    if parity:
+        return width + 7
+    if check is not None:
+        return width + check
+    return code(width).positions.index(position)
+
+
+def corrected_case():
+    """Single-bit errors preloaded at chosen syndromes in every subtable and bank kind."""
+    rng = random.Random(0xC0DE)
+    solver = KeySolver()
+    pkt_thresh = 10
+    byte_thresh = 1_000_000
+    model = FlowCounterTable(pkt_thresh=pkt_thresh, byte_thresh=byte_thresh)
+    ts = rng.getrandbits(32)
+    sets = [{sub: bucket for sub, bucket in zip(range(SUBTABLES), rng.sample(range(BUCKETS), SUBTABLES))} for _ in range(2)]
+    for sub in range(SUBTABLES):
+        while sets[1][sub] == sets[0][sub]:
+            sets[1][sub] = rng.randrange(BUCKETS)
+
+    # Syndromes: 127, 111 and 107 set nearly every bit, 3, 42, 85 and 94 mix
+    # ones and zeros, and check or parity bits flip no data bit.
+    count_errors = [
+        [error_bit(COUNT_WORD_W, 127), error_bit(COUNT_WORD_W, 3), error_bit(COUNT_WORD_W, 85), error_bit(COUNT_WORD_W, 42)],
+        [error_bit(COUNT_WORD_W, check=2), error_bit(COUNT_WORD_W, parity=True), error_bit(COUNT_WORD_W, 124), None],
+    ]
+    key_errors = [
+        [error_bit(KEY_WORD_W, 111), error_bit(KEY_WORD_W, 85), error_bit(KEY_WORD_W, 42), error_bit(KEY_WORD_W, 3)],
+        [error_bit(KEY_WORD_W, parity=True), error_bit(KEY_WORD_W, check=6), error_bit(KEY_WORD_W, 109), "double"],
+    ]
+    fp_errors = [error_bit(FP_WORD_W, 107), error_bit(FP_WORD_W, 94)]
+
+    keys = {}
+    preload = []
+    for number, buckets in enumerate(sets):
+        for sub in range(SUBTABLES):
+            entries = []
+            for slot in range(SLOTS):
+                key = solver.key(rng, buckets={sub: buckets[sub]})
+                bytes_ = byte_thresh - 100 if (number, slot) == (0, 0) else rng.randint(1000, 100_000)
+                entries.append((key, Counts(bytes_, pkt_thresh - 1, ts - rng.randint(1, 500), ACK)))
+                keys[(number, sub, slot)] = key
+            fps = tuple(hash_rows.fingerprint(key, solver.rows) for key, _ in entries)
+            assert len(set(fps)) == SLOTS
+            rotate = (sub + number) % SLOTS
+            fp_code = secded_encode(BucketWord(fps, (1,) * SLOTS, rotate).pack(), FP_WORD_W) ^ 1 << fp_errors[number]
+            for slot, (key, counts) in enumerate(entries):
+                key_error = key_errors[number][(slot + sub) % SLOTS if number == 0 else slot]
+                count_error = count_errors[number][(slot + sub) % SLOTS if number == 0 else slot]
+                key_code = secded_encode(key, KEY_WORD_W)
+                if key_error == "double":
+                    key_code ^= 1 << 10 | 1 << 60
+                elif key_error is not None:
+                    key_code ^= 1 << key_error
+                count_code = secded_encode(counts.pack(), COUNT_WORD_W)
+                if count_error is not None:
+                    count_code ^= 1 << count_error
+                model.write_words(sub, buckets[sub], fp_code, slot, key_code, count_code)
+                preload.append((sub, slot, buckets[sub], fp_code, key_code, count_code))
+
+    descriptors = []
+
+    def send(key, length, flags=ACK):
+        nonlocal ts
+        ts = (ts + 2) & mask(32)
+        desc = Descriptor(key, length, ts, flags)
+        descriptors.append(desc)
+        return model.process(desc)
+
+    # A colliding key on a slot one packet and 100 bytes short of the
+    # thresholds exports only the collision
+    for sub in range(SUBTABLES):
+        target = keys[(0, sub, 0)]
+        others = {other: rng.randrange(BUCKETS) for other in range(SUBTABLES) if other != sub}
+        while any(others[other] in (sets[0][other], sets[1][other]) for other in others):
+            others = {other: rng.randrange(BUCKETS) for other in range(SUBTABLES) if other != sub}
+        others[sub] = sets[0][sub]
+        z = solver.key(rng, fp=hash_rows.fingerprint(target, solver.rows), buckets=others)
+        expect(send(z, 200, SYN), [(KIND_COLLISION, sub, sets[0][sub], 0, z, 1, 200)])
+
+    # Every slot is hit once and crosses PKT_THRESH with its corrected words,
+    # except the slot with a double error in its key word, which is rewritten
+    for number, buckets in enumerate(sets):
+        for sub in range(SUBTABLES):
+            for slot in range(SLOTS):
+                key = keys[(number, sub, slot)]
+                records = send(key, 200)
+                if number == 1 and slot == 3:
+                    expect(records, [])
+                else:
+                    expect(records, [(KIND_CROSSING, sub, buckets[sub], slot, key, pkt_thresh, None)])
+    assert model.counters["ECC_UNCORR"] == SUBTABLES
+    return descriptors, model, [("corrected_preload.hex", preload_text(preload))]
+
+
+def threshold_preload_case(name, seed, pkt_thresh, byte_thresh):
+    descriptors, model, preload = threshold_case(seed, pkt_thresh, byte_thresh)
+    return descriptors, model, [(f"{name}_preload.hex", preload_text(preload))]
 
 
 # ============================================================================
@@ -622,7 +853,7 @@ def summary(name, descriptors, model, files):
         kinds[KIND_NAMES[record.kind]] += 1
     size = sum(len(text) for text in files.values())
     counts = " ".join(f"{label} {count}" for label, count in kinds.items())
-    return f"{name:<9} {len(descriptors):>6} descriptors {len(model.records):>6} records ({counts}) {size:>9} bytes"
+    return f"{name:<14} {len(descriptors):>6} descriptors {len(model.records):>6} records ({counts}) {size:>9} bytes"
 
 
 def main():
@@ -633,6 +864,9 @@ def main():
         "storm": storm_case,
         "hazard": hazard_case,
         "saturate": saturate_case,
+        "threshold_low": lambda: threshold_preload_case("threshold_low", 0x7405, 1 << 31, 1 << 47),
+        "threshold_high": lambda: threshold_preload_case("threshold_high", 0x7416, 0x7FFF_C000, 0x7FFF_FFFF_C000),
+        "corrected": corrected_case,
     }
     total = 0
     for name, build in builders.items():

@@ -365,13 +365,13 @@ def read_hex(name):
     return [int(line, 16) for line in lines if line and not line.startswith("//")]
 
 
-@pytest.mark.parametrize("case", ("hazard", "saturate"))
+@pytest.mark.parametrize("case", ("hazard", "saturate", "threshold_low", "threshold_high", "corrected"))
 def test_vectors_replay(case):
     pkt_thresh, byte_thresh = read_hex(f"{case}_cfg.hex")
     model = FlowCounterTable(pkt_thresh, byte_thresh)
 
-    if case == "saturate":
-        lines = read_hex("saturate_preload.hex")
+    if (CASES / f"{case}_preload.hex").exists():
+        lines = read_hex(f"{case}_preload.hex")
         assert lines[-1] == (1 << 362) - 1
         for line in lines[:-1]:
             model.write_words(
