@@ -80,10 +80,11 @@ Descriptors are also dropped and counted while MBIST owns the memories
 (section 6). During a core reset descriptors are ignored and not counted.
 
 The latency from ``desc_valid`` to the record write into the export FIFO is
-at most 16 cycles. With an idle export port, the first record of a
-descriptor appears on ``exp_tvalid`` 15 or 16 cycles after its
-``desc_valid`` (16 when it was aligned to the read phase), and its second
-record one cycle later.
+at most 16 cycles. With an idle export port, a victim or collision record
+appears on ``exp_tvalid`` 15 or 16 cycles after its ``desc_valid`` (16 when
+the descriptor was aligned to the read phase). A crossing record always
+takes the second record's cycle, so it appears one cycle after that, whether
+or not a victim or collision record went ahead of it.
 
 2.3 Export port
 ---------------
@@ -259,6 +260,15 @@ Key or count,     The victim record is exported with ``uncorr`` set and the
 victim            words as read. The eviction proceeds.
 ================  ==========================================================
 
+The partitions decide their updates alone, so an uncorrectable key or count
+word in one subtable is rewritten even when another subtable hits in the same
+lookup. The flow then holds two entries, and every later descriptor of the
+flow updates both until one is evicted. ``HITS`` and ``INSERTS`` count one for
+each subtable that updates or rewrites a slot, so such a descriptor adds two.
+When both entries cross a threshold on one descriptor, only the crossing
+record of the lower-numbered subtable is exported and counted. The entry
+that the error destroyed leaves without a record.
+
 ``ERR_INJECT`` plants errors for test. It arms one injection, which flips
 code bit 3 (single) or code bits 3 and 4 (double) of the next word written to
 the chosen bank kind of the chosen subtable, and then disarms.
@@ -371,6 +381,10 @@ then takes these steps in order.
 When the start level falls before done, or ``trst_n`` is asserted, the
 engines stop, the FIFO pointers and bucket bitmaps are cleared and traffic
 resumes. No March data ever leaves as a record or is read as a bucket.
+
+An abort during the drain (step 2) comes before any engine has written a
+memory. The FIFO keeps its records and the bitmaps keep the table, and
+descriptors are taken again from the cycle after the abort.
 
 6.3 Status
 ----------
