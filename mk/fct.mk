@@ -30,10 +30,11 @@ top-place:     $(TOP)/3_place.odb
 
 # ---- partition abstract
 # Views of the placed partition, one openroad session each, run in the
-# partition's own ORFS setup.
+# partition's own ORFS setup. The placed partition has no clock tree yet.
 VIEW_ORFS     = $(call orfs,fct_subtable,$(ABSTRACT)) NUM_CORES=$(TOP_CORES) \
                 FCT_ABSTRACT=$(CURDIR)/$(ABSTRACT) \
                 FCT_VIEW_ODB=$(CURDIR)/$(PART)/3_place.odb \
+                FCT_VIEW_TREE=0 \
                 FCT_VIEW_SDC=$(CURDIR)/$(ABSTRACT)/fct_subtable.sdc \
                 RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/abstract.tcl
 
@@ -55,7 +56,7 @@ $(TOP)/1_synth.odb: $(call stamp,top_synth,$(TOP_RTL) $(TOP_SDC) $(TOP_DIR)/conf
 	$(TOP_ORFS) synth
 
 # ---- floorplan: outline, partitions and FIFO, taps, supply grid
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.odb $(call stamp,top_floorplan,$(TOP_DIR)/floorplan.tcl $(TOP_DIR)/setup.tcl $(FLOW_LIB))
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.odb $(call stamp,top_floorplan,$(TOP_DIR)/floorplan.tcl $(TOP_DIR)/scan.tcl $(TOP_DIR)/setup.tcl $(FLOW_LIB))
 	$(TOP_ORFS) do-2_1_floorplan
 
 $(TOP)/2_2_floorplan_macro.odb: $(TOP)/2_1_floorplan.odb $(call stamp,top_macro,$(TOP_DIR)/macros.tcl)
@@ -72,18 +73,20 @@ $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb $(call stamp,top_pins,$(TOP_DIR)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # The repair step reads 3_place.sdc, so that is written first.
-$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
-	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb $(call stamp,top_repair,$(TOP_DIR)/scan_in.tcl)
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(TOP_ORFS) do-3_6_place_repair_timing
 	cp $(TOP)/3_6_place_repair_timing.odb $@
 
 # ---- reports
 top-report: | $(TOP)/3_place.odb
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/report.tcl RUN_LOG_NAME_STEM=top_report run
 
+# At 1,600 pixels across (3.6 a micron) the viewer left the standard cells out.
 top-image: | $(TOP)/3_place.odb
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) <<< 'read_db $(TOP)/3_place.odb; \
-	  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	  save_image -width 4000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
 	  runs/fct_place.png'
 
 TOP_OPENROAD  = FCT_ROOT=$(CURDIR) openroad -no_init -threads $(TOP_CORES) -exit \

@@ -52,3 +52,68 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the ports with outputs tied low"
+
+# ----------------------------------------------------------------------------
+# Ports without a budget in the limits
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 2.5]
+load_ff = 5
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "exp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
