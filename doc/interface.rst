@@ -316,9 +316,11 @@ Bits    Name    Meaning
 ======  ======  ==========================================================
 
 The ``CTRL`` and ``ERR_INJECT`` writes act in the core domain at the end of
-the access. A threshold write applies to every descriptor that reaches its
-update stage at least four cycles after the core completes the write, so a
-descriptor on the descriptor port after ``reg_ack`` rises sees the new value.
+the access. A threshold write applies to every descriptor whose update stage (cycle 10)
+comes five or more cycles after the core cycle that writes the register, and
+to no earlier descriptor. The core acknowledges two cycles after that write,
+so a descriptor on the descriptor port after ``reg_ack`` rises sees the new
+value.
 
 5 Resets
 ========
@@ -383,8 +385,10 @@ engines stop, the FIFO pointers and bucket bitmaps are cleared and traffic
 resumes. No March data ever leaves as a record or is read as a bucket.
 
 An abort during the drain (step 2) comes before any engine has written a
-memory. The FIFO keeps its records and the bitmaps keep the table, and
-descriptors are taken again from the cycle after the abort.
+memory. The FIFO keeps its records, the bitmaps keep the table, and
+descriptors are taken again from the fourth rising edge of ``clk`` after the
+start level falls (``trst_n`` clears the level at the third rising edge of
+``tck`` after it is asserted).
 
 6.3 Status
 ----------

@@ -157,13 +157,13 @@ Cycle  Stage     Level  Work
 1      HASH      top    fingerprint and bucket indices, registered; waits one cycle when the phase is 1
 2      BCAST     top    ``lk_`` driven from top registers, ``lk_wake`` one cycle earlier
 3      FPRD      part   ``lk_`` registered at the pins; fingerprint bank and bitmap read at the edge
-4      FPQ       part   bank word and bitmap bit registered
-5      FPCMP     part   correct, apply in-flight inserts, compare, load; ``st_`` registered
+4      FPQ       part   bank word corrected and registered with the bitmap bit
+5      FPCMP     part   apply in-flight inserts, compare, load; ``st_`` registered
 6      CHOOSE    top    hit merge, least-loaded with left priority; ``cmd_`` registered at the partition pins
 7      RECRD     part   key and count bank of the matched or victim slot read at the edge
-8      RECQ      part   record words registered; fingerprint bank written at the edge (insert)
-9      RECCMP    part   correct, apply in-flight record writes, full-key compare
-10     UPD       part   counters, saturation, thresholds, encode; record banks written at the edge
+8      RECQ      part   record words corrected and registered; fingerprint bank written at the edge (insert)
+9      RECCMP    part   apply in-flight record writes, full-key compare, sums, thresholds
+10     UPD       part   saturation, encode; record banks written at the edge
 11     EXPORT    part   first record (victim or collision) and the key-match flag on ``rec_``, registered at the top's edge
 12     EXPORT    part   second record (crossing) on ``rec_``, registered at the top's edge
 12     MERGE     top    first record selected and written to the FIFO at the edge
@@ -202,7 +202,9 @@ sampled with the bank read, so it follows the same forwarding as the word.
 
 The partition's ports are given in the following table. ``st_`` outputs and
 ``rec_`` outputs are driven straight from registers, and ``lk_`` and ``cmd_``
-inputs are registered at the pins.
+inputs are registered at the pins. The top samples ``rec_valid`` and
+``rec_match`` of every partition in cycles 11 and 12 of each descriptor,
+commanded or not, so a partition without a command drives both low.
 
 =========================  ===  =====  ============================================================
 Port                       Dir  Cycle  Description
@@ -267,6 +269,11 @@ to the ``cmd_`` registers in the partitions. It contains the hit merge over
 four bits, the least-loaded compare of four 3-bit loads with left priority and
 the command encode. In-flight inserts are already applied inside each
 partition at FPCMP, so the choice cycle carries no in-flight table.
+
+The choice rests on the spacing of two cycles at the partitions. A
+descriptor's FPCMP (cycle 5) follows the registering of the previous
+descriptor's command at the end of its cycle 6, so its status already
+includes every earlier insert.
 
 5 Clocks, resets and gating
 ===========================
