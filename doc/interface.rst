@@ -368,7 +368,9 @@ Test-Logic-Reset through the first two rising edges of ``tck`` after
 MBIST starts when the start level of the MBIST data register rises. The core
 then takes these steps in order.
 
-1. Descriptors are dropped and counted from the first cycle.
+1. Descriptors are dropped and counted from the fourth rising edge of
+   ``clk`` after the start level rises, because the level is synchronized
+   to ``clk``.
 2. The pipeline drains (16 cycles).
 3. The FIFO's queued records are discarded and counted in ``EXP_DROP``. A beat
    already on the export port stays valid until it is taken.

@@ -7,7 +7,7 @@ CI_DIR           := build/ci
 CI_JOBS          ?= 4
 CI_FLOW_CORES    ?= 6
 CI_SIGNOFF_CORES ?= 4
-CI_BENCH_GROUPS  ?= lock,design,bench
+CI_BENCH_GROUPS  ?= lock,design,bench,mutants
 CI_PART_ODB       = $(PART)/3_3_place_gp.odb
 CI_TOP_NETLIST    = $(TOP)/1_2_yosys.v
 

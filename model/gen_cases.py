@@ -777,6 +777,33 @@ def corrected_case():
                 model.write_words(sub, buckets[sub], fp_code, slot, key_code, count_code)
                 preload.append((sub, slot, buckets[sub], fp_code, key_code, count_code))
 
+    # Third set: check bits 4 to 6 of every slot 1 key word flipped, an odd
+    # error whose syndrome 112 lies above the last key position (111), and a
+    # corrected last-seen bit (position 109) in the victim slot of subtable 0
+    spare = {}
+    for sub in range(SUBTABLES):
+        spare[sub] = rng.randrange(BUCKETS)
+        while spare[sub] in (sets[0][sub], sets[1][sub]):
+            spare[sub] = rng.randrange(BUCKETS)
+    triple = 1 << KEY_WORD_W + 4 | 1 << KEY_WORD_W + 5 | 1 << KEY_WORD_W + 6
+    spare_entries = {}
+    for sub in range(SUBTABLES):
+        entries = []
+        for slot in range(SLOTS):
+            key = solver.key(rng, buckets={sub: spare[sub]})
+            entries.append((key, Counts(rng.randint(1000, 100_000), pkt_thresh - 1, ts - rng.randint(1, 500), ACK)))
+        fps = tuple(hash_rows.fingerprint(key, solver.rows) for key, _ in entries)
+        assert len(set(fps)) == SLOTS
+        fp_code = secded_encode(BucketWord(fps, (1,) * SLOTS, 2).pack(), FP_WORD_W)
+        for slot, (key, counts) in enumerate(entries):
+            key_code = secded_encode(key, KEY_WORD_W) ^ (triple if slot == 1 else 0)
+            count_code = secded_encode(counts.pack(), COUNT_WORD_W)
+            if (sub, slot) == (0, 2):
+                count_code ^= 1 << error_bit(COUNT_WORD_W, 109)
+            model.write_words(sub, spare[sub], fp_code, slot, key_code, count_code)
+            preload.append((sub, slot, spare[sub], fp_code, key_code, count_code))
+        spare_entries[sub] = entries
+
     descriptors = []
 
     def send(key, length, flags=ACK):
@@ -808,7 +835,17 @@ def corrected_case():
                     expect(records, [])
                 else:
                     expect(records, [(KIND_CROSSING, sub, buckets[sub], slot, key, pkt_thresh, None)])
-    assert model.counters["ECC_UNCORR"] == SUBTABLES
+    # The slot 1 keys are rewritten as new entries below PKT_THRESH, and a new
+    # flow on the full third set evicts slot 2 of subtable 0 with its
+    # last-seen field corrected
+    for sub in range(SUBTABLES):
+        expect(send(spare_entries[sub][1][0], 200), [])
+    key, counts = spare_entries[0][2]
+    newcomer = solver.key(rng, buckets=spare)
+    records = send(newcomer, 300)
+    expect(records, [(KIND_VICTIM, 0, spare[0], 2, key, counts.pkts, counts.bytes)])
+    assert records[0].seen == counts.seen and records[0].uncorr == 0
+    assert model.counters["ECC_UNCORR"] == 2 * SUBTABLES
     return descriptors, model, [("corrected_preload.hex", preload_text(preload))]
 
 

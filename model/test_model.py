@@ -338,6 +338,29 @@ def test_uncorrectable_count_on_lookup_rewrites(solver, rng):
     assert model.counters["ECC_UNCORR"] == 1
 
 
+def test_uncorrectable_key_beside_a_hit_holds_the_flow_twice(solver, rng):
+    model = FlowCounterTable(pkt_thresh=1, byte_thresh=1000)
+    f = solver.key(rng, buckets={0: 10, 1: 20, 2: 30, 3: 40})
+    h = solver.key(rng, buckets={0: 11, 1: 21, 2: 31, 3: 41})
+    g = solver.key(rng, fp=model.hash(f)[0], buckets={0: 11, 1: 20, 2: 32, 3: 42})
+    send(model, f, 100)
+    send(model, h, 100)
+    model.arm_injection(INJECT_DOUBLE, BANK_KEY, 1)
+    assert [where(record) for record in send(model, g, 100)] == [(KIND_CROSSING, 1, 20, 0)]
+
+    # G's slot is rewritten as a second entry of F
+    records = send(model, f, 100)
+    assert [(where(record), record.pkts) for record in records] == [((KIND_CROSSING, 1, 20, 0), 1)]
+    assert (model.counters["HITS"], model.counters["INSERTS"]) == (1, 4)
+
+    # Both entries cross BYTE_THRESH and only subtable 0 exports
+    records = send(model, f, 1000)
+    assert [(where(record), record.pkts, record.bytes) for record in records] == [((KIND_CROSSING, 0, 10, 0), 3, 1200)]
+    assert model.slot_contents(1, 20, 0)[1].pkts == 2
+    assert (model.counters["HITS"], model.counters["INSERTS"]) == (3, 4)
+    assert model.counters["CROSSINGS"] == 5
+
+
 def test_uncorrectable_victim(solver, rng):
     model = FlowCounterTable()
     buckets = {sub: 200 for sub in range(SUBTABLES)}
