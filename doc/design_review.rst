@@ -14,7 +14,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the partition boundary and the corners, the
 clock and power plans, and the design's own hazards. A second reading of the
-plan added the cases R13 to R15. Each finding that held is listed below with
+plan added the cases R13 to R15, and the Murphi models and the bench added
+R16 to R18. Each finding that held is listed below with
 its fix and the test or run that covers it. A cover marked as planned is
 not yet in place.
 
@@ -81,8 +82,9 @@ The findings are given in the following table.
        FIFO's queued records are discarded before the engines run. The beat
        on the port stays. Pointers and bitmaps are cleared at the end and on
        an abort.
-     - Bench run ``mbist`` with traffic, a stalled DMA and an abort by
-       ``trst_n``.
+     - Bench run ``mbist`` with traffic, a stalled DMA, an abort by
+       ``trst_n``, and aborts by the start level and by ``trst_n`` during
+       the drain.
    * - R6
      - At one descriptor per eight cycles the partition root gates never
        close, because a lookup keeps them open for ten cycles, so the
@@ -93,7 +95,10 @@ The findings are given in the following table.
        in-flight tables, configuration copies and March engines are gated by
        their write or run enables.
      - Clocked-register share from the bench's ``idle``, ``quarter`` and
-       ``full`` runs; power ratios on the routed netlists (planned).
+       ``full`` runs (``make share``: 0.0617, 0.1015 and 0.2007). The idle
+       share is 31% of the full share in register bits, above the budget if
+       power followed bits, so the 712 ungated register bits of the top
+       are still open. Power ratios on the routed netlists (planned).
    * - R7
      - The macros' Liberty charges clock power on every edge whatever the
        enable, so the storm load is several times the requirement's charge.
@@ -165,3 +170,35 @@ The findings are given in the following table.
      - Bytes and packets saturate at their maximum, in the RTL and the
        reference model.
      - Bench run ``ecc`` with counters preloaded near their maximum.
+   * - R16
+     - A threshold written four cycles before a descriptor's update stage
+       was said to apply, but each partition loads its copy at the end of
+       the third cycle after the write and compares at RECCMP, so that
+       descriptor still uses the old value.
+     - minor
+     - The interface specification gives the RTL's rule: the new value
+       applies from the descriptor whose update stage is five cycles after
+       the write.
+     - Murphi pipeline model with the boundary at 4, 5 and 6; bench run
+       ``regs`` (one switch point, every descriptor after ``reg_ack`` uses
+       the new value).
+   * - R17
+     - A lookup hits in one subtable and reads an uncorrectable key word in
+       another fingerprint-matched subtable. The rewrite there makes a second
+       entry of the flow, and the flow that held the slot leaves without a
+       record.
+     - minor
+     - No change: the partitions decide alone, in time for their writes.
+       The interface specification states the outcome and how the counters
+       and crossing records follow it.
+     - Murphi message model with one uncorrectable read (``make
+       model-ecc``); bench run ``ecc``.
+   * - R18
+     - An abort during the MBIST drain was said to clear the FIFO and the
+       bitmaps, which the RTL does not do and need not, as no engine has
+       written. At 0.943 ns the drain lasts 17 cycles, shorter than any
+       start pulse the TAP can make, so the case arises only on a slow
+       core clock.
+     - minor
+     - The interface specification gives the outcome and the exact cycles.
+     - Bench run ``mbist``, with the core clock at 10 ns during the abort.

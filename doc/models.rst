@@ -225,7 +225,7 @@ exit 124.
 ===============================
 
 The counterexamples are given in the following table. Each has a bench case
-description in ``tests/cases``.
+description in ``tests/cases`` and the bench run that replays it.
 
 .. list-table::
    :header-rows: 1
@@ -237,28 +237,28 @@ description in ``tests/cases``.
      - Bench case
    * - insert at UPD four cycles after a threshold write uses the old value
      - pipeline, ``THRESHOLD_DELAY`` 4
-     - interface wording of the threshold timing to be corrected, RTL kept
-     - ``murphi_threshold_delay.txt``
+     - interface specification, section 4, corrected; RTL kept
+     - ``murphi_threshold_delay.txt``, run ``regs``
    * - flow held in two slots after an uncorrectable key word
      - messages with an uncorrectable read
      - outcome stated in the interface specification, section 3.7
-     - ``murphi_uncorrectable_duplicate.txt``
+     - ``murphi_uncorrectable_duplicate.txt``, run ``ecc``
    * - second packet of a new flow inserted twice
      - pipeline without the young entry, messages with ``HOLD_STATUS`` 0
      - rule holds in the RTL
-     - ``murphi_fp_young_entry.txt``
+     - ``murphi_fp_young_entry.txt``, run ``hazard``
    * - new flow seen four cycles later inserted twice
      - pipeline without the old entry
      - rule holds in the RTL
-     - ``murphi_fp_old_entry.txt``
+     - ``murphi_fp_old_entry.txt``, run ``hazard``
    * - hit reads a stale record and reports a collision
      - pipeline without the record forward
      - rule holds in the RTL
-     - ``murphi_record_entry.txt``
+     - ``murphi_record_entry.txt``, run ``hazard``
    * - threshold write lost in an idle partition
      - messages with ``WAKE_AHEAD`` 0
      - rule holds in the RTL
-     - ``murphi_idle_threshold.txt``
+     - ``murphi_idle_threshold.txt``, run ``regs``
    * - top waits for a record that never comes
      - messages with ``ANSWER_ALL`` 0
      - rule holds in the RTL
