@@ -14,7 +14,7 @@ bridge, the TAP and the MBIST sequencer. The partition `fct_subtable` holds
 one subtable with its nine SRAMs and is hardened once and placed four times
 (`u_sub0` to `u_sub3` in R0, MX, MY and R180).
 
-![Placed partition](runs/fct_subtable_place.png)
+![Placed top level with its four partitions](runs/fct_place_small.png)
 
 ## 1 Documents
 

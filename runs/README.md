@@ -58,3 +58,10 @@ table.
 
 Mutants 16 and 91 are unobservable at the ports, and 10, 24 and 99 are
 reasoned to be equivalent. None of these was proved, and 106 stays open.
+
+## Pictures
+
+`fct_subtable_place.png` and `fct_place.png` are written by `make
+part-image` and `make top-image` from the placed databases.
+`fct_place_small.png`, shown in the README, is `fct_place.png` scaled by
+`convert runs/fct_place.png -resize 800x runs/fct_place_small.png`.
