@@ -47,7 +47,8 @@ stamp = $(shell mkdir -p $(STAMP_DIR) && \
 
 .PHONY: help
 help:
-	@echo "part-synth part-floorplan part-gp part-place part-report part-timing part-image"
+	@echo "part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final"
+	@echo "part-report part-timing part-slack part-image part-final-image"
 	@echo "part-clean-synth part-clean-floorplan part-clean-place"
 
 # ============================================================================
@@ -64,11 +65,16 @@ PART_RTL    := $(addprefix rtl/, fct_pkg.sv fct_secded_enc.sv fct_secded_dec.sv 
                  fct_export_stage.sv fct_subtable.sv)
 PART_SDC    := constraints/fct_subtable_func.sdc
 
-.PHONY: part-synth part-floorplan part-gp part-place part-report part-timing part-image
+.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final
+.PHONY: part-report part-timing part-slack part-image part-final-image
 part-synth:     $(PART)/1_synth.odb
 part-floorplan: $(PART)/2_floorplan.odb
 part-gp:        $(PART)/3_3_place_gp.odb
 part-place:     $(PART)/3_place.odb
+part-cts:       $(PART)/4_cts.odb
+part-grt:       $(PART)/5_1_grt.odb
+part-route:     $(PART)/5_route.odb
+part-final:     $(PART)/6_final.gds
 
 # ---- synthesis
 $(PART)/1_synth.odb: $(call stamp,part_synth,$(PART_RTL) $(PART_SDC) $(PART_DIR)/config.mk)
@@ -100,6 +106,54 @@ $(PART)/3_place.odb: $(PART)/3_3_place_gp.odb
 	$(PART_ORFS) do-3_6_place_repair_timing
 	cp $(PART)/3_6_place_repair_timing.odb $@
 
+# ---- clock tree, then setup and hold repair against the built tree
+# The later stages read their settings from files that include config.mk, so
+# that a change there restarts the flow from the stage that uses it.
+PART_CTS_ORFS   = $(PART_ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_DIR)/cts.mk
+PART_ROUTE_ORFS = $(PART_ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_DIR)/route.mk
+
+$(PART)/4_cts.odb: $(PART)/3_place.odb $(call stamp,part_cts,$(PART_DIR)/cts.mk $(PART_DIR)/tree.tcl $(PART_DIR)/clock.tcl)
+	$(PART_CTS_ORFS) do-4_1_cts do-4_cts
+
+# ---- global route
+$(PART)/5_1_grt.odb: $(PART)/4_cts.odb $(call stamp,part_grt,$(PART_DIR)/route.mk)
+	$(PART_ROUTE_ORFS) do-5_1_grt
+
+# ---- detailed route, antenna repair, fill cells
+# The hook mends the hold misses that the repair left, on global routes.
+$(PART)/5_route.odb: $(PART)/5_1_grt.odb $(call stamp,part_route,$(PART_DIR)/hold.tcl)
+	$(PART_ROUTE_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$(PART_DIR)/hold.tcl do-5_2_route
+	$(PART_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---- final database and layout
+$(PART)/6_final.odb: $(PART)/5_route.odb
+	$(PART_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(PART)/6_final.gds: $(PART)/6_final.odb
+	$(PART_ROUTE_ORFS) do-gds
+
+# ---- abstract of the routed partition
+# LEF and one Liberty view a corner, each in a session of its own, from the
+# flow's final constraints without set_driving_cell.
+PART_ABSTRACT := $(PART_BUILD)/abstract_routed
+PART_VIEWS    := $(PART_ABSTRACT)/fct_subtable.lef \
+                 $(foreach corner,slow typical fast,$(PART_ABSTRACT)/fct_subtable_$(corner).lib)
+PART_VIEW_ORFS = $(PART_ROUTE_ORFS) RUN_SCRIPT=$(CURDIR)/$(PART_DIR)/abstract.tcl \
+                 FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT)
+
+.PHONY: part-abstract
+part-abstract: $(PART_VIEWS)
+
+$(PART_ABSTRACT)/fct_subtable.sdc: $(PART)/6_final.odb
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(PART)/6_final.sdc > $@
+
+$(PART_ABSTRACT)/fct_subtable_%.lib: $(PART)/6_final.odb $(PART_ABSTRACT)/fct_subtable.sdc $(call stamp,part_abstract,$(PART_DIR)/abstract.tcl)
+	$(PART_VIEW_ORFS) FCT_VIEW=$* RUN_LOG_NAME_STEM=view_$* run
+
+$(PART_ABSTRACT)/fct_subtable.lef: $(PART)/6_final.odb $(call stamp,part_abstract,$(PART_DIR)/abstract.tcl)
+	$(PART_VIEW_ORFS) FCT_VIEW=lef RUN_LOG_NAME_STEM=view_lef run
+
 # ---- reports
 # Cell counts of a stage: make part-report PART_STAGE=1_synth
 PART_STAGE ?= 3_place
@@ -112,11 +166,29 @@ part-timing: | $(PART)/3_place.odb
 	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/$(PART_DIR)/timing.tcl FCT_REPORT_STAGE=$(PART_STAGE) \
 	  RUN_LOG_NAME_STEM=timing_$(PART_STAGE) run
 
+# Setup and hold after the tree, one corner a session:
+# make part-slack PART_STAGE=4_cts PART_CORNER=slow PART_MODE=func
+# PART_MODE is func (as signed off) or flow (both test controls free).
+PART_MODE   ?= func
+PART_CORNER ?= slow
+part-slack: | $(PART)/4_cts.odb
+	$(PART_ROUTE_ORFS) RUN_SCRIPT=$(CURDIR)/$(PART_DIR)/slack.tcl FCT_REPORT_STAGE=$(PART_STAGE) \
+	  FCT_REPORT_MODE=$(PART_MODE) FCT_REPORT_CORNER=$(PART_CORNER) \
+	  RUN_LOG_NAME_STEM=slack_$(PART_STAGE)_$(PART_MODE)_$(PART_CORNER) run
+
 part-image: | $(PART)/3_place.odb
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen $(call openroad,$(PART_BUILD)) <<< 'read_db $(PART)/3_place.odb; \
 	  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
 	  runs/fct_subtable_place.png'
+
+# Picture of the finished partition, or of an earlier stage by PART_FINAL_STAGE
+PART_FINAL_STAGE ?= 6_final
+part-final-image: | $(PART)/$(PART_FINAL_STAGE).odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(call openroad,$(PART_BUILD)) <<< 'read_db $(PART)/$(PART_FINAL_STAGE).odb; \
+	  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	  runs/fct_subtable_final.png'
 
 # ---- restart from a stage
 part-clean-%:
