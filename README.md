@@ -66,7 +66,8 @@ views, so they are estimates.
 | Descriptors per 1,000 cycles | at least 500 | 500 | bench, both levels |
 | Mutants caught, all / control | at least 85% / 70% | top 90% / 85%, partition 100% / 100% | mutants (runs/README.md) |
 | Clocked-register share, idle / quarter / full | stand-in for R6 | 0.0617 / 0.1015 / 0.2007 | `make share` (runs/r6_share.md) |
-| Clock tree, routing, GDS, power, IR, scan, full sign-off | signed off | not yet run | |
+| Partition after routing, first pass | signed off | routed, setup -125.3 ps at SS, hold -21.2 ps at FF, slew 327.1 ps against 320 ps | partition routing (runs/fct_subtable_route.md) |
+| Top clock tree, routing, GDS, power, IR, full sign-off | signed off | not yet run to the end | |
 
 ## 5 Closed and open
 
@@ -74,8 +75,11 @@ The testbench passes every run at both levels, the partition and the top are
 placed at 0.943 ns within 5% of the period, `SLOTS` is set to 4 and the
 Murphi models pass. These items remain open:
 
-- The clock trees, routing, GDS, power and IR analysis and the full sign-off
-  runs of both levels have not been run, so no level is signed off.
+- No level is signed off. The partition went through a first pass of clock
+  tree and routing with setup and hold misses; five clock-gate enables fed
+  straight from input ports miss setup by 50 to 128 ps and need registering
+  in the RTL or new budgets. The top has not been routed, and neither level
+  has had a complete sign-off run.
 - The top's scan chains are not stitched, and no chain has been shifted in
   simulation. The partition's eight chains are stitched and were traced in
   the database only.

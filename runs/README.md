@@ -19,6 +19,9 @@ was left unchecked.
 | Top placement, run 2 | same | stopped in detailed placement | fct_place.md |
 | Top placement, runs 3 to 6 | same | functional WNS +22.3 ps, TNS 0, choice cycle +162.9 ps, 19,016 instances | fct_place.md |
 | Top early sign-off | `signoff run signoff/fct.toml --early build/fct/results/3_place.odb` | SIGNOFF PARTIAL, every early check passed after port entries were added | fct_place.md |
+| Partition clock tree and routing, first pass | `make part-cts part-grt part-route NUM_CORES=4` | routed with no DRC violation, 52.1%; extracted setup at SS -125.3 ps (518 endpoints), hold at FF -21.2 ps (65 endpoints) | fct_subtable_route.md |
+| Partition sign-off, function checks | `signoff run signoff/fct_subtable.toml --only lock,design,bench,coverage,mutants -j 2` | every check passed, coverage 100% of lines and 99% of branches | fct_subtable_route.md |
+| Partition sign-off, layout checks | `signoff run signoff/fct_subtable.toml --only ... -j 4` | slack (39 of 54 items) and slew (327.1 ps against 320 ps) fail; routing, drc, clocks, power and ir had not finished when the record was written | fct_subtable_route.md |
 | Bench, first run | `signoff run signoff/fct.toml --only lock,design,bench` | 12 of 16 items passed; hazard spacing 3, fifo, reset and ecc failed | this page |
 | Bench, both levels | `signoff run signoff/NAME.toml --only lock,design,bench -j 4` | every item passed, 16 at the top and 14 at the partition; `descriptors_per_kcycle` 500 | this page |
 | Mutants, top, before new tests | `signoff run signoff/fct.toml --only mutants -j 4` | 22 of 30 (73.3%), below the bar of 85% | this page |
