@@ -22,11 +22,13 @@ TOP_SDC      := constraints/fct_func.sdc
 ABSTRACT_VIEWS := $(ABSTRACT)/fct_subtable.lef \
                   $(foreach corner,slow typical fast,$(ABSTRACT)/fct_subtable_$(corner).lib)
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-report top-image
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-report top-slack top-image
 top-abstract:  $(ABSTRACT_VIEWS)
 top-synth:     $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place:     $(TOP)/3_place.odb
+top-cts:       $(TOP)/4_cts.odb
+top-grt:       $(TOP)/5_1_grt.odb
 
 # ---- partition abstract
 # Views of the placed partition, one openroad session each, run in the
@@ -78,9 +80,46 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb $(call stamp,top_repair,$(TOP_DIR)/s
 	$(TOP_ORFS) do-3_6_place_repair_timing
 	cp $(TOP)/3_6_place_repair_timing.odb $@
 
+# ---- partition views with an estimated tree
+# The placed partition's views time its registers at the clock pin. Until a
+# routed abstract exists, the tree stages read copies moved by the register
+# clock arrival of the partition's clock-tree stage (mean at each corner,
+# placement estimate), which the top's tree also balances against.
+TREE_ABSTRACT := $(TOP_BUILD)/abstract_tree
+TREE_LATENCY_slow := 419.2
+TREE_LATENCY_fast := 238.4
+TREE_VIEWS    := $(TREE_ABSTRACT)/fct_subtable.lef \
+                 $(foreach corner,slow fast,$(TREE_ABSTRACT)/fct_subtable_$(corner).lib)
+
+$(TREE_ABSTRACT)/fct_subtable.lef: $(ABSTRACT)/fct_subtable.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TREE_ABSTRACT)/fct_subtable_%.lib: $(ABSTRACT)/fct_subtable_%.lib $(TOP_DIR)/tree_view.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(TOP_DIR)/tree_view.py $< $@ $(TREE_LATENCY_$*)
+
+# ---- clock tree with scan stitching, then global route
+TOP_CTS_ORFS  = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/cts.mk \
+                FCT_ABSTRACT=$(CURDIR)/$(TREE_ABSTRACT)
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TREE_VIEWS) $(call stamp,top_cts,$(TOP_DIR)/cts.mk $(TOP_DIR)/tree.tcl $(TOP_DIR)/scan_chains.tcl $(TOP_DIR)/clock.tcl)
+	$(TOP_CTS_ORFS) do-4_1_cts do-4_cts
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,top_grt,$(TOP_DIR)/route.tcl)
+	$(TOP_CTS_ORFS) do-5_1_grt
+
 # ---- reports
 top-report: | $(TOP)/3_place.odb
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/report.tcl RUN_LOG_NAME_STEM=top_report run
+
+# Setup and hold after the tree in the functional mode, one corner a session:
+# make top-slack TOP_STAGE=4_cts TOP_CORNER=slow
+TOP_STAGE  ?= 4_cts
+TOP_CORNER ?= slow
+top-slack: | $(TOP)/4_cts.odb
+	$(TOP_CTS_ORFS) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/slack.tcl FCT_REPORT_STAGE=$(TOP_STAGE) \
+	  FCT_REPORT_CORNER=$(TOP_CORNER) RUN_LOG_NAME_STEM=slack_$(TOP_STAGE)_$(TOP_CORNER) run
 
 # At 1,600 pixels across (3.6 a micron) the viewer left the standard cells out.
 top-image: | $(TOP)/3_place.odb
