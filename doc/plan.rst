@@ -113,13 +113,13 @@ and macros).
 Level               Synthesized cells  Placed instances    Run
 ==================  =================  ==================  ===============================
 ``fct_subtable``    12,017             18,148              partition placement, run 2
-``fct``             10,977             19,016              top placement, run 6  
+``fct``             10,977             19,029              top placement, ports moved
 ==================  =================  ==================  ===============================
 
 Only ``SLOTS`` = 4 has been synthesized and simulated. The partition lies
-3,852 instances below its estimate. The top's count holds 12,255 standard
+3,852 instances below its estimate. The top's count holds 12,268 standard
 cells, 6,753 taps and end caps and 8 macros (four partitions and four FIFO
-macros), and its standard cells lie 2,745 below the estimate. The hold buffers on
+macros), and its standard cells lie 2,732 below the estimate. The hold buffers on
 the bank inputs come with the clock tree and are not in this count. Nothing
 is added to reach the estimate.
 

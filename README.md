@@ -56,12 +56,12 @@ views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition setup slack at 0.943 ns, placed | at least -47 ps | -3.3 ps (TNS -7.8 ps) | partition placement, run 2 (runs/fct_subtable_place.md) |
-| Top setup slack at 0.943 ns, placed | at least -47 ps | +22.3 ps (TNS 0) | top placement, run 6 (runs/fct_place.md) |
-| Choice cycle slack, placed | at least -47 ps | +162.9 ps | top placement, run 6 |
+| Top setup slack at 0.943 ns, placed | at least -47 ps | +19.1 ps (TNS 0), hold at FF +10.0 ps | top placement with the moved south ports (`make top-report`, runs/README.md) |
+| Choice cycle slack, placed | at least -47 ps | +163.2 ps | same |
 | Partition placed instances | about 22,000 (estimate) | 18,148 | partition placement, run 2 |
-| Top placed instances | about 15,000 (estimate) | 19,016, of which 12,255 standard cells | top placement, run 6 |
+| Top placed instances | about 15,000 (estimate) | 19,029, of which 12,268 standard cells | same |
 | Partition cells | at most 44,000 | 13,787 standard cells placed | partition placement, run 2 |
-| Top cells | at most 30,000 | 12,255 standard cells placed | top placement, run 6 |
+| Top cells | at most 30,000 | 12,268 standard cells placed | same |
 | Partition utilization | 54% after routing | 51.2% after placement | partition placement, run 2 |
 | Descriptors per 1,000 cycles | at least 500 | 500 | bench, both levels |
 | Mutants caught, all / control | at least 85% / 70% | top 90% / 85%, partition 100% / 100% | mutants (runs/README.md) |
@@ -90,6 +90,6 @@ Murphi models pass. These items remain open:
   reach the count, and mutants 10, 16, 24, 91 and 99 are reasoned, not
   proved, to be equivalent or unobservable at the ports.
 - The partition is 3,852 instances below its estimate with `SLOTS` at its
-  largest value, and the top's standard cells are 2,745 below theirs.
+  largest value, and the top's standard cells are 2,732 below theirs.
 
 The full list with reasons is in runs/README.md and doc/design_review.rst.

@@ -18,6 +18,8 @@ was left unchecked.
 | Top placement, run 1 | `make top-place TOP_CORES=6` | WNS -68.4 ps on four scan inputs; choice cycle read +1,441 ps from a bad view | fct_place.md |
 | Top placement, run 2 | same | stopped in detailed placement | fct_place.md |
 | Top placement, runs 3 to 6 | same | functional WNS +22.3 ps, TNS 0, choice cycle +162.9 ps, 19,016 instances | fct_place.md |
+| Top placement with the south ports moved | `make top-grt TOP_CORES=4` (routing record, run 7), then `make top-report` | functional WNS +19.1 ps, TNS 0, hold at FF +10.0 ps, choice cycle +163.2 ps, 19,029 instances | fct_route.md |
+| Top clock tree and global route, first pass | `make top-cts top-grt TOP_CORES=4` | 40 chains stitched; after the tree setup at SS -1.2 ps, hold at FF +7.9 ps; global route stops with 52 overflow | fct_route.md |
 | Top early sign-off | `signoff run signoff/fct.toml --early build/fct/results/3_place.odb` | SIGNOFF PARTIAL, every early check passed after port entries were added | fct_place.md |
 | Partition clock tree and routing, first pass | `make part-cts part-grt part-route NUM_CORES=4` | routed with no DRC violation, 52.1%; extracted setup at SS -125.3 ps (518 endpoints), hold at FF -21.2 ps (65 endpoints) | fct_subtable_route.md |
 | Partition sign-off, function checks | `signoff run signoff/fct_subtable.toml --only lock,design,bench,coverage,mutants -j 2` | every check passed, coverage 100% of lines and 99% of branches | fct_subtable_route.md |

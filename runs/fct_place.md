@@ -196,3 +196,12 @@ resets timed by `set_max_delay` alone.
   synchronizer has +32.7 ps in the functional mode, with 14 stages, and is
   the first functional path that the tree's skew will reach.
 * The FIFO macros are timed from one nominal view with a 10% derate.
+
+## 7 Later placement
+
+The clock tree work that followed moved the south ports onto M7 tracks clear
+of the supply straps (`flow/fct/pins.tcl`), which reran placement from global
+placement (runs/fct_route.md, run 7). `make top-report` on that `3_place.odb`
+gave functional WNS +19.1 ps and TNS 0 at SS, hold +10.0 ps at FF, the choice
+cycle +163.2 ps (`cmd_valid`) and 12,268 standard cells. The picture and the
+tables above are those of run 6.
