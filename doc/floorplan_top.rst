@@ -132,9 +132,12 @@ to the hold buffers that later repair legalizes there.
 
 The sides and layers of the top's ports are given in the following table.
 The south ports lie over ``u_sub1`` and are reached on M7, the only layer that
-the partition leaves free. They are spread evenly over a 100 um window, on
-every ninth M7 track, from which they run north to the register bridge, the
-test access port and the MBIST sequencer at the south-west end of the spine.
+the partition leaves free. They are spread over the free M7 tracks from 15.0
+to 112.9 um, each kept one routing cell clear of the M7 supply straps, from
+which they run north to the register bridge, the test access port and the
+MBIST sequencer at the south-west end of the spine. The logic that placement
+leaves at the foot of the west strip is moved to the foot of the spine, above
+the port window, before the scan chains are stitched.
 
 ===========================================  =====  ======  ========================
 Ports                                        Edge   Layer   Span (um)
@@ -213,12 +216,16 @@ M7      signals everywhere, the only signal layer over the partitions
 M8, M9  supply only
 ======  =================================================================
 
-The partition routes on M1 to M6 and its abstract blocks those layers over its
-whole outline. The south ports therefore cross ``u_sub1`` on M7, and no other
+The partition routes on M1 to M6. Its abstract blocks M1 to M5 over its whole
+outline, and the top puts an M6 routing obstruction over each copy, because
+the global router also closes the layer above an obstruction in a macro's
+view, which had left no M7 over the partitions. The south ports therefore cross ``u_sub1`` on M7, and no other
 top signal is expected over a partition. The top's signals are limited to
 M2 to M7 in the flow (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``).
 
 9 Placement status
 ==================
 
-This section is filled from the first placed run.
+The placed top is described in its placement and routing records under
+``runs/``. With the ports above, placement gave 82.8% of the core filled
+with partitions and macros and 13.8% of the spine with standard cells.
