@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Four-state reset check and scan shift simulation
+# Reset, scan shift and MBIST checks
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -48,3 +48,78 @@ scan-shift: scan-shift-netlist
 
 scan-shift-clean:
 	rm -rf $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_NETLIST)
+
+# ============================================================================
+# Own sign-off checks on the final netlists
+# ============================================================================
+# The gate-level runs read the final netlists that signoff wrote. Each target
+# writes its result lines to $(OWN_DIR)/TARGET.txt.
+OWN_DIR          ?= build/own
+OWN_PART_OUT     ?= build/signoff/fct_subtable
+OWN_TOP_OUT      ?= build/signoff/fct
+OWN_PART_NETLIST ?= $(OWN_PART_OUT)/layout/final.v
+OWN_TOP_NETLIST  ?= $(OWN_TOP_OUT)/layout/final.v
+GLS_DIR          ?= build/gls
+GLS_TIMEOUT      ?= 3600
+GLS_MODELS       := tb/models/fct_mem_monitor_pkg.sv tb/models/fakeram_256x128.sv \
+                    tb/models/fakeregfile_128x64.sv
+
+# Fault of mbist-tap-fault as MACRO:BIT:VALUE. Bit BIT of every word that
+# memory MACRO reads sticks at VALUE, and MACRO is the memory's fail bit in
+# the MBIST data register less 6 (12 is u_sub1 memory 3).
+MBIST_TAP_FAULT ?= 12:37:1
+
+SIGNOFF_OWN += own-scan-shift own-xcheck own-mbist-tap
+
+.PHONY: own-scan-shift own-xcheck own-mbist-tap mbist-tap-fault
+
+# ----------------------------------------------------------------------------
+# Scan shift through both levels
+# ----------------------------------------------------------------------------
+# The top's 40 chains are 32 through the four partition copies and 8 of its
+# own, on clk and mgmt_clk. A chain of L flops needs 3L cycles, to fill it
+# and then compare 2L bits, so 1850 cycles cover the 600 flops that
+# stitching allows.
+own-scan-shift:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/$@.txt
+	status=0; \
+	python3 tools/scan_shift/scan_shift.py $(OWN_PART_NETLIST) --work $(GLS_DIR)/scan_part \
+	  $(addprefix --macro-model ,$(GLS_MODELS)) --chains 8 --cycles 1000 --timeout $(GLS_TIMEOUT) \
+	  --key fct_subtable:own_scan_shift:chains --result $(OWN_DIR)/$@.txt || status=1; \
+	python3 tools/scan_shift/scan_shift.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
+	  --work $(GLS_DIR)/scan_top $(addprefix --macro-model ,$(GLS_MODELS)) --clock clk --clock mgmt_clk \
+	  --chains 40 --cycles 1850 --timeout $(GLS_TIMEOUT) \
+	  --key fct:own_scan_shift:chains --result $(OWN_DIR)/$@.txt || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state reset check of the top RTL
+# ----------------------------------------------------------------------------
+own-xcheck:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/$@.txt
+	python3 tools/xcheck/xcheck.py --work $(GLS_DIR)/xcheck --timeout $(XCHECK_TIMEOUT) \
+	  --key fct:own_xcheck:reset --result $(OWN_DIR)/$@.txt
+
+# ----------------------------------------------------------------------------
+# MBIST through the TAP on the top's final netlist
+# ----------------------------------------------------------------------------
+own-mbist-tap:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/$@.txt
+	python3 tools/gls/mbist_tap.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
+	  --work $(GLS_DIR)/mbist_tap $(addprefix --macro-model ,$(GLS_MODELS)) --timeout $(GLS_TIMEOUT) \
+	  --key fct:own_mbist_tap:run --result $(OWN_DIR)/$@.txt
+
+# The same run with one memory faulty must fail and name that memory. This
+# target passes when it does.
+mbist-tap-fault:
+	@mkdir -p $(GLS_DIR)/mbist_tap_fault
+	@rm -f $(GLS_DIR)/mbist_tap_fault/result.txt
+	! python3 tools/gls/mbist_tap.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
+	  --work $(GLS_DIR)/mbist_tap_fault $(addprefix --macro-model ,$(GLS_MODELS)) --timeout $(GLS_TIMEOUT) \
+	  --fault $(MBIST_TAP_FAULT) --result $(GLS_DIR)/mbist_tap_fault/result.txt \
+	  | tee $(GLS_DIR)/mbist_tap_fault/run.log
+	grep -q "^mbist-tap: fault in .* reported$$" $(GLS_DIR)/mbist_tap_fault/run.log
+	grep -q "^FAIL fct:own_mbist_tap:run " $(GLS_DIR)/mbist_tap_fault/result.txt

@@ -13,13 +13,15 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "tools", "scan_shift", "scan_shift.py")
 SMALL = os.path.join(ROOT, "tests", "cases", "scan_shift_two_chains.v")
+BLOCK_TOP = os.path.join(ROOT, "tests", "cases", "scan_shift_block_top.v")
+BLOCK = os.path.join(ROOT, "tests", "cases", "scan_shift_block.v")
 PLACED = os.path.join(ROOT, "build", "checks", "fct_subtable_place.v")
 MODELS = ["tb/models/fct_mem_monitor_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 
-def shift(netlist, work, chains, cycles):
+def shift(netlist, work, chains, cycles, *options):
     command = [sys.executable, SCRIPT, str(netlist), "--work", str(work),
-               "--chains", str(chains), "--cycles", str(cycles)]
+               "--chains", str(chains), "--cycles", str(cycles), *options]
     for model in MODELS:
         command += ["--macro-model", os.path.join(ROOT, model)]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
@@ -81,6 +83,60 @@ def test_missing_model_fails(tmp_path):
     netlist.write_text(open(SMALL).read().replace("BUFx2_ASAP7_75t_L", "BUFx99_ASAP7_75t_L"))
     code, output = shift(netlist, tmp_path / "run", 2, 40)
     assert code == 1 and "no model of BUFx99" in output, output
+
+
+def test_missing_netlist_writes_fail_line(tmp_path):
+    result = tmp_path / "own" / "result.txt"
+    code, output = shift(tmp_path / "none.v", tmp_path / "run", 2, 40, "--result", str(result))
+    assert code == 1, output
+    assert result.read_text().startswith("FAIL fct_subtable:own_scan_shift:chains not run: netlist"), output
+
+
+# ----------------------------------------------------------------------------
+# Block copies under a top
+# ----------------------------------------------------------------------------
+def shift_blocks(tmp_path, top, block, *clocks):
+    result = tmp_path / "result.txt"
+    options = ["--block", str(block), "--key", "fct:own_scan_shift:chains", "--result", str(result)]
+    for clock in clocks:
+        options += ["--clock", clock]
+    code, output = shift(top, tmp_path / "run", 3, 30, *options)
+    return code, output, result.read_text() if result.exists() else ""
+
+
+def test_block_copies_pass(tmp_path):
+    code, output, line = shift_blocks(tmp_path, BLOCK_TOP, BLOCK, "clk", "mgmt_clk")
+    assert code == 0, output
+    assert re.search(r"^\s+2\s+3\s+1\s+6\s+0$", output, re.M), output
+    assert line.startswith("PASS fct:own_scan_shift:chains 3 of 3 chains shifted, 0 of 14 bits wrong, "
+                           "7 of 7 scan flops chained"), line
+
+
+def test_second_clock_missing_fails(tmp_path):
+    code, output, line = shift_blocks(tmp_path, BLOCK_TOP, BLOCK)
+    assert code == 1, output
+    assert "chain 2: scan_out never known" in output, output
+    assert line.startswith("FAIL fct:own_scan_shift:chains 2 of 3 chains"), line
+
+
+def test_flop_off_the_chain_fails(tmp_path):
+    block = tmp_path / "block_spare.v"
+    block.write_text(open(BLOCK).read().replace(
+        "endmodule",
+        " SDFHx1_ASAP7_75t_L spare (.CLK(clk),\n    .D(data_in),\n    .QN(),\n    .SE(scan_en),\n"
+        "    .SI(1'b0));\nendmodule"))
+    code, output, line = shift_blocks(tmp_path, BLOCK_TOP, block, "clk", "mgmt_clk")
+    assert code == 1, output
+    assert "MISS 7 flops on the chains, 9 scan flops in the netlists" in output, output
+    assert line.startswith("FAIL "), line
+
+
+def test_block_not_instantiated_fails(tmp_path):
+    block = tmp_path / "other_block.v"
+    block.write_text(open(BLOCK).read().replace("module shift_block", "module other_block"))
+    code, output, line = shift_blocks(tmp_path, BLOCK_TOP, block, "clk", "mgmt_clk")
+    assert code == 1 and "no instance of the block other_block" in output, output
+    assert line.startswith("FAIL fct:own_scan_shift:chains not run"), line
 
 
 # ----------------------------------------------------------------------------

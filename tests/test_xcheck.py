@@ -29,10 +29,12 @@ def test_ack_without_reset_fails(tmp_path):
     copy = tmp_path / "fct_reg_bridge.sv"
     copy.write_text(mutant)
 
-    code, output = xcheck(tmp_path / "run", "--replace", f"{BRIDGE}={copy}")
+    result = tmp_path / "result.txt"
+    code, output = xcheck(tmp_path / "run", "--replace", f"{BRIDGE}={copy}", "--result", str(result))
     assert code == 1, output
     assert re.search(r"^XCHECK MISS [\d.]+ ns reg_ack ", output, re.M), output
     assert "xcheck: FAIL" in output, output
+    assert result.read_text().startswith("FAIL fct:own_xcheck:reset "), output
 
 
 def test_undriven_output_fails(tmp_path):
@@ -66,5 +68,14 @@ def test_build_failure_fails(tmp_path):
 
 
 def test_missing_source_fails(tmp_path):
-    code, output = xcheck(tmp_path / "run", "--replace", f"{BRIDGE}={tmp_path / 'none.sv'}")
+    result = tmp_path / "own" / "result.txt"
+    code, output = xcheck(tmp_path / "run", "--replace", f"{BRIDGE}={tmp_path / 'none.sv'}", "--result", str(result))
     assert code == 1 and "cannot read" in output, output
+    assert result.read_text().startswith("FAIL fct:own_xcheck:reset not run: design: cannot read"), output
+
+
+def test_clean_design_passes(tmp_path):
+    result = tmp_path / "result.txt"
+    code, output = xcheck(tmp_path / "run", "--result", str(result))
+    assert code == 0, output
+    assert result.read_text().startswith("PASS fct:own_xcheck:reset 0 misses over "), output

@@ -21,6 +21,7 @@ CELL_SUFFIX = re.compile(r"\b(\w+)_ASAP7_75t_(R|L|SL)\b")
 # value. Clock gates and buffers keep zero delay.
 STATE_DELAY_NS = 1
 STATE_CELLS = re.compile(r"^(DFF|SDF|DHL|DLL)")
+SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s+\S+\s*\(", re.M)
 
 
 class Miss(Exception):
@@ -30,7 +31,7 @@ class Miss(Exception):
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-def read_netlist(path):
+def read_netlist(path, scan_ports=True):
     try:
         text = open(path).read()
     except OSError as error:
@@ -47,12 +48,18 @@ def read_netlist(path):
             size = high - low + 1
         for name in names.split(","):
             ports[name.strip()] = (direction, size)
-    for name in ("clk", "scan_en", "scan_in", "scan_out"):
+    needed = ("clk", "scan_en", "scan_in", "scan_out") if scan_ports else ()
+    for name in needed:
         if name not in ports:
-            raise Miss(f"netlist: port {name} missing")
+            raise Miss(f"netlist: port {name} missing in {path}")
     cells = sorted(set(CELL_SUFFIX.findall(text)))
     macros = sorted(set(re.findall(r"^\s*(fake\w+)\s+\S", text, re.M)))
-    return modules[0], text, ports, cells, macros
+    flops = len(SCAN_FLOP.findall(text))
+    return modules[0], text, ports, cells, macros, flops
+
+
+def count_instances(text, module):
+    return len(re.findall(rf"^\s*{module}\s+\S+\s*\(", text, re.M))
 
 
 # ----------------------------------------------------------------------------
@@ -60,7 +67,9 @@ def read_netlist(path):
 # ----------------------------------------------------------------------------
 # Every cell of the netlist is renamed to NAME_VT_sim and mapped onto the
 # kit's RVT model, which is the only flavour the platform ships as Verilog.
-# The timing flavour does not change the function.
+# The timing flavour does not change the function. The platform's dff.v
+# redefines the plain flops for Verilator, so the first definition in file
+# order, the kit's own, is taken.
 def read_cell_models(cell_dir):
     models = {}
     for name in sorted(os.listdir(cell_dir)):
@@ -69,6 +78,8 @@ def read_cell_models(cell_dir):
         text = open(os.path.join(cell_dir, name)).read()
         for match in re.finditer(r"^module\s+(\w+)\s*\(([^)]*)\);(.*?)^endmodule", text, re.M | re.S):
             module, body = match.group(1), match.group(3)
+            if module in models:
+                continue
             directions = {}
             for direction, names in re.findall(r"^\s*(input|output)\s+([^;]+);", body, re.M):
                 for port in names.split(","):
@@ -111,7 +122,7 @@ def write_wrappers(cells, models, path):
 # ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
-def write_bench(module, ports, cycles, seed, path):
+def write_bench(module, ports, clocks, cycles, seed, path):
     chains = ports["scan_in"][1]
     random.seed(seed)
     pattern = [random.getrandbits(chains) for _ in range(cycles)]
@@ -130,18 +141,18 @@ def write_bench(module, ports, cycles, seed, path):
     for index, value in enumerate(pattern):
         lines.append(f"    pattern[{index}] = {chains}'h{value:x};")
     for name, (direction, size) in sorted(ports.items()):
-        if direction == "input" and name not in ("clk", "scan_en", "scan_in"):
+        if direction == "input" and name not in ("scan_en", "scan_in", *clocks):
             lines.append(f"    {name} = {1 if name.endswith('rst_n') else 0};")
     lines += [
         "    scan_en = 1;",
-        "    clk = 0;",
+        *(f"    {clock} = 0;" for clock in clocks),
         "    scan_in = pattern[0];",
         "    #5;",
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         "      scan_in = pattern[cycle];",
         "      #4 $display(\"SHIFT %0d %b %b\", cycle, scan_in, scan_out);",
-        "      #1 clk = 1;",
-        "      #5 clk = 0;",
+        "      #1 " + " ".join(f"{clock} = 1;" for clock in clocks),
+        "      #5 " + " ".join(f"{clock} = 0;" for clock in clocks),
         "    end",
         "    $display(\"SHIFT DONE\");",
         "    $finish;",
@@ -208,29 +219,61 @@ def run(command, log, timeout):
         raise Miss(f"{command[0]}: exit {result.returncode}, see {log}: " + " | ".join(tail))
 
 
+def record(path, verdict, key, figure):
+    line = f"{verdict} {key} {figure}"
+    print(line)
+    if path:
+        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+        with open(path, "a") as result:
+            result.write(line + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="shift patterns through every scan chain of a netlist")
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", help="netlist of the level whose scan ports are driven")
+    parser.add_argument("--block", action="append", default=[], help="netlist of a block that the level instantiates")
     parser.add_argument("--work", required=True, help="build folder of this run")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--macro-model", action="append", default=[], help="Verilog model of a macro")
+    parser.add_argument("--clock", action="append", default=[], help="clock port pulsed on every shift (default clk)")
     parser.add_argument("--chains", type=int, default=8, help="expected number of chains")
     parser.add_argument("--cycles", type=int, default=1800, help="shift cycles, at least 3x the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--key", default="fct_subtable:own_scan_shift:chains", help="key of the result line")
+    parser.add_argument("--result", help="file that the result line is appended to")
     args = parser.parse_args()
+    clocks = args.clock or ["clk"]
 
     start = time.time()
     try:
         os.makedirs(args.work, exist_ok=True)
-        module, text, ports, cells, macros = read_netlist(args.netlist)
+        module, text, ports, cells, macros, flops = read_netlist(args.netlist)
         if ports["scan_in"][1] != args.chains or ports["scan_out"][1] != args.chains:
             raise Miss(f"netlist: scan ports of {ports['scan_in'][1]} and {ports['scan_out'][1]} bits, "
                        f"expected {args.chains}")
+        for clock in clocks:
+            if ports.get(clock, ("", 0))[0] != "input":
+                raise Miss(f"netlist: clock {clock} is not an input of {module}")
 
-        # ---- run-time netlist with renamed cells
-        netlist = os.path.join(args.work, "netlist_sim.v")
-        open(netlist, "w").write("`timescale 1ns/10ps\n" + CELL_SUFFIX.sub(r"\1_ASAP7_75t_\2_sim", text))
+        # ---- run-time netlists with renamed cells
+        netlists = []
+        cell_set = set(cells)
+        macro_set = set(macros)
+        for index, path in enumerate([args.netlist, *args.block]):
+            if index:
+                block, block_text, _, block_cells, block_macros, block_flops = read_netlist(path, False)
+                copies = count_instances(text, block)
+                if not copies:
+                    raise Miss(f"netlist: {module} has no instance of the block {block}")
+                flops += copies * block_flops
+                cell_set.update(block_cells)
+                macro_set.update(block_macros)
+            else:
+                block_text = text
+            netlist = os.path.join(args.work, f"netlist_sim_{index}.v" if index else "netlist_sim.v")
+            open(netlist, "w").write("`timescale 1ns/10ps\n" + CELL_SUFFIX.sub(r"\1_ASAP7_75t_\2_sim", block_text))
+            netlists.append(netlist)
 
         # ---- wrappers, bench
         cell_dir = os.path.join(args.flow_home, CELL_DIR)
@@ -238,34 +281,48 @@ def main():
         if not models:
             raise Miss(f"cells: no models in {cell_dir}")
         wrappers = os.path.join(args.work, "cells_sim.v")
-        cell_files = write_wrappers(cells, models, wrappers)
+        cell_files = write_wrappers(sorted(cell_set), models, wrappers)
         known_macros = {os.path.splitext(os.path.basename(path))[0] for path in args.macro_model}
-        for macro in macros:
+        for macro in sorted(macro_set):
             if macro not in known_macros:
                 raise Miss(f"macros: no model given for {macro}")
         bench = os.path.join(args.work, "scan_shift_tb.v")
-        chains = write_bench(module, ports, args.cycles, args.seed, bench)
+        chains = write_bench(module, ports, clocks, args.cycles, args.seed, bench)
 
         # ---- build and simulate
         image = os.path.join(args.work, "scan_shift.vvp")
         run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", *args.macro_model,
-             *cell_files, wrappers, netlist, bench], os.path.join(args.work, "build.log"), args.timeout)
+             *cell_files, wrappers, *netlists, bench], os.path.join(args.work, "build.log"), args.timeout)
         simulation_log = os.path.join(args.work, "simulation.log")
         run(["vvp", "-n", image], simulation_log, args.timeout)
         results, misses = analyse(open(simulation_log).read().splitlines(), chains, args.cycles)
     except Miss as miss:
         print(f"scan-shift: FAIL {miss}")
+        record(args.result, "FAIL", args.key, f"not run: {miss}")
         return 1
 
     print(f"{'chain':>5}  {'flops':>5}  {'inversion':>9}  {'bits':>5}  {'wrong':>5}")
     for chain, length, parity, wrong in results:
         print(f"{chain:>5}  {length:>5}  {parity:>9}  {2 * length:>5}  {wrong:>5}")
+
+    # Every scan flop of the netlists must sit on a chain, so a flop that
+    # stitching skipped shows as a difference of the sums.
+    chained = sum(result[1] for result in results)
+    if chained != flops:
+        misses.append(f"{chained} flops on the chains, {flops} scan flops in the netlists")
     for miss in misses:
         print(f"scan-shift: MISS {miss}")
     seconds = time.time() - start
     verdict = "FAIL" if misses else "PASS"
-    print(f"scan-shift: {verdict} {len(results)} chains, {sum(r[1] for r in results)} flops, "
+    bits = sum(2 * result[1] for result in results)
+    wrong = sum(result[3] for result in results)
+    longest = max((result[1] for result in results), default=0)
+    print(f"scan-shift: {verdict} {len(results)} chains, {chained} flops, "
           f"{args.cycles} cycles, {seconds:.0f} s")
+    record(args.result, verdict,
+           args.key, f"{len(results)} of {chains} chains shifted, {wrong} of {bits} bits wrong, "
+           f"{chained} of {flops} scan flops chained, longest {longest}, {len(misses)} misses "
+           f"(every chain, 0 wrong bits, every scan flop)")
     return 1 if misses else 0
 
 

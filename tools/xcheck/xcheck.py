@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--extra", action="append", default=[], help="further source file")
     parser.add_argument("--dut", default="fct", help="module the bench instantiates")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--key", default="fct:own_xcheck:reset", help="key of the result line")
+    parser.add_argument("--result", help="file that the result line is appended to")
     args = parser.parse_args()
 
     start = time.time()
@@ -91,6 +93,7 @@ def main():
         lines = open(log).read().splitlines()
     except Miss as miss:
         print(f"xcheck: FAIL {miss}")
+        record(args.result, "FAIL", args.key, f"not run: {miss}")
         return 1
 
     for line in lines:
@@ -101,12 +104,27 @@ def main():
     seconds = time.time() - start
     if not ends:
         print(f"xcheck: FAIL the bench did not reach its end, see {log}")
+        record(args.result, "FAIL", args.key, f"not run: the bench did not reach its end, see {log}")
         return 1
-    if misses or "misses=0" not in ends[-1].split():
-        print(f"xcheck: FAIL {ends[-1].split('misses=')[-1]} misses, {casts} enum casts, {seconds:.0f} s")
+    counts = dict(field.split("=", 1) for field in ends[-1].split()[2:] if "=" in field)
+    figure = (f"{len(misses)} misses over {counts.get('samples', '?')} samples of the outputs after reset, "
+              f"bench count {counts.get('misses', '?')} (0)")
+    if misses or counts.get("misses") != "0":
+        print(f"xcheck: FAIL {counts.get('misses', '?')} misses, {casts} enum casts, {seconds:.0f} s")
+        record(args.result, "FAIL", args.key, figure)
         return 1
     print(f"xcheck: PASS {casts} enum casts, {seconds:.0f} s")
+    record(args.result, "PASS", args.key, figure)
     return 0
+
+
+def record(path, verdict, key, figure):
+    line = f"{verdict} {key} {figure}"
+    print(line)
+    if path:
+        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+        with open(path, "a") as result:
+            result.write(line + "\n")
 
 
 if __name__ == "__main__":
