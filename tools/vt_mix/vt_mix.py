@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+# ============================================================================
+# vt_mix.py
+# Threshold-voltage share of the standard cells
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+
+
+class Miss(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# Instances are the standard cells of the final netlist: logic, flops,
+# buffers and the clock tree. Taps, fill and decap are left out, and macros
+# and blocks are counted apart.
+def count(path, macros, block):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Miss(f"netlist missing ({path}: {error.strerror})")
+    modules = re.findall(r"^module\s+(\w+)", text, re.M)
+    if len(modules) != 1:
+        raise Miss(f"{len(modules)} modules in {path}, expected one")
+    flavours = {name: 0 for name in FLAVOURS.values()}
+    others, copies, physical = {}, [], 0
+    for cell, instance in INSTANCE.findall(text):
+        if cell in KEYWORDS:
+            continue
+        match = CELL.match(cell)
+        if PHYSICAL.match(cell):
+            physical += 1
+        elif match:
+            flavours[FLAVOURS[match.group(1)]] += 1
+        elif cell == block:
+            copies.append(instance.lstrip("\\"))
+        elif any(re.fullmatch(pattern, cell) for pattern in macros):
+            others[cell] = others.get(cell, 0) + 1
+        else:
+            raise Miss(f"cell {cell} of {instance} in {path} is neither a kit cell nor a listed macro")
+    if not sum(flavours.values()):
+        raise Miss(f"no standard cell in {path}")
+    return {"flavours": flavours, "macros": others, "copies": copies, "physical": physical}
+
+
+def share(flavours):
+    total = sum(flavours.values())
+    return 100.0 * flavours["SLVT"] / total, total
+
+
+def figure(flavours, bound):
+    percent, total = share(flavours)
+    mix = ", ".join(f"{name} {number}" for name, number in flavours.items() if number)
+    return percent, f"{percent:.2f}% SLVT of {total} instances (at most {bound:g}%), {mix}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="SLVT share of each level and of the whole hierarchy")
+    parser.add_argument("--block-name", default="fct_subtable")
+    parser.add_argument("--block-netlist", required=True)
+    parser.add_argument("--name", default="fct")
+    parser.add_argument("--netlist", default="", help="top netlist")
+    parser.add_argument("--copies", type=int, default=4, help="instances of the block in the top")
+    parser.add_argument("--macro", action="append", default=["fake\\w+"], help="pattern of macro cells")
+    parser.add_argument("--max", type=float, default=28.0, help="SLVT bound in percent")
+    parser.add_argument("--report", default="")
+    args = parser.parse_args()
+
+    lines = []
+    block = None
+    try:
+        block = count(args.block_netlist, args.macro, args.block_name)
+        percent, text = figure(block["flavours"], args.max)
+        lines.append(f"{'PASS' if percent <= args.max else 'FAIL'} {args.block_name}:own_vt_mix:level {text}")
+    except Miss as miss:
+        lines.append(f"FAIL {args.block_name}:own_vt_mix:level cannot run: {miss}")
+
+    try:
+        top = count(args.netlist, args.macro, args.block_name)
+        percent, text = figure(top["flavours"], args.max)
+        lines.append(f"{'PASS' if percent <= args.max else 'FAIL'} {args.name}:own_vt_mix:level {text}")
+        if len(top["copies"]) != args.copies:
+            raise Miss(f"{len(top['copies'])} instances of {args.block_name} in the top, expected {args.copies}")
+        if block is None:
+            raise Miss(f"{args.block_name} not counted")
+        whole = {name: top["flavours"][name] + len(top["copies"]) * block["flavours"][name]
+                 for name in top["flavours"]}
+        percent, text = figure(whole, args.max)
+        lines.append(f"{'PASS' if percent <= args.max else 'FAIL'} {args.name}:own_vt_mix:hierarchy {text}, "
+                     f"top and {len(top['copies'])} copies of {args.block_name}")
+    except Miss as miss:
+        if not any(line.split()[1] == f"{args.name}:own_vt_mix:level" for line in lines):
+            lines.append(f"FAIL {args.name}:own_vt_mix:level cannot run: {miss}")
+        lines.append(f"FAIL {args.name}:own_vt_mix:hierarchy cannot run: {miss}")
+
+    for line in lines:
+        print(line)
+    if args.report:
+        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+        with open(args.report, "w") as handle:
+            handle.write("".join(line + "\n" for line in lines))
+    return 1 if any(line.startswith("FAIL") for line in lines) else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
