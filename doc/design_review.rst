@@ -95,10 +95,10 @@ The findings are given in the following table.
        in-flight tables, configuration copies and March engines are gated by
        their write or run enables.
      - Clocked-register share from the bench's ``idle``, ``quarter`` and
-       ``full`` runs (``make share``: 0.0617, 0.1015 and 0.2007). The idle
-       share is 31% of the full share in register bits, above the budget if
-       power followed bits, so the 712 ungated register bits of the top
-       are still open. Power ratios on the routed netlists (planned).
+       ``full`` runs (``make share``: 0.0029, 0.0541 and 0.1837). The 33
+       register bits left on the ungated core clock give an idle share of
+       1.6% of the full share in register bits, and the quarter share is
+       29% of it. Power ratios on the routed netlists (planned).
    * - R7
      - The macros' Liberty charges clock power on every edge whatever the
        enable, so the storm load is several times the requirement's charge.

@@ -313,9 +313,23 @@ enable on ``scan_en``.
   while ``scan_en`` is high. The wake register and the root gate are clocked
   by the ungated clock.
 * Every pipeline stage register group has a gate enabled by its valid bit.
+* A partition's pin registers and configuration copies are gated from
+  registers, because an enable taken from a pin reaches the gate too late.
+  The ``lk_`` registers open on the wake register except in FPRD, and the
+  ``cmd_`` registers of every partition open on the CHOOSE valid. The
+  configuration copies open on the wake register and load only while
+  ``cfg_we`` is high.
 * The bucket bitmap and the in-flight tables are gated by their write
-  enables, the configuration copies by ``cfg_we``, and the March engines by
-  ``bist_run``.
+  enables, and the March engines by ``bist_run``. The young fingerprint entry
+  is written at the end of RECRD from the registered insert command, and
+  FPCMP takes an insert in RECRD from the CHOOSE registers.
+* In the top, each event counter is gated by its increment, the register
+  file by the register write, read or strobe, the bridge's core side by its
+  access, the MBIST sequencer by its run, and the FIFO's pointers, counts
+  and drop backlog by their registered flags. The ungated clock keeps the
+  synchronizers and the handshake flags behind them, the partitions' wake
+  and reset registers, the broadcast phase, and the ingress and FIFO
+  registers loaded from ``desc_valid``, the record write or ``exp_tready``.
 * Each macro's clock pin has its own gate, open only in that bank's access
   cycle, because the macro's Liberty charges clock power on every edge
   whatever its enable.
