@@ -105,18 +105,21 @@ command stage), the configuration strobes of ``fct_regs`` and
 ``fct_ingress``, ``fct_choose`` and ``fct_merge`` at the top. For each of two
 partitions it holds the registers of ``fct_subtable``, ``fct_fp_stage``,
 ``fct_bucket_bitmap``, ``fct_record_stage`` and ``fct_export_stage``, the
-root clock gate, and the fingerprint, key and count banks with their output
-registers. A register that no later stage reads is left undefined. Rumur
-stops with an error when the modeled RTL reads an undefined value, so a
-stale read cannot pass unseen.
+root clock gate, the gates of the pin registers and the threshold copy, and
+the fingerprint, key and count banks with their output registers. A
+register that no later stage reads is left undefined. Rumur stops with an
+error when the modeled RTL reads an undefined value, so a stale read cannot
+pass unseen.
 
-The in-flight tables are those of the RTL. The fingerprint stage has a young
-entry, written when the insert command is registered (end of cycle 6) and
-used at FPCMP in the writer's cycles 7 and 8, and an old entry used in the
-writer's cycle 9. The record stage registers the forward decision at RECQ
-(cycle 8) against the write in UPD, and the reader takes the written words
-from the entry in the writer's cycle 11. These are the retention rules of
-review finding R1.
+The in-flight tables are those of the RTL. Every partition loads the command
+pins at the end of its CHOOSE cycle (cycle 6), and only the registered
+command valid lets them on. In the writer's cycle 7 (RECRD), FPCMP takes the
+insert's word from the CHOOSE registers, and the young entry is written from
+them at the end of that cycle. FPCMP uses the young entry in the writer's
+cycle 8 and the old entry in its cycle 9. The record stage registers the
+forward decision at RECQ (cycle 8) against the write in UPD, and the reader
+takes the written words from the entry in the writer's cycle 11. These are
+the retention rules of review finding R1.
 
 In every cycle the descriptor port offers a descriptor of any flow or none,
 so the spacings 1 (dropped), 2, 3 (skidded) and every longer one are
@@ -187,21 +190,27 @@ old value and every later one the new.
 5 Results
 =========
 
-The results of the last run of ``make model`` are given in the following
-table. All three runs passed.
+The results of the last runs are given in the following table. All three
+runs passed. The message models come from the last run of ``make model``.
+The pipeline model comes from a later run of ``make model-pipeline``, made
+after the young entry moved to the end of RECRD. The message model has no
+command gate and no cycle timing, so it was not run again.
 
 =================  ==========  ===========  ========
 Model              States      Rules fired  Run time
 =================  ==========  ===========  ========
 fct_messages       6,408,778   23,216,482   293 s
-fct_pipeline       3,267,676   6,209,890    121 s
+fct_pipeline       3,267,676   6,209,890    131 s
 fct_messages_ecc   2,479,266   7,220,862    101 s
 =================  ==========  ===========  ========
 
-The whole ``make model`` took 14 min 36 s, of which about six minutes went
-to generating and compiling the C. The same message model ran in 238 s in an
-earlier run of the same command, so the machine's load moves its time by
-about a fifth.
+The pipeline model explores as many states as before the move, because the
+young entry held in RECRD only a copy of the CHOOSE registers, which are
+still live in that cycle. Its ``make model-pipeline`` took 3 min 36 s in
+all. The run of ``make model`` took 14 min 36 s, of which about six minutes
+went to generating and compiling the C. The same message model ran in 238 s
+in an earlier run of the same command, so the machine's load moves its time
+by about a fifth.
 
 6 Failure check
 ===============
@@ -219,7 +228,16 @@ was checked as follows, and make stopped with an error.
            Assertion failed: build/model/broken/fct_messages.m:656.5-77: update lost or applied twice
 
 A pipeline run cut short by ``MODEL_TIMEOUT=5`` failed the same way with
-exit 124.
+exit 124. A copy of the pipeline model in which FPCMP does not take an
+insert in RECRD failed as follows, on packets of one new flow taken two
+cycles apart.
+
+.. code-block:: text
+
+   make model-pipeline MODEL_BUILD=build/model_probe/no_recrd_forward \
+        MODEL_PIPELINE_SRC=build/model_probe/fct_pipeline_no_recrd_forward.m
+   fct_pipeline: FAIL (exit 1, log build/model_probe/no_recrd_forward/fct_pipeline.log)
+           Assertion failed: build/model_probe/fct_pipeline_no_recrd_forward.m:357.7-58: update lost or applied twice
 
 7 Counterexamples and decisions
 ===============================

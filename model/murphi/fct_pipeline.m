@@ -390,7 +390,6 @@ procedure PartitionEdge(s: Sub; o: Partition; var p: Partition;
 var
   root           : boolean;
   insert_command : boolean;
-  insert_request : boolean;
   young_hit      : boolean;
   old_hit        : boolean;
   word           : FpWord;
@@ -429,27 +428,25 @@ begin
   endif;
 
   insert_command := o.command_valid & o.command_insert;
-  insert_request := cmd_valid & cmd_insert;
   write := o.update_valid & (o.update_hit | o.update_fresh);
 
-  -- pin registers
+  -- pin registers, each group behind its own gate
   p.lookup_valid := lk_valid;
   p.command_valid := cmd_valid;
-  if lk_valid then
-    p.lookup_key := lk_key;
+  if o.wake & !o.lookup_valid then
+    if lk_valid then
+      p.lookup_key := lk_key;
+    else
+      undefine p.lookup_key;
+    endif;
   elsif !o.lookup_valid then
     undefine p.lookup_key;
   endif;
-  if cmd_valid then
+  if o.choose_valid then
     p.command_insert := cmd_insert;
     p.command_key := cmd_key;
-  else
-    undefine p.command_insert;
-    if !o.command_valid then
-      undefine p.command_key;
-    endif;
   endif;
-  if cfg_we then
+  if o.wake & cfg_we then
     p.threshold := cfg_thresh;
   endif;
 
@@ -486,21 +483,38 @@ begin
     p.fpcmp_key := o.lookup_key;
   endif;
 
+  -- RECRD: the word an insert will write, from the CHOOSE registers
+  if insert_command then
+    new_word := o.choose_word;
+    new_word.valid[o.target_slot] := true;
+    new_word.tag[o.target_slot] := fingerprint[o.choose_key];
+    if o.bucket_full then
+      new_word.pointer := (o.choose_word.pointer + 1) % SLOTS;
+    endif;
+  endif;
+
   -- FPCMP: forward, compare, status
   p.st_hit := false;
   p.st_load := 0;
   if o.fpcmp_valid then
     fp_bucket := bucketOf[s][o.fpcmp_key];
     young_hit := false;
-    if insert_command | o.recq_insert then
-      young_hit := o.young_bucket = fp_bucket;
+    if insert_command then
+      young_hit := bucketOf[s][o.choose_key] = fp_bucket;
+    endif;
+    if o.recq_insert then
+      young_hit := young_hit | (o.young_bucket = fp_bucket);
     endif;
     old_hit := false;
     if o.reccmp_insert then
       old_hit := o.old_bucket = fp_bucket;
     endif;
     if young_hit then
-      word := o.young_word;
+      if insert_command then
+        word := new_word;
+      else
+        word := o.young_word;
+      endif;
     elsif old_hit then
       word := o.old_word;
     elsif o.fpcmp_written then
@@ -540,17 +554,7 @@ begin
     p.bucket_full := full;
   endif;
 
-  -- CHOOSE: the word an insert will write
-  if insert_request then
-    new_word := o.choose_word;
-    new_word.valid[o.target_slot] := true;
-    new_word.tag[o.target_slot] := fingerprint[o.choose_key];
-    if o.bucket_full then
-      new_word.pointer := (o.choose_word.pointer + 1) % SLOTS;
-    endif;
-  endif;
-
-  -- in-flight inserts
+  -- in-flight inserts, the young entry at the end of RECRD
   if o.recq_insert then
     p.old_word := o.young_word;
     p.old_bucket := o.young_bucket;
@@ -558,10 +562,10 @@ begin
     undefine p.old_word;
     undefine p.old_bucket;
   endif;
-  if insert_request then
+  if insert_command then
     p.young_word := new_word;
     p.young_bucket := bucketOf[s][o.choose_key];
-  elsif !insert_command then
+  else
     undefine p.young_word;
     undefine p.young_bucket;
   endif;
@@ -709,6 +713,12 @@ begin
   endif;
 
   -- values that no later stage reads
+  if !p.command_valid then
+    undefine p.command_insert;
+  endif;
+  if !p.command_valid & !p.recq_valid then
+    undefine p.command_key;
+  endif;
   if !p.update_valid & !p.reccmp_valid then
     undefine p.update_key;
   endif;
