@@ -7,7 +7,7 @@ CI_DIR           := build/ci
 CI_JOBS          ?= 4
 CI_FLOW_CORES    ?= 6
 CI_SIGNOFF_CORES ?= 4
-CI_BENCH_GROUPS  ?= lock,design,bench,mutants
+CI_BENCH_GROUPS  ?= lock,design,bench,coverage,mutants
 CI_PART_ODB       = $(PART)/3_3_place_gp.odb
 CI_TOP_NETLIST    = $(TOP)/1_2_yosys.v
 
@@ -90,7 +90,7 @@ ci-pytest:
 
 # ---- function: lock, design and bench of both levels
 ci-bench_fct:
-	$(call ci_step,bench_fct,$(call ci_signoff,signoff/fct.toml,build/signoff/ci_bench_fct,--only $(CI_BENCH_GROUPS),$(CI_BENCH_GROUPS)))
+	$(call ci_step,bench_fct,$(call ci_signoff,signoff/fct.toml,build/signoff/ci_bench_fct,--only $(CI_BENCH_GROUPS) -D views=abstract,$(CI_BENCH_GROUPS)))
 
 ci-bench_sub:
 	$(call ci_step,bench_sub,$(call ci_signoff,signoff/fct_subtable.toml,build/signoff/ci_bench_sub,--only $(CI_BENCH_GROUPS),$(CI_BENCH_GROUPS)))
@@ -114,11 +114,11 @@ ci-early_sub: ci-part_gp ci-bench_fct ci-bench_sub
 # and lists the database items as not checked.
 ci-top_synth: ci-part_gp
 	$(call ci_step,top_synth,$(call ci_needs,part_gp); \
-	  $(MAKE) --no-print-directory -j1 top-synth NUM_CORES=$(CI_FLOW_CORES) TOP_CORES=$(CI_FLOW_CORES))
+	  $(MAKE) --no-print-directory -j1 top-synth NUM_CORES=$(CI_FLOW_CORES) TOP_CORES=$(CI_FLOW_CORES) TOP_VIEWS=placed)
 
 ci-early_top: ci-top_synth ci-bench_fct ci-bench_sub
 	$(call ci_step,early_top,$(call ci_needs,top_synth); \
-	  $(call ci_signoff,signoff/fct.toml,build/signoff/ci_early_top,--early $(CI_TOP_NETLIST),))
+	  $(call ci_signoff,signoff/fct.toml,build/signoff/ci_early_top,--early $(CI_TOP_NETLIST) -D views=abstract,))
 
 ci-floorplan_top:
 	$(call ci_step,floorplan_top,python3 tools/check_floorplan.py fct --settings $(TOP_DIR)/config.mk \

@@ -6,7 +6,20 @@
 TOP_DIR      := flow/fct
 TOP_BUILD    ?= build/fct
 TOP          := $(TOP_BUILD)/results
-ABSTRACT     := $(PART_BUILD)/abstract
+
+# The top reads the routed partition's views. TOP_VIEWS=placed takes those of
+# the placed partition instead, so that the top can run before the partition
+# is routed (and in CI), with copies moved by an estimated tree for the tree
+# stages.
+TOP_VIEWS       ?= routed
+PLACED_ABSTRACT := $(PART_BUILD)/abstract
+ifeq ($(TOP_VIEWS),routed)
+ABSTRACT        := $(PART_ABSTRACT)
+else ifeq ($(TOP_VIEWS),placed)
+ABSTRACT        := $(PLACED_ABSTRACT)
+else
+$(error TOP_VIEWS is routed or placed, not $(TOP_VIEWS))
+endif
 
 # The partition flow runs beside this one on the same machine.
 TOP_CORES    ?= 6
@@ -22,32 +35,35 @@ TOP_SDC      := constraints/fct_func.sdc
 ABSTRACT_VIEWS := $(ABSTRACT)/fct_subtable.lef \
                   $(foreach corner,slow typical fast,$(ABSTRACT)/fct_subtable_$(corner).lib)
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-report top-slack top-image
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-slack top-image
 top-abstract:  $(ABSTRACT_VIEWS)
 top-synth:     $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
+top-route:     $(TOP)/5_route.odb
+top-final:     $(TOP)/6_final.gds
 
 # ---- partition abstract
 # Views of the placed partition, one openroad session each, run in the
 # partition's own ORFS setup. The placed partition has no clock tree yet.
-VIEW_ORFS     = $(call orfs,fct_subtable,$(ABSTRACT)) NUM_CORES=$(TOP_CORES) \
-                FCT_ABSTRACT=$(CURDIR)/$(ABSTRACT) \
+VIEW_ORFS     = $(call orfs,fct_subtable,$(PLACED_ABSTRACT)) NUM_CORES=$(TOP_CORES) \
+                FCT_ABSTRACT=$(CURDIR)/$(PLACED_ABSTRACT) \
                 FCT_VIEW_ODB=$(CURDIR)/$(PART)/3_place.odb \
                 FCT_VIEW_TREE=0 \
-                FCT_VIEW_SDC=$(CURDIR)/$(ABSTRACT)/fct_subtable.sdc \
+                FCT_VIEW_SDC=$(CURDIR)/$(PLACED_ABSTRACT)/fct_subtable.sdc \
                 RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/abstract.tcl
 
-$(ABSTRACT)/fct_subtable.sdc: $(PART)/3_place.sdc
+$(PLACED_ABSTRACT)/fct_subtable.sdc: $(PART)/3_place.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(ABSTRACT)/fct_subtable_%.lib: $(PART)/3_place.odb $(ABSTRACT)/fct_subtable.sdc $(call stamp,top_abstract,$(TOP_DIR)/abstract.tcl)
+$(PLACED_ABSTRACT)/fct_subtable_%.lib: $(PART)/3_place.odb $(PLACED_ABSTRACT)/fct_subtable.sdc $(call stamp,top_abstract,$(TOP_DIR)/abstract.tcl)
 	$(VIEW_ORFS) FCT_VIEW=$* RUN_LOG_NAME_STEM=view_$* run
 
-$(ABSTRACT)/fct_subtable.lef: $(PART)/3_place.odb $(call stamp,top_abstract,$(TOP_DIR)/abstract.tcl)
+$(PLACED_ABSTRACT)/fct_subtable.lef: $(PART)/3_place.odb $(call stamp,top_abstract,$(TOP_DIR)/abstract.tcl)
+	mkdir -p $(@D)
 	$(VIEW_ORFS) FCT_VIEW=lef RUN_LOG_NAME_STEM=view_lef run
 
 # ---- synthesis
@@ -81,23 +97,29 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb $(call stamp,top_repair,$(TOP_DIR)/s
 	cp $(TOP)/3_6_place_repair_timing.odb $@
 
 # ---- partition views with an estimated tree
-# The placed partition's views time its registers at the clock pin. Until a
-# routed abstract exists, the tree stages read copies moved by the register
-# clock arrival of the partition's clock-tree stage (mean at each corner,
-# placement estimate), which the top's tree also balances against.
+# The routed partition's views hold its tree. Those of the placed partition
+# time its registers at the clock pin, so the tree stages then read copies
+# moved by the register clock arrival of the partition's clock-tree stage
+# (mean at each corner, placement estimate), which the top's tree also
+# balances against.
+ifeq ($(TOP_VIEWS),placed)
 TREE_ABSTRACT := $(TOP_BUILD)/abstract_tree
 TREE_LATENCY_slow := 419.2
 TREE_LATENCY_fast := 238.4
 TREE_VIEWS    := $(TREE_ABSTRACT)/fct_subtable.lef \
                  $(foreach corner,slow fast,$(TREE_ABSTRACT)/fct_subtable_$(corner).lib)
 
-$(TREE_ABSTRACT)/fct_subtable.lef: $(ABSTRACT)/fct_subtable.lef
+$(TREE_ABSTRACT)/fct_subtable.lef: $(PLACED_ABSTRACT)/fct_subtable.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TREE_ABSTRACT)/fct_subtable_%.lib: $(ABSTRACT)/fct_subtable_%.lib $(TOP_DIR)/tree_view.py
+$(TREE_ABSTRACT)/fct_subtable_%.lib: $(PLACED_ABSTRACT)/fct_subtable_%.lib $(TOP_DIR)/tree_view.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) $(TOP_DIR)/tree_view.py $< $@ $(TREE_LATENCY_$*)
+else
+TREE_ABSTRACT := $(ABSTRACT)
+TREE_VIEWS    := $(ABSTRACT_VIEWS)
+endif
 
 # ---- clock tree with scan stitching, then global route
 TOP_CTS_ORFS  = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/cts.mk \
@@ -106,8 +128,30 @@ TOP_CTS_ORFS  = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/cts.mk \
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TREE_VIEWS) $(call stamp,top_cts,$(TOP_DIR)/cts.mk $(TOP_DIR)/tree.tcl $(TOP_DIR)/scan_chains.tcl $(TOP_DIR)/clock.tcl)
 	$(TOP_CTS_ORFS) do-4_1_cts do-4_cts
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,top_grt,$(TOP_DIR)/route.tcl)
-	$(TOP_CTS_ORFS) do-5_1_grt
+# The stage is the project's own script, which accepts the M6 jogs over the
+# partitions (grt.tcl).
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,top_grt,$(TOP_DIR)/route.tcl $(TOP_DIR)/grt.tcl)
+	$(TOP_CTS_ORFS) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
+
+# ---- detailed route, fill, final database and layout
+TOP_ROUTE_ORFS = $(TOP_CTS_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/route.mk
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/route.mk)
+	$(TOP_ROUTE_ORFS) do-5_2_route
+	$(TOP_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,top_final,$(TOP_DIR)/final.tcl)
+	$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds
+	$(TOP_ROUTE_ORFS) do-gds
+
+# ---- sign-off feed points
+# The bumps that the grid script lays out become the power sources of the
+# top's sign-off configuration, which is committed.
+.PHONY: power-toml
+power-toml: $(TOP)/2_floorplan.odb
+	python3 tools/bumps/power_toml.py $(TOP_BUILD)/reports/bumps.txt signoff/fct.power.toml
 
 # ---- reports
 top-report: | $(TOP)/3_place.odb

@@ -3,9 +3,14 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/fct.limits.toml"
+include  = ["signoff/fct.limits.toml", "signoff/fct.power.toml"]
 design   = "designs/fct.json"
 patience = 4
+
+# The partition's views: those of the routed partition, or "abstract" for
+# the placed one's, which CI builds (-D views=abstract).
+[vars]
+views = "abstract_routed"
 
 [files]
 synth = "build/fct/results/1_2_yosys.v"
@@ -25,9 +30,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fct_subtable"
-lef  = "build/fct_subtable/abstract/fct_subtable.lef"
+lef  = "build/fct_subtable/$views/fct_subtable.lef"
 gds  = "build/fct_subtable/results/6_final.gds"
-lib  = { slow = "build/fct_subtable/abstract/fct_subtable_slow.lib", typical = "build/fct_subtable/abstract/fct_subtable_typical.lib", fast = "build/fct_subtable/abstract/fct_subtable_fast.lib" }
+lib  = { slow = "build/fct_subtable/$views/fct_subtable_slow.lib", typical = "build/fct_subtable/$views/fct_subtable_typical.lib", fast = "build/fct_subtable/$views/fct_subtable_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
