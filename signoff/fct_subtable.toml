@@ -86,3 +86,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the ports with outputs tied low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The eviction storm, in which u_sub0 takes every eviction, sets the drop.
+# The grid is fed over the partition's M6 supply pins.
+[power]
+workload = "test=storm"
