@@ -26,7 +26,7 @@ one subtable with its nine SRAMs and is hardened once and placed four times
 | doc/design_review.rst | review findings with their fixes and covers |
 | doc/models.rst | the Murphi models and what they found |
 | doc/checks.rst | the project's own checks |
-| runs/README.md | the table of runs and their records |
+| runs/README.rst | the table of runs and their records |
 
 ## 2 Tools
 
@@ -55,8 +55,8 @@ views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup slack at 0.943 ns, placed | at least -47 ps | -3.3 ps (TNS -7.8 ps) | partition placement, run 2 (runs/fct_subtable_place.md) |
-| Top setup slack at 0.943 ns, placed | at least -47 ps | +19.1 ps (TNS 0), hold at FF +10.0 ps | top placement with the moved south ports (`make top-report`, runs/README.md) |
+| Partition setup slack at 0.943 ns, placed | at least -47 ps | -3.3 ps (TNS -7.8 ps) | partition placement, run 2 (runs/fct_subtable_place.rst) |
+| Top setup slack at 0.943 ns, placed | at least -47 ps | +19.1 ps (TNS 0), hold at FF +10.0 ps | top placement with the moved south ports (`make top-report`, runs/README.rst) |
 | Choice cycle slack, placed | at least -47 ps | +163.2 ps | same |
 | Partition placed instances | about 22,000 (estimate) | 18,148 | partition placement, run 2 |
 | Top placed instances | about 15,000 (estimate) | 19,029, of which 12,268 standard cells | same |
@@ -64,9 +64,9 @@ views, so they are estimates.
 | Top cells | at most 30,000 | 12,268 standard cells placed | same |
 | Partition utilization | 54% after routing | 51.2% after placement | partition placement, run 2 |
 | Descriptors per 1,000 cycles | at least 500 | 500 | bench, both levels |
-| Mutants caught, all / control | at least 85% / 70% | top 90% / 85%, partition 100% / 100% | mutants (runs/README.md) |
-| Clocked-register share, idle / quarter / full | stand-in for R6 | 0.0617 / 0.1015 / 0.2007 | `make share` (runs/r6_share.md) |
-| Partition after routing, first pass | signed off | routed, setup -125.3 ps at SS, hold -21.2 ps at FF, slew 327.1 ps against 320 ps | partition routing (runs/fct_subtable_route.md) |
+| Mutants caught, all / control | at least 85% / 70% | top 90% / 85%, partition 100% / 100% | mutants (runs/README.rst) |
+| Clocked-register share, idle / quarter / full | stand-in for R6 | 0.0617 / 0.1015 / 0.2007 | `make share` (runs/r6_share.rst) |
+| Partition after routing, first pass | signed off | routed, setup -125.3 ps at SS, hold -21.2 ps at FF, slew 327.1 ps against 320 ps | partition routing (runs/fct_subtable_route.rst) |
 | Top clock tree, routing, GDS, power, IR, full sign-off | signed off | not yet run to the end | |
 
 ## 5 Closed and open
@@ -92,4 +92,4 @@ Murphi models pass. These items remain open:
 - The partition is 3,852 instances below its estimate with `SLOTS` at its
   largest value, and the top's standard cells are 2,732 below theirs.
 
-The full list with reasons is in runs/README.md and doc/design_review.rst.
+The full list with reasons is in runs/README.rst and doc/design_review.rst.
