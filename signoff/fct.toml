@@ -67,11 +67,15 @@ input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.471]
-output_ns = [0.0, 0.471]
+input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.471]
 load_ff = 5
 
 [[timing.port]]
