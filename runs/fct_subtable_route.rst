@@ -331,6 +331,37 @@ is the ``cmd_valid`` gate enable and the bank reads, and its hold miss the
 input registers, as in section 5. Paths through the banks are estimates,
 since the bank has only a typical Liberty view.
 
+3.1 Full run on record
+----------------------
+
+The whole configuration was then run on the same database, first as
+``signoff run signoff/fct_subtable.toml -j 4 --out build/signoff/part_full``
+(28 min) and again with ``--record`` after ``signoff/pending`` listed the
+misses (``build/signoff/fct_subtable``, 39 min). The recorded run ends in
+``SIGNOFF OPEN``: 25 checks pass, slack and electrical are open on their
+pending rows, and the rest are not applicable. Its figures are in
+``runs/signoff.csv`` and in the following table.
+
+==========================  ==========================================
+Check                       Recorded run
+==========================  ==========================================
+routing                     pass, 0 router violations, 346,325 um
+drc                         pass, 0 violations
+lvs                         pass
+power (storm run)           13.18 mW, of which macros 7.39 mW
+ir (storm run)              0.19% (1.33 mV), limit 0.8%
+gatesim                     pass, 22 of 22 runs
+coverage, mutants           pass, mutants 100% and 100%
+clocks                      pass, mean arrival 384.1 ps SS, 220.8 ps FF
+utilization                 52.1%
+slack                       open, setup SS -125.3 ps, hold SS -22.3 ps
+electrical                  open, slew 327.1 ps against 320 ps
+==========================  ==========================================
+
+The first of the two runs used the ``full`` bench run as its workload
+(10.45 mW, drop not recorded). The power table now names the storm run,
+in which ``u_sub0`` takes every eviction.
+
 4 Commands
 ==========
 
@@ -418,9 +449,9 @@ The following items are open after this pass.
   that gathers at the pin window.
 * The flow's repair sees both corners in one session, while sign-off and
   ``slack.tcl`` time one corner a session. The figures above are the latter.
-* The abstract of the routed partition (``make part-abstract``) was written
-  into the Makefile and ``abstract.tcl`` but not run, since the routed database
-  came too late.
+* The abstract of the routed partition was written later by ``make
+  part-abstract`` (LEF and one view a corner, each in its own session, with
+  extracted parasitics and the built tree) and is the one the top now reads.
 * The final stage and the GDS were made by the ORFS steps of
   ``make part-final`` started by hand (``do-6_1_fill do-6_1_fill.sdc
   do-6_final.sdc do-6_report``, then ``do-gds``, with ``route.mk``), because a
