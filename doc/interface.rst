@@ -60,7 +60,7 @@ Port                      Dir    Clock      Description
 ``tdi``                   in     tck        test data in
 ``tdo``                   out    tck        test data out, driven on the falling edge
 ``scan_en``               in     static     scan shift enable
-``scan_in[39:0]``         in     clk        scan chain inputs, static outside shift
+``scan_in[39:0]``         in     clk        scan chain inputs
 ``scan_out[39:0]``        out    clk        scan chain outputs
 ========================  =====  =========  ==========================================
 

@@ -67,15 +67,11 @@ input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
-name = "scan_in*"
+name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "mbist"]
+input_ns = [0.0, 0.471]
 output_ns = [0.0, 0.471]
+driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
