@@ -11,14 +11,25 @@ Ventotene-FCT project checks
 ========
 
 The design is signed off by the machine's ``signoff`` command alone. Beside
-it the project keeps checks of its own: the floorplan check, the unit tests
-of the reference model, the Murphi models, the four-state reset check, the
-scan shift simulation and the clocked-register share (``make share``).
-``make ci`` runs the first two and the tests of the reset and scan checks
-together with the sign-off runs that a change can be judged by before
-routing. The floorplan check and the model tests exit non-zero on a
-miss, and an input that they cannot read (a missing file, a missing section,
-a crash) counts as a miss.
+it the project keeps checks of its own, in two groups. The first is run
+while the design is built: the floorplan check, the unit tests of the
+reference model, the Murphi models, the four-state reset check, the scan
+shift simulation of the placed partition and the clocked-register share
+(``make share``). The second covers what the command does not measure on the
+final views: flat timing across the hierarchy, core clock insertion delay and
+skew, utilization, the Vt mix, scan shift through every chain of both levels,
+MBIST through the test access port, the four-state reset result,
+standard-cell power at three loads, static IR drop and macro power.
+``make signoff`` runs both sign-off runs, then the second group, and sums up
+every result.
+
+``make ci`` runs the floorplan check, the model tests and the tests in
+``tests``, which feed the own checks their bad inputs, together with the
+sign-off runs that a change can be judged by before routing. The floorplan
+check and the model tests exit non-zero on a miss, and a check of the second
+group writes a ``FAIL`` line for it. In both groups an input that a check
+cannot read (a missing file, a missing section, a crash, a timeout) counts
+as a miss.
 
 2 Floorplan check
 =================
@@ -159,10 +170,388 @@ tests that need the placed partition's netlist are skipped, with that reason,
 in a CI run, which builds the partition only to global placement. A step that needs
 another's product fails at once when that step failed.
 
-6 Four-state reset check
+6 Sign-off runs and own checks
+==============================
+
+6.1 Runs
+--------
+
+``make signoff`` runs the sign-off of the partition and then of the top,
+each on four cores (``SIGNOFF_CORES``), then every own check named in
+``SIGNOFF_OWN``, and closes with a summary. Each step is started whatever
+the step before gave, and the summary alone gives the result.
+``make signoff-own`` runs the own checks and the summary on the views that
+are already there. The runs are given in the following table.
+
+=========  ==========================================  ==================================
+Run        Command                                     Output folder and log
+=========  ==========================================  ==================================
+partition  ``signoff run signoff/fct_subtable.toml``   ``build/signoff/fct_subtable``,
+                                                       ``build/signoff/fct_subtable.log``
+top        ``signoff run signoff/fct.toml``            ``build/signoff/fct``,
+                                                       ``build/signoff/fct.log``
+=========  ==========================================  ==================================
+
+The own checks read the final views that the runs leave in their output
+folders: ``layout/final.v``, ``layout/final.odb``, ``parasitics/CORNER.spef``
+and the timing scripts ``timing/MODE/CORNER/sta.tcl``, from which the
+Liberty lists are taken. ``OWN_PART_OUT`` and ``OWN_TOP_OUT`` point the
+checks at other runs, and ``OWN_DIR`` (by default ``build/own``) receives
+their reports.
+
+6.2 Own checks
+--------------
+
+The checks in ``SIGNOFF_OWN`` are given in the following table. Each target
+writes its result lines to ``OWN_DIR/TARGET.txt``.
+
+===================  ========================================================  =======
+Target               Check                                                     Section
+===================  ========================================================  =======
+``own-flat-timing``  setup and hold of the top with four partition copies      7.1
+``own-clock-tree``   core clock insertion delay and skew                       7.2
+``own-utilization``  utilization of the partition's core                       7.3
+``own-vt-mix``       SLVT share of each level and of the hierarchy             7.4
+``own-scan-shift``   scan shift through both levels' final netlists            10.1
+``own-mbist-tap``    MBIST through the TAP on the top's final netlist          10.2
+``own-xcheck``       four-state reset check of the top RTL                     10.3
+``own-power``        standard-cell power ratios at idle and quarter load       11.2
+``own-ir``           static IR drop at 1.25 times the storm load               11.3
+``own-macro-power``  sign-off macro power against the requirement's charge     11.4
+===================  ========================================================  =======
+
+The settings that several checks share are given in the following table.
+
+===============  ====================  =====================================================
+Setting          Default               Use
+===============  ====================  =====================================================
+``OWN_THREADS``  2                     OpenSTA sessions or power runs at a time
+``OWN_TIMEOUT``  1800 s                each OpenSTA session, bench build or run, power run
+``GLS_TIMEOUT``  3600 s                each gate-level build and simulation
+``OWN_MODES``    ``func shift mbist``  modes of the flat timing
+``OWN_CORNERS``  ``SS FF``             corners of the flat timing and the clock tree
+===============  ====================  =====================================================
+
+6.3 Result lines
+----------------
+
+Every line of a report is one result, written as the verdict, the key and the
+figure. The following line is one of the summary test's inputs.
+
+::
+
+    FAIL fct:own_demo:second 3.0 ps (at most 2 ps)
+
+The verdict is ``PASS``, ``FAIL`` or ``INFO``. The key is
+``LEVEL:CHECK:ITEM``, with the level ``fct_subtable`` or ``fct``, a check
+name that begins with ``own_``, and an item that may carry the mode and the
+corner (``fct:own_clock_tree:skew/SS``). The figure gives the measured value,
+the bar in parentheses and what the value rests on, and it is marked as an
+estimate where it rests on a typical-only macro view. An ``INFO`` line gives
+a figure for information and is never judged. A check that cannot run
+writes ``FAIL`` lines for the items that it would have judged, with
+``cannot run:`` or ``not run:`` and the cause, so a missing view or a crash
+shows as a failure, never as a pass or a gap.
+
+6.4 Summary
+-----------
+
+The summary prints the verdict of each sign-off run and every line of every
+own report, and closes with one line.
+
+::
+
+    signoff: RESULT, N own figures passed, N open, N failed: KEY, ...
+
+Each run and each line counts as given in the following table.
+
+=================================================  ======================
+Case                                               Counts as
+=================================================  ======================
+run log whose last line begins ``SIGNOFF PASS``    passed, not counted
+run log whose last line begins ``SIGNOFF OPEN``    open
+any other run log, an empty or a missing one       failed
+``PASS`` line                                      passed
+``INFO`` line                                      printed only
+``FAIL`` line whose key matches a pending row      open, printed as ``OPEN``
+any other ``FAIL`` line                            failed
+missing report                                     failed
+line without a verdict, or of one word             failed
+=================================================  ======================
+
+The result is ``FAIL`` when anything failed, else ``OPEN`` when anything is
+open, else ``PASS``, and the first eight failed keys are named. Only
+``FAIL`` exits non-zero. The pending rows are those of ``signoff/pending``,
+which also holds the command's own open items. The first column of each row
+is matched against the whole key as a shell pattern, in which ``*`` also
+spans colons, and comment lines are skipped. A known shortfall is thus
+listed as open while it is still run and printed. The reports of
+``SIGNOFF_OWN`` are removed before the checks start, so that a check which
+stops before writing shows as a missing report.
+
+6.5 Failures on bad inputs
+--------------------------
+
+``tests/test_signoff_summary.py`` runs ``make signoff-own`` with a stand-in
+check ``own-demo``, which copies a report from ``tests/cases`` or writes
+none, and with a pending file of its own. The inputs and results are given
+in the following table.
+
+=============================================  ===========================================================
+Input                                          Result
+=============================================  ===========================================================
+a ``PASS`` and an ``INFO`` line                ``signoff: PASS, 1 own figures passed, 0 open, 0 failed``
+a ``PASS`` and a ``FAIL`` line                 ``signoff: FAIL, 1 own figures passed, 0 open, 1 failed:
+                                               fct:own_demo:second``, exit non-zero
+the same with the row ``fct:own_demo:sec*``    ``OPEN fct:own_demo:second`` and ``signoff: OPEN``, exit 0
+no report                                      ``FAIL own-demo: no report``, exit non-zero
+a line without a verdict                       ``unparsed line: second line without a verdict``, exit
+                                               non-zero
+=============================================  ===========================================================
+
+6.6 Not checked
+---------------
+
+The reading of the run logs has no test, because ``make signoff-own`` passes
+none. A pending row opens every ``FAIL`` line of a matching key, including a
+``cannot run`` line, so a row written for a shortfall also hides a check that
+could not run under that key.
+
+7 Flat timing, clock tree, utilization and Vt mix
+=================================================
+
+7.1 Flat timing
+---------------
+
+``tools/flat_timing/flat_timing.py`` times the top with the four copies of
+the partition's final netlist in one OpenSTA session for each mode and
+corner (func, shift and mbist at SS and FF), ``OWN_THREADS`` sessions at a
+time. What a session reads is given in the following table.
+
+===========  ================================================================
+Input        Source
+===========  ================================================================
+Liberty      the lists in both runs' timing scripts for the mode and corner,
+             each file name once, without the partition's abstract
+netlists     the partition's and the top's ``final.v``
+parasitics   the top's SPEF, and the partition's SPEF on each of ``u_sub0``
+             to ``u_sub3``
+constraints  ``constraints/fct_MODE.sdc``, the top's own
+===========  ================================================================
+
+Clocks are propagated, the analysis is on-chip variation, and recovery,
+removal and clock-gating checks are on. The banks (``fakeram_256x128``) are
+given the 10% early and late cell derate of the partition's constraints here,
+because those constraints are not read. The FIFO macros take theirs from the
+top's constraints. The parasitics are read again after the constraints, every
+file and the top's first, so that the port loads reach the nets and a net
+that crosses into a copy keeps its partition part. The items of each session
+are given in the following table.
+
+==========================  ==================================================  ==============
+Item                        Measured                                            Bar
+==========================  ==================================================  ==============
+``parasitics/MODE/CORNER``  nets without parasitics, not counting drivers       none
+                            without a load
+``setup/MODE/CORNER``       worst and total negative slack, failing endpoints,  WNS at least 0
+                            start and end of the worst path
+``hold/MODE/CORNER``        the same for hold                                   WNS at least 0
+==========================  ==================================================  ==============
+
+A failing endpoint whose pin or startpoint belongs to a typical-only macro
+(``fakeram_256x128``, ``fakeregfile_128x64``) is counted as an estimate, and
+when the worst path is one of these the figure also gives the worst slack of
+the other paths. The verdict still rests on the worst slack of all paths.
+A session fails setup and hold with ``cannot run`` when a file is missing, a
+timing script holds no Liberty list, the top does not hold exactly four
+copies, or OpenSTA reports an error, warns on a line of a constraint file (an
+object that matches nothing), exits non-zero, times out or leaves an
+incomplete table. A session is reused when the size and date of every input,
+the session's settings and the script are those of its last complete run.
+
+7.2 Clock insertion and skew
+----------------------------
+
+``tools/clock_tree/clock_tree.py`` reads the clock-pin table of the flat
+functional sessions. ``own-clock-tree`` runs these sessions first, reusing
+those of ``own-flat-timing`` on the same views, and also times the partition
+alone on its own constraints. For every register clock pin and every clock
+pin of a typical-only macro, a session writes the late and the early arrival
+of the active edge of ``clk`` less the time of the clock edge that launched
+it. The arrival is measured from the top's ``clk`` port under the
+constraints' derates. The items of each corner (SS and FF) are given in the
+following table.
+
+========================  ===================================================  ======
+Item                      Measured                                             Bar
+========================  ===================================================  ======
+``insertion/CORNER``      latest late arrival at any register or macro clock   595 ps
+                          pin that ``clk`` reaches
+``skew/CORNER``           latest less earliest late arrival over the register  100 ps
+                          clock pins
+``level/LEVEL/CORNER``    range and skew of the registers of each of           INFO
+                          ``u_sub0`` to ``u_sub3`` and of the top
+``macros/CORNER``         range of the macro clock pins                        INFO
+``other/CORNER``          count of the clock pins that ``clk`` does not reach  INFO
+``alone/CORNER``          the partition alone, from its own ``clk`` port       INFO
+========================  ===================================================  ======
+
+A table that is missing, incomplete or without a register that ``clk``
+reaches fails both items with ``cannot run``. A partition-alone table that
+cannot be read gives ``not measured``, for information only.
+
+7.3 Utilization
+---------------
+
+``tools/utilization/utilization.py`` reads the partition's
+``layout/final.odb`` through ``openroad`` and adds up the instance areas by
+class, as given in the following table.
+
+=====  ==============================================  =======
+Class  Masters                                         Counted
+=====  ==============================================  =======
+macro  block masters (the banks)                       yes
+tap    ``TAPCELL*``                                    yes
+fill   filler masters, ``FILLER*`` and ``DECAP*``      no
+std    every other master                              yes
+=====  ==============================================  =======
+
+The item ``fct_subtable:own_utilization:core`` is the counted area over the
+core box and must be at most 54%. An ``INFO`` line gives the outline that the
+bound would need: the smallest 1.5:1 die whose core, inset by 0.54 um on
+every side and cut to whole rows (0.27 um) and sites (0.054 um), holds the
+counted area at 54%. The top's ``final.odb`` is read for its areas alone
+(``fct:own_utilization:areas``, for information), and a top database that
+cannot be read fails that line.
+
+7.4 Vt mix
+----------
+
+``tools/vt_mix/vt_mix.py`` counts the instances of each level's ``final.v``
+by the flavour in the cell name (``_R``, ``_L``, ``_SL`` and ``_SRAM``).
+Taps, fill and decap are not counted, and the macros (``fake*``) and the
+partition copies are counted apart. A cell that is none of these, or a
+netlist with other than one module, fails the check. The items are given in
+the following table, each bounded at 28% SLVT of the instances counted.
+
+=================================  ================================================
+Item                               Instances
+=================================  ================================================
+``fct_subtable:own_vt_mix:level``  the partition's cells
+``fct:own_vt_mix:level``           the top's own cells
+``fct:own_vt_mix:hierarchy``       the top's cells and four times the partition's,
+                                   with exactly four copies in the top
+=================================  ================================================
+
+LVT is not bounded.
+
+7.5 Results
+-----------
+
+The reports in ``build/own`` were last written with the partition's views
+taken from its full sign-off run, ``build/signoff/part_full``. Every top line
+of these checks reads ``cannot run``, because ``build/signoff/fct`` held no
+final views. The partition's figures are given in the following table.
+
+==========================================  =========================================  ======
+Key                                         Figure                                     Result
+==========================================  =========================================  ======
+``fct_subtable:own_utilization:core``       52.10% of the core of 29002.2 um2          PASS
+``fct_subtable:own_vt_mix:level``           18.51% SLVT of 16183 instances             PASS
+``fct_subtable:own_clock_tree:alone/SS``    2208 registers from 390.5 to 428.7 ps,     INFO
+                                            skew 38.2 ps
+``fct_subtable:own_clock_tree:alone/FF``    2208 registers from 218.5 to 248.7 ps,     INFO
+                                            skew 30.2 ps
+==========================================  =========================================  ======
+
+The partition-alone arrivals are measured from the partition's own ``clk``
+port, so they are not an insertion delay from the corner of the top.
+
+7.6 Failures on bad inputs
+--------------------------
+
+``tests/test_flat_timing.py`` times a small top (``tests/cases/flat_top.v``)
+with two copies of a block of two flops, on parasitics written by
+``tests/cases/flat_spef.py``. The good case passes its three items, writes
+the clock pins of the top and of both copies, and is reused on a second run.
+The broken inputs in the following table each failed.
+
+============================================  ====================================================
+Input                                         Result
+============================================  ====================================================
+slow parasitics on the block's input net      setup FAIL with a negative WNS, parasitics PASS
+top parasitics missing                        setup and hold ``cannot run: missing top
+                                              parasitics``, no session folder left
+one block net cut from the block's SPEF       ``2 unannotated`` nets, one in each copy
+four copies expected                          ``2 instances of flat_block``
+a constraint on a port that does not exist    FAIL naming the constraint file, no table kept
+============================================  ====================================================
+
+``tests/test_clock_tree.py`` judges session tables written by
+``tests/cases/clock_tree_tables.py``, whose good table (latest register at
+530.2 ps, skew 74.7 ps) passes. It also runs a flat session of the small top,
+which passes the default bars and reports its two copies as levels. The
+broken inputs in the following table each failed.
+
+================================================  ==============================================
+Input                                             Result
+================================================  ==============================================
+every arrival 80 ps later (610.2 ps)              insertion FAIL, skew PASS
+one top register 60 ps earlier                    skew FAIL at 134.7 ps
+no pin reached by ``clk``                         ``cannot run: no register clock pin reached``
+no table                                          insertion and skew FAIL, ``cannot run``
+table without its end line                        ``incomplete``
+the small top against 60 ps and 20 ps             insertion and skew FAIL
+================================================  ==============================================
+
+A partition-alone table, or the lack of one, adds an ``INFO`` line and
+changes no verdict.
+
+``tests/test_utilization.py`` reads DEF layouts from ``tests/cases`` with
+the kit's LEF files, read in place. The inputs and results are given in the
+following table.
+
+==========================================  ====================================================
+Input                                       Result
+==========================================  ====================================================
+sparse layout                               ``PASS`` at 9.00% of a 14.6 um2 core, outline die
+                                            3.645 x 2.430 um
+dense layout                                ``FAIL`` at 57.00%
+dense layout against a bound of 57.1%       ``PASS``, because its fill is not counted
+database missing                            ``cannot run: database missing``
+top database missing                        ``FAIL fct:own_utilization:areas cannot run``
+==========================================  ====================================================
+
+``tests/test_vt_mix.py`` counts small netlists from ``tests/cases``, a block
+of 10 instances and a top of 10 with four copies. The inputs and results are
+given in the following table.
+
+==============================================  ================================================
+Input                                           Result
+==============================================  ================================================
+block at 20%, top at 10% SLVT                   every item ``PASS``, hierarchy 18.00% of 50
+block at 30% SLVT                               block level ``FAIL``, top and hierarchy ``PASS``
+every top cell SLVT                             top level and hierarchy ``FAIL``, 36.00% of 50
+a cell ``INVx1_OTHER`` in the block             ``cannot run: cell INVx1_OTHER``
+three copies expected                           hierarchy ``cannot run: 4 instances``
+top netlist missing                             block ``PASS``, top level and hierarchy ``FAIL``
+==============================================  ================================================
+
+7.7 Not checked
+---------------
+
+Flat timing reads the top's constraints alone, so the paths inside the copies
+are timed against the top's clocks and exceptions, and the banks' and FIFO
+macros' paths rest on typical-only views. Skew is taken over the late
+arrivals of the ``clk`` registers, without the macros, and a register that
+``clk`` does not reach is counted for information only. The management and
+test clock trees have no bar here. Utilization is bounded for the partition
+alone. The Vt mix counts instances, not area.
+
+8 Four-state reset check
 ========================
 
-6.1 Items
+8.1 Items
 ---------
 
 ``tools/xcheck`` simulates the top RTL in Icarus Verilog, in which every
@@ -204,7 +593,7 @@ so ``xcheck.py`` compiles a run-time copy of ``fct_tap.sv`` with an explicit
 ``tap_state_t'()`` cast on those 16 lines. Every other file is compiled as
 it stands.
 
-6.2 Use and result
+8.2 Use and result
 ------------------
 
 ``make xcheck`` runs the check in ``build/checks/xcheck`` on one core. Its
@@ -219,7 +608,7 @@ The eight beats are the crossing records of the eight new flows. ``ID`` read
 ``0x46435401``, ``DESCRIPTORS`` 9, ``HITS`` 1, ``INSERTS`` 8, ``CROSSINGS`` 8,
 and IDCODE shifted out as ``0x1FC70001``. No RTL finding was made.
 
-6.3 Failures on bad inputs
+8.3 Failures on bad inputs
 --------------------------
 
 ``tests/test_xcheck.py`` runs the check on the broken inputs in the following
@@ -236,7 +625,7 @@ wrapper of ``fct`` that leaves ``tdo`` undriven      ``tdo unknown (z)`` at 26.4
 a design file that does not exist                    ``cannot read``
 ===================================================  ==================================================
 
-6.4 Not checked
+8.4 Not checked
 ---------------
 
 Icarus takes an unknown ``if`` condition as false and sends an unknown case
@@ -246,10 +635,10 @@ the ports. The resets are released once together and once as a pair of core
 and management pulses. A test reset alone, MBIST and ``scan_en`` high are not
 run.
 
-7 Scan shift simulation
+9 Scan shift simulation
 =======================
 
-7.1 Items
+9.1 Items
 ---------
 
 ``tools/scan_shift/scan_shift.py`` shifts patterns through every scan chain of
@@ -273,7 +662,7 @@ must then stay known and must equal the input of ``L`` cycles before for
 A missing database or netlist, a cell without a model, a build error, a
 simulation that ends early and a timeout are failures.
 
-7.2 Use and result
+9.2 Use and result
 ------------------
 
 ``make scan-shift`` writes the netlist when the database is newer than it and
@@ -300,7 +689,7 @@ Chain  Flops  Inversion  Bits   Wrong
 A run with the output delay set to zero also passed on this netlist, which has
 no clock tree yet.
 
-7.3 Failures on bad inputs
+9.3 Failures on bad inputs
 --------------------------
 
 ``tests/test_scan_shift.py`` runs the check on a netlist of two short chains
@@ -325,7 +714,7 @@ a syntax error in the netlist                      ``scan-shift: FAIL iverilog``
 The placed case is skipped, with its reason, only when
 ``build/checks/fct_subtable_place.v`` does not exist. It ran here.
 
-7.4 Not checked
+9.4 Not checked
 ---------------
 
 Only shift is simulated: capture with ``scan_en`` low and the functional D
@@ -333,3 +722,327 @@ paths are not. The netlist is the placed one, before the clock tree,
 so chains are not simulated after CTS or routing, and no timing is
 modelled. The LVT and SLVT cells take the RVT function. The top's chains 32
 to 39 and the chains through the placed partitions at the top are not run.
+
+10 Gate-level checks on the final netlists
+==========================================
+
+10.1 Scan shift through both levels
+-----------------------------------
+
+``own-scan-shift`` runs the scan shift simulation of section 9 on the final
+netlists, once for each level, with the models of both macro types. The two
+runs are given in the following table.
+
+=========  ===========================================  ======  ==============  ======
+Level      Netlists                                     Chains  Clocks pulsed   Cycles
+=========  ===========================================  ======  ==============  ======
+partition  the partition's ``final.v``                  8       ``clk``         1000
+top        the top's ``final.v``, with the partition's  40      ``clk`` and     1850
+           ``final.v`` for the four copies                      ``mgmt_clk``
+=========  ===========================================  ======  ==============  ======
+
+The top's 40 chains are 32 through the four partition copies and 8 of its
+own on ``clk`` and ``mgmt_clk``. A chain of L flops needs 3L cycles, to fill
+it and then compare 2L bits, so 1850 cycles cover the 600 flops that
+stitching allows at the top, and 1000 cycles cover 333 flops at the
+partition. A longer chain is a miss. Beyond the rules of section 9.1, a run
+also fails when the scan ports are not as wide as the chain count, a clock
+is not an input, a block netlist is not instantiated, a macro has no model,
+or the flops on the chains do not add up to the scan flops (SDF cells) of
+the netlists, the partition's counted once for each copy. Each run appends
+one line to ``own-scan-shift.txt``, under the key
+``fct_subtable:own_scan_shift:chains`` or ``fct:own_scan_shift:chains``. The
+following line is the one that the test's small top gives.
+
+::
+
+    PASS fct:own_scan_shift:chains 3 of 3 chains shifted, 0 of 14 bits wrong, 7 of 7 scan flops chained, longest 3, 0 misses (every chain, 0 wrong bits, every scan flop)
+
+10.2 MBIST through the TAP
+--------------------------
+
+``tools/gls/mbist_tap.py`` builds the top's ``final.v`` with the partition's
+``final.v`` for the four copies, the cell wrappers of the scan shift check
+and the models of the 40 macros, and runs ``tools/gls/fct_mbist_tap_tb.sv``
+in Icarus. The bench runs ``clk`` at 10 ns, ``mgmt_clk`` at 40 ns and
+``tck`` at 100 ns, offset so that the edges of the three domains stay apart.
+The core reset is released after five ``tck`` and four ``clk`` edges, so
+that the test reset has cleared the start level first, and the management
+and test resets follow.
+The bench reads IDCODE after a TAP reset, loads the MBIST instruction
+(``0x8``) and shifts the 46-bit MBIST data register with the start level set.
+It then reads the register every 64 ``tck`` cycles until done is set, for at
+most 500 us, and finally shifts the start level low twice. The status word
+is given in the following table.
+
+=====  ====================================================================
+Bits   Meaning
+=====  ====================================================================
+0      start level
+1      done
+2      any memory failed
+5:3    zero
+45:6   one bit a memory: the nine banks of ``u_sub0`` to ``u_sub3`` in turn,
+       then the four FIFO macros
+=====  ====================================================================
+
+The run is held to the rules in the following table.
+
+=======================  ====================================================================
+Read                     Rule
+=======================  ====================================================================
+macro numbering          each of the 40 macros claimed exactly once, none without a number
+IDCODE                   ``0x1FC70001``
+instruction capture      ends in ``01``
+status before the start  start level and done clear
+status at done           start level and done set, bits 5:3 clear, bit 2 set exactly when a
+                         memory bit is set
+status after release     start level clear, done and memory bits held
+memory bits at done      all clear
+=======================  ====================================================================
+
+The line ``fct:own_mbist_tap:run`` gives the ``clk`` cycles from the start
+to the read of done, the memory bits with the memories they name, and the
+number of TAP misses. A build error, a timeout of the bench or of the run, a
+log without the bench's end line and a status word that is not hexadecimal
+(an unknown bit) fail with ``not run``.
+
+``make mbist-tap-fault`` runs the same bench with one memory faulty. The
+fault is given as ``MBIST_TAP_FAULT=MACRO:BIT:VALUE`` and set in the macro
+model through the bench's plusargs. The default ``12:37:1`` makes bit 37 of
+every word that ``u_sub1`` memory 3 reads stick at 1. The target passes only
+when the run fails, prints ``fault in u_sub1 memory 3 reported`` and writes
+a ``FAIL`` line to ``build/gls/mbist_tap_fault/result.txt``. It is not one
+of ``SIGNOFF_OWN``.
+
+10.3 Four-state reset result line
+---------------------------------
+
+``own-xcheck`` runs the four-state reset check of section 8 on the top RTL,
+not on a netlist, in ``build/gls/xcheck``. It writes one line of the
+following form.
+
+::
+
+    PASS fct:own_xcheck:reset 0 misses over N samples of the outputs after reset, bench count 0 (0)
+
+The line fails when the bench reports a miss or its own count of misses is
+not zero. A build error, a missing source, a bench that does not reach its
+end line and a timeout fail with ``not run``.
+
+10.4 Failures on bad inputs
+---------------------------
+
+Beside the cases of section 9.3, ``tests/test_scan_shift.py`` runs a top of
+two block copies and a chain of three top flops on ``mgmt_clk``
+(``tests/cases/scan_shift_block_top.v`` with ``scan_shift_block.v``), which
+passes with the line of section 10.1 when ``clk`` and ``mgmt_clk`` are
+pulsed. The broken inputs in the following table each failed and wrote a
+``FAIL`` line.
+
+============================================  ==========================================================
+Input                                         Result
+============================================  ==========================================================
+the same top with ``clk`` pulsed alone        ``chain 2: scan_out never known``, 2 of 3 chains shifted
+a spare scan flop in the block, off chain     ``7 flops on the chains, 9 scan flops in the netlists``
+a block netlist of another module             ``no instance of the block other_block``, not run
+netlist file missing                          ``FAIL fct_subtable:own_scan_shift:chains not run:
+                                              netlist``
+============================================  ==========================================================
+
+``tests/test_gls_mbist_tap.py`` judges two logs of the bench kept in
+``tests/cases``, printed on the top's clock-tree netlist with four copies of
+the partition's final netlist. The clean log passes with no memory bit set.
+The log of the default fault, judged with ``--fault 12:37:1``, fails and
+reports ``u_sub1`` memory 3. The edited logs in the following table each
+failed.
+
+==========================================  ==========================================================
+Input                                       Result
+==========================================  ==========================================================
+fail bit set without a memory bit           ``fail bit 1 against per-memory bits 0000000000``
+IDCODE ``1fc70003``                         ``IDCODE 1fc70003, expected 1fc70001``
+an unknown bit in the status at done        ``is not hexadecimal``, not run
+done low after the start level fell         ``after the start level fell``
+a timeout line in place of done             ``done never read within 500 us``, not run
+log cut before the release                  ``did not reach its end``
+macro 7 claimed by no model                 ``MISS macro 7 claimed 0 times``
+netlist file missing                        ``not run: netlist``
+==========================================  ==========================================================
+
+``tests/test_xcheck.py`` also holds the result line: the clean RTL writes
+``PASS fct:own_xcheck:reset 0 misses over``, the bridge without the reset of
+``reg_ack`` writes a ``FAIL`` line, and a missing design file writes
+``FAIL fct:own_xcheck:reset not run: design: cannot read``.
+
+10.5 Not checked
+----------------
+
+The gate-level runs use the kit's RVT functions without delays beyond the
+1 ns flop outputs, so no timing is simulated. Scan capture with ``scan_en``
+low is not run. MBIST is run once, with fixed clock periods, and the fault
+run covers one bit of one memory and is not part of ``make signoff``. The
+MBIST tests judge recorded logs, so the bench and the fault injection are
+exercised only by the make targets. The four-state reset check runs the RTL,
+not the final netlists.
+
+
+11 Power and IR drop
+====================
+
+11.1 Activity
+-------------
+
+The three power checks share one Verilator build of the testbench on the RTL
+(``OWN_SOURCE_ROOT``, by default the work tree), its runs and the power runs
+in ``OWN_POWER_WORK`` (by default ``build/own/power``). The RTL and bench
+files must be those that the sign-off run hashed in its ``report.json``, and
+a file that differs stops the level with ``cannot run``. Each bench run
+writes a VCD, from which ``tools/power/activity.py`` takes the toggle rate
+and duty of every bit under ``fct_tb.dut`` over the run's power window. The
+window is given by the bench log's figures, and for the storm run by the
+first and last descriptor.
+
+``tools/power/power.tcl`` sets these activities in ``openroad`` on a level's
+``final.odb`` with its TT parasitics, the kit's TT Liberty and a 0.943 ns
+clock. Input ports, nets of the same name and register outputs take the
+bench's figures, buffers and inverters pass them on, and the tool propagates
+the rest. A propagated rate above one transition a cycle is capped at one,
+because the XOR trees of the hash would otherwise add up their input rates.
+The Liberty files of the macros and of the partition's abstract are read as
+run-time copies whose clock-edge arcs are made combinational. Without this
+OpenSTA looks for a register function behind those arcs, finds none and
+drops the bench's rates on the read data and on everything that it feeds.
+The power tables are left as they are.
+
+11.2 Standard-cell power
+------------------------
+
+``own-power`` runs the idle, quarter and full loads of the bench. The
+partition's figure is one copy (``u_sub0``) with the top bench's activity.
+The top's figure is its own cells plus each copy's cells with that copy's
+activity. Only standard cells are counted, and the macros' power is given for
+information. The items of each level are given in the following table.
+
+=================================  ==========================================  ====
+Item                               Ratio                                       Bar
+=================================  ==========================================  ====
+``LEVEL:own_power:idle_ratio``     idle power over full-load power             0.15
+``LEVEL:own_power:quarter_ratio``  quarter-load power over full-load power     0.40
+=================================  ==========================================  ====
+
+An ``INFO`` line for each power run gives the cells' and macros' power, the
+share of the signal nets that took the bench's activity and the number of
+capped nets. A further ``INFO`` line sets the partition's standard-cell power
+on the sign-off run's own bench run against the figure that sign-off
+simulated on the final netlist. A full-load power of zero fails both items.
+
+11.3 IR drop
+------------
+
+``own-ir`` takes the storm run's activity, scales every instance's power by
+1.25 and solves the static drop of VDD and VSS at 0.7 V with ``openroad``'s
+power grid analysis on the level's ``final.odb``. The banks and the FIFO
+macros are charged by the requirement's rule in place of their Liberty power:
+a 256x128 bank draws 2.2 mW in each enabled cycle and 0.08 mW in any other,
+and a two-port macro draws 1.2 mW for each enabled port. The kit gives M8
+and M9 no resistance, so the extraction rules' values are set for them. The
+levels are given in the following table.
+
+=========  ========================================  ==============================
+Level      Fed from                                  Bar
+=========  ========================================  ==============================
+partition  its block pins                            its share, ``ir_drop_pct`` of
+                                                     its limits
+top        the bumps in ``build/fct/reports``,       3% for the top's drop plus
+           1.6 um feed points                        the partition's
+=========  ========================================  ==============================
+
+At the top, each copy's cell and macro power is put on its instance. The
+solver's total power on each rail must match the power given within 0.5%,
+because an instance that it cannot place on the grid is dropped without a
+message. A rail that cannot be solved fails alone, and the other is still
+judged. Each level's map is written as ``OWN_DIR/LEVEL_ir_map.png``, VDD on
+the left and VSS on the right, with the worst drop of each bin from blue at
+zero to red at the worst.
+
+11.4 Macro power
+----------------
+
+``own-macro-power`` reads the macro power of each instance from the sign-off
+command's power report (``power/instances.tsv`` of the run), the banks from
+the partition's run at both levels and the FIFO macros from the top's. It
+runs the bench run that the report's power check names, over the window of
+the configuration's ``[power]`` table or else the whole run, and that window
+must match the report's workload length within 1%. Each instance is charged
+by the rule of section 11.3 at its enable duty. The item
+``LEVEL:own_macro_power:CELL`` is the command's power over the charge,
+summed over the instances, and must be at most 1.0. The figure is marked as
+an estimate, since the macros have typical-only views, and an ``INFO`` line
+gives each instance.
+
+11.5 Results
+------------
+
+The power reports in ``build/own`` were last written on the partition's views
+in ``build/signoff/fct_subtable``, with the bench and power runs in
+``build/own_dev/power/work_head``. Every top line reads ``cannot run``,
+because ``build/signoff/fct`` held no final views. The partition's figures
+are given in the following table.
+
+================================================  ================================  ======
+Key                                               Figure                            Result
+================================================  ================================  ======
+``fct_subtable:own_power:idle_ratio``             0.0333                            PASS
+``fct_subtable:own_power:quarter_ratio``          0.3790                            PASS
+``fct_subtable:own_ir:VDD``                       0.330% of 0.7 V                   PASS
+``fct_subtable:own_ir:VSS``                       0.328% of 0.7 V                   PASS
+``fct_subtable:own_macro_power:fakeram_256x128``  1.450 of the charge, estimate     FAIL
+================================================  ================================  ======
+
+11.6 Failures on bad inputs
+---------------------------
+
+The tests of the power checks use small inputs from ``tests/cases``:
+``tests/test_power.py`` (power), ``test_power_tcl.py`` (tcl),
+``test_power_macro.py`` (macro) and ``test_ir.py`` (ir). The inputs and
+results are given in the following table.
+
+=====  ====================================================  =========================================
+Test   Input                                                 Result
+=====  ====================================================  =========================================
+power  a short VCD window                                    rates and duties as counted
+power  a VCD that ends before the window closes              ``vcd: ends at 1.0 ns``, no table
+power  an unknown scope                                      ``no signal under scope``
+power  saved summaries within the budget                     ``PASS`` at 0.0409 and 0.3409
+power  an idle summary at 0.1591 of full load                idle ``FAIL``, exit 0
+power  an unreadable summary                                 both items ``cannot run``
+power  no final views                                        four ``cannot run`` lines
+power  an RTL file whose hash differs from the report's      ``1 sources ... differ``
+tcl    a netlist of five cells                               nets by port, name, register, tracing
+                                                             and cap as counted
+tcl    activity of another copy only                         ``POWER-FAIL no activity``
+macro  sign-off power at 0.962 of the charge                 ``PASS``
+macro  sign-off power at 1.368 of the charge                 ``FAIL``
+macro  no activity for the copy                              ``no activity for g_slot``
+macro  a report with another header                          ``unexpected header``
+ir     partition drops of 0.357% and 0.929% against 0.8%     ``PASS``, then VSS ``FAIL``
+ir     top at 0.357% plus a partition share of 2.7%          VDD ``FAIL`` at 3.057%
+ir     top without the partition's drop of VSS               VSS ``cannot run``, VDD judged
+ir     a rail that the solver could not solve                that rail ``cannot run``, the other
+                                                             ``PASS``
+ir     a solver log with 12.000 of 14.115 mW on VSS          ``VSS carries 12.000 mW``
+ir     an unreadable voltage file or bump line               ``unreadable line``
+ir     limits without ``ir_drop_pct``                        ``no ir_drop_pct``
+ir     no final views                                        four ``cannot run`` lines
+=====  ====================================================  =========================================
+
+11.7 Not checked
+----------------
+
+Power is computed at TT alone, on activity that the RTL bench gives to the
+nets whose names survive, and the rest is propagated. The drop is static.
+The macro figures rest on typical-only views. The comparison with sign-off's
+simulated power is for information. ``own-power``, ``own-ir`` and
+``own-macro-power`` exit non-zero only when they cannot run, so a ``FAIL``
+figure is found by the summary of section 6.4, not by the exit status.

@@ -80,7 +80,8 @@ own-vt-mix:
 # Every line of every own report is printed. A FAIL whose key matches the
 # first column of a pending row is open, and any other FAIL, a report that
 # is missing or holds an unparsed line, or a sign-off run that did not end in
-# PASS or OPEN fails the whole.
+# PASS or OPEN fails the whole. A check that could not run fails whatever
+# the pending list says.
 define SIGNOFF_SUMMARY_PY
 import fnmatch, os, sys
 
@@ -117,7 +118,8 @@ for target in targets:
             print(f"  FAIL {target}: unparsed line: {line}")
             failed.append(target)
             continue
-        if fields[0] == "FAIL" and any(fnmatch.fnmatchcase(fields[1], row) for row in rows):
+        unrun = "cannot run" in line or "not run" in line
+        if fields[0] == "FAIL" and not unrun and any(fnmatch.fnmatchcase(fields[1], row) for row in rows):
             print(f"  OPEN {line[5:]}")
             opened.append(fields[1])
             continue

@@ -78,6 +78,27 @@ was left unchecked.
      - slack (39 of 54 items) and slew (327.1 ps against 320 ps) fail; routing,
        drc, clocks, power and ir had not finished when the record was written
      - fct_subtable_route.rst
+   * - Partition sign-off, full run
+     - ``signoff run signoff/fct_subtable.toml -j 4 --out build/signoff/part_full``
+     - SIGNOFF FAIL: 25 checks pass (routing, drc, lvs, power, ir, gatesim
+       among them); slack, electrical and record fail
+     - fct_subtable_route.rst
+   * - Partition sign-off, recorded
+     - ``signoff run signoff/fct_subtable.toml -j 4 --record``
+     - SIGNOFF OPEN: slack and electrical on their pending rows; storm power
+       13.18 mW, drop 0.19%
+     - fct_subtable_route.rst
+   * - Partition on the frozen RTL, to global route
+     - ``make part-grt PART_BUILD=build/fct_subtable_p2 NUM_CORES=3``
+     - first try stopped in the tree hook (shared delay buffer); second: setup
+       at SS -70.9 ps, gate enables no longer lead, overflow 0
+     - fct_subtable_grt2.rst
+   * - Top on the routed partition's views, run 8
+     - ``make top-final TOP_CORES=6``
+     - global route with 47 overflow (M6 jogs over ``u_sub1``); setup at SS
+       -101.6 ps on scan inputs; detailed route stopped by hand at 87
+       violations (west M6 ports on straps, M6 jogs over ``u_sub1``)
+     - fct_route.rst
    * - Bench, first run
      - ``signoff run signoff/fct.toml --only lock,design,bench``
      - 12 of 16 items passed; hazard spacing 3, fifo, reset and ecc failed
@@ -102,6 +123,10 @@ was left unchecked.
    * - Clocked-register share
      - ``make share``
      - full 0.2007, quarter 0.1015, idle 0.0617
+     - r6_share.rst
+   * - Clocked-register share, frozen RTL
+     - ``make share``
+     - full 0.1837, quarter 0.0541, idle 0.0029 (33 ungated bits)
      - r6_share.rst
    * - Murphi models
      - ``make model``

@@ -81,6 +81,33 @@ power reports of the routed netlists, which this record does not cover.
     FIGURE clocked_register_share_quarter 0.1015
     FIGURE clocked_register_share_idle 0.0617
 
+2.1 Frozen RTL
+--------------
+
+The top's counters, register file, bridge, MBIST sequencer, FIFO pointers
+and merge flags were then given clock gates, and the partition's pin
+registers and configuration copies gates opened from registers. The same
+command on that RTL (``make share SHARE_DIR=build/rtlB/share
+SHARE_JOBS=2``) gave the figures in the following table.
+
+===========  ==========  ==========
+Run          First RTL   Frozen RTL
+===========  ==========  ==========
+full         0.2007      0.1837
+quarter      0.1015      0.0541
+idle         0.0617      0.0029
+idle/full    31%         1.6%
+===========  ==========  ==========
+
+Of the 11,549 core-clock register bits, 33 are left on the ungated clock
+(synchronizers, the bridge's handshake flags, the MBIST start register, the
+partitions' wake and reset registers, and ingress and FIFO registers that
+load from ``desc_valid``, the record write or ``exp_tready``), 2,692 sit
+under the top's gates and 8,824 under the partitions'. The full share fell
+although the partitions' command pin registers now open on every descriptor
+in all four copies (+0.0206 alone), because the top's counters and flags no
+longer take every edge.
+
 3 Checks of the script
 ======================
 

@@ -50,3 +50,9 @@ def test_unparsed_line_fails(tmp_path):
     code, output = summary(tmp_path, "signoff_summary_garbled.txt")
     assert code != 0, output
     assert "unparsed line: second line without a verdict" in output
+
+
+def test_pending_row_leaves_an_unrun_check_failed(tmp_path):
+    code, output = summary(tmp_path, "signoff_summary_unrun.txt", "fct:own_demo:*  not met yet\n")
+    assert code != 0, output
+    assert "signoff: FAIL" in output
