@@ -35,7 +35,7 @@ TOP_SDC      := constraints/fct_func.sdc
 ABSTRACT_VIEWS := $(ABSTRACT)/fct_subtable.lef \
                   $(foreach corner,slow typical fast,$(ABSTRACT)/fct_subtable_$(corner).lib)
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-slack top-image
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-slack top-image top-final-image
 top-abstract:  $(ABSTRACT_VIEWS)
 top-synth:     $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -171,6 +171,13 @@ top-image: | $(TOP)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) <<< 'read_db $(TOP)/3_place.odb; \
 	  save_image -width 4000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
 	  runs/fct_place.png'
+
+# The routed top, for the README and the routing record
+top-final-image: | $(TOP)/6_final.odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) <<< 'read_db $(TOP)/6_final.odb; \
+	  save_image -width 4000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	  runs/fct_final.png'
 
 TOP_OPENROAD  = FCT_ROOT=$(CURDIR) openroad -no_init -threads $(TOP_CORES) -exit \
                 -log $(TOP_BUILD)/logs/$(notdir $@).log /dev/stdin

@@ -1,0 +1,119 @@
+# ============================================================================
+# test_ir.py
+# Drop judgement, feed points and map on small inputs
+# ============================================================================
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+sys.path.insert(0, os.path.join(ROOT, "tools", "ir"))
+import ir  # noqa: E402
+
+VOLTS = 0.7
+
+
+def rails(vss):
+    return {"VDD": ir.read_voltages(os.path.join(CASES, "power_ir_good_VDD.voltage.csv")),
+            "VSS": ir.read_voltages(os.path.join(CASES, vss))}
+
+
+# ---- partition share
+def test_partition_drop_within_its_share():
+    limit = ir.read_limit(os.path.join(CASES, "power_ir_limits.toml"))
+    lines = ir.judge("fct_subtable", rails("power_ir_good_VSS.voltage.csv"), VOLTS, limit, {}, "case")
+    assert lines[0].startswith("PASS fct_subtable:own_ir:VDD 0.357 % of 0.7 V (2.50 mV; at most 0.8,")
+    assert lines[1].startswith("PASS fct_subtable:own_ir:VSS 0.357 % of 0.7 V")
+    assert "worst at (20.0, 4.7) um" in lines[1]
+
+
+def test_partition_drop_over_its_share_fails():
+    limit = ir.read_limit(os.path.join(CASES, "power_ir_limits.toml"))
+    lines = ir.judge("fct_subtable", rails("power_ir_bad_VSS.voltage.csv"), VOLTS, limit, {}, "case")
+    assert lines[0].startswith("PASS fct_subtable:own_ir:VDD")
+    assert lines[1].startswith("FAIL fct_subtable:own_ir:VSS 0.929 % of 0.7 V (6.50 mV; at most 0.8,")
+
+
+# ---- top total
+def test_top_adds_the_partition_drop():
+    shares = {"VDD": 2.7, "VSS": 0.5}
+    lines = ir.judge("fct", rails("power_ir_good_VSS.voltage.csv"), VOLTS, 3.0, shares, "case")
+    assert lines[0].startswith("FAIL fct:own_ir:VDD 3.057 % of 0.7 V (at most 3.0; top 0.357 % plus partition 2.700 %;")
+    assert lines[1].startswith("PASS fct:own_ir:VSS 0.857 % of 0.7 V")
+
+
+def test_top_needs_the_partition_drop():
+    lines = ir.judge("fct", rails("power_ir_good_VSS.voltage.csv"), VOLTS, 3.0, {"VDD": 0.2}, "case")
+    assert lines[0].startswith("PASS fct:own_ir:VDD 0.557 %")
+    assert lines[1].startswith("FAIL fct:own_ir:VSS cannot run: the partition's own drop of VSS")
+
+
+def test_unsolved_rail_fails_alone():
+    solved = rails("power_ir_good_VSS.voltage.csv")
+    solved["VSS"] = ir.Miss("solver: VSS not solved, PSM-0069 Check connectivity failed on VSS.")
+    lines = ir.judge("fct_subtable", solved, VOLTS, 0.8, {}, "case")
+    assert lines[0].startswith("PASS fct_subtable:own_ir:VDD")
+    assert lines[1] == ("FAIL fct_subtable:own_ir:VSS cannot run: solver: VSS not solved, "
+                        "PSM-0069 Check connectivity failed on VSS.")
+
+
+# ---- current that the solver dropped
+def test_solver_total_matches_the_table():
+    text = open(os.path.join(CASES, "power_ir_solver.log")).read()
+    ir.check_attached(text, "VDD", 0.014115, "case")
+    with pytest.raises(ir.Miss, match="VSS carries 12.000 mW of the 14.115 mW given"):
+        ir.check_attached(text, "VSS", 0.014115, "case")
+
+
+# ---- unreadable inputs
+def test_unreadable_voltage_file_fails():
+    with pytest.raises(ir.Miss, match="unreadable line"):
+        ir.read_voltages(os.path.join(CASES, "power_ir_unreadable.voltage.csv"))
+
+
+def test_limits_without_a_drop_limit_fail():
+    with pytest.raises(ir.Miss, match="no ir_drop_pct"):
+        ir.read_limit(os.path.join(CASES, "power_ir_limits_bad.toml"))
+
+
+def test_bumps_become_feed_points(tmp_path):
+    counts = ir.write_sources(os.path.join(CASES, "power_ir_bumps.txt"), str(tmp_path), VOLTS, 1.6)
+    assert counts == {"VDD": 2, "VSS": 1}
+    assert (tmp_path / "VDD.vsrc").read_text().splitlines() == [
+        "18.6760,8.8400,1.6000,0.7000", "18.6760,12.0400,1.6000,0.7000"]
+    assert (tmp_path / "VSS.vsrc").read_text() == "23.4760,58.8400,1.6000,0.0000\n"
+
+
+def test_bad_bump_line_fails(tmp_path):
+    with pytest.raises(ir.Miss, match="unreadable line"):
+        ir.write_sources(os.path.join(CASES, "power_ir_bumps_bad.txt"), str(tmp_path), VOLTS, 1.6)
+
+
+def test_map_is_a_png(tmp_path):
+    path = tmp_path / "map.png"
+    top = ir.draw_map(str(path), rails("power_ir_bad_VSS.voltage.csv"), VOLTS, 1.0)
+    assert abs(top - 0.0065) < 1e-9
+    data = path.read_bytes()
+    assert data[:8] == b"\x89PNG\r\n\x1a\n"
+    width = int.from_bytes(data[16:20], "big")
+    height = int.from_bytes(data[20:24], "big")
+    assert (width, height) == (2 * 21 + 3 * 12 + 16, 9 + 2 * 12)
+
+
+# ---- the script without its inputs
+def test_ir_fails_without_final_views(tmp_path):
+    output = tmp_path / "own-ir.txt"
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "tools", "ir", "ir.py"),
+                             "--work", str(tmp_path), "--power-work", str(tmp_path),
+                             "--part-out", str(tmp_path / "none"), "--top-out", str(tmp_path / "none"),
+                             "--map-dir", str(tmp_path), "--output", str(output)],
+                            capture_output=True, text=True, cwd=ROOT, timeout=60)
+    assert result.returncode == 1
+    lines = output.read_text().splitlines()
+    assert [line.split()[1] for line in lines] == ["fct_subtable:own_ir:VDD", "fct_subtable:own_ir:VSS",
+                                                   "fct:own_ir:VDD", "fct:own_ir:VSS"]
+    assert all(line.startswith("FAIL") and "final.odb missing" in line for line in lines)

@@ -1,0 +1,47 @@
+# ============================================================================
+# test_power_macro.py
+# Sign-off macro power against the requirement's charge on small inputs
+# ============================================================================
+
+import os
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+sys.path.insert(0, os.path.join(ROOT, "tools", "power"))
+import macro_power  # noqa: E402
+
+ACTIVITY = os.path.join(CASES, "power_macro_activity.tsv")
+
+
+def judge(report):
+    return macro_power.judge_cell("fct_subtable", "fakeram_256x128", os.path.join(CASES, report),
+                                  ACTIVITY, "u_sub0.", "full")
+
+
+def test_macro_power_within_the_charge():
+    line = judge("power_macro_within.tsv")
+    assert line.startswith("PASS fct_subtable:own_macro_power:fakeram_256x128 0.962 of the charge (at most 1.0; "
+                           "sign-off 2.600 mW against 2.704 mW over 2 instances, run test=full,")
+    assert "worst u_fp_bank.u_macro at 1.023" in line
+
+
+def test_macro_power_over_the_charge_fails():
+    line = judge("power_macro_over.tsv")
+    assert line.startswith("FAIL fct_subtable:own_macro_power:fakeram_256x128 1.368 of the charge")
+    assert "worst g_slot[0].u_count_bank.u_macro at 1.667" in line
+
+
+def test_macro_without_activity_fails():
+    with pytest.raises(macro_power.Miss, match="no activity for g_slot"):
+        macro_power.judge_cell("fct_subtable", "fakeram_256x128", os.path.join(CASES, "power_macro_within.tsv"),
+                               ACTIVITY, "u_sub2.", "full")
+
+
+def test_unreadable_report_fails():
+    with pytest.raises(macro_power.Miss, match="unexpected header"):
+        macro_power.judge_cell("fct_subtable", "fakeram_256x128", os.path.join(CASES, "power_macro_activity.tsv"),
+                               ACTIVITY, "u_sub0.", "full")
+

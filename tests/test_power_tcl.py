@@ -1,0 +1,73 @@
+# ============================================================================
+# test_power_tcl.py
+# Annotation and rate cap of power.tcl on a five-cell netlist
+# ============================================================================
+
+import os
+import shutil
+import subprocess
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+SCRIPT = os.path.join(ROOT, "tools", "power", "power.tcl")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+LIBS = [os.path.join(PLATFORM, "lib", "NLDM", name) for name in (
+    "asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib", "asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+    "asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz")]
+LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef")]
+
+pytestmark = pytest.mark.skipif(shutil.which("openroad") is None or not os.path.isdir(PLATFORM),
+                                reason="needs openroad and the ASAP7 platform")
+
+
+def openroad(script, log, env=None):
+    result = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit", str(script)],
+                            capture_output=True, text=True, cwd=ROOT, env=env, timeout=120)
+    log.write_text(result.stdout + result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.fixture(scope="module")
+def database(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("tiny")
+    script = folder / "link.tcl"
+    lines = [f"read_lef {path}" for path in LEFS] + [f"read_liberty {path}" for path in LIBS]
+    lines += [f"read_verilog {os.path.join(CASES, 'power_tiny.v')}", "link_design power_tiny",
+              f"write_db {folder / 'tiny.odb'}"]
+    script.write_text("\n".join(lines) + "\n")
+    code, text = openroad(script, folder / "link.log")
+    assert code == 0, text
+    return folder / "tiny.odb"
+
+
+def power(database, tmp_path, table):
+    env = dict(os.environ)
+    env.update({"POWER_LIBS": " ".join(LIBS), "POWER_ODB": str(database), "POWER_SPEF": "",
+                "POWER_SDC": os.path.join(CASES, "power_tiny.sdc"), "POWER_ACTIVITY": os.path.join(CASES, table),
+                "POWER_PREFIX": "u_sub0.", "POWER_PERIOD_NS": "1.0", "POWER_OUT": str(tmp_path)})
+    return openroad(SCRIPT, tmp_path / "power.log", env)
+
+
+def test_annotation_of_ports_nets_registers_and_buffers(database, tmp_path):
+    code, text = power(database, tmp_path, "power_tiny_activity.tsv")
+    assert code == 0, text
+    summary = dict(line.split(None, 1) for line in (tmp_path / "summary.txt").read_text().splitlines())
+    assert summary["nets_port"].strip() == "2"
+    assert summary["nets_name"].strip() == "3"
+    assert summary["nets_register"].strip() == "1"
+    assert summary["nets_traced"].strip() == "1"
+    assert summary["nets_capped"].strip() == "3"
+    assert summary["signal_nets"].strip() == "8"
+    assert float(summary["cells_mw"]) > 0
+    rows = (tmp_path / "instances.tsv").read_text().splitlines()
+    assert len(rows) == 6
+
+
+def test_no_activity_for_the_copy_fails(database, tmp_path):
+    code, text = power(database, tmp_path, "power_tiny_other_copy.tsv")
+    assert code != 0
+    assert "POWER-FAIL no activity under prefix 'u_sub0.'" in text
+    assert not (tmp_path / "summary.txt").exists()

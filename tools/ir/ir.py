@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+# ============================================================================
+# ir.py
+# Static drop per rail at 1.25 times the storm load
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import math
+import os
+import re
+import struct
+import sys
+import zlib
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "power"))
+import workload  # noqa: E402
+from workload import Miss  # noqa: E402
+
+NETS = ["VDD", "VSS"]
+TOTAL_LIMIT_PCT = 3.0
+
+# The kit gives M8 and M9 no resistance. These are the extraction rules'
+# values, in the units of set_layer_rc.
+UPPER_LAYER_RC = "M8 8.4e-3 M9 8.9e-3"
+
+
+def read_limit(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Miss(f"limits: cannot read {path} ({error})")
+    match = re.search(r"^\s*ir_drop_pct\s*=\s*([0-9.]+)\s*$", text, re.M)
+    if not match:
+        raise Miss(f"limits: no ir_drop_pct in {path}")
+    return float(match.group(1))
+
+
+# ----------------------------------------------------------------------------
+# Instance power
+# ----------------------------------------------------------------------------
+def cell_and_macro_power(out_dir, level, table, prefix, args, extra_libs=()):
+    """Watts of each instance at the storm load, macros by the requirement's charge, before scaling."""
+    summary = workload.netlist_power(out_dir, level, table, prefix, args.flow_home, extra_libs, args.timeout)
+    _, rows = workload.read_activity(table, f"{prefix}." if prefix else "")
+    watts = {}
+    for name, cell, kind, power in workload.read_instances(summary["folder"]):
+        if kind == "macro" and cell.startswith("fake"):
+            milliwatts, _ = workload.rule_mw(cell, name, rows)
+            watts[name] = milliwatts * 1e-3
+        elif kind == "macro":
+            watts[name] = None
+        elif power > 0:
+            watts[name] = power
+    return watts
+
+
+def write_power(path, watts, scale):
+    total = 0.0
+    with open(path, "w") as out:
+        out.write("instance\twatts\n")
+        for name in sorted(watts):
+            value = watts[name] * scale
+            total += value
+            out.write(f"{name}\t{value:.6e}\n")
+    return total
+
+
+# ----------------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------------
+# Each bump feeds its own net's top strap. The solver's source file takes
+# x, y, the size of the feed and its voltage, in um and volts.
+def write_sources(bumps, folder, volts, size):
+    try:
+        lines = open(bumps).read().splitlines()
+    except OSError as error:
+        raise Miss(f"bumps: cannot read {bumps} ({error})")
+    points = {net: [] for net in NETS}
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 4 or fields[0] not in points:
+            raise Miss(f"bumps: unreadable line '{line}' in {bumps}")
+        points[fields[0]].append((float(fields[2]), float(fields[3])))
+    for net in NETS:
+        if not points[net]:
+            raise Miss(f"bumps: no feed point of {net} in {bumps}")
+        level = volts if net == "VDD" else 0.0
+        with open(os.path.join(folder, f"{net}.vsrc"), "w") as out:
+            for x, y in points[net]:
+                out.write(f"{x:.4f},{y:.4f},{size:.4f},{level:.4f}\n")
+    return {net: len(points[net]) for net in NETS}
+
+
+# ----------------------------------------------------------------------------
+# Solver
+# ----------------------------------------------------------------------------
+def solve(odb, power_path, folder, args):
+    env = dict(os.environ)
+    env.update({
+        "IR_UNITS_LIB": os.path.join(args.flow_home, "platforms/asap7/lib/NLDM/fakeram_256x128.lib"),
+        "IR_ODB": odb,
+        "IR_PLATFORM_RC": os.path.join(args.flow_home, "platforms/asap7/setRC.tcl"),
+        "IR_LAYER_RC": UPPER_LAYER_RC,
+        "IR_POWER": power_path,
+        "IR_VOLTS": str(args.volts),
+        "IR_OUT": folder,
+        "IR_NETS": " ".join(NETS),
+    })
+    for net in NETS:
+        path = os.path.join(folder, f"{net}.voltage.csv")
+        if os.path.exists(path):
+            os.remove(path)
+    log = os.path.join(folder, "ir.log")
+    try:
+        workload.run(["openroad", "-no_init", "-threads", str(args.jobs), "-exit", os.path.join(HERE, "ir.tcl")],
+                     log, args.timeout * 2, env)
+    except Miss as miss:
+        if "IR-FAIL" not in open(log).read():
+            raise
+        if re.search(r"^IR-FAIL (?!VDD |VSS )", open(log).read(), re.M):
+            raise miss
+    given = total_power(power_path)
+    text = open(log).read()
+    rails = {}
+    for net in NETS:
+        failure = re.search(rf"^IR-FAIL {net} (.*)$", text, re.M)
+        if failure:
+            errors = re.findall(r"^\[ERROR (PSM-\d+)\] (.*)$", text, re.M)
+            reason = "; ".join(f"{code} {words}" for code, words in errors if code == failure.group(1).strip())
+            rails[net] = Miss(f"solver: {net} not solved, {reason or failure.group(1)}, see {log}")
+            continue
+        try:
+            check_attached(text, net, given, log)
+            rails[net] = read_voltages(os.path.join(folder, f"{net}.voltage.csv"))
+        except Miss as miss:
+            rails[net] = miss
+    return rails
+
+
+def total_power(path):
+    with open(path) as stream:
+        stream.readline()
+        return sum(float(line.split("\t")[1]) for line in stream)
+
+
+# The solver drops the current of an instance that it cannot place on the
+# grid without saying so, so its own total must match what it was given.
+def check_attached(text, net, given, log):
+    seen = dict(re.findall(r"Net\s*:\s*(\S+)\s*\n(?:.*\n)*?Total power\s*:\s*(\S+) W", text))
+    if net not in seen:
+        raise Miss(f"solver: no total power of {net} in {log}")
+    attached = float(seen[net])
+    if abs(attached - given) > 0.005 * given:
+        raise Miss(f"solver: {net} carries {attached * 1e3:.3f} mW of the {given * 1e3:.3f} mW given, see {log}")
+
+
+def read_voltages(path):
+    if not os.path.exists(path):
+        raise Miss(f"solver: no {path}")
+    points = []
+    with open(path) as stream:
+        header = stream.readline().strip().split(",")
+        try:
+            x_column = header.index("X location")
+            y_column = header.index("Y location")
+            v_column = header.index("Voltage")
+        except ValueError:
+            raise Miss(f"solver: unexpected header {header} in {path}")
+        for line in stream:
+            fields = line.rstrip("\n").split(",")
+            try:
+                points.append((float(fields[x_column]), float(fields[y_column]), float(fields[v_column])))
+            except (ValueError, IndexError):
+                raise Miss(f"solver: unreadable line '{line.strip()}' in {path}")
+    if not points:
+        raise Miss(f"solver: no node in {path}")
+    return points
+
+
+def worst_drop(net, points, volts):
+    """Worst drop in volts and its place."""
+    if net == "VDD":
+        x, y, voltage = min(points, key=lambda point: point[2])
+        return volts - voltage, x, y
+    x, y, voltage = max(points, key=lambda point: point[2])
+    return voltage, x, y
+
+
+# The partition is held to its own share of the limit. The top's figure is
+# its own drop plus the partition's, since the two add along the path from a
+# bump to a cell inside a copy.
+def judge(level, rails, volts, limit, partition_pct, where):
+    lines = []
+    for net in NETS:
+        if isinstance(rails[net], Miss):
+            lines.append(f"FAIL {level}:own_ir:{net} cannot run: {rails[net]}")
+            continue
+        drop, x, y = worst_drop(net, rails[net], volts)
+        pct = 100.0 * drop / volts
+        place = f"worst at ({x:.1f}, {y:.1f}) um, {where}"
+        if level == "fct_subtable":
+            partition_pct[net] = pct
+            verdict = "PASS" if pct <= limit else "FAIL"
+            lines.append(f"{verdict} {level}:own_ir:{net} {pct:.3f} % of {volts} V "
+                         f"({drop * 1e3:.2f} mV; at most {limit}, the partition's share; {place})")
+        elif net not in partition_pct:
+            lines.append(f"FAIL {level}:own_ir:{net} cannot run: the partition's own drop of {net}, "
+                         f"which adds to the top's {pct:.3f} %, is missing")
+        else:
+            total = pct + partition_pct[net]
+            verdict = "PASS" if total <= limit else "FAIL"
+            lines.append(f"{verdict} {level}:own_ir:{net} {total:.3f} % of {volts} V "
+                         f"(at most {limit}; top {pct:.3f} % plus partition {partition_pct[net]:.3f} %; {place})")
+    return lines
+
+
+# ----------------------------------------------------------------------------
+# Map
+# ----------------------------------------------------------------------------
+# One panel per rail, the worst drop in each bin, blue at no drop to red at
+# the larger rail's worst; a scale bar runs up the right edge.
+def colour(fraction):
+    fraction = min(max(fraction, 0.0), 1.0)
+    stops = [(0.0, (20, 40, 160)), (0.35, (0, 170, 220)), (0.6, (80, 200, 60)),
+             (0.8, (250, 210, 0)), (1.0, (220, 20, 20))]
+    for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
+        if fraction <= high:
+            t = (fraction - low) / (high - low)
+            return tuple(int(a + (b - a) * t) for a, b in zip(low_rgb, high_rgb))
+    return stops[-1][1]
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(pixels[row]) for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def draw_map(path, rails, volts, scale_um, zoom=1):
+    rails = {net: ([] if isinstance(points, Miss) else points) for net, points in rails.items()}
+    xs = [point[0] for points in rails.values() for point in points]
+    ys = [point[1] for points in rails.values() for point in points]
+    if not xs:
+        raise Miss("map: no rail was solved")
+    x0, y0, x1, y1 = min(xs), min(ys), max(xs), max(ys)
+    panel_w = max(1, int(math.ceil((x1 - x0) / scale_um)) + 1)
+    panel_h = max(1, int(math.ceil((y1 - y0) / scale_um)) + 1)
+    gap, bar = 12, 16
+    width = 2 * panel_w * zoom + 3 * gap + bar
+    height = panel_h * zoom + 2 * gap
+    pixels = [[255] * (3 * width) for _ in range(height)]
+    drops = {}
+    for net, points in rails.items():
+        grid = [[None] * panel_w for _ in range(panel_h)]
+        for x, y, voltage in points:
+            drop = volts - voltage if net == "VDD" else voltage
+            column = int((x - x0) / scale_um)
+            row = panel_h - 1 - int((y - y0) / scale_um)
+            if grid[row][column] is None or drop > grid[row][column]:
+                grid[row][column] = drop
+        drops[net] = grid
+    top = max(value for grid in drops.values() for row in grid for value in row if value is not None)
+    top = top if top > 0 else 1.0
+    for index, net in enumerate(NETS):
+        left = gap + index * (panel_w * zoom + gap)
+        for row in range(panel_h * zoom):
+            line = pixels[gap + row]
+            for column in range(panel_w * zoom):
+                value = drops[net][row // zoom][column // zoom]
+                rgb = (235, 235, 235) if value is None else colour(value / top)
+                offset = 3 * (left + column)
+                line[offset:offset + 3] = rgb
+    left = 2 * panel_w * zoom + 3 * gap
+    for row in range(panel_h * zoom):
+        rgb = colour(1.0 - row / max(1, panel_h * zoom - 1))
+        for column in range(bar):
+            offset = 3 * (left + column)
+            pixels[gap + row][offset:offset + 3] = rgb
+    write_png(path, width, height, pixels)
+    return top
+
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+def run_level(level, args, table):
+    folder = os.path.join(args.work, level)
+    os.makedirs(folder, exist_ok=True)
+    if level == "fct_subtable":
+        watts = cell_and_macro_power(args.part_out, level, table, "u_sub0", args)
+        odb = os.path.join(args.part_out, "layout", "final.odb")
+        for net in NETS:
+            path = os.path.join(folder, f"{net}.vsrc")
+            if os.path.exists(path):
+                os.remove(path)
+        feeds = "the partition's block pins"
+    else:
+        block_lib = os.path.join(args.part_abstract, "fct_subtable_typical.lib")
+
+        def one(copy):
+            if copy is None:
+                return cell_and_macro_power(args.top_out, level, table, "", args, [block_lib])
+            return cell_and_macro_power(args.part_out, "fct_subtable", table, copy, args)
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            results = list(pool.map(one, [None] + workload.COPIES))
+        watts = results[0]
+        for copy, inner in zip(workload.COPIES, results[1:]):
+            if copy not in watts:
+                raise Miss(f"top: no instance {copy} in the power table")
+            watts[copy] = sum(inner.values())
+        missing = [name for name, value in watts.items() if value is None]
+        if missing:
+            raise Miss(f"top: no power for block {missing[0]}")
+        odb = os.path.join(args.top_out, "layout", "final.odb")
+        counts = write_sources(args.bumps, folder, args.volts, args.bump_size)
+        feeds = f"{counts['VDD']} VDD and {counts['VSS']} VSS feed points of {os.path.relpath(args.bumps)}"
+    if not os.path.exists(odb):
+        raise Miss(f"{level}: {odb} missing")
+    power_path = os.path.join(folder, "power.tsv")
+    total = write_power(power_path, watts, args.scale)
+    rails = solve(odb, power_path, folder, args)
+    return rails, total, feeds
+
+
+def main():
+    parser = argparse.ArgumentParser(description="static drop per rail at the storm load")
+    parser.add_argument("--work", required=True, help="build folder of the drop analysis")
+    parser.add_argument("--power-work", required=True, help="build folder of the bench and power runs")
+    parser.add_argument("--part-out", required=True)
+    parser.add_argument("--top-out", required=True)
+    parser.add_argument("--part-abstract", default="build/fct_subtable/abstract")
+    parser.add_argument("--part-limits", default="signoff/fct_subtable.limits.toml")
+    parser.add_argument("--bumps", default="build/fct/reports/bumps.txt")
+    parser.add_argument("--bump-size", type=float, default=1.6, help="side of each feed point in um")
+    parser.add_argument("--levels", nargs="+", default=["fct_subtable", "fct"], choices=list(workload.LEVELS))
+    parser.add_argument("--scale", type=float, default=1.25)
+    parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--source-root", default=workload.ROOT,
+                        help="checkout whose RTL, bench and data made the final views")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--map-dir", required=True, help="folder for the PNG maps")
+    parser.add_argument("--top-without-parasitics", action="store_true",
+                        help="trial on a top database before routing: no SPEF is read")
+    args = parser.parse_args()
+    workload.SOURCE_ROOT = os.path.abspath(args.source_root)
+    if args.top_without_parasitics:
+        workload.WITHOUT_PARASITICS.add(args.top_out)
+
+    lines = []
+    notes = []
+    failed = False
+    partition_pct = {}
+    levels = [level for level in ("fct_subtable", "fct") if level in args.levels]
+    for level in levels:
+        try:
+            workload.check_views(args.part_out, "fct_subtable")
+            if level == "fct":
+                workload.check_views(args.top_out, level)
+            table = workload.bench_activity(args.power_work, "storm", args.jobs, args.timeout)
+            rails, total, feeds = run_level(level, args, table)
+            limit = read_limit(args.part_limits) if level == "fct_subtable" else TOTAL_LIMIT_PCT
+            where = f"{total * 1e3:.3f} mW at {args.scale} x storm, fed from {feeds}"
+            level_lines = judge(level, rails, args.volts, limit, partition_pct, where)
+            failed = failed or any("cannot run" in line for line in level_lines)
+            lines += level_lines
+            if all(isinstance(points, Miss) for points in rails.values()):
+                continue
+            path = os.path.join(args.map_dir, f"{level}_ir_map.png")
+            try:
+                top = draw_map(path, rails, args.volts, 2.0 if level == "fct" else 1.0, 3 if level == "fct" else 4)
+            except (Miss, OSError) as error:
+                failed = True
+                lines.append(f"FAIL {level}:own_ir:map cannot run: {error}")
+                continue
+            notes.append(f"INFO {level}:own_ir:map {os.path.relpath(path)}, VDD left, VSS right, "
+                         f"worst drop in each bin from blue at 0 to red at {top * 1e3:.2f} mV")
+        except Miss as miss:
+            failed = True
+            lines += [f"FAIL {level}:own_ir:{net} cannot run: {miss}" for net in NETS]
+    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
+    with open(args.output, "w") as out:
+        out.write("\n".join(lines + notes) + "\n")
+    print("\n".join(lines + notes))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,68 @@
+# ============================================================================
+# ir.tcl
+# Static drop of each rail at given instance power
+# ============================================================================
+
+# One Liberty sets the command units. Every instance that draws current
+# gets its power below, so no Liberty figure reaches the solver.
+read_liberty $::env(IR_UNITS_LIB)
+read_db $::env(IR_ODB)
+
+# ---- layer resistance
+# The platform's RC settings cover M1 to M7 and V1 to V8. M8 and M9 have
+# none in the kit, and the solver stops without them.
+source $::env(IR_PLATFORM_RC)
+foreach {layer resistance} $::env(IR_LAYER_RC) {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set block [ord::get_db_block]
+
+# ---- instance power
+# The table holds watts for each instance, already scaled.
+set powered 0
+set total 0.0
+set stream [open $::env(IR_POWER)]
+gets $stream
+while {[gets $stream line] >= 0} {
+  lassign [split $line "\t"] name watts
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "IR-FAIL instance $name of the power table is not in the database"
+    exit 1
+  }
+  set_pdnsim_inst_power -inst $name -power $watts
+  incr powered
+  set total [expr {$total + $watts}]
+}
+close $stream
+puts [format "IR-POWER %d instances %.6f mW" $powered [expr {$total * 1e3}]]
+
+# ---- rails
+set volts $::env(IR_VOLTS)
+set out_dir $::env(IR_OUT)
+foreach net_name $::env(IR_NETS) {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    puts "IR-FAIL no net $net_name"
+    exit 1
+  }
+  set level [expr {[$net getSigType] eq "GROUND" ? 0.0 : $volts}]
+  set_pdnsim_net_voltage -net $net_name -voltage $level
+}
+
+# A rail that cannot be solved is reported, and the other is still solved.
+set failed 0
+foreach net_name $::env(IR_NETS) {
+  set options [list -net $net_name -voltage_file $out_dir/$net_name.voltage.csv]
+  set sources $out_dir/$net_name.vsrc
+  if {[file exists $sources]} {
+    lappend options -vsrc $sources
+  }
+  if {[catch {analyze_power_grid {*}$options} message]} {
+    puts "IR-FAIL $net_name $message"
+    file delete -force $out_dir/$net_name.voltage.csv
+    incr failed
+  }
+}
+if {$failed} { exit 1 }
+puts "IR-DONE"

@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+# ============================================================================
+# macro_power.py
+# Sign-off macro power against the requirement's charge
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import sys
+import tomllib
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+import workload  # noqa: E402
+from workload import Miss  # noqa: E402
+
+# Where each level's macro figures come from. The top's banks sit inside the
+# partition, and the top counts each copy at the partition run's power, so
+# the banks are read from the partition's report at both levels.
+SOURCES = {
+    "fct_subtable": [("fakeram_256x128", "part")],
+    "fct": [("fakeram_256x128", "part"), ("fakeregfile_128x64", "top")],
+}
+CONFIGS = {"part": "signoff/fct_subtable.toml", "top": "signoff/fct.toml"}
+
+# The gate on each macro clock is there so that a macro is charged only in
+# its access cycles. The command's figure must then stay within the charge
+# that the requirement gives for the same enables.
+LIMIT_RATIO = 1.0
+
+
+# ----------------------------------------------------------------------------
+# The command's workload
+# ----------------------------------------------------------------------------
+def config_power(path):
+    """The [power] table of a configuration, through its includes."""
+    try:
+        data = tomllib.load(open(os.path.join(workload.ROOT, path), "rb"))
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Miss(f"config: cannot read {path} ({error})")
+    power = dict(data.get("power", {}))
+    includes = data.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        for key, value in config_power(include)[0].items():
+            power.setdefault(key, value)
+    return power, data.get("design")
+
+
+def command_workload(side, out_dir):
+    test, window_ns = workload.report_run(out_dir)
+    power, design_path = config_power(CONFIGS[side])
+    if not design_path:
+        raise Miss(f"config: no design in {CONFIGS[side]}")
+    design = json.load(open(os.path.join(workload.ROOT, design_path)))
+    instance = design.get("bench", {}).get("instance", "")
+    prefix = instance.split(".", 1)[1] + "." if instance.startswith("dut.") else ""
+    return test, window_ns, power.get("from_ns"), power.get("to_ns"), prefix
+
+
+def window_bound(value, log):
+    if value is None or isinstance(value, (int, float)):
+        return value
+    for line in open(log):
+        match = re.match(rf"^FIGURE {re.escape(value)} (\S+)\s*$", line)
+        if match:
+            return float(match.group(1))
+    raise Miss(f"bench: no FIGURE {value} in {log}")
+
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+def read_report(path):
+    if not os.path.exists(path):
+        raise Miss(f"report: {path} missing")
+    rows = []
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+            raise Miss(f"report: unexpected header {header} in {path}")
+        total_column = header.index("total_w")
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            try:
+                rows.append((fields[0], fields[1], float(fields[total_column])))
+            except (ValueError, IndexError):
+                raise Miss(f"report: unreadable line '{line.strip()}' in {path}")
+    return rows
+
+
+def compare(cell, report_rows, activity_rows, details):
+    instances = [(name, watts * 1e3) for name, kind, watts in report_rows if kind == cell]
+    if not instances:
+        raise Miss(f"report: no instance of {cell}")
+    command = 0.0
+    rule = 0.0
+    worst = (0.0, "")
+    for name, milliwatts in instances:
+        charge, basis = workload.rule_mw(cell, name, activity_rows)
+        command += milliwatts
+        rule += charge
+        details.append(f"{workload.plain(name)} {cell}, sign-off {milliwatts:.4f} mW, "
+                       f"charge {charge:.4f} mW ({basis})")
+        if charge > 0 and milliwatts / charge > worst[0]:
+            worst = (milliwatts / charge, name)
+    if rule <= 0:
+        raise Miss(f"rule: zero charge for {cell}")
+    return len(instances), command, rule, worst
+
+
+def judge_cell(level, cell, report_path, table, prefix, test, details=None):
+    report_rows = read_report(report_path)
+    header, activity_rows = workload.read_activity(table, prefix)
+    found = []
+    count, command, rule, worst = compare(cell, report_rows, activity_rows, found)
+    if details is not None:
+        details += [f"INFO {level}:own_macro_power:{text}; run test={test}, {header[2:]}" for text in found]
+    ratio = command / rule
+    verdict = "PASS" if ratio <= LIMIT_RATIO else "FAIL"
+    return (f"{verdict} {level}:own_macro_power:{cell} {ratio:.3f} of the charge (at most {LIMIT_RATIO}; "
+            f"sign-off {command:.3f} mW against {rule:.3f} mW over {count} instances, run test={test}, "
+            f"worst {workload.plain(worst[1])} at {worst[0]:.3f}; from {os.path.relpath(report_path)}; "
+            f"estimate, typical-only macro views)")
+
+
+def judge_item(level, cell, side, args, details):
+    out_dir = args.part_out if side == "part" else args.top_out
+    path = os.path.join(out_dir, "power", "instances.tsv")
+    if not os.path.exists(path):
+        raise Miss(f"report: {path} missing")
+    test, window_ns, from_ns, to_ns, prefix = command_workload(side, out_dir)
+    _, log = workload.bench_run(args.power_work, test, args.jobs, args.timeout)
+    start = window_bound(from_ns, log)
+    end = window_bound(to_ns, log)
+    if start is None and end is None:
+        table = workload.bench_activity(args.power_work, test, args.jobs, args.timeout, whole=True)
+    else:
+        table = workload.bench_activity(args.power_work, test, args.jobs, args.timeout,
+                                        window=(start or 0.0, end))
+
+    # The window must be the report's, or the enables are counted over
+    # another stretch of the run.
+    header = open(table).readline().split()
+    measured = float(header[header.index("window_ns") + 2]) - float(header[header.index("window_ns") + 1])
+    if abs(measured - window_ns) > 0.01 * window_ns:
+        raise Miss(f"window: the bench run gives {measured:.1f} ns, the report {window_ns:.1f} ns")
+    return judge_cell(level, cell, path, table, prefix, test, details)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="sign-off macro power against the requirement's charge")
+    parser.add_argument("--power-work", required=True, help="build folder of the bench runs")
+    parser.add_argument("--part-out", required=True)
+    parser.add_argument("--top-out", required=True)
+    parser.add_argument("--levels", nargs="+", default=["fct_subtable", "fct"], choices=list(SOURCES))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--source-root", default=workload.ROOT,
+                        help="checkout whose RTL, bench and data made the final views")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+    workload.SOURCE_ROOT = os.path.abspath(args.source_root)
+
+    lines = []
+    details = []
+    failed = False
+    for level in args.levels:
+        for cell, side in SOURCES[level]:
+            try:
+                lines.append(judge_item(level, cell, side, args, details))
+            except Miss as miss:
+                failed = True
+                lines.append(f"FAIL {level}:own_macro_power:{cell} cannot run: {miss}")
+    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
+    with open(args.output, "w") as out:
+        out.write("\n".join(lines + details) + "\n")
+    print("\n".join(lines + details))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
