@@ -98,7 +98,10 @@ The findings are given in the following table.
        ``full`` runs (``make share``: 0.0029, 0.0541 and 0.1837). The 33
        register bits left on the ungated core clock give an idle share of
        1.6% of the full share in register bits, and the quarter share is
-       29% of it. Power ratios on the routed netlists (planned).
+       29% of it. Power ratios on the routed netlists by ``make own-power``:
+       the partition's first routed pass gives 0.033 and 0.379 (an
+       estimate, with 57% of its nets annotated from the bench); the top's
+       are not yet measured.
    * - R7
      - The macros' Liberty charges clock power on every edge whatever the
        enable, so the storm load is several times the requirement's charge.
@@ -106,7 +109,11 @@ The findings are given in the following table.
      - Each macro's clock pin has its own gate, open only in its access
        cycle. ``u_sub0`` is the partition's power instance.
      - Sign-off power report of the storm run, macro power per instance
-       against the requirement's rule (planned).
+       against the requirement's rule (``make own-macro-power``). On the
+       partition's first routed pass the banks draw 7.39 mW against 5.10 mW
+       by the rule (1.45 times). The kit's bank view leaks 0.129 mW and
+       charges about 3 mW to a bank enabled every cycle, against the rule's
+       0.08 mW and 2.2 mW, so the excess is the view's and stays open.
    * - R8
      - Flow X in subtable 1 and a new flow W with X's fingerprint inserted in
        subtable 2 at the bucket X also maps to. Every later lookup of X
@@ -140,7 +147,8 @@ The findings are given in the following table.
      - minor
      - The outline is sized on the scan-inserted area with the later growth,
        and 54% is measured on the routed partition.
-     - Utilization script on the routed partition (planned).
+     - ``make own-utilization`` on the routed partition: 52.1% on the first
+       routed pass (``build/signoff/part_full``).
    * - R13
      - The table is full and flow A sits in subtable 2. Flow B with A's
        fingerprint is inserted into subtable 0 in the bucket A also indexes
