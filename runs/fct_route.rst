@@ -1,10 +1,10 @@
 .. ============================================================================
 .. fct_route.rst
-.. Scan chains, clock tree and global route of the top
+.. Scan chains, clock tree and routing of the top
 .. ============================================================================
 
 ==================================================
-fct scan chains, clock tree and global route at SS
+fct scan chains, clock tree and routing
 ==================================================
 
 The top continues from its placed database. The scan chains are stitched by
@@ -276,3 +276,81 @@ The commands behind the figures are given in the following table.
   the strip foot.
 * Shift-mode timing, the chains' flush and the partition's pin access by the
   detailed router are unchecked.
+
+6 Routed partition views, runs 8 and 9
+======================================
+
+The top was then built again from synthesis on the routed partition's views
+(``make part-abstract``: LEF and one Liberty view a corner, each in its own
+session, with extracted parasitics and the built tree), so that the tree
+balances the top's registers against the partition's real clock-tree path
+(359 ps rising at SS, 122 ps at FF). Global routing became the project's own
+stage (``flow/fct/grt.tcl``), which accepts overflow and repairs nothing, so
+that detailed routing could start.
+
+6.1 Run 8
+---------
+
+Global routing ended with 47 overflow, all one-cell M6 steps over ``u_sub1``
+on the south ports. Detailed routing stopped improving at 87 violations
+after its fourth optimization iteration and was stopped by hand. The
+iteration-5 report held three groups::
+
+    Short          M6  west edge   4   desc_*, exp_* pins on the M6 supply straps
+    Metal Spacing  M6  west edge  14   the same pins beside the straps
+    Short          M6  over u_sub1 68  south-port nets stepped aside on M6, against
+                                       the obstruction and the partition's M6 supply pins
+
+The guide of ``reg_wdata[27]`` shows the cause of the last group: the net
+runs up M7 from its pin at x 41.6 um, steps one GCell west on M6 at y 53 um
+and goes on north, although M7 is free at its own track. At the west edge
+the pin placer had put M6 ports on the M6 straps, which reach the die edge.
+
+6.2 Run 9
+---------
+
+``flow/fct/pins.tcl`` now places the west ports itself, on every second M4
+and M6 track of their half of the spine with the M6 tracks near a strap left
+out (264 slots for the 259 export ports, 261 for the 159 descriptor ports).
+Each south port's M7 pin runs on its own track across ``u_sub1`` to 1 um
+inside the spine, so the net is reached in the spine and never crosses the
+partition in the router. The results are given in the following table.
+
+=====================================  ================  ================
+Figure                                 Run 8             Run 9
+=====================================  ================  ================
+Global-route overflow                  47 (M6)           0
+Setup WNS at SS, global route          -101.6 ps (36)    -89.6 ps (8)
+Hold WNS at FF, global route           -18.4 ps (57)     -16.5 ps (61)
+Detailed-route violations              87, stopped       0 after 3 iterations
+Detailed-route time, 8 threads         not ended         40 min
+Standard cells, taps left out          not counted       17,202
+Taps and end caps                      not counted       6,753
+Utilization of the core                not counted       83.1%
+=====================================  ================  ================
+
+The final report then stopped in its own drop analysis (``PSM-0069``): the
+VSS rail of the bottom row in the west strip and the channel, at the die
+edge, reaches no strap. ``flow/fct/route.mk`` leaves that analysis out, and
+the stage and the GDS were finished with the ORFS steps ``do-6_report`` and
+``do-gds`` run by hand, so that detailed routing was not run again. The
+fault is sign-off's ``grid`` item below.
+
+6.3 Sign-off
+------------
+
+``signoff run signoff/fct.toml -j 12 --record`` ran on the routed top
+(``build/signoff/fct``). The misses are rows of ``signoff/pending``:
+
+* Setup at SS -75.6 ps on 12 endpoints, ``exp_tready`` into the FIFO read
+  and beat gate enables, the same class as the partition's pin-fed gates.
+* Hold at FF -18.9 ps on 57 endpoints, the FIFO macros' write address and
+  data pins, and -13.1 ps at SS from ``scan_in[39]``. No hold repair ran after
+  the tree, and no ECO was made.
+* Slew 493.4 ps at SS against 320 ps on 169 pins, on the south ports. Each
+  crosses ``u_sub1`` on 141 um of M7, where the partition leaves no room for
+  a repeater. This rests on the plan's port placement.
+* The grid's VSS at the bottom row, 180 pins cut off.
+* Crossings without entries in the configuration (166) and two unread
+  address bits, both omissions of the configuration, not of the design.
+  The entries are written since, and the next run reads them.
