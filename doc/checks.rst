@@ -281,8 +281,11 @@ line without a verdict, or of one word             failed
 
 The result is ``FAIL`` when anything failed, else ``OPEN`` when anything is
 open, else ``PASS``, and the first eight failed keys are named. Only
-``FAIL`` exits non-zero. The pending rows are those of ``signoff/pending``,
-which also holds the command's own open items. The first column of each row
+``FAIL`` exits non-zero. The pending rows are those of
+``signoff/own_pending``. They stand apart from ``signoff/pending``, whose
+rows the command holds to its own checks and refuses for any other key.
+A check that could not run stays failed whatever the rows say. The first
+column of each row
 is matched against the whole key as a shell pattern, in which ``*`` also
 spans colons, and comment lines are skipped. A known shortfall is thus
 listed as open while it is still run and printed. The reports of

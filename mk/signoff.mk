@@ -6,7 +6,9 @@
 SIGNOFF_CORES   ?= 4
 SIGNOFF_PART    := signoff/fct_subtable.toml
 SIGNOFF_TOP     := signoff/fct.toml
-SIGNOFF_PENDING := signoff/pending
+# The command refuses rows that name no check of its own, so the own
+# checks' open items have a file of their own.
+SIGNOFF_PENDING := signoff/own_pending
 
 OWN_PART_OUT ?= build/signoff/fct_subtable
 OWN_TOP_OUT  ?= build/signoff/fct

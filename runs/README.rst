@@ -99,6 +99,27 @@ was left unchecked.
        -101.6 ps on scan inputs; detailed route stopped by hand at 87
        violations (west M6 ports on straps, M6 jogs over ``u_sub1``)
      - fct_route.rst
+   * - Top on the routed partition's views, run 9
+     - ``make top-final TOP_CORES=8``, then ``do-6_report do-gds`` by hand
+     - global-route overflow 0; detailed route 0 violations after 3
+       iterations (40 min); setup at SS -89.6 ps at global route
+     - fct_route.rst
+   * - Top sign-off, full run
+     - ``signoff run signoff/fct.toml -j 12 --record``
+     - SIGNOFF FAIL, 20 checks pass; pending rows written during the run were
+       not read; setup at SS -75.6 ps, hold at FF -18.9 ps, slew 493.4 ps,
+       grid, lvs, drc, ir, structure and crossings fail
+     - fct_route.rst
+   * - Top sign-off, recorded
+     - same, with every miss on ``signoff/pending``
+     - @TOP_VERDICT_ROW@
+     - fct_route.rst
+   * - Own checks on both recorded runs
+     - ``make signoff-own``
+     - scan shift 40 of 40 chains and MBIST through the TAP pass on the final
+       netlists; insertion 686.9 ps at SS (595); flat setup -105.3 ps; SLVT
+       16.9%; partition utilization 52.1%, power ratios 0.033 and 0.379
+     - fct_route.rst
    * - Bench, first run
      - ``signoff run signoff/fct.toml --only lock,design,bench``
      - 12 of 16 items passed; hazard spacing 3, fifo, reset and ecc failed

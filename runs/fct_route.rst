@@ -340,17 +340,52 @@ fault is sign-off's ``grid`` item below.
 ------------
 
 ``signoff run signoff/fct.toml -j 12 --record`` ran on the routed top
-(``build/signoff/fct``). The misses are rows of ``signoff/pending``:
+(``build/signoff/fct``, 55 min, of which drc took 52). It ended in
+``SIGNOFF FAIL`` with 20 checks passed, among them bench, coverage,
+mutants, gatesim, equiv, routing (0 router violations, 302,970 um of wire),
+clocks, sdc and power (78.6 mW on the storm run). The rows that were added
+to ``signoff/pending`` while it ran were not read, so it was run again with
+every miss listed (@SECOND_RUN@). The misses are these:
 
 * Setup at SS -75.6 ps on 12 endpoints, ``exp_tready`` into the FIFO read
   and beat gate enables, the same class as the partition's pin-fed gates.
 * Hold at FF -18.9 ps on 57 endpoints, the FIFO macros' write address and
-  data pins, and -13.1 ps at SS from ``scan_in[39]``. No hold repair ran after
-  the tree, and no ECO was made.
+  data pins, -13.1 ps at SS from ``scan_in[39]``, and output hold -1.2 ps at
+  ``scan_out[10]``. No hold repair ran on routed wires, and no ECO was made.
 * Slew 493.4 ps at SS against 320 ps on 169 pins, on the south ports. Each
   crosses ``u_sub1`` on 141 um of M7, where the partition leaves no room for
   a repeater. This rests on the plan's port placement.
-* The grid's VSS at the bottom row, 180 pins cut off.
-* Crossings without entries in the configuration (166) and two unread
-  address bits, both omissions of the configuration, not of the design.
-  The entries are written since, and the next run reads them.
+* The grid's VSS at the bottom row of the west strip and the channel, 180
+  pins cut off, and the same open in lvs. lvs also finds VDD joined to VSS
+  through the insides of ``u_sub0`` and ``u_sub1``, cause not found.
+* drc: 38 ``M6.AUX.3`` and 140 ``M6.S.1`` markers in 306 of 1,530 sampled
+  windows, inside the upper copies where the top's M6 to M7 supply vias land
+  on the partitions' M6 pins.
+* ir could not run: the feed points that ``flow/fct/pdn.tcl`` writes for the
+  bumps miss its own M9 straps (the VDD point at x 18.676 um lies on the
+  VSS strap's edge), and VSS is not in one piece.
+* Two unread address bits and 166 crossings lacked entries in the
+  configuration.
+
+6.4 Own checks
+--------------
+
+``make signoff-own`` read both recorded runs (``build/own``). Its figures
+are given in the following table.
+
+======================================  ======================================
+Check                                   Result
+======================================  ======================================
+Scan shift, final netlists              40 of 40 chains, 0 of 23,258 bits wrong
+MBIST through the TAP, final netlist    done after 3,450 cycles, no fail bit
+Insertion delay from the corner, SS     686.9 ps (at most 595 ps), fail
+Skew over all registers, SS / FF        57.5 / 37.9 ps (at most 100 ps)
+Flat setup, func at SS                  -105.3 ps over 1,071 endpoints
+Flat hold, SS / FF                      -20.0 / -18.9 ps
+SLVT share, whole hierarchy             16.9% of 81,934 instances
+Partition utilization                   52.1%
+Partition power ratios, idle / quarter  0.033 / 0.379 (estimate)
+Partition drop at 1.25 x storm          0.330% VDD, 0.328% VSS
+Bank power against the charge           1.45 times, fail (the kit's view)
+Top power ratios and drop               @TOP_OWN@
+======================================  ======================================
