@@ -59,6 +59,55 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the ports with outputs tied low"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, so its two low bits select nothing"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack_core", "u_bridge.request", "u_mbist.mbist_done", "u_tap.mbist_start"]
+reason = "two-flop synchronizers on the register bridge's request and acknowledge and on the MBIST start and done levels"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.sync_meta"]
+reason = "core reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["mgmt_rst_n"]
+to     = ["u_mgmt_reset.u_sync.sync_meta"]
+reason = "management reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_test_reset.u_sync.sync_meta"]
+reason = "test reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.hold_we", "u_bridge.hold_addr", "u_bridge.hold_wdata"]
+reason = "held on the management side from the request until the acknowledge; the core side loads them on its gate, opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.rdata_core"]
+reason = "held on the core side until the request falls; the management side takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.mbist_fail"]
+reason = "stable once done is set; the test access port passes the fail bits only while its synchronized done is high"
+
+# ----------------------------------------------------------------------------
 # Ports without a budget in the limits
 # ----------------------------------------------------------------------------
 [[timing.port]]
