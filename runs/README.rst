@@ -112,7 +112,8 @@ was left unchecked.
      - fct_route.rst
    * - Top sign-off, recorded
      - same, with every miss on ``signoff/pending``
-     - @TOP_VERDICT_ROW@
+     - SIGNOFF OPEN: the same 20 checks pass; slack, electrical, grid, lvs, drc,
+       ir, structure, crossings and levels open on their rows
      - fct_route.rst
    * - Own checks on both recorded runs
      - ``make signoff-own``

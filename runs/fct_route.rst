@@ -345,7 +345,8 @@ fault is sign-off's ``grid`` item below.
 mutants, gatesim, equiv, routing (0 router violations, 302,970 um of wire),
 clocks, sdc and power (78.6 mW on the storm run). The rows that were added
 to ``signoff/pending`` while it ran were not read, so it was run again with
-every miss listed (@SECOND_RUN@). The misses are these:
+every miss listed, and that run ended in ``SIGNOFF OPEN`` with the same 20
+checks passed (``runs/signoff.csv``). The misses are these:
 
 * Setup at SS -75.6 ps on 12 endpoints, ``exp_tready`` into the FIFO read
   and beat gate enables, the same class as the partition's pin-fed gates.
@@ -365,7 +366,9 @@ every miss listed (@SECOND_RUN@). The misses are these:
   bumps miss its own M9 straps (the VDD point at x 18.676 um lies on the
   VSS strap's edge), and VSS is not in one piece.
 * Two unread address bits and 166 crossings lacked entries in the
-  configuration.
+  configuration. The entries are written since, and a run of structure and
+  crossings with them (``build/signoff/top_cross``) failed only on the two
+  pending rows that then stood over nothing.
 
 6.4 Own checks
 --------------
@@ -387,5 +390,7 @@ Partition utilization                   52.1%
 Partition power ratios, idle / quarter  0.033 / 0.379 (estimate)
 Partition drop at 1.25 x storm          0.330% VDD, 0.328% VSS
 Bank power against the charge           1.45 times, fail (the kit's view)
-Top power ratios and drop               @TOP_OWN@
+Top power ratios, idle / quarter         0.380 / 0.570, fail (RTL before the freeze)
+FIFO macro power against the charge     2.46 times, fail (the kit's view)
+Top drop at 1.25 x storm                not run (feed points off the straps)
 ======================================  ======================================
