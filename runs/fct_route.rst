@@ -392,5 +392,5 @@ Partition drop at 1.25 x storm          0.330% VDD, 0.328% VSS
 Bank power against the charge           1.45 times, fail (the kit's view)
 Top power ratios, idle / quarter         0.380 / 0.570, fail (RTL before the freeze)
 FIFO macro power against the charge     2.46 times, fail (the kit's view)
-Top drop at 1.25 x storm                not run (feed points off the straps)
+Top drop at 1.25 x storm                VDD 2.67% with the partition's, VSS not solved
 ======================================  ======================================

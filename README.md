@@ -83,7 +83,7 @@ The top's figures rest on the routed partition's abstract.
 | Slew | at most 320 ps | partition 327.1 ps (2 pins); top 493.4 ps (169 pins) | same |
 | Insertion delay from the corner, skew | at most 595 ps, 100 ps | 686.9 ps at SS (skew 57.5 ps), 417.2 ps at FF (skew 37.9 ps) | `make signoff-own` (build/own) |
 | Flat setup and hold across the hierarchy | at least 0 | setup -105.3 ps at SS (func, 1,071 endpoints, the copies' bank reads); hold -20.0 ps at SS, -18.9 ps at FF | same |
-| Static drop at 1.25 times the storm load | at most 3% | partition 0.33% (VDD); top not measured, see section 6 | same |
+| Static drop at 1.25 times the storm load | at most 3% | partition 0.33% (VDD); top and partition VDD 2.67%, VSS not solved (see section 6); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
 | Macro power against the requirement's charge (R7) | at most 1.0 | banks 1.45, FIFO macros 2.46 (the kit's views) | same |
 | Drop in sign-off, storm run | partition 0.8%, top 1.6% | partition 0.19%; top not measured | recorded sign-off runs |
 | Idle and quarter-load cell power | at most 15% and 40% of full | partition 3.3% and 37.9% (estimate, 57% of nets annotated); top 38.0% and 57.0% (the RTL before the freeze, with 712 ungated register bits) | `make signoff-own` |
@@ -120,8 +120,9 @@ under their own keys. The main ones are these.
   the channel unconnected, the merged GDS shows a VDD to VSS short through
   `u_sub0` and `u_sub1`, the top's M6 to M7 supply vias on the partitions'
   M6 pins break M6 spacing and bend rules, and the bump feed points that
-  the grid script writes miss its M9 straps, so the top's drop was not
-  measured.
+  the grid script writes miss its M9 straps, so sign-off could not measure
+  the top's drop. The own check, which takes the bump points with the pad's
+  size, reads 2.67% on VDD and cannot solve VSS.
 - The partition's insertion delay (384 ps mean at SS) is over its 300 ps
   share of the 595 ps budget.
 - The kit's bank view charges 1.45 times the requirement's macro power on
