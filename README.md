@@ -92,6 +92,8 @@ The top's figures rest on the routed partition's abstract.
 | Synthesized cells | at most 44,000 and 30,000 | partition 12,017, top 10,977 | sign-off size check |
 | Placed instances, whole hierarchy | about 103,000 (estimate) | 106,139: 4 x 20,544 (16,183 cells, 4,352 taps, 9 macros) and the top's 23,963 (17,202 cells, 6,753 taps, 8 macros) | routed databases |
 | SRAMs | 40 | 40 (36 banks, 4 FIFO macros) | same |
+| MBIST through the TAP, final top netlist | passes | passes: done after 3,450 cycles, no fail bit; with a stuck bit in u_sub1 memory 3 it fails and names that memory | `make own-mbist-tap` (build/gls/mbist_tap/simulation.log), `make mbist-tap-fault` |
+| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains, top 40 of 40 (0 of 23,258 bits wrong) | `make own-scan-shift` |
 | DRC, LVS | clean | partition 0 and pass; top M6 spacing and bend markers where the top's supply vias land on the partitions' M6 pins (178 in 306 of 1,530 sampled windows), and an LVS short and open on the supply | recorded sign-off runs |
 | Descriptors per 1,000 cycles | at least 500 | 500 | bench, both levels |
 | Coverage, lines and branches | at least 90% | top 99.2% and 93.4%, partition 100% and 99.1% (frozen RTL) | `signoff run --only coverage` |
