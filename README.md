@@ -129,10 +129,11 @@ under their own keys. The main ones are these.
   share of the 595 ps budget.
 - The kit's bank view charges 1.45 times the requirement's macro power on
   the storm run (R7), which the design cannot change.
-- Mutant survivors are reasoned to be equivalent or unobservable at the
-  ports, not proved (runs/README.rst); on the frozen RTL the partition's
-  control mutant 102 (`inject_fire` stuck at 1 in a gate enable, which only
-  adds clock edges) is one of them.
+- Mutant survivors on the frozen RTL (CI's run): top 16, 24, 93 and 104,
+  partition 102. Mutants 93 and 102 hold a gate enable open, which only adds
+  clock edges, and 16 and 24 are reasoned unobservable at the ports; none is
+  proved. Mutant 104 (the FIFO March engine's `done_q` stuck at 1) needs a
+  better MBIST test.
 - The partition's instance count is below its estimate with `SLOTS` at its
   largest value (16,183 standard cells against about 22,000 instances).
 
