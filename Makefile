@@ -47,7 +47,7 @@ stamp = $(shell mkdir -p $(STAMP_DIR) && \
 
 .PHONY: help
 help:
-	@echo "part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final"
+	@echo "part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-eco part-final"
 	@echo "part-report part-timing part-slack part-image part-final-image"
 	@echo "part-clean-synth part-clean-floorplan part-clean-place"
 
@@ -65,7 +65,7 @@ PART_RTL    := $(addprefix rtl/, fct_pkg.sv fct_secded_enc.sv fct_secded_dec.sv 
                  fct_export_stage.sv fct_subtable.sv)
 PART_SDC    := constraints/fct_subtable_func.sdc
 
-.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final
+.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-eco part-final
 .PHONY: part-report part-timing part-slack part-image part-final-image
 part-synth:     $(PART)/1_synth.odb
 part-floorplan: $(PART)/2_floorplan.odb
@@ -73,7 +73,8 @@ part-gp:        $(PART)/3_3_place_gp.odb
 part-place:     $(PART)/3_place.odb
 part-cts:       $(PART)/4_cts.odb
 part-grt:       $(PART)/5_1_grt.odb
-part-route:     $(PART)/5_route.odb
+part-route:     $(PART)/5_3_fillcell.odb
+part-eco:       $(PART)/5_route.odb
 part-final:     $(PART)/6_final.gds
 
 # ---- synthesis
@@ -95,7 +96,7 @@ $(PART)/2_floorplan.odb: $(PART)/2_3_floorplan_tapcell.odb $(call stamp,part_pdn
 	$(PART_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # ---- placement: global with ports, legalization and setup repair
-$(PART)/3_3_place_gp.odb: $(PART)/2_floorplan.odb $(call stamp,part_gp,$(PART_DIR)/pins.tcl $(PART_DIR)/scan_chains.tcl)
+$(PART)/3_3_place_gp.odb: $(PART)/2_floorplan.odb $(call stamp,part_gp,$(PART_DIR)/pins.tcl $(PART_DIR)/scan_chains.tcl $(PART_DIR)/place.tcl)
 	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Setup is repaired once on the legal placement, with ideal clocks, so that
@@ -121,9 +122,14 @@ $(PART)/5_1_grt.odb: $(PART)/4_cts.odb $(call stamp,part_grt,$(PART_DIR)/route.m
 
 # ---- detailed route, antenna repair, fill cells
 # The hook mends the hold misses that the repair left, on global routes.
-$(PART)/5_route.odb: $(PART)/5_1_grt.odb $(call stamp,part_route,$(PART_DIR)/hold.tcl)
+$(PART)/5_3_fillcell.odb: $(PART)/5_1_grt.odb $(call stamp,part_route,$(PART_DIR)/hold.tcl)
 	$(PART_ROUTE_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$(PART_DIR)/hold.tcl do-5_2_route
-	$(PART_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PART_ROUTE_ORFS) do-5_3_fillcell
+
+# ---- ECO: last repairs on extracted parasitics, then the routed database
+$(PART)/5_route.odb: $(PART)/5_3_fillcell.odb $(call stamp,part_eco,$(PART_DIR)/eco.tcl flow/eco.tcl)
+	$(PART_ROUTE_ORFS) RUN_SCRIPT=$(CURDIR)/$(PART_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(PART_ROUTE_ORFS) do-5_route.sdc
 
 # ---- final database and layout
 $(PART)/6_final.odb: $(PART)/5_route.odb
