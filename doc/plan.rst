@@ -309,18 +309,20 @@ enable on ``scan_en``.
 
 * Each partition has a root gate. It is open while a registered copy of
   ``lk_wake`` is high, while any stage or in-flight entry is valid, while the
-  reset is asserted, while ``bist_run`` or its registered copy is high, and
-  while ``scan_en`` is high. The wake register and the root gate are clocked
-  by the ungated clock.
+  reset is asserted, while the registered ``bist_run`` or its second copy is
+  high, while the registered ``cfg_we`` is high, and while ``scan_en`` is
+  high. The wake, reset and first ``bist_run`` registers and the root gate
+  are clocked by the ungated clock, so the March engine starts one cycle
+  after ``bist_run`` rises.
 * Every pipeline stage register group has a gate enabled by its valid bit.
 * A partition's pin registers and configuration copies are gated from
   registers, because an enable taken from a pin reaches the gate too late.
   The ``lk_`` registers open on the wake register except in FPRD, and the
   ``cmd_`` registers of every partition open on the CHOOSE valid. The
-  configuration copies open on the wake register and load only while
-  ``cfg_we`` is high.
+  configuration copies open and load on a register of ``cfg_we``, one cycle
+  after it, while the top holds the configuration inputs.
 * The bucket bitmap and the in-flight tables are gated by their write
-  enables, and the March engines by ``bist_run``. The young fingerprint entry
+  enables, and the March engines by their run input. The young fingerprint entry
   is written at the end of RECRD from the registered insert command, and
   FPCMP takes an insert in RECRD from the CHOOSE registers.
 * In the top, each event counter is gated by its increment, the register
@@ -329,7 +331,10 @@ enable on ``scan_en``.
   and drop backlog by their registered flags. The ungated clock keeps the
   synchronizers and the handshake flags behind them, the partitions' wake
   and reset registers, the broadcast phase, and the ingress and FIFO
-  registers loaded from ``desc_valid``, the record write or ``exp_tready``.
+  registers loaded from ``desc_valid`` or the record write. The FIFO's beat
+  register opens on a waiting record and each macro read port on a queued
+  record, and ``exp_tready`` only selects the load and the read, so no gate
+  enable comes from that pin.
 * Each macro's clock pin has its own gate, open only in that bank's access
   cycle, because the macro's Liberty charges clock power on every edge
   whatever its enable.

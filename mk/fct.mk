@@ -35,14 +35,15 @@ TOP_SDC      := constraints/fct_func.sdc
 ABSTRACT_VIEWS := $(ABSTRACT)/fct_subtable.lef \
                   $(foreach corner,slow typical fast,$(ABSTRACT)/fct_subtable_$(corner).lib)
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-slack top-image top-final-image
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-report top-slack top-image top-final-image
 top-abstract:  $(ABSTRACT_VIEWS)
 top-synth:     $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
-top-route:     $(TOP)/5_route.odb
+top-route:     $(TOP)/5_3_fillcell.odb
+top-eco:       $(TOP)/5_route.odb
 top-final:     $(TOP)/6_final.gds
 
 # ---- partition abstract
@@ -136,9 +137,15 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,top_grt,$(TOP_DIR)/route.tcl $
 # ---- detailed route, fill, final database and layout
 TOP_ROUTE_ORFS = $(TOP_CTS_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/route.mk
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/route.mk)
+$(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/route.mk)
 	$(TOP_ROUTE_ORFS) do-5_2_route
-	$(TOP_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ROUTE_ORFS) do-5_3_fillcell
+
+# ---- ECO: last repairs on extracted parasitics, then the routed database
+# The round reads the partition's routed views whatever TOP_VIEWS is.
+$(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl flow/eco.tcl)
+	$(TOP_ROUTE_ORFS) FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(TOP_ROUTE_ORFS) do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,top_final,$(TOP_DIR)/final.tcl)
 	$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
