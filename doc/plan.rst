@@ -310,17 +310,17 @@ enable on ``scan_en``.
 * Each partition has a root gate. It is open while a registered copy of
   ``lk_wake`` is high, while any stage or in-flight entry is valid, while the
   reset is asserted, while the registered ``bist_run`` or its second copy is
-  high, while the registered ``cfg_we`` is high, and while ``scan_en`` is
-  high. The wake, reset and first ``bist_run`` registers and the root gate
-  are clocked by the ungated clock, so the March engine starts one cycle
-  after ``bist_run`` rises.
+  high, and while ``scan_en`` is high. The wake, reset and first
+  ``bist_run`` registers and the root gate are clocked by the ungated clock,
+  so the March engine starts one cycle after ``bist_run`` rises.
 * Every pipeline stage register group has a gate enabled by its valid bit.
 * A partition's pin registers and configuration copies are gated from
   registers, because an enable taken from a pin reaches the gate too late.
   The ``lk_`` registers open on the wake register except in FPRD, and the
   ``cmd_`` registers of every partition open on the CHOOSE valid. The
-  configuration copies open and load on a register of ``cfg_we``, one cycle
-  after it, while the top holds the configuration inputs.
+  threshold copies open on the wake register and follow the pins, which the
+  top's broadcast registers hold from one ``cfg_we`` to the next, so
+  ``cfg_we`` selects only the injection copy.
 * The bucket bitmap and the in-flight tables are gated by their write
   enables, and the March engines by their run input. The young fingerprint entry
   is written at the end of RECRD from the registered insert command, and
