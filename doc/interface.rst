@@ -93,8 +93,15 @@ The export port is an AXI4-Stream master. Each record is one 256-bit beat with
 ``exp_tlast`` high. Once ``exp_tvalid`` is high it stays high, with
 ``exp_tdata`` stable, until the beat is taken with ``exp_tready`` high.
 Records leave in the order in which they were written to the FIFO. The
-FIFO holds 128 records. A record that finds the FIFO full is dropped and
-counted in ``EXP_DROP``. No backpressure reaches the parser.
+FIFO holds 128 records, and the beat on the port counts as one of them until
+it is taken. A record that finds the FIFO full is dropped and counted in
+``EXP_DROP``. No backpressure reaches the parser.
+
+A place freed by a beat taken with ``exp_tready`` high is available from the
+next cycle. A record that arrives at a full FIFO in the cycle in which the
+port takes a beat is therefore dropped. When one place is left and a
+descriptor writes two records, the first is kept, and the second is dropped
+unless a beat is taken in the cycle of the first.
 
 2.4 Register port
 -----------------
@@ -278,7 +285,7 @@ the chosen bank kind of the chosen subtable, and then disarms.
 
 The registers are given in the following table. Counters are 32 bits wide,
 wrap at ``2^32`` and are cleared by writing 1 to ``CTRL.clear`` or by a core
-reset. A counter increment in the same cycle as a clear is lost.
+reset.
 
 =======  ===============  ====  ==========  ================================================
 Addr     Name             Acc   Reset       Description
@@ -304,7 +311,7 @@ Addr     Name             Acc   Reset       Description
 
 The fields of ``ERR_INJECT`` are given in the following table. Writing it with
 ``kind`` non-zero arms an injection. ``armed`` reads 1 until the word has been
-written.
+written, or until ``ERR_INJECT`` is written again (see section 4.1).
 
 ======  ======  ==========================================================
 Bits    Name    Meaning
@@ -315,12 +322,48 @@ Bits    Name    Meaning
 8       armed   read only
 ======  ======  ==========================================================
 
-The ``CTRL`` and ``ERR_INJECT`` writes act in the core domain at the end of
-the access. A threshold write applies to every descriptor whose update stage (cycle 10)
-comes five or more cycles after the core cycle that writes the register, and
-to no earlier descriptor. The core acknowledges two cycles after that write,
-so a descriptor on the descriptor port after ``reg_ack`` rises sees the new
-value.
+4.1 Accesses against traffic
+----------------------------
+
+A register access is carried out in one core cycle, the access cycle, and
+the core acknowledges two cycles later. A written register holds the new
+value from the cycle after the access cycle. The outcome of an access that
+meets traffic on the same register or configuration is given below, with
+cycles counted from the access cycle.
+
+* A threshold write applies to every descriptor whose update stage (cycle 10)
+  comes five or more cycles after the access cycle, and to no earlier
+  descriptor. The partitions' copies of the thresholds hold the new value
+  from the fourth cycle, and the compare in cycle 9 reads them. A descriptor
+  on the descriptor port after ``reg_ack`` rises therefore sees the new
+  value. ``BYTE_THRESH_LO`` and ``BYTE_THRESH_HI`` are written by two
+  accesses, and a descriptor between them is compared with the new half and
+  the old half.
+* An ``ERR_INJECT`` write arms the chosen subtable from the fourth cycle: the
+  first word of the chosen bank kind that the subtable writes at the end of
+  that cycle or later is flipped. A word written earlier is not. Writing
+  ``ERR_INJECT`` again replaces an injection that has not fired, and a
+  write with ``kind`` zero cancels it.
+* A write to ``PKT_THRESH``, ``BYTE_THRESH_LO`` or ``BYTE_THRESH_HI`` also
+  cancels an injection that has not fired, because every configuration write
+  reloads the injection fields of all four subtables. No word is flipped,
+  ``ECC_CORR`` and ``ECC_UNCORR`` are not affected, and ``armed`` still reads
+  1 until ``ERR_INJECT`` is written again. Software must therefore write the
+  thresholds before it arms an injection.
+* A counter read returns the counter as it stands at the start of the access
+  cycle. An increment made in that cycle is not in the value read and shows
+  in the next read, so a read never loses or repeats an event. A read of a
+  32-bit counter is never split.
+* A ``CTRL`` write with bit 0 set clears every counter at the end of the
+  cycle after the access cycle. An increment in that cycle is lost, and every
+  later one is counted.
+* Register accesses are carried out while MBIST runs, with the outcomes
+  above. ``STATUS`` bit 8 reads 1 from the cycle in which descriptors start
+  to be dropped (section 6.1, step 1) until the cycle in which they are taken
+  again. A threshold write during MBIST reaches the partitions and applies
+  to the first descriptors after it. An injection armed during MBIST, or
+  before it, is not used by the March writes and fires on the first
+  functional write of its bank kind after traffic resumes.
 
 5 Resets
 ========
@@ -375,7 +418,9 @@ then takes these steps in order.
 3. The FIFO's queued records are discarded and counted in ``EXP_DROP``. A beat
    already on the export port stays valid until it is taken.
 4. Every engine runs March C- on its memories at speed: the nine banks of
-   each subtable in parallel and the four FIFO macros.
+   each subtable in parallel and the four FIFO macros. The subtables'
+   engines start one cycle after the FIFO's, because each subtable registers
+   the run level before it opens its clock.
 5. When every engine has finished, done is set. The FIFO pointers and the
    bucket bitmaps are cleared again and traffic resumes.
 
@@ -392,9 +437,46 @@ descriptors are taken again from the fourth rising edge of ``clk`` after the
 start level falls (``trst_n`` clears the level at the third rising edge of
 ``tck`` after it is asserted).
 
+A core reset during MBIST stops every engine and clears the FIFO, the
+bitmaps and the sequence with the rest of the core domain (section 5.1).
+Done and the fail bits then read 0. The test reset is not involved, so the
+start level stays high, and it starts no new run when the core reset ends. A
+new run needs the level to fall and rise again.
+
 6.3 Status
 ----------
 
 Done and the fail bits hold after the start level falls, and are cleared
 when it rises again. The fail bit of a memory is set when any read during its
 March run differs from the expected word.
+
+7 Tests
+=======
+
+The bench items that drive the cases of sections 2.3, 4.1, 5 and 6 are given
+in the following table. Each reset is applied alone. A run is selected with
+``+test=NAME`` and the item is the task of ``tb/fct_tb.sv`` that applies the
+case.
+
+==========================================================  =====  =================================================
+Case                                                        Run    Bench item
+==========================================================  =====  =================================================
+Core reset in traffic, descriptors on the next three edges  reset  ``test_reset``, core reset in mid-traffic
+Core reset of an idle block, write and descriptor next      reset  ``test_reset``, core reset of an idle block
+Core reset with the DMA stalled and records queued          reset  ``test_reset``, core reset with the DMA stalled
+Core reset at each phase of a register handshake            regs   ``handshake_sweep``
+Management reset in traffic, access in the next cycle       reset  ``mgmt_reset_during_access``
+Management reset of an idle block, write abandoned          reset  ``test_reset``, management reset of an idle block
+Test reset in traffic and idle, TAP on the next edges       reset  ``trst_then_idcode``
+Threshold write against descriptors in flight               regs   ``threshold_delay_replay``
+Threshold write while every partition is idle               regs   ``threshold_when_idle``
+Counter clear against increments                            regs   ``clear_under_traffic``
+MBIST start against traffic, ``STATUS`` read during it      mbist  ``test_mbist``
+MBIST aborted in the drain, by the level or ``trst_n``      mbist  ``abort_in_drain``
+FIFO full against DMA stalls and an eviction storm          fifo   ``test_fifo``
+==========================================================  =====  =================================================
+
+The register write after a core reset is made in an idle block only, and no
+bench item applies a threshold write while an injection is armed, a
+counter read in the cycle of an increment, a take from a full FIFO in the
+cycle of a record write, or a core reset during MBIST.
