@@ -18,18 +18,19 @@ shift simulation of the placed partition and the clocked-register share
 (``make share``). The second covers what the command does not measure on the
 final views: flat timing across the hierarchy, core clock insertion delay and
 skew, utilization, the Vt mix, scan shift through every chain of both levels,
-MBIST through the test access port, the four-state reset result,
-standard-cell power at three loads, static IR drop and macro power.
+MBIST through the test access port with and without a memory fault, the
+four-state reset check on the RTL and on the final netlists, standard-cell
+power at three loads, static IR drop and macro power.
 ``make signoff`` runs both sign-off runs, then the second group, and sums up
 every result.
 
 ``make ci`` runs the floorplan check, the model tests and the tests in
-``tests``, which feed the own checks their bad inputs, together with the
-sign-off runs that a change can be judged by before routing. The floorplan
-check and the model tests exit non-zero on a miss, and a check of the second
-group writes a ``FAIL`` line for it. In both groups an input that a check
-cannot read (a missing file, a missing section, a crash, a timeout) counts
-as a miss.
+``tests``, which feed the own checks their bad inputs, together with the sign-
+off runs that a change can be judged by before routing. The floorplan check
+and the model tests exit non-zero on a miss, and a check of the second group
+writes a ``FAIL`` line for it and exits non-zero. In both groups an input that
+a check cannot read (a missing file, a missing section, a crash, a timeout)
+counts as a miss.
 
 2 Floorplan check
 =================
@@ -205,20 +206,22 @@ their reports.
 The checks in ``SIGNOFF_OWN`` are given in the following table. Each target
 writes its result lines to ``OWN_DIR/TARGET.txt``.
 
-===================  ========================================================  =======
-Target               Check                                                     Section
-===================  ========================================================  =======
-``own-flat-timing``  setup and hold of the top with four partition copies      7.1
-``own-clock-tree``   core clock insertion delay and skew                       7.2
-``own-utilization``  utilization of the partition's core                       7.3
-``own-vt-mix``       SLVT share of each level and of the hierarchy             7.4
-``own-scan-shift``   scan shift through both levels' final netlists            10.1
-``own-mbist-tap``    MBIST through the TAP on the top's final netlist          10.2
-``own-xcheck``       four-state reset check of the top RTL                     10.3
-``own-power``        standard-cell power ratios at idle and quarter load       11.2
-``own-ir``           static IR drop at 1.25 times the storm load               11.3
-``own-macro-power``  sign-off macro power against the requirement's charge     11.4
-===================  ========================================================  =======
+======================  =========================================================  =======
+Target                  Check                                                      Section
+======================  =========================================================  =======
+``own-flat-timing``     setup and hold of the top with four partition copies       7.1
+``own-clock-tree``      core clock insertion delay and skew                        7.2
+``own-utilization``     utilization of the partition's core                        7.3
+``own-vt-mix``          SLVT share of each level and of the hierarchy              7.4
+``own-scan-shift``      scan shift through both levels' final netlists             10.1
+``own-xcheck``          four-state reset check of the top RTL                      10.3
+``own-xcheck-netlist``  four-state reset check of the final netlists               10.3
+``own-mbist-tap``       MBIST through the TAP on the top's final netlist           10.2
+``mbist-tap-fault``     the same run with a stuck bit, which must name its memory  10.2
+``own-power``           standard-cell power ratios at idle and quarter load        11.2
+``own-ir``              static IR drop at 1.25 times the storm load                11.3
+``own-macro-power``     sign-off macro power against the requirement's charge      11.4
+======================  =========================================================  =======
 
 The settings that several checks share are given in the following table.
 
@@ -252,6 +255,12 @@ a figure for information and is never judged. A check that cannot run
 writes ``FAIL`` lines for the items that it would have judged, with
 ``cannot run:`` or ``not run:`` and the cause, so a missing view or a crash
 shows as a failure, never as a pass or a gap.
+
+Every own check exits non-zero when any of its lines is ``FAIL``, whether a
+figure missed its bar or the check could not run, so a target can be
+judged alone as well as through the summary. The scripts write their lines,
+run their tools and set their exit status through ``tools/own_check.py``.
+A check of several runs (``own-scan-shift``) appends one line a run.
 
 6.4 Summary
 -----------
@@ -559,7 +568,7 @@ alone. The Vt mix counts instances, not area.
 
 ``tools/xcheck`` simulates the top RTL in Icarus Verilog, in which every
 flip-flop and memory word starts unknown. The macros take the testbench
-models and the kit's clock gate takes ``tools/xcheck/icg_model.sv``. The bench
+models and the kit's clock gate takes ``tools/share/cells.sv``. The bench
 drives every input to a known value, asserts ``rst_n``, ``mgmt_rst_n`` and
 ``trst_n`` together and releases each after its shortest length: four ``clk``
 cycles, four ``mgmt_clk`` cycles and three rising ``tck`` edges. The
@@ -578,7 +587,7 @@ Output          Rule                                                       Inter
                 ``mgmt_clk`` edge of ``mgmt_rst_n`` low
 ``reg_rdata``   known while ``reg_ack`` is high, zero for a write          2.1, 2.4
 ``tdo``         known after the test reset, as the port has no enable      2.5, 5.3
-``scan_out``    known after the core reset                                 2.1
+``scan_out``    known after the core reset, on the RTL                     2.1
 ==============  =========================================================  =========
 
 After 400 idle cycles the bench writes ``PKT_THRESH`` to 1, sends nine
@@ -591,25 +600,83 @@ when fewer than 12 accesses were acknowledged or when no sample fell inside a
 reset, because the data rules would then pass unexercised. A build error, a
 simulation that ends without its summary line, or a timeout is a failure.
 
-Icarus refuses the TAP controller's conditional assignments of enum values,
-so ``xcheck.py`` compiles a run-time copy of ``fct_tap.sv`` with an explicit
-``tap_state_t'()`` cast on those 16 lines. Every other file is compiled as
-it stands.
+Icarus refuses two constructs of the RTL, so ``xcheck.py`` compiles
+run-time copies of the design files. The TAP controller's conditional
+assignments of enum values get an explicit ``tap_state_t'()`` cast (16
+lines). A part-select behind a variable index of a packed array, such as
+``key_rdata[s][KEY_HALF-1:0]`` in the record stage's loop, is rewritten on
+the right of an operator as the same bits shifted down and cast to their
+width, ``((HI)-(LO)+1)'(key_rdata[s] >> (LO))`` (6 places). Every other
+line is compiled as it stands.
+
+With ``--netlist`` (and ``--block`` for the partition) the same bench runs on
+netlists in place of the RTL. The netlists are built as for the scan shift
+check (section 9.1), with the RTL packages for the bench's port widths, the
+kit's clock gate model and flop outputs delayed by 1 ps. The delay is this
+short because a ``clk`` sample can fall within a few picoseconds of a
+``mgmt_clk`` edge, and a 0.1 ns delay made the management reset's low
+``reg_ack`` arrive after such a sample. The bench is then run with
+``+netlist``, which changes two things, for the reasons given with the
+results in section 8.2.
+
+* The core reset is held until the test reset has been released, so that
+  the MBIST start level is cleared before the core leaves its reset.
+* ``scan_out`` is not held known, because in a netlist it is driven by the
+  last flop of each chain.
 
 8.2 Use and result
 ------------------
 
 ``make xcheck`` runs the check in ``build/checks/xcheck`` on one core. Its
-last run here ended with the following lines.
+last run, on the RTL of commit 749f277, ended with the following lines.
 
 ::
 
     XCHECK END samples=1799 reset_samples=30 beats=8 acks=12 misses=0
-    xcheck: PASS 16 enum casts, 17 s
+    xcheck: PASS 0 misses, 16 enum casts, 6 part-select casts, 19 s
 
 The eight beats are the crossing records of the eight new flows. ``ID`` read
 ``0x46435401``, ``DESCRIPTORS`` 9, ``HITS`` 1, ``INSERTS`` 8, ``CROSSINGS`` 8,
-and IDCODE shifted out as ``0x1FC70001``. No RTL finding was made.
+and IDCODE shifted out as ``0x1FC70001``. No RTL finding was made. The RTL
+of commit 039e871, from which the recorded layouts were built, also passed.
+
+The final netlists of the recorded sign-off runs (``build/signoff/fct`` with
+``build/signoff/fct_subtable``, RTL of commit 039e871) were first run with
+the resets released as on the RTL and without ``+netlist``. That run failed
+with the following lines, in 143 s.
+
+::
+
+    XCHECK MISS 3.772 ns scan_out unknown (XXXxXxXxXx)
+    XCHECK MISS 448.868 ns exp_tvalid unknown (x)
+    XCHECK MISS 448.868 ns exp_tlast unknown (x)
+    XCHECK MISS 691.219 ns reg_rdata unknown (00000Xxx)
+    XCHECK MISS 1699.758 ns exp_tdata no beat taken, so exp_tdata was never checked
+    XCHECK END samples=1799 reset_samples=30 beats=0 acks=12 misses=3973
+
+A dump of the first 60 ns showed the cause. The core reset ends at 3.4 ns,
+while ``trst_n`` is low but before the first rising edge of ``tck`` (6.1 ns)
+has cleared the MBIST start level, which powers up unknown. The partition's
+``lk_wake`` turns unknown at 8.0 ns and its ``bist_run`` at 11.8 ns, and
+with them the enable of its root clock gate, so the gated clocks carry
+unknown edges from then on. The MBIST controller loads the synchronized level into its own
+reset, so that a level already high when the core reset ends starts no run
+(interface, section 6.2), and a level of either value is safe. The netlist
+cannot see that the unknown level equals its registered copy, where the RTL
+reads an unknown condition as false. With the core reset held until the
+test reset is released, ``scan_out`` alone stayed unknown, at all 1,774
+samples, because the last flops of some chains are not loaded by this
+sequence and no reset clears them.
+
+``make own-xcheck-netlist``, with ``+netlist``, then passed on the same
+netlists in 56 s with the following lines. The registers read as on the RTL
+and the eight crossing records left the export port.
+
+::
+
+    XCHECK core reset released at 26.976 ns
+    XCHECK END samples=1774 reset_samples=55 beats=8 acks=12 misses=0
+    xcheck: PASS 0 misses, netlist final.v with 1 block netlists, 56 s
 
 8.3 Failures on bad inputs
 --------------------------
@@ -626,6 +693,10 @@ wrapper of ``fct`` that leaves ``tdo`` undriven      ``tdo unknown (z)`` at 26.4
                                                      the test reset's release
 ``fct_reg_bridge.sv`` without ``endmodule``          ``xcheck: FAIL iverilog``
 a design file that does not exist                    ``cannot read``
+a netlist file that does not exist                   ``FAIL fct:own_xcheck:netlist not run: netlist:
+                                                     cannot read``
+a netlist of another module                          ``top module two_chains, expected fct``
+a block netlist that the top does not instantiate    ``has no instance of the block two_chains``
 ===================================================  ==================================================
 
 8.4 Not checked
@@ -636,7 +707,12 @@ selector to the default branch, so an unknown value that reaches only a
 branch condition can stay hidden. Internal registers are not checked, only
 the ports. The resets are released once together and once as a pair of core
 and management pulses. A test reset alone, MBIST and ``scan_en`` high are not
-run.
+run. On a netlist the core reset is not released ahead of the test reset and
+``scan_out`` is not checked, for the reasons of section 8.2. The netlist
+mode has no test of its own on a full netlist, because a run takes about a
+minute on routed views that CI does not build. Its judgement is that of the
+RTL mode, and its build is that of the scan shift check. The part-select
+rewrite is held only by the RTL run passing, with no test of its own.
 
 9 Scan shift simulation
 =======================
@@ -656,41 +732,51 @@ clock gate fires delta cycles after an ungated neighbour in a zero-delay
 simulation. The kit's ICGx1 model is used, and the fakeram macros take the
 testbench model.
 
+Before the simulation each chain is traced in the netlist text, back from
+its ``scan_out`` bit through buffers, inverters and the scan flops' QN to SI,
+and through a block copy from its ``scan_out[k]`` to its ``scan_in[k]`` with
+the length of the block's own chain ``k``. A chain that does not end on the
+``scan_in`` bit of its own index is a miss. A chain of ``L`` flops needs
+``3L`` cycles, to fill it and then compare ``2L`` bits, so the bench runs
+three times the longest traced chain plus ten cycles. ``--cycles`` can set
+the length instead, and every chain that it does not cover is then a miss.
+
 In Icarus the bench holds ``scan_en`` high, so every clock gate is open by its
-SE pin, and drives each ``scan_in`` with its own pseudo-random stream for
-1,800 cycles. A chain's length is the number of edges before its
-``scan_out`` first becomes known, since every flop starts unknown. The output
-must then stay known and must equal the input of ``L`` cycles before for
-``2L`` bits, inverted when ``L`` is odd, because the SDFHx1 cell has only QN.
-A missing database or netlist, a cell without a model, a build error, a
-simulation that ends early and a timeout are failures.
+SE pin, and drives each ``scan_in`` with its own pseudo-random stream. A
+chain's length is the number of edges before its ``scan_out`` first becomes
+known, since every flop starts unknown, and it must equal the traced length.
+The output must then stay known and must equal the input of ``L`` cycles
+before for ``2L`` bits, inverted when ``L`` is odd, because the SDFHx1 cell
+has only QN. A missing database or netlist, a cell without a model, a build
+error, a simulation that ends early and a timeout are failures.
 
 9.2 Use and result
 ------------------
 
 ``make scan-shift`` writes the netlist when the database is newer than it and
-runs the check in ``build/checks/scan_shift`` on one core. Its run here found
-the chains in the following table, in 66 s.
+runs the check in ``build/checks/scan_shift`` on one core. Its last run, on
+the placed netlist ``build/checks/fct_subtable_place.v``, found the
+chains in the following table, in 56 s.
 
-=====  =====  =========  =====  =====
-Chain  Flops  Inversion  Bits   Wrong
-=====  =====  =========  =====  =====
-0      276    0          552    0
-1      276    0          552    0
-2      276    0          552    0
-3      276    0          552    0
-4      276    0          552    0
-5      276    0          552    0
-6      276    0          552    0
-7      276    0          552    0
-=====  =====  =========  =====  =====
+=====  =====  ======  =========  =====  =====
+Chain  Flops  Traced  Inversion  Bits   Wrong
+=====  =====  ======  =========  =====  =====
+0      276    276     0          552    0
+1      276    276     0          552    0
+2      276    276     0          552    0
+3      276    276     0          552    0
+4      276    276     0          552    0
+5      276    276     0          552    0
+6      276    276     0          552    0
+7      276    276     0          552    0
+=====  =====  ======  =========  =====  =====
 
 ::
 
-    scan-shift: PASS 8 chains, 2208 flops, 1800 cycles, 66 s
+    scan-shift: PASS 8 chains, 2208 flops, 838 cycles, 56 s
 
-A run with the output delay set to zero also passed on this netlist, which has
-no clock tree yet.
+An earlier run of 1,800 cycles with the output delay set to zero also passed
+on this netlist, which has no clock tree yet.
 
 9.3 Failures on bad inputs
 --------------------------
@@ -706,13 +792,21 @@ Input                                              Result
 =================================================  ===============================================
 placed netlist with ``scan_in[0]`` and             chains 0 and 1: 275 of 552 bits wrong, first at
 ``scan_in[1]`` swapped                             cycle 276, chains 2 to 7 clean
-small netlist with the same swap                   chain 0: bits wrong
+small netlist with the same swap                   chain 0: bits wrong, and ``traced back over 3
+                                                   flops, reaches scan_in[1], not scan_in[0]``
 small netlist with chain 0 cut (SI tied low)       chain 0: bits wrong
 small netlist with an open SI in chain 1           ``chain 1: scan_out never known``
+small netlist on a bench of 8 cycles               ``chain 0: 3 flops in the netlist, more than
+                                                   the 8 cycles cover (2)``
+a chain of 400 flops on a bench of 1000 cycles     ``chain 0: 400 flops in the netlist, more than
+                                                   the 1000 cycles cover (333)``
 netlist file missing                               ``cannot read``
 a cell that the kit has no model of                ``no model of BUFx99_ASAP7_75t_L``
 a syntax error in the netlist                      ``scan-shift: FAIL iverilog``
 =================================================  ===============================================
+
+Without ``--cycles`` the small netlist runs 19 cycles, and the chain of 400
+flops, which the test writes into its own folder, passes on 1210.
 
 The placed case is skipped, with its reason, only when
 ``build/checks/fct_subtable_place.v`` does not exist. It ran here.
@@ -721,10 +815,13 @@ The placed case is skipped, with its reason, only when
 ---------------
 
 Only shift is simulated: capture with ``scan_en`` low and the functional D
-paths are not. The netlist is the placed one, before the clock tree,
-so chains are not simulated after CTS or routing, and no timing is
-modelled. The LVT and SLVT cells take the RVT function. The top's chains 32
-to 39 and the chains through the placed partitions at the top are not run.
+paths are not. The trace follows only buffers, inverters, scan flops and block
+copies, so a chain that passes through any other cell (a lockup latch, for
+one) is reported as a miss rather than traced. The netlist is the placed one,
+before the clock tree, so chains are not simulated after CTS or routing, and
+no timing is modelled. The LVT and SLVT cells take the RVT function. The top's
+chains 32 to 39 and the chains through the placed partitions at the top are
+not run.
 
 10 Gate-level checks on the final netlists
 ==========================================
@@ -733,33 +830,34 @@ to 39 and the chains through the placed partitions at the top are not run.
 -----------------------------------
 
 ``own-scan-shift`` runs the scan shift simulation of section 9 on the final
-netlists, once for each level, with the models of both macro types. The two
-runs are given in the following table.
+netlists, once for each level, with the models of both macro types. The top's
+40 chains are 32 through the four partition copies and 8 of its own on
+``clk`` and ``mgmt_clk``. Each run takes its length from the chains that it
+traces, so a chain up to the 600 flops that stitching allows is covered at
+either level. The runs on the final netlists of the recorded sign-off runs
+are given in the following table.
 
-=========  ===========================================  ======  ==============  ======
-Level      Netlists                                     Chains  Clocks pulsed   Cycles
-=========  ===========================================  ======  ==============  ======
-partition  the partition's ``final.v``                  8       ``clk``         1000
-top        the top's ``final.v``, with the partition's  40      ``clk`` and     1850
+=========  ===========================================  ======  ==============  =======  ======  =====
+Level      Netlists                                     Chains  Clocks pulsed   Longest  Cycles  Time
+=========  ===========================================  ======  ==============  =======  ======  =====
+partition  the partition's ``final.v``                  8       ``clk``         276      838     59 s
+top        the top's ``final.v``, with the partition's  40      ``clk`` and     388      1174    432 s
            ``final.v`` for the four copies                      ``mgmt_clk``
-=========  ===========================================  ======  ==============  ======
+=========  ===========================================  ======  ==============  =======  ======  =====
 
-The top's 40 chains are 32 through the four partition copies and 8 of its
-own on ``clk`` and ``mgmt_clk``. A chain of L flops needs 3L cycles, to fill
-it and then compare 2L bits, so 1850 cycles cover the 600 flops that
-stitching allows at the top, and 1000 cycles cover 333 flops at the
-partition. A longer chain is a miss. Beyond the rules of section 9.1, a run
-also fails when the scan ports are not as wide as the chain count, a clock
-is not an input, a block netlist is not instantiated, a macro has no model,
-or the flops on the chains do not add up to the scan flops (SDF cells) of
-the netlists, the partition's counted once for each copy. Each run appends
-one line to ``own-scan-shift.txt``, under the key
+Both passed, with no wrong bit of 4,416 and 23,258, and every scan flop on
+a chain (2,208 and 11,629). Beyond the rules of section 9.1, a run also
+fails when the scan ports are not as wide as the chain count, a clock is not
+an input, a block netlist is not instantiated, a macro has no model, or the
+flops on the chains do not add up to the scan flops (SDF cells) of the
+netlists, the partition's counted once for each copy. Each run appends one
+line to ``own-scan-shift.txt``, under the key
 ``fct_subtable:own_scan_shift:chains`` or ``fct:own_scan_shift:chains``. The
 following line is the one that the test's small top gives.
 
 ::
 
-    PASS fct:own_scan_shift:chains 3 of 3 chains shifted, 0 of 14 bits wrong, 7 of 7 scan flops chained, longest 3, 0 misses (every chain, 0 wrong bits, every scan flop)
+    PASS fct:own_scan_shift:chains 3 of 3 chains shifted, 0 of 14 bits wrong, 7 of 7 scan flops chained, longest 3 traced in 19 cycles, 0 misses (every chain, 0 wrong bits, every scan flop)
 
 10.2 MBIST through the TAP
 --------------------------
@@ -810,28 +908,47 @@ number of TAP misses. A build error, a timeout of the bench or of the run, a
 log without the bench's end line and a status word that is not hexadecimal
 (an unknown bit) fail with ``not run``.
 
-``make mbist-tap-fault`` runs the same bench with one memory faulty. The
-fault is given as ``MBIST_TAP_FAULT=MACRO:BIT:VALUE`` and set in the macro
-model through the bench's plusargs. The default ``12:37:1`` makes bit 37 of
-every word that ``u_sub1`` memory 3 reads stick at 1. The target passes only
-when the run fails, prints ``fault in u_sub1 memory 3 reported`` and writes
-a ``FAIL`` line to ``build/gls/mbist_tap_fault/result.txt``. It is not one
-of ``SIGNOFF_OWN``.
+``mbist-tap-fault`` runs the same bench with one memory faulty, in
+``build/gls/mbist_tap_fault``. The fault is given as
+``MBIST_TAP_FAULT=MACRO:BIT:VALUE`` and set in the macro model through the
+bench's plusargs. The default ``12:37:1`` makes bit 37 of every word that
+``u_sub1`` memory 3 reads stick at 1. The line ``fct:own_mbist_tap:fault``
+passes when the run completes with no TAP miss and the memory bits name the
+faulty memory and no other, and fails otherwise. Both runs on the final
+netlists of the recorded sign-off runs passed, in 104 s and 106 s, with the
+following lines.
 
-10.3 Four-state reset result line
----------------------------------
+::
 
-``own-xcheck`` runs the four-state reset check of section 8 on the top RTL,
-not on a netlist, in ``build/gls/xcheck``. It writes one line of the
-following form.
+    PASS fct:own_mbist_tap:run done read 3450 clk cycles after the start, fail bits 0000000000 (none failing), 0 TAP misses (done, every fail bit 0)
+    PASS fct:own_mbist_tap:fault fault in u_sub1 memory 3, bit 37 stuck at 1, reported; done read 3450 clk cycles after the start, fail bits 0000001000 (u_sub1 memory 3 failing), 0 TAP misses (that memory alone failing)
+
+The bench takes its port declarations and the instance of ``fct`` from
+``tools/gls/fct_dut.svh`` and its TAP tasks from ``tools/gls/fct_tap_tasks.svh``,
+which the four-state reset bench includes too.
+
+10.3 Four-state reset result lines
+----------------------------------
+
+``own-xcheck`` runs the four-state reset check of section 8 on the top RTL
+in ``build/gls/xcheck``, and ``own-xcheck-netlist`` runs it on the top's
+``final.v`` with the partition's ``final.v`` for the four copies in
+``build/gls/xcheck_netlist``. Each writes one line of the following form,
+under ``fct:own_xcheck:reset`` or ``fct:own_xcheck:netlist``.
 
 ::
 
     PASS fct:own_xcheck:reset 0 misses over N samples of the outputs after reset, bench count 0 (0)
 
 The line fails when the bench reports a miss or its own count of misses is
-not zero. A build error, a missing source, a bench that does not reach its
-end line and a timeout fail with ``not run``.
+not zero. A build error, a missing source or netlist, a bench that does not
+reach its end line and a timeout fail with ``not run``. The netlist run of
+section 8.2 wrote the following line. The first figure counts the miss
+lines printed, at most three a signal, and the bench count every miss.
+
+::
+
+    PASS fct:own_xcheck:netlist 0 misses over 1774 samples of the outputs after reset, bench count 0 (0)
 
 10.4 Failures on bad inputs
 ---------------------------
@@ -856,9 +973,11 @@ netlist file missing                          ``FAIL fct_subtable:own_scan_shift
 ``tests/test_gls_mbist_tap.py`` judges two logs of the bench kept in
 ``tests/cases``, printed on the top's clock-tree netlist with four copies of
 the partition's final netlist. The clean log passes with no memory bit set.
-The log of the default fault, judged with ``--fault 12:37:1``, fails and
-reports ``u_sub1`` memory 3. The edited logs in the following table each
-failed.
+The log of the default fault passes when judged with ``--fault 12:37:1``
+and reports ``u_sub1`` memory 3, and fails when judged as a clean run. The
+clean log judged with ``--fault 12:37:1`` fails with ``not reported``, and
+the fault log with the bit of ``u_sub1`` memory 4 set as well fails as
+naming two memories. The edited logs in the following table each failed.
 
 ==========================================  ==========================================================
 Input                                       Result
@@ -882,12 +1001,11 @@ netlist file missing                        ``not run: netlist``
 ----------------
 
 The gate-level runs use the kit's RVT functions without delays beyond the
-1 ns flop outputs, so no timing is simulated. Scan capture with ``scan_en``
-low is not run. MBIST is run once, with fixed clock periods, and the fault
-run covers one bit of one memory and is not part of ``make signoff``. The
-MBIST tests judge recorded logs, so the bench and the fault injection are
-exercised only by the make targets. The four-state reset check runs the RTL,
-not the final netlists.
+flop outputs (1 ns, and 1 ps in the four-state run), so no timing is
+simulated. Scan capture with ``scan_en`` low is not run. MBIST is run once,
+with fixed clock periods, and the fault run covers one bit of one memory.
+The MBIST tests judge recorded logs, so the bench and the fault injection
+are exercised only by the make targets.
 
 
 11 Power and IR drop
@@ -1018,7 +1136,7 @@ power  a short VCD window                                    rates and duties as
 power  a VCD that ends before the window closes              ``vcd: ends at 1.0 ns``, no table
 power  an unknown scope                                      ``no signal under scope``
 power  saved summaries within the budget                     ``PASS`` at 0.0409 and 0.3409
-power  an idle summary at 0.1591 of full load                idle ``FAIL``, exit 0
+power  an idle summary at 0.1591 of full load                idle ``FAIL``, exit non-zero
 power  an unreadable summary                                 both items ``cannot run``
 power  no final views                                        four ``cannot run`` lines
 power  an RTL file whose hash differs from the report's      ``1 sources ... differ``
@@ -1026,10 +1144,11 @@ tcl    a netlist of five cells                               nets by port, name,
                                                              and cap as counted
 tcl    activity of another copy only                         ``POWER-FAIL no activity``
 macro  sign-off power at 0.962 of the charge                 ``PASS``
-macro  sign-off power at 1.368 of the charge                 ``FAIL``
+macro  sign-off power at 1.368 of the charge                 ``FAIL``, and the script exits non-zero
 macro  no activity for the copy                              ``no activity for g_slot``
 macro  a report with another header                          ``unexpected header``
-ir     partition drops of 0.357% and 0.929% against 0.8%     ``PASS``, then VSS ``FAIL``
+ir     partition drops of 0.357% and 0.929% against 0.8%     ``PASS``, then VSS ``FAIL``, and the script
+                                                             exits non-zero
 ir     top at 0.357% plus a partition share of 2.7%          VDD ``FAIL`` at 3.057%
 ir     top without the partition's drop of VSS               VSS ``cannot run``, VDD judged
 ir     a rail that the solver could not solve                that rail ``cannot run``, the other
@@ -1046,6 +1165,6 @@ ir     no final views                                        four ``cannot run``
 Power is computed at TT alone, on activity that the RTL bench gives to the
 nets whose names survive, and the rest is propagated. The drop is static.
 The macro figures rest on typical-only views. The comparison with sign-off's
-simulated power is for information. ``own-power``, ``own-ir`` and
-``own-macro-power`` exit non-zero only when they cannot run, so a ``FAIL``
-figure is found by the summary of section 6.4, not by the exit status.
+simulated power is for information. The exit status of ``ir.py`` and
+``macro_power.py`` on a figure over its bar is tested with the solver and
+the sign-off report replaced by the saved inputs, not on a run.

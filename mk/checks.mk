@@ -25,7 +25,6 @@ xcheck-clean:
 SCAN_SHIFT_ODB     ?= build/fct_subtable/results/3_place.odb
 SCAN_SHIFT_DIR     ?= build/checks/scan_shift
 SCAN_SHIFT_NETLIST ?= build/checks/fct_subtable_place.v
-SCAN_SHIFT_CYCLES  ?= 1800
 SCAN_SHIFT_TIMEOUT ?= 1200
 SCAN_SHIFT_MODELS  := tb/models/fct_mem_monitor_pkg.sv tb/models/fakeram_256x128.sv
 
@@ -43,8 +42,7 @@ scan-shift-netlist:
 
 scan-shift: scan-shift-netlist
 	python3 tools/scan_shift/scan_shift.py $(SCAN_SHIFT_NETLIST) --work $(SCAN_SHIFT_DIR) \
-	  $(addprefix --macro-model ,$(SCAN_SHIFT_MODELS)) \
-	  --cycles $(SCAN_SHIFT_CYCLES) --timeout $(SCAN_SHIFT_TIMEOUT)
+	  $(addprefix --macro-model ,$(SCAN_SHIFT_MODELS)) --timeout $(SCAN_SHIFT_TIMEOUT)
 
 scan-shift-clean:
 	rm -rf $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_NETLIST)
@@ -69,38 +67,44 @@ GLS_MODELS       := tb/models/fct_mem_monitor_pkg.sv tb/models/fakeram_256x128.s
 # the MBIST data register less 6 (12 is u_sub1 memory 3).
 MBIST_TAP_FAULT ?= 12:37:1
 
-SIGNOFF_OWN += own-scan-shift own-xcheck own-mbist-tap
+SIGNOFF_OWN += own-scan-shift own-xcheck own-xcheck-netlist own-mbist-tap mbist-tap-fault
 
-.PHONY: own-scan-shift own-xcheck own-mbist-tap mbist-tap-fault
+.PHONY: own-scan-shift own-xcheck own-xcheck-netlist own-mbist-tap mbist-tap-fault
 
 # ----------------------------------------------------------------------------
 # Scan shift through both levels
 # ----------------------------------------------------------------------------
 # The top's 40 chains are 32 through the four partition copies and 8 of its
-# own, on clk and mgmt_clk. A chain of L flops needs 3L cycles, to fill it
-# and then compare 2L bits, so 1850 cycles cover the 600 flops that
-# stitching allows.
+# own, on clk and mgmt_clk. Each run traces its chains in the netlists and
+# shifts for three times the longest, plus ten cycles.
 own-scan-shift:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/$@.txt
 	status=0; \
 	python3 tools/scan_shift/scan_shift.py $(OWN_PART_NETLIST) --work $(GLS_DIR)/scan_part \
-	  $(addprefix --macro-model ,$(GLS_MODELS)) --chains 8 --cycles 1000 --timeout $(GLS_TIMEOUT) \
+	  $(addprefix --macro-model ,$(GLS_MODELS)) --chains 8 --timeout $(GLS_TIMEOUT) \
 	  --key fct_subtable:own_scan_shift:chains --result $(OWN_DIR)/$@.txt || status=1; \
 	python3 tools/scan_shift/scan_shift.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
 	  --work $(GLS_DIR)/scan_top $(addprefix --macro-model ,$(GLS_MODELS)) --clock clk --clock mgmt_clk \
-	  --chains 40 --cycles 1850 --timeout $(GLS_TIMEOUT) \
+	  --chains 40 --timeout $(GLS_TIMEOUT) \
 	  --key fct:own_scan_shift:chains --result $(OWN_DIR)/$@.txt || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Four-state reset check of the top RTL
+# Four-state reset check of the top RTL and of the final netlists
 # ----------------------------------------------------------------------------
 own-xcheck:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/$@.txt
 	python3 tools/xcheck/xcheck.py --work $(GLS_DIR)/xcheck --timeout $(XCHECK_TIMEOUT) \
 	  --key fct:own_xcheck:reset --result $(OWN_DIR)/$@.txt
+
+own-xcheck-netlist:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/$@.txt
+	python3 tools/xcheck/xcheck.py --netlist $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
+	  --work $(GLS_DIR)/xcheck_netlist --timeout $(GLS_TIMEOUT) \
+	  --key fct:own_xcheck:netlist --result $(OWN_DIR)/$@.txt
 
 # ----------------------------------------------------------------------------
 # MBIST through the TAP on the top's final netlist
@@ -112,14 +116,11 @@ own-mbist-tap:
 	  --work $(GLS_DIR)/mbist_tap $(addprefix --macro-model ,$(GLS_MODELS)) --timeout $(GLS_TIMEOUT) \
 	  --key fct:own_mbist_tap:run --result $(OWN_DIR)/$@.txt
 
-# The same run with one memory faulty must fail and name that memory. This
-# target passes when it does.
+# The same run with one memory faulty must report that memory and no other.
+# The check passes when it does.
 mbist-tap-fault:
-	@mkdir -p $(GLS_DIR)/mbist_tap_fault
-	@rm -f $(GLS_DIR)/mbist_tap_fault/result.txt
-	! python3 tools/gls/mbist_tap.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/$@.txt
+	python3 tools/gls/mbist_tap.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
 	  --work $(GLS_DIR)/mbist_tap_fault $(addprefix --macro-model ,$(GLS_MODELS)) --timeout $(GLS_TIMEOUT) \
-	  --fault $(MBIST_TAP_FAULT) --result $(GLS_DIR)/mbist_tap_fault/result.txt \
-	  | tee $(GLS_DIR)/mbist_tap_fault/run.log
-	grep -q "^mbist-tap: fault in .* reported$$" $(GLS_DIR)/mbist_tap_fault/run.log
-	grep -q "^FAIL fct:own_mbist_tap:run " $(GLS_DIR)/mbist_tap_fault/result.txt
+	  --fault $(MBIST_TAP_FAULT) --key fct:own_mbist_tap:fault --result $(OWN_DIR)/$@.txt

@@ -41,12 +41,37 @@ def test_clean_run_passes(tmp_path):
     assert "fail bits 0000000000 (none failing), 0 TAP misses" in line, line
 
 
-def test_injected_fault_fails(tmp_path):
+def test_injected_fault_is_reported(tmp_path):
     code, output, line = judge(tmp_path, FAULT_LOG, "--fault", "12:37:1")
-    assert code == 1, output
+    assert code == 0, output
     assert "mbist-tap: fault in u_sub1 memory 3 reported" in output, output
-    assert line.startswith("FAIL fct:own_mbist_tap:run "), line
+    assert line.startswith("PASS fct:own_mbist_tap:fault fault in u_sub1 memory 3, bit 37 stuck at 1, reported;"), line
     assert "fail bits 0000001000 (u_sub1 memory 3 failing)" in line, line
+
+
+def test_fault_judged_as_a_clean_run_fails(tmp_path):
+    code, output, line = judge(tmp_path, FAULT_LOG)
+    assert code == 1, output
+    assert line.startswith("FAIL fct:own_mbist_tap:run "), line
+
+
+def test_fault_not_reported_fails(tmp_path):
+    code, output, line = judge(tmp_path, PASS_LOG, "--fault", "12:37:1")
+    assert code == 1, output
+    assert "mbist-tap: fault in u_sub1 memory 3 not reported" in output, output
+    assert line.startswith("FAIL fct:own_mbist_tap:fault fault in u_sub1 memory 3, bit 37 stuck at 1, "
+                           "not reported;"), line
+
+
+def test_fault_reported_in_another_memory_too_fails(tmp_path):
+    text = open(FAULT_LOG).read()
+    log = tmp_path / "two.log"
+    log.write_text(text.replace("GLS DONE 000000040007", "GLS DONE 0000000c0007")
+                   .replace("GLS RELEASE 000000040006", "GLS RELEASE 0000000c0006"))
+    code, output, line = judge(tmp_path, log, "--fault", "12:37:1")
+    assert code == 1, output
+    assert "(u_sub1 memory 3, u_sub1 memory 4 failing)" in line, line
+    assert line.startswith("FAIL fct:own_mbist_tap:fault "), line
 
 
 # ----------------------------------------------------------------------------

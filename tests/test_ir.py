@@ -117,3 +117,29 @@ def test_ir_fails_without_final_views(tmp_path):
     assert [line.split()[1] for line in lines] == ["fct_subtable:own_ir:VDD", "fct_subtable:own_ir:VSS",
                                                    "fct:own_ir:VDD", "fct:own_ir:VSS"]
     assert all(line.startswith("FAIL") and "final.odb missing" in line for line in lines)
+
+
+# ---- exit status on a figure over its bar
+def run_main(tmp_path, monkeypatch, vss):
+    monkeypatch.setattr(ir.workload, "check_views", lambda *args: None)
+    monkeypatch.setattr(ir.workload, "bench_activity", lambda *args: "storm.tsv")
+    monkeypatch.setattr(ir, "run_level", lambda *args: (rails(vss), 0.0125, "case feeds"))
+    output = tmp_path / "own-ir.txt"
+    monkeypatch.setattr(sys, "argv", ["ir.py", "--work", str(tmp_path), "--power-work", str(tmp_path),
+                                      "--part-out", str(tmp_path), "--top-out", str(tmp_path),
+                                      "--part-limits", os.path.join(CASES, "power_ir_limits.toml"),
+                                      "--levels", "fct_subtable", "--map-dir", str(tmp_path),
+                                      "--output", str(output)])
+    return ir.main(), output.read_text().splitlines()
+
+
+def test_ir_exits_zero_within_the_share(tmp_path, monkeypatch):
+    code, lines = run_main(tmp_path, monkeypatch, "power_ir_good_VSS.voltage.csv")
+    assert code == 0, lines
+    assert lines[1].startswith("PASS fct_subtable:own_ir:VSS 0.357 %"), lines
+
+
+def test_ir_exits_non_zero_over_the_share(tmp_path, monkeypatch):
+    code, lines = run_main(tmp_path, monkeypatch, "power_ir_bad_VSS.voltage.csv")
+    assert code == 1, lines
+    assert lines[1].startswith("FAIL fct_subtable:own_ir:VSS 0.929 %"), lines

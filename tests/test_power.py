@@ -97,7 +97,7 @@ def test_power_ratios_pass_within_the_budget(tmp_path):
 
 def test_power_ratio_fails_on_high_idle_power(tmp_path):
     code, lines = judge(tmp_path, "power_summary_idle_high.txt")
-    assert code == 0
+    assert code == 1
     assert lines[0].startswith("FAIL fct_subtable:own_power:idle_ratio 0.1591 (at most 0.15;")
     assert lines[1].startswith("PASS fct_subtable:own_power:quarter_ratio")
 

@@ -45,3 +45,26 @@ def test_unreadable_report_fails():
         macro_power.judge_cell("fct_subtable", "fakeram_256x128", os.path.join(CASES, "power_macro_activity.tsv"),
                                ACTIVITY, "u_sub0.", "full")
 
+
+# ---- exit status on a figure over its bar
+def run_main(tmp_path, monkeypatch, report):
+    monkeypatch.setattr(macro_power, "judge_item", lambda level, cell, side, args, details: macro_power.judge_cell(
+        level, cell, os.path.join(CASES, report), ACTIVITY, "u_sub0.", "full", details))
+    output = tmp_path / "own-macro-power.txt"
+    monkeypatch.setattr(sys, "argv", ["macro_power.py", "--power-work", str(tmp_path), "--part-out", str(tmp_path),
+                                      "--top-out", str(tmp_path), "--levels", "fct_subtable",
+                                      "--output", str(output)])
+    return macro_power.main(), output.read_text().splitlines()
+
+
+def test_macro_power_exits_zero_within_the_charge(tmp_path, monkeypatch):
+    code, lines = run_main(tmp_path, monkeypatch, "power_macro_within.tsv")
+    assert code == 0, lines
+    assert lines[0].startswith("PASS fct_subtable:own_macro_power:fakeram_256x128 0.962"), lines
+
+
+def test_macro_power_exits_non_zero_over_the_charge(tmp_path, monkeypatch):
+    code, lines = run_main(tmp_path, monkeypatch, "power_macro_over.tsv")
+    assert code == 1, lines
+    assert lines[0].startswith("FAIL fct_subtable:own_macro_power:fakeram_256x128 1.368"), lines
+    assert lines[1].startswith("INFO fct_subtable:own_macro_power:"), lines

@@ -79,3 +79,27 @@ def test_clean_design_passes(tmp_path):
     code, output = xcheck(tmp_path / "run", "--result", str(result))
     assert code == 0, output
     assert result.read_text().startswith("PASS fct:own_xcheck:reset 0 misses over "), output
+
+
+# ----------------------------------------------------------------------------
+# Netlist mode
+# ----------------------------------------------------------------------------
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def test_missing_netlist_fails(tmp_path):
+    result = tmp_path / "own" / "result.txt"
+    code, output = xcheck(tmp_path / "run", "--netlist", str(tmp_path / "none.v"), "--result", str(result))
+    assert code == 1 and "cannot read" in output, output
+    assert result.read_text().startswith("FAIL fct:own_xcheck:netlist not run: netlist: cannot read"), output
+
+
+def test_netlist_of_another_module_fails(tmp_path):
+    code, output = xcheck(tmp_path / "run", "--netlist", os.path.join(CASES, "scan_shift_two_chains.v"))
+    assert code == 1 and "top module two_chains, expected fct" in output, output
+
+
+def test_block_not_instantiated_fails(tmp_path):
+    code, output = xcheck(tmp_path / "run", "--netlist", os.path.join(CASES, "scan_shift_block_top.v"),
+                          "--dut", "block_top", "--block", os.path.join(CASES, "scan_shift_two_chains.v"))
+    assert code == 1 and "block_top has no instance of the block two_chains" in output, output

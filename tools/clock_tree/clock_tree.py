@@ -9,9 +9,9 @@ import os
 import re
 import sys
 
-
-class Miss(Exception):
-    pass
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import own_check  # noqa: E402
+from own_check import Miss  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -21,12 +21,7 @@ class Miss(Exception):
 # the clock does not reach the pin.
 def read_sinks(folder):
     path = os.path.join(folder, "session.tsv")
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise Miss(f"cannot read {path} ({error.strerror})")
-    if not lines or lines[-1] != "end":
-        raise Miss(f"{path} is incomplete")
+    lines = own_check.read_table(path)
     reached, missed = [], []
     for line in lines:
         fields = line.split("\t")
@@ -147,13 +142,7 @@ def main():
         if args.alone:
             lines += alone(args, corner)
 
-    for line in lines:
-        print(line)
-    if args.report:
-        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
-        with open(args.report, "w") as handle:
-            handle.write("".join(line + "\n" for line in lines))
-    return 1 if any(line.startswith("FAIL") for line in lines) else 0
+    return own_check.finish(lines, args.report)
 
 
 if __name__ == "__main__":

@@ -17,9 +17,9 @@ import sys
 TOOLS = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(TOOLS, "flat_timing.tcl")
 
-
-class Miss(Exception):
-    pass
+sys.path.insert(0, os.path.dirname(TOOLS))
+import own_check  # noqa: E402
+from own_check import Miss  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -265,13 +265,7 @@ def main():
             for check in ("setup", "hold"):
                 lines.append(f"FAIL {args.name}:own_flat_timing:{check}/{mode}/{corner} cannot read: {miss}")
 
-    for line in lines:
-        print(line)
-    if args.report:
-        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
-        with open(args.report, "w") as handle:
-            handle.write("".join(line + "\n" for line in lines))
-    return 1 if any(line.startswith("FAIL") for line in lines) else 0
+    return own_check.finish(lines, args.report)
 
 
 if __name__ == "__main__":

@@ -16,63 +16,7 @@ module fct_mbist_tap_tb;
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
-  reg          clk;
-  reg          rst_n;
-  reg          desc_valid;
-  reg  [103:0] desc_key;
-  reg  [13:0]  desc_len;
-  reg  [31:0]  desc_ts;
-  reg  [7:0]   desc_flags;
-  wire         exp_tvalid;
-  reg          exp_tready;
-  wire [255:0] exp_tdata;
-  wire         exp_tlast;
-  reg          mgmt_clk;
-  reg          mgmt_rst_n;
-  reg          reg_req;
-  reg          reg_we;
-  reg  [15:0]  reg_addr;
-  reg  [31:0]  reg_wdata;
-  wire         reg_ack;
-  wire [31:0]  reg_rdata;
-  reg          tck;
-  reg          trst_n;
-  reg          tms;
-  reg          tdi;
-  wire         tdo;
-  reg          scan_en;
-  reg  [39:0]  scan_in;
-  wire [39:0]  scan_out;
-
-  fct dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .desc_valid (desc_valid),
-    .desc_key   (desc_key),
-    .desc_len   (desc_len),
-    .desc_ts    (desc_ts),
-    .desc_flags (desc_flags),
-    .exp_tvalid (exp_tvalid),
-    .exp_tready (exp_tready),
-    .exp_tdata  (exp_tdata),
-    .exp_tlast  (exp_tlast),
-    .mgmt_clk   (mgmt_clk),
-    .mgmt_rst_n (mgmt_rst_n),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .tck        (tck),
-    .trst_n     (trst_n),
-    .tms        (tms),
-    .tdi        (tdi),
-    .tdo        (tdo),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  `include "fct_dut.svh"
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -112,54 +56,7 @@ module fct_mbist_tap_tb;
   // --------------------------------------------------------------------------
   // TAP driver
   // --------------------------------------------------------------------------
-  task automatic tap_step(input bit mode, input bit data, output logic out);
-    @(negedge tck);
-    tms = mode;
-    tdi = data;
-    @(posedge tck);
-    out = tdo;
-  endtask
-
-  task automatic tap_idle(input int count);
-    logic out;
-    repeat (count) tap_step(1'b0, 1'b0, out);
-  endtask
-
-  task automatic tap_reset();
-    logic out;
-    repeat (6) tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-  endtask
-
-  // From Run-Test/Idle through Update-IR back to Run-Test/Idle
-  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
-    logic out;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], out);
-      captured[i] = out;
-    end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-  endtask
-
-  // From Run-Test/Idle through Update-DR back to Run-Test/Idle, LSB first
-  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    logic out;
-    data_out = '0;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], out);
-      data_out[i] = out;
-    end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-  endtask
+  `include "fct_tap_tasks.svh"
 
   // --------------------------------------------------------------------------
   // Memory fault
@@ -189,23 +86,7 @@ module fct_mbist_tap_tb;
     if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = 0;
     if (!$value$plusargs("fault_value=%d", fault_value)) fault_value = 1;
 
-    rst_n      = 1'b0;
-    mgmt_rst_n = 1'b0;
-    trst_n     = 1'b0;
-    tms        = 1'b1;
-    tdi        = 1'b0;
-    scan_en    = 1'b0;
-    scan_in    = '0;
-    desc_valid = 1'b0;
-    desc_key   = '0;
-    desc_len   = '0;
-    desc_ts    = '0;
-    desc_flags = '0;
-    exp_tready = 1'b1;
-    reg_req    = 1'b0;
-    reg_we     = 1'b0;
-    reg_addr   = '0;
-    reg_wdata  = '0;
+    idle_inputs();
 
     // ---- macro numbering
     #1;

@@ -11,8 +11,10 @@ import time
 
 TOOLS = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(TOOLS, "scan_shift"))
-
+sys.path.insert(0, TOOLS)
+import own_check  # noqa: E402
 import scan_shift  # noqa: E402
+from own_check import Miss  # noqa: E402
 
 BENCH = os.path.join(TOOLS, "gls", "fct_mbist_tap_tb.sv")
 MACROS = 40
@@ -20,10 +22,6 @@ SUB_BANKS = 9
 SUBTABLES = 4
 IDCODE = 0x1FC70001
 BENCH_PORTS = ("tck", "trst_n", "tms", "tdi", "tdo", "mgmt_clk", "rst_n", "mgmt_rst_n")
-
-
-class Miss(Exception):
-    pass
 
 
 def memory_name(index):
@@ -95,81 +93,63 @@ def judge(lines):
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-def record(path, verdict, key, figure):
-    line = f"{verdict} {key} {figure}"
-    print(line)
-    if path:
-        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
-        with open(path, "a") as result:
-            result.write(line + "\n")
-
-
 def build(args):
-    module, text, ports, cells, macros, _ = scan_shift.read_netlist(args.netlist)
+    top = scan_shift.read_netlist(args.netlist)
+    module, text, ports, _, _, _ = top
     if module != "fct":
         raise Miss(f"netlist: top module {module}, expected fct")
     for port in BENCH_PORTS:
         if port not in ports:
             raise Miss(f"netlist: port {port} missing")
-    cell_set, macro_set = set(cells), set(macros)
-    netlists = []
-    for index, path in enumerate([args.netlist, *args.block]):
-        if index:
-            block, block_text, _, block_cells, block_macros, _ = scan_shift.read_netlist(path, False)
-            if not scan_shift.count_instances(text, block):
-                raise Miss(f"netlist: fct has no instance of the block {block}")
-            cell_set.update(block_cells)
-            macro_set.update(block_macros)
-        else:
-            block_text = text
-        netlist = os.path.join(args.work, f"netlist_sim_{index}.v")
-        open(netlist, "w").write("`timescale 1ns/10ps\n" +
-                                 scan_shift.CELL_SUFFIX.sub(r"\1_ASAP7_75t_\2_sim", block_text))
-        netlists.append(netlist)
     if scan_shift.count_instances(text, "fct_subtable") and not args.block:
         raise Miss("netlist: fct instantiates fct_subtable and no block netlist is given")
-
-    cell_dir = os.path.join(args.flow_home, scan_shift.CELL_DIR)
-    models = scan_shift.read_cell_models(cell_dir)
-    if not models:
-        raise Miss(f"cells: no models in {cell_dir}")
-    wrappers = os.path.join(args.work, "cells_sim.v")
-    cell_files = scan_shift.write_wrappers(sorted(cell_set), models, wrappers)
-    known = {os.path.splitext(os.path.basename(path))[0] for path in args.macro_model}
-    for macro in sorted(macro_set):
-        if macro not in known:
-            raise Miss(f"macros: no model given for {macro}")
-
+    models = scan_shift.cell_models(args.flow_home)
+    sources, _ = scan_shift.simulation_sources(top, args.block, args.work, models, args.macro_model)
     image = os.path.join(args.work, "mbist_tap.vvp")
-    scan_shift.run(["iverilog", "-g2012", "-o", image, "-s", "fct_mbist_tap_tb", *args.macro_model,
-                    *cell_files, wrappers, *netlists, BENCH], os.path.join(args.work, "build.log"), args.timeout)
+    own_check.run(["iverilog", "-g2012", "-I", os.path.dirname(BENCH), "-o", image, "-s", "fct_mbist_tap_tb",
+                   *args.macro_model, *sources, BENCH], os.path.join(args.work, "build.log"), args.timeout)
     return image
+
+
+def parse_fault(text):
+    try:
+        fault = [int(value) for value in text.split(":")]
+    except ValueError:
+        fault = []
+    if len(fault) != 3 or not 0 <= fault[0] < MACROS or fault[2] not in (0, 1):
+        raise Miss(f"--fault {text}: expected MACRO:BIT:VALUE with MACRO below {MACROS}")
+    return fault
+
+
+# A clean run passes with no memory failing. A run with a fault passes when
+# the faulty memory, and no other, is reported.
+def verdict(fail_bits, misses, cycles, fault):
+    figure = (f"done read {cycles} clk cycles after the start, fail bits {fail_bits:010x} "
+              f"({memories(fail_bits)} failing), {len(misses)} TAP misses")
+    if not fault:
+        return ("FAIL" if misses or fail_bits else "PASS"), figure + " (done, every fail bit 0)"
+    figure = (f"fault in {memory_name(fault[0])}, bit {fault[1]} stuck at {fault[2]}, "
+              f"{'reported' if fail_bits >> fault[0] & 1 else 'not reported'}; " + figure +
+              " (that memory alone failing)")
+    return ("FAIL" if misses or fail_bits != 1 << fault[0] else "PASS"), figure
 
 
 def main():
     parser = argparse.ArgumentParser(description="run MBIST through the TAP on the top's netlist")
-    parser.add_argument("netlist", help="netlist of the top")
-    parser.add_argument("--block", action="append", default=[], help="netlist of a block that the top instantiates")
-    parser.add_argument("--work", required=True, help="build folder of this run")
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    parser.add_argument("--macro-model", action="append", default=[], help="Verilog model of a macro")
+    scan_shift.add_netlist_arguments(parser, "top")
     parser.add_argument("--fault", help="MACRO:BIT:VALUE, a read bit of one memory stuck at VALUE")
     parser.add_argument("--log", help="judge this simulation log instead of building and running")
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--key", default="fct:own_mbist_tap:run", help="key of the result line")
+    parser.add_argument("--key", help="key of the result line (default fct:own_mbist_tap:run, or :fault)")
     parser.add_argument("--result", help="file that the result line is appended to")
     args = parser.parse_args()
+    key = args.key or ("fct:own_mbist_tap:fault" if args.fault else "fct:own_mbist_tap:run")
 
     start = time.time()
     fault = None
     try:
         if args.fault:
-            try:
-                fault = [int(value) for value in args.fault.split(":")]
-            except ValueError:
-                fault = []
-            if len(fault) != 3 or not 0 <= fault[0] < MACROS or fault[2] not in (0, 1):
-                raise Miss(f"--fault {args.fault}: expected MACRO:BIT:VALUE with MACRO below {MACROS}")
+            fault = parse_fault(args.fault)
         log = args.log
         if not log:
             os.makedirs(args.work, exist_ok=True)
@@ -178,16 +158,14 @@ def main():
             plusargs = []
             if fault:
                 plusargs = [f"+fault_macro={fault[0]}", f"+fault_bit={fault[1]}", f"+fault_value={fault[2]}"]
-            scan_shift.run(["vvp", "-n", image, *plusargs], log, args.timeout)
+            own_check.run(["vvp", "-n", image, *plusargs], log, args.timeout)
         try:
             lines = open(log).read().splitlines()
         except OSError as error:
             raise Miss(f"log: cannot read {log} ({error})")
         fail_bits, cycles, misses = judge(lines)
-    except (Miss, scan_shift.Miss) as miss:
-        print(f"mbist-tap: FAIL {miss}")
-        record(args.result, "FAIL", args.key, f"not run: {miss}")
-        return 1
+    except Miss as miss:
+        return own_check.not_run("mbist-tap", args.result, key, miss)
 
     for line in lines:
         if line.startswith("GLS") and not line.startswith("GLS POLL"):
@@ -197,14 +175,9 @@ def main():
     if fault:
         seen = "reported" if fail_bits >> fault[0] & 1 else "not reported"
         print(f"mbist-tap: fault in {memory_name(fault[0])} {seen}")
-    verdict = "FAIL" if misses or fail_bits else "PASS"
-    print(f"mbist-tap: {verdict} {time.time() - start:.0f} s, log {log}")
-    figure = (f"done read {cycles} clk cycles after the start, fail bits {fail_bits:010x} ({memories(fail_bits)} failing), "
-              f"{len(misses)} TAP misses (done, every fail bit 0)")
-    if fault:
-        figure += f", fault injected in {memory_name(fault[0])}"
-    record(args.result, verdict, args.key, figure)
-    return 1 if verdict == "FAIL" else 0
+    result, figure = verdict(fail_bits, misses, cycles, fault)
+    print(f"mbist-tap: {result} {time.time() - start:.0f} s, log {log}")
+    return own_check.finish([f"{result} {key} {figure}"], args.result, append=True)
 
 
 if __name__ == "__main__":

@@ -15,6 +15,8 @@ import zlib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "power"))
+sys.path.insert(0, os.path.dirname(HERE))
+import own_check  # noqa: E402
 import workload  # noqa: E402
 from workload import Miss  # noqa: E402
 
@@ -335,34 +337,19 @@ def run_level(level, args, table):
 
 def main():
     parser = argparse.ArgumentParser(description="static drop per rail at the storm load")
+    workload.add_arguments(parser)
     parser.add_argument("--work", required=True, help="build folder of the drop analysis")
-    parser.add_argument("--power-work", required=True, help="build folder of the bench and power runs")
-    parser.add_argument("--part-out", required=True)
-    parser.add_argument("--top-out", required=True)
     parser.add_argument("--part-abstract", default="build/fct_subtable/abstract")
     parser.add_argument("--part-limits", default="signoff/fct_subtable.limits.toml")
     parser.add_argument("--bumps", default="build/fct/reports/bumps.txt")
     parser.add_argument("--bump-size", type=float, default=1.6, help="side of each feed point in um")
-    parser.add_argument("--levels", nargs="+", default=["fct_subtable", "fct"], choices=list(workload.LEVELS))
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--volts", type=float, default=0.7)
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--source-root", default=workload.ROOT,
-                        help="checkout whose RTL, bench and data made the final views")
-    parser.add_argument("--output", required=True)
     parser.add_argument("--map-dir", required=True, help="folder for the PNG maps")
-    parser.add_argument("--top-without-parasitics", action="store_true",
-                        help="trial on a top database before routing: no SPEF is read")
-    args = parser.parse_args()
-    workload.SOURCE_ROOT = os.path.abspath(args.source_root)
-    if args.top_without_parasitics:
-        workload.WITHOUT_PARASITICS.add(args.top_out)
+    args = workload.parse_arguments(parser)
 
     lines = []
     notes = []
-    failed = False
     partition_pct = {}
     levels = [level for level in ("fct_subtable", "fct") if level in args.levels]
     for level in levels:
@@ -374,28 +361,20 @@ def main():
             rails, total, feeds = run_level(level, args, table)
             limit = read_limit(args.part_limits) if level == "fct_subtable" else TOTAL_LIMIT_PCT
             where = f"{total * 1e3:.3f} mW at {args.scale} x storm, fed from {feeds}"
-            level_lines = judge(level, rails, args.volts, limit, partition_pct, where)
-            failed = failed or any("cannot run" in line for line in level_lines)
-            lines += level_lines
+            lines += judge(level, rails, args.volts, limit, partition_pct, where)
             if all(isinstance(points, Miss) for points in rails.values()):
                 continue
             path = os.path.join(args.map_dir, f"{level}_ir_map.png")
             try:
                 top = draw_map(path, rails, args.volts, 2.0 if level == "fct" else 1.0, 3 if level == "fct" else 4)
             except (Miss, OSError) as error:
-                failed = True
                 lines.append(f"FAIL {level}:own_ir:map cannot run: {error}")
                 continue
             notes.append(f"INFO {level}:own_ir:map {os.path.relpath(path)}, VDD left, VSS right, "
                          f"worst drop in each bin from blue at 0 to red at {top * 1e3:.2f} mV")
         except Miss as miss:
-            failed = True
             lines += [f"FAIL {level}:own_ir:{net} cannot run: {miss}" for net in NETS]
-    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
-    with open(args.output, "w") as out:
-        out.write("\n".join(lines + notes) + "\n")
-    print("\n".join(lines + notes))
-    return 1 if failed else 0
+    return own_check.finish(lines + notes, args.output)
 
 
 if __name__ == "__main__":

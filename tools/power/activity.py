@@ -5,12 +5,13 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from own_check import Miss  # noqa: E402
 
-class Miss(Exception):
-    pass
 
 
 # ----------------------------------------------------------------------------

@@ -13,6 +13,8 @@ import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.dirname(HERE))
+import own_check  # noqa: E402
 import workload  # noqa: E402
 from workload import Miss  # noqa: E402
 
@@ -151,33 +153,18 @@ def judge_item(level, cell, side, args, details):
 
 def main():
     parser = argparse.ArgumentParser(description="sign-off macro power against the requirement's charge")
-    parser.add_argument("--power-work", required=True, help="build folder of the bench runs")
-    parser.add_argument("--part-out", required=True)
-    parser.add_argument("--top-out", required=True)
-    parser.add_argument("--levels", nargs="+", default=["fct_subtable", "fct"], choices=list(SOURCES))
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--source-root", default=workload.ROOT,
-                        help="checkout whose RTL, bench and data made the final views")
-    parser.add_argument("--output", required=True)
-    args = parser.parse_args()
-    workload.SOURCE_ROOT = os.path.abspath(args.source_root)
+    workload.add_arguments(parser, SOURCES, trial=False)
+    args = workload.parse_arguments(parser)
 
     lines = []
     details = []
-    failed = False
     for level in args.levels:
         for cell, side in SOURCES[level]:
             try:
                 lines.append(judge_item(level, cell, side, args, details))
             except Miss as miss:
-                failed = True
                 lines.append(f"FAIL {level}:own_macro_power:{cell} cannot run: {miss}")
-    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
-    with open(args.output, "w") as out:
-        out.write("\n".join(lines + details) + "\n")
-    print("\n".join(lines + details))
-    return 1 if failed else 0
+    return own_check.finish(lines + details, args.output)
 
 
 if __name__ == "__main__":

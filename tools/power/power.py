@@ -12,6 +12,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.dirname(HERE))
+import own_check  # noqa: E402
 import workload  # noqa: E402
 from workload import Miss  # noqa: E402
 
@@ -110,29 +112,14 @@ def judge(level, powers, parasitics=" with TT parasitics"):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="standard-cell power at idle, quarter and full load")
-    parser.add_argument("--power-work", required=True, help="build folder of the bench runs and power runs")
-    parser.add_argument("--part-out", required=True, help="sign-off output folder of the partition")
-    parser.add_argument("--top-out", required=True, help="sign-off output folder of the top")
+    workload.add_arguments(parser)
     parser.add_argument("--part-abstract", default="build/fct_subtable/abstract")
-    parser.add_argument("--levels", nargs="+", default=["fct_subtable", "fct"], choices=list(workload.LEVELS))
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--source-root", default=workload.ROOT,
-                        help="checkout whose RTL, bench and data made the final views")
-    parser.add_argument("--output", required=True)
     parser.add_argument("--summary", action="append", default=[], metavar="LOAD=PATH",
                         help="judge one level from saved summaries of power.tcl instead of running")
-    parser.add_argument("--top-without-parasitics", action="store_true",
-                        help="trial on a top database before routing: no SPEF is read")
-    args = parser.parse_args()
-    workload.SOURCE_ROOT = os.path.abspath(args.source_root)
-    if args.top_without_parasitics:
-        workload.WITHOUT_PARASITICS.add(args.top_out)
+    args = workload.parse_arguments(parser)
 
     lines = []
     notes = []
-    failed = False
     for level in args.levels:
         try:
             if args.summary:
@@ -150,13 +137,8 @@ def main():
                 except (Miss, KeyError, TypeError, ValueError) as error:
                     notes.append(f"INFO fct_subtable:own_power:against_signoff not compared: {error}")
         except Miss as miss:
-            failed = True
             lines += [f"FAIL {level}:own_power:{item} cannot run: {miss}" for item in LIMITS]
-    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
-    with open(args.output, "w") as out:
-        out.write("\n".join(lines + notes) + "\n")
-    print("\n".join(lines + notes))
-    return 1 if failed else 0
+    return own_check.finish(lines + notes, args.output)
 
 
 if __name__ == "__main__":

@@ -11,13 +11,15 @@ import hashlib
 import json
 import os
 import re
-import subprocess
 import sys
 import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.dirname(HERE))
 import activity  # noqa: E402
+import own_check  # noqa: E402
+from own_check import Miss  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(HERE))
 DESIGN = "designs/fct.json"
@@ -44,23 +46,36 @@ LEVELS = {
 }
 
 
-class Miss(Exception):
-    pass
-
-
 def run(command, log, timeout, env=None, cwd=None):
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout,
-                                    cwd=cwd or ROOT, env=env)
-    except subprocess.TimeoutExpired:
-        raise Miss(f"{os.path.basename(command[0])}: timeout after {timeout} s, see {log}")
-    except OSError as error:
-        raise Miss(f"{command[0]}: cannot run ({error})")
-    if result.returncode != 0:
-        lines = open(log).read().strip().splitlines()
-        tail = [line for line in lines if re.search(r"ERROR|Error|FAIL", line)][-3:] or lines[-3:]
-        raise Miss(f"{os.path.basename(command[0])}: exit {result.returncode}, see {log}: " + " | ".join(tail))
+    own_check.run(command, log, timeout, env, cwd or ROOT)
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+# The power checks read the same views and share the bench and power runs.
+def add_arguments(parser, levels=LEVELS, trial=True):
+    parser.add_argument("--power-work", required=True, help="build folder of the bench runs and power runs")
+    parser.add_argument("--part-out", required=True, help="sign-off output folder of the partition")
+    parser.add_argument("--top-out", required=True, help="sign-off output folder of the top")
+    parser.add_argument("--levels", nargs="+", default=["fct_subtable", "fct"], choices=list(levels))
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--source-root", default=ROOT, help="checkout whose RTL, bench and data made the final views")
+    parser.add_argument("--output", required=True, help="report of result lines")
+    if trial:
+        parser.add_argument("--top-without-parasitics", action="store_true",
+                            help="trial on a top database before routing: no SPEF is read")
+
+
+def parse_arguments(parser):
+    global SOURCE_ROOT
+    args = parser.parse_args()
+    SOURCE_ROOT = os.path.abspath(args.source_root)
+    if getattr(args, "top_without_parasitics", False):
+        WITHOUT_PARASITICS.add(args.top_out)
+    return args
 
 
 # The three own checks share the bench and the power runs, and may run at

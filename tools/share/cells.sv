@@ -1,8 +1,10 @@
 // ============================================================================
 // cells.sv
-// Clock gate cell model for the share measurement
+// Behavioural model of the kit's ICGx1 clock gate
 // ============================================================================
 
+// Transparent while CLK is low, so an unknown enable gives an unknown clock
+// only while CLK is high, as in the cell.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic CLK,

@@ -13,9 +13,9 @@ import sys
 TOOLS = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(TOOLS, "utilization.tcl")
 
-
-class Miss(Exception):
-    pass
+sys.path.insert(0, os.path.dirname(TOOLS))
+import own_check  # noqa: E402
+from own_check import Miss  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -54,12 +54,7 @@ def measure(work, label, odb="", lefs=(), deffile="", timeout=600):
 
 
 def read_table(path):
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise Miss(f"cannot read {path} ({error.strerror})")
-    if not lines or lines[-1] != "end":
-        raise Miss(f"{path} is incomplete")
+    lines = own_check.read_table(path)
     facts = {"areas": {"std": 0.0, "tap": 0.0, "fill": 0.0, "macro": 0.0}, "counts": {}, "macros": {}}
     for line in lines[:-1]:
         fields = line.split("\t")
@@ -159,13 +154,7 @@ def main():
         except Miss as miss:
             lines.append(f"FAIL {args.top_name}:own_utilization:areas cannot run: {miss}")
 
-    for line in lines:
-        print(line)
-    if args.report:
-        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
-        with open(args.report, "w") as handle:
-            handle.write("".join(line + "\n" for line in lines))
-    return 1 if any(line.startswith("FAIL") for line in lines) else 0
+    return own_check.finish(lines, args.report)
 
 
 if __name__ == "__main__":

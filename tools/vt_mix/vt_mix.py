@@ -15,9 +15,9 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
-
-class Miss(Exception):
-    pass
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import own_check  # noqa: E402
+from own_check import Miss  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -105,13 +105,7 @@ def main():
             lines.append(f"FAIL {args.name}:own_vt_mix:level cannot run: {miss}")
         lines.append(f"FAIL {args.name}:own_vt_mix:hierarchy cannot run: {miss}")
 
-    for line in lines:
-        print(line)
-    if args.report:
-        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
-        with open(args.report, "w") as handle:
-            handle.write("".join(line + "\n" for line in lines))
-    return 1 if any(line.startswith("FAIL") for line in lines) else 0
+    return own_check.finish(lines, args.report)
 
 
 if __name__ == "__main__":

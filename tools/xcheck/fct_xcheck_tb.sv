@@ -5,10 +5,6 @@
 
 `timescale 1ns/1ps
 
-`ifndef XCHECK_DUT
-`define XCHECK_DUT fct
-`endif
-
 // ----------------------------------------------------------------------------
 // Output rules (interface specification)
 // ----------------------------------------------------------------------------
@@ -22,7 +18,7 @@
 // reg_rdata       known while reg_ack is high, zero for a write,      2.1, 2.4
 //                 free otherwise
 // tdo             known after the test reset (no output enable)       2.5, 5.3
-// scan_out        known after the core reset                          2.1
+// scan_out        known after the core reset (RTL only)               2.1
 //
 // The descriptor port has no output.
 
@@ -40,67 +36,28 @@ module fct_xcheck_tb;
   localparam int MGMT_RESET_CYCLES = 4;
   localparam int TEST_RESET_EDGES  = 3;
 
-  logic                   clk = 1'b0;
-  logic                   rst_n;
-  logic                   desc_valid;
-  logic [KEY_W-1:0]       desc_key;
-  logic [LEN_W-1:0]       desc_len;
-  logic [TS_W-1:0]        desc_ts;
-  logic [FLAGS_W-1:0]     desc_flags;
-  logic                   exp_tvalid;
-  logic                   exp_tready;
-  logic [RECORD_W-1:0]    exp_tdata;
-  logic                   exp_tlast;
-  logic                   mgmt_clk = 1'b0;
-  logic                   mgmt_rst_n;
-  logic                   reg_req;
-  logic                   reg_we;
-  logic [15:0]            reg_addr;
-  logic [31:0]            reg_wdata;
-  logic                   reg_ack;
-  logic [31:0]            reg_rdata;
-  logic                   tck = 1'b0;
-  logic                   trst_n;
-  logic                   tms;
-  logic                   tdi;
-  logic                   tdo;
-  logic                   scan_en;
-  logic [SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_CHAINS-1:0] scan_out;
+  // +netlist holds the core reset until the test reset has cleared the MBIST
+  // start level, which powers up unknown. The MBIST controller loads the
+  // synchronized level into its own reset, and a netlist cannot see that an
+  // unknown level equals its registered copy, so the root gates' enables
+  // would stay unknown where the RTL reads the level as low. It also frees
+  // scan_out, which in a netlist is the last flop of a chain that no reset
+  // clears.
+  bit netlist_mode;
 
-  `XCHECK_DUT dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .desc_valid (desc_valid),
-    .desc_key   (desc_key),
-    .desc_len   (desc_len),
-    .desc_ts    (desc_ts),
-    .desc_flags (desc_flags),
-    .exp_tvalid (exp_tvalid),
-    .exp_tready (exp_tready),
-    .exp_tdata  (exp_tdata),
-    .exp_tlast  (exp_tlast),
-    .mgmt_clk   (mgmt_clk),
-    .mgmt_rst_n (mgmt_rst_n),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .tck        (tck),
-    .trst_n     (trst_n),
-    .tms        (tms),
-    .tdi        (tdi),
-    .tdo        (tdo),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  initial netlist_mode = $test$plusargs("netlist");
+
+  `include "fct_dut.svh"
 
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
+  initial begin
+    clk      = 1'b0;
+    mgmt_clk = 1'b0;
+    tck      = 1'b0;
+  end
+
   initial forever begin
     #0.472 clk = 1'b1;
     #0.471 clk = 1'b0;
@@ -200,7 +157,9 @@ module fct_xcheck_tb;
       samples++;
       check_known("exp_tvalid", exp_tvalid, 1);
       check_known("exp_tlast", exp_tlast, 1);
-      check_known("scan_out", scan_out, SCAN_CHAINS);
+      if (!netlist_mode) begin
+        check_known("scan_out", scan_out, SCAN_CHAINS);
+      end
       if (exp_tvalid === 1'b1) begin
         check_known("exp_tdata", exp_tdata, RECORD_W);
       end
@@ -268,12 +227,7 @@ module fct_xcheck_tb;
     end
   endtask
 
-  task automatic tap_step(bit mode, bit data);
-    @(negedge tck);
-    tms = mode;
-    tdi = data;
-    @(posedge tck);
-  endtask
+  `include "fct_tap_tasks.svh"
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -284,31 +238,19 @@ module fct_xcheck_tb;
                                         16'h044, 16'h040, 16'h018, 16'h008, 16'h000};
 
   logic [31:0] read_data;
-  logic [31:0] idcode;
+  logic [63:0] idcode;
 
   initial begin
-    desc_valid = 1'b0;
-    desc_key   = '0;
-    desc_len   = '0;
-    desc_ts    = '0;
-    desc_flags = '0;
-    exp_tready = 1'b1;
-    reg_req    = 1'b0;
-    reg_we     = 1'b0;
-    reg_addr   = '0;
-    reg_wdata  = '0;
-    tms        = 1'b1;
-    tdi        = 1'b0;
-    scan_en    = 1'b0;
-    scan_in    = '0;
-    rst_n      = 1'b0;
-    mgmt_rst_n = 1'b0;
-    trst_n     = 1'b0;
+    idle_inputs();
 
     // ---- resets, each for its minimum length
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk);
+        if (netlist_mode) begin
+          wait (test_live);
+          @(posedge clk);
+        end
         #(DRIVE);
         rst_n = 1'b1;
         core_live = 1'b1;
@@ -358,20 +300,9 @@ module fct_xcheck_tb;
     end
 
     // ---- IDCODE through the test access port
-    tap_step(1'b0, 1'b0);
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b0, 1'b0);
-    tap_step(1'b0, 1'b0);
-    for (int i = 0; i < 32; i++) begin
-      @(negedge tck);
-      #(DRIVE);
-      idcode[i] = tdo;
-      tms = i == 31;
-      @(posedge tck);
-    end
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b0, 1'b0);
-    $display("XCHECK idcode %h", idcode);
+    tap_idle(1);
+    tap_dr(32, 64'h0, idcode);
+    $display("XCHECK idcode %h", idcode[31:0]);
     repeat (100) @(posedge clk);
 
     // ---- core and management resets again, with a beat held on the port

@@ -8,36 +8,95 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 import time
 
 TOOLS = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(TOOLS), "scan_shift"))
+sys.path.insert(0, os.path.dirname(TOOLS))
+import own_check  # noqa: E402
+import scan_shift  # noqa: E402
+from own_check import Miss  # noqa: E402
+
 MODELS = ["tb/models/fct_mem_monitor_pkg.sv", "tb/models/fakeram_256x128.sv",
           "tb/models/fakeregfile_128x64.sv"]
+CLOCK_GATE = os.path.join(os.path.dirname(TOOLS), "share", "cells.sv")
+BENCH = os.path.join(TOOLS, "fct_xcheck_tb.sv")
+GLS = os.path.join(os.path.dirname(TOOLS), "gls")
 
 # Icarus refuses a conditional of two enum values assigned to an enum
 # variable, so the run-time copy of the TAP gets an explicit cast there.
 ENUM_CASTS = {"fct_tap.sv": (re.compile(r"(state_next\s*=\s*)(tms\s*\?\s*\w+\s*:\s*\w+)\s*;"),
                              r"\1tap_state_t'(\2);")}
 
+# Icarus also refuses a part-select behind a variable index of a packed
+# array (key_rdata[s][KEY_HALF-1:0] in a loop). On the right of an operator
+# such a select is rewritten as the same bits shifted down and cast to the
+# width, ((HI)-(LO)+1)'(NAME[INDEX] >> (LO)).
+PART_SELECT = re.compile(r"(?<=[=&|^(,?:{~+\[-])(\s*)([A-Za-z_]\w*\[[A-Za-z_]\w*\])\[([^\]\[:]+):([^\]\[]+)\]")
+PART_CAST = r"\1((\3)-(\4)+1)'(\2 >> (\4))"
 
-class Miss(Exception):
-    pass
+# The bench samples the outputs on clk edges that can fall within a few ps
+# of a mgmt_clk or tck edge, so the flop outputs of a netlist are delayed by
+# 1 ps, not the 1 ns of the scan shift run. Any delay keeps a gated flop
+# from seeing its neighbour's new value.
+NETLIST_STATE_DELAY_NS = 0.001
 
 
-def run(command, log, timeout):
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+def design_files(args):
     try:
-        result = subprocess.run(command, stdout=open(log, "w"), stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        raise Miss(f"{command[0]}: timeout after {timeout} s, see {log}")
-    except OSError as error:
-        raise Miss(f"{command[0]}: cannot run ({error})")
-    if result.returncode != 0:
-        lines = [line for line in open(log).read().splitlines() if "sorry: constant selects" not in line]
-        raise Miss(f"{command[0]}: exit {result.returncode}, see {log}: " + " | ".join(lines[-4:]))
+        return json.load(open(os.path.join(args.root, args.design)))["files"]
+    except (OSError, ValueError, KeyError) as error:
+        raise Miss(f"design: cannot read the file list of {args.design} ({error})")
 
 
+def rtl_sources(args, work):
+    files = design_files(args)
+    replacements = dict(item.split("=", 1) for item in args.replace)
+    for name in replacements:
+        if name not in files:
+            raise Miss(f"replace: {name} is not a design file")
+    sources = []
+    casts = 0
+    selects = 0
+    for name in files:
+        path = replacements.get(name, os.path.join(args.root, name))
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Miss(f"design: cannot read {path} ({error})")
+        pattern = ENUM_CASTS.get(os.path.basename(name))
+        if pattern:
+            text, count = pattern[0].subn(pattern[1], text)
+            casts += count
+        text, count = PART_SELECT.subn(PART_CAST, text)
+        selects += count
+        copy = os.path.join(work, "rtl", os.path.basename(name))
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        open(copy, "w").write(text)
+        sources.append(copy)
+    return sources + [CLOCK_GATE], f"{casts} enum casts, {selects} part-select casts"
+
+
+# The bench takes its port widths from the RTL package, which is compiled
+# with the netlists. The clock gates take the kit's model here.
+def netlist_sources(args, work, macro_models):
+    packages = [os.path.join(args.root, name) for name in design_files(args) if name.endswith("_pkg.sv")]
+    top = scan_shift.read_netlist(args.netlist, False)
+    if top[0] != args.dut:
+        raise Miss(f"netlist: top module {top[0]}, expected {args.dut}")
+    models = scan_shift.cell_models(args.flow_home)
+    sources, blocks = scan_shift.simulation_sources(top, args.block, work, models, macro_models,
+                                                    NETLIST_STATE_DELAY_NS)
+    return packages + sources, f"netlist {os.path.basename(args.netlist)} with {len(blocks)} block netlists"
+
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="check that no control output of fct is unknown after reset")
     parser.add_argument("--root", default=".", help="repository")
@@ -46,85 +105,47 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
                         help="simulate FILE in place of a design file")
     parser.add_argument("--extra", action="append", default=[], help="further source file")
+    parser.add_argument("--netlist", help="simulate this netlist of the top in place of the RTL")
+    parser.add_argument("--block", action="append", default=[], help="netlist of a block that the top instantiates")
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--dut", default="fct", help="module the bench instantiates")
     parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--key", default="fct:own_xcheck:reset", help="key of the result line")
+    parser.add_argument("--key", help="key of the result line (default fct:own_xcheck:reset, or :netlist)")
     parser.add_argument("--result", help="file that the result line is appended to")
     args = parser.parse_args()
+    key = args.key or ("fct:own_xcheck:netlist" if args.netlist else "fct:own_xcheck:reset")
 
     start = time.time()
     try:
         os.makedirs(args.work, exist_ok=True)
-        try:
-            files = json.load(open(os.path.join(args.root, args.design)))["files"]
-        except (OSError, ValueError, KeyError) as error:
-            raise Miss(f"design: cannot read the file list of {args.design} ({error})")
-        replacements = dict(item.split("=", 1) for item in args.replace)
-        for name in replacements:
-            if name not in files:
-                raise Miss(f"replace: {name} is not a design file")
-
-        # ---- run-time copies of the sources
-        sources = []
-        casts = 0
-        for name in files:
-            path = replacements.get(name, os.path.join(args.root, name))
-            try:
-                text = open(path).read()
-            except OSError as error:
-                raise Miss(f"design: cannot read {path} ({error})")
-            pattern = ENUM_CASTS.get(os.path.basename(name))
-            if pattern:
-                text, count = pattern[0].subn(pattern[1], text)
-                casts += count
-            copy = os.path.join(args.work, "rtl", os.path.basename(name))
-            os.makedirs(os.path.dirname(copy), exist_ok=True)
-            open(copy, "w").write(text)
-            sources.append(copy)
         models = [os.path.join(args.root, name) for name in MODELS]
-        bench = [os.path.join(TOOLS, "icg_model.sv"), os.path.join(TOOLS, "fct_xcheck_tb.sv")]
-
-        # ---- build and run
+        if args.netlist:
+            sources, note = netlist_sources(args, args.work, models)
+        else:
+            sources, note = rtl_sources(args, args.work)
         image = os.path.join(args.work, "xcheck.vvp")
-        run(["iverilog", "-g2012", f"-DXCHECK_DUT={args.dut}", "-o", image, "-s", "fct_xcheck_tb",
-             *models, *sources, *args.extra, *bench], os.path.join(args.work, "build.log"), args.timeout)
+        own_check.run(["iverilog", "-g2012", f"-DFCT_DUT={args.dut}", "-I", GLS,
+                       "-o", image, "-s", "fct_xcheck_tb", *models, *sources, *args.extra, BENCH],
+                      os.path.join(args.work, "build.log"), args.timeout, quiet="sorry: constant selects")
         log = os.path.join(args.work, "simulation.log")
-        run(["vvp", "-n", image], log, args.timeout)
+        own_check.run(["vvp", "-n", image, *(["+netlist"] if args.netlist else [])], log, args.timeout)
         lines = open(log).read().splitlines()
+        for line in lines:
+            if line.startswith("XCHECK"):
+                print(line)
+        ends = [line for line in lines if line.startswith("XCHECK END")]
+        if not ends:
+            raise Miss(f"the bench did not reach its end, see {log}")
     except Miss as miss:
-        print(f"xcheck: FAIL {miss}")
-        record(args.result, "FAIL", args.key, f"not run: {miss}")
-        return 1
+        return own_check.not_run("xcheck", args.result, key, miss)
 
-    for line in lines:
-        if line.startswith("XCHECK"):
-            print(line)
     misses = [line for line in lines if line.startswith("XCHECK MISS")]
-    ends = [line for line in lines if line.startswith("XCHECK END")]
-    seconds = time.time() - start
-    if not ends:
-        print(f"xcheck: FAIL the bench did not reach its end, see {log}")
-        record(args.result, "FAIL", args.key, f"not run: the bench did not reach its end, see {log}")
-        return 1
     counts = dict(field.split("=", 1) for field in ends[-1].split()[2:] if "=" in field)
-    figure = (f"{len(misses)} misses over {counts.get('samples', '?')} samples of the outputs after reset, "
-              f"bench count {counts.get('misses', '?')} (0)")
-    if misses or counts.get("misses") != "0":
-        print(f"xcheck: FAIL {counts.get('misses', '?')} misses, {casts} enum casts, {seconds:.0f} s")
-        record(args.result, "FAIL", args.key, figure)
-        return 1
-    print(f"xcheck: PASS {casts} enum casts, {seconds:.0f} s")
-    record(args.result, "PASS", args.key, figure)
-    return 0
-
-
-def record(path, verdict, key, figure):
-    line = f"{verdict} {key} {figure}"
-    print(line)
-    if path:
-        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
-        with open(path, "a") as result:
-            result.write(line + "\n")
+    verdict = "FAIL" if misses or counts.get("misses") != "0" else "PASS"
+    print(f"xcheck: {verdict} {counts.get('misses', '?')} misses, {note}, {time.time() - start:.0f} s")
+    return own_check.finish([f"{verdict} {key} {len(misses)} misses over {counts.get('samples', '?')} samples "
+                             f"of the outputs after reset, bench count {counts.get('misses', '?')} (0)"],
+                            args.result, append=True)
 
 
 if __name__ == "__main__":
