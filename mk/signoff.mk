@@ -146,7 +146,11 @@ signoff_summary = python3 -c "$$SIGNOFF_SUMMARY_PY" $(OWN_DIR) $(SIGNOFF_PENDING
 # Both runs and every own check go ahead whatever the one before gave, and
 # the summary decides. Stale own reports are removed first, so that a check
 # that stops early shows as missing.
-.PHONY: signoff signoff-runs signoff-own signoff-own-checks
+.PHONY: signoff signoff-build signoff-runs signoff-own signoff-own-checks
+
+# Everything the runs read, from the partition's synthesis to the top's GDS,
+# through both ECO stages, at the thread counts the Makefiles pin.
+signoff-build: $(PART)/6_final.gds $(PART_VIEWS) $(TOP)/6_final.gds
 
 signoff-runs:
 	@mkdir -p $(sort $(dir $(OWN_PART_OUT)) $(dir $(OWN_TOP_OUT)))
@@ -163,6 +167,7 @@ signoff-own: signoff-own-checks
 	@$(call signoff_summary,)
 
 signoff:
+	@$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory signoff-runs
 	@$(MAKE) --no-print-directory signoff-own-checks
 	@echo "signoff: runs and own checks"
