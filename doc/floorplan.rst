@@ -13,64 +13,54 @@ Ventotene-FCT floorplan
 The partition ``fct_subtable`` is hardened once and placed four times, as
 ``u_sub0`` to ``u_sub3``, in two rows on either side of the spine. Its outline
 is a 1.5:1 rectangle in which standard cells, taps and banks fill 54% of the
-core after routing. Scan replacement, the clock tree, hold buffers and timing
-repair all add cells after synthesis, so the outline is sized on the
-synthesized netlist with those additions estimated. The coordinates in this
-document are those of ``u_sub0``, placed in R0 in the upper west, where the
-spine lies to the south and the inner end of the block, next to the die's
-centre, is the east end.
+core after routing. The first outline was sized on the synthesized netlist
+with the growth of scan, the clock tree, hold buffers and repair estimated.
+The current outline is sized on the areas of the first routed partition.
+The coordinates in this document are those of ``u_sub0``, placed in R0 in
+the upper west, where the spine lies to the south and the inner end of the
+block, next to the die's centre, is the east end.
 
 1.1 Area
 --------
 
 The area that the outline must hold is given in the following table. The
-synthesized figures are those of the partition RTL at full size, synthesized
-at the slow corner with ``SLOTS`` at 4.
+figures are those of the routed first pass, as the project's utilization
+script reads them (``make signoff-own``). Fill and decap cells are not
+counted.
 
-==================================  ===============================================  ==========
-Item                                Basis                                            Area (um2)
-==================================  ===============================================  ==========
-Banks                               9 ``fakeram_256x128``, 16.72 x 84.00 um          12,640
-Standard cells, synthesized         13,396 cells, 2,204 of them flip-flops            1,810
-Scan replacement                    2,204 x (0.365 - 0.292), DFFHQNx1 to SDFHx1          161
-Hold buffers on bank inputs         9 banks x 138 inputs x 5 BUFx2 of 0.073              453
-Clock tree, port buffers, repair    15% of the scan netlist (1,971)                      296
-Taps                                4,352 TAPCELL, one every 25 um of row                 127
-Total                                                                                 15,486
-==================================  ===============================================  ==========
+================  ========================================  ==========
+Item              Basis                                     Area (um2)
+================  ========================================  ==========
+Banks             9 ``fakeram_256x128``, 16.72 x 84.00 um       12,640
+Standard cells    16,183 cells after routing                     2,343
+Taps              4,352 TAPCELL                                    127
+Total                                                           15,111
+================  ========================================  ==========
 
-Buffering and timing repair up to the legal placement added 12% to the
-synthesized cell area, and the clock tree and the repair after it add a few
-percent more, so 15% is allowed. The hold buffers are counted apart because
-they follow the number of bank inputs rather than the logic (section 2.2).
+The first outline (210.06 x 140.04 um) had been sized on 15,486 um2, an
+estimate from the first synthesis with 15% of growth after it. The routed
+partition needed 375 um2 less and filled 52.1% of that core.
 
 1.2 Outline
 -----------
 
-At 54%, the total of 15,486 um2 needs a core of 28,679 um2. The outline is
-rounded up to the placement grid (0.054 um sites, 514 rows of 0.27 um) and
-given a core inset of 0.54 um, so that the outer supply rails stay inside the
-block. The outline is given in the following table.
+At 54%, the total of 15,111 um2 needs a core of 27,983 um2. The die is a
+1.5:1 rectangle on the placement grid (0.054 um sites, 0.27 um rows) whose
+core, with an inset of 0.54 um that keeps the outer supply rails inside the
+block, holds that area. The outline is given in the following table.
 
 =====  ============================  ==========
 Box    Corners (um)                  Area (um2)
 =====  ============================  ==========
-Die    0, 0 to 210.06, 140.04            29,417
-Core   0.54, 0.54 to 209.52, 139.32      29,002
+Die    0, 0 to 206.55, 137.70            28,442
+Core   0.54, 0.54 to 206.01, 137.16      28,071
 =====  ============================  ==========
 
-The projected utilization after routing is 53.4%. The remaining 0.6% of the
-core is the headroom for netlist growth.
-
-The area table holds the first synthesis, which fixed the outline. The
-one-hot slot select of the record stage later brought the synthesized
-netlist to 12,017 cells and 1,454 um2, with 2,208 flip-flops, so the same
-basis gives 15,077 um2 and a projected 52.0% (run 2 in the partition's
-placement record). The outline is kept until the utilization of the routed
-partition is measured. The floorplan step stops the flow
-when the synthesized netlist and the banks fill more than 50.3% of the core,
-which is the point at which the projection reaches 54%. At that point the
-outline is derived again from the new netlist.
+The projected utilization after routing is 53.8%. The placed partition at
+this outline fills 53.0% of the core (2,103 um2 of cells, 126 um2 of taps and
+the banks), read from its placed database. The floorplan step stops the flow
+when the synthesized netlist and the banks fill more than 52.1% of the core.
+At that point the outline is derived again.
 
 2 Bank row
 ==========
@@ -87,19 +77,19 @@ pairs stand back to back. Every bank is flipped so that its address, enable
 and clock pins are at its south end, next to the logic band. The row is given
 in the following table, west to east, with x at the bank's west edge.
 
-=======================  ======  ===========  ============
-Bank                     x (um)  Orientation  Pins face
-=======================  ======  ===========  ============
-slot 0 key                 0.54  R180         east
-slot 0 count              30.14  MX           west
-slot 1 key                46.86  R180         east
-slot 1 count              76.45  MX           west
-fingerprint               93.17  R180         east
-slot 2 key               116.89  R180         east
-slot 2 count             146.49  MX           west
-slot 3 key               163.21  R180         east
-slot 3 count             192.80  MX           west
-=======================  ======  ===========  ============
+=======================  =======  ===========  ============
+Bank                     x (um)   Orientation  Pins face
+=======================  =======  ===========  ============
+slot 0 key                 0.540  R180         east
+slot 0 count              29.257  MX           west
+slot 1 key                45.978  R180         east
+slot 1 count              74.695  MX           west
+fingerprint               91.415  R180         east
+slot 2 key               115.135  R180         east
+slot 2 count             143.852  MX           west
+slot 3 key               160.572  R180         east
+slot 3 count             189.290  MX           west
+=======================  =======  ===========  ============
 
 The flow finds the banks by master and instance name and computes these
 positions from the core and the channel widths below.
@@ -127,13 +117,14 @@ are given in the following table.
 ===========  ===============  =========================  =========
 Channel      Input nets       Minimum width (um)         Used (um)
 ===========  ===============  =========================  =========
-Slot pair    276 (two banks)  2 + 276 / 29.2 = 11.5          12.88
+Slot pair    276 (two banks)  2 + 276 / 29.2 = 11.5          12.00
 Fingerprint  138 (one bank)   2 + 138 / 29.2 = 6.7            7.00
 ===========  ===============  =========================  =========
 
 The hold buffers of a pair (101 um2) take 3.0 um of the channel at 40% cell
 density, under the wiring. The fingerprint channel is set at 7.0 um, and the
-four pair channels share the rest of the row. The flow stops when a pair
+four pair channels share the rest of the row, (205.47 - 9 x 16.72 - 7.0) / 4
+= 12.00 um each. The flow stops when a pair
 channel would be narrower than 11.5 um. Global placement is kept out of the
 channels by soft blockages, so that they hold only the escape wiring and the
 buffers that timing repair legalizes into them.
@@ -152,9 +143,9 @@ windows are given in the following table, in x from the die's west edge.
 ==========================================  =========================  =====
 Ports                                       Window (um)                Count
 ==========================================  =========================  =====
-``clk``                                     206.06 to 208.06               1
-``st_*``, ``cmd_valid``, ``cmd_insert``     194.06 to 206.06               6
-every other port                            130.06 to 194.06             555
+``clk``                                     202.55 to 204.55               1
+``st_*``, ``cmd_valid``, ``cmd_insert``     190.55 to 202.55               6
+every other port                            126.55 to 190.55             555
 ==========================================  =========================  =====
 
 The clock pin is at the inner end, where the top's trunk reaches all four
@@ -235,12 +226,14 @@ BIST run level, four done and 36 fail                             41
 Total                                                            650
 ==============================================================  ====
 
-The scan chains are routed north from the south edge on M7 over ``u_sub1`` and
-do not run along the spine. On the horizontal layers M4 (0.048 um pitch) and
-M6 (0.064 um pitch) there are 36.5 tracks per um of height. With half of them
+The scan ports rise through the channel between the lower copies and reach
+the spine between the partitions' pin windows, so the scan chains do not run
+along the spine. On the horizontal layers M4 (0.048 um pitch) and M6
+(0.064 um pitch) there are 36.5 tracks per um of height. With half of them
 left to the spine's own logic and the power grid, 650 nets need 35.7 um. A
-spine of 50 um holds both needs with a margin of 14 um, which is kept for the
-crowding of the 256-bit buses.
+spine of 50 um (50.22 um once the die is rounded to whole rows) holds both
+needs with a margin of 14 um, which is kept for the crowding of the 256-bit
+buses.
 
 5 Clock insertion
 =================

@@ -14,15 +14,16 @@ The top level ``fct`` places four copies of the hardened partition
 ``fct_subtable`` in two rows of two, with a horizontal spine between the rows
 that holds the top's logic and the export FIFO. The lower row is mirrored, so
 that every copy turns its port edge towards the spine and its inner end
-towards the channel between the columns. The core clock and the register,
-test and scan ports enter along the south edge at the west end, and the
-descriptor and export ports on the west edge at the spine's height.
+towards the channel between the columns. The core clock enters at the
+south-west corner, the descriptor and export ports on the west edge at the
+spine's height, and the register, test access and scan ports on the south
+edge in the channel between the lower copies.
 
 Every size in this document follows from the partition's abstract. The flow
 reads the partition's width and height from its LEF and derives the outline,
 the spine and all placements from them, so a resized partition moves the
-whole floorplan with it. The figures below are those of the current
-partition, 210.06 x 140.04 um.
+whole floorplan with it. The figures below are those of the partition at
+206.55 x 137.70 um, read from the top built on its placed views (section 9).
 
 2 Outline
 =========
@@ -37,43 +38,50 @@ size is read from its LEF, and the other widths are flow settings.
 Width             Value (um)  Reason
 ================  ==========  ===================================================
 West strip        10          clock entry at the south-west corner and its trunk
-Partition         210.06      LEF of ``fct_subtable``, twice across
+Partition         206.55      LEF of ``fct_subtable``, twice across
 Channel           12          largest channel between partitions that is allowed
-Partition height  140.04      LEF of ``fct_subtable``, twice up
+Partition height  137.70      LEF of ``fct_subtable``, twice up
 Spine             50          FIFO, port registers, choice and merge logic
 ================  ==========  ===================================================
 
-The die is the strip, two partition widths and the channel across, and two
-partition heights and the spine up. The width is then rounded up to an even
-number of 0.054 um sites and the height to an even number of 0.27 um rows,
-which gives 442.152 x 330.480 um. The partitions sit flush with the north,
-south and east edges, so the channel and the spine take the rounding. The core
-is the whole die: rows run out to the west edge for the clock trunk, and the
-rows under the macros are cut with a 1 um halo.
+The die is the strip, two partition widths and the channel across
+(435.10 um), and two partition heights and the spine up (325.40 um). The
+width is then rounded up to an even number of 0.054 um sites and the height
+to an even number of 0.27 um rows, which gives 435.132 x 325.620 um, or
+141,688 um2. The specification's goal is at most 142,000 um2, and the
+floorplan step stops the flow above it. The remaining 312 um2 would allow
+the spine one more row pair (0.54 um) or the strip eight more site pairs
+(0.864 um), so neither the strip nor the spine can grow by more than that.
+
+The partitions sit flush with the north, south and east edges, so the
+channel and the spine take the rounding. The core is the whole die: rows run
+out to the west edge for the clock trunk, the rows under the macros are cut
+with a 1 um halo, and the row pairs on the south and north edges are removed
+(section 6.3).
 
 The spine must hold the FIFO macros (33.6 um high, with a 1 um halo on each
 side) and the 418 descriptor and export ports on the west edge, which need
 23 um at one port on every second M4 and M6 track. The remaining height above
 and below the FIFO holds the port registers and the buses that pass the FIFO.
-The placed utilization of the spine is given in section 9.
 
 2.2 Regions
 -----------
 
 The regions of the placed outline are given in the following table
 (x to the east, y to the north). The placer snaps each copy so that its pins
-lie on the routing tracks, which moves the west column 0.032 um east.
+lie on the routing tracks, which moves the west column 0.032 um east and the
+east column 0.036 um west of the die edge, so the channel is 11.964 um wide.
 
 ======================  ===================  ===================
 Region                  x (um)               y (um)
 ======================  ===================  ===================
-West strip              0 to 10.032          0 to 330.480
-``u_sub1``              10.032 to 220.092    0 to 140.040
-``u_sub3``              232.092 to 442.152   0 to 140.040
-Spine                   0 to 442.152         140.040 to 190.440
-``u_sub0``              10.032 to 220.092    190.440 to 330.480
-``u_sub2``              232.092 to 442.152   190.440 to 330.480
-Channel                 220.092 to 232.092   0 to 140.040 and 190.440 to 330.480
+West strip              0 to 10.032          0 to 325.620
+``u_sub1``              10.032 to 216.582    0 to 137.700
+``u_sub3``              228.546 to 435.096   0 to 137.700
+Spine                   0 to 435.132         137.700 to 187.920
+``u_sub0``              10.032 to 216.582    187.920 to 325.620
+``u_sub2``              228.546 to 435.096   187.920 to 325.620
+Channel                 216.582 to 228.546   0 to 137.700 and 187.920 to 325.620
 ======================  ===================  ===================
 
 3 Partition placement
@@ -86,13 +94,13 @@ the channel, as given in the following table.
 ==========  ===========  ======  ===============  ==================  ================
 Instance    Position     Orient  Lower left       Port edge           Inner end
 ==========  ===========  ======  ===============  ==================  ================
-``u_sub0``  upper west   R0      10.032 190.440   south, y 190.440    east, x 220.092
-``u_sub1``  lower west   MX      10.032 0.000     north, y 140.040    east, x 220.092
-``u_sub2``  upper east   MY      232.092 190.440  south, y 190.440    west, x 232.092
-``u_sub3``  lower east   R180    232.092 0.000    north, y 140.040    west, x 232.092
+``u_sub0``  upper west   R0      10.032 187.920   south, y 187.920    east, x 216.582
+``u_sub1``  lower west   MX      10.032 0.000     north, y 137.700    east, x 216.582
+``u_sub2``  upper east   MY      228.546 187.920  south, y 187.920    west, x 228.546
+``u_sub3``  lower east   R180    228.546 0.000    north, y 137.700    west, x 228.546
 ==========  ===========  ======  ===============  ==================  ================
 
-All four port windows therefore lie between x 140.09 and 312.09 um, a band of
+All four port windows therefore lie between x 136.58 and 308.55 um, a band of
 172 um at the die's centre line. The status and command wires of the d-left
 choice cycle run inside that band and across the spine, and the record buses
 leave the partitions there for the merge. The macro placement step checks,
@@ -101,7 +109,9 @@ spine-facing edge and within 80 um of the inner end, and stops the flow
 otherwise.
 
 Each copy is placed with ``place_macro`` without ``-exact``, so its pins land
-on the top's tracks in every orientation.
+on the top's tracks in every orientation. A copy that the snap pushes past
+the die edge is placed again slightly further in, which is how the east
+column comes to stand 0.036 um inside the east edge.
 
 4 FIFO placement
 ================
@@ -117,10 +127,10 @@ height. The placement is given in the following table.
 ================  ======  ===============  ===========
 Macro             Orient  Lower left (um)  Pins face
 ================  ======  ===============  ===========
-``g_macro[0]``    MY      10.000 148.464   east
-``g_macro[1]``    R0      28.360 148.464   west
-``g_macro[2]``    MY      36.720 148.464   east
-``g_macro[3]``    R0      55.080 148.464   west
+``g_macro[0]``    MY      10.000 146.016   east
+``g_macro[1]``    R0      28.360 146.016   west
+``g_macro[2]``    MY      36.720 146.016   east
+``g_macro[3]``    R0      55.080 146.016   west
 ================  ======  ===============  ===========
 
 Each pin channel is 10 um wide and covered by a soft placement blockage, so
@@ -131,34 +141,48 @@ to the hold buffers that later repair legalizes there.
 =======
 
 The sides and layers of the top's ports are given in the following table.
-The south ports lie over ``u_sub1`` and are reached on M7, the only layer that
-the partition leaves free. They are spread over the free M7 tracks from 15.0
-to 112.9 um, each kept one routing cell clear of the M7 supply straps, from
-which they run north to the register bridge, the test access port and the
-MBIST sequencer at the south-west end of the spine. The logic that placement
-leaves at the foot of the west strip is moved to the foot of the spine, above
-the port window, before the scan chains are stitched.
+Every port enters where the top has rows, so that no port net crosses a copy.
+Over a copy the top has no rows, and a net there cannot be repeated.
 
-===========================================  =====  ======  ========================
-Ports                                        Edge   Layer   Span (um)
-===========================================  =====  ======  ========================
-``clk``, ``rst_n``                           south  M5      x 5.0 to 6.2, west strip
-``desc_*``                                   west   M4, M6  y 165.24 to 190.44
-``exp_*``                                    west   M4, M6  y 140.04 to 165.24
-``mgmt_*``, ``reg_*``, ``tck``, ``trst_n``,  south  M7      x 15.0 to 113.0
+===========================================  =====  ==========  ===================================
+Ports                                        Edge   Layer       Span (um)
+===========================================  =====  ==========  ===================================
+``clk``, ``rst_n``                           south  M5          x 5.0 to 6.2, west strip
+``desc_*``                                   west   M4, M6      y 163.06 to 187.42, spine
+``exp_*``                                    west   M4, M6      y 138.20 to 162.56, spine
+``mgmt_*``, ``reg_*``, ``tck``, ``trst_n``,  south  M3, M5, M7  x 217.58 to 227.55, channel
 ``tms``, ``tdi``, ``tdo``, ``scan_*``
-===========================================  =====  ======  ========================
+===========================================  =====  ==========  ===================================
 
-The south window lists the register port first, then the test access port,
-then the scan ports, west to east.
+The west ports take every second track of M4 and M6 in their half of the
+spine, and M6 tracks within 0.2 um of a supply strap are left out. The south
+window in the channel lists the register port first, then the test access
+port, then the scan ports, west to east, on every second track of M3, M5 and
+M7 at least 1 um from either copy and 0.6 um (one routing cell) clear of the
+supply straps. The 171 channel ports rise 137.7 um through the channel to
+the spine, where they arrive between the partitions' pin windows. The
+register and test access ports get their buffers at the channel's foot. The
+scan chains' end buffers stand at the foot of the spine above their ports,
+so those port nets run the height of the channel unbuffered. At global
+route the worst slew on any channel port's net is 210.6 ps at SS, against
+the 320 ps limit.
+
+The foot of the channel, the lowest 15 um, holds the port buffers. The rest
+of the lower channel and the whole upper channel are covered by soft
+placement blockages, so that global placement keeps the register and test
+logic in the spine, and the repeaters that repair adds on the port nets are
+still legalized in the channel.
 
 6 Supply grid
 =============
 
+6.1 Layers
+----------
+
 The top's grid continues the partition's M1 to M6 grid in the spine, strip
-and channel, and adds M7 straps that cross the partitions' M6 supply pins and
-M8 and M9 straps fed from the bumps. Its layers are given in the following
-table.
+and channel, adds M7 straps over the whole die that are joined to the
+partitions' M6 supply pins, and M8 and M9 straps fed from the bumps. Its
+layers are given in the following table.
 
 =====  ==========  ===========  ==========  =====================================
 Layer  Width (um)  Pitch (um)   Direction   Extent
@@ -167,40 +191,95 @@ M1     0.018       0.54         horizontal  rows
 M2     0.018       0.54         horizontal  rows
 M5     0.12        5.4 a pair   vertical    spine, strip and channel
 M6     0.288       5.4 a pair   horizontal  spine, strip and channel
-M7     0.544       10.8 a pair  vertical    whole die, over the partitions
+M7     0.544       10.8 a pair  vertical    whole die, edge to edge
 M8     1.6         25 a pair    horizontal  whole die
 M9     1.6         25 a pair    vertical    whole die
 =====  ==========  ===========  ==========  =====================================
 
 The M7 straps of the two nets are 5.4 um apart, so they take about a tenth of
 the M7 tracks. The connections are M1 to M2, M2 to M5, M5 to M6, M6 to M7,
-M7 to M8 and M8 to M9. The via arrays between M6 and M7 are set to a cut pitch
-of 0.078 um and those between M8 and M9 to 0.114 um, because the kit's rules
-deck needs wider cut spacing there than its LEF states. The partitions'
-supply pins are their own M6 straps, which the top reaches from the M7 straps
-through a macro grid that holds only that connection. The FIFO macros' supply
-pins are M4 rails across their width, which the M5 straps cross.
+M7 to M8 and M8 to M9. The via arrays between M6 and M7 are set to a cut
+pitch of 0.078 um and those between M8 and M9 to 0.114 um, because the kit's
+rules deck needs wider cut spacing there than its LEF states. The M7 straps
+run from the south to the north edge, so that they also cross the copies'
+outermost M6 pins. The FIFO macros' supply pins are M4 rails across their
+width, which the M5 straps cross.
 
 The kit gives M8 and M9 no resistance, so any drop analysis of this grid in
 the flow needs ``set_layer_rc`` on both layers first (the extraction rules'
 values are 8.4e-3 and 8.9e-3 ohm a square).
 
+6.2 Joins to the partitions
+---------------------------
+
+The partition's supply pins are its own M6 straps, 0.288 um wide in pairs
+on a 5.4 um pitch across its core, 26 pins of each net. The top's M5 and M6
+straps stay out of the copies. The partition's LEF obstructs M1 to M5 but not
+M6, which keeps M7 open to the global router over the copies (section 8), so
+each copy is closed on M6 by an obstruction of its outline while pdngen
+builds the grid, and opened again afterwards. Without it, pdngen ran the top's M6 straps straight across every
+copy, over the partition's own M6 wiring, which joined the supplies to the
+partition's signal nets in the merged layout and broke M6 spacing.
+
+The joins between the M7 straps and the copies' pins are made by the flow
+(``flow/fct/pdn_join.tcl``) from the copies as placed. Each supply pin shape
+is read from the partition's master and turned into place with its copy's
+orientation, and a via is put wherever an M7 strap crosses a pin of the same
+net, centred on the crossing. The via is the one that pdngen uses between the
+top's own M6 and M7 straps (0.544 x 0.288 um, 4 x 7 cuts at 0.078 um pitch),
+and it is put only where it lies wholly inside both the pin and the strap.
+The joins are given in the following table.
+
+==========  ======  =============  =============  ===================
+Instance    Orient  VDD pins       VSS pins       Joins a net
+==========  ======  =============  =============  ===================
+``u_sub0``  R0      26             26             494
+``u_sub1``  MX      26             26             494
+``u_sub2``  MY      26             26             494
+``u_sub3``  R180    26             26             494
+==========  ======  =============  =============  ===================
+
+Nineteen M7 straps of each net cross each copy, so every pin is joined 19
+times. The flow stops if a copy gets no join on either net.
+
+6.3 Rows at the south and north edges
+-------------------------------------
+
+A row boundary on the die edge puts half of its rail outside the die, and
+pdngen then drops every via to that rail (``PDN-0195``), which left the VSS
+rail of the bottom row in the strip and the channel unconnected. The macro
+placement step therefore removes the row pair on the south edge and the one
+on the north edge, so that the outermost rails lie 0.54 um inside the die.
+Only the strip and the channel lose rows, because the copies cover the rest
+of both edges.
+
 7 Bumps
 =======
 
-The grid is fed from a bump array at 50 um pitch over the whole outline. The
-array has as many sites as are needed to cover the outline, 9 columns and 7
-rows, and is centred on it, so the first site is at (21.076, 15.240) um. The
-sites alternate between VDD and VSS in both directions (VDD where the column
-and row indices add up to an even number), which gives 32 VDD and 31 VSS
-bumps.
+The grid is fed from bumps at 50 um pitch over the whole outline, one array
+for each net. The arrays are given in the following table. Each is centred
+on the outline, and the VSS array stands half a pitch off the VDD array in
+both directions, between its sites.
 
-An M8 pair and an M9 pair of straps are centred on every bump row and column,
-with 3.2 um between the two nets, and a further pair lies halfway between
-neighbouring sites. A 16 um bump pad therefore covers an M9 strap of each net,
-and each bump lands on its own net's strap. The flow writes the feed points
-for the drop analysis to ``build/fct/reports/bumps.txt``: five points on the
-bump's own M9 strap within the pad, 315 points in all.
+=====  ========  ===============  =================================
+Net    Sites     First site (um)  Last site (um)
+=====  ========  ===============  =================================
+VDD    9 x 7     17.566 12.810    417.566 312.810
+VSS    8 x 6     42.566 37.810    392.566 287.810
+=====  ========  ===============  =================================
+
+An M8 pair and an M9 pair of straps are centred on every bump row and column
+of either array, 25 um apart, with 3.2 um between the two straps of a pair
+(VSS to the south or west, VDD to the north or east). A 16 um bump pad
+therefore covers an M9 strap of each net, and each bump lands on its own
+net's strap.
+
+The feed points for the drop analysis are read from the grid as built. For
+each bump the flow takes the M9 straps of its own net that lie across the
+pad and puts five points on each strap's centre line inside the pad, 555
+points in all. It writes them to ``reports/bumps.txt`` of the top's build
+and stops if a bump covers no strap of its net. ``make power-toml`` turns
+the points into the sign-off power sources (``signoff/fct.power.toml``).
 
 8 Routing layers
 ================
@@ -219,13 +298,37 @@ M8, M9  supply only
 The partition routes on M1 to M6. Its abstract blocks M1 to M5 over its whole
 outline, and the top puts an M6 routing obstruction over each copy, because
 the global router also closes the layer above an obstruction in a macro's
-view, which had left no M7 over the partitions. The south ports therefore cross ``u_sub1`` on M7, and no other
-top signal is expected over a partition. The top's signals are limited to
-M2 to M7 in the flow (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``).
+view, which had left no M7 over the partitions. The top's signals are
+limited to M2 to M7 in the flow (``MIN_ROUTING_LAYER`` and
+``MAX_ROUTING_LAYER``).
 
 9 Placement status
 ==================
 
-The placed top is described in its placement and routing records under
-``runs/``. With the ports above, placement gave 82.8% of the core filled
-with partitions and macros and 13.8% of the spine with standard cells.
+The top was built through global routing on the views of the placed
+partition at the current outline (``make top-grt TOP_VIEWS=placed``, three
+threads). Its figures are given in the following table. Timing rests on the
+partition's placement-stage views with an estimated tree latency, so it is an
+estimate.
+
+==============================================  =============================================
+Figure                                          Value
+==============================================  =============================================
+Die area                                        141,688 um2 (goal at most 142,000 um2)
+Floorplan check                                 9 of 9 items pass on the routed database
+Global-route overflow                           0
+Global-route wire length                        338,739 um
+Slew over 320 ps at SS, before the repair       45 pins
+Slew over 320 ps at SS, after the repair        4 pins, the FIFO write gates' clock outputs
+Hold buffers after the tree                     1,708
+Setup at SS, functional mode (estimate)         -36.1 ps on 14 endpoints, FIFO data and gates
+Hold at SS, functional mode (estimate)          -23.6 ps on 6 endpoints
+Sign-off grid check                             both supply nets connected and fed
+==============================================  =============================================
+
+The floorplan check is ``tools/check_floorplan.py``. The grid check had
+failed before only on the bottom row of the strip and the channel (section
+6.3). The supply joins were checked for shorts on the earlier outline, with
+the routed partition's layout merged in, and sign-off's LVS found none. DRC
+and LVS of the current outline need the routed partition and the routed top,
+and have not been run.

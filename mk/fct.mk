@@ -84,7 +84,7 @@ $(TOP)/2_2_floorplan_macro.odb: $(TOP)/2_1_floorplan.odb $(call stamp,top_macro,
 $(TOP)/2_3_floorplan_tapcell.odb: $(TOP)/2_2_floorplan_macro.odb
 	$(TOP_ORFS) do-2_3_floorplan_tapcell
 
-$(TOP)/2_floorplan.odb: $(TOP)/2_3_floorplan_tapcell.odb $(call stamp,top_pdn,$(TOP_DIR)/pdn.tcl)
+$(TOP)/2_floorplan.odb: $(TOP)/2_3_floorplan_tapcell.odb $(call stamp,top_pdn,$(TOP_DIR)/pdn.tcl $(TOP_DIR)/pdn_join.tcl)
 	$(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # ---- placement: global with ports, legalization and setup repair
@@ -100,13 +100,13 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb $(call stamp,top_repair,$(TOP_DIR)/s
 # ---- partition views with an estimated tree
 # The routed partition's views hold its tree. Those of the placed partition
 # time its registers at the clock pin, so the tree stages then read copies
-# moved by the register clock arrival of the partition's clock-tree stage
-# (mean at each corner, placement estimate), which the top's tree also
-# balances against.
+# moved by the partition's mean register clock arrival at each corner, here
+# run B2's global-route estimate (make part-slack PART_STAGE=5_1_grt), which
+# the top's tree also balances against.
 ifeq ($(TOP_VIEWS),placed)
 TREE_ABSTRACT := $(TOP_BUILD)/abstract_tree
-TREE_LATENCY_slow := 419.2
-TREE_LATENCY_fast := 238.4
+TREE_LATENCY_slow := 250.7
+TREE_LATENCY_fast := 168.0
 TREE_VIEWS    := $(TREE_ABSTRACT)/fct_subtable.lef \
                  $(foreach corner,slow fast,$(TREE_ABSTRACT)/fct_subtable_$(corner).lib)
 

@@ -26,15 +26,15 @@ LEVELS = {
 BANK_WIDTH = 16.72
 BANK_HEIGHT = 84.0
 BANK_ROW = [
-    ("g_slot\\[0\\].u_key_bank.u_macro",   0.54,   "R180"),
-    ("g_slot\\[0\\].u_count_bank.u_macro", 30.135, "MX"),
-    ("g_slot\\[1\\].u_key_bank.u_macro",   46.855, "R180"),
-    ("g_slot\\[1\\].u_count_bank.u_macro", 76.45,  "MX"),
-    ("u_fp_bank.u_macro",                  93.17,  "R180"),
-    ("g_slot\\[2\\].u_key_bank.u_macro",   116.89, "R180"),
-    ("g_slot\\[2\\].u_count_bank.u_macro", 146.485, "MX"),
-    ("g_slot\\[3\\].u_key_bank.u_macro",   163.205, "R180"),
-    ("g_slot\\[3\\].u_count_bank.u_macro", 192.80, "MX"),
+    ("g_slot\\[0\\].u_key_bank.u_macro",   0.54,    "R180"),
+    ("g_slot\\[0\\].u_count_bank.u_macro", 29.257,  "MX"),
+    ("g_slot\\[1\\].u_key_bank.u_macro",   45.978,  "R180"),
+    ("g_slot\\[1\\].u_count_bank.u_macro", 74.695,  "MX"),
+    ("u_fp_bank.u_macro",                  91.415,  "R180"),
+    ("g_slot\\[2\\].u_key_bank.u_macro",   115.135, "R180"),
+    ("g_slot\\[2\\].u_count_bank.u_macro", 143.852, "MX"),
+    ("g_slot\\[3\\].u_key_bank.u_macro",   160.572, "R180"),
+    ("g_slot\\[3\\].u_count_bank.u_macro", 189.29,  "MX"),
 ]
 
 
@@ -63,7 +63,7 @@ def chains(count, length, prefix="u_stage"):
 
 
 def partition_facts():
-    top = 139.32
+    top = 137.16
     y = top - BANK_HEIGHT
     macros = [macro(name, "fakeram_256x128", x, y, BANK_WIDTH, BANK_HEIGHT, orient)
               for name, x, orient in BANK_ROW]
@@ -71,42 +71,43 @@ def partition_facts():
     for bank in macros:
         x0, y0, x1, y1 = bank["box"]
         if bank["orient"] == "R180":
-            width = 7.0 if "fp_bank" in bank["name"] else 6.44
+            width = 7.0 if "fp_bank" in bank["name"] else 5.998
             blockages.append({"box": [x1, y0, x1 + width, y1], "soft": True})
         else:
-            blockages.append({"box": [x0 - 6.44, y0, x0, y1], "soft": True})
+            blockages.append({"box": [x0 - 5.998, y0, x0, y1], "soft": True})
 
-    ports = [port("clk", 207.0, 0.0, "M5", "south")]
+    ports = [port("clk", 203.5, 0.0, "M5", "south")]
     choice = ["st_hit", "st_load[0]", "st_load[1]", "st_load[2]", "cmd_valid", "cmd_insert"]
-    ports += [port(name, 195.0 + index, 0.0, "M5", "south") for index, name in enumerate(choice)]
-    ports += [port(f"other[{index}]", 131.0 + index * 0.096, 0.0, "M5", "south") for index in range(555)]
+    ports += [port(name, 191.0 + index, 0.0, "M5", "south") for index, name in enumerate(choice)]
+    ports += [port(f"other[{index}]", 127.0 + index * 0.096, 0.0, "M5", "south") for index in range(555)]
 
     flops, stitched = chains(8, 20)
-    return {"design": "fct_subtable", "die": [0, 0, 210.06, 140.04], "core": [0.54, 0.54, 209.52, 139.32],
-            "rows": [[0.54, 0.54 + 0.27 * row, 209.52, 0.81 + 0.27 * row] for row in range(198)],
+    return {"design": "fct_subtable", "die": [0, 0, 206.55, 137.70], "core": [0.54, 0.54, 206.01, 137.16],
+            "rows": [[0.54, 0.54 + 0.27 * row, 206.01, 0.81 + 0.27 * row] for row in range(190)],
             "blockages": blockages,
-            "areas": {"std": 2400.0, "tap": 127.0, "macro": 9 * BANK_WIDTH * BANK_HEIGHT, "fill": 0.0},
+            "areas": {"std": 2100.0, "tap": 126.0, "macro": 9 * BANK_WIDTH * BANK_HEIGHT, "fill": 0.0},
             "macros": macros, "ports": ports, "flops": flops, "chains": stitched}
 
 
 def top_facts():
-    macros = [macro("u_sub0", "fct_subtable", 10.032, 190.44, 210.06, 140.04, "R0"),
-              macro("u_sub1", "fct_subtable", 10.032, 0.0, 210.06, 140.04, "MX"),
-              macro("u_sub2", "fct_subtable", 232.092, 190.44, 210.06, 140.04, "MY"),
-              macro("u_sub3", "fct_subtable", 232.092, 0.0, 210.06, 140.04, "R180")]
+    macros = [macro("u_sub0", "fct_subtable", 10.032, 187.92, 206.55, 137.70, "R0"),
+              macro("u_sub1", "fct_subtable", 10.032, 0.0, 206.55, 137.70, "MX"),
+              macro("u_sub2", "fct_subtable", 228.546, 187.92, 206.55, 137.70, "MY"),
+              macro("u_sub3", "fct_subtable", 228.546, 0.0, 206.55, 137.70, "R180")]
     for index, (x, orient) in enumerate([(10.0, "MY"), (28.36, "R0"), (36.72, "MY"), (55.08, "R0")]):
         macros.append(macro(f"u_fifo.g_macro\\[{index}\\].u_ram.u_macro", "fakeregfile_128x64",
-                            x, 148.464, 8.36, 33.6, orient))
+                            x, 146.016, 8.36, 33.6, orient))
     ports = [port("clk", 5.2, 0.0, "M5", "south"), port("rst_n", 6.0, 0.0, "M5", "south")]
     ports += [port(f"desc_key[{index}]", 0.0, 166.0 + index * 0.1, "M4", "west") for index in range(100)]
     ports += [port(f"exp_tdata[{index}]", 0.0, 141.0 + index * 0.1, "M6", "west") for index in range(100)]
-    ports += [port(name, 20.0 + index, 0.0, "M7", "south")
-              for index, name in enumerate(["mgmt_clk", "reg_req", "tck", "trst_n", "tms", "tdi", "tdo",
-                                            "scan_en"])]
+    ports += [port(name, 218.0 + index, 0.0, layer, "south")
+              for index, (name, layer) in enumerate([("mgmt_clk", "M5"), ("reg_req", "M7"), ("tck", "M3"),
+                                                     ("trst_n", "M5"), ("tms", "M7"), ("tdi", "M3"),
+                                                     ("tdo", "M5"), ("scan_en", "M7")])]
     flops, stitched = chains(40, 10, prefix="u_top")
     flops.append({"name": "u_tap.ir_reg_0", "scan": False, "domain": "tck"})
-    return {"design": "fct", "die": [0, 0, 442.152, 330.48], "core": [0, 0, 442.152, 330.48],
-            "rows": [[64.5, 141.31 + 0.27 * row, 442.152, 141.58 + 0.27 * row] for row in range(20)],
+    return {"design": "fct", "die": [0, 0, 435.132, 325.62], "core": [0, 0, 435.132, 325.62],
+            "rows": [[64.5, 138.78 + 0.27 * row, 435.132, 139.05 + 0.27 * row] for row in range(20)],
             "blockages": [], "areas": {"std": 10000.0, "tap": 100.0, "macro": 0.0, "fill": 0.0},
             "macros": macros, "ports": ports, "flops": flops, "chains": stitched}
 
@@ -178,6 +179,25 @@ def test_partition_copy_in_wrong_orientation(tmp_path):
     assert code != 0
     assert failed_items(output) == {"partitions"}, output
     assert "u_sub2 in MX, planned MY" in output
+
+
+def test_row_on_south_edge_fails(tmp_path):
+    facts = top_facts()
+    facts["rows"].append([0.0, 0.0, 8.0, 0.27])
+    code, output = run(tmp_path, "fct", facts)
+    assert code != 0
+    assert failed_items(output) == {"edge_rows"}, output
+    assert "row at y 0 to 0.27 lies within 0.54 um" in output
+
+
+def test_die_over_area_goal_in_settings(tmp_path):
+    settings = tmp_path / "config.mk"
+    text = LEVELS["fct"][0].read_text()
+    assert "export FCT_DIE_AREA_MAX    = 142000" in text
+    settings.write_text(text.replace("export FCT_DIE_AREA_MAX    = 142000", "export FCT_DIE_AREA_MAX    = 150000"))
+    code, output = run(tmp_path, "fct", top_facts(), settings=settings)
+    assert code != 0
+    assert failed_items(output) == {"settings"}, output
 
 
 def test_unstitched_scan_fails(tmp_path):
@@ -275,16 +295,16 @@ def dbu(um):
     return int(round(um * unit))
 
 block = odb.dbBlock_create(odb.dbChip_create(db, tech), "fct_subtable")
-block.setDieArea(odb.Rect(0, 0, dbu(210.06), dbu(140.04)))
-block.setCoreArea(odb.Rect(dbu(0.54), dbu(0.54), dbu(209.52), dbu(139.32)))
+block.setDieArea(odb.Rect(0, 0, dbu(206.55), dbu(137.70)))
+block.setCoreArea(odb.Rect(dbu(0.54), dbu(0.54), dbu(206.01), dbu(137.16)))
 site = next(site for lib in db.getLibs() for site in lib.getSites())
 odb.dbRow_create(block, "row0", site, dbu(0.54), dbu(0.54), "R0", "HORIZONTAL", 100, site.getWidth())
 
-banks = [("g_slot\\[0\\].u_key_bank.u_macro", 0.54, "R180"), ("u_fp_bank.u_macro", 93.17, "MX")]
+banks = [("g_slot\\[0\\].u_key_bank.u_macro", 0.54, "R180"), ("u_fp_bank.u_macro", 91.415, "MX")]
 for name, x, orient in banks:
     bank = odb.dbInst_create(block, db.findMaster("fakeram_256x128"), name)
     bank.setOrient(orient)
-    bank.setLocation(dbu(x), dbu(55.32))
+    bank.setLocation(dbu(x), dbu(53.16))
     bank.setPlacementStatus("FIRM")
 
 def port(name, direction, x):
@@ -305,7 +325,7 @@ def cell(master, name, pins):
 def net(name):
     return odb.dbNet_create(block, name)
 
-clock, enable, scan_in, scan_out = (port("clk", "INPUT", 207.0), port("scan_en", "INPUT", 150.0),
+clock, enable, scan_in, scan_out = (port("clk", "INPUT", 203.5), port("scan_en", "INPUT", 150.0),
                                     port("scan_in[0]", "INPUT", 151.0), port("scan_out[0]", "OUTPUT", 152.0))
 gated, buffered = net("clk_gated"), net("scan_in_buffered")
 cell("ICGx1", "u_gate", {"CLK": clock, "ENA": enable, "SE": enable, "GCLK": gated})

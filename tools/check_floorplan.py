@@ -21,6 +21,7 @@ import tempfile
 #   part "channels"    Ventotene-FCT floorplan, 2.2
 #   part "pins"        Ventotene-FCT floorplan, 3.1
 #   top "outline"      Ventotene-FCT top-level floorplan, 2.1
+#   top "edge_rows"    Ventotene-FCT top-level floorplan, 6.3
 #   top "partitions"   Ventotene-FCT top-level floorplan, 3
 #   top "fifo"         Ventotene-FCT top-level floorplan, 4
 #   top "pins"         Ventotene-FCT top-level floorplan, 5
@@ -30,29 +31,29 @@ import tempfile
 TARGETS = {
     "fct_subtable": {
         "settings": {
-            "DIE_AREA":                  "0 0 210.06 140.04",
-            "CORE_AREA":                 "0.54 0.54 209.52 139.32",
-            "FCT_SYNTH_UTILIZATION_MAX": 50.3,
+            "DIE_AREA":                  "0 0 206.55 137.70",
+            "CORE_AREA":                 "0.54 0.54 206.01 137.16",
+            "FCT_SYNTH_UTILIZATION_MAX": 52.1,
             "MACRO_ROWS_HALO_X":         1.0,
             "MACRO_ROWS_HALO_Y":         1.0,
         },
         "routing":         ("M2", "M6"),
-        "die":             (0.0, 0.0, 210.06, 140.04),
-        "core":            (0.54, 0.54, 209.52, 139.32),
+        "die":             (0.0, 0.0, 206.55, 137.70),
+        "core":            (0.54, 0.54, 206.01, 137.16),
         "utilization_max": 54.0,
         "halo":            1.0,
         "bank_master":     "fakeram_256x128",
         "bank_row": [
             # name pattern                            x       orient
             (r"g_slot\\?\[0\\?\].*u_key_bank",        0.54,   "R180"),
-            (r"g_slot\\?\[0\\?\].*u_count_bank",      30.14,  "MX"),
-            (r"g_slot\\?\[1\\?\].*u_key_bank",        46.86,  "R180"),
-            (r"g_slot\\?\[1\\?\].*u_count_bank",      76.45,  "MX"),
-            (r"u_fp_bank",                            93.17,  "R180"),
-            (r"g_slot\\?\[2\\?\].*u_key_bank",        116.89, "R180"),
-            (r"g_slot\\?\[2\\?\].*u_count_bank",      146.49, "MX"),
-            (r"g_slot\\?\[3\\?\].*u_key_bank",        163.21, "R180"),
-            (r"g_slot\\?\[3\\?\].*u_count_bank",      192.80, "MX"),
+            (r"g_slot\\?\[0\\?\].*u_count_bank",      29.26,  "MX"),
+            (r"g_slot\\?\[1\\?\].*u_key_bank",        45.98,  "R180"),
+            (r"g_slot\\?\[1\\?\].*u_count_bank",      74.70,  "MX"),
+            (r"u_fp_bank",                            91.42,  "R180"),
+            (r"g_slot\\?\[2\\?\].*u_key_bank",        115.14, "R180"),
+            (r"g_slot\\?\[2\\?\].*u_count_bank",      143.85, "MX"),
+            (r"g_slot\\?\[3\\?\].*u_key_bank",        160.57, "R180"),
+            (r"g_slot\\?\[3\\?\].*u_count_bank",      189.29, "MX"),
         ],
         "bank_x_tolerance": 0.01,
         "pair_channel_min": 11.5,
@@ -60,9 +61,9 @@ TARGETS = {
         "port_count":       562,
         "pins": [
             # ports                                   edge     layers    axis window
-            (["clk"],                                 "south", ["M5"],   (206.06, 208.06)),
-            (["st_*", "cmd_valid", "cmd_insert"],     "south", ["M5"],   (194.06, 206.06)),
-            (["*"],                                   "south", ["M5"],   (130.06, 194.06)),
+            (["clk"],                                 "south", ["M5"],   (202.55, 204.55)),
+            (["st_*", "cmd_valid", "cmd_insert"],     "south", ["M5"],   (190.55, 202.55)),
+            (["*"],                                   "south", ["M5"],   (126.55, 190.55)),
         ],
         "scan_chains":     8,
         "scan_max_flops":  600,
@@ -75,34 +76,38 @@ TARGETS = {
             "FCT_WEST_STRIP":    10.0,
             "FCT_CHANNEL":       12.0,
             "FCT_SPINE":         50.0,
+            "FCT_DIE_AREA_MAX":  142000.0,
             "MACRO_ROWS_HALO_X": 1.0,
             "MACRO_ROWS_HALO_Y": 1.0,
         },
         "routing":         ("M2", "M7"),
-        "die":             (0.0, 0.0, 442.152, 330.480),
+        "die":             (0.0, 0.0, 435.132, 325.620),
+        "core":            (0.0, 0.0, 435.132, 325.620),
+        # No row within one row pair of the south or north edge.
+        "edge_rows":       0.54,
         "halo":            1.0,
         "partition_master": "fct_subtable",
         "partitions": [
             # instance  x        y        orient
-            ("u_sub0",  10.032,  190.440, "R0"),
+            ("u_sub0",  10.032,  187.920, "R0"),
             ("u_sub1",  10.032,  0.000,   "MX"),
-            ("u_sub2",  232.092, 190.440, "MY"),
-            ("u_sub3",  232.092, 0.000,   "R180"),
+            ("u_sub2",  228.546, 187.920, "MY"),
+            ("u_sub3",  228.546, 0.000,   "R180"),
         ],
         "fifo_master": "fakeregfile_128x64",
         "fifo": [
-            (r"g_macro\\?\[0\\?\]", 10.000, 148.464, "MY"),
-            (r"g_macro\\?\[1\\?\]", 28.360, 148.464, "R0"),
-            (r"g_macro\\?\[2\\?\]", 36.720, 148.464, "MY"),
-            (r"g_macro\\?\[3\\?\]", 55.080, 148.464, "R0"),
+            (r"g_macro\\?\[0\\?\]", 10.000, 146.016, "MY"),
+            (r"g_macro\\?\[1\\?\]", 28.360, 146.016, "R0"),
+            (r"g_macro\\?\[2\\?\]", 36.720, 146.016, "MY"),
+            (r"g_macro\\?\[3\\?\]", 55.080, 146.016, "R0"),
         ],
         "place_tolerance": 0.005,
         "pins": [
             (["clk", "rst_n"],                        "south", ["M5"],       (5.0, 6.2)),
-            (["desc_*"],                              "west",  ["M4", "M6"], (165.24, 190.44)),
-            (["exp_*"],                               "west",  ["M4", "M6"], (140.04, 165.24)),
+            (["desc_*"],                              "west",  ["M4", "M6"], (163.06, 187.42)),
+            (["exp_*"],                               "west",  ["M4", "M6"], (138.20, 162.56)),
             (["mgmt_*", "reg_*", "tck", "trst_n", "tms", "tdi", "tdo", "scan_*"],
-                                                      "south", ["M7"],       (15.0, 113.0)),
+                                                      "south", ["M3", "M5", "M7"], (217.582, 227.546)),
         ],
         "scan_chains":     40,
         "scan_max_flops":  600,
@@ -468,6 +473,20 @@ def check_halo(report, target, facts):
     report.item("halo", misses, f"no row within {halo:g} um of {len(facts['macros'])} macros")
 
 
+# Rows that end on the south or north die edge carry a rail half outside the
+# die, which the grid cannot reach.
+def check_edge_rows(report, target, facts):
+    die = facts["die"]
+    margin = target["edge_rows"]
+    close = [row for row in facts["rows"]
+             if row[1] < die[1] + margin - EDGE_TOLERANCE or row[3] > die[3] - margin + EDGE_TOLERANCE]
+    misses = [f"row at y {close[0][1]:g} to {close[0][3]:g} lies within {margin:g} um of the "
+              f"south or north edge ({len(close)} in all)"] if close else []
+    if not facts["rows"]:
+        misses.append("no row in the database")
+    report.item("edge_rows", misses, f"no row within {margin:g} um of the south or north edge")
+
+
 def check_bank_row(report, target, facts):
     banks = [macro for macro in facts["macros"] if macro["master"] == target["bank_master"]]
     misses = []
@@ -676,6 +695,7 @@ def run_checks(args):
             ("fifo", lambda: check_placements(report, "fifo", target["fifo_master"], target["fifo"],
                                               target["place_tolerance"], facts)),
             ("halo", lambda: check_halo(report, target, facts)),
+            ("edge_rows", lambda: check_edge_rows(report, target, facts)),
             ("pins", lambda: check_pins(report, target, facts)),
             ("scan", lambda: check_scan(report, target, facts)),
         ]
