@@ -1168,3 +1168,28 @@ The macro figures rest on typical-only views. The comparison with sign-off's
 simulated power is for information. The exit status of ``ir.py`` and
 ``macro_power.py`` on a figure over its bar is tested with the solver and
 the sign-off report replaced by the saved inputs, not on a run.
+
+12 Clock-gate idle probe and mutant proofs
+==========================================
+
+Sign-off's design check refuses a bench that binds inside the design, so
+two checks of the clock gates stand outside the sign-off bench.
+
+``tb/fct_gate_probe.sv`` binds a probe to every kit clock gate and fails a
+run when a gate passes an edge while its stage has no work, with the idle
+conditions taken from the plan's gating section and the stage table. It is
+built by hand with the bench and run with ``+gate_probes``; no make target
+or CI step runs it. Built on the mutated RTL of the frozen commit, it failed
+top mutants 16 and 93 in the ``idle`` run and partition mutant 102 in the
+``full`` and ``quarter`` runs, and it passed all 11 runs of the unchanged
+RTL. Its windows allow one extra edge, and the drop counter's gate gets 300
+cycles after a stalled beat.
+
+``make proofs`` runs ``tb/formal/prove.sh``. It proves on the RTL that the
+survivors 16, 93, 102, 104 and 108 cannot be seen at the ports (each
+changes only the edges that a gate passes, or a done flag that the MBIST
+sequencer never waits on), and then runs each proof on a bad input from
+``tests/cases`` (``partition_env_cfg_free.sv``, ``top_protocol_early.sv``,
+``fifo_done_even.sv``), which must fail. The proofs hold ``scan_en`` low,
+and the FIFO proof covers later core resets only if they last four cycles
+or more. Neither check is part of CI. The record is runs/mutant_proofs.rst.
