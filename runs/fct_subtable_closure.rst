@@ -1,0 +1,168 @@
+.. ============================================================================
+.. fct_subtable_closure.rst
+.. Partition closure runs at the 54% outline
+.. ============================================================================
+
+=====================================
+fct_subtable closure at the 54% outline
+=====================================
+
+The partition was rebuilt at the locked outline, 206.55 x 137.70 um
+(28,442 um2, 1.5:1), from the RTL after the freeze changes listed in
+section 1. Each run used its own build and stamp folders (``make
+PART_BUILD=build/fct_subtable_b STAMP_DIR=build/stamps_flow NUM_CORES=8``),
+and the figures at global route come from ``make part-slack`` one corner a
+session, in the functional mode, with the bank's typical-only view, so paths
+through the banks are estimates.
+
+1 RTL changes after the freeze
+==============================
+
+Each change answers a miss of the frozen RTL's global-route run
+(fct_subtable_grt2.rst) or of the first pass's sign-off.
+
+=================================  =====================================  =========================================
+Miss                               Cause                                  Change
+=================================  =====================================  =========================================
+``bist_run`` into the root gate,   gate enable from a pin                 registered on the free clock; the March
+-91.5 ps (flow view)                                                      engine starts one cycle later
+``cfg_we`` selecting 84 loads,     select from a pin with 200 ps          threshold copies follow the pins on every
+-66.1 ps                                                                  wake cycle, no select; injection copy (4
+                                                                          flops) keeps the ``cfg_we`` select
+``exp_tready`` into the FIFO's     gate enable from a pin                 beat gate opens on the waiting record,
+beat and read gates, -75.6 ps                                             read gates on a queued record
+bank reads into ``reccmp_*``,      one 4-bit select register reached      four copies of the select, one per half
+-70.9 ps                           its 240 gates a slot through 360 ps    word, each on its own gate
+                                   of buffers
+=================================  =====================================  =========================================
+
+A first version loaded the threshold copies from a register of ``cfg_we``,
+one cycle later. A scratch simulation of a threshold write against traffic
+showed the copies taking the new value in the fifth cycle after the write,
+which moves the first descriptor that sees it from five to six cycles after
+the write (Ventotene-FCT interface specification, section 4.1). The bench
+passed that version, so it holds no test of this boundary. The copies now
+follow the pins on the wake register, and the same simulation gives the
+fourth cycle, as specified.
+
+2 Run B1: placement and global route
+====================================
+
+Run B1 placed the record output registers (241, with the inverter behind
+each QN and the port buffer) over their pins in 8 rows at the south core
+edge. Global route needed 28 extra rounds to clear overflow, and every one
+of the 55 overflowing tiles in the round-5 report lay at x 140 to 170 um,
+y 0 to 10 um, under the pin window where those rows were full. At global
+route the worst path (-163.7 ps) ran from ``bist_start`` through two
+buffers of fanout 60 and 70 to an OA21 driving 53 fF into the fingerprint
+bank's ``wd_in`` (slew 438 ps). The tree's repair had put in 1,141 hold
+buffers, 612 of them on scan inputs, and the configuration inputs still
+missed hold by 23 ps at 0 ps minimum input delay.
+
+===================================  ===========
+Figure at global route, SS           Run B1
+===================================  ===========
+setup WNS                            -163.7 ps
+setup failing endpoints              377
+hold WNS                             -24.5 ps
+``rec_`` outputs, worst setup        -38.5 ps
+bank outputs, worst setup            -71.9 ps
+register clock arrival, mean         432.7 ps
+global-route overflow                0 after 28 extra rounds
+===================================  ===========
+
+Run B2 spreads the record registers over 30 rows from 2 um above the edge,
+and gives the top-registered inputs 20 ps of minimum input delay (flat
+timing of the first hierarchy showed 23.6 ps more hold slack through
+``cfg_inject_kind`` at FF than the partition alone, and 33 ps or more
+through every other such port).
+
+3 Clock tree
+============
+
+The tree was designed rather than left to the tool's defaults (the tree
+stage's hook and its hook after the tree). Every clock gate becomes an LVT
+ICGx8DC (26 ps into 10 fF at SS against 88 ps for the RTL's ICGx1 in RVT),
+each bank's gate stands beside the bank's clock pin below the bank, each
+stage gate at the centroid of its registers, and the root gate at the
+centre of its sinks behind a BUFx24 at the clock pin. The root gate drives
+its own branches (bank gates in two halves, stage gates in five groups by
+register count), and the tree builder balances the registers below them
+with BUFx12f to BUFx24 at clusters of 30 sinks, without dummy loads. After
+the tree, delay buffers ahead of late registers are taken out while every
+register below them is later than the mean.
+
+The tree at the tree stage of run B1's placement, placement estimates, one
+corner a session, is compared with the first pass's in the following
+table (the frozen RTL's placement at the old outline for the old tree).
+
+=====================================  ======================  ======================
+Figure                                 Old tree (frozen RTL)   New tree (run B1)
+=====================================  ======================  ======================
+register insertion SS, min/mean/max    381.1 / 412.7 / 432.8   227.0 / 247.3 / 267.1
+register skew SS                       51.7 ps                 40.2 ps
+register insertion FF, min/mean/max    not measured            146.5 / 165.1 / 181.7
+bank clock pins SS                     387.7 to 445.0 ps       225.7 to 232.5 ps
+root gate clock pin SS                 118.9 ps                61.4 ps
+dummy loads, delay buffers             177, 24                 0, 11
+=====================================  ======================  ======================
+
+4 Run B2: global route
+======================
+
+Run B2 (record registers over 30 rows, 20 ps minimum input delay, the new
+tree) reached global route with 9 extra rounds of the global router and no
+overflow. The tree's repair put in 1,604 hold buffers.
+
+===================================  ===========  ===========
+Figure at global route               Run B1 (SS)  Run B2
+===================================  ===========  ===========
+setup WNS, SS                        -163.7 ps    -85.5 ps
+setup failing endpoints, SS          377          299
+hold WNS, SS / FF                    -24.5 ps     -0.8 / -27.1 ps
+``st_`` / ``cmd_`` / ``lk_`` / SS    n/a          +2.6 / -2.3 / +18.4 ps
+``cfg_`` / ``rec_`` outputs, SS      -15.5 /      -1.9 / -1.7 ps
+                                     -38.5 ps
+bank outputs, worst setup, SS        -71.9 ps     -78.8 ps
+register clock arrival, SS mean      432.7 ps     250.7 ps (225.1 to 289.3)
+register clock arrival, FF mean      n/a          168.0 ps (144.2 to 204.5)
+worst clock pin slew, SS             n/a          48.9 ps
+global-route overflow                0            0
+===================================  ===========  ===========
+
+The worst path now starts at ``reccmp_forward``, whose clock arrives 65 ps
+after the capture flop's and which drives the forwarding select through
+buffers of fanout 37 to 52 into ``victim_count`` (-85.5 ps). The bank reads
+into ``reccmp_key_data`` follow at -78.8 ps. Hold at FF misses on 125
+endpoints of the record stage's update registers, which the hold hook
+ahead of detailed routing takes up. Detailed routing started from this
+state, because another placement round would not have left time for the
+top; setup was not nearly met, which the sign-off record gives.
+
+5 ECO stage trials
+==================
+
+The ECO stage (``make part-eco``, ``make top-eco``) was tried on the first
+pass's routed partition (build/eco_test and build/eco_test2, 4 and 3
+threads). Its first extraction read -125.1 ps of setup, -22.1 ps (SS) and
+-21.1 ps (FF) of hold and two slew violations, against sign-off's -125.3,
+-22.3 and -21.2 ps and two.
+
+=====================================================  ==========================================================
+Trial                                                  Result
+=====================================================  ==========================================================
+repair round (slew, hold, setup with resizing),        1,367 resizes; the router took every net with guides as
+then ``detailed_route`` in the same session            its own (track assignment of 77,466 wires) and reached
+                                                       302,402 violations at 30% of its first pass; stopped
+Vt swaps for setup only (``repair_timing -sequence     984 swaps, setup -126.6 ps, hold at SS worse (-31.0 ps);
+vt_swap``)                                             the failing paths were already mostly SLVT
+hold buffers on placement estimates, guides cleared    109 buffers, 180 nets rerouted, track assignment of 433
+on every untouched net                                 wires, 324 violations after the first pass, which took
+                                                       46 minutes on 3 threads; stopped for memory (12.6 GB)
+                                                       before it converged
+=====================================================  ==========================================================
+
+The stage keeps the second and third forms: Vt swaps for setup, then a
+buffer round for hold and slew with only the touched nets routed again.
+Its routing pass costs as long as a pass of the full router, so the runs of
+this record set ``FCT_ECO_BUFFERS=0`` and leave the buffer round out.
