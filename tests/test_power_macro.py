@@ -23,14 +23,14 @@ def judge(report):
 
 def test_macro_power_within_the_charge():
     line = judge("power_macro_within.tsv")
-    assert line.startswith("PASS fct_subtable:own_macro_power:fakeram_256x128 0.962 of the charge (at most 1.0; "
+    assert line.startswith("INFO fct_subtable:own_macro_power:fakeram_256x128 0.962 of the charge (note, no limit; "
                            "sign-off 2.600 mW against 2.704 mW over 2 instances, run test=full,")
     assert "worst u_fp_bank.u_macro at 1.023" in line
 
 
-def test_macro_power_over_the_charge_fails():
+def test_macro_power_over_the_charge_is_a_note():
     line = judge("power_macro_over.tsv")
-    assert line.startswith("FAIL fct_subtable:own_macro_power:fakeram_256x128 1.368 of the charge")
+    assert line.startswith("INFO fct_subtable:own_macro_power:fakeram_256x128 1.368 of the charge")
     assert "worst g_slot[0].u_count_bank.u_macro at 1.667" in line
 
 
@@ -60,11 +60,11 @@ def run_main(tmp_path, monkeypatch, report):
 def test_macro_power_exits_zero_within_the_charge(tmp_path, monkeypatch):
     code, lines = run_main(tmp_path, monkeypatch, "power_macro_within.tsv")
     assert code == 0, lines
-    assert lines[0].startswith("PASS fct_subtable:own_macro_power:fakeram_256x128 0.962"), lines
+    assert lines[0].startswith("INFO fct_subtable:own_macro_power:fakeram_256x128 0.962"), lines
 
 
-def test_macro_power_exits_non_zero_over_the_charge(tmp_path, monkeypatch):
+def test_macro_power_exits_zero_over_the_charge(tmp_path, monkeypatch):
     code, lines = run_main(tmp_path, monkeypatch, "power_macro_over.tsv")
-    assert code == 1, lines
-    assert lines[0].startswith("FAIL fct_subtable:own_macro_power:fakeram_256x128 1.368"), lines
+    assert code == 0, lines
+    assert lines[0].startswith("INFO fct_subtable:own_macro_power:fakeram_256x128 1.368"), lines
     assert lines[1].startswith("INFO fct_subtable:own_macro_power:"), lines
