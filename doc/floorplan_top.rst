@@ -328,7 +328,10 @@ Sign-off grid check                             both supply nets connected and f
 
 The floorplan check is ``tools/check_floorplan.py``. The grid check had
 failed before only on the bottom row of the strip and the channel (section
-6.3). The supply joins were checked for shorts on the earlier outline, with
-the routed partition's layout merged in, and sign-off's LVS found none. DRC
-and LVS of the current outline need the routed partition and the routed top,
-and have not been run.
+6.3). Sign-off's LVS found no short in the supply joins in two layouts
+streamed without signal wiring: the current outline at global route, with the
+partition taken as its LEF pins, and the earlier outline with the routed
+partition's layout merged in, where the first pass had shorted VDD to VSS.
+Its other items fail there because the signals are not routed and the rows
+not filled. DRC and a full LVS of the current outline need the routed
+partition and the routed top, and have not been run.

@@ -17,14 +17,16 @@ asynchronous resets, one supply pair (``VDD`` and ``VSS``) fed from bumps
 over the whole outline, and routes signals on M1 to M7, with its supply
 straps on M8 and M9.
 
-This document is for the current layout, the first routed pass: the top's
-run 9 on the routed partition's views and the recorded sign-off runs of both
-levels. The figures of outline, pin positions, bumps, clock tree and drop
-belong to that layout and will be replaced after the next runs. The
-partition outline in the flow settings is now 206.55 x 137.70 um, against
-210.06 x 140.04 um in the current layout, so the next build moves the
-outline, every pin and the bump array. The block is not signed off
-(section 9).
+This document describes the new layout, a top outline of 435.132 x
+325.620 um around the partition outline of 206.55 x 137.70 um, built from
+the RTL after the freeze changes. The new layout has been taken through
+global route, as the top's run C on the placed views of the partition's
+run B2 (run records *fct closure at the new outline* and *fct_subtable
+closure at the 54% outline*). It has no routed database yet, so its routed
+clock figures, drop, DRC, LVS and sign-off results are not yet measured on
+this layout. Figures of the first routed pass (outline 442.152 x
+330.480 um, RTL before the freeze) are kept only where they are marked as
+such. The block is not signed off (section 9).
 
 2 Hand-off views
 ================
@@ -56,21 +58,26 @@ File                   Contents                                           Source
 ``fct_mbist.sdc``      constraints, memory BIST mode                      ``constraints/fct_mbist.sdc``
 =====================  =================================================  ============================================
 
+The only set written so far is that of the first pass, whose ``fct.lef``
+gives the old size of 442.152 x 330.480 um. The new layout has no routed
+database or sign-off run, so no set exists for it, and the first pass's set
+must not be used to plan the new outline.
+
 The partition's LEF and timing views are those that the top was built on
 (``make part-abstract``). The top's are written by ``make handoff`` in one
 OpenROAD session a view. Its timing views come from the flow's final
 constraints without ``set_driving_cell``, with the sign-off parasitics and
 the propagated tree, so every arc includes the clock insertion from the
-``clk`` pin. On the current layout ``make handoff`` took 2 min 26 s on one
-core.
+``clk`` pin. On the first pass ``make handoff`` took 2 min 26 s on one core.
 
 2.2 Notes on the views
 ----------------------
 
 * The LEF of ``fct`` covers M1 to M9 with obstructions over the whole
-  outline. Its supply pins are the slivers where the M1, M2, M6 and M8
-  supply shapes meet the die edge. The M9 straps that the bumps land on are
-  in the GDS only.
+  outline. Its supply pins are the slivers where supply shapes meet the die
+  edge. In the new layout's database at global route these are on M1, M2,
+  M6, M7 and M8, because the M7 straps now run from edge to edge. The M9
+  straps that the bumps land on are in the GDS only.
 * The timing views list ``VDD`` and ``VSS`` as inputs with no arcs, as
   ``write_timing_model`` writes them.
 * The kit has one set of extraction rules, so the SS and FF parasitics are
@@ -78,7 +85,7 @@ core.
 * The constraints read the sign-off command's ``sdc.tcl``, which sets each
   port's budget against the mean clock arrival at the block's registers on
   that port's clock. A chip-level tool without that file needs the budgets
-  of section 5.2 set against that arrival (section 4.2).
+  of section 5.2 set against that arrival (section 4.3).
 * The partition's LEF leaves out its M6 obstruction, because the top puts
   its own M6 routing obstruction over each copy. It is meant for the top
   only.
@@ -86,24 +93,28 @@ core.
 3 Outline
 =========
 
-The die and core are 442.152 x 330.480 um, with the core over the whole die.
-The placement inside it is given in the following table (x to the east, y to
-the north), read from the routed top database. Its derivation is in
-Ventotene-FCT top-level floorplan, section 2.
+The die and core are 435.132 x 325.620 um (141,688 um2), with the core over
+the whole die. The placement inside it is given in the following table
+(x to the east, y to the north), read from run C's database at global
+route. Its derivation is in Ventotene-FCT top-level floorplan, section 2.
 
-==================================  ==========  ===================  ===================
-Region                              Orient      x (um)               y (um)
-==================================  ==========  ===================  ===================
-West strip: clock entry and trunk               0 to 10.032          0 to 330.480
-``u_sub1``                          MX          10.032 to 220.092    0 to 140.040
-``u_sub3``                          R180        232.092 to 442.152   0 to 140.040
-Spine: top logic and FIFO                       0 to 442.152         140.040 to 190.440
-Export FIFO, four macros            MY, R0      10.000 to 63.440     148.464 to 182.064
-``u_sub0``                          R0          10.032 to 220.092    190.440 to 330.480
-``u_sub2``                          MY          232.092 to 442.152   190.440 to 330.480
-==================================  ==========  ===================  ===================
+==================================  ==========  =====================  ===================
+Region                              Orient      x (um)                 y (um)
+==================================  ==========  =====================  ===================
+West strip: clock entry and trunk               0 to 10.032            0 to 325.620
+``u_sub1``                          MX          10.032 to 216.582      0 to 137.700
+Channel, lower                                  216.582 to 228.546     0 to 137.700
+``u_sub3``                          R180        228.546 to 435.096     0 to 137.700
+Spine: top logic and FIFO                       0 to 435.132           137.700 to 187.920
+Export FIFO, four macros            MY, R0      10.000 to 63.440       146.016 to 179.616
+``u_sub0``                          R0          10.032 to 216.582      187.920 to 325.620
+Channel, upper                                  216.582 to 228.546     187.920 to 325.620
+``u_sub2``                          MY          228.546 to 435.096     187.920 to 325.620
+==================================  ==========  =====================  ===================
 
-The chip routes nothing over the block.
+The placer snaps each copy so that its pins lie on the routing tracks,
+which leaves the east column 0.036 um inside the east edge. The chip routes
+nothing over the block.
 
 4 Clocks
 ========
@@ -111,49 +122,98 @@ The chip routes nothing over the block.
 4.1 Clock ports
 ---------------
 
-The clocks are given in the following table. ``mgmt_clk`` and ``tck`` are
-asynchronous to ``clk`` and to each other, and every crossing between them is
-inside the block.
+The clocks are given in the following table, with the pin centres of the
+new layout. ``mgmt_clk`` and ``tck`` are asynchronous to ``clk`` and to
+each other, and every crossing between them is inside the block.
 
-============  =========================  =========  =========  =========
-Clock         Entry                      func       mbist      shift
-============  =========================  =========  =========  =========
-``clk``       south edge, M5, x 5.00 um  0.943 ns   0.943 ns   10 ns
-``mgmt_clk``  south edge, M7, x 15.06    4.0 ns     4.0 ns     10 ns
-``tck``       south edge, M7, x 63.95    10 ns      10 ns      10 ns
-============  =========================  =========  =========  =========
+============  ===========================================  =========  =========  =========
+Clock         Entry                                        func       mbist      shift
+============  ===========================================  =========  =========  =========
+``clk``       south edge, M5, x 5.052 um, west strip       0.943 ns   0.943 ns   10 ns
+``mgmt_clk``  south edge, M3, x 217.629 um, lower channel  4.0 ns     4.0 ns     10 ns
+``tck``       south edge, M3, x 222.741 um, lower channel  10 ns      10 ns      10 ns
+============  ===========================================  =========  =========  =========
 
-``clk`` enters in the west strip at the south-west corner. Its tree runs up
-the strip and along the spine to the four partitions' clock pins, and the
-partitions' own trees follow. Each SDC sets 28 ps of setup and 8 ps of hold
-uncertainty on every clock and 5% derates.
+Each SDC sets 28 ps of setup and 8 ps of hold uncertainty on every clock
+and 5% derates. The trees of ``mgmt_clk`` and ``tck`` are built by the tree
+builder from their ports in the channel.
 
-4.2 Insertion delay and skew
+4.2 Core clock trunk
+--------------------
+
+``clk`` enters at the south-west corner. Its trunk runs north up the west
+strip to the spine's height and east along the spine to a hub at the centre
+of the four copies' clock pins, which lie at the inner ends of the copies
+on either side of the spine. The trunk is 379.3 um long, built from BUFx24
+in LVT at most 130 um apart, on a routing rule of double width and double
+spacing from the port to the copies' pins. Its buffers are given in the
+following table, as placed in run C (lower left corner).
+
+=================  ==========  ===================  =========================================
+Buffer             Cell        Place (um)           Drives
+=================  ==========  ===================  =========================================
+``clk_trunk_0``    BUFx24      5.076, 1.080         next repeater, beside the port
+``clk_trunk_1``    BUFx24      5.076, 127.440       next repeater, west strip
+``clk_trunk_2``    BUFx24      96.120, 162.810      hub, along the spine
+``clk_trunk_hub``  BUFx24      222.588, 162.810     the four copies' ``clk`` and the top root
+``clk_top_root``   BUFx24      219.564, 162.810     the top's gates and registers
+=================  ==========  ===================  =========================================
+
+The top root drives one BUFx24 for each group of up to five of the top's
+41 clock gates, taken west to east, and one BUFx12 for the 25 registers on
+the ungated clock. Every top clock gate is an ICGx8DC in LVT. The tree
+builder balances the registers below these buffers, and leaves the trunk as
+built. Each copy's own tree starts at a BUFx24 beside its clock pin and runs
+through an LVT root gate to its bank and stage gates (run record
+*fct_subtable closure at the 54% outline*, section 3).
+
+4.3 Insertion delay and skew
 ----------------------------
 
 The requirement allows at most 595 ps of insertion delay from the corner to
-every register of both levels and 100 ps of skew, so that the parser and the
-DMA can be balanced to the block. The last measured figures are given in the
-following table. They are those of the current layout and will be replaced
-after the next runs.
+every register of both levels and 100 ps of skew over them, so that the
+parser and the DMA can be balanced to the block. The figures of the new
+layout at global route are given in the following table. They are
+estimates on placement-stage views of the partition and on global-route
+wires, from run C's global-route reports (``make top-slack``) and the
+partition's run B2. The routed insertion delay and skew are not yet
+measured on this layout. They will come from the own clock-tree check
+(``make signoff-own``) on the routed databases.
 
-==========================================  ======================  ======================  ================================
-Figure                                      SS                      FF                      Run
-==========================================  ======================  ======================  ================================
-Registers, all levels, earliest to latest   629.4 to 686.9 ps       379.3 to 417.2 ps       own checks on the recorded runs
-Skew over all registers                     57.5 ps                 37.9 ps                 same
-Macro clock pins (40)                       610.4 to 643.7 ps       367.8 to 389.0 ps       same
-Partition alone, from its clock pin         390.5 to 428.7 ps       218.5 to 248.7 ps       same
-Mean arrival at the top's port registers    603.7 ps (TT 453.7)     367.7 ps                recorded top sign-off run
-Spread of the ``clk`` port registers        21.3 ps (limit 47.2)    18.6 ps                 same
-Clock pin slew, worst at TT                 48.6 ps (limit 60)                              same
-==========================================  ======================  ======================  ================================
+==========================================  ===========================  ===========================  ==========
+Figure at global route                      SS (ps)                      FF (ps)                      Run
+==========================================  ===========================  ===========================  ==========
+Copies' clock pins                          210.6 to 212.0               149.0 to 150.6               C
+Partition registers from its clock pin      225.1 to 289.3 (mean 250.7)  144.2 to 204.5 (mean 168.0)  B2
+Top registers, min / mean / max             444.4 / 467.2 / 563.4        293.5 / 313.2 / 399.6        C
+Spread of the top registers                 119.0                        106.1                        C
+FIFO macro clock pins                       402.7 to 483.4               278.3 to 329.1               C
+Worst clock pin slew                        120.0                        124.0                        C
+==========================================  ===========================  ===========================  ==========
 
-The own checks are ``make signoff-own`` on both recorded sign-off runs
-(``build/own/own-clock-tree.txt``). The latest register at SS is 91.9 ps
-over the 595 ps target, because the partition's registers sit about 384 ps
-behind its clock pin against a share of 300 ps. The skew is within its
-limit at both corners.
+On this estimate the partitions' registers stand about 436 to 501 ps from
+the corner at SS, and the latest register of the hierarchy is a top
+register at 563.4 ps, within 595 ps. The registers of the hierarchy span
+about 128 ps, over the 100 ps skew limit, and the top's own registers
+already span 119.0 ps. The partition's mean of 250.7 ps is within its
+300 ps share of the budget (Ventotene-FCT floorplan, section 5).
+
+The routed figures of the first pass are given in the following table for
+comparison only. They belong to the old outline, trunk and partition tree,
+from the own checks on the recorded sign-off runs of the first pass
+(``build/own/own-clock-tree.txt``) and the recorded top sign-off run.
+
+==========================================  ======================  ======================
+First pass, routed                          SS                      FF
+==========================================  ======================  ======================
+Registers, all levels, earliest to latest   629.4 to 686.9 ps       379.3 to 417.2 ps
+Skew over all registers                     57.5 ps                 37.9 ps
+Macro clock pins (40)                       610.4 to 643.7 ps       367.8 to 389.0 ps
+Partition alone, from its clock pin         390.5 to 428.7 ps       218.5 to 248.7 ps
+Mean arrival at the top's port registers    603.7 ps (TT 453.7)     367.7 ps
+Spread of the ``clk`` port registers        21.3 ps (limit 47.2)    18.6 ps
+Clock pin slew, worst at TT                 48.6 ps (limit 60)
+==========================================  ======================  ======================
 
 5 Ports
 =======
@@ -161,30 +221,43 @@ limit at both corners.
 5.1 Pin sides and layers
 ------------------------
 
-The pins are given in the following table, read from the routed top
-database. Every south pin on M7 is a long pin that runs from the die edge
-across ``u_sub1`` to 1 um inside the spine (y 0 to 141.04 um). The positions
-belong to the current layout.
+The pins are given in the following table, read from run C's database at
+global route. Each pin is a short rectangle at the die edge, as wide as the
+layer's minimum wire and 0.072 um (M3) to 0.128 um (M6, M7) deep. The flow
+places them by query on every build, on every second track clear of the
+supply straps, so the routed database will be the reference.
 
-=================================================  =====  ======  =====================
-Ports                                              Edge   Layer   Span (um)
-=================================================  =====  ======  =====================
-``clk``, ``rst_n``                                 south  M5      x 5.00, 5.96
-``mgmt_clk``, ``mgmt_rst_n``, ``reg_*``            south  M7      x 15.06 to 63.50
-``tck``, ``tdi``, ``tdo``, ``tms``, ``trst_n``     south  M7      x 63.95 to 65.49
-``scan_en``                                        south  M7      x 65.87
-``scan_in[39:0]``                                  south  M7      x 68.05 to 90.19
-``scan_out[39:0]``                                 south  M7      x 90.64 to 112.85
-``exp_*``                                          west   M4, M6  y 140.60 to 164.99
-``desc_*``                                         west   M4, M6  y 165.56 to 189.85
-=================================================  =====  ======  =====================
+==============================================  =====  ==========  =========================
+Ports                                           Edge   Layer       Span (um)
+==============================================  =====  ==========  =========================
+``clk``                                         south  M5          x 5.040 to 5.064
+``rst_n``                                       south  M5          x 6.096 to 6.120
+``exp_*``                                       west   M4, M6      y 138.240 to 162.264
+``desc_*``                                      west   M4, M6      y 163.264 to 187.416
+``mgmt_clk``, ``mgmt_rst_n``, ``reg_*``         south  M3, M5, M7  x 217.620 to 222.678
+``tck``, ``tdi``, ``tdo``, ``tms``, ``trst_n``  south  M3, M5      x 222.732 to 222.966
+``scan_en``                                     south  M5          x 223.008 to 223.032
+``scan_in[39:0]``                               south  M3, M5, M7  x 223.092 to 225.048
+``scan_out[39:0]``                              south  M3, M5, M7  x 225.036 to 227.552
+==============================================  =====  ==========  =========================
+
+The descriptor and export ports stand at the spine's height, the export
+ports in its lower half. The 171 register, test access and scan ports stand
+in the lower channel between ``u_sub1`` and ``u_sub3``, at least 1 um from
+either copy, and rise 137.7 um through the channel to the spine, so no port
+net crosses a copy. The register and test access ports are buffered at the
+foot of the channel. The scan chains' end buffers stand at the foot of the
+spine, so the scan port nets run the height of the channel unbuffered, with
+a worst slew of 210.6 ps at SS at global route (Ventotene-FCT top-level
+floorplan, section 5). In run C the flow's slew report listed no pin over
+the 320 ps limit after the repair on global routes.
 
 5.2 Budgets
 -----------
 
 The port budgets are given in the following table as the delay outside the
 block, in ps, against the mean clock arrival at the block's registers on the
-port's clock (section 4.2). They hold in every mode unless a mode is named.
+port's clock (section 4.3). They hold in every mode unless a mode is named.
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints, and the
 kit's Liberty limits slew to 320 ps.
 
@@ -208,6 +281,10 @@ Every minimum delay is 0. The tester drives ``tms`` and ``tdi`` on the
 falling edge of ``tck`` and samples ``tdo``, which changes on the falling
 edge, at the next rising edge. ``scan_en`` is static in every mode. Each
 reset input is bounded by one period of its own clock and has no hold check.
+
+Since the RTL changes after the freeze, ``exp_tready`` only selects the
+FIFO's load and read and enables no clock gate, so its budget no longer
+ends at a gate enable.
 
 6 Resets
 ========
@@ -259,53 +336,70 @@ block is therefore brought up in these steps.
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V
 nominal (0.63 V at SS). Its grid uses M1 and M2 rails, M5 and M6 straps in
-the spine, strip and channel, M7 straps over the whole die that reach the
-partitions' M6 supply pins, and M8 and M9 straps fed from the bumps. The
-layers, widths and pitches are given in Ventotene-FCT top-level floorplan,
-section 6.
+the spine, strip and channel, M7 straps over the whole die from edge to
+edge, and M8 and M9 straps fed from the bumps. The top's M5 and M6 straps
+stay out of the copies. Each copy's supply pins are its own M6 straps, and
+the flow joins every M7 strap that crosses a pin of the same net with a via
+wholly inside both, 494 joins a copy and net in run C. The rows on the
+south and north die edges are removed, so the outermost rails lie 0.54 um
+inside the die. The layers, widths and pitches are given in Ventotene-FCT
+top-level floorplan, section 6.
 
 7.2 Bumps
 ---------
 
-The bump array of the current layout is given in the following table. The
-sites alternate between ``VDD`` and ``VSS`` in both directions, and a pair
-of M9 straps, one of each net, runs under every bump column.
+The block's grid is laid out for bumps at 50 um pitch over the whole
+outline, one array for each net. The bumps themselves are not drawn in the
+block. The chip places them at the sites given in the following table,
+which are relative to the block's lower left corner and centred on the
+outline. The VSS array stands half a pitch off the VDD array in both
+directions, between its sites.
 
-====================  ==============================================
-Item                  Value
-====================  ==============================================
-Pitch                 50 um in x and y
-Array                 9 columns x 7 rows, centred on the outline
-First site            (21.076, 15.240) um
-Net                   ``VDD`` where column plus row is even, else ``VSS``
-Count                 32 ``VDD``, 31 ``VSS``
-Pad                   16 um, covering one M9 strap of each net
-====================  ==============================================
+=====  ==============  ==================  =========  ==================
+Net    Sites           First site (um)     Pitch      Last site (um)
+=====  ==============  ==================  =========  ==================
+VDD    9 x 7, 63       17.566, 12.810      50 um      417.566, 312.810
+VSS    8 x 6, 48       42.566, 37.810      50 um      392.566, 287.810
+=====  ==============  ==================  =========  ==================
+
+A pair of M8 straps is centred on every bump row and a pair of M9 straps on
+every bump column of either array, 1.6 um wide with 3.2 um between the two
+straps of a pair (VSS to the south or west, VDD to the north or east). A
+16 um bump pad therefore covers one M9 strap of each net, and each bump
+must land on its own net's strap.
+
+The feed points for drop analysis are taken from the grid as built. For
+each bump the flow puts five points on the centre line of every M9 strap of
+its own net that lies across the pad, which gave 555 points for the 111
+bumps in run C (``reports/bumps.txt`` of the top's build). The flow stops if
+a bump covers no strap of its net. The sign-off power sources
+(``signoff/fct.power.toml``, written by ``make power-toml``) are run C's
+555 points.
 
 7.3 Drop shares
 ---------------
 
 The requirement allows 3% of static drop on each rail at 1.25 times the
-eviction-storm load, and the drops of the two levels add. The shares and the
-last measured figures are given in the following table.
+eviction-storm load, and the drops of the two levels add. The shares and
+the measured figures are given in the following table.
 
-============================  ==============  ===============  ========================================  ==========================
-Level                         Share at 1.25x  Sign-off limit   Measured at 1.25x                         Measured at 1.0x
-============================  ==============  ===============  ========================================  ==========================
-``fct_subtable``              1.0%            0.8% at 1.0x     0.330% VDD, 0.328% VSS                    0.19%
-``fct`` grid                  2.0%            1.6% at 1.0x     2.339% VDD, VSS not solved                not measured
-Both levels                   3.0%                             2.669% VDD                                not measured
-============================  ==============  ===============  ========================================  ==========================
+============================  ==============  ===============  ===================================  ============================
+Level                         Share at 1.25x  Sign-off limit   New layout                           First pass, 1.25x
+============================  ==============  ===============  ===================================  ============================
+``fct_subtable``              1.0%            0.8% at 1.0x     not yet measured on this layout      0.330% VDD, 0.328% VSS
+``fct`` grid                  2.0%            1.6% at 1.0x     not yet measured on this layout      2.339% VDD, VSS not solved
+Both levels                   3.0%                             not yet measured on this layout      2.669% VDD
+============================  ==============  ===============  ===================================  ============================
 
-The 1.25x figures are from the own checks on the recorded runs
-(``build/own/own-ir.txt``), which feed the top's grid from the bump points
-with the pad's size. The 1.0x figure is the recorded partition sign-off run.
-The top's own share on ``VDD`` is 0.339 points over its 2.0%, and the sum
-is within 3%. ``VSS`` could not be solved, because the rail of the bottom
-row in the west strip and the channel reaches no strap (section 9). In the
-recorded top sign-off run the block draws 78.6 mW on the storm run, of which
-52.7 mW are the four partitions (13.18 mW each, from the partition's own
-run) and 18.2 mW the FIFO macros.
+The first pass's figures are from the own checks on its recorded runs
+(``build/own/own-ir.txt``). On that layout the top's feed points missed its
+M9 straps, so sign-off could not measure the top's drop, and the bottom row
+of the strip and the channel left ``VSS`` unsolved. The first pass's top
+sign-off run drew 78.6 mW on the storm run, of which 52.7 mW were the four
+partitions and 18.2 mW the FIFO macros. These power figures use the kit's
+macro views, which on the first pass's storm runs charged 1.45 times
+(banks) and 2.46 times (FIFO macros) the requirement's macro power for drop
+analysis, so they are high. No power figure of the new layout exists yet.
 
 8 Test
 ======
@@ -328,24 +422,26 @@ mbist      0            March runs at speed on ``clk``
 ---------------
 
 Every functional flop of the core and management domains is a scan flop,
-apart from the first stages of the synchronizers. The 40 chains are given in
-the following table, as the top's routing record (section 2.1) gives them
-for the stitched top. The scan shift check on the final netlists shifted
-every chain with no wrong bit (``make own-scan-shift``, 40 of 40 chains,
-23,258 bits).
+apart from the first stages of the synchronizers. The 40 chains of the new
+layout are given in the following table, from the stitching of the
+partition's run B2 and the top's run C.
 
-==========  ==============  ======================================  ==============
+==========  ==============  ======================================  ==============================
 Chains      Clock           Flops a chain                           Through
-==========  ==============  ======================================  ==============
-0 to 31     ``clk``         276                                     ``u_sub<k>``, chain ``8k + j``
+==========  ==============  ======================================  ==============================
+0 to 31     ``clk``         at most 278 (2,221 in 8 chains)         ``u_sub<k>``, chain ``8k + j``
 32 to 38    ``clk``         387, 388, 388, 387, 388, 388, 388       top
 39          ``mgmt_clk``    83                                      top
-==========  ==============  ======================================  ==============
+==========  ==============  ======================================  ==============================
 
 The kit's scan flop has an inverted output only, so a chain of odd length
-(32, 35 and 39) returns its input inverted. While ``scan_en`` is high every
-clock gate is open and every reset is held inactive. The 77 flops of the test
-access port are in no chain. No test pattern set has been generated.
+returns its input inverted. At the top these are chains 32, 35 and 39, and
+the length of each partition chain has not been listed for the new layout.
+While ``scan_en`` is high every clock gate is open and every reset is held
+inactive. The 77 flops of the test access port are in no chain. No test
+pattern set has been generated. The scan shift check has not been run on
+netlists of this layout. On the first pass's final netlists every chain
+shifted with no wrong bit (``make own-scan-shift``, 40 of 40 chains).
 
 8.3 Test access port
 --------------------
@@ -369,43 +465,54 @@ MBIST is started by loading 1 into bit 0 of the MBIST register and polled
 by Capture-DR until done (bit 1) is set, with bit 0 kept at 1. The fail bits
 then name each failing memory, and loading 0 ends the run. Traffic stops
 while it runs, as Ventotene-FCT interface specification, section 6, states.
-On the top's final netlist, done was read 3,450 ``clk`` cycles after the
-start with no fail bit, and a stuck bit in memory 3 of ``u_sub1`` set that
-memory's bit (``make own-mbist-tap`` and ``make mbist-tap-fault``, on the
-layout built from the RTL before the freeze). The partitions' engines now
-start one cycle later, which has not been run on a netlist.
+
+The start level is synchronized to ``clk``, so descriptors are dropped from
+the fourth rising edge of ``clk`` after it rises. The pipeline then drains
+for 16 cycles and the FIFO's queued records are discarded before the
+engines start. Each partition registers ``bist_run`` on its ungated clock
+before the level opens its root clock gate, because a gate enable taken
+from the pin missed setup. The partitions' engines therefore start one
+cycle after the FIFO's engine. The banks' March takes 2,560 cycles against
+the FIFO's 1,280, so done follows the partitions' engines. The bench checks
+on the RTL that done is never captured earlier than 2,560 ``clk`` cycles
+after the start.
+
+MBIST has not been run on a netlist of the new layout. On the first pass's
+final top netlist, built from the RTL before the freeze and so without the
+registered ``bist_run``, done was read 3,450 ``clk`` cycles after the start
+with no fail bit, and a stuck bit in memory 3 of ``u_sub1`` set that
+memory's bit (``make own-mbist-tap`` and ``make mbist-tap-fault``).
 
 9 Open items
 ============
 
-The block is not signed off. Every miss of the recorded runs stands in the
-pending lists with its figure and cause. Those that concern integration are
-these.
+The block is not signed off. The items that concern integration are these.
 
-* The latest register at SS is 686.9 ps from the corner against 595 ps
-  (section 4.2).
-* Setup at SS misses by 75.6 ps on ``exp_tready`` into the FIFO's clock-gate
-  enables. The RTL after the freeze takes ``exp_tready`` off every gate
-  enable, and has not been laid out.
-* Hold misses by up to 18.9 ps at FF on the FIFO macros' inputs and 13.1 ps
-  at SS on ``scan_in[39]``, and ``scan_out[10]`` misses output hold by
-  1.2 ps, because no hold repair ran on routed wires.
-* The south pins cross ``u_sub1`` on 141 um of M7 with no room for a
-  repeater, which gives slews of up to 493.4 ps against 320 ps.
-* The top's ``VSS`` rail of the bottom row in the west strip and the channel
-  is cut off, LVS finds ``VDD`` joined to ``VSS`` through ``u_sub0`` and
-  ``u_sub1``, and DRC finds M6 spacing and bend markers where the top's
-  supply vias land on the partitions' M6 pins.
-* The bump feed points that the grid script writes miss its M9 straps, so
-  sign-off could not measure the top's drop. ``VSS`` is not solved at any
-  load.
+* The new layout has been built through global route only. Its routed
+  insertion delay and skew, drop, DRC, LVS, power, scan shift, MBIST on the
+  netlist and every sign-off result are not yet measured on this layout,
+  and no hand-off set has been written for it.
+* At global route the registers of the hierarchy span about 128 ps at SS,
+  of which the top's own registers take 119.0 ps (444.4 to 563.4 ps),
+  against the 100 ps skew limit (section 4.3).
+* The worst clock pin slew at global route is 120.0 ps at SS. Sign-off
+  limits it to 60 ps at TT, which has not been measured on this layout.
+* At global route setup at SS misses by 25.3 ps into the write data of FIFO
+  macro 3 and by 7.5 ps at the output ``exp_tdata[215]``, and hold at FF
+  misses by up to 4.2 ps on 7 endpoints (five of the merge's candidate
+  registers and two scan inputs in the register bridge). These are
+  estimates.
+* The top's run C rests on the placed partition's views, with the register
+  arrivals moved by run B2's global-route means. The partition's run B2
+  missed setup by 85.5 ps at SS at global route, in the record stage, so
+  the partition's timing views will change.
+* The first pass's ``VDD`` to ``VSS`` short and M6 spacing markers came from
+  the top's M6 straps drawn across the copies. The new grid keeps those
+  straps off the copies and joins the copies on M7. The joins were checked
+  for shorts on an earlier outline with the routed partition merged in, and
+  sign-off's LVS found none. DRC and LVS of the new outline have not been
+  run.
 * The supply pins of ``fct.lef`` are edge slivers. The bump landings on M9
   are not in the LEF.
-* The kit's macro views charge 1.45 times (banks) and 2.46 times (FIFO
-  macros) the requirement's macro power on the storm run, so every power
-  and drop figure that uses them is high.
 * The constraints need the sign-off command's ``sdc.tcl`` (section 2.2).
-* The current layout is built from the RTL before the freeze. The frozen RTL
-  and the RTL after it have not been laid out, and every figure here will
-  change with the new outline.
 * No test pattern set has been generated for the scan chains.
