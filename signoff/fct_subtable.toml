@@ -71,9 +71,14 @@ modes     = ["shift"]
 output_ns = [0.0, 5.0]
 load_ff   = 5
 
+# The minimum input delay of 20 ps is the top's launch at the lk_, cmd_, cfg_
+# and rst_n pins, which the top registers: flat timing of the first routed
+# hierarchy at FF gave 23.6 ps more hold slack through cfg_inject_kind than
+# the partition alone at 0 ps, and 33 ps or more through the others. The
+# named entries below keep 0 ps for the other inputs.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.743]
+input_ns  = [0.02, 0.743]
 output_ns = [0.0, 0.743]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
