@@ -335,3 +335,59 @@ partition's layout merged in, where the first pass had shorted VDD to VSS.
 Its other items fail there because the signals are not routed and the rows
 not filled. DRC and a full LVS of the current outline need the routed
 partition and the routed top, and have not been run.
+
+10 Clock insertion
+==================
+
+The core clock enters at the ``clk`` port in the south-west corner and must
+reach every register and bank clock pin of both levels within 595 ps at SS,
+with at most 100 ps of skew between registers. The delay is shared between
+the top's trunk, which ends at the four copies' clock pins, and the
+partition's own tree, which starts at its clock pin. The top's own
+registers take no share of their own, because they are balanced to the
+copies' registers.
+
+10.1 Trunk
+----------
+
+The trunk runs from the port north up the west strip and east along the
+spine to a hub at the centre of the four copies' clock pins, 379.3 um on
+this outline. It is a chain of BUFx24 (LVT) no more than 130 um apart, on a
+non-default rule of double width and spacing. The hub drives the four pins
+directly, so the copies are clocked within 1.4 ps of each other at global
+route. A BUFx24 beside the hub roots the top's own tree, in which every
+clock gate is an ICGx8DC (LVT).
+
+10.2 Partition tree
+-------------------
+
+Inside the partition a BUFx24 at the clock pin drives the wire to the root
+gate, which stands at the centre of the block's gates. The root gate drives
+its own branches to the stage gates, to the registers on its output and to
+the two halves of the bank row. Every gate is an ICGx8DC (LVT), and each
+bank gate stands beside its bank's clock pin, so the banks are clocked
+about 20 ps ahead of the registers' mean, which helps the bank reads.
+
+10.3 Budget
+-----------
+
+The budget at SS is split as given in the following table. The estimates
+are those of global route: the top's run C for the trunk and the partition's
+run B2 for its tree (runs/fct_closure.rst, runs/fct_subtable_closure.rst).
+
+=================================================  ===========  ====================
+Part                                               Budget (ps)  Global route (ps)
+=================================================  ===========  ====================
+Trunk, ``clk`` port to the copies' clock pins      310          210.6 to 212.0
+Partition, clock pin to registers and banks        270          225.1 to 289.3
+Margin                                             15           94 on the latest
+Total                                              595          501 (copies), 563.4
+                                                                (top registers)
+=================================================  ===========  ====================
+
+The partition's latest register exceeds its share by 19 ps, which the
+trunk's 98 ps under its own share covers. The top's registers are balanced
+to the copies' registers and end at 563.4 ps. The figure that counts is the
+routed one of ``make own-clock-tree``, which also judges the skew over both
+levels: at global route the top's own registers spread over 119.0 ps
+(444.4 to 563.4 ps), more than the 100 ps limit on their own.
