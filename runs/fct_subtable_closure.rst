@@ -166,3 +166,32 @@ The stage keeps the second and third forms: Vt swaps for setup, then a
 buffer round for hold and slew with only the touched nets routed again.
 Its routing pass costs as long as a pass of the full router, so the runs of
 this record set ``FCT_ECO_BUFFERS=0`` and leave the buffer round out.
+
+6 Run B2: detailed route, ECO and layout
+========================================
+
+Detailed routing (``make part-route``, 8 threads, with the hold hook ahead
+of it) took 1 hour 50 minutes and ended with no violation after eight
+passes (9,011, 2,154, 1,703, 282, 84, 18, then 0). The ECO stage ran with
+``FCT_ECO_BUFFERS=0``. Its figures on the extraction of the routed
+database are given in the following table.
+
+==========================================  ====================  ====================
+Figure (ECO stage's extraction)             After routing         After the ECO
+==========================================  ====================  ====================
+setup WNS, SS                               -114.9 ps             -53.8 ps
+setup TNS, SS                               -24,100.2 ps          -11,042.8 ps
+failing setup endpoints, SS                 516                   332
+hold WNS, SS / FF                           +21.4 / -2.0 ps       +21.4 / -2.0 ps
+slew violations (all corners)               90                    86
+Vt swaps                                                          823
+==========================================  ====================  ====================
+
+Setup lost 29 ps from global route to the extracted routes. The first pass
+of the stage ended the incremental route that it had opened for the swaps,
+and the global router then took the wires off the 1,192 nets of the swapped
+cells. A partition sign-off run started on that layout failed LVS on 1,192
+open nets and 4 database wires missing from the GDS, and was stopped. The
+stage now leaves the incremental route open, and stops if any signal net
+is left without wires; run again, it gave the same figures with every net
+routed.
