@@ -93,3 +93,24 @@ With the copies' registers at about 211 ps plus the partition's 225 to 289
 ps at global route, every register of the hierarchy is estimated at 563 ps
 or less from the corner at SS, against the 595 ps limit. The routed figure
 is the own clock-tree check's.
+
+4 Run C: detailed route
+=======================
+
+Detailed routing of run C (``make top-route``, 6 threads) went from 5,354
+violations after its first pass to 753, 502, 122, 100, 42 and then 36 in two
+passes in a row, and was stopped after 1 hour 55 minutes. The report of the
+fifth pass holds 42 markers, all of the kind ``Rect Only`` (36 on M5, 3 on
+M4, 3 on M3), every one on a net of the clock trunk (for example
+``clk_trunk_24936`` at 171.94, 165.18 um on M5). Those nets carry the
+trunk's double-width rule, whose wide wires meet the kit's rule that a
+shape be a plain rectangle at every jog and via, and the router cannot
+mend them.
+
+Run D took run C's global-route database, took the double-width rule off
+the five trunk nets and nothing else (the tree's own rules on the other
+clock roots stay), and started detailed routing again from it in a folder
+of its own (ORFS ``do-5_2_route``, 6 threads). The machine was shut down
+before it finished, with the build folders, so its outcome is not known.
+The flow now builds the trunk with double spacing at the layers' own width
+(flow/fct/tree.tcl), and the top is run again from its tree (section 5).
