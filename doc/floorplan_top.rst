@@ -353,7 +353,8 @@ copies' registers.
 The trunk runs from the port north up the west strip and east along the
 spine to a hub at the centre of the four copies' clock pins, 379.3 um on
 this outline. It is a chain of BUFx24 (LVT) no more than 130 um apart, on a
-non-default rule of double width and spacing. The hub drives the four pins
+non-default rule of double spacing at the layers' own width (run C's
+double width left 36 "Rect Only" markers in detailed routing). The hub drives the four pins
 directly, so the copies are clocked within 1.4 ps of each other at global
 route. A BUFx24 beside the hub roots the top's own tree, in which every
 clock gate is an ICGx8DC (LVT).

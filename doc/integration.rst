@@ -145,8 +145,8 @@ builder from their ports in the channel.
 strip to the spine's height and east along the spine to a hub at the centre
 of the four copies' clock pins, which lie at the inner ends of the copies
 on either side of the spine. The trunk is 379.3 um long, built from BUFx24
-in LVT at most 130 um apart, on a routing rule of double width and double
-spacing from the port to the copies' pins. Its buffers are given in the
+in LVT at most 130 um apart, on a routing rule of double spacing (at the
+layers' own width) from the port to the copies' pins. Its buffers are given in the
 following table, as placed in run C (lower left corner).
 
 =================  ==========  ===================  =========================================
