@@ -127,8 +127,11 @@ $(PART)/5_3_fillcell.odb: $(PART)/5_1_grt.odb $(call stamp,part_route,$(PART_DIR
 	$(PART_ROUTE_ORFS) do-5_3_fillcell
 
 # ---- ECO: last repairs on extracted parasitics, then the routed database
+# ECO_BUFFERS=1 adds the round of hold and slew buffers, whose detailed
+# route took 46 minutes on run B2; by default the ECO swaps Vt only.
+ECO_BUFFERS ?= 0
 $(PART)/5_route.odb: $(PART)/5_3_fillcell.odb $(call stamp,part_eco,$(PART_DIR)/eco.tcl flow/eco.tcl)
-	$(PART_ROUTE_ORFS) RUN_SCRIPT=$(CURDIR)/$(PART_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(PART_ROUTE_ORFS) FCT_ECO_BUFFERS=$(ECO_BUFFERS) RUN_SCRIPT=$(CURDIR)/$(PART_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(PART_ROUTE_ORFS) do-5_route.sdc
 
 # ---- final database and layout

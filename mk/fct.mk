@@ -144,7 +144,7 @@ $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/ro
 # ---- ECO: last repairs on extracted parasitics, then the routed database
 # The round reads the partition's routed views whatever TOP_VIEWS is.
 $(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl flow/eco.tcl)
-	$(TOP_ROUTE_ORFS) FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(TOP_ROUTE_ORFS) FCT_ECO_BUFFERS=$(ECO_BUFFERS) FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_ROUTE_ORFS) do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,top_final,$(TOP_DIR)/final.tcl)
