@@ -137,8 +137,12 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call stamp,top_grt,$(TOP_DIR)/route.tcl $
 # ---- detailed route, fill, final database and layout
 TOP_ROUTE_ORFS = $(TOP_CTS_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/route.mk
 
-$(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/route.mk)
-	$(TOP_ROUTE_ORFS) do-5_2_route
+# The partition's hook ahead of detailed routing serves the top too: slew
+# repair on the global routes, then a buffer at each data pin still short
+# of the hold margin (run E at global route: 8 endpoints at FF, down to
+# -11.1 ps, among them FIFO macro write data).
+$(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/route.mk $(PART_DIR)/hold.tcl)
+	$(TOP_ROUTE_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$(PART_DIR)/hold.tcl do-5_2_route
 	$(TOP_ROUTE_ORFS) do-5_3_fillcell
 
 # ---- ECO: last repairs on extracted parasitics, then the routed database

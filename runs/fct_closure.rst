@@ -114,3 +114,65 @@ of its own (ORFS ``do-5_2_route``, 6 threads). The machine was shut down
 before it finished, with the build folders, so its outcome is not known.
 The flow now builds the trunk with double spacing at the layers' own width
 (flow/fct/tree.tcl), and the top is run again from its tree (section 5).
+
+5 Runs E to H: trunk width, clock layers and branches
+=====================================================
+
+The build folders of runs C and D were lost with the machine, and the top
+was built again from the partition's placement (run B3, whose placement
+and global route gave the same figures as run B2's), with the views of the
+placed partition moved by run B2's tree latencies as before. Each run is
+judged at global route, one corner a session (``make top-slack``).
+
+* Run E (build/fct): the trunk on double spacing at the layers' own width.
+  The copies' clock pins came to 273.9 to 276.3 ps at SS, 63 ps later than
+  run C's, and the top's registers to 500.5 / 523.6 / 619.7 ps (min / mean
+  / max), over the 595 ps limit. The trunk's three nets and the port net
+  read as signal nets after the tree, although the tree stage's hook marks
+  them as clock nets, and the global router had taken them on M2 to M4
+  (46, 36 and 20 ohm/um).
+* Run F (build/fct_x, the global-route stage only): the stage marks the
+  trunk's nets again and routes every clock net that drives only buffers,
+  clock gates or the copies' pins on M6 and M7 (12 and 13 ohm/um), with
+  the nets into registers and macros left on the signal layers. The
+  copies' pins came to 224.5 to 226.2 ps and the top's registers to 445.1
+  / 462.3 / 554.5 ps. The seven latest registers (541 to 555 ps) were the
+  bridge's and synchronizers' registers on the ungated clock, which stand
+  by the channel 50 um from the branch that the tree builder gave them,
+  and ``u_ingress.in_desc[129]``, 100 um from its branch; each had a
+  buffer of its own beside its clock pin for slew, 72 to 87 ps with the
+  wire.
+* Run G (build/fct_x2, from the tree): the ungated registers get a BUFx12
+  for each group within 40 um (five groups of 1, 4, 5, 12 and 3), and a
+  clock pin's slew buffer stands halfway between the pin and its driver.
+  The top's registers came to 445.3 / 480.8 / 525.4 ps at SS (spread 80.2
+  ps) and 297.3 / 323.3 / 358.5 ps at FF, the copies' pins to 221.5 to
+  226.6 ps. Setup fell to -66.1 ps over 51 endpoints, all write data and
+  write gate enables of FIFO macros 2 and 3, whose clock pins came to 379
+  ps against the registers' mean of 481 ps, once the delay chains ahead of
+  the FIFO gates were taken out (run F: 388 ps against 462 ps, -34.9 ps).
+* Run H (from the tree; its folder became build/fct): each FIFO gate whose
+  macro pins come more than 10 ps before the top registers' mean gets
+  BUFx4f ahead of it, one at a time (21 buffers). Its figures at global
+  route are given in the following table; detailed routing started from it
+  with the hook ahead of routing that repairs slew and hold (section 6).
+
+=====================================  ==================  ==================  ==================
+Figure at global route, SS             Run E               Run G               Run H
+=====================================  ==================  ==================  ==================
+setup WNS                              -24.4 ps (4)        -66.1 ps (51)       -23.2 ps (38)
+hold WNS, SS / FF                      -7.1 / -11.1 ps     +16.0 / -23.0 ps    +13.5 / -22.7 ps
+copies' clock pins                     273.9 to 276.3 ps   221.5 to 226.6 ps   224.2 to 228.1 ps
+top registers, min / mean / max        500.5 / 523.6 /     445.3 / 480.8 /     444.3 / 479.4 /
+                                       619.7 ps            525.4 ps            525.6 ps
+FIFO macro clock pins                  458.9 to 552.3 ps   378.7 to 511.1 ps   459.2 to 496.1 ps
+worst clock pin slew                   123.6 ps            82.7 ps             85.0 ps
+global-route overflow                  0                   0                   0
+=====================================  ==================  ==================  ==================
+
+In run H the setup misses moved to the FIFO's read side (``exp_tdata``
+registers, -23.2 ps) and a few write data pins; the hold misses at FF are
+scan inputs of the bridge and the merge, which the hook ahead of routing
+takes. With the routed partition's registers at 217.0 to 284.0 ps behind
+its clock pin at SS (sign-off extraction of run B3), every register of the
+hierarchy is estimated at 441 to 526 ps from the corner at SS.
