@@ -195,3 +195,66 @@ open nets and 4 database wires missing from the GDS, and was stopped. The
 stage now leaves the incremental route open, and stops if any signal net
 is left without wires; run again, it gave the same figures with every net
 routed.
+
+7 Run B3: the same placement, slew repair on global routes
+==========================================================
+
+The build folders of run B2 were lost with the machine. Run B3 (``make
+part-place``, ``part-grt``, ``part-route``, ``part-eco``, ``part-final``,
+``part-abstract``, 8 threads, build/fct_subtable, kept as
+build/fct_subtable_b3) rebuilt the partition from synthesis. Placement, the
+tree (1,604 hold buffers) and global route gave the same figures as run B2
+to the tenth of a picosecond (-85.5 ps over 299 endpoints at SS, hold
+-0.8 ps at SS and -27.1 ps at FF, 5 extra rounds of the global router
+against B2's 9, no overflow). The hook ahead of detailed routing now
+repairs slew on the global routes first: 37 nets over the limit took 70
+buffers, and one pin stayed at 324.3 ps; the hold rounds then added 585
+buffers. Detailed routing took 54 minutes and ended with no violation.
+
+==========================================  ====================  ====================
+Figure (ECO stage's extraction)             After routing         After the ECO
+==========================================  ====================  ====================
+setup WNS, SS                               -131.7 ps             -73.7 ps
+setup TNS, SS                               -22,991.1 ps          -7,644.2 ps
+failing setup endpoints, SS                 525                   310
+hold WNS, SS / FF                           +21.5 / +1.4 ps       +21.5 / +1.4 ps
+slew violations (all corners)               48                    38
+Vt swaps                                                          1,020 in 8 rounds
+==========================================  ====================  ====================
+
+The rounds after the third moved the worst slack by 0.1 ps: the worst
+paths start at ``reccmp_forward``, whose cells were SLVT or held by the
+hold margin. Sign-off of run B3 (``signoff run signoff/fct_subtable.toml
+-j 8 --record``, kept as build/signoff/fct_subtable_b3) passed 25 checks,
+among them routing, drc (59 of 294 windows), lvs but for a stale pending
+row, grid, clocks, power (13.884 mW), ir, gatesim (22 of 22), bench,
+coverage and mutants, and failed:
+
+* setup at SS -73.7 ps over 314 endpoints (func and mbist). By start and
+  end, from a scratch sta session on sign-off's netlist and SS extraction:
+  220 from the banks' read data into ``reccmp_key_data`` and
+  ``reccmp_count_data``, 37 from ``reccmp_forward``, whose clock pin sat at
+  309 ps behind 86 ps of the second buffer level below its gate, 44 from
+  the ``cmd_key`` and ``cmd_ts`` inputs into the command registers, 5 from
+  ``cfg_byte_thresh``, 8 from ``scan_in``;
+* output setup -0.4 ps on ``rec_key[55]`` (one endpoint; the ECO stage's
+  own extraction read it passing);
+* slew: 38 pins at SS over 320 ps (worst 373.2 ps on ``place5630/A``), 14
+  at TT and 22 at FF.
+
+Hold passed at every corner. The routed partition's registers were
+clocked 217.0 to 284.0 ps behind its clock pin at SS (mean 244.3 ps),
+against run B2's global-route estimate of 225.1 to 289.3 ps (mean 250.7
+ps) that the top's tree was balanced to.
+
+Run B4 started again from the tree with the changes these misses point
+to: the forwarding select's clock pin moved up to the first buffer below
+its gate, the slew repair on global routes aimed 20% under the limit, and
+the ECO's swaps taken on every path within 5 ps of failing. At global
+route the moved register was clocked at 283.9 ps with a clock slew of
+183.2 ps, since the first buffer's net (16 loads, 52 fF) reaches it over
+the whole stage, so it gained 25 ps where 86 were sought; the worst path
+still started at it (-84.6 ps), and hold at FF fell to -51.9 ps over 251
+endpoints. The move was taken out of the flow (kept for the record in
+build/fct_subtable_b4) and run B5 starts from the tree again with the two
+other changes.
