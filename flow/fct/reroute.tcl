@@ -3,14 +3,15 @@
 # Nets that detailed routing left with violations, routed again
 # ============================================================================
 
-# Run H's detailed route ended its passes with five shorts, one on each of
-# M2 to M6, all on the net u_bridge.start_clk against u_sub1's obstruction
-# where a stack of vias came down from the net's M6 guide at the copy's east
-# edge (x 216.3 um). Each net named in the router's last report loses its
-# wires and is given new guides, with the clock layer range of the global
-# route stage (M6 and M7) opened to every routing layer; every other net
-# keeps its wires and loses its guides, so that the detailed router leaves
-# it as it is. A net still in violation after that stops the stage.
+# Run H's detailed route kept one short through its last passes: the net
+# u_bridge.start_clk, whose M6 guide came down at u_sub1's east edge, met
+# the M6 obstruction over the copy (x 216.57 um); the passes before had
+# held five, a stack of vias from M2 to M6 at the same place. Each net
+# named in the router's last report loses its wires and is given new
+# guides, with the clock layer range of the global route stage (M6 and M7)
+# opened to every routing layer; every other net keeps its wires and loses
+# its guides, so that the detailed router leaves it as it is. A net still
+# in violation after that stops the stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
