@@ -7,11 +7,13 @@ TOP_DIR      := flow/fct
 TOP_BUILD    ?= build/fct
 TOP          := $(TOP_BUILD)/results
 
-# The top reads the routed partition's views. TOP_VIEWS=placed takes those of
-# the placed partition instead, so that the top can run before the partition
-# is routed (and in CI), with copies moved by an estimated tree for the tree
-# stages.
-TOP_VIEWS       ?= routed
+# By default the top is built from synthesis to detailed routing on the
+# views of the placed partition, with the copies moved by an estimated tree
+# for the tree stages, so that it runs beside the partition's routing (and
+# in CI); its ECO and sign-off read the routed partition's views, and its
+# GDS takes in the routed partition's. The recorded runs were made so.
+# TOP_VIEWS=routed takes the routed partition's views from synthesis on.
+TOP_VIEWS       ?= placed
 PLACED_ABSTRACT := $(PART_BUILD)/abstract
 ifeq ($(TOP_VIEWS),routed)
 ABSTRACT        := $(PART_ABSTRACT)

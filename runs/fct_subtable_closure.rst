@@ -258,3 +258,31 @@ still started at it (-84.6 ps), and hold at FF fell to -51.9 ps over 251
 endpoints. The move was taken out of the flow (kept for the record in
 build/fct_subtable_b4) and run B5 starts from the tree again with the two
 other changes.
+
+8 Run B5: slew repair with margin
+=================================
+
+Run B5 (build/fct_subtable) started again from the tree without the
+forwarding select's move, so its tree and global route are run B3's (the
+global-route database has the same checksum). The hook ahead of detailed
+routing repaired slew on the global routes 20% under the limit (113
+buffers on 49 nets, none left over) and added 584 hold buffers. Detailed
+routing took 43 minutes and ended with no violation.
+
+==========================================  ====================  ====================
+Figure (ECO stage's extraction)             After routing         After the ECO
+==========================================  ====================  ====================
+setup WNS, SS                               -113.5 ps             -60.2 ps
+setup TNS, SS                               -24,030.7 ps          -8,650.1 ps
+endpoints under 0 / 5 ps, SS                497 / 525             333 / 360
+hold WNS, SS / FF                           +21.8 / -2.2 ps       +21.8 / -2.2 ps
+slew violations (all corners)               0                     0
+Vt swaps                                                          948 in 8 rounds
+==========================================  ====================  ====================
+
+A hold round by slower cells (on each failing hold path, the data cell
+with the most setup slack to the next slower Vt) was tried on run B3's
+routed database with placement estimates before it went into the stage:
+after one round of 41 swaps the worst hold slack at FF went from -29.2 ps
+to -33.1 ps, on a path into a bank's write data whose cells had not all
+been swapped, and the cause was not found. The round was left out.
