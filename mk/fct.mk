@@ -37,7 +37,7 @@ TOP_SDC      := constraints/fct_func.sdc
 ABSTRACT_VIEWS := $(ABSTRACT)/fct_subtable.lef \
                   $(foreach corner,slow typical fast,$(ABSTRACT)/fct_subtable_$(corner).lib)
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-reroute top-eco top-final top-report top-slack top-image top-final-image
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-report top-slack top-image top-final-image
 top-abstract:  $(ABSTRACT_VIEWS)
 top-synth:     $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -45,7 +45,6 @@ top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_3_fillcell.odb
-top-reroute:   $(TOP)/5_3_reroute.odb
 top-eco:       $(TOP)/5_route.odb
 top-final:     $(TOP)/6_final.gds
 
@@ -148,13 +147,9 @@ $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/ro
 	$(TOP_ROUTE_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$(PART_DIR)/hold.tcl do-5_2_route
 	$(TOP_ROUTE_ORFS) do-5_3_fillcell
 
-# ---- nets left with routing violations, routed again
-$(TOP)/5_3_reroute.odb: $(TOP)/5_3_fillcell.odb $(call stamp,top_reroute,$(TOP_DIR)/reroute.tcl)
-	$(TOP_ROUTE_ORFS) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/reroute.tcl RUN_LOG_NAME_STEM=5_3_reroute run
-
 # ---- ECO: last repairs on extracted parasitics, then the routed database
 # The round reads the partition's routed views whatever TOP_VIEWS is.
-$(TOP)/5_route.odb: $(TOP)/5_3_reroute.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl flow/eco.tcl)
+$(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl flow/eco.tcl)
 	$(TOP_ROUTE_ORFS) FCT_ECO_BUFFERS=$(ECO_BUFFERS) FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_ROUTE_ORFS) do-5_route.sdc
 
