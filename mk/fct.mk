@@ -105,7 +105,16 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb $(call stamp,top_repair,$(TOP_DIR)/s
 # moved by the partition's mean register clock arrival at each corner, here
 # run B2's global-route estimate (make part-slack PART_STAGE=5_1_grt), which
 # the top's tree also balances against.
-ifeq ($(TOP_VIEWS),placed)
+# TOP_TREE_VIEWS=routed gives the tree stages the routed partition's views
+# instead (run I): run H, balanced and repaired on the estimate, read -84.8 ps
+# of hold at SS from the copies' rec_ outputs into the merge on the routed
+# views, whose early clock-to-output arcs come 80 to 100 ps before the
+# estimate's.
+TOP_TREE_VIEWS ?= estimate
+ifeq ($(TOP_VIEWS)-$(TOP_TREE_VIEWS),placed-routed)
+TREE_ABSTRACT := $(PART_ABSTRACT)
+TREE_VIEWS    := $(PART_VIEWS)
+else ifeq ($(TOP_VIEWS),placed)
 TREE_ABSTRACT := $(TOP_BUILD)/abstract_tree
 TREE_LATENCY_slow := 250.7
 TREE_LATENCY_fast := 168.0
