@@ -133,6 +133,78 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - fct_closure.rst
+   * - Partition run B3 (same placement, slew repair on global routes)
+     - sign-off
+     - -73.7 ps (sign-off)
+     - -7,644 ps (ECO)
+     - passes
+     - 0
+     - 0
+     - 28,442 um2 die
+     - fct_subtable_closure.rst
+   * - Partition run B4 (forwarding select moved up its tree)
+     - global route (dropped)
+     - -84.6 ps
+     - -12,625 ps
+     - -19.4 SS, -51.9 FF
+     - 0
+     - n/a
+     - 28,442 um2 die
+     - fct_subtable_closure.rst
+   * - Partition run B5 (slew repair with 20% margin), on record
+     - sign-off (OPEN: slack)
+     - -60.2 ps (sign-off)
+     - -8,650 ps (ECO)
+     - -0.7 ps FF (one scan input)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - fct_subtable_closure.rst
+   * - Top run E (trunk at the layers' own width)
+     - global route
+     - -24.4 ps
+     - -55.0 ps
+     - -7.1 SS, -11.1 FF
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top run F (clock nets on M6 and M7)
+     - global route
+     - -34.9 ps
+     - -158.8 ps
+     - -2.3 SS, -7.0 FF
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top run G (ungated registers in groups)
+     - global route
+     - -66.1 ps
+     - -765.5 ps
+     - +16.0 SS, -23.0 FF
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top run H (FIFO macros aligned), on record
+     - sign-off (FAIL)
+     - -16.5 ps (sign-off)
+     - -232.5 ps (sign-off)
+     - -84.8 SS, -75.4 FF (sign-off)
+     - 0
+     - 1 short (M6)
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top run I (routed views in the tree stages)
+     - clock tree (failed, RSZ-0060)
+     - n/a
+     - n/a
+     - 1,948 endpoints
+     - n/a
+     - n/a
+     - 141,688 um2 die
+     - fct_closure.rst
 
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at

@@ -3,9 +3,9 @@
 .. Top closure runs at the new outline
 .. ============================================================================
 
-============================
+==============================
 fct closure at the new outline
-============================
+==============================
 
 The top was rebuilt around the partition's 54% outline (206.55 x 137.70
 um). Run C used its own build and stamp folders (``make
@@ -176,3 +176,73 @@ scan inputs of the bridge and the merge, which the hook ahead of routing
 takes. With the routed partition's registers at 217.0 to 284.0 ps behind
 its clock pin at SS (sign-off extraction of run B3), every register of the
 hierarchy is estimated at 441 to 526 ps from the corner at SS.
+
+6 Run H: detailed route, ECO, layout and sign-off
+=================================================
+
+Detailed routing of run H (``make top-route``, 6 threads) took 1 hour 11
+minutes. The hook ahead of it repaired slew on the global routes (53
+buffers on 148 nets, 181 pins over before) and added 252 hold buffers. The
+router went from 5,914 violations after its first pass to 726, 461 and 5,
+then held one short through its last 40 passes: ``u_bridge.start_clk`` on
+M6 against the M6 obstruction over ``u_sub1`` at 216.573, 91.984 um, where
+the net's M6 guide came down at the copy's east edge.
+
+A stage that routes again the nets of the router's last report was tried
+(the net's wires taken off, new guides with the clock layer range opened,
+guides taken off every other net, ``detailed_route`` on the filled
+database). At half of its first pass it counted 249 violations spread over
+the whole die, and it was stopped and taken out of the flow; the short
+stays open. The ECO then stopped on its first extraction (STA-1670): the
+FIFO alignment buffers, named after their gates, had kept the escaped
+brackets' backslashes in their names, and the stage now takes them out.
+
+==========================================  ====================  ====================
+Figure (ECO stage's extraction, flow SDC)   Run H (signed off)    Run H with swaps
+==========================================  ====================  ====================
+setup WNS, SS                               -60.6 ps              -13.2 ps
+setup TNS, SS                               -1,110.5 ps           -38.0 ps
+failing setup endpoints, SS                 83                    5
+hold WNS, SS / FF                           -84.8 / -75.4 ps      -84.8 / -75.4 ps
+slew violations                             8                     8
+Vt swaps                                    0                     135
+==========================================  ====================  ====================
+
+The ECO that made the signed-off layout read the crossings' path group
+first, took its +669.0 ps for the worst setup slack and swapped nothing;
+the stage now decides on the worst slack over all groups. That version ran
+once on the same routes (when ``make top-final-image`` brought the
+database up to date after the sign-off run had copied it) and gave the
+right-hand column; it has not been signed off. The ECO's figures come from
+the flow's constraints with both test controls free, which is why they
+differ from sign-off's.
+
+Sign-off of run H (``signoff run signoff/fct.toml -j 8 --record``,
+build/signoff/fct) passed lock, size, structure, design, equiv, grid (7 of
+7), placement, crossings, bench, rtl, coverage, macros, parasitics, power,
+corners, gatesim, constrained, exceptions, sdc and lvs (7 of 7): the first
+pass's supply short, its VSS open and its grid cut are gone. It failed:
+
+* hold: -84.8 ps at SS over 956 endpoints, the copies' ``rec_`` outputs
+  into ``u_merge.candidate``. The copy's clock pin is reached at 180.4 ps
+  at SS on the routed trunk, the output ``rec_uncorr`` leaves 229.3 ps
+  later, and the capturing register is clocked at 506.0 ps;
+* setup: -16.5 ps over 31 endpoints, ``scan_in`` ports into the copies'
+  ``scan_in`` pins, which the partition's views time in every mode;
+* slew: 427.4 ps at SS on 8 pins (``_13662_/A1``, the TAP's ``tdo``
+  register input);
+* clock pin slew at TT: 85.8 ps against 60 ps on 22 pins, the bridge's
+  registers on the ``start_clk`` gate's tree, whose leaf buffer stands in
+  the channel at 222.6, 61.3 um, 78 um from them;
+* ir on the storm run: VDD 2.61% and VSS 3.00% against 1.6%, gathered in
+  the west half of the spine (x 0 to 100 um, y 125 to 200 um) around the
+  FIFO macros and the top's logic, under 1.3% elsewhere;
+* routing: the one M6 short above.
+
+Run I (build/fct_i) took run H's placement and gave the tree stages the
+routed partition's views (``TOP_TREE_VIEWS=routed``). The tree's hold
+repair found 1,948 endpoints, inserted 3,861 buffers and stopped at the
+buffer limit (RSZ-0060). Repairing the record outputs' hold with buffers is
+not the way: the top's capture registers of the ``rec_`` outputs need a
+branch of their own, clocked earlier, or the partition's export registers
+a later one.

@@ -3,9 +3,9 @@
 .. Partition closure runs at the 54% outline
 .. ============================================================================
 
-=====================================
+=======================================
 fct_subtable closure at the 54% outline
-=====================================
+=======================================
 
 The partition was rebuilt at the locked outline, 206.55 x 137.70 um
 (28,442 um2, 1.5:1), from the RTL after the freeze changes listed in
@@ -154,8 +154,8 @@ Trial                                                  Result
 repair round (slew, hold, setup with resizing),        1,367 resizes; the router took every net with guides as
 then ``detailed_route`` in the same session            its own (track assignment of 77,466 wires) and reached
                                                        302,402 violations at 30% of its first pass; stopped
-Vt swaps for setup only (``repair_timing -sequence     984 swaps, setup -126.6 ps, hold at SS worse (-31.0 ps);
-vt_swap``)                                             the failing paths were already mostly SLVT
+Vt swaps for setup only (``repair_timing``             984 swaps, setup -126.6 ps, hold at SS worse (-31.0 ps);
+with ``-sequence vt_swap``)                            the failing paths were already mostly SLVT
 hold buffers on placement estimates, guides cleared    109 buffers, 180 nets rerouted, track assignment of 433
 on every untouched net                                 wires, 324 violations after the first pass, which took
                                                        46 minutes on 3 threads; stopped for memory (12.6 GB)
