@@ -224,9 +224,11 @@ corners, gatesim, constrained, exceptions, sdc and lvs (7 of 7): the first
 pass's supply short, its VSS open and its grid cut are gone. It failed:
 
 * hold: -84.8 ps at SS over 956 endpoints, the copies' ``rec_`` outputs
-  into ``u_merge.candidate``. The copy's clock pin is reached at 180.4 ps
-  at SS on the routed trunk, the output ``rec_uncorr`` leaves 229.3 ps
-  later, and the capturing register is clocked at 506.0 ps;
+  into ``u_merge.candidate``, timed on the partition's Liberty views. The
+  copy's clock pin is reached at 180.4 ps at SS on the routed trunk, the
+  view lets the output ``rec_uncorr`` leave 229.3 ps later, and the
+  capturing register is clocked at 506.0 ps. Flat timing passes these
+  paths (below);
 * setup: -16.5 ps over 31 endpoints, ``scan_in`` ports into the copies'
   ``scan_in`` pins, which the partition's views time in every mode;
 * slew: 427.4 ps at SS on 8 pins (``_13662_/A1``, the TAP's ``tdo``
@@ -242,7 +244,23 @@ pass's supply short, its VSS open and its grid cut are gone. It failed:
 Run I (build/fct_i) took run H's placement and gave the tree stages the
 routed partition's views (``TOP_TREE_VIEWS=routed``). The tree's hold
 repair found 1,948 endpoints, inserted 3,861 buffers and stopped at the
-buffer limit (RSZ-0060). Repairing the record outputs' hold with buffers is
-not the way: the top's capture registers of the ``rec_`` outputs need a
-branch of their own, clocked earlier, or the partition's export registers
-a later one.
+buffer limit (RSZ-0060).
+
+Flat timing of the same layouts (``make own-flat-timing``: both netlists,
+every SPEF, func, shift and mbist at SS and FF) then showed that the
+record outputs' hold miss is the views', not the layout's: flat hold passes
+at every mode and corner (+14.6 ps at SS, +0.6 ps at FF, worst
+``u_sub2/u_export_stage.rec_seen[4]`` into ``u_merge.candidate[268]``).
+The routed partition's slow view gives ``rec_uncorr`` an early
+clock-to-output of 229.3 ps and a ``min_clock_tree_path`` of 127.7 ps,
+where the partition's registers sit 236.1 to 310.8 ps behind its clock pin
+(``make own-clock-tree``, the partition alone). Run I's repair worked on
+those views and is not the way; the views' early arcs are to be traced
+(``flow/fct/abstract.tcl``, OpenROAD's ``write_timing_model``). Flat setup
+reads -60.2 ps over 1,082 endpoints, the four copies' own misses.
+
+The insertion delay from the corner, over all 11,601 registers of both
+levels, is 522.3 ps at SS (limit 595 ps) with 87.5 ps of skew (limit 100
+ps), and 374.9 ps with 89.4 ps at FF (``make own-clock-tree``): the top's
+registers 434.7 to 520.0 ps, each copy's 444.5 to 522.3 ps, the 40 macro
+clock pins 445.3 to 487.7 ps at SS.
