@@ -19,14 +19,13 @@ straps on M8 and M9.
 
 This document describes the new layout, a top outline of 435.132 x
 325.620 um around the partition outline of 206.55 x 137.70 um, built from
-the RTL after the freeze changes. The new layout has been taken through
-global route, as the top's run C on the placed views of the partition's
-run B2 (run records *fct closure at the new outline* and *fct_subtable
-closure at the 54% outline*). It has no routed database yet, so its routed
-clock figures, drop, DRC, LVS and sign-off results are not yet measured on
-this layout. Figures of the first routed pass (outline 442.152 x
-330.480 um, RTL before the freeze) are kept only where they are marked as
-such. The block is not signed off (section 9).
+the RTL after the freeze changes: the top's run H, routed on the placed
+partition's views and signed off on the routed partition's views, with
+four copies of the partition's run B5 (run records *fct closure at the new
+outline* and *fct_subtable closure at the 54% outline*). Figures at global
+route are marked as such, and so are the first routed pass's (outline
+442.152 x 330.480 um, RTL before the freeze). The block is not signed off
+(section 9).
 
 2 Hand-off views
 ================
@@ -146,8 +145,11 @@ strip to the spine's height and east along the spine to a hub at the centre
 of the four copies' clock pins, which lie at the inner ends of the copies
 on either side of the spine. The trunk is 379.3 um long, built from BUFx24
 in LVT at most 130 um apart, on a routing rule of double spacing (at the
-layers' own width) from the port to the copies' pins. Its buffers are given in the
-following table, as placed in run C (lower left corner).
+layers' own width) from the port to the copies' pins, and the global route
+takes it, like every clock net that drives only buffers, gates or the
+copies' pins, on M6 and M7. Its buffers are given in the following table,
+as placed in run H (lower left corner; the names carry a number that the
+flow appends).
 
 =================  ==========  ===================  =========================================
 Buffer             Cell        Place (um)           Drives
@@ -160,8 +162,11 @@ Buffer             Cell        Place (um)           Drives
 =================  ==========  ===================  =========================================
 
 The top root drives one BUFx24 for each group of up to five of the top's
-41 clock gates, taken west to east, and one BUFx12 for the 25 registers on
-the ungated clock. Every top clock gate is an ICGx8DC in LVT. The tree
+41 clock gates, taken west to east, and one BUFx12 for each group of the
+25 registers on the ungated clock that lie within 40 um of each other (5
+groups in run H). The FIFO macros' gates get BUFx4f ahead of them until
+their macros are clocked within 10 ps of the top registers' mean (21 in
+run H). Every top clock gate is an ICGx8DC in LVT. The tree
 builder balances the registers below these buffers, and leaves the trunk as
 built. Each copy's own tree starts at a BUFx24 beside its clock pin and runs
 through an LVT root gate to its bank and stage gates (run record
@@ -172,31 +177,25 @@ through an LVT root gate to its bank and stage gates (run record
 
 The requirement allows at most 595 ps of insertion delay from the corner to
 every register of both levels and 100 ps of skew over them, so that the
-parser and the DMA can be balanced to the block. The figures of the new
-layout at global route are given in the following table. They are
-estimates on placement-stage views of the partition and on global-route
-wires, from run C's global-route reports (``make top-slack``) and the
-partition's run B2. The routed insertion delay and skew are not yet
-measured on this layout. They will come from the own clock-tree check
-(``make signoff-own``) on the routed databases.
+parser and the DMA can be balanced to the block. The figures of the routed
+layouts on record (the top's run H with four copies of the partition's run
+B5) are given in the following table, from the own clock-tree check
+(``make own-clock-tree``: both netlists and their sign-off extractions,
+one corner a session).
 
-==========================================  ===========================  ===========================  ==========
-Figure at global route                      SS (ps)                      FF (ps)                      Run
-==========================================  ===========================  ===========================  ==========
-Copies' clock pins                          210.6 to 212.0               149.0 to 150.6               C
-Partition registers from its clock pin      225.1 to 289.3 (mean 250.7)  144.2 to 204.5 (mean 168.0)  B2
-Top registers, min / mean / max             444.4 / 467.2 / 563.4        293.5 / 313.2 / 399.6        C
-Spread of the top registers                 119.0                        106.1                        C
-FIFO macro clock pins                       402.7 to 483.4               278.3 to 329.1               C
-Worst clock pin slew                        120.0                        124.0                        C
-==========================================  ===========================  ===========================  ==========
+==========================================  ====================  ====================
+Figure, routed                              SS (ps)               FF (ps)
+==========================================  ====================  ====================
+Latest register of the hierarchy            522.3                 374.9
+Skew over all 11,601 registers              87.5                  89.4
+Top registers (2,717)                       434.7 to 520.0        285.5 to 353.6
+Each copy's registers (2,221)               444.5 to 522.3        300.6 to 374.9
+Partition alone, from its clock pin         236.1 to 310.8        150.4 to 221.4
+Macro clock pins (40)                       445.3 to 487.7        299.8 to 328.9
+==========================================  ====================  ====================
 
-On this estimate the partitions' registers stand about 436 to 501 ps from
-the corner at SS, and the latest register of the hierarchy is a top
-register at 563.4 ps, within 595 ps. The registers of the hierarchy span
-about 128 ps, over the 100 ps skew limit, and the top's own registers
-already span 119.0 ps. The partition's mean of 250.7 ps is within its
-300 ps share of the budget (Ventotene-FCT floorplan, section 5).
+Both limits are met at both corners. The 166 clock pins of the management
+and test clocks are not on the core clock and are left out.
 
 The routed figures of the first pass are given in the following table for
 comparison only. They belong to the old outline, trunk and partition tree,
@@ -486,32 +485,25 @@ memory's bit (``make own-mbist-tap`` and ``make mbist-tap-fault``).
 9 Open items
 ============
 
-The block is not signed off. The items that concern integration are these.
+The block is not signed off. The items that concern integration are these,
+from the sign-off runs of the top's run H and the partition's run B5 and
+the own checks on them (runs/fct_closure.rst, section 6; signoff/pending).
 
-* The new layout has been built through global route only. Its routed
-  insertion delay and skew, drop, DRC, LVS, power, scan shift, MBIST on the
-  netlist and every sign-off result are not yet measured on this layout,
-  and no hand-off set has been written for it.
-* At global route the registers of the hierarchy span about 128 ps at SS,
-  of which the top's own registers take 119.0 ps (444.4 to 563.4 ps),
-  against the 100 ps skew limit (section 4.3).
-* The worst clock pin slew at global route is 120.0 ps at SS. Sign-off
-  limits it to 60 ps at TT, which has not been measured on this layout.
-* At global route setup at SS misses by 25.3 ps into the write data of FIFO
-  macro 3 and by 7.5 ps at the output ``exp_tdata[215]``, and hold at FF
-  misses by up to 4.2 ps on 7 endpoints (five of the merge's candidate
-  registers and two scan inputs in the register bridge). These are
-  estimates.
-* The top's run C rests on the placed partition's views, with the register
-  arrivals moved by run B2's global-route means. The partition's run B2
-  missed setup by 85.5 ps at SS at global route, in the record stage, so
-  the partition's timing views will change.
-* The first pass's ``VDD`` to ``VSS`` short and M6 spacing markers came from
-  the top's M6 straps drawn across the copies. The new grid keeps those
-  straps off the copies and joins the copies on M7. The joins were checked
-  for shorts on an earlier outline with the routed partition merged in, and
-  sign-off's LVS found none. DRC and LVS of the new outline have not been
-  run.
+* Setup misses inside every copy by 60.2 ps at SS (1,082 endpoints flat,
+  the record stage's bank reads and forwarding select), and at the top by
+  16.5 ps on 31 scan input paths into the copies.
+* Hold at the merge misses by 84.8 ps at SS on the partition's Liberty
+  views, whose early clock-to-output arcs come about 100 ps before the
+  partition's registers; flat timing across both netlists passes hold at
+  every mode and corner (+14.6 ps at SS, +0.6 ps at FF). A chip team that
+  times the block with the partition's views sees the miss.
+* The top's drop on the storm run is 2.61% on VDD and 3.00% on VSS against
+  1.6%, in the west half of the spine around the FIFO macros.
+* 8 pins of the top over the 320 ps slew limit, 22 register clock pins of
+  the bridge over the 60 ps clock slew limit at TT, one M6 short at
+  ``u_sub1``'s east edge and one V1 spacing marker in the spine.
+* Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``
+  short, its ``VSS`` open and its M6 markers are gone.
 * The supply pins of ``fct.lef`` are edge slivers. The bump landings on M9
   are not in the LEF.
 * The constraints need the sign-off command's ``sdc.tcl`` (section 2.2).

@@ -252,11 +252,15 @@ record outputs' hold miss is the views', not the layout's: flat hold passes
 at every mode and corner (+14.6 ps at SS, +0.6 ps at FF, worst
 ``u_sub2/u_export_stage.rec_seen[4]`` into ``u_merge.candidate[268]``).
 The routed partition's slow view gives ``rec_uncorr`` an early
-clock-to-output of 229.3 ps and a ``min_clock_tree_path`` of 127.7 ps,
-where the partition's registers sit 236.1 to 310.8 ps behind its clock pin
-(``make own-clock-tree``, the partition alone). Run I's repair worked on
-those views and is not the way; the views' early arcs are to be traced
-(``flow/fct/abstract.tcl``, OpenROAD's ``write_timing_model``). Flat setup
+clock-to-output of 229.3 ps, of which its ``min_clock_tree_path`` of 127.7
+ps is the clock's share. The partition's earliest register is clocked
+199.7 ps (early) behind its clock pin at SS (scratch sta session on the
+partition's sign-off netlist and extraction; the root gate's clock pin is
+at 48.6 ps), so the view's early latency comes from some earlier sink,
+such as a clock gate or a bank pin, and the top's hold reads it for every
+output. Run I's repair worked on those views and is not the way; the
+views' early latency is to be mended (``flow/fct/abstract.tcl``, OpenROAD's
+``write_timing_model``). Flat setup
 reads -60.2 ps over 1,082 endpoints, the four copies' own misses.
 
 The insertion delay from the corner, over all 11,601 registers of both

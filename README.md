@@ -14,7 +14,7 @@ bridge, the TAP and the MBIST sequencer. The partition `fct_subtable` holds
 one subtable with its nine SRAMs and is hardened once and placed four times
 (`u_sub0` to `u_sub3` in R0, MX, MY and R180).
 
-![Routed top level with its four partitions, first pass](runs/fct_final_small.png)
+![Routed top level with its four partitions, run H](runs/fct_final_small.png)
 
 ## 1 Documents
 
@@ -22,10 +22,11 @@ one subtable with its nine SRAMs and is hardened once and placed four times
 |---|---|
 | doc/interface.rst | ports, registers, records, timing at the ports, hazards and resets |
 | doc/plan.rst | modules, memories, pipeline, clocks, gating and test logic |
-| doc/floorplan.rst, doc/floorplan_top.rst | outlines, pins, budgets and grids of both levels |
+| doc/floorplan.rst, doc/floorplan_top.rst | outlines, pins, budgets, grids and clock trees of both levels |
 | doc/design_review.rst | review findings with their fixes and covers |
 | doc/models.rst | the Murphi models and what they found |
 | doc/checks.rst | the project's own checks and the inputs that make them fail |
+| doc/integration.rst | notes for chip integration: views, placement, clock, supplies, test |
 | runs/README.rst | the table of runs and their records |
 
 ## 2 Tools
@@ -47,95 +48,113 @@ through `signoff run --only lock,design,bench,coverage,mutants`, the
 partition flow through global placement, `signoff run --early` on both
 levels and the floorplan check.
 
-    make part-final part-abstract top-final
     make signoff
 
-These build both levels to GDS (the partition first, then its LEF and one
-timing view a corner, then the top) and run the full sign-off of both levels
-followed by the project's own checks: flat timing across the hierarchy,
-insertion delay and skew, utilization, Vt mix, standard-cell power ratios,
-drop at 1.25 times the storm load, macro power, scan shift through every
-chain and MBIST through the TAP on the final netlists, and the four-state
-reset check. `make model` runs the Murphi models. None of these is part of
-CI.
+Builds both levels first (the partition to GDS through its ECO, its LEF and
+one timing view a corner each in a session of its own, then the top through
+its ECO to GDS), then runs the full sign-off of both levels and the
+project's own checks: flat timing across the hierarchy, insertion delay and
+skew, utilization, Vt mix, standard-cell power ratios, drop at 1.25 times
+the storm load, macro power, scan shift through every chain and MBIST
+through the TAP on the final netlists (with a stuck-bit run that must
+fail), and the four-state reset check on the netlist. The flow's stages can
+be run one by one (`make help`); `make part-slack` and `make top-slack`
+report setup and hold of a stage one corner a session.
 
-## 4 RTL freeze
+    make handoff      # views for chip integration, from the signed-off runs
+    make proofs       # proofs that the mutant survivors are unobservable
+    make model        # the Murphi models
 
-The RTL is frozen at commit 10c0392. Later RTL changes need a reason from a
-report, a review or a failing test. The layouts on record below were built
-from the RTL before the freeze (commit 039e871), as the first full pass.
-The frozen RTL registers the partition's clock-gate enables and gates the
-top's always-clocked registers, and has been taken through global route at
-the partition only (runs/fct_subtable_grt2.rst).
+None of these is part of CI.
+
+## 4 RTL
+
+The RTL was frozen at commit 10c0392. Three changes followed, each from a
+report of the closure runs (runs/fct_subtable_closure.rst, section 1):
+
+| Commit | Change | Reason |
+|---|---|---|
+| 088707c | `bist_run` registered on the free clock in the partition (the March engine starts one cycle later); the FIFO's beat and read gate enables taken from registers | clock-gate enables fed from pins: -91.5 ps and -75.6 ps |
+| d60e384 | four copies of the record stage's one-hot slot select, one per half word, each on its own gate | bank reads into `reccmp_*`, -70.9 ps at global route |
+| 855ff41 | threshold copies load on every wake cycle, without the `cfg_we` select; the injection copy keeps it | `cfg_we` selecting 84 loads, -66.1 ps; the new threshold still applies five cycles after the write (interface specification, section 4.1) |
 
 ## 5 Targets and results
 
-The status of each target is given in the following table. Timing figures
-are from the recorded sign-off runs on the routed first pass (extracted
-parasitics, 5% derates, every mode at SS, TT and FF); paths through the
-banks and FIFO macros rest on their typical-only views and are estimates.
-The top's figures rest on the routed partition's abstract.
+No level is signed off. The layouts on record are the partition's run B5
+(flow at commit cd42e42) and the top's run H (flow at commit 53f5ce2),
+both built from the RTL above; their sign-off runs are recorded in
+runs/signoff.csv (`signoff run ... --record`). The partition's run ends in
+SIGNOFF OPEN (27 checks pass, slack open); the top's in SIGNOFF FAIL.
+Paths through the banks and the FIFO macros rest on their typical-only
+views, and their power on the kit's views, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 0.943 ns | at least 0 | partition -125.3 ps at SS (518 endpoints); top -75.6 ps at SS (12) | recorded sign-off runs, build/signoff/fct_subtable and build/signoff/fct |
-| Hold slack | at least 0 | partition -22.3 ps at SS, -21.2 ps at FF; top -18.9 ps at FF | same |
-| Slew | at most 320 ps | partition 327.1 ps (2 pins); top 493.4 ps (169 pins) | same |
-| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 686.9 ps at SS (skew 57.5 ps), 417.2 ps at FF (skew 37.9 ps) | `make signoff-own` (build/own) |
-| Flat setup and hold across the hierarchy | at least 0 | setup -105.3 ps at SS (func, 1,071 endpoints, the copies' bank reads); hold -20.0 ps at SS, -18.9 ps at FF | same |
-| Static drop at 1.25 times the storm load | at most 3% | partition 0.33% (VDD); top and partition VDD 2.67%, VSS not solved (see section 6); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
-| Macro power against the requirement's charge (R7) | at most 1.0 | banks 1.45, FIFO macros 2.46 (the kit's views) | same |
-| Drop in sign-off, storm run | partition 0.8%, top 1.6% | partition 0.19%; top not measured | recorded sign-off runs |
-| Idle and quarter-load cell power | at most 15% and 40% of full | partition 3.3% and 37.9% (estimate, 57% of nets annotated); top 38.0% and 57.0% (the RTL before the freeze, with 712 ungated register bits) | `make signoff-own` |
-| SLVT share of instances | at most 28% | partition 18.5%; top 10.6%, whole hierarchy 16.9% of 81,934 | same |
-| Partition utilization | 54% | 52.1% | same |
-| Synthesized cells | at most 44,000 and 30,000 | partition 12,017, top 10,977 | sign-off size check |
-| Placed instances, whole hierarchy | about 103,000 (estimate) | 106,139: 4 x 20,544 (16,183 cells, 4,352 taps, 9 macros) and the top's 23,963 (17,202 cells, 6,753 taps, 8 macros) | routed databases |
-| SRAMs | 40 | 40 (36 banks, 4 FIFO macros) | same |
-| MBIST through the TAP, final top netlist | passes | passes: done after 3,450 cycles, no fail bit; with a stuck bit in u_sub1 memory 3 it fails and names that memory | `make own-mbist-tap` (build/gls/mbist_tap/simulation.log), `make mbist-tap-fault` |
-| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains, top 40 of 40 (0 of 23,258 bits wrong) | `make own-scan-shift` |
-| DRC, LVS | clean | partition 0 and pass; top M6 spacing and bend markers where the top's supply vias land on the partitions' M6 pins (178 in 306 of 1,530 sampled windows), and an LVS short and open on the supply | recorded sign-off runs |
-| Descriptors per 1,000 cycles | at least 500 | 500 | bench, both levels |
-| Coverage, lines and branches | at least 90% | top 99.2% and 93.4%, partition 100% and 99.1% (frozen RTL) | `signoff run --only coverage` |
-| Mutants caught, all and control | at least 85% and 70% | top 93.3% and 90%, partition 100% and 95% (frozen RTL) | `signoff run --only mutants` |
-| Clocked-register share, idle / quarter / full | stand-in for R6 | 0.0029 / 0.0541 / 0.1837 (frozen RTL) | `make share` (runs/r6_share.rst) |
+| Setup slack at 0.943 ns, every mode | at least 0 | partition -60.2 ps at SS (334 endpoints); top -16.5 ps at SS (31 endpoints, `scan_in` into the copies) | sign-off of B5 and H |
+| Hold slack | at least 0 | partition -0.7 ps at FF (one scan input); top -84.8 ps at SS, -75.4 ps at FF (956 endpoints, the copies' `rec_` outputs into the merge, on the partition's views; flat timing passes them) | same |
+| Slew | at most 320 ps | partition passes; top 427.4 ps at SS on 8 pins | same |
+| Clock pin slew | at most 60 ps at TT | partition passes; top 85.8 ps on 22 pins | same |
+| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | partition passes; top VDD 2.61%, VSS 3.00% | same |
+| Power, storm run | reported | partition 13.888 mW, top with four copies 80.913 mW (kit's macro views: estimates) | same |
+| Grid, LVS | connected, clean | both levels pass | same |
+| DRC, routing | clean | partition passes (59 of 294 windows drawn); top one V1.S.2 marker (291 of 1,452 windows drawn) and one M6 short in routing | same |
+| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 522.3 ps at SS with 87.5 ps of skew, 374.9 ps at FF with 89.4 ps, over all 11,601 registers of both levels (passes) | `make signoff-own` (build/own) on B5 and H |
+| Flat setup and hold across the hierarchy | at least 0 | hold passes (+14.6 ps at SS, +0.6 ps at FF); setup -60.2 ps at SS over 1,082 endpoints, the copies' own misses; 2 nets read without parasitics (fails) | same |
+| Drop at 1.25 times the storm load (own check) | at most 3% a rail | top and partition VDD 2.37%, VSS 2.46% (top 1.88% and 1.94% plus partition 0.49% and 0.52%), with the requirement's macro charges, both rails solved (passes); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
+| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 18.7% and 44.6% (fails: the top's cells draw 3.53 mW at idle against 7.29 mW at full); partition alone 3.4% and 38.7%; estimates, 53 to 57% of nets annotated from the bench | same |
+| SLVT share of instances | at most 28% | partition 18.39%, top 7.83%, hierarchy 16.50% of 82,509 (passes) | same |
+| Partition utilization | 54% | 53.97% of 28,071.3 um2 (passes) | same |
+| Synthesized cells | at most 44,000 and 30,000 | partition 12,685 (11,906 counted by the size check), top 11,044 | sign-off of B5 and H |
+| Placed instances, whole hierarchy | about 103,000 (estimate) | 106,362: 4 x 21,244 (16,931 cells, 4,304 taps, 9 macros) and the top's 21,386 (14,785 cells, 6,593 taps, 8 macros), fill left out | routed databases of B5 and H |
+| SRAMs | 40 | 40 (36 banks in four copies, 4 FIFO macros) | routed databases |
+| MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | `make own-mbist-tap`, `make mbist-tap-fault` on B5 and H |
+| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,442 bits wrong), top 40 of 40 (0 of 23,362), every scan flop chained (passes) | `make own-scan-shift` |
+| Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | `make own-xcheck`, `make own-xcheck-netlist` |
+| Bench, gate-level simulation | passes | partition 14 of 14 and 22 of 22, top 16 of 16 and 22 of 22; 500 descriptors per 1,000 cycles | sign-off of B5 and H |
+| Coverage, lines and branches | at least 90% | passes at both levels (last figures: top 99.2% and 93.5%, partition 100% and 99.1%, runs/README.rst) | same |
+| Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20 (survivors 102, 108); top 29 of 30 and 18 of 20 (survivors 16, 93, 104) | same |
 
 ## 6 Open items
 
-No level is signed off. Every miss of the recorded runs stands in
-`signoff/pending` with its figure and cause, and the own checks' misses
-under their own keys. The main ones are these.
+Each miss of the recorded sign-off runs stands in `signoff/pending` with
+its figure and cause, and each miss of the own checks in
+`signoff/own_pending`. The main ones:
 
-- Clock-gate enables fed straight from input ports miss setup: in the
-  partition (`cmd_valid`, `cmd_insert`, `lk_valid`, `cfg_we`, -125.3 ps) and
-  at the top (`exp_tready` into the FIFO read gates, -75.6 ps). The frozen
-  RTL opens the partition's gates from registers, which took the partition
-  from -133.8 ps to -70.9 ps at global route, where the record stage's bank
-  reads now lead. `exp_tready` and the root gate's `bist_run` are still
-  taken from their pins.
-- Hold misses of up to 22 ps remain at both levels, because no hold repair
-  ran on routed wires and no ECO was made.
-- The south ports cross `u_sub1` on 141 um of M7 with no room for a
-  repeater, which gives slews of up to 493 ps. This follows from the plan's
-  port placement.
-- The top's grid leaves the VSS rail of the bottom row in the west strip and
-  the channel unconnected, the merged GDS shows a VDD to VSS short through
-  `u_sub0` and `u_sub1`, the top's M6 to M7 supply vias on the partitions'
-  M6 pins break M6 spacing and bend rules, and the bump feed points that
-  the grid script writes miss its M9 straps, so sign-off could not measure
-  the top's drop. The own check, which takes the bump points with the pad's
-  size, reads 2.67% on VDD and cannot solve VSS.
-- The partition's insertion delay (384 ps mean at SS) is over its 300 ps
-  share of the 595 ps budget.
-- The kit's bank view charges 1.45 times the requirement's macro power on
-  the storm run (R7), which the design cannot change.
-- Mutant survivors on the frozen RTL (CI's run): top 16, 24, 93 and 104,
-  partition 102. Mutants 93 and 102 hold a gate enable open, which only adds
-  clock edges, and 16 and 24 are reasoned unobservable at the ports; none is
-  proved. Mutant 104 (the FIFO March engine's `done_q` stuck at 1) needs a
-  better MBIST test.
-- The partition's instance count is below its estimate with `SLOTS` at its
-  largest value (16,183 standard cells against about 22,000 instances).
+- Partition setup (-60.2 ps): the banks' read data pass the slot select and
+  the SEC-DED decode into `reccmp_key_data` and `reccmp_count_data` in one
+  cycle, and `reccmp_forward`, clocked down its branch, selects for about
+  150 loads in the next. The ECO's Vt swaps took it from -113.5 ps, and a
+  move of the forwarding select's clock (run B4) was tried and dropped.
+  Closing it needs a pipeline change of the record stage.
+- Top hold at the merge (-84.8 ps at SS, 956 endpoints) in sign-off,
+  which times the copies through the partition's Liberty views: their early
+  clock-to-output arcs come about 100 ps before the partition's registers.
+  Flat timing across both netlists and every extraction passes the same
+  paths (+14.6 ps at SS, +0.6 ps at FF), so the views are to be mended,
+  not the layout; a repair on the views (run I) stopped at the buffer
+  limit.
+- Top drop on the storm run (VDD 2.61%, VSS 3.00% against 1.6%): it gathers
+  in the west half of the spine around the FIFO macros and the top's logic.
+- Top slew on 8 pins, clock pin slew on 22 pins of the bridge's gated
+  tree, one M6 short at `u_sub1`'s east edge, and the scan inputs' setup
+  into the copies.
+- Standard-cell power of the hierarchy at idle and at a quarter load is
+  18.7% and 44.6% of full load, over the 15% and 40% targets: the top's own
+  cells draw 3.53 mW at idle against 7.29 mW at full, which the check does
+  not break down. The partition alone gives 3.4% and 38.7%.
+- The kit's bank view charges 1.45 times, and the FIFO view 2.46 times,
+  the requirement's macro power on the storm run (R7); the own drop check
+  charges the macros by the requirement's rule.
+- Mutant survivors: top 16, 93, 104 and partition 102, 108. Each is proved
+  unobservable at the ports by `make proofs` (runs/mutant_proofs.rst), which
+  sign-off does not read; the clock-gate idle probe catches 16, 93 and 102
+  outside the sign-off bench.
+- `make signoff` has not been run from a clean checkout: the recorded
+  layouts were built stage by stage with the same make targets. The top's
+  ECO at HEAD (commit e3e3222) decides its Vt swaps on the worst slack of
+  every path group; on run H's routes it made 135 swaps (setup -60.6 to
+  -13.2 ps in the stage's own extraction), and that layout has not been
+  signed off.
 
-The full list with reasons is in runs/README.rst, the run records and
-doc/design_review.rst.
+The run records are in runs/ (runs/README.rst lists them), the review
+findings in doc/design_review.rst.
