@@ -372,23 +372,26 @@ about 20 ps ahead of the registers' mean, which helps the bank reads.
 10.3 Budget
 -----------
 
-The budget at SS is split as given in the following table. The estimates
-are those of global route: the top's run C for the trunk and the partition's
-run B2 for its tree (runs/fct_closure.rst, runs/fct_subtable_closure.rst).
+The budget at SS is split as given in the following table, against the
+routed figures of the top's run H with four copies of the partition's run
+B5 (``make own-clock-tree``; runs/fct_closure.rst, section 6).
 
 =================================================  ===========  ====================
-Part                                               Budget (ps)  Global route (ps)
+Part                                               Budget (ps)  Routed, SS (ps)
 =================================================  ===========  ====================
-Trunk, ``clk`` port to the copies' clock pins      310          210.6 to 212.0
-Partition, clock pin to registers and banks        270          225.1 to 289.3
-Margin                                             15           94 on the latest
-Total                                              595          501 (copies), 563.4
-                                                                (top registers)
+Trunk, ``clk`` port to the copies' clock pins      310          180.4 (early, run H's
+                                                                sign-off hold path)
+Partition, clock pin to registers                  270          236.1 to 310.8
+Margin                                             15           72.7 on the latest
+Total                                              595          522.3 (latest
+                                                                register)
 =================================================  ===========  ====================
 
-The partition's latest register exceeds its share by 19 ps, which the
-trunk's 98 ps under its own share covers. The top's registers are balanced
-to the copies' registers and end at 563.4 ps. The figure that counts is the
-routed one of ``make own-clock-tree``, which also judges the skew over both
-levels: at global route the top's own registers spread over 119.0 ps
-(444.4 to 563.4 ps), more than the 100 ps limit on their own.
+The partition's latest register exceeds its share by 41 ps, which the
+trunk's share covers. The top's registers are balanced to the copies'
+registers and span 434.7 to 520.0 ps; the skew over all 11,601 registers of
+both levels is 87.5 ps at SS and 89.4 ps at FF, within the 100 ps limit.
+At global route the trunk, routed then on M2 to M4 at the layers' own
+width, reached the copies' pins at 273.9 to 276.3 ps (run E); the global
+route stage now takes every clock net that drives only buffers, gates or
+the copies' pins on M6 and M7.
