@@ -144,11 +144,12 @@ $(PART)/6_final.gds: $(PART)/6_final.odb
 # ---- abstract of the routed partition
 # LEF and one Liberty view a corner, each in a session of its own, from the
 # flow's final constraints without set_driving_cell. The script is the one
-# that writes the placed partition's views for the top.
+# that writes the placed partition's views for the top, with the extraction
+# handed to the timer (flow/fct_subtable/view.tcl).
 PART_ABSTRACT := $(PART_BUILD)/abstract_routed
 PART_VIEWS    := $(PART_ABSTRACT)/fct_subtable.lef \
                  $(foreach corner,slow typical fast,$(PART_ABSTRACT)/fct_subtable_$(corner).lib)
-PART_VIEW_ORFS = $(PART_ROUTE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/fct/abstract.tcl \
+PART_VIEW_ORFS = $(PART_ROUTE_ORFS) RUN_SCRIPT=$(CURDIR)/$(PART_DIR)/view.tcl \
                  FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) \
                  FCT_VIEW_ODB=$(CURDIR)/$(PART)/6_final.odb \
                  FCT_VIEW_SDC=$(CURDIR)/$(PART_ABSTRACT)/fct_subtable.sdc \
@@ -161,10 +162,10 @@ $(PART_ABSTRACT)/fct_subtable.sdc: $(PART)/6_final.odb
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(PART)/6_final.sdc > $@
 
-$(PART_ABSTRACT)/fct_subtable_%.lib: $(PART)/6_final.odb $(PART_ABSTRACT)/fct_subtable.sdc $(call stamp,part_abstract,flow/fct/abstract.tcl)
+$(PART_ABSTRACT)/fct_subtable_%.lib: $(PART)/6_final.odb $(PART_ABSTRACT)/fct_subtable.sdc $(call stamp,part_abstract,flow/fct/abstract.tcl $(PART_DIR)/view.tcl)
 	$(PART_VIEW_ORFS) FCT_VIEW=$* RUN_LOG_NAME_STEM=view_$* run
 
-$(PART_ABSTRACT)/fct_subtable.lef: $(PART)/6_final.odb $(call stamp,part_abstract,flow/fct/abstract.tcl)
+$(PART_ABSTRACT)/fct_subtable.lef: $(PART)/6_final.odb $(call stamp,part_abstract,flow/fct/abstract.tcl $(PART_DIR)/view.tcl)
 	mkdir -p $(@D)
 	$(PART_VIEW_ORFS) FCT_VIEW=lef RUN_LOG_NAME_STEM=view_lef run
 
