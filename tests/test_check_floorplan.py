@@ -145,14 +145,26 @@ def test_plan_passes(tmp_path, level, facts):
 # ----------------------------------------------------------------------------
 # Wrong inputs fail with the named item
 # ----------------------------------------------------------------------------
-def test_wrong_top_layer_in_settings(tmp_path):
+# Each case edits one line of the level's config.mk.
+SETTINGS_EDITS = {
+    "wrong_top_layer":    ("fct_subtable", "routing",
+                           "export MAX_ROUTING_LAYER   = M6", "export MAX_ROUTING_LAYER   = M7"),
+    "die_over_area_goal": ("fct", "settings",
+                           "export FCT_DIE_AREA_MAX    = 142000", "export FCT_DIE_AREA_MAX    = 150000"),
+}
+
+
+@pytest.mark.parametrize("case", SETTINGS_EDITS)
+def test_edited_settings_fail(tmp_path, case):
+    level, item, old, new = SETTINGS_EDITS[case]
+    text = LEVELS[level][0].read_text()
+    assert old in text
     settings = tmp_path / "config.mk"
-    text = LEVELS["fct_subtable"][0].read_text()
-    assert "export MAX_ROUTING_LAYER   = M6" in text
-    settings.write_text(text.replace("export MAX_ROUTING_LAYER   = M6", "export MAX_ROUTING_LAYER   = M7"))
-    code, output = run(tmp_path, "fct_subtable", partition_facts(), settings=settings)
+    settings.write_text(text.replace(old, new))
+    facts = partition_facts() if level == "fct_subtable" else top_facts()
+    code, output = run(tmp_path, level, facts, settings=settings)
     assert code != 0
-    assert failed_items(output) == {"routing"}, output
+    assert failed_items(output) == {item}, output
 
 
 def test_wrong_top_layer_in_limits(tmp_path):
@@ -172,82 +184,49 @@ def test_bank_in_wrong_orientation(tmp_path):
     assert "in R180, planned MX" in output
 
 
-def test_partition_copy_in_wrong_orientation(tmp_path):
-    facts = top_facts()
-    facts["macros"][2]["orient"] = "MX"
-    code, output = run(tmp_path, "fct", facts)
-    assert code != 0
-    assert failed_items(output) == {"partitions"}, output
-    assert "u_sub2 in MX, planned MY" in output
-
-
-def test_row_on_south_edge_fails(tmp_path):
-    facts = top_facts()
-    facts["rows"].append([0.0, 0.0, 8.0, 0.27])
-    code, output = run(tmp_path, "fct", facts)
-    assert code != 0
-    assert failed_items(output) == {"edge_rows"}, output
-    assert "row at y 0 to 0.27 lies within 0.54 um" in output
-
-
-def test_die_over_area_goal_in_settings(tmp_path):
-    settings = tmp_path / "config.mk"
-    text = LEVELS["fct"][0].read_text()
-    assert "export FCT_DIE_AREA_MAX    = 142000" in text
-    settings.write_text(text.replace("export FCT_DIE_AREA_MAX    = 142000", "export FCT_DIE_AREA_MAX    = 150000"))
-    code, output = run(tmp_path, "fct", top_facts(), settings=settings)
-    assert code != 0
-    assert failed_items(output) == {"settings"}, output
-
-
-def test_unstitched_scan_fails(tmp_path):
-    facts = partition_facts()
+def unstitch(facts):
     facts["chains"] = []
     for flop in facts["flops"]:
         flop["scan"] = False
-    code, output = run(tmp_path, "fct_subtable", facts)
+
+
+def lengthen_chains(facts):
+    facts["flops"], facts["chains"] = chains(8, 601)
+
+
+# Each case changes the facts of a placement that meets the plan. Exactly
+# the named item fails, with the message where one is given.
+WRONG_FACTS = {
+    "partition_copy_in_wrong_orientation": (
+        "fct", lambda facts: facts["macros"][2].update(orient="MX"), "partitions", "u_sub2 in MX, planned MY"),
+    "row_on_south_edge": (
+        "fct", lambda facts: facts["rows"].append([0.0, 0.0, 8.0, 0.27]),
+        "edge_rows", "row at y 0 to 0.27 lies within 0.54 um"),
+    "unstitched_scan": (
+        "fct_subtable", unstitch, "scan", "0 chains stitched, planned 8"),
+    "long_chain": (
+        "fct_subtable", lengthen_chains, "scan", "holds 601 flops, at most 600"),
+    "chain_across_domains": (
+        "fct_subtable", lambda facts: facts["flops"][3].update(domain="mgmt_clk"), "scan", "mixes 2 clock domains"),
+    "utilization_over_bound": (
+        "fct_subtable", lambda facts: facts["areas"].update(std=4000.0), "utilization", ""),
+    "row_under_bank_halo": (
+        "fct_subtable", lambda facts: facts["rows"].append([0.54, 54.9, 209.52, 55.17]), "halo", ""),
+    "port_off_window": (
+        "fct_subtable", lambda facts: facts["ports"][0]["shapes"][0].update(box=[100.0, 0.0, 100.02, 0.1]),
+        "pins", "clk at 100.010"),
+}
+
+
+@pytest.mark.parametrize("case", WRONG_FACTS)
+def test_wrong_facts_fail(tmp_path, case):
+    level, change, item, message = WRONG_FACTS[case]
+    facts = partition_facts() if level == "fct_subtable" else top_facts()
+    change(facts)
+    code, output = run(tmp_path, level, facts)
     assert code != 0
-    assert failed_items(output) == {"scan"}, output
-    assert "0 chains stitched, planned 8" in output
-
-
-def test_long_chain_fails(tmp_path):
-    facts = partition_facts()
-    flops, stitched = chains(8, 601)
-    facts["flops"], facts["chains"] = flops, stitched
-    code, output = run(tmp_path, "fct_subtable", facts)
-    assert failed_items(output) == {"scan"}, output
-    assert "holds 601 flops, at most 600" in output
-
-
-def test_chain_across_domains_fails(tmp_path):
-    facts = partition_facts()
-    facts["flops"][3]["domain"] = "mgmt_clk"
-    code, output = run(tmp_path, "fct_subtable", facts)
-    assert failed_items(output) == {"scan"}, output
-    assert "mixes 2 clock domains" in output
-
-
-def test_utilization_over_bound_fails(tmp_path):
-    facts = partition_facts()
-    facts["areas"]["std"] = 4000.0
-    code, output = run(tmp_path, "fct_subtable", facts)
-    assert failed_items(output) == {"utilization"}, output
-
-
-def test_row_under_bank_halo_fails(tmp_path):
-    facts = partition_facts()
-    facts["rows"].append([0.54, 54.9, 209.52, 55.17])
-    code, output = run(tmp_path, "fct_subtable", facts)
-    assert failed_items(output) == {"halo"}, output
-
-
-def test_port_off_window_fails(tmp_path):
-    facts = partition_facts()
-    facts["ports"][0]["shapes"][0]["box"] = [100.0, 0.0, 100.02, 0.1]
-    code, output = run(tmp_path, "fct_subtable", facts)
-    assert failed_items(output) == {"pins"}, output
-    assert "clk at 100.010" in output
+    assert failed_items(output) == {item}, output
+    assert message in output
 
 
 def test_missing_database_fails(tmp_path):

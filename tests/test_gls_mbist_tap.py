@@ -7,6 +7,8 @@ import os
 import subprocess
 import sys
 
+import pytest
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "tools", "gls", "mbist_tap.py")
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -77,53 +79,47 @@ def test_fault_reported_in_another_memory_too_fails(tmp_path):
 # ----------------------------------------------------------------------------
 # Bad logs
 # ----------------------------------------------------------------------------
-def test_fail_bit_without_memory_fails(tmp_path):
-    log = edited(tmp_path, "GLS DONE 000000000003", "GLS DONE 000000000007")
+# Each case edits the clean log. Where the log cannot be judged at all, the
+# line is "not run".
+EDITED_LOGS = {
+    "fail_bit_without_memory": ("GLS DONE 000000000003", "GLS DONE 000000000007",
+                                "fail bit 1 against per-memory bits 0000000000", False),
+    "wrong_idcode":            ("GLS IDCODE 1fc70001", "GLS IDCODE 1fc70003",
+                                "IDCODE 1fc70003, expected 1fc70001", False),
+    "unknown_status":          ("GLS DONE 000000000003", "GLS DONE 00000000000X",
+                                "is not hexadecimal", True),
+    "done_not_held":           ("GLS RELEASE 000000000002", "GLS RELEASE 000000000000",
+                                "after the start level fell", False),
+    "macro_numbering_miss":    ("GLS MACROS 40 unknown=0", "GLS MISS macro 7 claimed 0 times\nGLS MACROS 40 unknown=1",
+                                "MISS macro 7 claimed 0 times", False),
+}
+
+# These cases cut the clean log at a line and may put another in its place.
+CUT_LOGS = {
+    "timeout":   ("GLS DONE", "GLS TIMEOUT 500 us\n", "done never read within 500 us"),
+    "truncated": ("GLS RELEASE", "", "did not reach its end"),
+}
+
+
+def fails(tmp_path, log, message, not_run):
     code, output, line = judge(tmp_path, log)
-    assert code == 1 and "fail bit 1 against per-memory bits 0000000000" in output, output
-    assert line.startswith("FAIL "), line
+    assert code == 1 and message in output, output
+    assert line.startswith("FAIL fct:own_mbist_tap:run " + ("not run: " if not_run else "done read")), line
 
 
-def test_wrong_idcode_fails(tmp_path):
-    log = edited(tmp_path, "GLS IDCODE 1fc70001", "GLS IDCODE 1fc70003")
-    code, output, line = judge(tmp_path, log)
-    assert code == 1 and "IDCODE 1fc70003, expected 1fc70001" in output, output
+@pytest.mark.parametrize("case", EDITED_LOGS)
+def test_edited_log_fails(tmp_path, case):
+    old, new, message, not_run = EDITED_LOGS[case]
+    fails(tmp_path, edited(tmp_path, old, new), message, not_run)
 
 
-def test_unknown_status_fails(tmp_path):
-    log = edited(tmp_path, "GLS DONE 000000000003", "GLS DONE 00000000000X")
-    code, output, line = judge(tmp_path, log)
-    assert code == 1 and "is not hexadecimal" in output, output
-    assert line.startswith("FAIL fct:own_mbist_tap:run not run"), line
-
-
-def test_done_not_held_fails(tmp_path):
-    log = edited(tmp_path, "GLS RELEASE 000000000002", "GLS RELEASE 000000000000")
-    code, output, line = judge(tmp_path, log)
-    assert code == 1 and "after the start level fell" in output, output
-
-
-def test_timeout_fails(tmp_path):
+@pytest.mark.parametrize("case", CUT_LOGS)
+def test_cut_log_fails(tmp_path, case):
+    marker, tail, message = CUT_LOGS[case]
     text = open(PASS_LOG).read()
-    log = tmp_path / "timeout.log"
-    log.write_text(text[:text.index("GLS DONE")] + "GLS TIMEOUT 500 us\n")
-    code, output, line = judge(tmp_path, log)
-    assert code == 1 and "done never read within 500 us" in output, output
-    assert line.startswith("FAIL fct:own_mbist_tap:run not run"), line
-
-
-def test_truncated_log_fails(tmp_path):
-    text = open(PASS_LOG).read()
-    log = tmp_path / "truncated.log"
-    log.write_text(text[:text.index("GLS RELEASE")])
-    code, output, line = judge(tmp_path, log)
-    assert code == 1 and "did not reach its end" in output, output
-
-
-def test_macro_numbering_miss_fails(tmp_path):
-    log = edited(tmp_path, "GLS MACROS 40 unknown=0", "GLS MISS macro 7 claimed 0 times\nGLS MACROS 40 unknown=1")
-    code, output, line = judge(tmp_path, log)
-    assert code == 1 and "MISS macro 7 claimed 0 times" in output, output
+    log = tmp_path / "cut.log"
+    log.write_text(text[:text.index(marker)] + tail)
+    fails(tmp_path, log, message, True)
 
 
 def test_missing_netlist_fails(tmp_path):

@@ -3,6 +3,7 @@
 # Result lines, tool runs and exit status of own checks
 # ============================================================================
 
+import argparse
 import os
 import sys
 
@@ -51,3 +52,40 @@ def test_run_timeout_fails(tmp_path):
 def test_missing_tool_fails(tmp_path):
     with pytest.raises(own_check.Miss, match="cannot run"):
         own_check.run([str(tmp_path / "no_tool")], str(tmp_path / "none.log"), 5)
+
+
+# ---- inputs
+def test_missing_file_fails(tmp_path):
+    with pytest.raises(own_check.Miss, match=r"^netlist: cannot read .*none\.v"):
+        own_check.read_text(str(tmp_path / "none.v"), "netlist")
+
+
+def test_second_module_fails():
+    with pytest.raises(own_check.Miss, match=r"^netlist: 2 modules in two\.v, expected one$"):
+        own_check.only_module("module first;\nendmodule\nmodule second;\nendmodule\n", "two.v", "netlist")
+
+
+# ---- checks of one run
+def arguments(*options):
+    parser = argparse.ArgumentParser()
+    own_check.add_run_arguments(parser, 60, "fct:own_demo:run")
+    return parser.parse_args(list(options))
+
+
+def test_run_check_appends_its_line(tmp_path):
+    report = tmp_path / "report.txt"
+    args = arguments("--result", str(report))
+    assert own_check.run_check("demo", args, "fct:own_demo:run", lambda args: ("PASS", "first run")) == 0
+    assert own_check.run_check("demo", args, "fct:own_demo:run", lambda args: ("FAIL", "second run")) == 1
+    assert report.read_text().splitlines() == ["PASS fct:own_demo:run first run", "FAIL fct:own_demo:run second run"]
+
+
+def test_run_check_miss_is_not_run(tmp_path):
+    report = tmp_path / "report.txt"
+    args = arguments("--result", str(report), "--key", "fct_subtable:own_demo:run")
+
+    def body(args):
+        raise own_check.Miss("log: cannot read run.log")
+
+    assert own_check.run_check("demo", args, "fct:own_demo:run", body) == 1
+    assert report.read_text() == "FAIL fct_subtable:own_demo:run not run: log: cannot read run.log\n"

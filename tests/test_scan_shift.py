@@ -56,61 +56,39 @@ def test_chain_longer_than_the_bench_fails(tmp_path):
     assert "MISS chain 1:" not in output, output
 
 
-def test_swapped_inputs_are_traced(tmp_path):
-    netlist = tmp_path / "swapped.v"
-    netlist.write_text(swap_scan_inputs(open(SMALL).read()))
-    code, output = shift(netlist, tmp_path / "run", 2, None)
-    assert code == 1, output
-    assert "MISS chain 0: traced back over 3 flops, reaches scan_in[1], not scan_in[0]" in output, output
+def replacing(old, new):
+    return lambda text: text.replace(old, new)
 
 
-def test_swapped_inputs_fail(tmp_path):
-    netlist = tmp_path / "swapped.v"
-    netlist.write_text(swap_scan_inputs(open(SMALL).read()))
-    code, output = shift(netlist, tmp_path / "run", 2, 40)
-    assert code == 1, output
-    assert "MISS chain 0:" in output and "bits wrong" in output, output
+# Each case edits the two-chain netlist and shifts it for the given cycles,
+# or for those of the longest traced chain.
+BROKEN = {
+    "swapped_inputs_traced": (swap_scan_inputs, None,
+                              ["MISS chain 0: traced back over 3 flops, reaches scan_in[1], not scan_in[0]"]),
+    "swapped_inputs":        (swap_scan_inputs, 40, ["MISS chain 0:", "bits wrong"]),
+    "cut_chain":             (replacing(".SI(chain0_a)", ".SI(1'b0)"), 40, ["MISS chain 0:"]),
+    "undriven_chain":        (replacing(".SI(chain1_a)", ".SI()"), 40, ["chain 1: scan_out never known"]),
+    "build_failure":         (replacing(".SI(chain0_b));", ".SI(chain0_b)"), 40, ["scan-shift: FAIL iverilog"]),
+    "missing_model":         (replacing("BUFx2_ASAP7_75t_L", "BUFx99_ASAP7_75t_L"), 40, ["no model of BUFx99"]),
+}
 
 
-def test_cut_chain_fails(tmp_path):
-    netlist = tmp_path / "cut.v"
-    netlist.write_text(open(SMALL).read().replace(".SI(chain0_a)", ".SI(1'b0)"))
-    code, output = shift(netlist, tmp_path / "run", 2, 40)
-    assert code == 1, output
-    assert "MISS chain 0:" in output, output
-
-
-def test_undriven_chain_fails(tmp_path):
-    netlist = tmp_path / "open.v"
-    netlist.write_text(open(SMALL).read().replace(".SI(chain1_a)", ".SI()"))
-    code, output = shift(netlist, tmp_path / "run", 2, 40)
-    assert code == 1, output
-    assert "chain 1: scan_out never known" in output, output
-
-
-def test_missing_netlist_fails(tmp_path):
-    code, output = shift(tmp_path / "none.v", tmp_path / "run", 2, 40)
-    assert code == 1 and "cannot read" in output, output
-
-
-def test_build_failure_fails(tmp_path):
+@pytest.mark.parametrize("case", BROKEN)
+def test_broken_netlist_fails(tmp_path, case):
+    edit, cycles, messages = BROKEN[case]
+    text = open(SMALL).read()
     netlist = tmp_path / "broken.v"
-    netlist.write_text(open(SMALL).read().replace(".SI(chain0_b));", ".SI(chain0_b)"))
-    code, output = shift(netlist, tmp_path / "run", 2, 40)
-    assert code == 1 and "scan-shift: FAIL iverilog" in output, output
-
-
-def test_missing_model_fails(tmp_path):
-    netlist = tmp_path / "unknown.v"
-    netlist.write_text(open(SMALL).read().replace("BUFx2_ASAP7_75t_L", "BUFx99_ASAP7_75t_L"))
-    code, output = shift(netlist, tmp_path / "run", 2, 40)
-    assert code == 1 and "no model of BUFx99" in output, output
+    netlist.write_text(edit(text))
+    assert netlist.read_text() != text
+    code, output = shift(netlist, tmp_path / "run", 2, cycles)
+    assert code == 1, output
+    assert all(message in output for message in messages), output
 
 
 def test_missing_netlist_writes_fail_line(tmp_path):
     result = tmp_path / "own" / "result.txt"
     code, output = shift(tmp_path / "none.v", tmp_path / "run", 2, None, "--result", str(result))
-    assert code == 1, output
+    assert code == 1 and "cannot read" in output, output
     assert result.read_text().startswith("FAIL fct_subtable:own_scan_shift:chains not run: netlist"), output
 
 

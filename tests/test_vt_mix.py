@@ -31,8 +31,11 @@ def test_mix_within_bound_passes():
     assert "18.00% SLVT of 50 instances" in output and "4 copies" in output
 
 
-def test_block_over_bound_fails():
-    code, output = mix(CASES / "vt_mix_block_slvt.v", CASES / "vt_mix_top.v")
+def test_block_over_bound_fails(tmp_path):
+    block = tmp_path / "block.v"
+    text = (CASES / "vt_mix_block.v").read_text()
+    block.write_text(text.replace("INVx1_ASAP7_75t_R second_inv", "INVx1_ASAP7_75t_SL second_inv"))
+    code, output = mix(block, CASES / "vt_mix_top.v")
     assert code == 1, output
     assert verdicts(output) == {"vt_mix_block:own_vt_mix:level": "FAIL", "fct:own_vt_mix:level": "PASS",
                                 "fct:own_vt_mix:hierarchy": "PASS"}

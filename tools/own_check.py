@@ -13,25 +13,20 @@ class Miss(Exception):
 
 
 # ----------------------------------------------------------------------------
-# Tool runs
+# Inputs
 # ----------------------------------------------------------------------------
-# The message of a failed run names its log and quotes the error lines, or
-# the last lines when none is marked. Lines matching quiet are left out.
-def run(command, log, timeout, env=None, cwd=None, quiet=None):
-    name = os.path.basename(command[0])
+def read_text(path, what):
     try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout,
-                                    env=env, cwd=cwd)
-    except subprocess.TimeoutExpired:
-        raise Miss(f"{name}: timeout after {timeout} s, see {log}")
+        return open(path).read()
     except OSError as error:
-        raise Miss(f"{name}: cannot run ({error})")
-    if result.returncode != 0:
-        lines = [line for line in open(log).read().strip().splitlines()
-                 if not (quiet and re.search(quiet, line))]
-        tail = [line for line in lines if re.search(r"ERROR|[Ee]rror|FAIL", line)][-3:] or lines[-4:]
-        raise Miss(f"{name}: exit {result.returncode}, see {log}: " + " | ".join(tail))
+        raise Miss(f"{what}: cannot read {path} ({error})")
+
+
+def only_module(text, path, what=None):
+    modules = re.findall(r"^module\s+(\w+)", text, re.M)
+    if len(modules) != 1:
+        raise Miss(f"{what + ': ' if what else ''}{len(modules)} modules in {path}, expected one")
+    return modules[0]
 
 
 # Tables that a tool session writes end with the line "end", so a session
@@ -47,10 +42,44 @@ def read_table(path):
 
 
 # ----------------------------------------------------------------------------
+# Tool runs
+# ----------------------------------------------------------------------------
+def launch(command, log, timeout, env=None, cwd=None):
+    name = os.path.basename(command[0])
+    try:
+        with open(log, "w") as out:
+            return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout,
+                                  env=env, cwd=cwd).returncode
+    except subprocess.TimeoutExpired:
+        raise Miss(f"{name}: timeout after {timeout} s, see {log}")
+    except OSError as error:
+        raise Miss(f"{name}: cannot run ({error})")
+
+
+# The message of a failed run names its log and quotes the error lines, or
+# the last lines when none is marked. Lines matching quiet are left out.
+def run(command, log, timeout, env=None, cwd=None, quiet=None):
+    code = launch(command, log, timeout, env, cwd)
+    if code != 0:
+        lines = [line for line in open(log).read().strip().splitlines()
+                 if not (quiet and re.search(quiet, line))]
+        tail = [line for line in lines if re.search(r"ERROR|[Ee]rror|FAIL", line)][-3:] or lines[-4:]
+        raise Miss(f"{os.path.basename(command[0])}: exit {code}, see {log}: " + " | ".join(tail))
+
+
+# ----------------------------------------------------------------------------
 # Result lines
 # ----------------------------------------------------------------------------
 # A line is "VERDICT LEVEL:CHECK:ITEM FIGURE". The lines are printed and
 # written to the report, which a check of several runs appends to.
+def result(passed, key, figure):
+    return f"{'PASS' if passed else 'FAIL'} {key} {figure}"
+
+
+def cannot_run(key, reason):
+    return f"FAIL {key} cannot run: {reason}"
+
+
 def write(lines, path, append=False):
     for line in lines:
         print(line)
@@ -75,3 +104,23 @@ def not_run(name, path, key, miss):
     print(f"{name}: FAIL {miss}")
     record(path, "FAIL", key, f"not run: {miss}")
     return 1
+
+
+# ----------------------------------------------------------------------------
+# Checks of one run
+# ----------------------------------------------------------------------------
+# Such a check appends one line to --result. Its body returns the verdict
+# and the figure, and a miss that it raises gives a "not run" line.
+def add_run_arguments(parser, timeout, keys):
+    parser.add_argument("--timeout", type=int, default=timeout)
+    parser.add_argument("--key", help=f"key of the result line (default {keys})")
+    parser.add_argument("--result", help="file that the result line is appended to")
+
+
+def run_check(name, args, key, body):
+    key = args.key or key
+    try:
+        verdict, figure = body(args)
+    except Miss as miss:
+        return not_run(name, args.result, key, miss)
+    return finish([f"{verdict} {key} {figure}"], args.result, append=True)

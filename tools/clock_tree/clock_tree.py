@@ -56,13 +56,14 @@ def spread(sinks):
 # ----------------------------------------------------------------------------
 def judge(args, corner, pattern):
     name = args.name
+    insertion_key = f"{name}:own_clock_tree:insertion/{corner}"
+    skew_key = f"{name}:own_clock_tree:skew/{corner}"
     folder = os.path.join(args.flat, f"{args.mode}_{corner}")
     lines = []
     try:
         reached, missed = read_sinks(folder)
     except Miss as miss:
-        return [f"FAIL {name}:own_clock_tree:insertion/{corner} cannot run: {miss}",
-                f"FAIL {name}:own_clock_tree:skew/{corner} cannot run: {miss}"]
+        return [own_check.cannot_run(insertion_key, miss), own_check.cannot_run(skew_key, miss)]
 
     registers = [sink for sink in reached if sink[0] == "register"]
     macros = [sink for sink in reached if sink[0] == "macro"]
@@ -76,13 +77,12 @@ def judge(args, corner, pattern):
               f"registers {high:.1f} ps over {len(registers)}")
     if macros:
         figure += f", macros {spread(macros)[1]:.1f} ps over {len(macros)}"
-    lines.append(f"{'PASS' if insertion <= args.max_insertion else 'FAIL'} "
-                 f"{name}:own_clock_tree:insertion/{corner} {figure}")
+    lines.append(own_check.result(insertion <= args.max_insertion, insertion_key, figure))
 
     skew = high - low
-    lines.append(f"{'PASS' if skew <= args.max_skew else 'FAIL'} {name}:own_clock_tree:skew/{corner} "
-                 f"{skew:.1f} ps, {low:.1f} at {earliest[1]} to {high:.1f} at {slowest[1]} "
-                 f"(at most {args.max_skew:g} ps)")
+    lines.append(own_check.result(skew <= args.max_skew, skew_key,
+                                  f"{skew:.1f} ps, {low:.1f} at {earliest[1]} to {high:.1f} at {slowest[1]} "
+                                  f"(at most {args.max_skew:g} ps)"))
 
     # ---- each level, for information
     levels = {}

@@ -11,7 +11,6 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 
 TOOLS = os.path.dirname(os.path.abspath(__file__))
@@ -144,21 +143,15 @@ def run_session(args, mode, corner):
         handle.write(f"source {{{SCRIPT}}}\n")
     log = os.path.join(folder, "sta.log")
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(folder, "session.tcl")]
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout, cwd=folder)
-    except subprocess.TimeoutExpired:
-        raise Miss(f"sta: timeout after {args.timeout} s, see {log}")
-    except OSError as error:
-        raise Miss(f"sta: cannot run ({error})")
+    code = own_check.launch(command, log, args.timeout, cwd=folder)
     # A warning on a constraint (an object that matches nothing) means the
     # constraints were not read as written.
     errors = [line for line in open(log).read().splitlines()
               if line.startswith("Error") or re.match(r"Warning \d+: .*\.sdc,? line \d+", line)]
-    if result.returncode != 0 or errors or not complete(table):
+    if code != 0 or errors or not complete(table):
         if os.path.exists(table):
             os.replace(table, os.path.join(folder, "session_rejected.tsv"))
-        raise Miss(f"sta: exit {result.returncode}, {len(errors)} errors, see {log}: "
+        raise Miss(f"sta: exit {code}, {len(errors)} errors, see {log}: "
                    + " | ".join(errors[:2] or open(log).read().splitlines()[-2:]))
     with open(os.path.join(folder, "inputs.json"), "w") as handle:
         json.dump(stamp, handle, indent=1)
@@ -192,7 +185,7 @@ def judge(name, mode, corner, folder):
     worst, ends, unannotated = read_table(folder)
     lines = []
     item = f"{name}:own_flat_timing:parasitics/{mode}/{corner}"
-    lines.append(f"{'PASS' if unannotated == 0 else 'FAIL'} {item} {unannotated} unannotated nets (none)")
+    lines.append(own_check.result(unannotated == 0, item, f"{unannotated} unannotated nets (none)"))
     for check in ("setup", "hold"):
         slack, total = worst[check]
         failing = [end for end in ends[check] if end[0] < 0]
@@ -207,7 +200,7 @@ def judge(name, mode, corner, folder):
                 figure += f"down to {min(others) / 1000:.4f} ns" if others else "met"
         if estimated:
             figure += f", {len(estimated)} failing endpoints on typical-only macro paths are estimates"
-        lines.append(f"{'PASS' if slack >= 0 else 'FAIL'} {name}:own_flat_timing:{check}/{mode}/{corner} {figure}")
+        lines.append(own_check.result(slack >= 0, f"{name}:own_flat_timing:{check}/{mode}/{corner}", figure))
     return lines
 
 
@@ -253,7 +246,7 @@ def main():
         result = results[(mode, corner)]
         if isinstance(result, Miss):
             for check in ("setup", "hold"):
-                lines.append(f"FAIL {args.name}:own_flat_timing:{check}/{mode}/{corner} cannot run: {result}")
+                lines.append(own_check.cannot_run(f"{args.name}:own_flat_timing:{check}/{mode}/{corner}", result))
             continue
         folder, how = result
         print(f"flat_timing: {mode} {corner} session {how}, {folder}")

@@ -134,38 +134,21 @@ def verdict(fail_bits, misses, cycles, fault):
     return ("FAIL" if misses or fail_bits != 1 << fault[0] else "PASS"), figure
 
 
-def main():
-    parser = argparse.ArgumentParser(description="run MBIST through the TAP on the top's netlist")
-    scan_shift.add_netlist_arguments(parser, "top")
-    parser.add_argument("--fault", help="MACRO:BIT:VALUE, a read bit of one memory stuck at VALUE")
-    parser.add_argument("--log", help="judge this simulation log instead of building and running")
-    parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--key", help="key of the result line (default fct:own_mbist_tap:run, or :fault)")
-    parser.add_argument("--result", help="file that the result line is appended to")
-    args = parser.parse_args()
-    key = args.key or ("fct:own_mbist_tap:fault" if args.fault else "fct:own_mbist_tap:run")
-
+def mbist(args):
     start = time.time()
-    fault = None
-    try:
-        if args.fault:
-            fault = parse_fault(args.fault)
-        log = args.log
-        if not log:
-            os.makedirs(args.work, exist_ok=True)
-            image = build(args)
-            log = os.path.join(args.work, "fault.log" if fault else "simulation.log")
-            plusargs = []
-            if fault:
-                plusargs = [f"+fault_macro={fault[0]}", f"+fault_bit={fault[1]}", f"+fault_value={fault[2]}"]
-            own_check.run(["vvp", "-n", image, *plusargs], log, args.timeout)
-        try:
-            lines = open(log).read().splitlines()
-        except OSError as error:
-            raise Miss(f"log: cannot read {log} ({error})")
-        fail_bits, cycles, misses = judge(lines)
-    except Miss as miss:
-        return own_check.not_run("mbist-tap", args.result, key, miss)
+    fault = parse_fault(args.fault) if args.fault else None
+
+    log = args.log
+    if not log:
+        os.makedirs(args.work, exist_ok=True)
+        image = build(args)
+        log = os.path.join(args.work, "fault.log" if fault else "simulation.log")
+        plusargs = []
+        if fault:
+            plusargs = [f"+fault_macro={fault[0]}", f"+fault_bit={fault[1]}", f"+fault_value={fault[2]}"]
+        own_check.run(["vvp", "-n", image, *plusargs], log, args.timeout)
+    lines = own_check.read_text(log, "log").splitlines()
+    fail_bits, cycles, misses = judge(lines)
 
     for line in lines:
         if line.startswith("GLS") and not line.startswith("GLS POLL"):
@@ -177,7 +160,18 @@ def main():
         print(f"mbist-tap: fault in {memory_name(fault[0])} {seen}")
     result, figure = verdict(fail_bits, misses, cycles, fault)
     print(f"mbist-tap: {result} {time.time() - start:.0f} s, log {log}")
-    return own_check.finish([f"{result} {key} {figure}"], args.result, append=True)
+    return result, figure
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run MBIST through the TAP on the top's netlist")
+    scan_shift.add_netlist_arguments(parser, "top")
+    parser.add_argument("--fault", help="MACRO:BIT:VALUE, a read bit of one memory stuck at VALUE")
+    parser.add_argument("--log", help="judge this simulation log instead of building and running")
+    own_check.add_run_arguments(parser, 3600, "fct:own_mbist_tap:run, or :fault")
+    args = parser.parse_args()
+    key = "fct:own_mbist_tap:fault" if args.fault else "fct:own_mbist_tap:run"
+    return own_check.run_check("mbist-tap", args, key, mbist)
 
 
 if __name__ == "__main__":

@@ -29,10 +29,7 @@ UPPER_LAYER_RC = "M8 8.4e-3 M9 8.9e-3"
 
 
 def read_limit(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise Miss(f"limits: cannot read {path} ({error})")
+    text = own_check.read_text(path, "limits")
     match = re.search(r"^\s*ir_drop_pct\s*=\s*([0-9.]+)\s*$", text, re.M)
     if not match:
         raise Miss(f"limits: no ir_drop_pct in {path}")
@@ -75,10 +72,7 @@ def write_power(path, watts, scale):
 # Each bump feeds its own net's top strap. The solver's source file takes
 # x, y, the size of the feed and its voltage, in um and volts.
 def write_sources(bumps, folder, volts, size):
-    try:
-        lines = open(bumps).read().splitlines()
-    except OSError as error:
-        raise Miss(f"bumps: cannot read {bumps} ({error})")
+    lines = own_check.read_text(bumps, "bumps").splitlines()
     points = {net: [] for net in NETS}
     for line in lines[1:]:
         fields = line.split()
@@ -196,25 +190,26 @@ def worst_drop(net, points, volts):
 def judge(level, rails, volts, limit, partition_pct, where):
     lines = []
     for net in NETS:
+        key = f"{level}:own_ir:{net}"
         if isinstance(rails[net], Miss):
-            lines.append(f"FAIL {level}:own_ir:{net} cannot run: {rails[net]}")
+            lines.append(own_check.cannot_run(key, rails[net]))
             continue
         drop, x, y = worst_drop(net, rails[net], volts)
         pct = 100.0 * drop / volts
         place = f"worst at ({x:.1f}, {y:.1f}) um, {where}"
         if level == "fct_subtable":
             partition_pct[net] = pct
-            verdict = "PASS" if pct <= limit else "FAIL"
-            lines.append(f"{verdict} {level}:own_ir:{net} {pct:.3f} % of {volts} V "
-                         f"({drop * 1e3:.2f} mV; at most {limit}, the partition's share; {place})")
+            lines.append(own_check.result(pct <= limit, key,
+                                          f"{pct:.3f} % of {volts} V ({drop * 1e3:.2f} mV; at most {limit}, "
+                                          f"the partition's share; {place})"))
         elif net not in partition_pct:
-            lines.append(f"FAIL {level}:own_ir:{net} cannot run: the partition's own drop of {net}, "
-                         f"which adds to the top's {pct:.3f} %, is missing")
+            lines.append(own_check.cannot_run(key, f"the partition's own drop of {net}, "
+                                                   f"which adds to the top's {pct:.3f} %, is missing"))
         else:
             total = pct + partition_pct[net]
-            verdict = "PASS" if total <= limit else "FAIL"
-            lines.append(f"{verdict} {level}:own_ir:{net} {total:.3f} % of {volts} V "
-                         f"(at most {limit}; top {pct:.3f} % plus partition {partition_pct[net]:.3f} %; {place})")
+            lines.append(own_check.result(total <= limit, key,
+                                          f"{total:.3f} % of {volts} V (at most {limit}; top {pct:.3f} % plus "
+                                          f"partition {partition_pct[net]:.3f} %; {place})"))
     return lines
 
 
@@ -368,12 +363,12 @@ def main():
             try:
                 top = draw_map(path, rails, args.volts, 2.0 if level == "fct" else 1.0, 3 if level == "fct" else 4)
             except (Miss, OSError) as error:
-                lines.append(f"FAIL {level}:own_ir:map cannot run: {error}")
+                lines.append(own_check.cannot_run(f"{level}:own_ir:map", error))
                 continue
             notes.append(f"INFO {level}:own_ir:map {os.path.relpath(path)}, VDD left, VSS right, "
                          f"worst drop in each bin from blue at 0 to red at {top * 1e3:.2f} mV")
         except Miss as miss:
-            lines += [f"FAIL {level}:own_ir:{net} cannot run: {miss}" for net in NETS]
+            lines += [own_check.cannot_run(f"{level}:own_ir:{net}", miss) for net in NETS]
     return own_check.finish(lines + notes, args.output)
 
 

@@ -30,18 +30,15 @@ SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s+\S+\s*\(", re.M)
 # bits. The bench runs this many cycles beyond that for the longest chain.
 SPARE_CYCLES = 10
 
+KEY = "fct_subtable:own_scan_shift:chains"
+
 
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
 def read_netlist(path, scan_ports=True):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise Miss(f"netlist: cannot read {path} ({error})")
-    modules = re.findall(r"^module\s+(\w+)", text, re.M)
-    if len(modules) != 1:
-        raise Miss(f"netlist: {len(modules)} modules in {path}, expected one")
+    text = own_check.read_text(path, "netlist")
+    module = own_check.only_module(text, path, "netlist")
     ports = {}
     for direction, width, names in re.findall(
             r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
@@ -58,7 +55,7 @@ def read_netlist(path, scan_ports=True):
     cells = sorted(set(CELL_SUFFIX.findall(text)))
     macros = sorted(set(re.findall(r"^\s*(fake\w+)\s+\S", text, re.M)))
     flops = len(SCAN_FLOP.findall(text))
-    return modules[0], text, ports, cells, macros, flops
+    return module, text, ports, cells, macros, flops
 
 
 def count_instances(text, module):
@@ -397,64 +394,49 @@ def analyse(log_lines, chains, cycles):
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-def main():
-    parser = argparse.ArgumentParser(description="shift patterns through every scan chain of a netlist")
-    add_netlist_arguments(parser, "level whose scan ports are driven")
-    parser.add_argument("--clock", action="append", default=[], help="clock port pulsed on every shift (default clk)")
-    parser.add_argument("--chains", type=int, default=8, help="expected number of chains")
-    parser.add_argument("--cycles", type=int,
-                        help="shift cycles; by default three times the longest chain traced in the netlists, "
-                             f"plus {SPARE_CYCLES}")
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=1200)
-    parser.add_argument("--key", default="fct_subtable:own_scan_shift:chains", help="key of the result line")
-    parser.add_argument("--result", help="file that the result line is appended to")
-    args = parser.parse_args()
+def shift(args):
     clocks = args.clock or ["clk"]
-
     start = time.time()
     misses = []
-    try:
-        os.makedirs(args.work, exist_ok=True)
-        top = read_netlist(args.netlist)
-        module, text, ports, _, _, flops = top
-        if ports["scan_in"][1] != args.chains or ports["scan_out"][1] != args.chains:
-            raise Miss(f"netlist: scan ports of {ports['scan_in'][1]} and {ports['scan_out'][1]} bits, "
-                       f"expected {args.chains}")
-        for clock in clocks:
-            if ports.get(clock, ("", 0))[0] != "input":
-                raise Miss(f"netlist: clock {clock} is not an input of {module}")
-        models = cell_models(args.flow_home)
-        sources, blocks = simulation_sources(top, args.block, args.work, models, args.macro_model)
 
-        # ---- chains as stitched, and the cycles that cover the longest
-        facts = {}
-        for block, block_text, _, _, _, block_flops in blocks:
-            flops += count_instances(text, block) * block_flops
-            facts[block] = block_facts(block_text, models)
-        traced = trace_chains(text, models, facts)
-        for chain, (length, stop) in enumerate(traced):
-            if stop:
-                misses.append(f"chain {chain}: traced back over {length} flops, {stop}")
-        longest = max(length for length, _ in traced)
-        cycles = args.cycles or 3 * longest + SPARE_CYCLES
-        for chain, (length, _) in enumerate(traced):
-            if 3 * length > cycles:
-                misses.append(f"chain {chain}: {length} flops in the netlist, more than the {cycles} cycles "
-                              f"cover ({cycles // 3})")
+    os.makedirs(args.work, exist_ok=True)
+    top = read_netlist(args.netlist)
+    module, text, ports, _, _, flops = top
+    if ports["scan_in"][1] != args.chains or ports["scan_out"][1] != args.chains:
+        raise Miss(f"netlist: scan ports of {ports['scan_in'][1]} and {ports['scan_out'][1]} bits, "
+                   f"expected {args.chains}")
+    for clock in clocks:
+        if ports.get(clock, ("", 0))[0] != "input":
+            raise Miss(f"netlist: clock {clock} is not an input of {module}")
+    models = cell_models(args.flow_home)
+    sources, blocks = simulation_sources(top, args.block, args.work, models, args.macro_model)
 
-        # ---- build and simulate
-        bench = os.path.join(args.work, "scan_shift_tb.v")
-        chains = write_bench(module, ports, clocks, cycles, args.seed, bench)
-        image = os.path.join(args.work, "scan_shift.vvp")
-        own_check.run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", *args.macro_model, *sources, bench],
-                      os.path.join(args.work, "build.log"), args.timeout)
-        simulation_log = os.path.join(args.work, "simulation.log")
-        own_check.run(["vvp", "-n", image], simulation_log, args.timeout)
-        results, shifted = analyse(open(simulation_log).read().splitlines(), chains, cycles)
-        misses += shifted
-    except Miss as miss:
-        return own_check.not_run("scan-shift", args.result, args.key, miss)
+    # ---- chains as stitched, and the cycles that cover the longest
+    facts = {}
+    for block, block_text, _, _, _, block_flops in blocks:
+        flops += count_instances(text, block) * block_flops
+        facts[block] = block_facts(block_text, models)
+    traced = trace_chains(text, models, facts)
+    for chain, (length, stop) in enumerate(traced):
+        if stop:
+            misses.append(f"chain {chain}: traced back over {length} flops, {stop}")
+    longest = max(length for length, _ in traced)
+    cycles = args.cycles or 3 * longest + SPARE_CYCLES
+    for chain, (length, _) in enumerate(traced):
+        if 3 * length > cycles:
+            misses.append(f"chain {chain}: {length} flops in the netlist, more than the {cycles} cycles "
+                          f"cover ({cycles // 3})")
+
+    # ---- build and simulate
+    bench = os.path.join(args.work, "scan_shift_tb.v")
+    chains = write_bench(module, ports, clocks, cycles, args.seed, bench)
+    image = os.path.join(args.work, "scan_shift.vvp")
+    own_check.run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", *args.macro_model, *sources, bench],
+                  os.path.join(args.work, "build.log"), args.timeout)
+    simulation_log = os.path.join(args.work, "simulation.log")
+    own_check.run(["vvp", "-n", image], simulation_log, args.timeout)
+    results, shifted = analyse(open(simulation_log).read().splitlines(), chains, cycles)
+    misses += shifted
 
     print(f"{'chain':>5}  {'flops':>5}  {'traced':>6}  {'inversion':>9}  {'bits':>5}  {'wrong':>5}")
     for chain, length, parity, wrong in results:
@@ -474,11 +456,23 @@ def main():
     bits = sum(2 * result[1] for result in results)
     wrong = sum(result[3] for result in results)
     print(f"scan-shift: {verdict} {len(results)} chains, {chained} flops, {cycles} cycles, {seconds:.0f} s")
-    own_check.record(args.result, verdict, args.key,
-                     f"{len(results)} of {chains} chains shifted, {wrong} of {bits} bits wrong, "
+    return verdict, (f"{len(results)} of {chains} chains shifted, {wrong} of {bits} bits wrong, "
                      f"{chained} of {flops} scan flops chained, longest {longest} traced in {cycles} cycles, "
                      f"{len(misses)} misses (every chain, 0 wrong bits, every scan flop)")
-    return 1 if misses else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="shift patterns through every scan chain of a netlist")
+    add_netlist_arguments(parser, "level whose scan ports are driven")
+    parser.add_argument("--clock", action="append", default=[], help="clock port pulsed on every shift (default clk)")
+    parser.add_argument("--chains", type=int, default=8, help="expected number of chains")
+    parser.add_argument("--cycles", type=int,
+                        help="shift cycles; by default three times the longest chain traced in the netlists, "
+                             f"plus {SPARE_CYCLES}")
+    parser.add_argument("--seed", type=int, default=1)
+    own_check.add_run_arguments(parser, 1200, KEY)
+    args = parser.parse_args()
+    return own_check.run_check("scan-shift", args, KEY, shift)
 
 
 if __name__ == "__main__":

@@ -7,7 +7,6 @@
 import argparse
 import math
 import os
-import subprocess
 import sys
 
 TOOLS = os.path.dirname(os.path.abspath(__file__))
@@ -40,16 +39,10 @@ def measure(work, label, odb="", lefs=(), deffile="", timeout=600):
         handle.write(f"source {{{SCRIPT}}}\n")
     log = os.path.join(work, f"{label}.log")
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", session]
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        raise Miss(f"openroad: timeout after {timeout} s, see {log}")
-    except OSError as error:
-        raise Miss(f"openroad: cannot run ({error})")
+    code = own_check.launch(command, log, timeout)
     errors = [line for line in open(log).read().splitlines() if line.startswith(("Error", "[ERROR"))]
-    if result.returncode != 0 or errors:
-        raise Miss(f"openroad: exit {result.returncode}, see {log}: " + " | ".join(errors[:2]))
+    if code != 0 or errors:
+        raise Miss(f"openroad: exit {code}, see {log}: " + " | ".join(errors[:2]))
     return read_table(table)
 
 
@@ -134,16 +127,15 @@ def main():
             raise Miss(f"empty core box {core}")
         used = facts["areas"]["std"] + facts["areas"]["tap"] + facts["areas"]["macro"]
         utilization = 100.0 * used / core_area
-        verdict = "PASS" if utilization <= args.max else "FAIL"
-        lines.append(f"{verdict} {key} {utilization:.2f}% of the core {core_area:.1f} um2 "
-                     f"(at most {args.max:g}%), {summary(facts)}, fill and decap "
-                     f"{facts['areas']['fill']:.1f} um2 not counted")
+        lines.append(own_check.result(utilization <= args.max, key,
+                                      f"{utilization:.2f}% of the core {core_area:.1f} um2 (at most {args.max:g}%), "
+                                      f"{summary(facts)}, fill and decap {facts['areas']['fill']:.1f} um2 not counted"))
         needed, die, inner = outline(used, args.max, args.ratio, args.inset, args.site, args.row)
         lines.append(f"INFO {args.name}:own_utilization:outline {used:.1f} um2 at {args.max:g}% needs a core of "
                      f"{needed:.1f} um2: die {die[0]:.3f} x {die[1]:.3f} um ({args.ratio:g}:1), "
                      f"core {inner[0]:.3f} x {inner[1]:.3f} um at {args.inset:g} um inset")
     except Miss as miss:
-        lines.append(f"FAIL {key} cannot run: {miss}")
+        lines.append(own_check.cannot_run(key, miss))
 
     if args.top_odb:
         try:
@@ -152,7 +144,7 @@ def main():
             core_area = (core[2] - core[0]) * (core[3] - core[1])
             lines.append(f"INFO {args.top_name}:own_utilization:areas {summary(facts)}, core {core_area:.1f} um2")
         except Miss as miss:
-            lines.append(f"FAIL {args.top_name}:own_utilization:areas cannot run: {miss}")
+            lines.append(own_check.cannot_run(f"{args.top_name}:own_utilization:areas", miss))
 
     return own_check.finish(lines, args.report)
 

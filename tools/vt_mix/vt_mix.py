@@ -31,9 +31,7 @@ def count(path, macros, block):
         text = open(path).read()
     except OSError as error:
         raise Miss(f"netlist missing ({path}: {error.strerror})")
-    modules = re.findall(r"^module\s+(\w+)", text, re.M)
-    if len(modules) != 1:
-        raise Miss(f"{len(modules)} modules in {path}, expected one")
+    own_check.only_module(text, path)
     flavours = {name: 0 for name in FLAVOURS.values()}
     others, copies, physical = {}, [], 0
     for cell, instance in INSTANCE.findall(text):
@@ -78,19 +76,22 @@ def main():
     parser.add_argument("--report", default="")
     args = parser.parse_args()
 
+    block_level = f"{args.block_name}:own_vt_mix:level"
+    top_level = f"{args.name}:own_vt_mix:level"
+    hierarchy = f"{args.name}:own_vt_mix:hierarchy"
     lines = []
     block = None
     try:
         block = count(args.block_netlist, args.macro, args.block_name)
         percent, text = figure(block["flavours"], args.max)
-        lines.append(f"{'PASS' if percent <= args.max else 'FAIL'} {args.block_name}:own_vt_mix:level {text}")
+        lines.append(own_check.result(percent <= args.max, block_level, text))
     except Miss as miss:
-        lines.append(f"FAIL {args.block_name}:own_vt_mix:level cannot run: {miss}")
+        lines.append(own_check.cannot_run(block_level, miss))
 
     try:
         top = count(args.netlist, args.macro, args.block_name)
         percent, text = figure(top["flavours"], args.max)
-        lines.append(f"{'PASS' if percent <= args.max else 'FAIL'} {args.name}:own_vt_mix:level {text}")
+        lines.append(own_check.result(percent <= args.max, top_level, text))
         if len(top["copies"]) != args.copies:
             raise Miss(f"{len(top['copies'])} instances of {args.block_name} in the top, expected {args.copies}")
         if block is None:
@@ -98,12 +99,12 @@ def main():
         whole = {name: top["flavours"][name] + len(top["copies"]) * block["flavours"][name]
                  for name in top["flavours"]}
         percent, text = figure(whole, args.max)
-        lines.append(f"{'PASS' if percent <= args.max else 'FAIL'} {args.name}:own_vt_mix:hierarchy {text}, "
-                     f"top and {len(top['copies'])} copies of {args.block_name}")
+        lines.append(own_check.result(percent <= args.max, hierarchy,
+                                      f"{text}, top and {len(top['copies'])} copies of {args.block_name}"))
     except Miss as miss:
-        if not any(line.split()[1] == f"{args.name}:own_vt_mix:level" for line in lines):
-            lines.append(f"FAIL {args.name}:own_vt_mix:level cannot run: {miss}")
-        lines.append(f"FAIL {args.name}:own_vt_mix:hierarchy cannot run: {miss}")
+        if not any(line.split()[1] == top_level for line in lines):
+            lines.append(own_check.cannot_run(top_level, miss))
+        lines.append(own_check.cannot_run(hierarchy, miss))
 
     return own_check.finish(lines, args.report)
 

@@ -227,6 +227,13 @@ module fct_xcheck_tb;
     end
   endtask
 
+  task automatic release_reset(string name, output logic reset, output bit live);
+    #(DRIVE);
+    reset = 1'b1;
+    live  = 1'b1;
+    $display("XCHECK %s reset released at %0.3f ns", name, $realtime);
+  endtask
+
   `include "fct_tap_tasks.svh"
 
   // --------------------------------------------------------------------------
@@ -251,24 +258,15 @@ module fct_xcheck_tb;
           wait (test_live);
           @(posedge clk);
         end
-        #(DRIVE);
-        rst_n = 1'b1;
-        core_live = 1'b1;
-        $display("XCHECK core reset released at %0.3f ns", $realtime);
+        release_reset("core", rst_n, core_live);
       end
       begin
         repeat (MGMT_RESET_CYCLES) @(posedge mgmt_clk);
-        #(DRIVE);
-        mgmt_rst_n = 1'b1;
-        mgmt_live = 1'b1;
-        $display("XCHECK management reset released at %0.3f ns", $realtime);
+        release_reset("management", mgmt_rst_n, mgmt_live);
       end
       begin
         repeat (TEST_RESET_EDGES) @(posedge tck);
-        #(DRIVE);
-        trst_n = 1'b1;
-        test_live = 1'b1;
-        $display("XCHECK test reset released at %0.3f ns", $realtime);
+        release_reset("test", trst_n, test_live);
       end
     join
 

@@ -64,10 +64,7 @@ def rtl_sources(args, work):
     selects = 0
     for name in files:
         path = replacements.get(name, os.path.join(args.root, name))
-        try:
-            text = open(path).read()
-        except OSError as error:
-            raise Miss(f"design: cannot read {path} ({error})")
+        text = own_check.read_text(path, "design")
         pattern = ENUM_CASTS.get(os.path.basename(name))
         if pattern:
             text, count = pattern[0].subn(pattern[1], text)
@@ -97,6 +94,38 @@ def netlist_sources(args, work, macro_models):
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
+def xcheck(args):
+    start = time.time()
+
+    os.makedirs(args.work, exist_ok=True)
+    models = [os.path.join(args.root, name) for name in MODELS]
+    if args.netlist:
+        sources, note = netlist_sources(args, args.work, models)
+    else:
+        sources, note = rtl_sources(args, args.work)
+
+    image = os.path.join(args.work, "xcheck.vvp")
+    own_check.run(["iverilog", "-g2012", f"-DFCT_DUT={args.dut}", "-I", GLS,
+                   "-o", image, "-s", "fct_xcheck_tb", *models, *sources, *args.extra, BENCH],
+                  os.path.join(args.work, "build.log"), args.timeout, quiet="sorry: constant selects")
+    log = os.path.join(args.work, "simulation.log")
+    own_check.run(["vvp", "-n", image, *(["+netlist"] if args.netlist else [])], log, args.timeout)
+    lines = open(log).read().splitlines()
+    for line in lines:
+        if line.startswith("XCHECK"):
+            print(line)
+    ends = [line for line in lines if line.startswith("XCHECK END")]
+    if not ends:
+        raise Miss(f"the bench did not reach its end, see {log}")
+
+    misses = [line for line in lines if line.startswith("XCHECK MISS")]
+    counts = dict(field.split("=", 1) for field in ends[-1].split()[2:] if "=" in field)
+    verdict = "FAIL" if misses or counts.get("misses") != "0" else "PASS"
+    print(f"xcheck: {verdict} {counts.get('misses', '?')} misses, {note}, {time.time() - start:.0f} s")
+    return verdict, (f"{len(misses)} misses over {counts.get('samples', '?')} samples of the outputs after reset, "
+                     f"bench count {counts.get('misses', '?')} (0)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="check that no control output of fct is unknown after reset")
     parser.add_argument("--root", default=".", help="repository")
@@ -109,43 +138,10 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="netlist of a block that the top instantiates")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--dut", default="fct", help="module the bench instantiates")
-    parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--key", help="key of the result line (default fct:own_xcheck:reset, or :netlist)")
-    parser.add_argument("--result", help="file that the result line is appended to")
+    own_check.add_run_arguments(parser, 600, "fct:own_xcheck:reset, or :netlist")
     args = parser.parse_args()
-    key = args.key or ("fct:own_xcheck:netlist" if args.netlist else "fct:own_xcheck:reset")
-
-    start = time.time()
-    try:
-        os.makedirs(args.work, exist_ok=True)
-        models = [os.path.join(args.root, name) for name in MODELS]
-        if args.netlist:
-            sources, note = netlist_sources(args, args.work, models)
-        else:
-            sources, note = rtl_sources(args, args.work)
-        image = os.path.join(args.work, "xcheck.vvp")
-        own_check.run(["iverilog", "-g2012", f"-DFCT_DUT={args.dut}", "-I", GLS,
-                       "-o", image, "-s", "fct_xcheck_tb", *models, *sources, *args.extra, BENCH],
-                      os.path.join(args.work, "build.log"), args.timeout, quiet="sorry: constant selects")
-        log = os.path.join(args.work, "simulation.log")
-        own_check.run(["vvp", "-n", image, *(["+netlist"] if args.netlist else [])], log, args.timeout)
-        lines = open(log).read().splitlines()
-        for line in lines:
-            if line.startswith("XCHECK"):
-                print(line)
-        ends = [line for line in lines if line.startswith("XCHECK END")]
-        if not ends:
-            raise Miss(f"the bench did not reach its end, see {log}")
-    except Miss as miss:
-        return own_check.not_run("xcheck", args.result, key, miss)
-
-    misses = [line for line in lines if line.startswith("XCHECK MISS")]
-    counts = dict(field.split("=", 1) for field in ends[-1].split()[2:] if "=" in field)
-    verdict = "FAIL" if misses or counts.get("misses") != "0" else "PASS"
-    print(f"xcheck: {verdict} {counts.get('misses', '?')} misses, {note}, {time.time() - start:.0f} s")
-    return own_check.finish([f"{verdict} {key} {len(misses)} misses over {counts.get('samples', '?')} samples "
-                             f"of the outputs after reset, bench count {counts.get('misses', '?')} (0)"],
-                            args.result, append=True)
+    key = "fct:own_xcheck:netlist" if args.netlist else "fct:own_xcheck:reset"
+    return own_check.run_check("xcheck", args, key, xcheck)
 
 
 if __name__ == "__main__":
