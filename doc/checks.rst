@@ -220,7 +220,7 @@ Target                  Check                                                   
 ``mbist-tap-fault``     the same run with a stuck bit, which must name its memory  10.2
 ``own-power``           standard-cell power ratios at idle and quarter load        11.2
 ``own-ir``              static IR drop at 1.25 times the storm load                11.3
-``own-macro-power``     sign-off macro power against the charge, as a note        11.4
+``own-macro-power``     sign-off macro power against the charge, as a note         11.4
 ======================  =========================================================  =======
 
 The settings that several checks share are given in the following table.
@@ -925,7 +925,7 @@ following lines.
 
 The bench takes its port declarations and the instance of ``fct`` from
 ``tools/gls/fct_dut.svh`` and its TAP tasks from ``tools/gls/fct_tap_tasks.svh``,
-which the four-state reset bench includes too.
+which the four-state reset bench and the top-level testbench include too.
 
 10.3 Four-state reset result lines
 ----------------------------------
@@ -1194,3 +1194,68 @@ sequencer never waits on), and then runs each proof on a bad input from
 ``fifo_done_even.sv``), which must fail. The proofs hold ``scan_en`` low,
 and the FIFO proof covers later core resets only if they last four cycles
 or more. Neither check is part of CI. The record is runs/mutant_proofs.rst.
+
+13 Memory enable rule
+=====================
+
+13.1 Items
+----------
+
+The testbench holds every macro to the memory enable target in every run,
+at both sign-off levels and in sign-off's gate-level runs, because the
+checks read the macro models and not the design. Each model reports its
+enable pins (``ce_in``, or ``wen_in`` and ``ren_in``) to
+``tb/models/fct_mem_monitor_pkg.sv`` whenever they change, and each access
+that its clock edge makes. The bench then checks the following items.
+
+=====================  ==================================================================
+Item                   Rule
+=====================  ==================================================================
+enable pins            an enable pin high before an edge of ``clk`` is matched by a clocked
+                       access of that kind on that edge, and no access is made with its
+                       pin low, so an enable under a closed clock gate is still seen
+idle                   no enable pin of the 40 macros is high in the 4,000 cycles of the
+                       ``idle`` run
+stage                  every bank access falls in the FPRD, FPWR, RECRD or RECWR cycle of a
+                       taken descriptor, outside MBIST and the first cycles of a reset
+per descriptor         each descriptor reads each fingerprint bank once, writes it at most
+                       once, enables exactly the key and count banks of its matched or target
+                       slots, and reads and writes each of them at most once
+budget                 every access falls within 16 cycles of a descriptor that may use that
+                       bank, and the FIFO macros are written only for a record and read only
+                       for a record written
+=====================  ==================================================================
+
+Each run prints a ``TABLE`` line with the means per descriptor, which
+runs/fct_memory_enables.rst records.
+
+13.2 Failures on bad inputs
+---------------------------
+
+Three patches in ``tests/cases`` make a bad copy of the RTL. Each was
+applied to a copy in a scratch folder, built with the bench and run, the
+first two with ``+extra_ns=3000``. The runs and their results are given in
+the following table. The bench of commit cb053da, which saw only clocked
+accesses, passed the second input in both runs.
+
+===============================  =====  ==================================================================
+Input                            Run    Result
+===============================  =====  ==================================================================
+``enable_extra_idle.patch``      idle   ``BENCH FAIL``, a key bank pin high with no clocked access, and
+                                        one enabled cycle in an idle block
+``enable_extra_idle.patch``      full   ``BENCH FAIL``, a key bank read with no descriptor in flight, and
+                                        a descriptor with record banks ``00040003`` for ``00000003``
+``enable_pin_only.patch``        idle   ``BENCH FAIL``, a key bank pin high with no clocked access
+``enable_pin_only.patch``        full   ``BENCH FAIL``, the same
+``enable_neighbour_slot.patch``  full   ``BENCH FAIL``, record banks ``000000c3`` for ``00000003``,
+                                        6,883 descriptors off the rule
+===============================  =====  ==================================================================
+
+13.3 Not checked
+----------------
+
+An enable pin is sampled once a cycle, at the falling edge of ``clk``, so a
+pulse shorter than half a cycle is not seen. Macro clock edges that come
+without an enable, such as the FIFO read clock while a record waits for
+``exp_tready``, are left to the clock gate probe of section 12.
+

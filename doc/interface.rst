@@ -95,7 +95,10 @@ The export port is an AXI4-Stream master. Each record is one 256-bit beat with
 Records leave in the order in which they were written to the FIFO. The
 FIFO holds 128 records, and the beat on the port counts as one of them until
 it is taken. A record that finds the FIFO full is dropped and counted in
-``EXP_DROP``. No backpressure reaches the parser.
+``EXP_DROP``. No backpressure reaches the parser. Drops are counted one a
+cycle, so a drop at a full FIFO shows in a read whose access cycle is five or
+more cycles after the cycle of its record write, unless records discarded by
+MBIST are still being counted (section 6.1).
 
 A place freed by a beat taken with ``exp_tready`` high is available from the
 next cycle. A record that arrives at a full FIFO in the cycle in which the
@@ -350,10 +353,11 @@ cycles counted from the access cycle.
   ``ECC_CORR`` and ``ECC_UNCORR`` are not affected, and ``armed`` still reads
   1 until ``ERR_INJECT`` is written again. Software must therefore write the
   thresholds before it arms an injection.
-* A counter read returns the counter as it stands at the start of the access
-  cycle. An increment made in that cycle is not in the value read and shows
-  in the next read, so a read never loses or repeats an event. A read of a
-  32-bit counter is never split.
+* A read returns the register, counter or status as it stands at the start
+  of the access cycle. An increment, a FIFO write or take, or an injection
+  that fires in that cycle is not in the value read and shows in the next
+  read, so a read never loses or repeats an event. A read of a 32-bit
+  counter is never split.
 * A ``CTRL`` write with bit 0 set clears every counter at the end of the
   cycle after the access cycle. An increment in that cycle is lost, and every
   later one is counted.
@@ -397,10 +401,11 @@ acknowledge of any abandoned access.
 --------------
 
 ``trst_n`` low resets the test access port to Test-Logic-Reset, which clears
-the MBIST start level. A running MBIST is aborted, see section 6. The test
-reset is synchronized to ``tck``, so the controller stays in
-Test-Logic-Reset through the first two rising edges of ``tck`` after
-``trst_n`` rises and follows ``tms`` from the third.
+the MBIST start level. A scan cut by the test reset loads nothing, and a
+running MBIST is aborted, see section 6. The test reset is synchronized to
+``tck``, so the controller stays in Test-Logic-Reset through the first two
+rising edges of ``tck`` after ``trst_n`` rises and follows ``tms`` from the
+third.
 
 6 Memory BIST
 =============
@@ -415,8 +420,8 @@ then takes these steps in order.
    ``clk`` after the start level rises, because the level is synchronized
    to ``clk``.
 2. The pipeline drains (16 cycles).
-3. The FIFO's queued records are discarded and counted in ``EXP_DROP``. A beat
-   already on the export port stays valid until it is taken.
+3. The FIFO's queued records are discarded and counted in ``EXP_DROP``, one
+   a cycle. A beat already on the export port stays valid until it is taken.
 4. Every engine runs March C- on its memories at speed: the nine banks of
    each subtable in parallel and the four FIFO macros. The subtables'
    engines start one cycle after the FIFO's, because each subtable registers
@@ -441,42 +446,51 @@ A core reset during MBIST stops every engine and clears the FIFO, the
 bitmaps and the sequence with the rest of the core domain (section 5.1).
 Done and the fail bits then read 0. The test reset is not involved, so the
 start level stays high, and it starts no new run when the core reset ends. A
-new run needs the level to fall and rise again.
+new run needs the level to fall and rise again. Likewise, a start level that
+rises during a core reset and is still high when the reset ends starts no
+run.
 
 6.3 Status
 ----------
 
 Done and the fail bits hold after the start level falls, and are cleared
 when it rises again. The fail bit of a memory is set when any read during its
-March run differs from the expected word.
+March run differs from the expected word. Done crosses to ``tck`` through a
+synchronizer, so a capture near the end of the run may read done as 0 or 1,
+and every later capture reads 1.
 
 7 Tests
 =======
 
 The bench items that drive the cases of sections 2.3, 4.1, 5 and 6 are given
-in the following table. Each reset is applied alone. A run is selected with
-``+test=NAME`` and the item is the task of ``tb/fct_tb.sv`` that applies the
-case.
+in the following table. Each reset is applied alone. An access made next is
+raised in the first cycle after the reset ends: descriptors on the first
+three edges of ``clk``, a register access in the first ``mgmt_clk`` cycle and
+the TAP from the first edge of ``tck``. A run is selected with ``+test=NAME``
+and the item is the task of ``tb/fct_tb.sv`` that applies the case.
 
 ==========================================================  =====  =================================================
 Case                                                        Run    Bench item
 ==========================================================  =====  =================================================
-Core reset in traffic, descriptors on the next three edges  reset  ``test_reset``, core reset in mid-traffic
+Core reset in traffic, descriptors and register read next   reset  ``test_reset``, core reset in mid-traffic
+Core reset in traffic, register write and descriptors next  reset  ``core_reset_then_write``
 Core reset of an idle block, write and descriptor next      reset  ``test_reset``, core reset of an idle block
 Core reset with the DMA stalled and records queued          reset  ``test_reset``, core reset with the DMA stalled
 Core reset at each phase of a register handshake            regs   ``handshake_sweep``
-Management reset in traffic, access in the next cycle       reset  ``mgmt_reset_during_access``
+Management reset in traffic, access next                    reset  ``mgmt_reset_during_access``
 Management reset of an idle block, write abandoned          reset  ``test_reset``, management reset of an idle block
-Test reset in traffic and idle, TAP on the next edges       reset  ``trst_then_idcode``
+Test reset in traffic and idle, TAP next                    reset  ``trst_then_idcode``
+Test reset in an MBIST scan during traffic, TAP next        reset  ``trst_in_scan``
 Threshold write against descriptors in flight               regs   ``threshold_delay_replay``
 Threshold write while every partition is idle               regs   ``threshold_when_idle``
+Threshold write while an injection is armed                 ecc    ``threshold_cancels_injection``
 Counter clear against increments                            regs   ``clear_under_traffic``
 MBIST start against traffic, ``STATUS`` read during it      mbist  ``test_mbist``
 MBIST aborted in the drain, by the level or ``trst_n``      mbist  ``abort_in_drain``
+Core reset during MBIST, descriptors next                   mbist  ``core_reset_in_mbist``
 FIFO full against DMA stalls and an eviction storm          fifo   ``test_fifo``
 ==========================================================  =====  =================================================
 
-The register write after a core reset is made in an idle block only, and no
-bench item applies a threshold write while an injection is armed, a
-counter read in the cycle of an increment, a take from a full FIFO in the
-cycle of a record write, or a core reset during MBIST.
+No bench item aims a counter or ``STATUS`` read at the cycle of an update,
+a take from a full FIFO at the cycle of a record write, or a rising MBIST
+start level at a core reset. These outcomes rest on the RTL as read.
