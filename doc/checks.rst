@@ -228,7 +228,7 @@ The settings that several checks share are given in the following table.
 ===============  ====================  =====================================================
 Setting          Default               Use
 ===============  ====================  =====================================================
-``OWN_THREADS``  2                     OpenSTA sessions or power runs at a time
+``OWN_THREADS``  2                     OpenSTA sessions, power runs or bench jobs at a time
 ``OWN_TIMEOUT``  1800 s                each OpenSTA session, bench build or run, power run
 ``GLS_TIMEOUT``  3600 s                each gate-level build and simulation
 ``OWN_MODES``    ``func shift mbist``  modes of the flat timing
@@ -1014,15 +1014,29 @@ are exercised only by the make targets.
 11.1 Activity
 -------------
 
-The three power checks share one Verilator build of the testbench on the RTL
-(``OWN_SOURCE_ROOT``, by default the work tree), its runs and the power runs
-in ``OWN_POWER_WORK`` (by default ``build/own/power``). The RTL and bench
-files must be those that the sign-off run hashed in its ``report.json``, and
-a file that differs stops the level with ``cannot run``. Each bench run
-writes a VCD, from which ``tools/power/activity.py`` takes the toggle rate
-and duty of every bit under ``fct_tb.dut`` over the run's power window. The
-window is given by the bench log's figures, and for the storm run by the
-first and last descriptor.
+``own-power`` takes its activity from the testbench run on the final
+netlists. ``tools/power/gatelevel.py`` builds the bench with Verilator on
+the top's ``final.v``, which instantiates the partition's ``final.v`` four
+times, with the bench's macro models and with cell models that
+``tools/power/cells.py`` writes from the kit's TT Liberty (each output's
+function, each flip-flop's next state and clock edge, and the clock gates as
+latches that are open while the clock is low). The bench files and the RTL
+packages that it reads from ``OWN_SOURCE_ROOT`` must be those that the top's
+sign-off run hashed in its ``report.json``. Every pin of every cell, macro and partition copy is
+traced, and the bench's own variables are not. Each run must end in
+``BENCH PASS``. ``tools/power/saif.py`` turns the run's VCD into
+a SAIF of its power window, as the bench log's figures give it, and the VCD
+is then removed. The build, its runs and their SAIF stay in
+``OWN_POWER_WORK/gls`` until a netlist or a bench file changes.
+
+``own-ir`` and ``own-macro-power`` take their activity from the same bench
+built on the RTL (``OWN_SOURCE_ROOT``, by default the work tree), in
+``OWN_POWER_WORK/bench``. The RTL and bench files must be those that the
+sign-off run hashed in its ``report.json``, and a file that differs stops the
+level with ``cannot run``. Each bench run writes a VCD, from which
+``tools/power/activity.py`` takes the toggle rate and duty of every bit under
+``fct_tb.dut`` over the run's power window. The window is given by the bench
+log's figures, and for the storm run by the first and last descriptor.
 
 ``tools/power/power.tcl`` sets these activities in ``openroad`` on a level's
 ``final.odb`` with its TT parasitics, the kit's TT Liberty and a 0.943 ns
@@ -1034,29 +1048,47 @@ The Liberty files of the macros and of the partition's abstract are read as
 run-time copies whose clock-edge arcs are made combinational. Without this
 OpenSTA looks for a register function behind those arcs, finds none and
 drops the bench's rates on the read data and on everything that it feeds.
-The power tables are left as they are.
+The power tables are left as they are. Note that these copies also let the
+clock's rate through to the logic behind the partitions' outputs, which is
+why ``own-power`` no longer uses this path.
 
 11.2 Standard-cell power
 ------------------------
 
-``own-power`` runs the idle, quarter and full loads of the bench. The
-partition's figure is one copy (``u_sub0``) with the top bench's activity.
-The top's figure is its own cells plus each copy's cells with that copy's
-activity. Only standard cells are counted, and the macros' power is given for
-information. The items of each level are given in the following table.
+``own-power`` runs the idle, quarter and full loads of the bench.
+``tools/power/saif_power.tcl`` reads a level's ``final.odb`` with its TT
+parasitics, the kit's TT Liberty and the macros' own Liberty, reads the SAIF
+with ``read_saif`` under the level's scope and reports the power of every
+instance. The partition's figure is one copy (``u_sub0``, scope
+``fct_tb/dut/u_sub0``). The hierarchy's figure (``fct``) is the top's own
+cells (scope ``fct_tb/dut``, the copies read from the partition's typical
+abstract) plus each copy's cells with that copy's activity. Only standard
+cells are counted, and the macros' power is given for information as an
+estimate. The items of each level are given in the following table.
 
-=================================  ==========================================  ====
-Item                               Ratio                                       Bar
-=================================  ==========================================  ====
-``LEVEL:own_power:idle_ratio``     idle power over full-load power             0.15
-``LEVEL:own_power:quarter_ratio``  quarter-load power over full-load power     0.40
-=================================  ==========================================  ====
+=================================  ============================================  ====
+Item                               Figure                                        Bar
+=================================  ============================================  ====
+``LEVEL:own_power:idle_ratio``     idle power over full-load power               0.15
+``LEVEL:own_power:quarter_ratio``  quarter-load power over full-load power       0.40
+``LEVEL:own_power:annotated``      pins annotated from the SAIF, lowest run      95%
+=================================  ============================================  ====
 
-An ``INFO`` line for each power run gives the cells' and macros' power, the
-share of the signal nets that took the bench's activity and the number of
-capped nets. A further ``INFO`` line sets the partition's standard-cell power
-on the sign-off run's own bench run against the figure that sign-off
-simulated on the final netlist. A full-load power of zero fails both items.
+The annotation share is ``report_activity_annotation``'s count of pins
+annotated from the SAIF over all pins that it counts. An ``INFO`` line for
+each power run gives the cells' internal, switching and leakage power, the
+macros' power, the annotation share and the pins that were not annotated,
+grouped by cell and pin. A further ``INFO`` line for each load gives the
+largest classes. Each instance is put in one class: clock buffers before any
+gate (``clock_free``), clock gates, clock buffers behind a gate, registers on
+an ungated or a gated clock, hold buffers and other logic. The clock classes
+come from a walk of the clock network from each clock port. Each instance
+also gets a module, the first level of its RTL name, or else the module of
+the nearest named cell that it feeds, and ungated clock buffers count under
+``clock_trunk/CLOCK``. The tables by class and by module are written to
+``OWN_DIR/own-power-breakdown.txt``. A full-load power of zero fails both
+ratios, and a run whose annotation report lacks its counts, or whose
+instance table is cut short, stops the level with ``cannot run``.
 
 11.3 IR drop
 ------------
@@ -1106,17 +1138,22 @@ have typical-only views, and an ``INFO`` line gives each instance.
 11.5 Results
 ------------
 
-The power reports in ``build/own`` were last written on the partition's views
-in ``build/signoff/fct_subtable``, with the bench and power runs in
-``build/own_dev/power/work_head``. Every top line reads ``cannot run``,
-because ``build/signoff/fct`` held no final views. The partition's figures
-are given in the following table.
+``own-power`` was last run on the final views of partition run B5 and top
+run H, with its work in ``build/power_dev/final``, and runs/fct_power.rst
+records it. The drop and macro figures below were last written to
+``build/own`` on the partition's views alone, with the bench and power runs
+in ``build/own_dev/power/work_head``, when ``build/signoff/fct`` held no
+final views. The figures are given in the following table.
 
 ================================================  ================================  ======
 Key                                               Figure                            Result
 ================================================  ================================  ======
-``fct_subtable:own_power:idle_ratio``             0.0333                            PASS
-``fct_subtable:own_power:quarter_ratio``          0.3790                            PASS
+``fct_subtable:own_power:idle_ratio``             0.0431                            PASS
+``fct_subtable:own_power:quarter_ratio``          0.3560                            PASS
+``fct_subtable:own_power:annotated``              100% of 59,050 pins a run         PASS
+``fct:own_power:idle_ratio``                      0.1131                            PASS
+``fct:own_power:quarter_ratio``                   0.3894                            PASS
+``fct:own_power:annotated``                       100% of 52,328 top pins a run     PASS
 ``fct_subtable:own_ir:VDD``                       0.330% of 0.7 V                   PASS
 ``fct_subtable:own_ir:VSS``                       0.328% of 0.7 V                   PASS
 ``fct_subtable:own_macro_power:fakeram_256x128``  1.450 of the charge, estimate     INFO
@@ -1127,8 +1164,9 @@ Key                                               Figure                        
 
 The tests of the power checks use small inputs from ``tests/cases``:
 ``tests/test_power.py`` (power), ``test_power_tcl.py`` (tcl),
-``test_power_macro.py`` (macro) and ``test_ir.py`` (ir). The inputs and
-results are given in the following table.
+``test_power_cells.py`` (cells), ``test_power_macro.py`` (macro) and
+``test_ir.py`` (ir). The inputs and results are given in the following
+table.
 
 =====  ====================================================  =========================================
 Test   Input                                                 Result
@@ -1136,14 +1174,28 @@ Test   Input                                                 Result
 power  a short VCD window                                    rates and duties as counted
 power  a VCD that ends before the window closes              ``vcd: ends at 1.0 ns``, no table
 power  an unknown scope                                      ``no signal under scope``
-power  saved summaries within the budget                     ``PASS`` at 0.0409 and 0.3409
-power  an idle summary at 0.1591 of full load                idle ``FAIL``, exit non-zero
-power  an unreadable summary                                 both items ``cannot run``
-power  no final views                                        four ``cannot run`` lines
+power  a VCD window with a cell scope, to SAIF               nesting, durations and toggles as counted
+power  the same with a VCD that ends early                   ``saif: FAIL vcd: ends at 1.0 ns``
+power  a gate-level log without ``BENCH PASS``               ``no BENCH PASS``
+power  saved runs within the budget, 98% annotated           three ``PASS`` lines, 0.0409 and 0.3409
+power  an idle run at 0.1591 of full load                    idle ``FAIL``, exit non-zero
+power  a run with 90% of its pins annotated                  ``annotated`` ``FAIL``, exit non-zero
+power  an annotation report without counts                   three ``cannot run`` lines
+power  an instance table without its end line                three ``cannot run`` lines
+power  an unreadable summary                                 three ``cannot run`` lines
+power  no final views                                        six ``cannot run`` lines
 power  an RTL file whose hash differs from the report's      ``1 sources ... differ``
+power  a bench file whose hash differs from the top's        ``1 bench files ... differ``
 tcl    a netlist of five cells                               nets by port, name, register, tracing
                                                              and cap as counted
 tcl    activity of another copy only                         ``POWER-FAIL no activity``
+tcl    a SAIF of the five cells less one buffer              15 pins annotated, the buffer's two not,
+                                                             classes and modules as expected
+tcl    the same SAIF under another scope                     no pin annotated, ``annotated`` ``FAIL``
+tcl    no SAIF file                                          exit non-zero, no summary
+cells  the five-cell netlist                                 models as the Liberty gives them, and
+                                                             Verilator reads them
+cells  a netlist with a cell that the kit lacks              ``cells not in the kit's TT Liberty``
 macro  sign-off power at 0.962 of the charge                 ``INFO``, exit status 0
 macro  sign-off power at 1.368 of the charge                 ``INFO``, exit status 0
 macro  no activity for the copy                              ``no activity for g_slot``
@@ -1163,12 +1215,14 @@ ir     no final views                                        four ``cannot run``
 11.7 Not checked
 ----------------
 
-Power is computed at TT alone, on activity that the RTL bench gives to the
-nets whose names survive, and the rest is propagated. The drop is static.
-The macro figures rest on typical-only views. The comparison with sign-off's
-simulated power is for information. The exit status of ``ir.py`` and
-``macro_power.py`` on a figure over its bar is tested with the solver and
-the sign-off report replaced by the saved inputs, not on a run.
+Power is computed at TT alone. ``own-power``'s runs have no cell delays, so
+glitch power is left out, and only the combinational cell models were
+compared with the kit's Verilog. The drop and the macro power rest on
+activity that the RTL bench gives to the nets whose names survive, and the
+rest is propagated. The drop is static. The macro figures rest on
+typical-only views. The exit status of ``ir.py`` and ``macro_power.py`` on a
+figure over its bar is tested with the solver and the sign-off report
+replaced by the saved inputs, not on a run.
 
 12 Clock-gate idle probe and mutant proofs
 ==========================================

@@ -8,7 +8,7 @@ OWN_TOP_OUT       ?= build/signoff/fct
 OWN_DIR           ?= build/own
 OWN_THREADS       ?= 2
 OWN_TIMEOUT       ?= 1800
-OWN_PART_ABSTRACT ?= build/fct_subtable/abstract
+OWN_PART_ABSTRACT ?= $(PART_ABSTRACT)
 OWN_BUMPS         ?= build/fct/reports/bumps.txt
 OWN_POWER_WORK    ?= $(OWN_DIR)/power
 OWN_IR_WORK       ?= $(OWN_DIR)/ir
@@ -17,10 +17,11 @@ OWN_SOURCE_ROOT   ?= .
 
 SIGNOFF_OWN += own-power own-ir own-macro-power
 
-# The three checks share the bench build, its runs and the power runs in
-# OWN_POWER_WORK, which only changes when the RTL, the bench or a final
-# view does. The bench must be the RTL that made the final views: point
-# OWN_SOURCE_ROOT at a checkout of that RTL while the work tree moves on.
+# The three checks keep their bench builds, runs and power runs in
+# OWN_POWER_WORK, which only change when the RTL, the bench or a final view
+# does. own-power runs the bench on the final netlists (OWN_POWER_WORK/gls),
+# the other two on the RTL. The bench must be the one that signed the views
+# off: point OWN_SOURCE_ROOT at that checkout while the work tree moves on.
 OWN_POWER_ARGS = --power-work $(OWN_POWER_WORK) --part-out $(OWN_PART_OUT) --top-out $(OWN_TOP_OUT) \
   --levels $(OWN_POWER_LEVELS) --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --source-root $(OWN_SOURCE_ROOT)
 
@@ -29,7 +30,7 @@ OWN_POWER_ARGS = --power-work $(OWN_POWER_WORK) --part-out $(OWN_PART_OUT) --top
 # ---- standard-cell power at idle, quarter and full load
 own-power:
 	python3 tools/power/power.py $(OWN_POWER_ARGS) --part-abstract $(OWN_PART_ABSTRACT) \
-	  --output $(OWN_DIR)/own-power.txt
+	  --breakdown $(OWN_DIR)/own-power-breakdown.txt --output $(OWN_DIR)/own-power.txt
 
 # ---- static drop at 1.25 times the storm load
 own-ir:

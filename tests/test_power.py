@@ -1,11 +1,12 @@
 # ============================================================================
 # test_power.py
-# Activity extraction and power ratios on small inputs
+# Activity windows and power ratios on small inputs
 # ============================================================================
 
 import hashlib
 import json
 import os
+import shutil
 import subprocess
 import sys
 
@@ -15,7 +16,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 ACTIVITY = os.path.join(ROOT, "tools", "power", "activity.py")
 POWER = os.path.join(ROOT, "tools", "power", "power.py")
+SAIF = os.path.join(ROOT, "tools", "power", "saif.py")
 sys.path.insert(0, os.path.join(ROOT, "tools", "power"))
+import activity  # noqa: E402
+import gatelevel  # noqa: E402
 import workload  # noqa: E402
 
 
@@ -77,22 +81,66 @@ def test_activity_fails_on_an_unknown_scope(tmp_path):
     assert "no signal under scope fct_tb.other" in text
 
 
-# ---- ratios
-def judge(tmp_path, idle):
+# ---- gate-level window
+def test_saif_keeps_the_hierarchy_of_a_window(tmp_path):
+    output = tmp_path / "window.saif"
+    code, text = run(SAIF, os.path.join(CASES, "power_cells.vcd"), "--scope", "fct_tb.dut",
+                     "--from-ns", "1", "--to-ns", "4", "--output", str(output))
+    assert code == 0, text
+    lines = [line.strip() for line in output.read_text().splitlines()]
+    assert "(DURATION 3000)" in lines
+    assert "(clk (T0 1500) (T1 1500) (TX 0) (TC 7))" in lines
+    assert lines.index("(INSTANCE fct_tb") < lines.index("(INSTANCE dut") < lines.index("(INSTANCE u_x.g[0]$_DFF_P_")
+    assert "(count\\[0\\] (T0 1000) (T1 2000) (TX 0) (TC 4))" in lines
+    assert "(count\\[1\\] (T0 1000) (T1 2000) (TX 0) (TC 2))" in lines
+    assert "(QN (T0 2000) (T1 1000) (TX 0) (TC 1))" in lines
+    assert not any("level" in line for line in lines)
+
+
+def test_saif_fails_when_the_file_ends_early(tmp_path):
+    output = tmp_path / "short.saif"
+    code, text = run(SAIF, os.path.join(CASES, "power_truncated.vcd"), "--scope", "fct_tb.dut",
+                     "--from-ns", "0", "--to-ns", "4", "--output", str(output))
+    assert code == 1
+    assert "saif: FAIL vcd: ends at 1.0 ns" in text
+    assert not output.exists()
+
+
+def test_gate_level_log_without_a_pass_fails():
+    with pytest.raises(workload.Miss, match="no BENCH PASS"):
+        activity.window_from_log(os.path.join(CASES, "power_gls_fail.log"))
+
+
+# ---- ratios and annotation
+def run_folder(tmp_path, name, summary, annotation="power_run_annotation.txt",
+               instances="power_run_instances.tsv"):
+    folder = tmp_path / name
+    folder.mkdir()
+    shutil.copy(os.path.join(CASES, summary), folder / "summary.txt")
+    shutil.copy(os.path.join(CASES, annotation), folder / "annotation.txt")
+    shutil.copy(os.path.join(CASES, instances), folder / "instances.tsv")
+    return str(folder)
+
+
+def judge(tmp_path, idle="power_summary_idle.txt", **files):
+    folders = {load: run_folder(tmp_path, load, summary) for load, summary in (
+        ("idle", idle), ("quarter", "power_summary_quarter.txt"))}
+    folders["full"] = run_folder(tmp_path, "full", "power_summary_full.txt", **files)
     output = tmp_path / "own-power.txt"
     code, text = run(POWER, "--power-work", str(tmp_path), "--part-out", str(tmp_path), "--top-out", str(tmp_path),
                      "--levels", "fct_subtable", "--output", str(output),
-                     "--summary", f"idle={os.path.join(CASES, idle)}",
-                     "--summary", f"quarter={os.path.join(CASES, 'power_summary_quarter.txt')}",
-                     "--summary", f"full={os.path.join(CASES, 'power_summary_full.txt')}")
+                     *[argument for load in ("idle", "quarter", "full")
+                       for argument in ("--run", f"{load}={folders[load]}")])
     return code, output.read_text().splitlines()
 
 
 def test_power_ratios_pass_within_the_budget(tmp_path):
-    code, lines = judge(tmp_path, "power_summary_idle.txt")
+    code, lines = judge(tmp_path)
     assert code == 0
     assert lines[0].startswith("PASS fct_subtable:own_power:idle_ratio 0.0409 (at most 0.15;")
     assert lines[1].startswith("PASS fct_subtable:own_power:quarter_ratio 0.3409 (at most 0.40;")
+    assert lines[2].startswith("PASS fct_subtable:own_power:annotated 98.00% in the lowest run")
+    assert "8 fakeram_256x128/addr_in" in "\n".join(lines)
 
 
 def test_power_ratio_fails_on_high_idle_power(tmp_path):
@@ -100,6 +148,27 @@ def test_power_ratio_fails_on_high_idle_power(tmp_path):
     assert code == 1
     assert lines[0].startswith("FAIL fct_subtable:own_power:idle_ratio 0.1591 (at most 0.15;")
     assert lines[1].startswith("PASS fct_subtable:own_power:quarter_ratio")
+
+
+def test_power_fails_under_95_percent_annotated(tmp_path):
+    code, lines = judge(tmp_path, annotation="power_run_annotation_low.txt")
+    assert code == 1
+    assert lines[0].startswith("PASS fct_subtable:own_power:idle_ratio")
+    assert lines[2].startswith("FAIL fct_subtable:own_power:annotated 90.00% in the lowest run")
+
+
+def test_power_fails_without_annotation_counts(tmp_path):
+    code, lines = judge(tmp_path, annotation="power_run_annotation_cut.txt")
+    assert code == 1
+    assert len(lines) == 3
+    assert all(line.startswith("FAIL fct_subtable:own_power:") and "no annotation counts" in line
+               for line in lines)
+
+
+def test_power_fails_on_a_cut_instance_table(tmp_path):
+    code, lines = judge(tmp_path, instances="power_run_instances_cut.tsv")
+    assert code == 1
+    assert all("cannot run" in line and "instances.tsv is incomplete" in line for line in lines)
 
 
 def test_power_fails_on_an_unreadable_summary(tmp_path):
@@ -114,7 +183,7 @@ def test_power_fails_without_final_views(tmp_path):
                      "--top-out", str(tmp_path / "none"), "--output", str(output))
     assert code == 1
     lines = output.read_text().splitlines()
-    assert len(lines) == 4
+    assert len(lines) == 6
     assert all("cannot run" in line and "final.odb missing" in line for line in lines)
 
 
@@ -148,5 +217,43 @@ def test_changed_source_fails(tmp_path):
     try:
         with pytest.raises(workload.Miss, match="1 sources under .* differ .* first rtl/block.sv"):
             workload.check_views(out_dir, "fct_subtable")
+    finally:
+        workload.SOURCE_ROOT = workload.ROOT
+
+
+# ---- bench of the gate-level runs
+def bench_root(tmp_path, digest):
+    source = tmp_path / "source"
+    for name in ("designs", "rtl", "tb/models"):
+        (source / name).mkdir(parents=True)
+    (source / "designs" / "fct.json").write_text(json.dumps(
+        {"files": ["rtl/fct_pkg.sv", "rtl/fct.sv"], "bench": {"files": ["tb/fct_tb.sv"]}}))
+    inputs = {}
+    for name in ["rtl/fct_pkg.sv", "tb/fct_tb.sv", *gatelevel.MODELS]:
+        text = f"// {name}\n".encode()
+        (source / name).write_bytes(text)
+        inputs[name] = hashlib.sha256(text).hexdigest()
+    inputs["tb/fct_tb.sv"] = digest or inputs["tb/fct_tb.sv"]
+    top_out = tmp_path / "top"
+    top_out.mkdir()
+    (top_out / "report.json").write_text(json.dumps({"inputs": inputs}))
+    return str(source), str(top_out)
+
+
+def test_bench_of_the_top_run_matches(tmp_path):
+    source, top_out = bench_root(tmp_path, None)
+    workload.SOURCE_ROOT = source
+    try:
+        gatelevel.check_bench(top_out)
+    finally:
+        workload.SOURCE_ROOT = workload.ROOT
+
+
+def test_changed_bench_fails(tmp_path):
+    source, top_out = bench_root(tmp_path, "0" * 64)
+    workload.SOURCE_ROOT = source
+    try:
+        with pytest.raises(workload.Miss, match="1 bench files under .* differ .* first tb/fct_tb.sv"):
+            gatelevel.check_bench(top_out)
     finally:
         workload.SOURCE_ROOT = workload.ROOT

@@ -1,23 +1,28 @@
 # ============================================================================
 # test_power_tcl.py
-# Annotation and rate cap of power.tcl on a five-cell netlist
+# power.tcl and saif_power.tcl on a five-cell netlist
 # ============================================================================
 
 import os
 import shutil
 import subprocess
+import sys
 
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 SCRIPT = os.path.join(ROOT, "tools", "power", "power.tcl")
+SAIF_SCRIPT = os.path.join(ROOT, "tools", "power", "saif_power.tcl")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LIBS = [os.path.join(PLATFORM, "lib", "NLDM", name) for name in (
     "asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib", "asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
     "asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz")]
 LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef")]
+
+sys.path.insert(0, os.path.join(ROOT, "tools", "power"))
+import power as power_check  # noqa: E402
 
 pytestmark = pytest.mark.skipif(shutil.which("openroad") is None or not os.path.isdir(PLATFORM),
                                 reason="needs openroad and the ASAP7 platform")
@@ -70,4 +75,41 @@ def test_no_activity_for_the_copy_fails(database, tmp_path):
     code, text = power(database, tmp_path, "power_tiny_other_copy.tsv")
     assert code != 0
     assert "POWER-FAIL no activity under prefix 'u_sub0.'" in text
+    assert not (tmp_path / "summary.txt").exists()
+
+
+# ---- gate-level activity
+def saif_power(database, tmp_path, scope, saif="power_tiny.saif"):
+    env = dict(os.environ)
+    env.update({"POWER_LIBS": " ".join(LIBS), "POWER_ODB": str(database), "POWER_SPEF": "",
+                "POWER_SDC": os.path.join(CASES, "power_tiny.sdc"), "POWER_SAIF": os.path.join(CASES, saif),
+                "POWER_SCOPE": scope, "POWER_OUT": str(tmp_path)})
+    return openroad(SAIF_SCRIPT, tmp_path / "power.log", env)
+
+
+def test_saif_annotates_pins_and_sorts_instances(database, tmp_path):
+    code, text = saif_power(database, tmp_path, "fct_tb/dut/u_sub0")
+    assert code == 0, text
+    run = power_check.read_run(str(tmp_path))
+    assert run["counts"] == {"saif": 15, "unannotated": 2}
+    assert run["unannotated_pins"] == ["out_buffer/A", "out_buffer/Y"]
+    rows = {row[0]: row[2:4] for row in run["rows"]}
+    assert rows == {"count$_DFF_P_": ("register_free", "own"), "mix_gate": ("logic", "own"),
+                    "out_buffer": ("logic", "ports"), "repair_buffer": ("logic", "own"),
+                    "sum_gate": ("logic", "own")}
+    assert abs(sum(row[7] for row in run["rows"]) - run["cells_mw"]) < 1e-5
+
+
+def test_saif_of_another_scope_annotates_nothing(database, tmp_path):
+    code, text = saif_power(database, tmp_path, "fct_tb/dut/u_sub1")
+    assert code == 0, text
+    run = power_check.read_run(str(tmp_path))
+    assert run["annotated"] == 0 and run["pins"] == 17
+    lines = power_check.judge_runs("fct_subtable", [(load, "u_sub1", run) for load in power_check.LOADS])
+    assert lines[2].startswith("FAIL fct_subtable:own_power:annotated 0.00% in the lowest run")
+
+
+def test_missing_saif_stops_the_run(database, tmp_path):
+    code, text = saif_power(database, tmp_path, "fct_tb/dut/u_sub0", saif="power_none.saif")
+    assert code != 0
     assert not (tmp_path / "summary.txt").exists()
