@@ -13,9 +13,10 @@ SCRIPT = ROOT / "tools" / "flat_timing" / "flat_timing.py"
 CASES = ROOT / "tests" / "cases"
 
 
-def flat(work, block_spef="flat_block.spef", top_spef=None, copies=2, sdc="tests/cases/flat_func.sdc"):
+def flat(work, block_spef="flat_block.spef", top_spef=None, copies=2, sdc="tests/cases/flat_func.sdc",
+         netlist="flat_top.v"):
     command = [sys.executable, str(SCRIPT), "--root", str(ROOT), "--name", "fct", "--top", "flat_top",
-               "--netlist", str(CASES / "flat_top.v"),
+               "--netlist", str(CASES / netlist),
                "--spef", str(top_spef or CASES / "flat_top.spef"),
                "--block-module", "flat_block", "--block-netlist", str(CASES / "flat_block.v"),
                "--block-spef", str(CASES / block_spef if isinstance(block_spef, str) else block_spef),
@@ -86,6 +87,12 @@ def test_missing_block_net_fails_annotation(tmp_path):
     code, output = flat(tmp_path / "run", spef)
     assert code == 1, output
     assert re.match(r"FAIL \S+ 2 unannotated", line(output, "fct:own_flat_timing:parasitics/func/SS")), output
+
+
+def test_unread_input_port_is_not_counted(tmp_path):
+    code, output = flat(tmp_path, netlist="flat_top_spare.v")
+    assert code == 0, output
+    assert line(output, "fct:own_flat_timing:parasitics/func/SS").startswith("PASS")
 
 
 def test_wrong_copy_count_fails(tmp_path):

@@ -87,6 +87,9 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
   if {$pin ne "" && ![loaded $pin]} continue
+  # An input port that nothing reads (reg_addr[1:0]) has no wire to annotate.
+  set net [get_nets -quiet $name]
+  if {[get_ports -quiet $name] ne "" && $net ne "" && ![llength [get_pins -quiet -of_objects $net]]} continue
   if {[incr unannotated] <= 20} { emit bare $name }
 }
 emit unannotated $unannotated
