@@ -125,7 +125,7 @@ $(TREE_ABSTRACT)/fct_subtable.lef: $(PLACED_ABSTRACT)/fct_subtable.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TREE_ABSTRACT)/fct_subtable_%.lib: $(PLACED_ABSTRACT)/fct_subtable_%.lib $(TOP_DIR)/tree_view.py
+$(TREE_ABSTRACT)/fct_subtable_%.lib: $(PLACED_ABSTRACT)/fct_subtable_%.lib $(call stamp,top_tree_view,$(TOP_DIR)/tree_view.py)
 	mkdir -p $(@D)
 	$(PYTHON_EXE) $(TOP_DIR)/tree_view.py $< $@ $(TREE_LATENCY_$*)
 else
@@ -158,8 +158,11 @@ $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/ro
 
 # ---- ECO: last repairs on extracted parasitics, then the routed database
 # The round reads the partition's routed views whatever TOP_VIEWS is.
-$(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl flow/eco.tcl)
-	$(TOP_ROUTE_ORFS) FCT_ECO_BUFFERS=$(ECO_BUFFERS) FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+# ECO_LONG_NETS=0 leaves out the top's buffers on long nets and its moves of
+# clock leaf buffers, and with them the ECO's detailed route.
+ECO_LONG_NETS ?= 1
+$(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/extract.tcl flow/eco.tcl)
+	$(TOP_ROUTE_ORFS) FCT_ECO_BUFFERS=$(ECO_BUFFERS) FCT_ECO_LONG_NETS=$(ECO_LONG_NETS) FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_ROUTE_ORFS) do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,top_final,$(TOP_DIR)/final.tcl)
