@@ -1029,28 +1029,33 @@ a SAIF of its power window, as the bench log's figures give it, and the VCD
 is then removed. The build, its runs and their SAIF stay in
 ``OWN_POWER_WORK/gls`` until a netlist or a bench file changes.
 
-``own-ir`` and ``own-macro-power`` take their activity from the same bench
-built on the RTL (``OWN_SOURCE_ROOT``, by default the work tree), in
-``OWN_POWER_WORK/bench``. The RTL and bench files must be those that the
-sign-off run hashed in its ``report.json``, and a file that differs stops the
-level with ``cannot run``. Each bench run writes a VCD, from which
-``tools/power/activity.py`` takes the toggle rate and duty of every bit under
-``fct_tb.dut`` over the run's power window. The window is given by the bench
-log's figures, and for the storm run by the first and last descriptor.
+``own-ir`` and ``own-macro-power`` take their activity from the same build
+and the same folder. Each runs the bench test that it needs (``storm``) and
+keeps one SAIF for each window as ``OWN_POWER_WORK/gls/TEST_WINDOW.saif``.
+The storm run prints no window figures, so the drop is measured from the
+first rise of ``desc_valid`` to its last fall (``storm_descriptors.saif``).
+The macro power is measured over the sign-off command's window
+(``storm_whole.saif`` for the whole run). A SAIF is kept until the build
+changes, and the VCD is removed once the SAIF is written, so a check that
+needs another window of the same test runs the test again. The enable duty
+of each macro is its enable pin's share of time high in the SAIF. The cells
+have no delays, so the pin changes only at clock edges and this share is the
+share of enabled cycles.
 
-``tools/power/power.tcl`` sets these activities in ``openroad`` on a level's
-``final.odb`` with its TT parasitics, the kit's TT Liberty and a 0.943 ns
-clock. Input ports, nets of the same name and register outputs take the
-bench's figures, buffers and inverters pass them on, and the tool propagates
-the rest. A propagated rate above one transition a cycle is capped at one,
-because the XOR trees of the hash would otherwise add up their input rates.
-The Liberty files of the macros and of the partition's abstract are read as
-run-time copies whose clock-edge arcs are made combinational. Without this
-OpenSTA looks for a register function behind those arcs, finds none and
-drops the bench's rates on the read data and on everything that it feeds.
-The power tables are left as they are. Note that these copies also let the
-clock's rate through to the logic behind the partitions' outputs, which is
-why ``own-power`` no longer uses this path.
+``tools/power/power.tcl``, which no own check runs now, sets RTL activities
+in ``openroad`` on a level's ``final.odb`` with its TT parasitics, the kit's
+TT Liberty and a 0.943 ns clock. Input ports, nets of the same name and
+register outputs take the bench's figures, buffers and inverters pass them
+on, and the tool propagates the rest. A propagated rate above one transition
+a cycle is capped at one, because the XOR trees of the hash would otherwise
+add up their input rates. The Liberty files of the macros and of the
+partition's abstract are read as run-time copies whose clock-edge arcs are
+made combinational. Without this OpenSTA looks for a register function
+behind those arcs, finds none and drops the bench's rates on the read data
+and on everything that it feeds. The power tables are left as they are.
+Note that these copies also let the clock's rate through to the logic behind
+the partitions' outputs, which is why the own checks no longer use this
+path.
 
 11.2 Standard-cell power
 ------------------------
@@ -1093,14 +1098,18 @@ instance table is cut short, stops the level with ``cannot run``.
 11.3 IR drop
 ------------
 
-``own-ir`` takes the storm run's activity, scales every instance's power by
-1.25 and solves the static drop of VDD and VSS at 0.7 V with ``openroad``'s
-power grid analysis on the level's ``final.odb``. The banks and the FIFO
-macros are charged by the requirement's rule in place of their Liberty power:
-a 256x128 bank draws 2.2 mW in each enabled cycle and 0.08 mW in any other,
-and a two-port macro draws 1.2 mW for each enabled port. The kit gives M8
-and M9 no resistance, so the extraction rules' values are set for them. The
-levels are given in the following table.
+``own-ir`` takes the storm run's activity on the final netlists, from the
+first descriptor to the last, scales every instance's power by 1.25 and
+solves the static drop of VDD and VSS at 0.7 V with ``openroad``'s power grid
+analysis on the level's ``final.odb``. The cell power of each instance comes
+from ``saif_power.tcl`` as in section 11.2, in the runs
+``OWN_POWER_WORK/LEVEL/storm_COPY``, and a run that annotates less than 95%
+of its pins from the SAIF stops the level with ``cannot run``. The banks and
+the FIFO macros are charged by the requirement's rule in place of their
+Liberty power: a 256x128 bank draws 2.2 mW in each enabled cycle and
+0.08 mW in any other, and a two-port macro draws 1.2 mW for each enabled
+port. The kit gives M8 and M9 no resistance, so the extraction rules' values
+are set for them. The levels are given in the following table.
 
 =========  ========================================  ==============================
 Level      Fed from                                  Bar
@@ -1117,7 +1126,9 @@ because an instance that it cannot place on the grid is dropped without a
 message. A rail that cannot be solved fails alone, and the other is still
 judged. Each level's map is written as ``OWN_DIR/LEVEL_ir_map.png``, VDD on
 the left and VSS on the right, with the worst drop of each bin from blue at
-zero to red at the worst.
+zero to red at the worst. The ``INFO`` item ``LEVEL:own_ir:storm`` gives the
+storm power before scaling, split into standard cells and macro charges,
+with the annotated pins and the window.
 
 11.4 Macro power
 ----------------
@@ -1125,10 +1136,12 @@ zero to red at the worst.
 ``own-macro-power`` reads the macro power of each instance from the sign-off
 command's power report (``power/instances.tsv`` of the run), the banks from
 the partition's run at both levels and the FIFO macros from the top's. It
-runs the bench run that the report's power check names, over the window of
-the configuration's ``[power]`` table or else the whole run, and that window
-must match the report's workload length within 1%. Each instance is charged
-by the rule of section 11.3 at its enable duty. The item
+runs the bench test that the report's power check names on the final
+netlists, over the window of the configuration's ``[power]`` table or else
+the whole run, and the SAIF's duration must match the report's workload
+length within 1%. Each instance is charged by the rule of section 11.3 at
+its enable duty in the SAIF, under the scope of the configuration's bench
+instance (``fct_tb/dut/u_sub0`` for the partition). The item
 ``LEVEL:own_macro_power:CELL`` is the command's power over the charge,
 summed over the instances. It is a note (an ``INFO`` line), not a target:
 the requirement's charge is how the drop analysis charges the macros, not a
@@ -1140,10 +1153,10 @@ have typical-only views, and an ``INFO`` line gives each instance.
 
 ``own-power`` was last run on the final views of partition run B5 and top
 run H, with its work in ``build/power_dev/final``, and runs/fct_power.rst
-records it. The drop and macro figures below were last written to
-``build/own`` on the partition's views alone, with the bench and power runs
-in ``build/own_dev/power/work_head``, when ``build/signoff/fct`` held no
-final views. The figures are given in the following table.
+records it. The drop and macro figures were written to ``build/ir_dev`` on
+the same runs' views, with the gate-level storm run and its power runs in
+``build/ir_dev/power``. The storm power is given before the 1.25 scale, with
+the macros at their charge. The figures are given in the following table.
 
 ================================================  ================================  ======
 Key                                               Figure                            Result
@@ -1154,9 +1167,14 @@ Key                                               Figure                        
 ``fct:own_power:idle_ratio``                      0.1131                            PASS
 ``fct:own_power:quarter_ratio``                   0.3894                            PASS
 ``fct:own_power:annotated``                       100% of 52,328 top pins a run     PASS
-``fct_subtable:own_ir:VDD``                       0.330% of 0.7 V                   PASS
-``fct_subtable:own_ir:VSS``                       0.328% of 0.7 V                   PASS
-``fct_subtable:own_macro_power:fakeram_256x128``  1.450 of the charge, estimate     INFO
+``fct_subtable:own_ir:storm``                     11.808 mW, 6.558 mW of cells      INFO
+``fct_subtable:own_ir:VDD``                       0.492% of 0.7 V                   PASS
+``fct_subtable:own_ir:VSS``                       0.522% of 0.7 V                   PASS
+``fct:own_ir:storm``                              41.793 mW, 22.589 mW of cells     INFO
+``fct:own_ir:VDD``                                2.334% (top 1.842% plus 0.492%)   PASS
+``fct:own_ir:VSS``                                2.424% (top 1.902% plus 0.522%)   PASS
+``fct_subtable:own_macro_power:fakeram_256x128``  1.452 of the charge, estimate     INFO
+``fct:own_macro_power:fakeregfile_128x64``        2.463 of the charge, estimate     INFO
 ================================================  ================================  ======
 
 11.6 Failures on bad inputs
@@ -1200,6 +1218,7 @@ macro  sign-off power at 0.962 of the charge                 ``INFO``, exit stat
 macro  sign-off power at 1.368 of the charge                 ``INFO``, exit status 0
 macro  no activity for the copy                              ``no activity for g_slot``
 macro  a report with another header                          ``unexpected header``
+macro  a SAIF of 16,000 ns against a report of 19,741 ns      ``the gate-level run gives 16000.0 ns``
 ir     partition drops of 0.357% and 0.929% against 0.8%     ``PASS``, then VSS ``FAIL``, and the script
                                                              exits non-zero
 ir     top at 0.357% plus a partition share of 2.7%          VDD ``FAIL`` at 3.057%
@@ -1210,18 +1229,25 @@ ir     a solver log with 12.000 of 14.115 mW on VSS          ``VSS carries 12.00
 ir     an unreadable voltage file or bump line               ``unreadable line``
 ir     limits without ``ir_drop_pct``                        ``no ir_drop_pct``
 ir     no final views                                        four ``cannot run`` lines
+ir     a stand-in bench that leaves a six-cycle VCD          window and duty from the first descriptor
+                                                             to the last, and over the whole run
+ir     the same bench ending in ``BENCH FAIL``               ``no BENCH PASS``, no SAIF
+ir     a VCD without ``desc_valid``                          ``no signal fct_tb.dut.desc_valid``
+ir     a SAIF cut short inside ``u_sub0``                    ``ends inside fct_tb/dut/u_sub0``
+ir     a saved power run and a SAIF of the bank enables      the bank at its charge, cells at their
+                                                             power
+ir     the same run with 90% of its pins annotated           ``900 of 1000 pins ... annotated``
 =====  ====================================================  =========================================
 
 11.7 Not checked
 ----------------
 
-Power is computed at TT alone. ``own-power``'s runs have no cell delays, so
+Power is computed at TT alone. The gate-level runs have no cell delays, so
 glitch power is left out, and only the combinational cell models were
-compared with the kit's Verilog. The drop and the macro power rest on
-activity that the RTL bench gives to the nets whose names survive, and the
-rest is propagated. The drop is static. The macro figures rest on
-typical-only views. The exit status of ``ir.py`` and ``macro_power.py`` on a
-figure over its bar is tested with the solver and the sign-off report
+compared with the kit's Verilog. The drop rests on the storm run alone,
+between its first and last descriptor, and is static. The macro figures rest
+on typical-only views. The exit status of ``ir.py`` and ``macro_power.py``
+on a figure over its bar is tested with the solver and the sign-off report
 replaced by the saved inputs, not on a run.
 
 12 Clock-gate idle probe and mutant proofs

@@ -17,11 +17,10 @@ OWN_SOURCE_ROOT   ?= .
 
 SIGNOFF_OWN += own-power own-ir own-macro-power
 
-# The three checks keep their bench builds, runs and power runs in
-# OWN_POWER_WORK, which only change when the RTL, the bench or a final view
-# does. own-power runs the bench on the final netlists (OWN_POWER_WORK/gls),
-# the other two on the RTL. The bench must be the one that signed the views
-# off: point OWN_SOURCE_ROOT at that checkout while the work tree moves on.
+# The three checks share one bench build on the final netlists, its runs
+# and the power runs in OWN_POWER_WORK, which only change when the bench or a
+# final view does. The bench must be the one that signed the views off: point
+# OWN_SOURCE_ROOT at that checkout while the work tree moves on.
 OWN_POWER_ARGS = --power-work $(OWN_POWER_WORK) --part-out $(OWN_PART_OUT) --top-out $(OWN_TOP_OUT) \
   --levels $(OWN_POWER_LEVELS) --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --source-root $(OWN_SOURCE_ROOT)
 

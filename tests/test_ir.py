@@ -1,9 +1,11 @@
 # ============================================================================
 # test_ir.py
-# Drop judgement, feed points and map on small inputs
+# Drop judgement, storm activity, feed points and map on small inputs
 # ============================================================================
 
+import argparse
 import os
+import shutil
 import subprocess
 import sys
 
@@ -119,11 +121,84 @@ def test_ir_fails_without_final_views(tmp_path):
     assert all(line.startswith("FAIL") and "final.odb missing" in line for line in lines)
 
 
+# ---- storm activity from the gate-level run
+# The bench binary is replaced by a script that leaves the case's VCD and
+# the log line that the run must end with.
+def bench_stand_in(tmp_path, monkeypatch, verdict="BENCH PASS"):
+    script = tmp_path / "bench"
+    script.write_text("#!/bin/sh\nfor argument; do\n  case $argument in +vcd=*) "
+                      f"cp {os.path.join(CASES, 'ir_storm.vcd')} \"${{argument#+vcd=}}\" ;; esac\n"
+                      f"done\necho '{verdict}'\n")
+    script.chmod(0o755)
+    monkeypatch.setattr(ir.gatelevel, "build", lambda *args: str(script))
+    return argparse.Namespace(power_work=str(tmp_path), part_out="", top_out="", flow_home="", jobs=1, timeout=60)
+
+
+def test_storm_window_runs_from_the_first_descriptor_to_the_last(tmp_path, monkeypatch):
+    args = bench_stand_in(tmp_path, monkeypatch)
+    path, log = ir.charges.run_saif(args, "storm", ir.charges.DESCRIPTORS)
+    assert os.path.basename(path) == "storm_descriptors.saif"
+    assert not (tmp_path / "gls" / "storm.vcd").exists()
+    span, rows = ir.charges.read_saif(path, "fct_tb/dut/u_sub0", ["u_fp_bank.u_macro"])
+    assert span == 3.0
+    assert abs(rows["u_fp_bank.u_macro.ce_in"][1] - 2 / 3) < 1e-9
+    path, _ = ir.charges.run_saif(args, "storm", ir.charges.WHOLE)
+    span, rows = ir.charges.read_saif(path, "fct_tb/dut/u_sub0", ["u_fp_bank.u_macro"])
+    assert (span, rows["u_fp_bank.u_macro.ce_in"][1]) == (6.0, 0.5)
+
+
+def test_storm_run_without_a_pass_fails(tmp_path, monkeypatch):
+    args = bench_stand_in(tmp_path, monkeypatch, "BENCH FAIL")
+    with pytest.raises(ir.Miss, match="no BENCH PASS"):
+        ir.charges.run_saif(args, "storm", ir.charges.DESCRIPTORS)
+    assert not (tmp_path / "gls" / "storm_descriptors.saif").exists()
+
+
+def test_vcd_without_descriptors_fails(tmp_path):
+    with pytest.raises(ir.Miss, match="no signal fct_tb.dut.desc_valid"):
+        ir.charges.bounds(ir.charges.DESCRIPTORS, os.path.join(CASES, "power_window.vcd"), [], "case")
+
+
+def test_saif_cut_short_fails():
+    with pytest.raises(ir.Miss, match="ends inside fct_tb/dut/u_sub0"):
+        ir.charges.read_saif(os.path.join(CASES, "ir_macro_storm_cut.saif"), "fct_tb/dut/u_sub0", [])
+
+
+def saved_run(tmp_path, annotation):
+    folder = tmp_path / "storm_u_sub0"
+    folder.mkdir()
+    for case, name in (("power_summary_full.txt", "summary.txt"), (annotation, "annotation.txt"),
+                       ("power_run_instances.tsv", "instances.tsv")):
+        shutil.copy(os.path.join(CASES, case), folder / name)
+    return ir.power.read_run(str(folder))
+
+
+def test_instance_power_charges_the_banks(tmp_path, monkeypatch):
+    run = saved_run(tmp_path, "power_run_annotation.txt")
+    monkeypatch.setattr(ir.power, "netlist_power", lambda *args: run)
+    args = argparse.Namespace(power_work="", flow_home="", timeout=60)
+    watts, _ = ir.cell_and_macro_power("", "fct_subtable", os.path.join(CASES, "ir_macro_storm.saif"),
+                                       "fct_tb/dut/u_sub0", args)
+    assert abs(watts["u_fp_bank.u_macro"] - (2.2 * 0.7 + 0.08 * 0.3) * 1e-3) < 1e-12
+    assert abs(watts["clkbuf_0_clk"] - 1.5001e-4) < 1e-12
+    assert len(watts) == 3
+
+
+def test_instance_power_under_95_percent_annotated_fails(tmp_path, monkeypatch):
+    run = saved_run(tmp_path, "power_run_annotation_low.txt")
+    monkeypatch.setattr(ir.power, "netlist_power", lambda *args: run)
+    args = argparse.Namespace(power_work="", flow_home="", timeout=60)
+    with pytest.raises(ir.Miss, match="storm: 900 of 1000 pins of fct_tb/dut/u_sub0 annotated"):
+        ir.cell_and_macro_power("", "fct_subtable", os.path.join(CASES, "ir_macro_storm.saif"),
+                                "fct_tb/dut/u_sub0", args)
+
+
 # ---- exit status on a figure over its bar
 def run_main(tmp_path, monkeypatch, vss):
-    monkeypatch.setattr(ir.workload, "check_views", lambda *args: None)
-    monkeypatch.setattr(ir.workload, "bench_activity", lambda *args: "storm.tsv")
-    monkeypatch.setattr(ir, "run_level", lambda *args: (rails(vss), 0.0125, "case feeds"))
+    monkeypatch.setattr(ir.gatelevel, "views", lambda *args: None)
+    monkeypatch.setattr(ir.gatelevel, "check_bench", lambda *args: None)
+    monkeypatch.setattr(ir.charges, "run_saif", lambda *args: ("storm_descriptors.saif", "run_storm.log"))
+    monkeypatch.setattr(ir, "run_level", lambda *args: (rails(vss), 0.0125, "case feeds", "INFO case"))
     output = tmp_path / "own-ir.txt"
     monkeypatch.setattr(sys, "argv", ["ir.py", "--work", str(tmp_path), "--power-work", str(tmp_path),
                                       "--part-out", str(tmp_path), "--top-out", str(tmp_path),

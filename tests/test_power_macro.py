@@ -13,18 +13,18 @@ CASES = os.path.join(ROOT, "tests", "cases")
 sys.path.insert(0, os.path.join(ROOT, "tools", "power"))
 import macro_power  # noqa: E402
 
-ACTIVITY = os.path.join(CASES, "power_macro_activity.tsv")
+ACTIVITY = os.path.join(CASES, "ir_macro_storm.saif")
 
 
-def judge(report):
+def judge(report, scope="fct_tb/dut/u_sub0", window_ns=None):
     return macro_power.judge_cell("fct_subtable", "fakeram_256x128", os.path.join(CASES, report),
-                                  ACTIVITY, "u_sub0.", "full")
+                                  ACTIVITY, scope, "storm", window_ns=window_ns)
 
 
 def test_macro_power_within_the_charge():
     line = judge("power_macro_within.tsv")
     assert line.startswith("INFO fct_subtable:own_macro_power:fakeram_256x128 0.962 of the charge (note, no limit; "
-                           "sign-off 2.600 mW against 2.704 mW over 2 instances, run test=full,")
+                           "sign-off 2.600 mW against 2.704 mW over 2 instances, run test=storm,")
     assert "worst u_fp_bank.u_macro at 1.023" in line
 
 
@@ -36,20 +36,24 @@ def test_macro_power_over_the_charge_is_a_note():
 
 def test_macro_without_activity_fails():
     with pytest.raises(macro_power.Miss, match="no activity for g_slot"):
-        macro_power.judge_cell("fct_subtable", "fakeram_256x128", os.path.join(CASES, "power_macro_within.tsv"),
-                               ACTIVITY, "u_sub2.", "full")
+        judge("power_macro_within.tsv", "fct_tb/dut/u_sub2")
 
 
 def test_unreadable_report_fails():
     with pytest.raises(macro_power.Miss, match="unexpected header"):
-        macro_power.judge_cell("fct_subtable", "fakeram_256x128", os.path.join(CASES, "power_macro_activity.tsv"),
-                               ACTIVITY, "u_sub0.", "full")
+        judge("power_macro_activity.tsv")
+
+
+def test_window_other_than_the_report_fails():
+    with pytest.raises(macro_power.Miss, match="the gate-level run gives 16000.0 ns, the report 19741.2 ns"):
+        judge("power_macro_within.tsv", window_ns=19741.234)
+    assert judge("power_macro_within.tsv", window_ns=16100.0).startswith("INFO")
 
 
 # ---- exit status on a figure over its bar
 def run_main(tmp_path, monkeypatch, report):
     monkeypatch.setattr(macro_power, "judge_item", lambda level, cell, side, args, details: macro_power.judge_cell(
-        level, cell, os.path.join(CASES, report), ACTIVITY, "u_sub0.", "full", details))
+        level, cell, os.path.join(CASES, report), ACTIVITY, "fct_tb/dut/u_sub0", "storm", details))
     output = tmp_path / "own-macro-power.txt"
     monkeypatch.setattr(sys, "argv", ["macro_power.py", "--power-work", str(tmp_path), "--part-out", str(tmp_path),
                                       "--top-out", str(tmp_path), "--levels", "fct_subtable",

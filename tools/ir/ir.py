@@ -16,7 +16,10 @@ import zlib
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "power"))
 sys.path.insert(0, os.path.dirname(HERE))
+import charges  # noqa: E402
+import gatelevel  # noqa: E402
 import own_check  # noqa: E402
+import power  # noqa: E402
 import workload  # noqa: E402
 from workload import Miss  # noqa: E402
 
@@ -39,20 +42,27 @@ def read_limit(path):
 # ----------------------------------------------------------------------------
 # Instance power
 # ----------------------------------------------------------------------------
-def cell_and_macro_power(out_dir, level, table, prefix, args, extra_libs=()):
+# A run whose SAIF reached few of its pins would rest on the timer's default
+# activity, so it stops the level.
+def cell_and_macro_power(out_dir, level, saif_path, scope, args, extra_libs=()):
     """Watts of each instance at the storm load, macros by the requirement's charge, before scaling."""
-    summary = workload.netlist_power(out_dir, level, table, prefix, args.flow_home, extra_libs, args.timeout)
-    _, rows = workload.read_activity(table, f"{prefix}." if prefix else "")
+    run = power.netlist_power(args.power_work, out_dir, level, "storm", saif_path, scope, args.flow_home,
+                              extra_libs, args.timeout)
+    if run["annotated"] < power.ANNOTATED_MIN * run["pins"]:
+        raise Miss(f"storm: {run['annotated']} of {run['pins']} pins of {scope} annotated from "
+                   f"{os.path.relpath(saif_path)}, at least {100 * power.ANNOTATED_MIN:.0f}%")
+    macros = [row[0] for row in run["rows"] if row[2] == "macro" and row[1].startswith("fake")]
+    run["window_ns"], duties = charges.read_saif(saif_path, scope, macros)
     watts = {}
-    for name, cell, kind, power in workload.read_instances(summary["folder"]):
+    for name, cell, kind, *_, milliwatts in run["rows"]:
         if kind == "macro" and cell.startswith("fake"):
-            milliwatts, _ = workload.rule_mw(cell, name, rows)
-            watts[name] = milliwatts * 1e-3
+            charge, _ = workload.rule_mw(cell, name, duties)
+            watts[name] = charge * 1e-3
         elif kind == "macro":
             watts[name] = None
-        elif power > 0:
-            watts[name] = power
-    return watts
+        elif milliwatts > 0:
+            watts[name] = milliwatts * 1e-3
+    return watts, run
 
 
 def write_power(path, watts, scale):
@@ -153,23 +163,8 @@ def check_attached(text, net, given, log):
 
 
 def read_voltages(path):
-    if not os.path.exists(path):
-        raise Miss(f"solver: no {path}")
-    points = []
-    with open(path) as stream:
-        header = stream.readline().strip().split(",")
-        try:
-            x_column = header.index("X location")
-            y_column = header.index("Y location")
-            v_column = header.index("Voltage")
-        except ValueError:
-            raise Miss(f"solver: unexpected header {header} in {path}")
-        for line in stream:
-            fields = line.rstrip("\n").split(",")
-            try:
-                points.append((float(fields[x_column]), float(fields[y_column]), float(fields[v_column])))
-            except (ValueError, IndexError):
-                raise Miss(f"solver: unreadable line '{line.strip()}' in {path}")
+    points = charges.read_columns(path, "solver", ["X location", "Y location", "Voltage"],
+                                  {"X location", "Y location", "Voltage"}, ",")
     if not points:
         raise Miss(f"solver: no node in {path}")
     return points
@@ -290,11 +285,12 @@ def draw_map(path, rails, volts, scale_um, zoom=1):
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-def run_level(level, args, table):
+def run_level(level, args, saif_path):
     folder = os.path.join(args.work, level)
     os.makedirs(folder, exist_ok=True)
     if level == "fct_subtable":
-        watts = cell_and_macro_power(args.part_out, level, table, "u_sub0", args)
+        watts, run = cell_and_macro_power(args.part_out, level, saif_path, "fct_tb/dut/u_sub0", args)
+        runs = [run]
         odb = os.path.join(args.part_out, "layout", "final.odb")
         for net in NETS:
             path = os.path.join(folder, f"{net}.vsrc")
@@ -306,13 +302,14 @@ def run_level(level, args, table):
 
         def one(copy):
             if copy is None:
-                return cell_and_macro_power(args.top_out, level, table, "", args, [block_lib])
-            return cell_and_macro_power(args.part_out, "fct_subtable", table, copy, args)
+                return cell_and_macro_power(args.top_out, level, saif_path, "fct_tb/dut", args, [block_lib])
+            return cell_and_macro_power(args.part_out, "fct_subtable", saif_path, f"fct_tb/dut/{copy}", args)
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(one, [None] + workload.COPIES))
-        watts = results[0]
-        for copy, inner in zip(workload.COPIES, results[1:]):
+        watts = results[0][0]
+        runs = [run for _, run in results]
+        for copy, (inner, _) in zip(workload.COPIES, results[1:]):
             if copy not in watts:
                 raise Miss(f"top: no instance {copy} in the power table")
             watts[copy] = sum(inner.values())
@@ -327,12 +324,24 @@ def run_level(level, args, table):
     power_path = os.path.join(folder, "power.tsv")
     total = write_power(power_path, watts, args.scale)
     rails = solve(odb, power_path, folder, args)
-    return rails, total, feeds
+    return rails, total, feeds, storm_note(level, runs, total, args.scale, saif_path)
+
+
+# The macros are counted at their charge, not at the Liberty power that the
+# runs report for them.
+def storm_note(level, runs, total, scale, saif_path):
+    cells = sum(run["cells_mw"] for run in runs)
+    annotated = sum(run["annotated"] for run in runs)
+    pins = sum(run["pins"] for run in runs)
+    return (f"INFO {level}:own_ir:storm {total * 1e3 / scale:.3f} mW at 1 x storm, of which {cells:.3f} mW "
+            f"standard cells and {total * 1e3 / scale - cells:.3f} mW macro charges; {annotated} of {pins} pins "
+            f"annotated from {os.path.relpath(saif_path)} ({runs[0]['window_ns']:.1f} ns, first descriptor to last); "
+            f"{', '.join(os.path.relpath(run['folder']) for run in runs)}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="static drop per rail at the storm load")
-    workload.add_arguments(parser)
+    workload.add_arguments(parser, trial=False)
     parser.add_argument("--work", required=True, help="build folder of the drop analysis")
     parser.add_argument("--part-abstract", default="build/fct_subtable/abstract")
     parser.add_argument("--part-limits", default="signoff/fct_subtable.limits.toml")
@@ -349,11 +358,12 @@ def main():
     levels = [level for level in ("fct_subtable", "fct") if level in args.levels]
     for level in levels:
         try:
-            workload.check_views(args.part_out, "fct_subtable")
-            if level == "fct":
-                workload.check_views(args.top_out, level)
-            table = workload.bench_activity(args.power_work, "storm", args.jobs, args.timeout)
-            rails, total, feeds = run_level(level, args, table)
+            gatelevel.views(args.part_out, "fct_subtable")
+            gatelevel.views(args.top_out, "fct")
+            gatelevel.check_bench(args.top_out)
+            saif_path, _ = charges.run_saif(args, "storm", charges.DESCRIPTORS)
+            rails, total, feeds, note = run_level(level, args, saif_path)
+            notes.append(note)
             limit = read_limit(args.part_limits) if level == "fct_subtable" else TOTAL_LIMIT_PCT
             where = f"{total * 1e3:.3f} mW at {args.scale} x storm, fed from {feeds}"
             lines += judge(level, rails, args.volts, limit, partition_pct, where)

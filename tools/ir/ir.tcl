@@ -18,19 +18,30 @@ foreach {layer resistance} $::env(IR_LAYER_RC) {
 set block [ord::get_db_block]
 
 # ---- instance power
-# The table holds watts for each instance, already scaled.
+# The table holds watts for each instance, already scaled. Its names are
+# those of the power reports, with the escapes of the database taken out,
+# so each instance is found by that form of its name.
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  set plain [string map {\\ {}} [$inst getName]]
+  if {[dict exists $by_name $plain]} {
+    puts "IR-FAIL instances [$inst getName] and [dict get $by_name $plain] share the name $plain"
+    exit 1
+  }
+  dict set by_name $plain [$inst getName]
+}
+
 set powered 0
 set total 0.0
 set stream [open $::env(IR_POWER)]
 gets $stream
 while {[gets $stream line] >= 0} {
   lassign [split $line "\t"] name watts
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
+  if {![dict exists $by_name $name]} {
     puts "IR-FAIL instance $name of the power table is not in the database"
     exit 1
   }
-  set_pdnsim_inst_power -inst $name -power $watts
+  set_pdnsim_inst_power -inst [dict get $by_name $name] -power $watts
   incr powered
   set total [expr {$total + $watts}]
 }

@@ -7,13 +7,15 @@
 import argparse
 import json
 import os
-import re
 import sys
 import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "ir"))
+import charges  # noqa: E402
+import gatelevel  # noqa: E402
 import own_check  # noqa: E402
 import workload  # noqa: E402
 from workload import Miss  # noqa: E402
@@ -55,39 +57,15 @@ def command_workload(side, out_dir):
         raise Miss(f"config: no design in {CONFIGS[side]}")
     design = json.load(open(os.path.join(workload.ROOT, design_path)))
     instance = design.get("bench", {}).get("instance", "")
-    prefix = instance.split(".", 1)[1] + "." if instance.startswith("dut.") else ""
-    return test, window_ns, power.get("from_ns"), power.get("to_ns"), prefix
-
-
-def window_bound(value, log):
-    if value is None or isinstance(value, (int, float)):
-        return value
-    for line in open(log):
-        match = re.match(rf"^FIGURE {re.escape(value)} (\S+)\s*$", line)
-        if match:
-            return float(match.group(1))
-    raise Miss(f"bench: no FIGURE {value} in {log}")
+    scope = "/".join(["fct_tb", *instance.split(".")]) if instance.startswith("dut.") else "fct_tb/dut"
+    return test, window_ns, (power.get("from_ns"), power.get("to_ns")), scope
 
 
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
 def read_report(path):
-    if not os.path.exists(path):
-        raise Miss(f"report: {path} missing")
-    rows = []
-    with open(path) as stream:
-        header = stream.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or "total_w" not in header:
-            raise Miss(f"report: unexpected header {header} in {path}")
-        total_column = header.index("total_w")
-        for line in stream:
-            fields = line.rstrip("\n").split("\t")
-            try:
-                rows.append((fields[0], fields[1], float(fields[total_column])))
-            except (ValueError, IndexError):
-                raise Miss(f"report: unreadable line '{line.strip()}' in {path}")
-    return rows
+    return charges.read_columns(path, "report", ["instance", "cell", "total_w"], {"total_w"})
 
 
 def compare(cell, report_rows, activity_rows, details):
@@ -110,13 +88,19 @@ def compare(cell, report_rows, activity_rows, details):
     return len(instances), command, rule, worst
 
 
-def judge_cell(level, cell, report_path, table, prefix, test, details=None):
+# The window must be the report's, or the enables are counted over another
+# stretch of the run.
+def judge_cell(level, cell, report_path, saif_path, scope, test, details=None, window_ns=None):
     report_rows = read_report(report_path)
-    header, activity_rows = workload.read_activity(table, prefix)
+    instances = [name for name, kind, _ in report_rows if kind == cell]
+    measured_ns, activity_rows = charges.read_saif(saif_path, scope, instances)
+    if window_ns is not None and abs(measured_ns - window_ns) > 0.01 * window_ns:
+        raise Miss(f"window: the gate-level run gives {measured_ns:.1f} ns, the report {window_ns:.1f} ns")
     found = []
     count, command, rule, worst = compare(cell, report_rows, activity_rows, found)
+    source = f"scope {scope} over {measured_ns:.3f} ns of {os.path.relpath(saif_path)}"
     if details is not None:
-        details += [f"INFO {level}:own_macro_power:{text}; run test={test}, {header[2:]}" for text in found]
+        details += [f"INFO {level}:own_macro_power:{text}; run test={test}, {source}" for text in found]
     ratio = command / rule
     return (f"INFO {level}:own_macro_power:{cell} {ratio:.3f} of the charge (note, no limit; "
             f"sign-off {command:.3f} mW against {rule:.3f} mW over {count} instances, run test={test}, "
@@ -129,23 +113,12 @@ def judge_item(level, cell, side, args, details):
     path = os.path.join(out_dir, "power", "instances.tsv")
     if not os.path.exists(path):
         raise Miss(f"report: {path} missing")
-    test, window_ns, from_ns, to_ns, prefix = command_workload(side, out_dir)
-    _, log = workload.bench_run(args.power_work, test, args.jobs, args.timeout)
-    start = window_bound(from_ns, log)
-    end = window_bound(to_ns, log)
-    if start is None and end is None:
-        table = workload.bench_activity(args.power_work, test, args.jobs, args.timeout, whole=True)
-    else:
-        table = workload.bench_activity(args.power_work, test, args.jobs, args.timeout,
-                                        window=(start or 0.0, end))
-
-    # The window must be the report's, or the enables are counted over
-    # another stretch of the run.
-    header = open(table).readline().split()
-    measured = float(header[header.index("window_ns") + 2]) - float(header[header.index("window_ns") + 1])
-    if abs(measured - window_ns) > 0.01 * window_ns:
-        raise Miss(f"window: the bench run gives {measured:.1f} ns, the report {window_ns:.1f} ns")
-    return judge_cell(level, cell, path, table, prefix, test, details)
+    test, window_ns, window, scope = command_workload(side, out_dir)
+    gatelevel.views(args.part_out, "fct_subtable")
+    gatelevel.views(args.top_out, "fct")
+    gatelevel.check_bench(args.top_out)
+    saif_path, _ = charges.run_saif(args, test, window)
+    return judge_cell(level, cell, path, saif_path, scope, test, details, window_ns)
 
 
 def main():
