@@ -1042,21 +1042,6 @@ of each macro is its enable pin's share of time high in the SAIF. The cells
 have no delays, so the pin changes only at clock edges and this share is the
 share of enabled cycles.
 
-``tools/power/power.tcl``, which no own check runs now, sets RTL activities
-in ``openroad`` on a level's ``final.odb`` with its TT parasitics, the kit's
-TT Liberty and a 0.943 ns clock. Input ports, nets of the same name and
-register outputs take the bench's figures, buffers and inverters pass them
-on, and the tool propagates the rest. A propagated rate above one transition
-a cycle is capped at one, because the XOR trees of the hash would otherwise
-add up their input rates. The Liberty files of the macros and of the
-partition's abstract are read as run-time copies whose clock-edge arcs are
-made combinational. Without this OpenSTA looks for a register function
-behind those arcs, finds none and drops the bench's rates on the read data
-and on everything that it feeds. The power tables are left as they are.
-Note that these copies also let the clock's rate through to the logic behind
-the partitions' outputs, which is why the own checks no longer use this
-path.
-
 11.2 Standard-cell power
 ------------------------
 
@@ -1189,9 +1174,7 @@ table.
 =====  ====================================================  =========================================
 Test   Input                                                 Result
 =====  ====================================================  =========================================
-power  a short VCD window                                    rates and duties as counted
-power  a VCD that ends before the window closes              ``vcd: ends at 1.0 ns``, no table
-power  an unknown scope                                      ``no signal under scope``
+power  a signal's window under an unknown scope              ``no signal under scope``
 power  a VCD window with a cell scope, to SAIF               nesting, durations and toggles as counted
 power  the same with a VCD that ends early                   ``saif: FAIL vcd: ends at 1.0 ns``
 power  a gate-level log without ``BENCH PASS``               ``no BENCH PASS``
@@ -1202,11 +1185,7 @@ power  an annotation report without counts                   three ``cannot run`
 power  an instance table without its end line                three ``cannot run`` lines
 power  an unreadable summary                                 three ``cannot run`` lines
 power  no final views                                        six ``cannot run`` lines
-power  an RTL file whose hash differs from the report's      ``1 sources ... differ``
 power  a bench file whose hash differs from the top's        ``1 bench files ... differ``
-tcl    a netlist of five cells                               nets by port, name, register, tracing
-                                                             and cap as counted
-tcl    activity of another copy only                         ``POWER-FAIL no activity``
 tcl    a SAIF of the five cells less one buffer              15 pins annotated, the buffer's two not,
                                                              classes and modules as expected
 tcl    the same SAIF under another scope                     no pin annotated, ``annotated`` ``FAIL``

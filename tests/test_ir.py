@@ -136,13 +136,13 @@ def bench_stand_in(tmp_path, monkeypatch, verdict="BENCH PASS"):
 
 def test_storm_window_runs_from_the_first_descriptor_to_the_last(tmp_path, monkeypatch):
     args = bench_stand_in(tmp_path, monkeypatch)
-    path, log = ir.charges.run_saif(args, "storm", ir.charges.DESCRIPTORS)
+    path = ir.charges.run_saif(args, "storm", ir.charges.DESCRIPTORS)
     assert os.path.basename(path) == "storm_descriptors.saif"
     assert not (tmp_path / "gls" / "storm.vcd").exists()
     span, rows = ir.charges.read_saif(path, "fct_tb/dut/u_sub0", ["u_fp_bank.u_macro"])
     assert span == 3.0
     assert abs(rows["u_fp_bank.u_macro.ce_in"][1] - 2 / 3) < 1e-9
-    path, _ = ir.charges.run_saif(args, "storm", ir.charges.WHOLE)
+    path = ir.charges.run_saif(args, "storm", ir.charges.WHOLE)
     span, rows = ir.charges.read_saif(path, "fct_tb/dut/u_sub0", ["u_fp_bank.u_macro"])
     assert (span, rows["u_fp_bank.u_macro.ce_in"][1]) == (6.0, 0.5)
 
@@ -197,7 +197,7 @@ def test_instance_power_under_95_percent_annotated_fails(tmp_path, monkeypatch):
 def run_main(tmp_path, monkeypatch, vss):
     monkeypatch.setattr(ir.gatelevel, "views", lambda *args: None)
     monkeypatch.setattr(ir.gatelevel, "check_bench", lambda *args: None)
-    monkeypatch.setattr(ir.charges, "run_saif", lambda *args: ("storm_descriptors.saif", "run_storm.log"))
+    monkeypatch.setattr(ir.charges, "run_saif", lambda *args: "storm_descriptors.saif")
     monkeypatch.setattr(ir, "run_level", lambda *args: (rails(vss), 0.0125, "case feeds", "INFO case"))
     output = tmp_path / "own-ir.txt"
     monkeypatch.setattr(sys, "argv", ["ir.py", "--work", str(tmp_path), "--power-work", str(tmp_path),

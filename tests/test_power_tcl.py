@@ -1,6 +1,6 @@
 # ============================================================================
 # test_power_tcl.py
-# power.tcl and saif_power.tcl on a five-cell netlist
+# saif_power.tcl on a five-cell netlist
 # ============================================================================
 
 import os
@@ -12,8 +12,7 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-SCRIPT = os.path.join(ROOT, "tools", "power", "power.tcl")
-SAIF_SCRIPT = os.path.join(ROOT, "tools", "power", "saif_power.tcl")
+SCRIPT = os.path.join(ROOT, "tools", "power", "saif_power.tcl")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LIBS = [os.path.join(PLATFORM, "lib", "NLDM", name) for name in (
     "asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib", "asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
@@ -48,43 +47,13 @@ def database(tmp_path_factory):
     return folder / "tiny.odb"
 
 
-def power(database, tmp_path, table):
-    env = dict(os.environ)
-    env.update({"POWER_LIBS": " ".join(LIBS), "POWER_ODB": str(database), "POWER_SPEF": "",
-                "POWER_SDC": os.path.join(CASES, "power_tiny.sdc"), "POWER_ACTIVITY": os.path.join(CASES, table),
-                "POWER_PREFIX": "u_sub0.", "POWER_PERIOD_NS": "1.0", "POWER_OUT": str(tmp_path)})
-    return openroad(SCRIPT, tmp_path / "power.log", env)
-
-
-def test_annotation_of_ports_nets_registers_and_buffers(database, tmp_path):
-    code, text = power(database, tmp_path, "power_tiny_activity.tsv")
-    assert code == 0, text
-    summary = dict(line.split(None, 1) for line in (tmp_path / "summary.txt").read_text().splitlines())
-    assert summary["nets_port"].strip() == "2"
-    assert summary["nets_name"].strip() == "3"
-    assert summary["nets_register"].strip() == "1"
-    assert summary["nets_traced"].strip() == "1"
-    assert summary["nets_capped"].strip() == "3"
-    assert summary["signal_nets"].strip() == "8"
-    assert float(summary["cells_mw"]) > 0
-    rows = (tmp_path / "instances.tsv").read_text().splitlines()
-    assert len(rows) == 6
-
-
-def test_no_activity_for_the_copy_fails(database, tmp_path):
-    code, text = power(database, tmp_path, "power_tiny_other_copy.tsv")
-    assert code != 0
-    assert "POWER-FAIL no activity under prefix 'u_sub0.'" in text
-    assert not (tmp_path / "summary.txt").exists()
-
-
 # ---- gate-level activity
 def saif_power(database, tmp_path, scope, saif="power_tiny.saif"):
     env = dict(os.environ)
     env.update({"POWER_LIBS": " ".join(LIBS), "POWER_ODB": str(database), "POWER_SPEF": "",
                 "POWER_SDC": os.path.join(CASES, "power_tiny.sdc"), "POWER_SAIF": os.path.join(CASES, saif),
                 "POWER_SCOPE": scope, "POWER_OUT": str(tmp_path)})
-    return openroad(SAIF_SCRIPT, tmp_path / "power.log", env)
+    return openroad(SCRIPT, tmp_path / "power.log", env)
 
 
 def test_saif_annotates_pins_and_sorts_instances(database, tmp_path):

@@ -61,16 +61,6 @@ def window_name(window):
     return f"{'start' if start is None else start}_{'end' if end is None else end}"
 
 
-def passed(log):
-    try:
-        lines = open(log).read().splitlines()
-    except OSError as error:
-        raise Miss(f"gls: cannot read {log} ({error.strerror})")
-    if "BENCH PASS" not in lines:
-        raise Miss(f"gls: no BENCH PASS in {log}")
-    return lines
-
-
 def figure(lines, name, log):
     for line in lines:
         match = re.match(rf"^FIGURE {re.escape(name)} (\S+)\s*$", line)
@@ -103,29 +93,10 @@ def bounds(window, vcd, lines, log):
 
 
 def run_saif(args, test, window):
-    """SAIF and log of one window of a bench run on the final netlists."""
-    folder = os.path.abspath(os.path.join(args.power_work, "gls"))
-    with workload.locked(folder):
-        binary = gatelevel.build(args.power_work, args.part_out, args.top_out, args.flow_home, args.jobs,
-                                 args.timeout)
-        log = os.path.join(folder, f"run_{test}.log")
-        path = os.path.join(folder, f"{test}_{window_name(window)}.saif")
-        if workload.newer(path, [binary]) and workload.newer(log, [binary]):
-            passed(log)
-            return path, log
-        vcd = os.path.join(folder, f"{test}.vcd")
-        for stale in (path, log):
-            if os.path.exists(stale):
-                os.remove(stale)
-        workload.run([binary, f"+test={test}", f"+period_ns={workload.PERIOD_NS}", f"+vcd={vcd}"], log,
-                     args.timeout, cwd=workload.SOURCE_ROOT)
-        lines = passed(log)
-        start_ns, end_ns = bounds(window, vcd, lines, log)
-        nets, span_ns = saif.measure(vcd, gatelevel.SCOPE, start_ns, end_ns)
-        saif.write(path + ".part", gatelevel.SCOPE, nets, span_ns)
-        os.replace(path + ".part", path)
-        os.remove(vcd)
-    return path, log
+    """SAIF of one window of a bench run on the final netlists."""
+    named = (f"_{window_name(window)}", lambda vcd, lines, log: bounds(window, vcd, lines, log))
+    return gatelevel.saif_files(args.power_work, args.part_out, args.top_out, [test], args.flow_home, args.jobs,
+                                args.timeout, named)[test]
 
 
 # ----------------------------------------------------------------------------

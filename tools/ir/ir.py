@@ -341,7 +341,7 @@ def storm_note(level, runs, total, scale, saif_path):
 
 def main():
     parser = argparse.ArgumentParser(description="static drop per rail at the storm load")
-    workload.add_arguments(parser, trial=False)
+    workload.add_arguments(parser)
     parser.add_argument("--work", required=True, help="build folder of the drop analysis")
     parser.add_argument("--part-abstract", default="build/fct_subtable/abstract")
     parser.add_argument("--part-limits", default="signoff/fct_subtable.limits.toml")
@@ -361,7 +361,7 @@ def main():
             gatelevel.views(args.part_out, "fct_subtable")
             gatelevel.views(args.top_out, "fct")
             gatelevel.check_bench(args.top_out)
-            saif_path, _ = charges.run_saif(args, "storm", charges.DESCRIPTORS)
+            saif_path = charges.run_saif(args, "storm", charges.DESCRIPTORS)
             rails, total, feeds, note = run_level(level, args, saif_path)
             notes.append(note)
             limit = read_limit(args.part_limits) if level == "fct_subtable" else TOTAL_LIMIT_PCT

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
 # activity.py
-# Toggle rate and duty of every bit in a VCD window
+# Toggles and high time of every bit in a VCD window
 # ============================================================================
 
-import argparse
 import os
 import re
 import sys
@@ -68,7 +67,7 @@ def read_header(stream, scope, window_signal):
         elif keyword == "$var":
             kind, width, code, name = tokens[1], int(tokens[2]), tokens[3], tokens[4]
             full = ".".join(path + [name])
-            if window_signal and full == window_signal:
+            if full == window_signal:
                 window_id = code
             if kind in ("real", "realtime", "string", "event"):
                 continue
@@ -97,7 +96,7 @@ def read_header(stream, scope, window_signal):
         raise Miss("vcd: no $timescale")
     if not bits:
         raise Miss(f"vcd: no signal under scope {scope}")
-    if window_signal and window_id is None:
+    if window_id is None:
         raise Miss(f"vcd: no signal {window_signal}")
     return timescale_ps, bits, window_id
 
@@ -212,75 +211,3 @@ def signal_window(path, window_signal, scope):
     if not rises or not falls or falls[-1] <= rises[0]:
         raise Miss(f"vcd: {window_signal} never rises and falls again")
     return rises[0], falls[-1]
-
-
-# ----------------------------------------------------------------------------
-# Table
-# ----------------------------------------------------------------------------
-def table(path, scope, period_ns, start_ns, end_ns=None):
-    """Rate in transitions a cycle and duty of every bit; end None reads to the last change."""
-    if end_ns is not None and end_ns <= start_ns:
-        raise Miss(f"empty window {start_ns} to {end_ns} ns")
-    try:
-        with open(path) as stream:
-            timescale_ps, bits, _ = read_header(stream, scope, None)
-            toggles, high, end_ns = measure(stream, bits, timescale_ps, start_ns, end_ns)
-    except OSError as error:
-        raise Miss(f"vcd: {error}")
-    cycles = (end_ns - start_ns) / period_ns
-    if cycles < 10:
-        raise Miss(f"window of {cycles:.1f} cycles is too short")
-    span = end_ns - start_ns
-    rows = {}
-    for code, groups in bits.items():
-        for names in groups:
-            for index, name in enumerate(names):
-                duty = min(max(high[code][index] / span, 0.0), 1.0)
-                rows[name] = (toggles[code][index] / cycles, duty)
-    header = f"# scope {scope} window_ns {start_ns:.3f} {end_ns:.3f} cycles {cycles:.1f}"
-    return rows, header
-
-
-def write(path, rows, header):
-    with open(path, "w") as out:
-        out.write(header + "\n")
-        for name in sorted(rows):
-            rate, duty = rows[name]
-            out.write(f"{name}\t{rate:.6f}\t{duty:.6f}\n")
-
-
-# ----------------------------------------------------------------------------
-# Main
-# ----------------------------------------------------------------------------
-def main():
-    parser = argparse.ArgumentParser(description="toggle rate and duty of every bit under a VCD scope")
-    parser.add_argument("vcd")
-    parser.add_argument("--scope", required=True, help="dotted scope, e.g. fct_tb.dut")
-    parser.add_argument("--period-ns", type=float, required=True, help="clock period that activity counts")
-    parser.add_argument("--log", help="bench log with the activity window figures")
-    parser.add_argument("--window-signal", help="dotted name of a signal whose first rise and last fall bound the window")
-    parser.add_argument("--from-ns", type=float)
-    parser.add_argument("--to-ns", type=float, help="default: the last change in the file")
-    parser.add_argument("--output", required=True)
-    args = parser.parse_args()
-
-    try:
-        if args.log:
-            start_ns, end_ns = window_from_log(args.log)
-        elif args.window_signal:
-            start_ns, end_ns = signal_window(args.vcd, args.window_signal, args.scope)
-        elif args.from_ns is not None:
-            start_ns, end_ns = args.from_ns, args.to_ns
-        else:
-            raise Miss("no window: give --log, --window-signal or --from-ns")
-        rows, header = table(args.vcd, args.scope, args.period_ns, start_ns, end_ns)
-        write(args.output, rows, header)
-    except Miss as miss:
-        print(f"activity: FAIL {miss}")
-        return 1
-    print(f"activity: {len(rows)} bits, {header[2:]}")
-    return 0
-
-
-if __name__ == "__main__":
-    sys.exit(main())

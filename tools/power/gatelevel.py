@@ -116,22 +116,35 @@ def build(work, part_out, top_out, flow_home, jobs, timeout):
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-# Each run keeps its log and the SAIF of its power window. The VCD is
-# removed once the SAIF is written, because a full-load run leaves some
-# hundreds of megabytes.
-def run(binary, folder, test, timeout):
+def passed(log):
+    try:
+        lines = open(log).read().splitlines()
+    except OSError as error:
+        raise Miss(f"gls: cannot read {log} ({error.strerror})")
+    if "BENCH PASS" not in lines:
+        raise Miss(f"gls: no BENCH PASS in {log}")
+    return lines
+
+
+# Each run keeps its log and the SAIF of one window: by default the power
+# window of the log's figures, named as the test is, or else a pair of a
+# suffix of the SAIF's name and a function of the VCD, the log's lines and
+# the log that gives the bounds in ns. The VCD is removed once the SAIF is
+# written, because a full-load run leaves some hundreds of megabytes.
+def run(binary, folder, test, timeout, window=None):
+    suffix, bounds = window or ("", lambda vcd, lines, log: activity.window_from_log(log))
     log = os.path.join(folder, f"run_{test}.log")
     vcd = os.path.join(folder, f"{test}.vcd")
-    path = os.path.join(folder, f"{test}.saif")
+    path = os.path.join(folder, f"{test}{suffix}.saif")
     if workload.newer(path, [binary]) and workload.newer(log, [binary]):
-        activity.window_from_log(log)
+        passed(log)
         return path
     for stale in (path, log):
         if os.path.exists(stale):
             os.remove(stale)
     workload.run([binary, f"+test={test}", f"+period_ns={workload.PERIOD_NS}", f"+vcd={vcd}"], log, timeout,
                  cwd=workload.SOURCE_ROOT)
-    start_ns, end_ns = activity.window_from_log(log)
+    start_ns, end_ns = bounds(vcd, passed(log), log)
     nets, span_ns = saif.measure(vcd, SCOPE, start_ns, end_ns)
     saif.write(path + ".part", SCOPE, nets, span_ns)
     os.replace(path + ".part", path)
@@ -139,11 +152,11 @@ def run(binary, folder, test, timeout):
     return path
 
 
-def saif_files(work, part_out, top_out, tests, flow_home, jobs, timeout):
+def saif_files(work, part_out, top_out, tests, flow_home, jobs, timeout, window=None):
     """SAIF of each bench run on the final netlists, by test."""
     folder = os.path.abspath(os.path.join(work, "gls"))
     with workload.locked(folder):
         binary = build(work, part_out, top_out, flow_home, jobs, timeout)
         with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-            paths = list(pool.map(lambda test: run(binary, folder, test, timeout), tests))
+            paths = list(pool.map(lambda test: run(binary, folder, test, timeout, window), tests))
     return dict(zip(tests, paths))

@@ -117,13 +117,13 @@ def judge_item(level, cell, side, args, details):
     gatelevel.views(args.part_out, "fct_subtable")
     gatelevel.views(args.top_out, "fct")
     gatelevel.check_bench(args.top_out)
-    saif_path, _ = charges.run_saif(args, test, window)
+    saif_path = charges.run_saif(args, test, window)
     return judge_cell(level, cell, path, saif_path, scope, test, details, window_ns)
 
 
 def main():
     parser = argparse.ArgumentParser(description="sign-off macro power against the requirement's charge")
-    workload.add_arguments(parser, SOURCES, trial=False)
+    workload.add_arguments(parser, SOURCES)
     args = workload.parse_arguments(parser)
 
     lines = []

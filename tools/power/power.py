@@ -7,6 +7,7 @@
 import argparse
 import collections
 import concurrent.futures
+import glob
 import os
 import re
 import sys
@@ -43,9 +44,15 @@ CLASSES = {
 # ----------------------------------------------------------------------------
 # The kit's cells and the macros' own Liberty are read as they stand. Every
 # pin takes its activity from the SAIF, the clock network included.
-def libraries(flow_home, level, extra, folder):
+def libraries(flow_home, level, extra):
     platform = os.path.join(flow_home, "platforms", "asap7", "lib", "NLDM")
-    libs = workload.libraries(flow_home, [], [], folder)
+    libs = []
+    for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
+        for flavour in ("RVT", "LVT", "SLVT"):
+            found = sorted(glob.glob(os.path.join(platform, f"asap7sc7p5t_{group}_{flavour}_TT_nldm_2*.lib*")))
+            if len(found) != 1:
+                raise Miss(f"libraries: {len(found)} TT files for {group} {flavour} in {platform}")
+            libs += found
     for path in [os.path.join(platform, f"{macro}.lib") for macro in workload.LEVELS[level]["macros"]] + list(extra):
         if not os.path.exists(path):
             raise Miss(f"libraries: no {path}")
@@ -58,7 +65,7 @@ def netlist_power(work, out_dir, level, load, saif_path, scope, flow_home, extra
     copy = scope.split("/")[-1] if scope.count("/") > 1 else "top"
     folder = os.path.abspath(os.path.join(work, level, f"{load}_{copy}"))
     with workload.locked(folder):
-        libs = libraries(flow_home, level, extra_libs, os.path.join(os.path.abspath(work), "libs"))
+        libs = libraries(flow_home, level, extra_libs)
         sources = [odb, saif_path, SCRIPT, spef, *libs]
         inputs = "\n".join(os.path.abspath(path) for path in sources) + f"\nscope {scope}\n"
         inputs_path = os.path.join(folder, "inputs.txt")
@@ -309,7 +316,7 @@ def saved_runs(items):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="standard-cell power at idle, quarter and full load")
-    workload.add_arguments(parser, trial=False)
+    workload.add_arguments(parser)
     parser.add_argument("--part-abstract", default="build/fct_subtable/abstract")
     parser.add_argument("--breakdown", help="file of the power tables by class and module")
     parser.add_argument("--run", action="append", default=[], metavar="LOAD=FOLDER[,FOLDER]",
