@@ -391,6 +391,10 @@ The partition's latest register exceeds its share by 41 ps, which the
 trunk's share covers. The top's registers are balanced to the copies'
 registers and span 434.7 to 520.0 ps; the skew over all 11,601 registers of
 both levels is 87.5 ps at SS and 89.4 ps at FF, within the 100 ps limit.
+Run J, built again from the grid stage, reaches its latest register at
+563.7 ps (margin 31.3 ps) with 120.7 ps of skew at SS: its bridge write
+data registers sit behind the tree stage's clock-pin slew buffers
+(runs/fct_closure.rst, section 10).
 At global route the trunk, routed then on M2 to M4 at the layers' own
 width, reached the copies' pins at 273.9 to 276.3 ps (run E); the global
 route stage now takes every clock net that drives only buffers, gates or

@@ -19,7 +19,7 @@ straps on M8 and M9.
 
 This document describes the new layout, a top outline of 435.132 x
 325.620 um around the partition outline of 206.55 x 137.70 um, built from
-the RTL after the freeze changes: the top's run H, routed on the placed
+the RTL after the freeze changes: the top's run J, routed on the placed
 partition's views and signed off on the routed partition's views, with
 four copies of the partition's run B5 (run records *fct closure at the new
 outline* and *fct_subtable closure at the 54% outline*). Figures at global
@@ -57,13 +57,18 @@ File                   Contents                                           Source
 ``fct_mbist.sdc``      constraints, memory BIST mode                      ``constraints/fct_mbist.sdc``
 =====================  =================================================  ============================================
 
-The only set written so far is that of the first pass, whose ``fct.lef``
-gives the old size of 442.152 x 330.480 um. The new layout has no routed
-database or sign-off run, so no set exists for it, and the first pass's set
-must not be used to plan the new outline.
+The set of the layouts on record (the top's run J and the partition's run
+B5) was written in 1 min 4 s (22 files). Neither level is signed off
+(section 9), so the set serves planning and trial integration only. Sets
+written before it (the first pass's, at the old size of 442.152 x 330.480
+um, and any with the partition's views of before commit afe933f) must not
+be used.
 
-The partition's LEF and timing views are those that the top was built on
-(``make part-abstract``). The top's are written by ``make handoff`` in one
+The partition's LEF and timing views are written from its routed database
+(``make part-abstract``), each timing view with the extraction read into
+the timer. Views written before commit afe933f carried pin loads and no
+wire, so their clock-to-output arcs came about 150 ps early at SS, and
+they must not be used. The top's are written by ``make handoff`` in one
 OpenROAD session a view. Its timing views come from the flow's final
 constraints without ``set_driving_cell``, with the sign-off parasitics and
 the propagated tree, so every arc includes the clock insertion from the
@@ -148,8 +153,8 @@ in LVT at most 130 um apart, on a routing rule of double spacing (at the
 layers' own width) from the port to the copies' pins, and the global route
 takes it, like every clock net that drives only buffers, gates or the
 copies' pins, on M6 and M7. Its buffers are given in the following table,
-as placed in run H (lower left corner; the names carry a number that the
-flow appends).
+as placed in runs H and J (lower left corner; the names carry a number
+that the flow appends).
 
 =================  ==========  ===================  =========================================
 Buffer             Cell        Place (um)           Drives
@@ -164,7 +169,7 @@ Buffer             Cell        Place (um)           Drives
 The top root drives one BUFx24 for each group of up to five of the top's
 41 clock gates, taken west to east, and one BUFx12 for each group of the
 25 registers on the ungated clock that lie within 40 um of each other (5
-groups in run H). The FIFO macros' gates get BUFx4f ahead of them until
+groups in runs H and J). The FIFO macros' gates get BUFx4f ahead of them until
 their macros are clocked within 10 ps of the top registers' mean (21 in
 run H). Every top clock gate is an ICGx8DC in LVT. The tree
 builder balances the registers below these buffers, and leaves the trunk as
@@ -178,7 +183,7 @@ through an LVT root gate to its bank and stage gates (run record
 The requirement allows at most 595 ps of insertion delay from the corner to
 every register of both levels and 100 ps of skew over them, so that the
 parser and the DMA can be balanced to the block. The figures of the routed
-layouts on record (the top's run H with four copies of the partition's run
+layouts on record (the top's run J with four copies of the partition's run
 B5) are given in the following table, from the own clock-tree check
 (``make own-clock-tree``: both netlists and their sign-off extractions,
 one corner a session).
@@ -186,15 +191,19 @@ one corner a session).
 ==========================================  ====================  ====================
 Figure, routed                              SS (ps)               FF (ps)
 ==========================================  ====================  ====================
-Latest register of the hierarchy            522.3                 374.9
-Skew over all 11,601 registers              87.5                  89.4
-Top registers (2,717)                       434.7 to 520.0        285.5 to 353.6
-Each copy's registers (2,221)               444.5 to 522.3        300.6 to 374.9
+Latest register of the hierarchy            563.7                 388.5
+Skew over all 11,601 registers              120.7                 94.7
+Top registers (2,717)                       443.0 to 563.7        293.8 to 388.5
+Each copy's registers (2,221)               449.9 to 529.9        305.0 to 381.5
 Partition alone, from its clock pin         236.1 to 310.8        150.4 to 221.4
-Macro clock pins (40)                       445.3 to 487.7        299.8 to 328.9
+Macro clock pins (40)                       450.8 to 494.9        306.4 to 333.9
 ==========================================  ====================  ====================
 
-Both limits are met at both corners. The 166 clock pins of the management
+The insertion limit is met at both corners and the skew limit at FF. At SS
+the skew is 120.7 ps: the bridge's write data registers (``core_wdata``)
+sit three buffers below their gate and behind clock-pin slew buffers of the
+tree stage (66.9 ps for ``core_wdata[22]``). Run H, whose tree differed
+there, gave 522.3 ps with 87.5 ps of skew at SS. The 166 clock pins of the management
 and test clocks are not on the core clock and are left out.
 
 The routed figures of the first pass are given in the following table for
@@ -492,22 +501,24 @@ memory's bit (``make own-mbist-tap`` and ``make mbist-tap-fault``).
 ============
 
 The block is not signed off. The items that concern integration are these,
-from the sign-off runs of the top's run H and the partition's run B5 and
-the own checks on them (runs/fct_closure.rst, section 6; signoff/pending).
+from the sign-off runs of the top's run J and the partition's run B5 and
+the own checks on them (runs/fct_closure.rst, sections 7 to 10;
+signoff/pending).
 
-* Setup misses inside every copy by 60.2 ps at SS (1,082 endpoints flat,
-  the record stage's bank reads and forwarding select), and at the top by
-  16.5 ps on 31 scan input paths into the copies.
-* Hold at the merge misses by 84.8 ps at SS on the partition's Liberty
-  views, whose early clock-to-output arcs come about 100 ps before the
-  partition's registers; flat timing across both netlists passes hold at
-  every mode and corner (+14.6 ps at SS, +0.6 ps at FF). A chip team that
-  times the block with the partition's views sees the miss.
-* The top's drop on the storm run is 2.61% on VDD and 3.00% on VSS against
-  1.6%, in the west half of the spine around the FIFO macros.
-* 8 pins of the top over the 320 ps slew limit, 22 register clock pins of
-  the bridge over the 60 ps clock slew limit at TT, one M6 short at
-  ``u_sub1``'s east edge and one V1 spacing marker in the spine.
+* Setup misses inside every copy by 60.2 ps at SS (1,052 endpoints flat,
+  the record stage's bank reads and forwarding select). The top's own
+  paths pass setup and hold in sign-off.
+* Flat timing misses hold by 5.2 ps at FF on 20 paths from the copies'
+  ``rec_key`` outputs into the merge. The partition's timing views give one
+  clock-to-output arc for early and late paths, so a chip team that times
+  the block through them reads hold about 25 ps optimistic at those
+  outputs, and should judge hold on the flat netlists.
+* One port register of the bridge (``u_bridge.core_wdata[20]``) is clocked
+  59.3 ps off the port registers' mean at SS, and the clock skew over all
+  registers is 120.7 ps at SS (94.7 ps at FF).
+* The top's drop on the storm run is 1.80% on VSS against 1.6%, at the
+  FIFO macros; VDD passes.
+* Two pins of the top are up to 4.9 ps over the 320 ps slew limit.
 * Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``
   short, its ``VSS`` open and its M6 markers are gone.
 * The supply pins of ``fct.lef`` are edge slivers. The bump landings on M9

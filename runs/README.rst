@@ -151,7 +151,7 @@ was left unchecked.
      - n/a
      - 28,442 um2 die
      - fct_subtable_closure.rst
-   * - Partition run B5 (slew repair with 20% margin), on record
+   * - Partition run B5 (slew repair with 20% margin), on record (signed off again with the new bench)
      - sign-off (OPEN: slack)
      - -60.2 ps (sign-off)
      - -8,650 ps (ECO)
@@ -187,7 +187,7 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - fct_closure.rst
-   * - Top run H (FIFO macros aligned), on record
+   * - Top run H (FIFO macros aligned)
      - sign-off (FAIL)
      - -16.5 ps (sign-off)
      - -232.5 ps (sign-off)
@@ -203,6 +203,33 @@ was left unchecked.
      - 1,948 endpoints
      - n/a
      - n/a
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top run H2 (run H's routes, ECO on the mended partition views)
+     - sign-off (FAIL: stale pending rows)
+     - +21.7 ps (sign-off)
+     - 0
+     - +3.8 ps (sign-off)
+     - 0
+     - 1 short (M6)
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top run K (run H's routes, ECO with long-net buffers and clock leaf moves, touched nets routed alone)
+     - ECO (stopped: the route stalled at 270 to 800 violations)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 807 at stop
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top run J (denser grid, ECO routes every net), on record
+     - sign-off (FAIL: stale pending rows, one port skew)
+     - +6.5 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - 0
      - 141,688 um2 die
      - fct_closure.rst
 
@@ -279,3 +306,9 @@ Pictures
 part-image`` and ``make top-image`` from the placed databases.
 ``fct_place_small.png``, shown in the README, is ``fct_place.png`` scaled by
 ``convert runs/fct_place.png -resize 800x runs/fct_place_small.png``.
+``fct_final.png`` is the routed top of run J, written by the command of
+``make top-final-image`` run directly on build/fct (the make target would
+have brought the database up to date first), and ``fct_final_small.png``,
+shown in the README, is it scaled by ``convert runs/fct_final.png -resize
+800x runs/fct_final_small.png``. ``fct_ir_map.png`` and
+``fct_subtable_ir_map.png`` are the own drop check's maps.

@@ -268,3 +268,194 @@ levels, is 522.3 ps at SS (limit 595 ps) with 87.5 ps of skew (limit 100
 ps), and 374.9 ps with 89.4 ps at FF (``make own-clock-tree``): the top's
 registers 434.7 to 520.0 ps, each copy's 444.5 to 522.3 ps, the 40 macro
 clock pins 445.3 to 487.7 ps at SS.
+
+7 Mended partition views, run H2
+================================
+
+The earlier diagnosis of the record outputs' hold miss (section 6) was
+wrong in its cause. A scratch session that wrote the slow view from the
+sign-off extraction gave ``rec_uncorr`` 390.2 ps (smallest load) where the
+flow's view gave 240.2 ps, with ``min_clock_tree_path`` 203.2 ps against
+127.7 ps. The flow's session read the same database and libraries, but
+OpenROAD's ``extract_parasitics`` fills the database only, and the timer
+reads parasitics from a SPEF. Views of runs B3 to B5 were therefore
+written with pin loads and no wire at all (the clock reached
+``rec_uncorr``'s register at 130.9 ps in that session against 212.4 ps
+through the sign-off extraction). ``flow/fct_subtable/view.tcl`` now
+writes the extraction out and reads it back before each view is written
+(``make part-abstract``, 36 s for the LEF and three views).
+
+=======================================  =============  =============
+Slow view of run B5                      Before         After
+=======================================  =============  =============
+``rec_uncorr`` clock-to-output, 1.44 fF  240.2 ps       390.2 ps
+``min_clock_tree_path``                  127.7 ps       203.2 ps
+``max_clock_tree_path``                  212.0 ps       287.6 ps
+=======================================  =============  =============
+
+The top's ECO then ran again on run H's routes with the mended views
+(``make top-final``): its own extraction read -189.0 ps of setup over 80
+endpoints before its 130 Vt swaps and -126.1 ps over 4 after, all four on
+``scan_en`` into the copies, which the flow's constraints leave free and
+every sign-off mode holds constant. Hold read +27.9 ps at SS and +5.1 ps at
+FF. This layout is run H2.
+
+Sign-off of run H2 (``signoff run signoff/fct.toml -j 4 --record``,
+build/signoff/fct, 69 minutes) passes setup and hold in every mode and
+corner on the mended views: the slack check failed only on the two pending
+rows of run H that no longer had a miss under them, and they are taken
+out. It leaves open:
+
+* slew: 427.4 ps at SS on 21 pins (3 at TT, 2 at FF): input buffers and
+  the command key's inverters driving 125 to 220 um of wire to the four
+  copies, two scan inputs 140 um from their entry buffers and the TAP's
+  ``tdo`` register input;
+* clock pin slew at TT: 85.8 ps on 22 pins, as in run H;
+* ir on the storm run: VDD 2.61%, VSS 3.00%, as in run H;
+* routing: the M6 short of run H, and drc: its V1.S.2 marker.
+
+8 Top supply grid: where the drop lies
+======================================
+
+The storm run's drop gathers in the spine's west half (section 6). The
+share of each layer was read with the own drop check's solver
+(``tools/ir/ir.tcl``, run H's final database, 1.25 times the storm load,
+the requirement's macro charges, 61.1 mW of instance power) by giving
+chosen layers no resistance, one run each.
+
+=====================================  ========  ========
+Layers without resistance              VDD       VSS
+=====================================  ========  ========
+none (run H as built)                  1.88%     1.94%
+M8, M9                                 1.29%     1.33%
+M7 to M9                               1.17%     1.00%
+M6 to M9                               1.09%     0.95%
+M5 to M9                               0.89%     0.90%
+M1, M2                                 1.11%     1.47%
+=====================================  ========  ========
+
+The M8 and M9 straps carry about 0.6% and the cell rails between two M5
+via stacks about 0.8% (VDD) of the 1.9%. The grid of run H's database was
+then built again in a scratch session with other strap pitches (supply
+wires taken off, ``pdn.tcl`` and ``pdn_join.tcl`` run again) and solved
+the same way. The unchanged grid gave run H's figures back.
+
+=====================================================  ========  ========
+Grid                                                   VDD       VSS
+=====================================================  ========  ========
+run H: M5 pitch 5.4 um, M8 and M9 pairs every 25 um    1.88%     1.94%
+M5 pitch 2.7 um, M8 and M9 pairs every 12.5 um         0.95%     1.09%
+M5 pitch 1.8 um, M8 and M9 pairs every 12.5 um         0.84%     1.09%
+=====================================================  ========  ========
+
+Wider M8 and M9 straps (3.2 um) are refused by pdngen (PDN-0107, 2.0 um
+at most on M8). The second grid went into ``flow/fct/pdn.tcl`` for run J.
+Its M3 and M4 pads under the doubled M5 via stacks took the port slots of
+``pins.tcl``, which had counted every supply wire of a layer wherever it
+stood (224 west slots for 259 ports): only supply wires within 2 um of the
+port's edge are counted now, and the channel's ports keep 0.4 um (was 0.6
+um) from the denser M5 straps (200 slots for 171 ports).
+
+9 ECO for long nets and clock leaves, run K
+===========================================
+
+Run H2's slew misses are nets that the repairs on global routes had passed
+and the detailed route made longer, and its clock-pin slew misses are leaf
+buffers that the tree left 50 to 80 um from their registers. The top's ECO
+(``flow/fct/eco.tcl``) now takes both on the extracted wires, after its Vt
+swaps:
+
+* each data net with a pin over the slew limit gets a BUFx6f halfway to
+  its only load, or at the centre of its loads;
+* each clock leaf buffer with a register pin over 55 ps at SS is moved to
+  the centre of its registers (a single register keeps it 10 um off);
+* the nets that the detailed route's last report names are routed again.
+
+On run H's routes (run K, build/fct_k) this added 21 buffers (the command
+key's and time stamp's nets to the four copies, two input buffers, two
+scan inputs, the TAP's ``tdo`` input) and moved four leaf buffers
+(``clkbuf_2_0__f_u_bridge.start_clk`` from 223.8, 61.4 to 221.3, 139.4 um
+beside its eight registers, the ``tck`` and merge leaves, the bridge
+request's pin buffer). Three things went wrong on the way:
+
+* The ECO's in-session extraction drops the router's patch wires (run
+  B2), which a detailed route in the same session would then write out.
+  The extraction now runs in a session of its own (``extract.tcl``).
+* Routing the touched nets alone with every other wire held started at
+  2,040 violations and stood at 294 and 292 after the next passes, and the
+  router stopped on a register input without an access point beside the
+  new buffers (DRT-1231, ``u_ingress.cmd_ts[2]``), also with two sites of
+  padding on the new cells. The stage now reads the pin from its log,
+  routes that net again and tries once more, at most four times. Run K's
+  third try did so twice (``u_ingress.cmd_key[52]`` next) and stood at
+  2,648, 851 and 807 violations when it was stopped after 85 minutes.
+* Because of the stall, the stage by default takes the wires off every
+  signal net and routes them all again on their guides, as the route stage
+  does (``FCT_ECO_ROUTE_ALL=0`` keeps the held wires).
+
+10 Run J: the denser grid, built from the floorplan
+====================================================
+
+Run J (build/fct, ``make top-final`` from the grid stage on, 6 threads)
+takes the grid of section 8, the port slots that it needs, the mended
+partition views and the ECO of section 9 with every net routed again. The
+pins gave 407 and 409 west slots for 259 and 159 ports, and 200 channel
+slots for 171 ports. Global route had no overflow. The hook ahead of the
+detailed route repaired 199 slew misses on the global routes (64 buffers
+on 165 nets) and added 347 hold buffers. The detailed route took 47
+minutes and ended clean (6,588, 962, 705 violations in its first passes,
+then 14, 2, 1, 1, 0): run H's M6 short at ``u_sub1``'s edge is gone.
+
+The ECO made 235 Vt swaps, buffered 26 long nets (19 of them the command
+key, time stamp and injection nets to the four copies), moved the leaf
+buffer of eight ``u_ingress.in_clk`` registers, and routed all 16,494
+signal nets again on their guides, clean after 6,521, 994, 665 and 3
+violations.
+
+===========================================  ==================  ==================
+Figure (ECO stage's extraction, flow SDC)    Before the ECO      After the ECO
+===========================================  ==================  ==================
+setup WNS, SS                                -33.7 ps            -1.1 ps
+setup TNS, SS                                -773.7 ps           -1.1 ps
+failing setup endpoints, SS                  85                  1
+hold WNS, SS / FF                            +16.3 / +2.7 ps     +16.9 / +2.4 ps
+slew violations                              26                  2
+===========================================  ==================  ==================
+
+The ECO's figures come from the flow's constraints with both test controls
+free; its one setup endpoint is ``scan_en`` into a copy, which every
+sign-off mode holds constant.
+
+Sign-off of run J (``signoff run signoff/fct.toml -j 6 --record``,
+build/signoff/fct) passes slack in every mode and corner, clock-pin slew,
+routing (run H's short is gone), grid, LVS, bench, gate-level simulation,
+coverage and mutants (29 of 30, 18 of 20 control; survivors 16, 93, 104 as
+before). Its verdict is FAIL because the pending rows of run H2 for the
+clock-pin slew and the M6 short had nothing left under them, and the new
+port-skew miss had no row; signoff/pending now has a row for each miss of
+this run. It leaves open:
+
+=========================================  ========================  ========================
+Check                                      Run H2                    Run J
+=========================================  ========================  ========================
+slew, SS                                   427.4 ps on 21 pins       324.9 ps on 2 pins
+clock pin slew, TT                         85.8 ps on 22 pins        passes
+port register skew, SS                     passes                    59.3 ps on 1 register
+drop on the storm run, VDD / VSS           2.61% / 3.00%             passes / 1.80%
+routing                                    1 short (M6)              passes
+drc                                        1 V1.S.2 marker           passes (291 of 1,452 windows)
+=========================================  ========================  ========================
+
+The two slew pins are nets that the ECO's route of every net made longer
+after its slew round had read them under the limit. The port register is
+``u_bridge.core_wdata[20]``: in run J's tree the bridge's write data
+registers sit three buffers below their gate and behind the tree stage's
+clock-pin slew buffers (``core_wdata[22]``'s adds 66.9 ps at SS), and the
+own clock-tree check reads 120.7 ps of skew at SS over all registers for
+the same reason (94.7 ps at FF). Flat timing misses hold by 5.2 ps at FF on
+20 paths from the copies' ``rec_key`` outputs into the merge, which
+sign-off passes on the partition's views: ``write_timing_model`` gives each
+output one clock-to-output arc for early and late paths, and for
+``rec_uncorr`` at 2.4 fF that arc (about 393 ps at SS) lies about 27 ps
+above the early arrival through the extraction (366.0 ps, scratch sta
+session of section 7).
