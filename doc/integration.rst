@@ -395,17 +395,20 @@ the measured figures are given in the following table.
 Level                         Share at 1.25x  Sign-off limit   New layout                           First pass, 1.25x
 ============================  ==============  ===============  ===================================  ============================
 ``fct_subtable``              1.0%            0.8% at 1.0x     0.492% VDD, 0.522% VSS               0.330% VDD, 0.328% VSS
-``fct`` grid                  2.0%            1.6% at 1.0x     1.880% VDD, 1.940% VSS               2.339% VDD, VSS not solved
-Both levels                   3.0%                             2.372% VDD, 2.462% VSS               2.669% VDD
+``fct`` grid                  2.0%            1.6% at 1.0x     0.885% VDD, 1.042% VSS               2.339% VDD, VSS not solved
+Both levels                   3.0%                             1.377% VDD, 1.564% VSS               2.669% VDD
 ============================  ==============  ===============  ===================================  ============================
 
 The new layout's figures are those of ``make own-ir`` at 1.25 times the
-storm load with the requirement's macro charges, on the sign-off runs of
-the top's run H and the partition's run B5 (maps ``runs/fct_ir_map.png``
-and ``runs/fct_subtable_ir_map.png``). Sign-off's own drop check of run H,
-on the storm run at 1.0 times with the kit's macro views, reads 2.61% on
-``VDD`` and 3.00% on ``VSS`` against its 1.6% limit, gathered in the west
-half of the spine around the FIFO macros; the partition's passes. The
+storm load with the requirement's macro charges and the storm run's
+gate-level activity (52.2 mW), on the sign-off runs of the top's run J and
+the partition's run B5 (maps ``runs/fct_ir_map.png`` and
+``runs/fct_subtable_ir_map.png``). Run H's grid, with M5 straps at 5.4 um
+and M8 and M9 pairs every 25 um, gave 1.842% and 1.902% at the top.
+Sign-off's own drop check of run J, on the storm run at 1.0 times with the
+kit's macro views, passes on ``VDD`` and reads 1.80% on ``VSS`` against its
+1.6% limit, at the FIFO macros (run H: 2.61% and 3.00%); the partition's
+passes. The
 first pass's figures are from the own checks on its recorded runs. On that layout the top's feed points missed its
 M9 straps, so sign-off could not measure the top's drop, and the bottom row
 of the strip and the channel left ``VSS`` unsolved. The first pass's top
@@ -413,7 +416,8 @@ sign-off run drew 78.6 mW on the storm run, of which 52.7 mW were the four
 partitions and 18.2 mW the FIFO macros. These power figures use the kit's
 macro views, which on the first pass's storm runs charged 1.45 times
 (banks) and 2.46 times (FIFO macros) the requirement's macro power for drop
-analysis, so they are high. No power figure of the new layout exists yet.
+analysis, so they are high. Run J's top sign-off run drew 81.0 mW on the
+storm run with the same views.
 
 8 Test
 ======

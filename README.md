@@ -105,7 +105,7 @@ figures are estimates.
 | DRC, routing | clean | partition passes (59 of 294 windows drawn); top routing passes, DRC passes (291 of 1,452 windows drawn); run H had one M6 short and one V1.S.2 marker | same |
 | Insertion delay from the corner, skew | at most 595 ps, 100 ps | 563.7 ps at SS with 120.7 ps of skew (fails: the bridge's write data registers), 388.5 ps with 94.7 ps at FF, over all 11,601 registers of both levels | `make signoff-own` (build/own) on B5 and J |
 | Flat setup and hold across the hierarchy | at least 0 | setup -60.2 ps at SS over 1,052 endpoints, the copies' own misses; hold -5.2 ps at FF over 20 endpoints, the copies' `rec_key` outputs into the merge, which the partition's views read about 25 ps optimistic; every net annotated | same |
-| Drop at 1.25 times the storm load (own check) | at most 3% a rail | OWN_IR | same |
+| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 1.377% (top 0.885% plus partition 0.492%), VSS 1.564% (1.042% plus 0.522%), with the requirement's macro charges and gate-level storm activity, both rails solved (passes; run H: 2.334% and 2.424%); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
 | Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 11.2% and 38.9% (1.900, 6.581 and 16.932 mW at TT), partition alone 4.3% and 35.6%, 100% of pins annotated from the bench run on the final netlists (passes; runs/fct_power.rst) | same |
 | SLVT share of instances | at most 28% | partition 18.39%, top 7.82%, hierarchy 16.49% of 82,625 (passes) | same |
 | Partition utilization | 54% | 53.97% of 28,071.3 um2 (passes) | same |
