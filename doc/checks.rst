@@ -1136,12 +1136,11 @@ have typical-only views, and an ``INFO`` line gives each instance.
 11.5 Results
 ------------
 
-``own-power`` was last run on the final views of partition run B5 and top
-run H, with its work in ``build/power_dev/final``, and runs/fct_power.rst
-records it. The drop and macro figures were written to ``build/ir_dev`` on
-the same runs' views, with the gate-level storm run and its power runs in
-``build/ir_dev/power``. The storm power is given before the 1.25 scale, with
-the macros at their charge. The figures are given in the following table.
+The three checks were last run by ``make own-power own-ir own-macro-power``
+on the final views of partition run B5 and top run J (``build/own``), and
+runs/fct_power.rst records the power figures and their breakdown. The
+storm power is given before the 1.25 scale, with the macros at their
+charge. The figures are given in the following table.
 
 ================================================  ================================  ======
 Key                                               Figure                            Result
@@ -1149,18 +1148,21 @@ Key                                               Figure                        
 ``fct_subtable:own_power:idle_ratio``             0.0431                            PASS
 ``fct_subtable:own_power:quarter_ratio``          0.3560                            PASS
 ``fct_subtable:own_power:annotated``              100% of 59,050 pins a run         PASS
-``fct:own_power:idle_ratio``                      0.1131                            PASS
-``fct:own_power:quarter_ratio``                   0.3894                            PASS
-``fct:own_power:annotated``                       100% of 52,328 top pins a run     PASS
+``fct:own_power:idle_ratio``                      0.1122                            PASS
+``fct:own_power:quarter_ratio``                   0.3887                            PASS
+``fct:own_power:annotated``                       100% of 52,560 top pins a run     PASS
 ``fct_subtable:own_ir:storm``                     11.808 mW, 6.558 mW of cells      INFO
 ``fct_subtable:own_ir:VDD``                       0.492% of 0.7 V                   PASS
 ``fct_subtable:own_ir:VSS``                       0.522% of 0.7 V                   PASS
-``fct:own_ir:storm``                              41.793 mW, 22.589 mW of cells     INFO
-``fct:own_ir:VDD``                                2.334% (top 1.842% plus 0.492%)   PASS
-``fct:own_ir:VSS``                                2.424% (top 1.902% plus 0.522%)   PASS
+``fct:own_ir:storm``                              41.788 mW, 22.584 mW of cells     INFO
+``fct:own_ir:VDD``                                1.377% (top 0.885% plus 0.492%)   PASS
+``fct:own_ir:VSS``                                1.564% (top 1.042% plus 0.522%)   PASS
 ``fct_subtable:own_macro_power:fakeram_256x128``  1.452 of the charge, estimate     INFO
 ``fct:own_macro_power:fakeregfile_128x64``        2.463 of the charge, estimate     INFO
 ================================================  ================================  ======
+
+On top run H2 (run H's grid) the same checks gave 0.1131 and 0.3894 for the
+hierarchy and 2.334% and 2.424% of drop (top 1.842% and 1.902%).
 
 11.6 Failures on bad inputs
 ---------------------------

@@ -237,8 +237,10 @@ The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at
 both levels (16 at the top, 14 at the partition, ``bench_descriptors_per_kcycle``
 500); coverage and mutants are in the next section; the Murphi models are in
-doc/models.rst, the clocked-register share in r6_share.rst, and the ECO
-trials in fct_subtable_closure.rst.
+doc/models.rst, the clocked-register share in r6_share.rst, the ECO
+trials in fct_subtable_closure.rst, the standard-cell power at three loads
+on gate-level activity in fct_power.rst, and the macro enables per
+descriptor in fct_memory_enables.rst.
 
 Bench and mutants
 =================
