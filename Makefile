@@ -59,7 +59,8 @@ PART_DIR    := flow/fct_subtable
 PART_BUILD  ?= build/fct_subtable
 PART        := $(PART_BUILD)/results
 PART_ORFS    = $(call orfs,fct_subtable,$(PART_BUILD))
-PART_RTL    := $(addprefix rtl/, fct_pkg.sv fct_secded_enc.sv fct_secded_dec.sv \
+PART_RTL    := $(addprefix rtl/, fct_pkg.sv fct_secded_enc.sv fct_secded_syndrome.sv \
+                 fct_secded_fix.sv fct_secded_dec.sv \
                  fct_clock_gate.sv fct_sram_256x128.sv fct_march.sv \
                  fct_bucket_bitmap.sv fct_fp_stage.sv fct_record_stage.sv \
                  fct_export_stage.sv fct_subtable.sv)

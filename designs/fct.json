@@ -4,6 +4,8 @@
     "rtl/fct_pkg.sv",
     "rtl/fct_hash_pkg.sv",
     "rtl/fct_secded_enc.sv",
+    "rtl/fct_secded_syndrome.sv",
+    "rtl/fct_secded_fix.sv",
     "rtl/fct_secded_dec.sv",
     "rtl/fct_clock_gate.sv",
     "rtl/fct_sram_256x128.sv",

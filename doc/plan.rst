@@ -34,7 +34,9 @@ Module                      Level     Function
 ``fct_pkg``                 both      sizes, record kinds, bank numbering
 ``fct_hash_pkg``            top       generated hash rows
 ``fct_secded_enc``          both      SEC-DED encoder, parameter ``DATA_W``
-``fct_secded_dec``          both      SEC-DED decoder and corrector
+``fct_secded_syndrome``     part      SEC-DED syndrome and overall parity
+``fct_secded_fix``          part      SEC-DED correction from a registered syndrome
+``fct_secded_dec``          part      SEC-DED decoder and corrector
 ``fct_clock_gate``          both      wrapper of the kit's ICG cell
 ``fct_sync``                top       two-flop synchronizer
 ``fct_reset_sync``          top       reset synchronizer, synchronous assertion
@@ -161,8 +163,8 @@ Cycle  Stage     Level  Work
 5      FPCMP     part   apply in-flight inserts, compare, load; ``st_`` registered
 6      CHOOSE    top    hit merge, least-loaded with left priority; ``cmd_`` registered at the partition pins
 7      RECRD     part   key and count bank of the matched or victim slot read at the edge
-8      RECQ      part   record words corrected and registered; fingerprint bank written at the edge (insert)
-9      RECCMP    part   apply in-flight record writes, full-key compare, sums, thresholds
+8      RECQ      part   record words and their syndromes registered; fingerprint bank written at the edge (insert)
+9      RECCMP    part   correct, apply in-flight record writes, full-key compare, sums, thresholds
 10     UPD       part   saturation, encode; record banks written at the edge
 11     EXPORT    part   first record (victim or collision) and the key-match flag on ``rec_``, registered at the top's edge
 12     EXPORT    part   second record (crossing) on ``rec_``, registered at the top's edge
