@@ -189,11 +189,11 @@ Layer  Width (um)  Pitch (um)   Direction   Extent
 =====  ==========  ===========  ==========  =====================================
 M1     0.018       0.54         horizontal  rows
 M2     0.018       0.54         horizontal  rows
-M5     0.12        5.4 a pair   vertical    spine, strip and channel
+M5     0.12        2.7 a pair   vertical    spine, strip and channel
 M6     0.288       5.4 a pair   horizontal  spine, strip and channel
 M7     0.544       10.8 a pair  vertical    whole die, edge to edge
-M8     1.6         25 a pair    horizontal  whole die
-M9     1.6         25 a pair    vertical    whole die
+M8     1.8         6.25 a pair  horizontal  whole die
+M9     1.8         6.25 a pair  vertical    whole die
 =====  ==========  ===========  ==========  =====================================
 
 The M7 straps of the two nets are 5.4 um apart, so they take about a tenth of

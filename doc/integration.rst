@@ -360,29 +360,30 @@ The block's grid is laid out for bumps at 50 um pitch over the whole
 outline, one array for each net. The bumps themselves are not drawn in the
 block. The chip places them at the sites given in the following table,
 which are relative to the block's lower left corner and centred on the
-outline. The VSS array stands half a pitch off the VDD array in both
-directions, between its sites.
+outline. The VSS array shares the VDD array's rows and stands between its
+columns.
 
 =====  ==============  ==================  =========  ==================
 Net    Sites           First site (um)     Pitch      Last site (um)
 =====  ==============  ==================  =========  ==================
 VDD    9 x 7, 63       17.566, 12.810      50 um      417.566, 312.810
-VSS    8 x 6, 48       42.566, 37.810      50 um      392.566, 287.810
+VSS    8 x 7, 56       42.566, 12.810      50 um      392.566, 312.810
 =====  ==============  ==================  =========  ==================
 
 A pair of M8 straps is centred on every bump row and a pair of M9 straps on
-every bump column of either array, 1.6 um wide with 3.2 um between the two
-straps of a pair (VSS to the south or west, VDD to the north or east). A
-16 um bump pad therefore covers one M9 strap of each net, and each bump
-must land on its own net's strap.
+every bump column, and seven more pairs stand between two rows or columns,
+so that a pair comes every 6.25 um. The straps are 1.8 um wide with 1.325
+um between the two straps of a pair (VSS to the south or west, VDD to the
+north or east). A 16 um bump pad therefore covers two M9 straps of each
+net, and each bump must land on its own net's straps.
 
 The feed points for drop analysis are taken from the grid as built. For
 each bump the flow puts five points on the centre line of every M9 strap of
-its own net that lies across the pad, which gave 555 points for the 111
-bumps in run C (``reports/bumps.txt`` of the top's build). The flow stops if
+its own net that lies across the pad, which gave 1,190 points for the 119
+bumps in run L (``reports/bumps.txt`` of the top's build). The flow stops if
 a bump covers no strap of its net. The sign-off power sources
-(``signoff/fct.power.toml``, written by ``make power-toml``) are run C's
-555 points.
+(``signoff/fct.power.toml``, written by ``make power-toml``) are run L's
+1,190 points.
 
 7.3 Drop shares
 ---------------
