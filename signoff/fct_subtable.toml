@@ -62,7 +62,7 @@ load_ff   = 5
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
+input_ns  = [0.02, 5.0]
 driver    = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
@@ -71,11 +71,23 @@ modes     = ["shift"]
 output_ns = [0.0, 5.0]
 load_ff   = 5
 
-# The minimum input delay of 20 ps is the top's launch at the lk_, cmd_, cfg_
-# and rst_n pins, which the top registers: flat timing of the first routed
-# hierarchy at FF gave 23.6 ps more hold slack through cfg_inject_kind than
-# the partition alone at 0 ps, and 33 ps or more through the others. The
-# named entries below keep 0 ps for the other inputs.
+# The minimum input delays are the top's launch, which the top registers.
+# At 20 ps on every input, the hold buffers of run B5 took the cmd_key
+# inputs 25 ps past their share at SS. Flat timing of run J with run B5 at
+# FF gave 33 ps or more of hold slack above the partition's own through
+# every cmd_ and cfg_ port, 12.8 ps through lk_bucket and 40.9 ps through
+# scan_in above its 0 ps. So cmd_ and cfg_ take 40 ps, and lk_, rst_n and
+# scan_in 20 ps. The named entries above keep 0 ps for the test inputs.
+[[timing.port]]
+name      = "cmd_*"
+input_ns  = [0.04, 0.743]
+driver    = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.04, 0.743]
+driver    = "BUFx4_ASAP7_75t_L"
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.02, 0.743]
