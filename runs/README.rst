@@ -151,11 +151,20 @@ was left unchecked.
      - n/a
      - 28,442 um2 die
      - fct_subtable_closure.rst
-   * - Partition run B5 (slew repair with 20% margin), on record (signed off again with the new bench)
+   * - Partition run B5 (slew repair with 20% margin), signed off again with the new bench
      - sign-off (OPEN: slack)
      - -60.2 ps (sign-off)
      - -8,650 ps (ECO)
      - -0.7 ps FF (one scan input)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - fct_subtable_closure.rst
+   * - Partition run B6 (correction in RECCMP, forwarding select in four copies, bank pins in the hold hook), on record
+     - sign-off (OPEN: one slew pin)
+     - +2.8 ps (sign-off)
+     - 0
+     - +3.2 ps FF
      - 0
      - 0
      - 28,442 um2 die

@@ -286,3 +286,70 @@ routed database with placement estimates before it went into the stage:
 after one round of 41 swaps the worst hold slack at FF went from -29.2 ps
 to -33.1 ps, on a path into a bank's write data whose cells had not all
 been swapped, and the cause was not found. The round was left out.
+
+9 Run B6: the correction after the register
+===========================================
+
+Run B5's misses were the bank read through the slot select, the syndrome
+and the correction into ``reccmp_key_data`` and ``reccmp_count_data``
+(-48.4 and -30.3 ps at SS in a scratch sta session on B5's sign-off
+extraction), ``reccmp_forward`` through 235 ps of buffers to its 150 loads
+into ``victim_count`` (-60.2 ps), and the ``cmd_key`` inputs behind four
+hold buffers (-25.0 ps). The paths that start at the corrected words had
+150 to 340 ps to spare in RECCMP. The RTL change keeps the pipeline's
+latency:
+
+* RECQ registers the selected code words with their syndromes and overall
+  parities (``fct_secded_syndrome``), and RECCMP corrects them
+  (``fct_secded_fix``) ahead of the forwarding select, the compare and the
+  sums. The fingerprint stage keeps ``fct_secded_dec``, which is made of
+  the same two parts.
+* The forwarding select has four copies, one for each half of the key and
+  count words, each on its own gate.
+* The minimum input delays of the ``cmd_`` and ``cfg_`` inputs are 40 ps
+  and that of ``scan_in`` 20 ps, from flat hold of run J with run B5 at FF
+  (33 ps or more above the partition's own on every ``cmd_`` and ``cfg_``
+  port, 40.9 ps on ``scan_in``). ``lk_`` keeps 20 ps (12.8 ps above).
+
+Synthesis grew by 19 um2 (14,172.3 um2, 51.4% of the core). Run B6 (``make
+part-abstract``, 8 threads, build/fct_subtable; B5 kept as
+build/fct_subtable_b5) rebuilt the partition from synthesis.
+
+==========================================  ====================  ====================
+Figure                                      Run B5                Run B6
+==========================================  ====================  ====================
+setup WNS after the tree's repair           -52.8 ps (209 ep.)    +0.7 ps
+hold buffers of the tree's repair           1,604                 1,431
+hook: slew buffers / hold buffers           113 / 584             39 / 236
+detailed route                              43 min, 0 viol.       28 min, 0 viol.
+ECO extraction, setup WNS before / after    -113.5 / -60.2 ps     -96.6 / +1.1 ps
+ECO extraction, hold SS / FF                +21.8 / -2.2 ps       +13.4 / +3.2 ps
+ECO Vt swaps                                948                   230
+sign-off setup / hold                       -60.2 / -0.7 ps       +2.8 / +3.2 ps
+sign-off slew over 320 ps, SS               none                  1 pin, 325.6 ps
+==========================================  ====================  ====================
+
+The first route of B6 missed hold at FF by 15.3 ps on the fingerprint
+bank's write enable from the March engine's write register. The hook ahead
+of detailed routing left bank pins out; this pin was at -1.1 ps on global
+routes, and the route moved the bank's clock 38 ps behind the engine's
+against the macro's 50 ps hold time. The hook now repairs bank pins to 25
+ps, and detailed routing was run again (B6 above). Its ECO also gives the
+driver of a net over 97% of the slew limit the next faster Vt. The one pin
+left, ``_13225_/C``, is driven by an SLVT AO22x1 over a route longer than
+its global route, so no swap applies. A trial in a scratch folder resized
+that driver and two others to AO22x2 and routed their nets alone, with the
+guides of every other net cleared: the router stood at 435,395 violations
+at 30% of its first pass and was stopped. The pin stays open.
+
+Partition mutant 29 (a flip bit of position 68 in the fingerprint stage's
+correction left uncorrected) survived the first sign-off of B6: the
+injection register flips only bit 3. The bench item
+``fingerprint_read_errors`` puts a read error at each of the 102 data bits
+of a full bucket's fingerprint word through the bank model's read fault,
+and ``test=ecc`` now catches it. Sign-off of B6 (``signoff run
+signoff/fct_subtable.toml -j 6 --record``) gave SIGNOFF OPEN with 27
+checks passing, among them slack (54 of 54 items), routing, drc, lvs,
+grid, ir, gatesim, bench, coverage and mutants (30 of 30, control 18 of
+20; the survivors 101 and 107 are run B5's 102 and 108, numbered anew).
+Only the slew pin above is open.
