@@ -1137,7 +1137,7 @@ have typical-only views, and an ``INFO`` line gives each instance.
 ------------
 
 The three checks were last run by ``make own-power own-ir own-macro-power``
-on the final views of partition run B5 and top run J (``build/own``), and
+on the final views of partition run B6 and top run L (``build/own``), and
 runs/fct_power.rst records the power figures and their breakdown. The
 storm power is given before the 1.25 scale, with the macros at their
 charge. The figures are given in the following table.
@@ -1145,24 +1145,25 @@ charge. The figures are given in the following table.
 ================================================  ================================  ======
 Key                                               Figure                            Result
 ================================================  ================================  ======
-``fct_subtable:own_power:idle_ratio``             0.0431                            PASS
-``fct_subtable:own_power:quarter_ratio``          0.3560                            PASS
-``fct_subtable:own_power:annotated``              100% of 59,050 pins a run         PASS
-``fct:own_power:idle_ratio``                      0.1122                            PASS
-``fct:own_power:quarter_ratio``                   0.3887                            PASS
-``fct:own_power:annotated``                       100% of 52,560 top pins a run     PASS
-``fct_subtable:own_ir:storm``                     11.808 mW, 6.558 mW of cells      INFO
-``fct_subtable:own_ir:VDD``                       0.492% of 0.7 V                   PASS
-``fct_subtable:own_ir:VSS``                       0.522% of 0.7 V                   PASS
-``fct:own_ir:storm``                              41.788 mW, 22.584 mW of cells     INFO
-``fct:own_ir:VDD``                                1.377% (top 0.885% plus 0.492%)   PASS
-``fct:own_ir:VSS``                                1.564% (top 1.042% plus 0.522%)   PASS
-``fct_subtable:own_macro_power:fakeram_256x128``  1.452 of the charge, estimate     INFO
-``fct:own_macro_power:fakeregfile_128x64``        2.463 of the charge, estimate     INFO
+``fct_subtable:own_power:idle_ratio``             0.0391                            PASS
+``fct_subtable:own_power:quarter_ratio``          0.3593                            PASS
+``fct_subtable:own_power:annotated``              100% of 58,332 pins a run         PASS
+``fct:own_power:idle_ratio``                      0.1091                            PASS
+``fct:own_power:quarter_ratio``                   0.3907                            PASS
+``fct:own_power:annotated``                       100% of the top's pins a run      PASS
+``fct_subtable:own_ir:storm``                     11.666 mW, 6.416 mW of cells      INFO
+``fct_subtable:own_ir:VDD``                       0.407% of 0.7 V                   PASS
+``fct_subtable:own_ir:VSS``                       0.612% of 0.7 V                   PASS
+``fct:own_ir:storm``                              41.687 mW, 22.483 mW of cells     INFO
+``fct:own_ir:VDD``                                0.982% (top 0.575% plus 0.407%)   PASS
+``fct:own_ir:VSS``                                1.266% (top 0.654% plus 0.612%)   PASS
+``fct_subtable:own_macro_power:fakeram_256x128``  1.448 of the charge, estimate     INFO
+``fct:own_macro_power:fakeregfile_128x64``        2.462 of the charge, estimate     INFO
 ================================================  ================================  ======
 
-On top run H2 (run H's grid) the same checks gave 0.1131 and 0.3894 for the
-hierarchy and 2.334% and 2.424% of drop (top 1.842% and 1.902%).
+On top run J with partition run B5 the same checks gave 0.1122 and 0.3887
+for the hierarchy and 1.377% and 1.564% of drop (top 0.885% and 1.042%),
+and on top run H2 (run H's grid) 0.1131, 0.3894, 2.334% and 2.424%.
 
 11.6 Failures on bad inputs
 ---------------------------
@@ -1248,7 +1249,9 @@ RTL. Its windows allow one extra edge, and the drop counter's gate gets 300
 cycles after a stalled beat.
 
 ``make proofs`` runs ``tb/formal/prove.sh``. It proves on the RTL that the
-survivors 16, 93, 102, 104 and 108 cannot be seen at the ports (each
+survivors 16, 93, 102, 104 and 108 (17, 93, 101, 104 and 107 in the
+sign-off runs of B6 and L, whose mutant lists were drawn anew from the
+changed RTL) cannot be seen at the ports (each
 changes only the edges that a gate passes, or a done flag that the MBIST
 sequencer never waits on), and then runs each proof on a bad input from
 ``tests/cases`` (``partition_env_cfg_free.sv``, ``top_protocol_early.sv``,

@@ -19,9 +19,9 @@ straps on M8 and M9.
 
 This document describes the new layout, a top outline of 435.132 x
 325.620 um around the partition outline of 206.55 x 137.70 um, built from
-the RTL after the freeze changes: the top's run J, routed on the placed
+the RTL after the freeze changes: the top's run L, routed on the placed
 partition's views and signed off on the routed partition's views, with
-four copies of the partition's run B5 (run records *fct closure at the new
+four copies of the partition's run B6 (run records *fct closure at the new
 outline* and *fct_subtable closure at the 54% outline*). Figures at global
 route are marked as such, and so are the first routed pass's (outline
 442.152 x 330.480 um, RTL before the freeze). The block is not signed off
@@ -57,8 +57,9 @@ File                   Contents                                           Source
 ``fct_mbist.sdc``      constraints, memory BIST mode                      ``constraints/fct_mbist.sdc``
 =====================  =================================================  ============================================
 
-The set of the layouts on record (the top's run J and the partition's run
-B5) was written in 1 min 4 s (22 files). Neither level is signed off
+The set of the layouts on record (the top's run L and the partition's run
+B6) is written by ``make handoff`` in about a minute (22 files). Neither
+level is signed off
 (section 9), so the set serves planning and trial integration only. Sets
 written before it (the first pass's, at the old size of 442.152 x 330.480
 um, and any with the partition's views of before commit afe933f) must not
@@ -183,28 +184,26 @@ through an LVT root gate to its bank and stage gates (run record
 The requirement allows at most 595 ps of insertion delay from the corner to
 every register of both levels and 100 ps of skew over them, so that the
 parser and the DMA can be balanced to the block. The figures of the routed
-layouts on record (the top's run J with four copies of the partition's run
-B5) are given in the following table, from the own clock-tree check
+layouts on record (the top's run L with four copies of the partition's run
+B6) are given in the following table, from the own clock-tree check
 (``make own-clock-tree``: both netlists and their sign-off extractions,
 one corner a session).
 
 ==========================================  ====================  ====================
 Figure, routed                              SS (ps)               FF (ps)
 ==========================================  ====================  ====================
-Latest register of the hierarchy            563.7                 388.5
-Skew over all 11,601 registers              120.7                 94.7
-Top registers (2,717)                       443.0 to 563.7        293.8 to 388.5
-Each copy's registers (2,221)               449.9 to 529.9        305.0 to 381.5
-Partition alone, from its clock pin         236.1 to 310.8        150.4 to 221.4
-Macro clock pins (40)                       450.8 to 494.9        306.4 to 333.9
+Latest register of the hierarchy            532.2                 362.5
+Skew over all 11,661 registers              89.3                  67.1
+Top registers (2,717)                       449.2 to 532.2        295.4 to 356.1
+Each copy's registers (2,236)               442.9 to 510.3        301.6 to 362.5
+Partition alone, from its clock pin         231.8 to 297.1        149.2 to 208.1
+Macro clock pins (40)                       451.2 to 516.1        306.6 to 352.6
 ==========================================  ====================  ====================
 
-The insertion limit is met at both corners and the skew limit at FF. At SS
-the skew is 120.7 ps: the bridge's write data registers (``core_wdata``)
-sit three buffers below their gate and behind clock-pin slew buffers of the
-tree stage (66.9 ps for ``core_wdata[22]``). Run H, whose tree differed
-there, gave 522.3 ps with 87.5 ps of skew at SS. The 166 clock pins of the management
-and test clocks are not on the core clock and are left out.
+Both limits are met at both corners. Run J, whose bridge write data sat
+behind clock-pin slew buffers of the tree stage, gave 563.7 ps with 120.7
+ps of skew at SS. The 166 clock pins of the management and test clocks are
+not on the core clock and are left out.
 
 The routed figures of the first pass are given in the following table for
 comparison only. They belong to the old outline, trunk and partition tree,
@@ -395,30 +394,27 @@ the measured figures are given in the following table.
 ============================  ==============  ===============  ===================================  ============================
 Level                         Share at 1.25x  Sign-off limit   New layout                           First pass, 1.25x
 ============================  ==============  ===============  ===================================  ============================
-``fct_subtable``              1.0%            0.8% at 1.0x     0.492% VDD, 0.522% VSS               0.330% VDD, 0.328% VSS
-``fct`` grid                  2.0%            1.6% at 1.0x     0.885% VDD, 1.042% VSS               2.339% VDD, VSS not solved
-Both levels                   3.0%                             1.377% VDD, 1.564% VSS               2.669% VDD
+``fct_subtable``              1.0%            0.8% at 1.0x     0.407% VDD, 0.612% VSS               0.330% VDD, 0.328% VSS
+``fct`` grid                  2.0%            1.6% at 1.0x     0.575% VDD, 0.654% VSS               2.339% VDD, VSS not solved
+Both levels                   3.0%                             0.982% VDD, 1.266% VSS               2.669% VDD
 ============================  ==============  ===============  ===================================  ============================
 
 The new layout's figures are those of ``make own-ir`` at 1.25 times the
 storm load with the requirement's macro charges and the storm run's
-gate-level activity (52.2 mW), on the sign-off runs of the top's run J and
-the partition's run B5 (maps ``runs/fct_ir_map.png`` and
-``runs/fct_subtable_ir_map.png``). Run H's grid, with M5 straps at 5.4 um
-and M8 and M9 pairs every 25 um, gave 1.842% and 1.902% at the top.
-Sign-off's own drop check of run J, on the storm run at 1.0 times with the
-kit's macro views, passes on ``VDD`` and reads 1.80% on ``VSS`` against its
-1.6% limit, at the FIFO macros (run H: 2.61% and 3.00%); the partition's
-passes. The
-first pass's figures are from the own checks on its recorded runs. On that layout the top's feed points missed its
-M9 straps, so sign-off could not measure the top's drop, and the bottom row
-of the strip and the channel left ``VSS`` unsolved. The first pass's top
-sign-off run drew 78.6 mW on the storm run, of which 52.7 mW were the four
-partitions and 18.2 mW the FIFO macros. These power figures use the kit's
-macro views, which on the first pass's storm runs charged 1.45 times
-(banks) and 2.46 times (FIFO macros) the requirement's macro power for drop
-analysis, so they are high. Run J's top sign-off run drew 81.0 mW on the
-storm run with the same views.
+gate-level activity (52.1 mW), on the sign-off runs of the top's run L and
+the partition's run B6 (maps ``runs/fct_ir_map.png`` and
+``runs/fct_subtable_ir_map.png``). Run J's grid, with M8 and M9 pairs every
+12.5 um and the VSS bumps half a pitch off, gave 1.377% and 1.564% for both
+levels. Sign-off's own drop check of run L, on the storm run at 1.0 times
+with the kit's macro views, reads 0.844% on ``VDD`` and 0.946% on ``VSS``
+against its 1.6% limit (run J: 1.80% on ``VSS``), and the partition's
+passes. The first pass's figures are from the own checks on its recorded
+runs. On that layout the top's feed points missed its M9 straps, so
+sign-off could not measure the top's drop, and the bottom row of the strip
+and the channel left ``VSS`` unsolved. The kit's macro views charge 1.45
+times (banks) and 2.46 times (FIFO macros) the requirement's macro power on
+the storm run, so the sign-off power figures are high: run L's top
+sign-off run drew 80.6 mW on the storm run.
 
 8 Test
 ======
@@ -506,24 +502,19 @@ memory's bit (``make own-mbist-tap`` and ``make mbist-tap-fault``).
 ============
 
 The block is not signed off. The items that concern integration are these,
-from the sign-off runs of the top's run J and the partition's run B5 and
-the own checks on them (runs/fct_closure.rst, sections 7 to 10;
-signoff/pending).
+from the sign-off runs of the top's run L and the partition's run B6 and
+the own checks on them (runs/fct_closure.rst, section 11;
+runs/fct_subtable_closure.rst, section 9; signoff/pending).
 
-* Setup misses inside every copy by 60.2 ps at SS (1,052 endpoints flat,
-  the record stage's bank reads and forwarding select). The top's own
-  paths pass setup and hold in sign-off.
-* Flat timing misses hold by 5.2 ps at FF on 20 paths from the copies'
-  ``rec_key`` outputs into the merge. The partition's timing views give one
-  clock-to-output arc for early and late paths, so a chip team that times
-  the block through them reads hold about 25 ps optimistic at those
-  outputs, and should judge hold on the flat netlists.
-* One port register of the bridge (``u_bridge.core_wdata[20]``) is clocked
-  59.3 ps off the port registers' mean at SS, and the clock skew over all
-  registers is 120.7 ps at SS (94.7 ps at FF).
-* The top's drop on the storm run is 1.80% on VSS against 1.6%, at the
-  FIFO macros; VDD passes.
-* Two pins of the top are up to 4.9 ps over the 320 ps slew limit.
+* One pin inside every copy is 5.6 ps, and two pins of the top up to 53.4
+  ps, over the 320 ps slew limit at SS. They pass at TT and FF.
+* Setup and hold pass in sign-off at both levels and in flat timing across
+  the hierarchy in every mode. The partition's timing views give one
+  clock-to-output arc for early and late paths, so hold through them reads
+  up to about 10 ps optimistic at the copies' outputs. Flat timing passes
+  hold on every path, with 0.8 ps at SS and 2.3 ps at FF at its worst.
+* Insertion delay and skew are within the requirement's limits at SS and
+  FF (section 4.3), and the drop on the storm run passes at the top.
 * Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``
   short, its ``VSS`` open and its M6 markers are gone.
 * The supply pins of ``fct.lef`` are edge slivers. The bump landings on M9

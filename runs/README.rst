@@ -232,11 +232,29 @@ was left unchecked.
      - 807 at stop
      - 141,688 um2 die
      - fct_closure.rst
-   * - Top run J (denser grid, ECO routes every net), on record
+   * - Top run J (denser grid, ECO routes every net)
      - sign-off (FAIL: stale pending rows, one port skew)
      - +6.5 ps (sign-off)
      - 0
      - +2.4 ps (sign-off)
+     - 0
+     - 0
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top runs L1 and L2 (tree trials), stopped ahead of detailed routing
+     - global route
+     - +8.4 and -3.0 ps (flow view)
+     - n/a
+     - +17.2 and +6.3 ps
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Top run L (M8/M9 pairs every 6.25 um, VSS bumps on the VDD rows, far register groups buffered, copies of B6), on record
+     - sign-off (OPEN: two slew pins, partition level)
+     - +10.1 ps (sign-off)
+     - 0
+     - +2.3 ps FF (sign-off)
      - 0
      - 0
      - 141,688 um2 die
@@ -317,9 +335,8 @@ Pictures
 part-image`` and ``make top-image`` from the placed databases.
 ``fct_place_small.png``, shown in the README, is ``fct_place.png`` scaled by
 ``convert runs/fct_place.png -resize 800x runs/fct_place_small.png``.
-``fct_final.png`` is the routed top of run J, written by the command of
-``make top-final-image`` run directly on build/fct (the make target would
-have brought the database up to date first), and ``fct_final_small.png``,
+``fct_final.png`` is the routed top of run L, written by ``make
+top-final-image`` on build/fct, and ``fct_final_small.png``,
 shown in the README, is it scaled by ``convert runs/fct_final.png -resize
 800x runs/fct_final_small.png``. ``fct_ir_map.png`` and
 ``fct_subtable_ir_map.png`` are the own drop check's maps.

@@ -459,3 +459,89 @@ output one clock-to-output arc for early and late paths, and for
 ``rec_uncorr`` at 2.4 fF that arc (about 393 ps at SS) lies about 27 ps
 above the early arrival through the extraction (366.0 ps, scratch sta
 session of section 7).
+
+11 Run L: grid, bridge tree and the copies of run B6
+====================================================
+
+Run L (build/fct, ``make top-route`` then ``make top-final``, 6 threads,
+from synthesis on the placed views of the partition's run B6, whose routed
+views its ECO and sign-off read) takes these changes to the misses of run
+J:
+
+* Drop. The layers' shares were read on run J's final database with
+  sign-off's own solver script (its ``ir/VSS.tcl``, run J's storm-run
+  powers), one changed resistance table a run. With the VSS bumps on the
+  VDD rows (below), VSS read 1.71%. No resistance on M6 gave 0.48% and on
+  M7 0.80%, but half of it only 1.57% each: those two layers merely carry
+  the current from distant straps. Half the resistance of M8 and M9 gave
+  1.19%. Only the supplies use M8 and M9, so their pairs now stand every
+  6.25 um, 1.8 um wide and 1.325 um apart (run J: every 12.5 um, 1.6 um
+  wide), which is 0.44 times the resistance.
+* Bumps. The VSS array stood half a pitch off the VDD array in both
+  directions, one row and column short, so the FIFO macros at the spine's
+  west end lay 20 to 30 um from the nearest VSS bump. It now shares the
+  VDD rows (8 x 7 bumps, run J 8 x 6). The feed points are 1,190 (two
+  straps a pad).
+* Bridge tree. A gate whose registers lie partly within 40 um of it and
+  partly farther gets a BUFx12 for each far group (the bridge's start gate,
+  the merge's part gates, the ingress gates, 9 gates). Buffering every
+  group of every gate with more than one (first try, L1) put the FIFO's
+  output registers 18 ps behind run J's latest at global route, and
+  buffering the far groups of the FIFO's beat gate, which has no near
+  group (L2), 15 ps.
+* Hold at the merge. The flow takes the partition views' clock-to-output
+  arcs 10% early for its hold repair (the FF arc of ``u_sub1/rec_key[61]``
+  is 218.4 ps, the views read run J's path 9.8 ps above flat timing).
+* Slew. The ECO's long-net round takes nets over 90% of the limit. Its
+  first run stopped on a port among them (the timer's ``get_nets`` takes
+  no port, STA-0100), which the stage now finds through the database.
+
+=====================================  ===============  ===============  ===============  ===============
+Global route, flow SDC, SS             Run J            L1               L2               Run L
+=====================================  ===============  ===============  ===============  ===============
+setup WNS (failing endpoints)          -23.2 ps (38)    +8.4 ps          -3.0 ps (11)     -20.9 ps (98)
+hold WNS                               +13.5 ps         +17.2 ps         +6.3 ps          +7.1 ps
+top register clock arrival             444.3 to 525.6   442.1 to 544.0   441.1 to 541.2   452.7 to 527.2
+=====================================  ===============  ===============  ===============  ===============
+
+L1 and L2 were stopped ahead of detailed routing. Run L's setup misses at
+global route were the FIFO macros' read data into ``exp_tdata``, as in
+run J, which its ECO's swaps took up. Global route had no overflow. The
+hook added 68 slew buffers on 187 nets and 84 hold buffers, and the
+detailed route took 42 minutes and ended clean (6,862, 915, 581, 12, 2, 2,
+0 violations). The ECO (41 minutes) made 37 Vt swaps, buffered 172 long
+nets, moved two leaf buffers of ``tck`` and routed all 16,864 signal nets
+again, clean after 7,410, 1,019, 702, 16, 1, 1 and 0 violations. Its own
+extraction then read 15 slew violators over all corners, and setup -32.0
+ps on ``scan_en`` into the copies, which every sign-off mode holds.
+
+Sign-off of run L (``signoff run signoff/fct.toml -j 8 --record``) passed
+25 checks, among them slack in every mode and corner, clocks, ir, routing,
+drc (291 of 1,452 windows), lvs, grid, power (80.552 mW on the storm run,
+100% annotated), bench, gatesim, coverage and mutants (29 of 30, survivor
+17, which is run J's 16; 18 of 20 control, survivors 93 and 104). Its
+verdict was FAIL only because the pending rows of run J for the VSS drop
+and the port skew had nothing left under them. Those rows are removed.
+
+=========================================  ========================  ========================
+Check                                      Run J                     Run L
+=========================================  ========================  ========================
+setup, SS                                  +6.5 ps                   +10.1 ps
+hold, FF                                   +2.4 ps                   +2.3 ps
+port register skew, SS (at most 47.2 ps)   59.3 ps                   35.9 ps
+clock pin slew, TT (at most 60 ps)         passes                    47.7 ps
+drop on the storm run, VDD / VSS           passes / 1.80%            0.844% / 0.946%
+slew, SS                                   324.9 ps on 2 pins        373.4 ps on 2 pins
+partition level                            OPEN (B5: slack)          OPEN (B6: one slew pin)
+=========================================  ========================  ========================
+
+The two slew pins are ``_13703_/A1``, 161 um up the channel from the
+register port's input buffer, and the input of ECO buffer
+``eco_slew_527482``, placed at its four loads' centre 143 um from its
+driver. Neither was over 320 ps before the ECO: the route of every net
+after its buffers made the first longer, and the buffer's placement left
+the second's driver-side wire long. The own checks on runs B6 and L pass
+flat timing in every mode (setup +7.2 ps at SS, hold +0.8 ps at SS and
++2.3 ps at FF), the clock tree (532.2 ps and 89.3 ps of skew at SS), scan
+shift, MBIST through the TAP, both four-state checks, utilization and the
+Vt mix.

@@ -231,3 +231,32 @@ netlists is their test. The partition was signed off with the bench before
 the current one, and these runs use the bench that the top's sign-off
 hashed. ``own-ir`` and ``own-macro-power`` still take the RTL bench's
 activity with propagated rates and were not run again.
+
+5 Runs B6 and L
+===============
+
+``make own-power`` on the sign-off runs of partition run B6 and top run L
+(build/signoff/fct_subtable, build/signoff/fct) gave these summary lines.
+
+::
+
+    PASS fct_subtable:own_power:idle_ratio 0.0391 (at most 0.15; idle 0.1869 mW, quarter 1.7191 mW, full 4.7841 mW; ...)
+    PASS fct_subtable:own_power:quarter_ratio 0.3593 (at most 0.40; idle 0.1869 mW, quarter 1.7191 mW, full 4.7841 mW; ...)
+    PASS fct:own_power:idle_ratio 0.1091 (at most 0.15; idle 1.8343 mW, quarter 6.5701 mW, full 16.8161 mW; ...)
+    PASS fct:own_power:quarter_ratio 0.3907 (at most 0.40; idle 1.8343 mW, quarter 6.5701 mW, full 16.8161 mW; ...)
+
+Every pin of both netlists was annotated from the gate-level runs. The
+standard-cell power of each part is given in the following table, in the
+form of section 3.
+
+======================  =======  ==========  =======  ==========  =============
+Part                    Idle mW  Quarter mW  Full mW  Idle ratio  Quarter ratio
+======================  =======  ==========  =======  ==========  =============
+Partition (``u_sub0``)   0.1869      1.7191   4.7841      0.0391         0.3593
+Top cells alone          1.0868      1.8962   4.0373      0.2692         0.4697
+Four copies              0.7476      4.6740  12.7788      0.0585         0.3658
+Hierarchy                1.8343      6.5701  16.8161      0.1091         0.3907
+======================  =======  ==========  =======  ==========  =============
+
+The hierarchy passes both targets, the quarter ratio by 0.009. At idle the
+ungated clock buffers take 82% of the hierarchy's cell power (1.508 mW).

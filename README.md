@@ -14,7 +14,7 @@ bridge, the TAP and the MBIST sequencer. The partition `fct_subtable` holds
 one subtable with its nine SRAMs and is hardened once and placed four times
 (`u_sub0` to `u_sub3` in R0, MX, MY and R180).
 
-![Routed top level with its four partitions, run J](runs/fct_final_small.png)
+![Routed top level with its four partitions, run L](runs/fct_final_small.png)
 
 ## 1 Documents
 
@@ -69,96 +69,87 @@ None of these is part of CI.
 
 ## 4 RTL
 
-The RTL was frozen at commit 10c0392. Three changes followed, each from a
-report of the closure runs (runs/fct_subtable_closure.rst, section 1):
+The RTL was frozen at commit 10c0392. Four changes followed, each from a
+report of the closure runs (runs/fct_subtable_closure.rst, sections 1 and
+9):
 
 | Commit | Change | Reason |
 |---|---|---|
 | 088707c | `bist_run` registered on the free clock in the partition (the March engine starts one cycle later); the FIFO's beat and read gate enables taken from registers | clock-gate enables fed from pins: -91.5 ps and -75.6 ps |
 | d60e384 | four copies of the record stage's one-hot slot select, one per half word, each on its own gate | bank reads into `reccmp_*`, -70.9 ps at global route |
 | 855ff41 | threshold copies load on every wake cycle, without the `cfg_we` select; the injection copy keeps it | `cfg_we` selecting 84 loads, -66.1 ps; the new threshold still applies five cycles after the write (interface specification, section 4.1) |
+| 26ca949, b135b73 | the record stage registers the selected code words with their syndromes in RECQ and corrects them in RECCMP; the forwarding select has four copies, each on its own gate; same latency | bank reads through select, syndrome and correction, and the forwarding select's 150 loads: -60.2 ps in run B5's sign-off |
 
 ## 5 Targets and results
 
-No level is signed off. The layouts on record are the partition's run B5
-(flow at commit cd42e42) and the top's run J (flow at commit e00fc5c), both
-built from the RTL above, with the partition's timing views written again
-at commit afe933f. Their sign-off runs are recorded in runs/signoff.csv
-(`signoff run ... --record`): the partition's ends in SIGNOFF OPEN (27
-checks pass, slack open), the top's in SIGNOFF FAIL (23
-checks pass), because three pending rows of the run before it had nothing
-left under them and one miss had no row yet; signoff/pending now lists
-each miss of run J. Paths through the banks and the FIFO macros rest on
-their typical-only views, and their power on the kit's views, so those
-figures are estimates.
+No level is signed off. The layouts on record are the partition's run B6
+and the top's run L, both built by their make targets from the RTL above
+with the flow at commit 22c5f8d (runs/fct_subtable_closure.rst, section 9;
+runs/fct_closure.rst, section 11). Their sign-off runs are recorded in
+runs/signoff.csv (`signoff run ... --record`): the partition's ends in
+SIGNOFF OPEN (27 checks pass, one slew pin open), the top's in SIGNOFF
+OPEN (slew open, and the partition level open). Paths through the banks
+and the FIFO macros rest on their typical-only views, and their power on
+the kit's views, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 0.943 ns, every mode | at least 0 | partition -60.2 ps at SS (334 endpoints); top passes (+21.7 ps on the partition's views in run H2, +6.5 ps in run J) | sign-off of B5 and J |
-| Hold slack | at least 0 | partition -0.7 ps at FF (one scan input); top +2.4 ps on the partition's views (flat timing: see below) | same |
-| Slew | at most 320 ps | partition passes; top 324.9 ps at SS on 2 pins (run H: 427.4 ps on 21) | same |
-| Clock pin slew | at most 60 ps at TT | both levels pass (run H: 85.8 ps on 22 pins) | same |
-| Port register skew | at most 47.2 ps | partition passes; top 59.3 ps at SS on one register, `u_bridge.core_wdata[20]` | same |
-| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | partition passes; top VDD passes, VSS 1.80% (run H: 2.61% and 3.00%) | same |
-| Power, storm run | reported | partition 13.888 mW, top with four copies 80.986 mW (kit's macro views: estimates) | same |
+| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.8 ps at SS; top +10.1 ps on the partition's views | sign-off of B6 and L |
+| Hold slack | at least 0 | partition +3.2 ps at FF; top +2.3 ps at FF on the partition's views | same |
+| Slew | at most 320 ps | partition 325.6 ps at SS on one pin; top 373.4 ps at SS on 2 pins (run J: 324.9 ps on 2) | same |
+| Clock pin slew | at most 60 ps at TT | both levels pass (top 47.7 ps) | same |
+| Port register skew | at most 47.2 ps | both levels pass (top 35.9 ps at SS; run J: 59.3 ps) | same |
+| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | both pass: top VDD 0.844%, VSS 0.946% (run J: VSS 1.80%) | same |
+| Power, storm run | reported | partition 13.727 mW, top with four copies 80.552 mW (kit's macro views: estimates) | same |
 | Grid, LVS | connected, clean | both levels pass | same |
-| DRC, routing | clean | partition passes (59 of 294 windows drawn); top routing passes, DRC passes (291 of 1,452 windows drawn); run H had one M6 short and one V1.S.2 marker | same |
-| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 563.7 ps at SS with 120.7 ps of skew (fails: the bridge's write data registers), 388.5 ps with 94.7 ps at FF, over all 11,601 registers of both levels | `make signoff-own` (build/own) on B5 and J |
-| Flat setup and hold across the hierarchy | at least 0 | setup -60.2 ps at SS over 1,052 endpoints, the copies' own misses; hold -5.2 ps at FF over 20 endpoints, the copies' `rec_key` outputs into the merge, which the partition's views read about 25 ps optimistic; every net annotated | same |
-| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 1.377% (top 0.885% plus partition 0.492%), VSS 1.564% (1.042% plus 0.522%), with the requirement's macro charges and gate-level storm activity, both rails solved (passes; run H: 2.334% and 2.424%); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
-| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 11.2% and 38.9% (1.900, 6.581 and 16.932 mW at TT), partition alone 4.3% and 35.6%, 100% of pins annotated from the bench run on the final netlists (passes; runs/fct_power.rst) | same |
-| SLVT share of instances | at most 28% | partition 18.39%, top 7.82%, hierarchy 16.49% of 82,625 (passes) | same |
-| Partition utilization | 54% | 53.97% of 28,071.3 um2 (passes) | same |
-| Synthesized cells | at most 44,000 and 30,000 | partition 12,685 (11,906 counted by the size check), top 11,044 | sign-off of B5 and J |
-| Placed instances, whole hierarchy | about 103,000 (estimate) | 106,478: 4 x 21,244 (16,931 cells, 4,304 taps, 9 macros) and the top's 21,502 (14,901 cells, 6,593 taps, 8 macros), fill left out | routed databases of B5 and J |
+| DRC, routing | clean | both levels pass (partition 59 of 294 windows drawn, top 291 of 1,452) | same |
+| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 532.2 ps with 89.3 ps of skew at SS, 362.5 ps with 67.1 ps at FF, over all 11,661 registers of both levels (passes; run J: 120.7 ps of skew at SS) | `make signoff-own` (build/own) on B6 and L |
+| Flat setup and hold across the hierarchy | at least 0 | passes in every mode: setup +7.2 ps at SS, hold +0.8 ps at SS and +2.3 ps at FF; every net annotated | same |
+| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 0.982% (top 0.575% plus partition 0.407%), VSS 1.266% (0.654% plus 0.612%), with the requirement's macro charges and gate-level storm activity, both rails solved (passes; run J: 1.377% and 1.564%); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
+| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 10.9% and 39.1% (1.834, 6.570 and 16.816 mW at TT), partition alone 3.9% and 35.9%, 100% of pins annotated from the bench run on the final netlists (passes; runs/fct_power.rst, section 5) | same |
+| SLVT share of instances | at most 28% | partition 11.93%, top 7.66%, hierarchy 11.12% of 80,431 (passes) | same |
+| Partition utilization | 54% | 53.72% of 28,071.3 um2 (passes) | same |
+| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,044 | sign-off of B6 and L |
+| Placed instances, whole hierarchy | about 103,000 (estimate) | 104,284: 4 x 20,603 (16,290 cells, 4,304 taps, 9 macros) and the top's 21,872 (15,271 cells, 6,593 taps, 8 macros), fill left out | routed databases of B6 and L |
 | SRAMs | 40 | 40 (36 banks in four copies, 4 FIFO macros) | routed databases |
-| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists: 4.000 fingerprint banks and at most 2 record banks per descriptor, no enable in 4,000 idle cycles (runs/fct_memory_enables.rst) | bench, every run |
-| MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | `make own-mbist-tap`, `make mbist-tap-fault` on B5 and J |
-| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,442 bits wrong), top 40 of 40 (0 of 23,362), every scan flop chained (passes) | `make own-scan-shift` |
+| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists (runs/fct_memory_enables.rst, runs B5 and J; the bench checks it in every run) | bench, every run |
+| MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | `make own-mbist-tap`, `make mbist-tap-fault` on B6 and L |
+| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,482), every scan flop chained (passes) | `make own-scan-shift` |
 | Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | `make own-xcheck`, `make own-xcheck-netlist` |
-| Bench, gate-level simulation | passes | partition 14 of 14 and 22 of 22, top 16 of 16 and 22 of 22; 500 descriptors per 1,000 cycles | sign-off of B5 and J |
+| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 16 and 22); 500 descriptors per 1,000 cycles | sign-off of B6 and L |
 | Coverage, lines and branches | at least 90% | passes at both levels | same |
-| Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20 (survivors 102, 108); top 29 of 30 and 18 of 20 (survivors 16, 93, 104) | same |
+| Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20 (survivors 101, 107); top 29 of 30 and 18 of 20 (survivors 17, 93, 104) | same |
 
 ## 6 Open items
 
 Each miss of the recorded sign-off runs stands in `signoff/pending` with
 its figure and cause, and each miss of the own checks in
-`signoff/own_pending`. The main ones:
+`signoff/own_pending` (none on runs B6 and L). What is open:
 
-- Partition setup (-60.2 ps): the banks' read data pass the slot select and
-  the SEC-DED decode into `reccmp_key_data` and `reccmp_count_data` in one
-  cycle, and `reccmp_forward`, clocked down its branch, selects for about
-  150 loads in the next. The ECO's Vt swaps took it from -113.5 ps, and a
-  move of the forwarding select's clock (run B4) was tried and dropped.
-  Closing it needs a pipeline change of the record stage, which moves the
-  reference model, the Murphi pipeline model, the forwarding windows and
-  the 16-cycle bound with it. Its output (-1.7 ps) and scan-input hold
-  (-0.7 ps) misses are small and left to the partition's next ECO.
-- Flat hold at the merge (-5.2 ps at FF, 20 endpoints): the partition's
-  timing views give one clock-to-output arc for early and late paths
-  (OpenROAD's `write_timing_model`), so sign-off and the top's repairs,
-  which time the copies through them, read these paths about 25 ps
-  optimistic. A hold round on flat timing is needed.
-- The bridge's write data registers are clocked late on their gated tree
-  (one port register 59.3 ps off the mean, hierarchy skew 120.7 ps at SS):
-  the tree stage's clock-pin slew buffers sit on them below three levels
-  of buffers. Run H, whose tree differed there, had 87.5 ps.
-- Top drop on the storm run: VSS 1.80% against 1.6% at the FIFO macros
-  (VDD passes). The grid of run J halved the drop of run H.
-- Two pins of the top 4.9 ps and 0.1 ps over the slew limit, left by the
-  ECO's route of every net after its slew round.
+- Partition slew: one pin at 325.6 ps at SS (`_13225_/C`), on a net that
+  detailed routing made longer than its global route, driven by an SLVT
+  AO22x1 that has no faster Vt. Resizing the driver in the ECO with a
+  route of its nets alone was tried and stopped at 435,395 violations;
+  the next try is a larger driver with the route of every net, as the
+  top's ECO does.
+- Top slew: two pins at up to 373.4 ps at SS. The ECO buffered 172 nets
+  over 90% of the limit and then routed every net again, which made these
+  two longer; one is the driver-side wire of one of its own buffers, put at
+  its loads' centre 143 um from the driver.
 - The kit's bank view charges 1.45 times, and the FIFO view 2.46 times,
   the requirement's macro power on the storm run (R7); the own drop check
   charges the macros by the requirement's rule.
-- Mutant survivors: top 16, 93, 104 and partition 102, 108. Each is proved
-  unobservable at the ports by `make proofs` (runs/mutant_proofs.rst), which
-  sign-off does not read; the clock-gate idle probe catches 16, 93 and 102
-  outside the sign-off bench.
-- `make signoff` has not been run from a clean checkout. Run J was built by
-  its make targets in a build folder of its own from run H's synthesis and
-  floorplan (same sources), its ECO stage started once again with the
-  route of every net (runs/fct_closure.rst, sections 9 and 10).
+- Mutant survivors: top 17 (run J's 16), 93, 104 and partition 101, 107
+  (run B5's 102, 108). Each is proved unobservable at the ports by `make
+  proofs` (runs/mutant_proofs.rst; run again on the new RTL, all cases as
+  expected), which sign-off does not read; the clock-gate idle probe
+  catches the open-gate ones outside the sign-off bench.
+- `make signoff` has not been run from a clean checkout. Runs B6 and L
+  were built by their make targets in the working build folder, the top's
+  from synthesis while the partition was routed; run L's floorplan and
+  tree stages were run three times (L1 and L2 stopped ahead of detailed
+  routing) and its ECO stage twice (the first stopped on a port, mended
+  at commit 22c5f8d).
 
 The run records are in runs/ (runs/README.rst lists them), the review
 findings in doc/design_review.rst.
