@@ -521,7 +521,11 @@ drc (291 of 1,452 windows), lvs, grid, power (80.552 mW on the storm run,
 100% annotated), bench, gatesim, coverage and mutants (29 of 30, survivor
 17, which is run J's 16; 18 of 20 control, survivors 93 and 104). Its
 verdict was FAIL only because the pending rows of run J for the VSS drop
-and the port skew had nothing left under them. Those rows are removed.
+and the port skew had nothing left under them. With those rows removed,
+the same command (``--out build/signoff/fct_rec``) gave SIGNOFF OPEN with
+27 checks passing; open are electrical (the slew pins below) and levels
+(the partition's OPEN). The own checks read the first run's folder
+(build/signoff/fct), whose inputs are the same.
 
 =========================================  ========================  ========================
 Check                                      Run J                     Run L
