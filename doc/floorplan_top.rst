@@ -258,26 +258,28 @@ of both edges.
 
 The grid is fed from bumps at 50 um pitch over the whole outline, one array
 for each net. The arrays are given in the following table. Each is centred
-on the outline, and the VSS array stands half a pitch off the VDD array in
-both directions, between its sites.
+on the outline, and the VSS array shares the VDD array's rows and stands
+between its columns. Until run J it stood half a pitch off in both
+directions, one row short, and the FIFO macros at the spine's west end lay
+20 to 30 um from the nearest VSS bump.
 
 =====  ========  ===============  =================================
 Net    Sites     First site (um)  Last site (um)
 =====  ========  ===============  =================================
 VDD    9 x 7     17.566 12.810    417.566 312.810
-VSS    8 x 6     42.566 37.810    392.566 287.810
+VSS    8 x 7     42.566 12.810    392.566 312.810
 =====  ========  ===============  =================================
 
 An M8 pair and an M9 pair of straps are centred on every bump row and column
-of either array, 25 um apart, with 3.2 um between the two straps of a pair
-(VSS to the south or west, VDD to the north or east). A 16 um bump pad
-therefore covers an M9 strap of each net, and each bump lands on its own
-net's strap.
+of either array, and further pairs stand between them, 6.25 um apart, with
+1.325 um between the two 1.8 um straps of a pair (VSS to the south or
+west, VDD to the north or east). A 16 um bump pad therefore covers two M9
+straps of each net, and each bump lands on its own net's straps.
 
 The feed points for the drop analysis are read from the grid as built. For
 each bump the flow takes the M9 straps of its own net that lie across the
-pad and puts five points on each strap's centre line inside the pad, 555
-points in all. It writes them to ``reports/bumps.txt`` of the top's build
+pad and puts five points on each strap's centre line inside the pad,
+1,190 points in all. It writes them to ``reports/bumps.txt`` of the top's build
 and stops if a bump covers no strap of its net. ``make power-toml`` turns
 the points into the sign-off power sources (``signoff/fct.power.toml``).
 
@@ -357,7 +359,11 @@ non-default rule of double spacing at the layers' own width (run C's
 double width left 36 "Rect Only" markers in detailed routing). The hub drives the four pins
 directly, so the copies are clocked within 1.4 ps of each other at global
 route. A BUFx24 beside the hub roots the top's own tree, in which every
-clock gate is an ICGx8DC (LVT).
+clock gate is an ICGx8DC (LVT). Registers on the ungated clock get a BUFx12
+for each group within 40 um, and so does each group of a gate's registers
+that lies more than 40 um from the gate, where others lie near it (the
+bridge's request and hold registers by the register port, 40 to 120 um
+south of its start gate).
 
 10.2 Partition tree
 -------------------
@@ -394,7 +400,10 @@ both levels is 87.5 ps at SS and 89.4 ps at FF, within the 100 ps limit.
 Run J, built again from the grid stage, reaches its latest register at
 563.7 ps (margin 31.3 ps) with 120.7 ps of skew at SS: its bridge write
 data registers sit behind the tree stage's clock-pin slew buffers
-(runs/fct_closure.rst, section 10).
+(runs/fct_closure.rst, section 10). Run L, with the bridge's far registers
+behind a buffer of their own, reaches 532.2 ps (margin 62.8 ps) with 89.3
+ps of skew at SS, and 362.5 ps with 67.1 ps at FF, over all 11,661
+registers with four copies of run B6 (section 11 of that record).
 At global route the trunk, routed then on M2 to M4 at the layers' own
 width, reached the copies' pins at 273.9 to 276.3 ps (run E); the global
 route stage now takes every clock net that drives only buffers, gates or
