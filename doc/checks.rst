@@ -178,7 +178,7 @@ another's product fails at once when that step failed.
 --------
 
 ``make signoff`` runs the sign-off of the partition and then of the top,
-each on four cores (``SIGNOFF_CORES``), then every own check named in
+each on eight cores (``SIGNOFF_CORES``; the flow is done by then), then every own check named in
 ``SIGNOFF_OWN``, and closes with a summary. Each step is started whatever
 the step before gave, and the summary alone gives the result.
 ``make signoff-own`` runs the own checks and the summary on the views that

@@ -3,7 +3,7 @@
 # Sign-off runs of both levels and own checks
 # ============================================================================
 
-SIGNOFF_CORES   ?= 4
+SIGNOFF_CORES   ?= 8
 SIGNOFF_PART    := signoff/fct_subtable.toml
 SIGNOFF_TOP     := signoff/fct.toml
 # The command refuses rows that name no check of its own, so the own

@@ -48,7 +48,7 @@ through `signoff run --only lock,design,bench,coverage,mutants`, the
 partition flow through global placement, `signoff run --early` on both
 levels and the floorplan check.
 
-    make signoff
+    make -j2 signoff
 
 Builds both levels first (the partition to GDS through its ECO, its LEF and
 one timing view a corner each in a session of its own, then the top through
@@ -59,7 +59,9 @@ the storm load, macro power, scan shift through every chain and MBIST
 through the TAP on the final netlists (with a stuck-bit run that must
 fail), and the four-state reset check on the netlist. The flow's stages can
 be run one by one (`make help`); `make part-slack` and `make top-slack`
-report setup and hold of a stage one corner a session.
+report setup and hold of a stage one corner a session. With `-j2` the
+top's flow (6 threads) runs from the placed partition's views while the
+partition (8 threads) is routed; the sign-off runs then take 8 jobs each.
 
     make handoff      # views for chip integration (doc/integration.rst, section 2), from the recorded runs
     make proofs       # proofs that the mutant survivors are unobservable
