@@ -58,9 +58,11 @@ VIEW_ORFS     = $(call orfs,fct_subtable,$(PLACED_ABSTRACT)) NUM_CORES=$(TOP_COR
                 FCT_VIEW_SDC=$(CURDIR)/$(PLACED_ABSTRACT)/fct_subtable.sdc \
                 RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/abstract.tcl
 
-$(PLACED_ABSTRACT)/fct_subtable.sdc: $(PART)/3_place.sdc
+# 3_place.sdc is written by the placement target, which names the odb only
+# (a clean checkout had no rule for the sdc).
+$(PLACED_ABSTRACT)/fct_subtable.sdc: $(PART)/3_place.odb
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(PART)/3_place.sdc > $@
 
 $(PLACED_ABSTRACT)/fct_subtable_%.lib: $(PART)/3_place.odb $(PLACED_ABSTRACT)/fct_subtable.sdc $(call stamp,top_abstract,$(TOP_DIR)/abstract.tcl)
 	$(VIEW_ORFS) FCT_VIEW=$* RUN_LOG_NAME_STEM=view_$* run
