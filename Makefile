@@ -15,8 +15,10 @@ SHELL      := /bin/bash
 # command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# ORFS on one level: $(call orfs,LEVEL,BUILD_DIR)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS on one level: $(call orfs,LEVEL,BUILD_DIR). Its goals on one line
+# run in order (-j1), also under make -j2 signoff, where do-2_floorplan
+# copied the grid's database before do-2_4_floorplan_pdn had written it.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   FCT_ROOT=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(2) \
