@@ -19,13 +19,13 @@ straps on M8 and M9.
 
 This document describes the new layout, a top outline of 435.132 x
 325.620 um around the partition outline of 206.55 x 137.70 um, built from
-the RTL after the freeze changes: the top's run L, routed on the placed
-partition's views and signed off on the routed partition's views, with
-four copies of the partition's run B6 (run records *fct closure at the new
-outline* and *fct_subtable closure at the 54% outline*). Figures at global
-route are marked as such, and so are the first routed pass's (outline
-442.152 x 330.480 um, RTL before the freeze). The block is not signed off
-(section 9).
+the RTL after the freeze changes, as release 1.0 built it with one run of
+``make -j2 signoff`` from a clean checkout: the top's run M, routed on the
+placed partition's views and signed off on the routed partition's views,
+with four copies of the partition's run B7 (run record *Release run:
+partition B7 and top M*). Figures at global route are marked as such, and
+so are the first routed pass's (outline 442.152 x 330.480 um, RTL before
+the freeze). The partition is signed off; the top is not (section 9).
 
 2 Hand-off views
 ================
@@ -57,10 +57,10 @@ File                   Contents                                           Source
 ``fct_mbist.sdc``      constraints, memory BIST mode                      ``constraints/fct_mbist.sdc``
 =====================  =================================================  ============================================
 
-The set of the layouts on record (the top's run L and the partition's run
-B6) is written by ``make handoff`` in about a minute (22 files). Neither
-level is signed off
-(section 9), so the set serves planning and trial integration only. Sets
+The set of the release run's layouts (the top's run M and the partition's
+run B7) is written by ``make handoff`` in about a minute (22 files). The
+partition's views are signed off; the top's are not (section 9), so the
+top's set serves planning and trial integration only. Sets
 written before it (the first pass's, at the old size of 442.152 x 330.480
 um, and any with the partition's views of before commit afe933f) must not
 be used.
@@ -184,20 +184,20 @@ through an LVT root gate to its bank and stage gates (run record
 The requirement allows at most 595 ps of insertion delay from the corner to
 every register of both levels and 100 ps of skew over them, so that the
 parser and the DMA can be balanced to the block. The figures of the routed
-layouts on record (the top's run L with four copies of the partition's run
-B6) are given in the following table, from the own clock-tree check
+layouts of the release (the top's run M with four copies of the partition's
+run B7) are given in the following table, from the own clock-tree check
 (``make own-clock-tree``: both netlists and their sign-off extractions,
 one corner a session).
 
 ==========================================  ====================  ====================
 Figure, routed                              SS (ps)               FF (ps)
 ==========================================  ====================  ====================
-Latest register of the hierarchy            532.2                 362.5
-Skew over all 11,661 registers              89.3                  67.1
-Top registers (2,717)                       449.2 to 532.2        295.4 to 356.1
-Each copy's registers (2,236)               442.9 to 510.3        301.6 to 362.5
+Latest register of the hierarchy            534.2                 364.7
+Skew over all 11,661 registers              89.1                  66.5
+Top registers (2,717)                       451.3 to 534.2        298.2 to 358.2
+Each copy's registers (2,236)               445.1 to 512.4        303.9 to 364.7
 Partition alone, from its clock pin         231.8 to 297.1        149.2 to 208.1
-Macro clock pins (40)                       451.2 to 516.1        306.6 to 352.6
+Macro clock pins (40)                       453.4 to 515.5        308.9 to 352.5
 ==========================================  ====================  ====================
 
 Both limits are met at both corners. Run J, whose bridge write data sat
@@ -379,9 +379,9 @@ net, and each bump must land on its own net's straps.
 The feed points for drop analysis are taken from the grid as built. For
 each bump the flow puts five points on the centre line of every M9 strap of
 its own net that lies across the pad, which gave 1,190 points for the 119
-bumps in run L (``reports/bumps.txt`` of the top's build). The flow stops if
+bumps in runs L and M (``reports/bumps.txt`` of the top's build). The flow stops if
 a bump covers no strap of its net. The sign-off power sources
-(``signoff/fct.power.toml``, written by ``make power-toml``) are run L's
+(``signoff/fct.power.toml``, written by ``make power-toml``) are these
 1,190 points.
 
 7.3 Drop shares
@@ -395,17 +395,16 @@ the measured figures are given in the following table.
 Level                         Share at 1.25x  Sign-off limit   New layout                           First pass, 1.25x
 ============================  ==============  ===============  ===================================  ============================
 ``fct_subtable``              1.0%            0.8% at 1.0x     0.407% VDD, 0.612% VSS               0.330% VDD, 0.328% VSS
-``fct`` grid                  2.0%            1.6% at 1.0x     0.575% VDD, 0.654% VSS               2.339% VDD, VSS not solved
-Both levels                   3.0%                             0.982% VDD, 1.266% VSS               2.669% VDD
+``fct`` grid                  2.0%            1.6% at 1.0x     0.575% VDD, 0.653% VSS               2.339% VDD, VSS not solved
+Both levels                   3.0%                             0.982% VDD, 1.265% VSS               2.669% VDD
 ============================  ==============  ===============  ===================================  ============================
 
 The new layout's figures are those of ``make own-ir`` at 1.25 times the
 storm load with the requirement's macro charges and the storm run's
-gate-level activity (52.1 mW), on the sign-off runs of the top's run L and
-the partition's run B6 (maps ``runs/fct_ir_map.png`` and
-``runs/fct_subtable_ir_map.png``). Run J's grid, with M8 and M9 pairs every
+gate-level activity (52.2 mW), on the sign-off runs of the release (maps
+``runs/fct_ir_map.png`` and ``runs/fct_subtable_ir_map.png``). Run J's grid, with M8 and M9 pairs every
 12.5 um and the VSS bumps half a pitch off, gave 1.377% and 1.564% for both
-levels. Sign-off's own drop check of run L, on the storm run at 1.0 times
+levels. Sign-off's own drop check of run M, on the storm run at 1.0 times
 with the kit's macro views, reads 0.844% on ``VDD`` and 0.946% on ``VSS``
 against its 1.6% limit (run J: 1.80% on ``VSS``), and the partition's
 passes. The first pass's figures are from the own checks on its recorded
@@ -413,7 +412,7 @@ runs. On that layout the top's feed points missed its M9 straps, so
 sign-off could not measure the top's drop, and the bottom row of the strip
 and the channel left ``VSS`` unsolved. The kit's macro views charge 1.45
 times (banks) and 2.46 times (FIFO macros) the requirement's macro power on
-the storm run, so the sign-off power figures are high: run L's top
+the storm run, so the sign-off power figures are high: run M's top
 sign-off run drew 80.6 mW on the storm run.
 
 8 Test
@@ -492,27 +491,27 @@ the FIFO's 1,280, so done follows the partitions' engines. The bench checks
 on the RTL that done is never captured earlier than 2,560 ``clk`` cycles
 after the start.
 
-MBIST has not been run on a netlist of the new layout. On the first pass's
-final top netlist, built from the RTL before the freeze and so without the
-registered ``bist_run``, done was read 3,450 ``clk`` cycles after the start
-with no fail bit, and a stuck bit in memory 3 of ``u_sub1`` set that
-memory's bit (``make own-mbist-tap`` and ``make mbist-tap-fault``).
+On the release run's final netlists, done was read 3,450 ``clk`` cycles
+after the start with no fail bit, and bit 37 of memory 3 of ``u_sub1``
+stuck at 1 set that memory's fail bit alone (``make own-mbist-tap`` and
+``make mbist-tap-fault``, run by ``make signoff``).
 
 9 Open items
 ============
 
-The block is not signed off. The items that concern integration are these,
-from the sign-off runs of the top's run L and the partition's run B6 and
-the own checks on them (runs/fct_closure.rst, section 11;
-runs/fct_subtable_closure.rst, section 9; signoff/pending).
+The partition is signed off (SIGNOFF PASS) and the top is not (SIGNOFF
+OPEN). The items that concern integration are these, from the release
+run's sign-off of the top's run M and the partition's run B7 and the own
+checks on them (runs/release_1_0.rst; signoff/pending).
 
-* One pin inside every copy is 5.6 ps, and two pins of the top up to 53.4
-  ps, over the 320 ps slew limit at SS. They pass at TT and FF.
+* Two pins of the top are over the 320 ps slew limit at SS, at 360.4 ps
+  and 327.7 ps, each the one load of a BUFx2 115 and 122 um away. They
+  pass at TT and FF.
 * Setup and hold pass in sign-off at both levels and in flat timing across
   the hierarchy in every mode. The partition's timing views give one
   clock-to-output arc for early and late paths, so hold through them reads
   up to about 10 ps optimistic at the copies' outputs. Flat timing passes
-  hold on every path, with 0.8 ps at SS and 2.3 ps at FF at its worst.
+  hold on every path, with 0.4 ps at SS and 2.2 ps at FF at its worst.
 * Insertion delay and skew are within the requirement's limits at SS and
   FF (section 4.3), and the drop on the storm run passes at the top.
 * Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``

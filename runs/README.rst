@@ -160,7 +160,7 @@ was left unchecked.
      - 0
      - 28,442 um2 die
      - fct_subtable_closure.rst
-   * - Partition run B6 (correction in RECCMP, forwarding select in four copies, bank pins in the hold hook), on record
+   * - Partition run B6 (correction in RECCMP, forwarding select in four copies, bank pins in the hold hook)
      - sign-off (OPEN: one slew pin)
      - +2.8 ps (sign-off)
      - 0
@@ -250,7 +250,7 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - fct_closure.rst
-   * - Top run L (M8/M9 pairs every 6.25 um, VSS bumps on the VDD rows, far register groups buffered, copies of B6), on record
+   * - Top run L (M8/M9 pairs every 6.25 um, VSS bumps on the VDD rows, far register groups buffered, copies of B6)
      - sign-off (OPEN: two slew pins, partition level)
      - +10.1 ps (sign-off)
      - 0
@@ -259,6 +259,42 @@ was left unchecked.
      - 0
      - 141,688 um2 die
      - fct_closure.rst
+   * - Partition scratch run X7 (B6's route, drivers sized in place by the ECO)
+     - sign-off of layout and timing checks (all pass, slew 305.3 ps)
+     - +2.8 ps (sign-off)
+     - 0
+     - +3.2 ps FF
+     - 0
+     - 0
+     - 28,442 um2 die
+     - fct_subtable_closure.rst
+   * - Top scratch run X9 (L's route, ECO chains and nets taken by length)
+     - ECO placement of 291 buffers (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Release run: partition B7, on record
+     - sign-off (PASS)
+     - +2.8 ps (sign-off)
+     - 0
+     - +3.2 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - release_1_0.rst
+   * - Release run: top M (copies of B7), on record
+     - sign-off (OPEN: two slew pins)
+     - +8.9 ps (sign-off)
+     - 0
+     - +2.2 ps FF (sign-off)
+     - 0
+     - 0
+     - 141,688 um2 die
+     - release_1_0.rst
 
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at
@@ -335,8 +371,9 @@ Pictures
 part-image`` and ``make top-image`` from the placed databases.
 ``fct_place_small.png``, shown in the README, is ``fct_place.png`` scaled by
 ``convert runs/fct_place.png -resize 800x runs/fct_place_small.png``.
-``fct_final.png`` is the routed top of run L, written by ``make
-top-final-image`` on build/fct, and ``fct_final_small.png``,
+``fct_final.png`` is the routed top of the release run (run M), written by
+``make top-final-image`` in the release run's checkout, and ``fct_final_small.png``,
 shown in the README, is it scaled by ``convert runs/fct_final.png -resize
 800x runs/fct_final_small.png``. ``fct_ir_map.png`` and
-``fct_subtable_ir_map.png`` are the own drop check's maps.
+``fct_subtable_ir_map.png`` are the own drop check's maps of the release
+run (``build/own`` of its checkout).

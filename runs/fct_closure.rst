@@ -549,3 +549,44 @@ flat timing in every mode (setup +7.2 ps at SS, hold +0.8 ps at SS and
 +2.3 ps at FF), the clock tree (532.2 ps and 89.3 ps of skew at SS), scan
 shift, MBIST through the TAP, both four-state checks, utilization and the
 Vt mix.
+
+12 The ECO's buffer chains and nets taken by length
+===================================================
+
+Run L's two slew pins come from the ECO's long-net round itself. A scratch
+session on run L's sign-off database and SS extraction listed the load
+pins over 270 ps: the register port's input buffers ``input495`` and
+``input496`` (BUFx2 at the south edge) drive one load each 165 and 177 um
+up the channel (373.4 and 310.6 ps), and BUFx2 drivers of the spine stand
+123 to 177 um from the ECO buffers or copy pins that they drive (270 to
+310 ps). From those pins a BUFx2 holds about 80% of the limit over some
+110 um at SS, and less once the route runs longer than the straight line.
+
+The round (flow/fct/eco.tcl) now places a chain of buffers for each net
+that it takes: one at the loads' centre and more on the driver's side,
+evenly, so that no wire of the chain is longer than 90 um (a net with one
+load gets its buffers evenly between driver and load, as many as that
+takes). It takes every signal net whose loads' centre lies over 135 um
+from its driver, as well as the nets over 90% of the limit. On a copy of
+run L's routed database (``make top-eco TOP_BUILD=build/fct_x9``, stopped
+in the route after the placement of the buffers) the round took 50 nets by
+length, ``net494`` and ``net495`` among them, and placed 291 buffers (run
+L: 172); the run was stopped there so as not to share the cores with the
+release run, so its route and slew figures were not read. The release run
+carries the change (runs/release_1_0.rst).
+
+13 Scratch run Y1: a tighter bar for weak drivers
+=================================================
+
+The release run's top (run M, runs/release_1_0.rst) ended with two slew
+pins at SS: ``_12074_/C2`` at 360.4 ps and ``_11829_/A1`` at 327.7 ps,
+each the one load of a BUFx2 placed by the flow 115 and 122 um away. A
+scratch session on its final database listed more BUFx2 nets of 118 to
+120 um at 296 to 318 ps; none had been taken by the ECO. A copy of flow/fct/eco.tcl
+that also takes every net whose farthest load lies over 80 um from a driver
+of strength 2 or less, with chains of at most 60 um behind such a driver,
+was run on a copy of run M's routed database and the release run's
+partition views (``make top-eco TOP_BUILD=build/fct_y1
+PART_BUILD=build/fct_subtable_r TOP_CORES=6``): it took 526 nets by length
+and placed 878 buffers (run M: 291). Its detailed route ended the first
+pass at 833 violations. The change is not in the flow of release 1.0.

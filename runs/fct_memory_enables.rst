@@ -105,3 +105,24 @@ sign-off's are, so a glitch on an enable pin is not seen. The partition
 and the top netlists were each run with the other level as RTL, and no run
 put both final netlists together. Sign-off's own ``gatesim`` check runs the
 same bench, and its logs were not read for this record.
+
+4 Release run
+=============
+
+Sign-off's ``gatesim`` check of the release run (runs/release_1_0.rst)
+runs the same bench on each level's final netlist, the partition's
+``final.v`` (MD5 ``5cadfe0b``) and the top's (``9eb12a74``), from three
+random starts and from all ones; how each level's build takes in the other
+level was not read for this section. The ``TABLE`` lines of its ``seed1`` runs, read from
+``build/signoff/fct_subtable/gatesim/final`` and
+``build/signoff/fct/gatesim/final``, are the same at both levels::
+
+    TABLE      run  cycles descriptors  fp_banks key_banks count_banks most_record   fp_en  key_en count_en fifo_en  enabled  misses
+    TABLE     idle    4000           0         -         -           -           -       0       0        0       0        0       0
+    TABLE  quarter   16520        2000     4.000     1.000       1.000           2   4.276   1.724    1.724   0.084    15616       0
+    TABLE     full   16537        8000     4.000     1.000       1.000           2   4.140   1.860    1.860   0.085    63563       0
+    TABLE    storm   20728       10096     4.000     1.000       1.000           2   5.000   1.594    1.594  12.754   163440       0
+
+They equal the lines of the table in section 2. The other seeds' lines
+were not read; every run of the check passed, and the bench fails a run
+on any enable off the rule.

@@ -353,3 +353,49 @@ checks passing, among them slack (54 of 54 items), routing, drc, lvs,
 grid, ir, gatesim, bench, coverage and mutants (30 of 30, control 18 of
 20; the survivors 101 and 107 are run B5's 102 and 108, numbered anew).
 Only the slew pin above is open.
+
+10 Scratch run X7: drivers sized in place
+=========================================
+
+A scratch session on run B6's routed design listed every load pin over
+260 ps at SS from sign-off's final database and SS extraction. Seven of
+them were the one load of an SLVT AO22x1 beside the banks (x 74 to 77 um),
+75 to 85 um west of its register-stage load: ``_13224_`` to ``_13225_/C``
+at 325.6 ps, the others at 261.7 to 312.4 ps. The route of ``_10052_``
+(``_13224_`` to ``_13225_``) climbs to M6 and runs 72 um there, about 115 um
+in all. The router's access point of the driver's output is at (0.441,
+0.045) um in the cell, on the lower bar of ``Y``; AO22x2 has the same input
+shapes and a ``Y`` whose bars cover that point, and is one site wider.
+
+The partition's ECO now sizes such drivers in place (``fct::eco_slew_sizes``
+in flow/eco.tcl): for each pin over 90% of the limit whose driver has no
+faster Vt, the next drive strength of the same Vt is taken when its input
+shapes are those of the old master, the output's access points lie inside
+its output pin, the sites it grows into hold fillers or decaps only, and
+the driver keeps 20 ps of hold. The cell grows away from its origin in R0
+and MX and towards it in MY and R180, so that the pins stay in place; the
+fillers there are taken out and the rest of their sites filled again. The
+changes are made on a fresh copy of the routed database, so no wire
+changes and no net is routed again.
+
+The ECO was run on a copy of B6's ``5_3_fillcell.odb`` (``make part-eco
+part-final PART_BUILD=build/fct_subtable_x7 NUM_CORES=4``). It sized four
+drivers (``_13224_``, ``_12046_``, ``_13419_`` to AO22x2, ``_11762_`` INVx2
+to INVx3); the three BUFx10 drivers over 288 ps were left, since BUFx12
+has other pin shapes. Sign-off of the scratch run (a copy of the
+configuration with the file paths changed, ``--only
+placement,routing,antenna,drc,lvs,parasitics,slack,electrical,equiv,structure``)
+gave:
+
+==========================================  ====================  ====================
+Figure                                      Run B6                Scratch run X7
+==========================================  ====================  ====================
+slew, worst at SS                           325.6 ps (1 pin)      305.3 ps (none over)
+slew, worst at FF                           not read              316.7 ps (none over)
+setup / hold                                +2.8 / +3.2 ps        +2.8 / +3.2 ps
+placement, routing, drc, lvs, equiv         pass                  pass
+==========================================  ====================  ====================
+
+The worst pin at both corners is now ``_18912_/B`` on a BUFx10 net with 74
+loads, 3.3 ps under the limit at FF. The partition of the release run is
+built with this ECO (runs/release_1_0.rst).

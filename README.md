@@ -14,7 +14,7 @@ bridge, the TAP and the MBIST sequencer. The partition `fct_subtable` holds
 one subtable with its nine SRAMs and is hardened once and placed four times
 (`u_sub0` to `u_sub3` in R0, MX, MY and R180).
 
-![Routed top level with its four partitions, run L](runs/fct_final_small.png)
+![Routed top level with its four partitions, release run](runs/fct_final_small.png)
 
 ## 1 Documents
 
@@ -84,74 +84,78 @@ report of the closure runs (runs/fct_subtable_closure.rst, sections 1 and
 
 ## 5 Targets and results
 
-No level is signed off. The layouts on record are the partition's run B6
-and the top's run L, both built by their make targets from the RTL above
-with the flow at commit 22c5f8d (runs/fct_subtable_closure.rst, section 9;
-runs/fct_closure.rst, section 11). Their sign-off runs are recorded in
-runs/signoff.csv (`signoff run ... --record`): the partition's ends in
-SIGNOFF OPEN (27 checks pass, one slew pin open), the top's in SIGNOFF
-OPEN (slew open, and the partition level open). Paths through the banks
-and the FIFO macros rest on their typical-only views, and their power on
-the kit's views, so those figures are estimates.
+Release 1.0 is the commit tagged `v1.0`. Its figures come from one run of
+`make -j2 signoff` from a clean checkout of commit 05c8efd, moved to commit
+c1a4f4d (a pending row removed) ahead of its sign-off runs
+(runs/release_1_0.rst); the commit tagged `v1.0` adds the records and the
+text of the top's pending row, and changes nothing that a flow stage
+reads. The partition's layout of that run is called B7 and the top's M. The partition
+is signed off: **SIGNOFF PASS** (28 checks pass). The top is **not signed
+off**: SIGNOFF OPEN, with 28 checks passing and two pins over the slew
+limit at SS, listed in `signoff/pending` (section 6). The release is made
+from these databases with that miss. Closed: every check of the
+partition; at the top every sign-off check but slew (setup, hold, clocks,
+drop, power, grid, LVS, DRC, routing, bench, gate-level simulation,
+coverage, mutants, levels); every own check (flat timing, insertion delay
+and skew, drop at 1.25 times the storm load, cell power ratios, Vt mix,
+utilization, scan shift, MBIST through the TAP, four-state reset). Open:
+the top's slew. Paths through the banks and the FIFO
+macros rest on their typical-only views, and their power on the kit's
+views, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.8 ps at SS; top +10.1 ps on the partition's views | sign-off of B6 and L |
-| Hold slack | at least 0 | partition +3.2 ps at FF; top +2.3 ps at FF on the partition's views | same |
-| Slew | at most 320 ps | partition 325.6 ps at SS on one pin; top 373.4 ps at SS on 2 pins (run J: 324.9 ps on 2) | same |
-| Clock pin slew | at most 60 ps at TT | both levels pass (top 47.7 ps) | same |
-| Port register skew | at most 47.2 ps | both levels pass (top 35.9 ps at SS; run J: 59.3 ps) | same |
-| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | both pass: top VDD 0.844%, VSS 0.946% (run J: VSS 1.80%) | same |
-| Power, storm run | reported | partition 13.727 mW, top with four copies 80.552 mW (kit's macro views: estimates) | same |
+| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.8 ps at SS; top +8.9 ps on the partition's views | sign-off of B7 and M |
+| Hold slack | at least 0 | partition +3.2 ps at FF; top +2.2 ps at FF on the partition's views | same |
+| Slew | at most 320 ps | partition passes (305.3 ps at SS, 316.7 ps at FF); **top misses: 360.4 ps and 327.7 ps at SS on 2 pins** (pass at TT and FF) | same |
+| Clock pin slew | at most 60 ps at TT | both levels pass (partition 52.6 ps, top 45.0 ps) | same |
+| Port register skew | at most 47.2 ps | both levels pass (partition 26.2 ps, top 32.0 ps at SS) | same |
+| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | both pass: partition VDD 0.324%, VSS 0.488%; top VDD 0.844%, VSS 0.946% | same |
+| Power, storm run | reported | partition 13.73 mW, top with four copies 80.59 mW, 100% of pins annotated (kit's macro views: estimates) | same |
 | Grid, LVS | connected, clean | both levels pass | same |
-| DRC, routing | clean | both levels pass (partition 59 of 294 windows drawn, top 291 of 1,452) | same |
-| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 532.2 ps with 89.3 ps of skew at SS, 362.5 ps with 67.1 ps at FF, over all 11,661 registers of both levels (passes; run J: 120.7 ps of skew at SS) | `make signoff-own` (build/own) on B6 and L |
-| Flat setup and hold across the hierarchy | at least 0 | passes in every mode: setup +7.2 ps at SS, hold +0.8 ps at SS and +2.3 ps at FF; every net annotated | same |
-| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 0.982% (top 0.575% plus partition 0.407%), VSS 1.266% (0.654% plus 0.612%), with the requirement's macro charges and gate-level storm activity, both rails solved (passes; run J: 1.377% and 1.564%); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
-| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 10.9% and 39.1% (1.834, 6.570 and 16.816 mW at TT), partition alone 3.9% and 35.9%, 100% of pins annotated from the bench run on the final netlists (passes; runs/fct_power.rst, section 5) | same |
-| SLVT share of instances | at most 28% | partition 11.93%, top 7.66%, hierarchy 11.12% of 80,431 (passes) | same |
+| DRC, routing | clean | both levels pass | same |
+| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 534.2 ps with 89.1 ps of skew at SS, 364.7 ps with 66.5 ps at FF, over all 11,661 registers of both levels (passes) | own checks of the release run (build/own) |
+| Flat setup and hold across the hierarchy | at least 0 | passes in every mode: setup +7.2 ps at SS, hold +0.4 ps at SS and +2.2 ps at FF; every net annotated | same |
+| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 0.982% (top 0.575% plus partition 0.407%), VSS 1.265% (0.653% plus 0.612%), with the requirement's macro charges and gate-level storm activity, both rails solved (passes); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
+| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 10.87% and 39.03% (1.832, 6.577 and 16.850 mW at TT), partition alone 3.91% and 35.93%, 100% of pins annotated from the bench run on the final netlists (passes) | same |
+| SLVT share of instances | at most 28% | partition 11.93%, top 7.60%, hierarchy 11.10% of 80,550 (passes) | same |
 | Partition utilization | 54% | 53.72% of 28,071.3 um2 (passes) | same |
-| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,044 | sign-off of B6 and L |
-| Placed instances, whole hierarchy | about 103,000 (estimate) | 104,284: 4 x 20,603 (16,290 cells, 4,304 taps, 9 macros) and the top's 21,872 (15,271 cells, 6,593 taps, 8 macros), fill left out | routed databases of B6 and L |
+| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,044 | sign-off of B7 and M |
+| Placed instances, whole hierarchy | about 103,000 (estimate) | 104,403: 4 x 20,603 (16,290 cells, 4,304 taps, 9 macros) and the top's 21,991 (15,390 cells, 6,593 taps, 8 macros), fill left out | routed databases of B7 and M |
 | SRAMs | 40 | 40 (36 banks in four copies, 4 FIFO macros) | routed databases |
-| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists (runs/fct_memory_enables.rst, runs B5 and J; the bench checks it in every run) | bench, every run |
-| MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | `make own-mbist-tap`, `make mbist-tap-fault` on B6 and L |
-| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,482), every scan flop chained (passes) | `make own-scan-shift` |
-| Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | `make own-xcheck`, `make own-xcheck-netlist` |
-| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 16 and 22); 500 descriptors per 1,000 cycles | sign-off of B6 and L |
-| Coverage, lines and branches | at least 90% | passes at both levels | same |
-| Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20 (survivors 101, 107); top 29 of 30 and 18 of 20 (survivors 17, 93, 104) | same |
+| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists (runs/fct_memory_enables.rst, section 4; the bench checks it in every run) | sign-off's gatesim of B7 and M |
+| MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | own checks of the release run |
+| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,482), every scan flop chained (passes) | same |
+| Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | same |
+| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 16 and 22); 500 descriptors per 1,000 cycles | sign-off of B7 and M |
+| Coverage, lines and branches | at least 90% | partition 100% and 99.1%, top 99.2% and 93.6% | same |
+| Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | same |
 
 ## 6 Open items
 
-Each miss of the recorded sign-off runs stands in `signoff/pending` with
+Each miss of the release run's sign-off stands in `signoff/pending` with
 its figure and cause, and each miss of the own checks in
-`signoff/own_pending` (none on runs B6 and L). What is open:
+`signoff/own_pending` (none). What is open:
 
-- Partition slew: one pin at 325.6 ps at SS (`_13225_/C`), on a net that
-  detailed routing made longer than its global route, driven by an SLVT
-  AO22x1 that has no faster Vt. Resizing the driver in the ECO with a
-  route of its nets alone was tried and stopped at 435,395 violations;
-  the next try is a larger driver with the route of every net, as the
-  top's ECO does.
-- Top slew: two pins at up to 373.4 ps at SS. The ECO buffered 172 nets
-  over 90% of the limit and then routed every net again, which made these
-  two longer; one is the driver-side wire of one of its own buffers, put at
-  its loads' centre 143 um from the driver.
+- Top slew: two pins at SS, `_12074_/C2` at 360.4 ps and `_11829_/A1` at
+  327.7 ps, each the one load of a BUFx2 that the flow placed 115 and
+  122 um away. The top's ECO buffers the nets over 90% of the limit or
+  with loads over 135 um from their driver (291 nets in the release run)
+  and then routes every net again; these two were under both bars ahead
+  of it and over the limit after the route. A tighter bar for drivers of
+  strength 2 or less was being tried on a copy of the release run's route
+  when this release was made (runs/fct_closure.rst, section 13).
+- `signoff run --release` has not been run, since the top is open.
 - The kit's bank view charges 1.45 times, and the FIFO view 2.46 times,
   the requirement's macro power on the storm run (R7); the own drop check
   charges the macros by the requirement's rule.
-- Mutant survivors: top 17 (run J's 16), 93, 104 and partition 101, 107
-  (run B5's 102, 108). Each is proved unobservable at the ports by `make
-  proofs` (runs/mutant_proofs.rst; run again on the new RTL, all cases as
-  expected), which sign-off does not read; the clock-gate idle probe
-  catches the open-gate ones outside the sign-off bench.
-- `make signoff` has not been run from a clean checkout. Runs B6 and L
-  were built by their make targets in the working build folder, the top's
-  from synthesis while the partition was routed; run L's floorplan and
-  tree stages were run three times (L1 and L2 stopped ahead of detailed
-  routing) and its ECO stage twice (the first stopped on a port, mended
-  at commit 22c5f8d).
+- Mutant survivors: top 17, 93, 104 and partition 101, 107 (numbers of
+  the release run's sign-off). Each is proved unobservable at the ports by
+  `make proofs` (runs/mutant_proofs.rst), which sign-off does not read; the
+  clock-gate idle probe catches the open-gate ones outside the sign-off
+  bench.
+- The lock check was not applicable in the release run's clean clone,
+  which has no lock folder beside it; CI compares the lock.
 
 The run records are in runs/ (runs/README.rst lists them), the review
 findings in doc/design_review.rst.
