@@ -586,7 +586,33 @@ scratch session on its final database listed more BUFx2 nets of 118 to
 that also takes every net whose farthest load lies over 80 um from a driver
 of strength 2 or less, with chains of at most 60 um behind such a driver,
 was run on a copy of run M's routed database and the release run's
-partition views (``make top-eco TOP_BUILD=build/fct_y1
-PART_BUILD=build/fct_subtable_r TOP_CORES=6``): it took 526 nets by length
-and placed 878 buffers (run M: 291). Its detailed route ended the first
-pass at 833 violations. The change is not in the flow of release 1.0.
+partition views (``make top-eco top-final TOP_BUILD=build/fct_y1
+PART_BUILD=build/fct_subtable_r TOP_CORES=6``, with the earlier stages
+held by ``-o``): it took 526 nets by length and placed 878 buffers (run M:
+291). All 17,570 signal nets were routed again, clean (833 violations after
+the first pass). Its own extraction read 8 slew violators over all corners
+(run M: 14) and hold at FF of -0.8 ps.
+
+Sign-off on a copy of the top's configuration with the file paths
+changed (``--only
+placement,routing,drc,lvs,parasitics,slack,electrical,equiv,clocks``)
+gave:
+
+==========================================  ========================  ========================
+Check                                       Run M                     Scratch run Y1
+==========================================  ========================  ========================
+slew, SS                                    360.4 ps on 2 pins        passes (19 of 19 items)
+hold, FF                                    +2.2 ps                   -0.8 ps on 1 endpoint
+setup, placement, equiv, clocks             pass                      pass
+==========================================  ========================  ========================
+
+The hold miss is ``u_ingress.in_desc[15]`` to ``u_ingress.hold1_desc[15]``
+at FF in every mode, run M's worst hold path, which the route after the
+buffers made 3 ps shorter. The LVS check of the scratch configuration
+failed on its own set-up (``fct_subtable is not drawn as in its
+library``: the configuration copy mixes folders), and the routing and DRC
+checks had not ended when this record was written, so neither was read.
+The change stays out of the default flow: ``make top-eco
+ECO_WEAK_FAR=80`` runs it (``FCT_ECO_WEAK_FAR`` in flow/fct/eco.tcl, 0 by
+default, as release 1.0 was built). The next run needs it together with a
+hold margin on the rerouted nets.

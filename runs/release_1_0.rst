@@ -150,6 +150,6 @@ ratios, the drop and the tree moved by less than 0.5%.
   working folder.
 * A change of the top's ECO that takes every net of a driver of strength
   2 or less whose farthest load lies over 80 um away (chains of at most
-  60 um behind such a driver) was being tried on a copy of this run's
-  routed top when this record was written (runs/fct_closure.rst,
-  section 13).
+  60 um behind such a driver) was tried after the release on a copy of
+  this run's routed top (scratch run Y1, runs/fct_closure.rst, section
+  13): slew passed, and hold at FF missed by 0.8 ps on one path.

@@ -143,8 +143,10 @@ its figure and cause, and each miss of the own checks in
   with loads over 135 um from their driver (291 nets in the release run)
   and then routes every net again; these two were under both bars ahead
   of it and over the limit after the route. A tighter bar for drivers of
-  strength 2 or less was being tried on a copy of the release run's route
-  when this release was made (runs/fct_closure.rst, section 13).
+  strength 2 or less (`make top-eco ECO_WEAK_FAR=80`, off by default),
+  tried after the release on a copy of run M's route (scratch run Y1,
+  runs/fct_closure.rst, section 13), passed slew in sign-off and missed
+  hold at FF by 0.8 ps on one ingress register path.
 - `signoff run --release` has not been run, since the top is open.
 - The kit's bank view charges 1.45 times, and the FIFO view 2.46 times,
   the requirement's macro power on the storm run (R7); the own drop check
