@@ -279,11 +279,11 @@ was left unchecked.
      - fct_closure.rst
    * - Top scratch run Y1 (run M's route, weak drivers' nets over 80 um taken)
      - sign-off of layout and timing checks (slew passes; hold -0.8 ps FF)
-     - passes (figure not read)
+     - +9.9 ps (sign-off)
      - n/a
      - -0.8 ps FF (sign-off)
      - 0
-     - not read
+     - 0 (deck)
      - 141,688 um2 die
      - fct_closure.rst
    * - Release run: partition B7, on record

@@ -608,10 +608,11 @@ setup, placement, equiv, clocks             pass                      pass
 
 The hold miss is ``u_ingress.in_desc[15]`` to ``u_ingress.hold1_desc[15]``
 at FF in every mode, run M's worst hold path, which the route after the
-buffers made 3 ps shorter. The LVS check of the scratch configuration
-failed on its own set-up (``fct_subtable is not drawn as in its
-library``: the configuration copy mixes folders), and the routing and DRC
-checks had not ended when this record was written, so neither was read.
+buffers made 3 ps shorter. Setup was +9.9 ps, routing passed, and the DRC
+deck found nothing. The LVS check and the DRC check's ``gds/cells`` item
+failed on the scratch configuration's own set-up (``fct_subtable is not
+drawn as in its library``: the configuration copy mixes folders), so the
+connections were not traced.
 The change stays out of the default flow: ``make top-eco
 ECO_WEAK_FAR=80`` runs it (``FCT_ECO_WEAK_FAR`` in flow/fct/eco.tcl, 0 by
 default, as release 1.0 was built). The next run needs it together with a
