@@ -163,9 +163,10 @@ $(TOP)/5_3_fillcell.odb: $(TOP)/5_1_grt.odb $(call stamp,top_route,$(TOP_DIR)/ro
 # ECO_LONG_NETS=0 leaves out the top's buffers on long nets and its moves of
 # clock leaf buffers, and with them the ECO's detailed route.
 ECO_LONG_NETS ?= 1
-# ECO_WEAK_FAR=80 also takes the nets of weak drivers over 80 um (scratch
-# run Y1); 0 leaves them out, as release 1.0 was built.
-ECO_WEAK_FAR ?= 0
+# ECO_WEAK_FAR also takes the nets of weak drivers whose farthest load lies
+# over that many um (scratch run Y1 at 80 um passed slew where run M had two
+# pins over); 0 leaves them out, as release 1.0 was built.
+ECO_WEAK_FAR ?= 80
 $(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/extract.tcl flow/eco.tcl)
 	$(TOP_ROUTE_ORFS) FCT_ECO_BUFFERS=$(ECO_BUFFERS) FCT_ECO_LONG_NETS=$(ECO_LONG_NETS) FCT_ECO_WEAK_FAR=$(ECO_WEAK_FAR) FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_ROUTE_ORFS) do-5_route.sdc
