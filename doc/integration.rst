@@ -19,13 +19,13 @@ straps on M8 and M9.
 
 This document describes the new layout, a top outline of 435.132 x
 325.620 um around the partition outline of 206.55 x 137.70 um, built from
-the RTL after the freeze changes, as release 1.0 built it with one run of
-``make -j2 signoff`` from a clean checkout: the top's run M, routed on the
+the RTL after the freeze changes, as release 1.1 built it with one run of
+``make -j2 signoff`` from a clean checkout: the top's run N, routed on the
 placed partition's views and signed off on the routed partition's views,
-with four copies of the partition's run B7 (run record *Release run:
-partition B7 and top M*). Figures at global route are marked as such, and
+with four copies of the partition's run B7 (run record *Release run 1.1:
+partition B7 and top N*). Figures at global route are marked as such, and
 so are the first routed pass's (outline 442.152 x 330.480 um, RTL before
-the freeze). The partition is signed off; the top is not (section 9).
+the freeze). Both levels are signed off (section 9).
 
 2 Hand-off views
 ================
@@ -57,10 +57,9 @@ File                   Contents                                           Source
 ``fct_mbist.sdc``      constraints, memory BIST mode                      ``constraints/fct_mbist.sdc``
 =====================  =================================================  ============================================
 
-The set of the release run's layouts (the top's run M and the partition's
-run B7) is written by ``make handoff`` in about a minute (22 files). The
-partition's views are signed off; the top's are not (section 9), so the
-top's set serves planning and trial integration only. Sets
+The set of the release run's layouts (the top's run N and the partition's
+run B7) is written by ``make handoff`` in about a minute (22 files); both
+levels are signed off. Sets
 written before it (the first pass's, at the old size of 442.152 x 330.480
 um, and any with the partition's views of before commit afe933f) must not
 be used.
@@ -184,7 +183,7 @@ through an LVT root gate to its bank and stage gates (run record
 The requirement allows at most 595 ps of insertion delay from the corner to
 every register of both levels and 100 ps of skew over them, so that the
 parser and the DMA can be balanced to the block. The figures of the routed
-layouts of the release (the top's run M with four copies of the partition's
+layouts of the release (the top's run N with four copies of the partition's
 run B7) are given in the following table, from the own clock-tree check
 (``make own-clock-tree``: both netlists and their sign-off extractions,
 one corner a session).
@@ -192,12 +191,12 @@ one corner a session).
 ==========================================  ====================  ====================
 Figure, routed                              SS (ps)               FF (ps)
 ==========================================  ====================  ====================
-Latest register of the hierarchy            534.2                 364.7
-Skew over all 11,661 registers              89.1                  66.5
-Top registers (2,717)                       451.3 to 534.2        298.2 to 358.2
-Each copy's registers (2,236)               445.1 to 512.4        303.9 to 364.7
+Latest register of the hierarchy            533.6                 362.6
+Skew over all 11,661 registers              90.9                  67.3
+Top registers (2,717)                       448.1 to 533.6        295.2 to 357.7
+Each copy's registers (2,236)               442.7 to 510.3        301.5 to 362.6
 Partition alone, from its clock pin         231.8 to 297.1        149.2 to 208.1
-Macro clock pins (40)                       453.4 to 515.5        308.9 to 352.5
+Macro clock pins (40)                       451.0 to 510.7        306.5 to 347.6
 ==========================================  ====================  ====================
 
 Both limits are met at both corners. Run J, whose bridge write data sat
@@ -395,8 +394,8 @@ the measured figures are given in the following table.
 Level                         Share at 1.25x  Sign-off limit   New layout                           First pass, 1.25x
 ============================  ==============  ===============  ===================================  ============================
 ``fct_subtable``              1.0%            0.8% at 1.0x     0.407% VDD, 0.612% VSS               0.330% VDD, 0.328% VSS
-``fct`` grid                  2.0%            1.6% at 1.0x     0.575% VDD, 0.653% VSS               2.339% VDD, VSS not solved
-Both levels                   3.0%                             0.982% VDD, 1.265% VSS               2.669% VDD
+``fct`` grid                  2.0%            1.6% at 1.0x     0.577% VDD, 0.653% VSS               2.339% VDD, VSS not solved
+Both levels                   3.0%                             0.984% VDD, 1.265% VSS               2.669% VDD
 ============================  ==============  ===============  ===================================  ============================
 
 The new layout's figures are those of ``make own-ir`` at 1.25 times the
@@ -404,7 +403,7 @@ storm load with the requirement's macro charges and the storm run's
 gate-level activity (52.2 mW), on the sign-off runs of the release (maps
 ``runs/fct_ir_map.png`` and ``runs/fct_subtable_ir_map.png``). Run J's grid, with M8 and M9 pairs every
 12.5 um and the VSS bumps half a pitch off, gave 1.377% and 1.564% for both
-levels. Sign-off's own drop check of run M, on the storm run at 1.0 times
+levels. Sign-off's own drop check of run N, on the storm run at 1.0 times
 with the kit's macro views, reads 0.844% on ``VDD`` and 0.946% on ``VSS``
 against its 1.6% limit (run J: 1.80% on ``VSS``), and the partition's
 passes. The first pass's figures are from the own checks on its recorded
@@ -412,8 +411,8 @@ runs. On that layout the top's feed points missed its M9 straps, so
 sign-off could not measure the top's drop, and the bottom row of the strip
 and the channel left ``VSS`` unsolved. The kit's macro views charge 1.45
 times (banks) and 2.46 times (FIFO macros) the requirement's macro power on
-the storm run, so the sign-off power figures are high: run M's top
-sign-off run drew 80.6 mW on the storm run.
+the storm run, so the sign-off power figures are high: run N's top
+sign-off run drew 80.7 mW on the storm run.
 
 8 Test
 ======
@@ -453,9 +452,9 @@ returns its input inverted. At the top these are chains 32, 35 and 39, and
 the length of each partition chain has not been listed for the new layout.
 While ``scan_en`` is high every clock gate is open and every reset is held
 inactive. The 77 flops of the test access port are in no chain. No test
-pattern set has been generated. The scan shift check has not been run on
-netlists of this layout. On the first pass's final netlists every chain
-shifted with no wrong bit (``make own-scan-shift``, 40 of 40 chains).
+pattern set has been generated. On the release's final netlists every
+chain shifted with no wrong bit (``make own-scan-shift``: 8 of 8 chains at
+the partition, 40 of 40 at the top).
 
 8.3 Test access port
 --------------------
@@ -499,19 +498,18 @@ stuck at 1 set that memory's fail bit alone (``make own-mbist-tap`` and
 9 Open items
 ============
 
-The partition is signed off (SIGNOFF PASS) and the top is not (SIGNOFF
-OPEN). The items that concern integration are these, from the release
-run's sign-off of the top's run M and the partition's run B7 and the own
-checks on them (runs/release_1_0.rst; signoff/pending).
+Both levels are signed off (SIGNOFF PASS). The items that concern
+integration are these, from the release run's sign-off of the top's run N
+and the partition's run B7 and the own checks on them
+(runs/release_1_1.rst).
 
-* Two pins of the top are over the 320 ps slew limit at SS, at 360.4 ps
-  and 327.7 ps, each the one load of a BUFx2 115 and 122 um away. They
-  pass at TT and FF.
 * Setup and hold pass in sign-off at both levels and in flat timing across
-  the hierarchy in every mode. The partition's timing views give one
+  the hierarchy in every mode. The hold margin is thin: +3.0 ps at FF at
+  the top, on the ingress register paths that the ECO's hold round brings
+  to its 3 ps target. The partition's timing views give one
   clock-to-output arc for early and late paths, so hold through them reads
   up to about 10 ps optimistic at the copies' outputs. Flat timing passes
-  hold on every path, with 0.4 ps at SS and 2.2 ps at FF at its worst.
+  hold on every path, with 2.6 ps at SS and 3.0 ps at FF at its worst.
 * Insertion delay and skew are within the requirement's limits at SS and
   FF (section 4.3), and the drop on the storm run passes at the top.
 * Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``

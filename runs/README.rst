@@ -304,6 +304,24 @@ was left unchecked.
      - 0
      - 141,688 um2 die
      - release_1_0.rst
+   * - Top scratch run Y2t (Y1's route as the ECO's input, hold round only)
+     - ECO with the hold round (hold +3.0 ps FF in the ECO's figures)
+     - n/a
+     - n/a
+     - +3.0 ps FF (ECO)
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - fct_closure.rst
+   * - Release 1.1: top N (clean checkout of a654652, with B7 repeated), on record
+     - sign-off (PASS, 30 checks)
+     - +9.9 ps (sign-off)
+     - 0
+     - +3.0 ps FF (sign-off)
+     - 0
+     - 0
+     - 141,688 um2 die
+     - release_1_1.rst
 
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at
@@ -380,7 +398,7 @@ Pictures
 part-image`` and ``make top-image`` from the placed databases.
 ``fct_place_small.png``, shown in the README, is ``fct_place.png`` scaled by
 ``convert runs/fct_place.png -resize 800x runs/fct_place_small.png``.
-``fct_final.png`` is the routed top of the release run (run M), written by
+``fct_final.png`` is the routed top of release 1.1 (run N), written by
 ``make top-final-image`` in the release run's checkout, and ``fct_final_small.png``,
 shown in the README, is it scaled by ``convert runs/fct_final.png -resize
 800x runs/fct_final_small.png``. ``fct_ir_map.png`` and

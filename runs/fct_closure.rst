@@ -617,3 +617,51 @@ The change stays out of the default flow: ``make top-eco
 ECO_WEAK_FAR=80`` runs it (``FCT_ECO_WEAK_FAR`` in flow/fct/eco.tcl, 0 by
 default, as release 1.0 was built). The next run needs it together with a
 hold margin on the rerouted nets.
+
+14 Hold round after the ECO's route, and release 1.1 (top run N)
+================================================================
+
+Scratch run Y1 left one hold path at FF 0.8 ps short:
+``u_ingress.in_desc[15]`` to ``u_ingress.hold1_desc[15]`` through one
+INVx1, with the capture register's clock 53 ps later on the tree (the
+``hold1`` gate sits behind four delay buffers of the balance). The route of
+every net after the buffers took 3 ps off the path. The ECO's own
+extraction read the same -0.8 ps as sign-off, so the ECO can judge it.
+Buffers would need another route of the nets, which moves every wire
+again, so the stage now ends with a hold round by Vt
+(``fct::eco_hold_swaps`` in flow/fct/eco.tcl): each path under 3 ps at
+either corner gets one cell to the next slower Vt, the data cell nearest
+its endpoint whose output keeps 30 ps of setup at SS, or else the register
+that launches it if its own data inputs keep 8 ps of hold; a round that
+leaves the worst hold lower, the worst setup lower than before and under
+30 ps, or more slew or capacitance violators is undone. No wire changes.
+
+The round was first run on a copy of Y1's routed database as the ECO's
+input (``FCT_ECO_LONG_NETS=0``, scratch folder ``build/fct_y2t``). Its
+first try picked one cell for six paths under 3 ps: the registers' clock
+pins were read as data inputs (their hold slack is the path's own), which
+barred every launching register. With the clock pins left out (the LEF's
+``USE CLOCK``) it swapped six cells in one round, and hold at FF went from
+-0.8 to +3.0 ps with setup, slew and capacitance unchanged in the ECO's
+figures. Commit 59b3a50 puts the round into the stage and makes 80 um the
+default of ``ECO_WEAK_FAR``.
+
+The release checkout then rebuilt the top from its ECO onward (top run N,
+runs/release_1_1.rst): the ECO repeated Y1 (878 buffers, 17,570 nets routed
+again, clean) and the hold round took the same six paths to +3.0 ps.
+Sign-off of run N:
+
+==========================================  ========================  ========================
+Check                                       Run M (release 1.0)       Run N (release 1.1)
+==========================================  ========================  ========================
+slew, SS                                    360.4 ps on 2 pins        292.7 ps, none over
+hold, FF                                    +2.2 ps                   +3.0 ps
+setup, SS                                   +8.9 ps                   +9.9 ps
+flat hold, SS / FF (own check)              +0.4 / +2.2 ps            +2.6 / +3.0 ps
+cells, cell area                            15,390, 2,426.7 um2       15,977, 2,512.3 um2
+verdict (``--release``)                     not run (OPEN)            SIGNOFF PASS, 30 checks
+==========================================  ========================  ========================
+
+The first ``make -j2 signoff`` of run N failed the top on the record check
+alone (cell area 4.3% over the recorded figure); a ``--record`` run renewed
+runs/signoff.csv, and the ``--release`` runs of both levels passed after it.

@@ -84,70 +84,56 @@ report of the closure runs (runs/fct_subtable_closure.rst, sections 1 and
 
 ## 5 Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from one run of
-`make -j2 signoff` from a clean checkout of commit 05c8efd, moved to commit
-c1a4f4d (a pending row removed) ahead of its sign-off runs
-(runs/release_1_0.rst); the commit tagged `v1.0` adds the records and the
-text of the top's pending row, and changes nothing that a flow stage
-reads. The partition's layout of that run is called B7 and the top's M. The partition
-is signed off: **SIGNOFF PASS** (28 checks pass). The top is **not signed
-off**: SIGNOFF OPEN, with 28 checks passing and two pins over the slew
-limit at SS, listed in `signoff/pending` (section 6). The release is made
-from these databases with that miss. Closed: every check of the
-partition; at the top every sign-off check but slew (setup, hold, clocks,
-drop, power, grid, LVS, DRC, routing, bench, gate-level simulation,
-coverage, mutants, levels); every own check (flat timing, insertion delay
-and skew, drop at 1.25 times the storm load, cell power ratios, Vt mix,
-utilization, scan shift, MBIST through the TAP, four-state reset). Open:
-the top's slew. Paths through the banks and the FIFO
-macros rest on their typical-only views, and their power on the kit's
-views, so those figures are estimates.
+Release 1.1 is the commit tagged `v1.1`. Its figures come from one run of
+`make -j2 signoff` from a clean checkout of commit a654652
+(runs/release_1_1.rst); the commit tagged `v1.1` adds the records and
+changes nothing that a flow stage reads. The partition's layout of that
+run is called B7 and the top's N, since they repeat release 1.0's
+partition and the top that its ECO stage rebuilt with the hold round
+(runs/fct_closure.rst, section 14). Both levels are signed off:
+**SIGNOFF PASS** at `fct_subtable` (29 checks) and at `fct` (30 checks),
+and every own check passes. Paths through the banks and the FIFO macros
+rest on their typical-only views, and their power on the kit's views, so
+those figures are estimates. Release 1.0 (tag `v1.0`, top run M) left the
+top open on slew at two pins (runs/release_1_0.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.8 ps at SS; top +8.9 ps on the partition's views | sign-off of B7 and M |
-| Hold slack | at least 0 | partition +3.2 ps at FF; top +2.2 ps at FF on the partition's views | same |
-| Slew | at most 320 ps | partition passes (305.3 ps at SS, 316.7 ps at FF); **top misses: 360.4 ps and 327.7 ps at SS on 2 pins** (pass at TT and FF) | same |
-| Clock pin slew | at most 60 ps at TT | both levels pass (partition 52.6 ps, top 45.0 ps) | same |
-| Port register skew | at most 47.2 ps | both levels pass (partition 26.2 ps, top 32.0 ps at SS) | same |
+| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.8 ps at SS; top +9.9 ps on the partition's views | sign-off of B7 and N |
+| Hold slack | at least 0 | partition +3.2 ps at FF; top +3.0 ps at FF on the partition's views | same |
+| Slew | at most 320 ps | both levels pass: partition 305.3 ps at SS and 316.7 ps at FF; top 292.7 ps at SS, 269.8 ps at TT, 257.7 ps at FF | same |
+| Clock pin slew | at most 60 ps at TT | both levels pass (partition 52.6 ps, top 47.4 ps) | same |
+| Port register skew | at most 47.2 ps | both levels pass (partition 26.2 ps, top 30.6 ps at SS) | same |
 | Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | both pass: partition VDD 0.324%, VSS 0.488%; top VDD 0.844%, VSS 0.946% | same |
-| Power, storm run | reported | partition 13.73 mW, top with four copies 80.59 mW, 100% of pins annotated (kit's macro views: estimates) | same |
+| Power, storm run | reported | partition 13.73 mW, top with four copies 80.68 mW, 100% of pins annotated (kit's macro views: estimates) | same |
 | Grid, LVS | connected, clean | both levels pass | same |
 | DRC, routing | clean | both levels pass | same |
-| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 534.2 ps with 89.1 ps of skew at SS, 364.7 ps with 66.5 ps at FF, over all 11,661 registers of both levels (passes) | own checks of the release run (build/own) |
-| Flat setup and hold across the hierarchy | at least 0 | passes in every mode: setup +7.2 ps at SS, hold +0.4 ps at SS and +2.2 ps at FF; every net annotated | same |
-| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 0.982% (top 0.575% plus partition 0.407%), VSS 1.265% (0.653% plus 0.612%), with the requirement's macro charges and gate-level storm activity, both rails solved (passes); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
-| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 10.87% and 39.03% (1.832, 6.577 and 16.850 mW at TT), partition alone 3.91% and 35.93%, 100% of pins annotated from the bench run on the final netlists (passes) | same |
-| SLVT share of instances | at most 28% | partition 11.93%, top 7.60%, hierarchy 11.10% of 80,550 (passes) | same |
+| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 533.6 ps with 90.9 ps of skew at SS, 362.6 ps with 67.3 ps at FF, over all 11,661 registers of both levels (passes) | own checks of the release run (build/own) |
+| Flat setup and hold across the hierarchy | at least 0 | passes in every mode: setup +7.2 ps at SS, hold +2.6 ps at SS and +3.0 ps at FF; every net annotated | same |
+| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 0.984% (top 0.577% plus partition 0.407%), VSS 1.265% (0.653% plus 0.612%), with the requirement's macro charges and gate-level storm activity, both rails solved (passes); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
+| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 10.88% and 39.03% (1.8386, 6.5925 and 16.8926 mW at TT), partition alone 3.91% and 35.93%, 100% of pins annotated from the bench run on the final netlists (passes) | same |
+| SLVT share of instances | at most 28% | partition 11.93%, top 7.32%, hierarchy 11.02% of 81,137 (passes) | same |
 | Partition utilization | 54% | 53.72% of 28,071.3 um2 (passes) | same |
-| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,044 | sign-off of B7 and M |
-| Placed instances, whole hierarchy | about 103,000 (estimate) | 104,403: 4 x 20,603 (16,290 cells, 4,304 taps, 9 macros) and the top's 21,991 (15,390 cells, 6,593 taps, 8 macros), fill left out | routed databases of B7 and M |
+| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,044 | sign-off of B7 and N |
+| Placed instances, whole hierarchy | about 103,000 (estimate) | 104,990: 4 x 20,603 (16,290 cells, 4,304 taps, 9 macros) and the top's 22,578 (15,977 cells, 6,593 taps, 8 macros), fill left out | routed databases of B7 and N |
 | SRAMs | 40 | 40 (36 banks in four copies, 4 FIFO macros) | routed databases |
-| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists (runs/fct_memory_enables.rst, section 4; the bench checks it in every run) | sign-off's gatesim of B7 and M |
+| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists (runs/fct_memory_enables.rst, section 4; the bench checks it in every run) | sign-off's gatesim of B7 and N |
 | MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | own checks of the release run |
 | Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,482), every scan flop chained (passes) | same |
 | Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | same |
-| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 16 and 22); 500 descriptors per 1,000 cycles | sign-off of B7 and M |
+| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 16 and 22); 500 descriptors per 1,000 cycles | sign-off of B7 and N |
 | Coverage, lines and branches | at least 90% | partition 100% and 99.1%, top 99.2% and 93.6% | same |
 | Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | same |
 
 ## 6 Open items
 
-Each miss of the release run's sign-off stands in `signoff/pending` with
-its figure and cause, and each miss of the own checks in
-`signoff/own_pending` (none). What is open:
+Each miss of the release run's sign-off would stand in `signoff/pending`
+with its figure and cause, and each miss of the own checks in
+`signoff/own_pending`; both are empty. What is left:
 
-- Top slew: two pins at SS, `_12074_/C2` at 360.4 ps and `_11829_/A1` at
-  327.7 ps, each the one load of a BUFx2 that the flow placed 115 and
-  122 um away. The top's ECO buffers the nets over 90% of the limit or
-  with loads over 135 um from their driver (291 nets in the release run)
-  and then routes every net again; these two were under both bars ahead
-  of it and over the limit after the route. A tighter bar for drivers of
-  strength 2 or less (`make top-eco ECO_WEAK_FAR=80`, off by default),
-  tried after the release on a copy of run M's route (scratch run Y1,
-  runs/fct_closure.rst, section 13), passed slew in sign-off and missed
-  hold at FF by 0.8 ps on one ingress register path.
-- `signoff run --release` has not been run, since the top is open.
+- The hold margin at the top is thin: +3.0 ps at FF on the `in_desc` to
+  `hold1_desc` paths, which the ECO's hold round takes to its 3 ps target,
+  and +2.6 ps in flat timing at SS on `scan_in[34]`.
 - The kit's bank view charges 1.45 times, and the FIFO view 2.46 times,
   the requirement's macro power on the storm run (R7); the own drop check
   charges the macros by the requirement's rule.
@@ -156,8 +142,10 @@ its figure and cause, and each miss of the own checks in
   `make proofs` (runs/mutant_proofs.rst), which sign-off does not read; the
   clock-gate idle probe catches the open-gate ones outside the sign-off
   bench.
-- The lock check was not applicable in the release run's clean clone,
-  which has no lock folder beside it; CI compares the lock.
+- The partition's timing views give one clock-to-output arc for early and
+  late paths; flat timing, which the own checks run on both netlists, is
+  the judge of hold across the hierarchy.
+- No test pattern set has been generated for the scan chains.
 
 The run records are in runs/ (runs/README.rst lists them), the review
 findings in doc/design_review.rst.
