@@ -116,7 +116,7 @@ $(PART)/3_place.odb: $(PART)/3_3_place_gp.odb
 PART_CTS_ORFS   = $(PART_ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_DIR)/cts.mk
 PART_ROUTE_ORFS = $(PART_ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_DIR)/route.mk
 
-$(PART)/4_cts.odb: $(PART)/3_place.odb $(call stamp,part_cts,$(PART_DIR)/cts.mk $(PART_DIR)/tree.tcl $(PART_DIR)/clock.tcl)
+$(PART)/4_cts.odb: $(PART)/3_place.odb $(call stamp,part_cts,$(PART_DIR)/cts.mk $(PART_DIR)/tree.tcl $(PART_DIR)/clock.tcl flow/clock_edit.tcl)
 	$(PART_CTS_ORFS) do-4_1_cts do-4_cts
 
 # ---- global route

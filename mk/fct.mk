@@ -139,7 +139,7 @@ endif
 TOP_CTS_ORFS  = $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/cts.mk \
                 FCT_ABSTRACT=$(CURDIR)/$(TREE_ABSTRACT)
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TREE_VIEWS) $(call stamp,top_cts,$(TOP_DIR)/cts.mk $(TOP_DIR)/tree.tcl $(TOP_DIR)/scan_chains.tcl $(TOP_DIR)/clock.tcl)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TREE_VIEWS) $(call stamp,top_cts,$(TOP_DIR)/cts.mk $(TOP_DIR)/tree.tcl $(TOP_DIR)/scan_chains.tcl $(TOP_DIR)/clock.tcl flow/clock_edit.tcl)
 	$(TOP_CTS_ORFS) do-4_1_cts do-4_cts
 
 # The stage is the project's own script, which accepts the M6 jogs over the

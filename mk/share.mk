@@ -52,12 +52,21 @@ $(SHARE_DIR)/run_%.figure: $(SHARE_DIR)/obj/bench $(SHARE_DIR)/bits.json $(SHARE
 	  || { tail -n 5 $(SHARE_DIR)/run_$*.log; exit 1; }
 	python3 $(SHARE_TOOLS)/share.py $(SHARE_DIR)/bits.json $(SHARE_DIR)/run_$*.log $* > $@
 
-share: $(foreach run,$(SHARE_RUNS),$(SHARE_DIR)/run_$(run).figure)
+# ---- open cycles of every gate per descriptor, over all runs
+SHARE_FIGURES := $(foreach run,$(SHARE_RUNS),$(SHARE_DIR)/run_$(run).figure)
+
+$(SHARE_DIR)/gates.rpt: $(SHARE_FIGURES) $(SHARE_DIR)/bits.json $(SHARE_TOOLS)/share.py
+	python3 $(SHARE_TOOLS)/share.py --gates $(SHARE_DIR)/bits.json \
+	  $(foreach run,$(SHARE_RUNS),$(run)=$(SHARE_DIR)/run_$(run).log) > $@.part
+	mv $@.part $@
+
+share: $(SHARE_FIGURES) $(SHARE_DIR)/gates.rpt
 	@[ -n "$(strip $(SHARE_RUNS))" ] || { echo "share: SHARE_RUNS is empty"; exit 1; }
 	@for run in $(SHARE_RUNS); do \
 	  grep -x "FIGURE clocked_register_share_$$run [0-9.]*" $(SHARE_DIR)/run_$$run.figure \
 	    || { echo "share: no figure for run $$run"; exit 1; }; \
 	done
+	@echo "share: gate open cycles per descriptor in $(SHARE_DIR)/gates.rpt"
 
 share-clean:
 	rm -rf $(SHARE_DIR)
