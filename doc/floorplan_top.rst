@@ -363,7 +363,12 @@ clock gate is an ICGx8DC (LVT). Registers on the ungated clock get a BUFx12
 for each group within 40 um, and so does each group of a gate's registers
 that lies more than 40 um from the gate, where others lie near it (the
 bridge's request and hold registers by the register port, 40 to 120 um
-south of its start gate).
+south of its start gate). Once the tree is built, the drivers of the gate
+groups and of the register groups and the buffers that the tree builder put
+below the register groups are sized down where the mean arrival below each
+moves by 5 ps at most, and the delay buffers of its latency balancing are
+rebuilt from BUFx2 cells behind a driver sized for their loads, to the same
+arrival (runs/clock_power.rst).
 
 10.2 Partition tree
 -------------------
@@ -373,7 +378,10 @@ gate, which stands at the centre of the block's gates. The root gate drives
 its own branches to the stage gates, to the registers on its output and to
 the two halves of the bank row. Every gate is an ICGx8DC (LVT), and each
 bank gate stands beside its bank's clock pin, so the banks are clocked
-about 20 ps ahead of the registers' mean, which helps the bank reads.
+about 20 ps ahead of the registers' mean, which helps the bank reads. The
+three registers on the free clock (``wake``, ``reset`` and ``bist_start``)
+are delayed to the gated registers' mean by a chain of eight BUFx2 and a
+BUFx4f, in place of the eight BUFx24 that latency balancing gave them.
 
 10.3 Budget
 -----------

@@ -322,6 +322,42 @@ was left unchecked.
      - 0
      - 141,688 um2 die
      - release_1_1.rst
+   * - Partition scratch runs S3 to S6 (delay chains from small cells; S5 marked the new nets as clock nets and repeated S4 by checksum)
+     - global route (S4, S6)
+     - -70.7 and -47.7 ps (flow view; B7's tree -35.0 ps)
+     - n/a
+     - +10.3 ps (S4)
+     - 0
+     - n/a
+     - 28,442 um2 die
+     - clock_power.rst
+   * - Top scratch run S2 (delay chains from small cells), and S2's tree with the ungated branches sized down
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 141,688 um2 die
+     - clock_power.rst
+   * - Partition run B8 (release 1.2 flow from a clean clone of 795672c, continued after b1b143f)
+     - sign-off (FAIL: setup, slew)
+     - -28.4 ps (sign-off)
+     - -28.7 ps
+     - +3.5 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - clock_power.rst
+   * - Top of the same run (its tree stage stopped on EST-0104, then continued)
+     - detailed route (ended with the session)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - clock_power.rst
 
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at

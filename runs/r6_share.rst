@@ -108,12 +108,62 @@ although the partitions' command pin registers now open on every descriptor
 in all four copies (+0.0206 alone), because the top's counters and flags no
 longer take every edge.
 
+2.2 Open cycles per descriptor
+------------------------------
+
+``make share`` also writes ``gates.rpt``, which divides each gate's edges in
+the activity window by the descriptors that the ingress took in it (a probe
+on ``desc_valid`` and ``taken`` of ``u_ingress``). The run at commit 795672c
+(``make share SHARE_DIR=/var/cache/fct/share_rec SHARE_JOBS=2``, 2 min 47 s)
+gave 8,000 descriptors in 16,001 cycles at full load and 2,000 in 15,995 at
+quarter load, and the clocked-register shares 0.1834, 0.0542 and 0.0032. The
+RTL now holds 11,661 core-clock register bits, 37 of them on the ungated
+clock. The gates whose open cycles per descriptor depend on the load are
+given in the following table. Every other gate opens the same number of
+times per descriptor at both loads (one, or one in four copies), or follows
+the traffic mix.
+
+==============================  =====  ==========  ============  ============
+Gate                            Bits   Full load   Quarter load  Quarter/full
+==============================  =====  ==========  ============  ============
+``u_root_gate``, four copies       29       2.000         5.747          2.87
+``u_root_gate`` of ``u_sub0``      29       2.000         7.152          3.58
+``u_ingress.u_stage_gate``         11       2.000         5.997          3.00
+``u_regs.u_event_gate``            24       2.000         4.019          2.01
+``u_merge.u_flag_gate``            11       1.723         1.468          0.85
+==============================  =====  ==========  ============  ============
+
+No gate is held open by a counter. Each of these enables is the OR of a
+pipeline's stage valids, so a gate stays open for the pipeline's depth after
+a descriptor. At full load a descriptor arrives every second cycle and the
+windows overlap, so each descriptor costs two cycles. At quarter load each
+descriptor pays for the whole window. The root gate's enable
+(``fct_subtable.sv``, ``root_enable``) holds the wake, lookup, command,
+fingerprint, record and export stages: five cycles in a copy that only looks
+up and ten in the copy that takes the command, which runs into the next wake
+at a spacing of eight. With p the share of descriptors commanded to a copy,
+that is 8p + 5(1 - p) cycles, which gives 7.154 for ``u_sub0`` (p = 0.718)
+against 7.152 measured. The ingress stage gate covers a six-cycle shift
+chain, and the event gate two cycles for each burst of events, two bursts
+for an isolated descriptor.
+
+The 34 gates and 8 macro gates below each root gate take their clock pin's
+edges from it, so ``u_sub0``'s gate pins see 251.1 edges per descriptor at
+quarter load against 70.0 at full load. The top has no root gate: its 41 gate
+clock pins and the four partition root gates take every edge of ``clk``,
+also at idle. The two workloads also differ in mix (27.6% inserts at quarter
+load, 14% at full load), which doubles the bitmap and age gates' openings
+per descriptor.
+
 3 Checks of the script
 ======================
 
 ``make share`` fails when a run does not pass, when a log holds no edge count
 for ``clk`` or for a gate that the netlist holds, when a figure line is
-missing and when ``SHARE_RUNS`` is empty. It was run once with an unknown run
+missing and when ``SHARE_RUNS`` is empty. The gate report also fails on a
+log without the descriptor count and on a gate unknown to the netlist
+(tests/test_share_gates.py, which also failed once with the descriptor
+check taken out of the script). It was run once with an unknown run
 name::
 
     $ make share SHARE_RUNS=bogus

@@ -1,0 +1,222 @@
+.. ============================================================================
+.. clock_power.rst
+.. Clock power recovery ahead of the gates, release 1.2
+.. ============================================================================
+
+=================================================
+Clock power recovery ahead of the gates (1.2)
+=================================================
+
+1 Cause
+=======
+
+Release 1.1 (commit 931c65f) passed the idle and quarter-load power bars
+with little room: at TT, from the bench's activity on the final netlists,
+the hierarchy drew 1.8386 mW idle, 6.5925 mW at quarter load and
+16.8926 mW at full load, ratios 0.1088 and 0.3903 against 0.15 and 0.40.
+Its ``own-power-breakdown.txt`` put 1.4253 mW of the idle figure (77.5%) in
+the ``clk`` buffers ahead of every gate. Most of that network toggles every
+cycle for a handful of registers, and it is built of BUFx24 by default.
+
+The idle figure of release 1.1 is split by branch in the following table,
+from that run's ``own-power-breakdown.txt`` and instance list.
+
+==================================================================  =====  ==========
+Branch at idle (release 1.1)                                        Cells  Power
+==================================================================  =====  ==========
+``clk`` buffers ahead of any gate, whole hierarchy                    102  1.4253 mW
+of which each copy's pin buffer and chain to its three free            36  0.5600 mW
+registers (9 a copy)
+of which the top's trunk, hub, gate drivers, delay buffers and         66  0.8655 mW
+subtrees
+``mgmt_clk`` and ``tck`` buffers                                       31  0.0836 mW
+registers on an ungated clock at the top                              187  0.0738 mW
+==================================================================  =====  ==========
+
+Two parts of that network were put there by the tree builder's latency
+balancing, which makes every delay buffer (``delaybuf_*``) a BUFx24:
+
+* In each copy, eight BUFx24 in a row between the clock pin buffer and the
+  three registers on the free clock (``wake``, ``reset`` and ``bist_start``)
+  delay them by about 210 ps at SS, to the mean of the gated registers. They
+  drew 0.1146 mW of the copy's 0.2094 mW at idle (runs B5 and H2,
+  runs/fct_power.rst, section 4), the three registers 0.0041 mW.
+* At the top, twenty delay buffers ahead of the top's gates and register
+  groups after the flow's trims (run S2 at the tree below), each drawing
+  about 0.019 mW.
+
+The other part is sized for reach, not load. The top root drives nine
+BUFx24, each for up to five gate clock pins, and the four BUFx12 of the
+ungated register groups, below which the tree builder put two levels of
+BUFx24 for two to eight registers each, again to balance their latency.
+
+2 Fix
+=====
+
+Both levels' tree stages now end with the same two edits
+(flow/clock_edit.tcl), made before the repair that follows the tree, so
+that the repair and the hold round see the final tree.
+
+* **Delay chains from small cells.** Each chain of delay buffers is taken
+  out. The smallest of BUFx2, BUFx4f, BUFx6f, BUFx12f, BUFx16f and BUFx24
+  that keeps the slew at the chain's loads at SS within 5 ps of the chain's,
+  or under 35 ps, drives the loads, and BUFx2 cells (LVT, as the rest of
+  the tree) ahead of it bring the loads' mean arrival at SS to the chain's.
+  On global routes the small cells come later than on the placement
+  estimate: run S4's chain of ten small cells matched the BUFx24 chain to
+  3 ps on the placement and clocked ``bist_start`` at 281.0 ps on global
+  routes, against 265.6 ps for the BUFx24 chain. Each small cell is
+  therefore counted 1.2 ps late; run S6 then clocked ``bist_start`` at
+  263.1 ps on global routes.
+* **Ungated branches sized down (top).** The drivers of the gate groups,
+  the register groups' BUFx12 and the tree builder's buffers below them are
+  sized down one at a time, the deepest first, to the smallest cell that
+  moves the mean arrival below it by at most 5 ps at SS and FF and keeps the
+  slew at its loads within 5 ps of its own, or under 35 ps. A swapped cell's
+  two nets are estimated again alone, since a whole estimate of the top
+  takes seconds for each of about 80 trials.
+
+``tools/power/tree_power.py`` gives the power of the clock network ahead of
+the gates at TT on a database, with the data held still and placement
+parasitics, as a quick judge at the tree stage. Its BUFx24 chain in the
+partition drew 0.1146 mW, as the gate-level figure above. Its figures are
+estimates; the release figures below come from ``make own-power``.
+
+The partition's branch ahead of its root gate is given in the following
+table, per copy, from ``tree_power.py`` on the tree stage's database. The
+first column is the flow of release 1.1 run again to its tree stage in a
+scratch checkout of commit 931c65f (its placement repeats B7's inputs), the
+second the first release run of the new flow (run B8, section 4).
+
+==================================================  =================  ===================
+Branch ahead of the root gate, per copy             Release 1.1 flow   Run B8
+==================================================  =================  ===================
+clock pin buffer (BUFx24)                           0.0275 mW          0.0266 mW
+chain to ``wake``, ``reset``, ``bist_start``        0.1146 mW          0.0175 mW
+                                                    (8 BUFx24)         (BUFx4f, 8 BUFx2)
+root gate (ICGx8DC, clock pin)                      0.0207 mW          0.0207 mW
+the three registers                                 0.0036 mW          0.0036 mW
+total                                               0.1664 mW          0.0684 mW
+==================================================  =================  ===================
+
+The top's buffers ahead of its gates are given in the following table,
+from the same script on scratch run S2 (chains rebuilt, nothing sized down)
+and on run B8's top tree stage (both edits). The release 1.1 top was not
+rebuilt, and its gate-level figure for these cells was 0.8655 mW.
+
+===============================================  ==========  ==========
+Branch ahead of the top's gates                  Run S2      Run B8
+===============================================  ==========  ==========
+trunk repeaters and hub (4 BUFx24)               0.1097 mW   0.1097 mW
+top root (BUFx24)                                0.0234 mW   0.0234 mW
+gate group drivers (9)                           0.2497 mW   0.2171 mW
+delay chains                                     0.1022 mW   0.0967 mW
+register group subtrees, FIFO alignment, other   0.2652 mW   0.1428 mW
+buffers                                          0.7502 mW   0.5897 mW
+===============================================  ==========  ==========
+
+In run B8 eight of the nine gate group drivers went from BUFx24 to BUFx16f
+(the ninth moved its gates by more than 5 ps at every smaller size), the
+builder's nine BUFx24 below the register groups went to BUFx2 to BUFx6f and
+three of the four BUFx12 to BUFx2, each moving its sinks by 4.9 ps at most.
+The script counts each clock gate's own output as toggling, so its gate rows
+are left out of these tables.
+
+Taken together, and against release 1.1's gate-level figures, the edits
+take about 0.39 mW from the four copies and about 0.28 mW from the top at
+every load. That would give about 1.17 mW idle, 5.92 mW at quarter load and
+16.22 mW at full load, ratios of about 0.072 and 0.365. These are estimates
+from the tree stage; ``make own-power`` on the final netlists has not been
+run on the new flow.
+
+3 Open cycles per descriptor
+============================
+
+``make share`` now counts, for each clock gate, its open cycles per
+descriptor at each load (runs/r6_share.rst, section 2.2). Every gate
+opens the same number of times per descriptor at both loads, but for three
+whose enable is the OR of a pipeline's stage valids: the partitions' root
+gate (2.0 cycles per descriptor at full load, 5.7 at quarter load, 7.2 in
+``u_sub0``), the ingress stage gate (2.0 and 6.0) and the event gate of the
+register block (2.0 and 4.0). At full load a descriptor comes every second
+cycle and the windows overlap. At quarter load each descriptor pays for the
+whole pipeline depth: five cycles in a copy that only looks up, ten in the
+copy that takes the command, cut to eight by the next wake. The 34 gates
+and 8 macro gates below each root gate take their clock pins' edges from
+it, which is why ``u_sub0``'s quarter-load power above idle is a third of
+its full-load figure for a quarter of the descriptors.
+
+A shorter root window (the command side on a gate of its own) would cut
+the root gate's open cycles per descriptor at quarter load from 7.15 to
+about 5.0 in ``u_sub0``; from the bit-edge counts that is an estimated 8.5%
+of the copy's quarter-load power above idle. It is a change of the clock
+architecture, and it was not made.
+
+4 Release run
+=============
+
+A clean clone of commit 795672c ran ``make -j2 signoff`` from 20:42. The
+partition reached global routing at its flow slack of -47.7 ps (flow view),
+as scratch run S6. The top's tree stage stopped after 39 minutes::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The nets estimated one at a time while sizing down had left the estimate
+inconsistent, and the FIFO alignment's ``insert_buffer`` refused it.
+Commit b1b143f estimates the whole top once after the sizing. The same clone
+was moved to it, and the stages were continued by ``make top-cts``, ``make
+part-final part-abstract`` and ``make top-route``, so this run is not one
+``make signoff``. The partition's layout of this run is called B8.
+
+The partition's detailed route took 83 minutes (8,654 violations after the
+first pass, 0 at the end), and its ECO stage went from -76.6 to -28.4 ps of
+setup at SS in its own view with 206 Vt swaps. ``signoff run
+signoff/fct_subtable.toml`` on B8 (its own ``--out``) gave these failures,
+every other check to that point passing::
+
+    FAIL  electrical   16 of 19 items passed
+            fail slew/func/FF: 7 pins over; worst u_record_stage.reccmp_key_syndrome[1]$_DFF_P_/SE 0.3235 ns (at most 0.32)
+    FAIL  slack        52 of 54 items passed
+            fail setup/func/SS: -0.028445 ns (at least 0), command_insert$_DFF_P_/QN to u_fp_stage.st_hit$_DFF_P_/D
+
+Hold passed in every mode, +3.5 ps at FF and +9.6 ps at SS (B7: +3.2 ps at
+FF). The capture clock of ``st_hit`` runs through a chain of the tree builder's
+that stands behind the root gate: one BUFx24 ahead of the registers on the
+root gate's output, which the rebuild made a BUFx12f with no small cell,
+8.1 ps earlier at SS on the placement estimate. Those chains toggle only
+while the root gate is open and save little. The flow now leaves every
+chain behind a gate alone (flow/clock_edit.tcl), so that in the partition
+only the chain ahead of the three free registers is rebuilt. The seven
+slew pins lie on one scan enable net of the record stage, 3.5 ps over at
+FF (B7: 316.7 ps worst); neither cause has been tested by a run.
+
+The top of this run reached detailed routing before the session's time ran
+out; no figure of its layout, of flat timing or of the own checks exists for
+the new flow.
+
+5 Tried and dropped
+===================
+
+=======  ==========================================================  ===========================================
+Run      Change                                                      Result
+=======  ==========================================================  ===========================================
+S3       chains from BUFx2 alone, driver included                     a chain ahead of four gate pins came
+                                                                      30 ps late; a driver sized by slew added
+S3, S4   driver within 5 ps of the chain's slew                       the free registers' chain took a BUFx12f
+                                                                      for three pins; 35 ps allowed since
+S5       new nets marked as clock nets                                the database repeated S4 by checksum: the
+                                                                      tree's nets were clock nets already
+S4, S6   small cells counted 1.2 ps late                              ``bist_start`` at 263.1 ps on global
+                                                                      routes (BUFx24 chain 265.6, S4 281.0)
+S2       whole estimate for each trial of the sizing                  the same sizes, in 729 s against 96 s
+                                                                      with the two nets estimated alone
+B8       chains behind gates rebuilt too                              8.1 ps earlier capture, -28.4 ps setup
+=======  ==========================================================  ===========================================
+
+6 Not checked
+=============
+
+No ``make own-power``, ``own-clock-tree``, flat timing or top sign-off has
+run on the new flow, so every power figure above is an estimate from the
+tree stage. The change to leave gated chains alone has not been run. The
+root gate's window (section 3) was not changed.

@@ -82,20 +82,55 @@ report of the closure runs (runs/fct_subtable_closure.rst, sections 1 and
 | 855ff41 | threshold copies load on every wake cycle, without the `cfg_we` select; the injection copy keeps it | `cfg_we` selecting 84 loads, -66.1 ps; the new threshold still applies five cycles after the write (interface specification, section 4.1) |
 | 26ca949, b135b73 | the record stage registers the selected code words with their syndromes in RECQ and corrects them in RECCMP; the forwarding select has four copies, each on its own gate; same latency | bank reads through select, syndrome and correction, and the forwarding select's 150 loads: -60.2 ps in run B5's sign-off |
 
-## 5 Targets and results
+## 5 Releases
 
-Release 1.1 is the commit tagged `v1.1`. Its figures come from one run of
+Releases are cited by commit. Each release commit adds the records of its
+run of `make -j2 signoff` from a clean checkout and changes nothing that a
+flow stage reads.
+
+| Release | Commit | Run | Change |
+|---|---|---|---|
+| 1.0 | c05abfd | runs/release_1_0.rst | first release; partition signed off, top open on slew at two pins |
+| 1.1 | 931c65f | runs/release_1_1.rst, from a654652 | top ECO with a hold round by Vt and long-net buffers; both levels signed off |
+| 1.2 | not released | runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down |
+
+Release 1.2 has the following targets of its own, beside the
+specification's, whose limits and the own checks' bars (0.15 and 0.40) do
+not change.
+
+| Target of release 1.2 | Limit | Status |
+|---|---|---|
+| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | not yet measured |
+| Hierarchy quarter-load ratio, same run | at most 0.37 | not yet measured |
+| Full-load standard-cell power at TT | at most 16.89 mW (release 1.1) | not yet measured |
+| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | not yet run |
+| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | not yet run |
+
+The flow of release 1.2 is on main. Its first `make -j2 signoff` from a
+clean checkout (commit 795672c) stopped in the top's tree stage on EST-0104,
+which commit b1b143f mends, and was continued stage by stage. Its partition
+(run B8) failed sign-off on setup (-28.4 ps at SS into `st_hit`, whose
+capture clock a rebuilt chain behind the root gate had moved 8 ps earlier)
+and on slew (7 pins 3.5 ps over at FF); the flow now leaves chains behind a
+gate alone, which no run has tested yet. Its top reached detailed routing.
+The tree-stage estimates put the hierarchy at about 0.072 idle and 0.365
+quarter-load ratios (runs/clock_power.rst). The figures below are release
+1.1's.
+
+## 6 Targets and results of release 1.1
+
+Release 1.1 is commit 931c65f. Its figures come from one run of
 `make -j2 signoff` from a clean checkout of commit a654652
-(runs/release_1_1.rst); the commit tagged `v1.1` adds the records and
-changes nothing that a flow stage reads. The partition's layout of that
+(runs/release_1_1.rst); commit 931c65f adds the records and changes nothing
+that a flow stage reads. The partition's layout of that
 run is called B7 and the top's N, since they repeat release 1.0's
 partition and the top that its ECO stage rebuilt with the hold round
 (runs/fct_closure.rst, section 14). Both levels are signed off:
 **SIGNOFF PASS** at `fct_subtable` (29 checks) and at `fct` (30 checks),
 and every own check passes. Paths through the banks and the FIFO macros
 rest on their typical-only views, and their power on the kit's views, so
-those figures are estimates. Release 1.0 (tag `v1.0`, top run M) left the
-top open on slew at two pins (runs/release_1_0.rst).
+those figures are estimates. Release 1.0 (commit c05abfd, top run M) left
+the top open on slew at two pins (runs/release_1_0.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -125,7 +160,12 @@ top open on slew at two pins (runs/release_1_0.rst).
 | Coverage, lines and branches | at least 90% | partition 100% and 99.1%, top 99.2% and 93.6% | same |
 | Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | same |
 
-## 6 Open items
+## 7 Open items
+
+Release 1.2 is not released: no `make signoff` of its flow has run to the
+end, so none of its own targets is measured at the final netlists. The
+partition of its first run missed setup and slew (section 5). What follows
+concerns release 1.1.
 
 Each miss of the release run's sign-off would stand in `signoff/pending`
 with its figure and cause, and each miss of the own checks in
