@@ -340,8 +340,17 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - clock_power.rst
+   * - Partition scratch run S7 (B8's placement, chains behind gates left as built)
+     - global route
+     - -37.9 ps (func, global route estimate)
+     - -265.2 ps
+     - +9.2 ps SS
+     - 0
+     - n/a
+     - 28,442 um2 die
+     - clock_power.rst
    * - Partition run B8 (release 1.2 flow from a clean clone of 795672c, continued after b1b143f)
-     - sign-off (FAIL: setup, slew)
+     - sign-off (FAIL: setup, slew, record; 26 checks pass)
      - -28.4 ps (sign-off)
      - -28.7 ps
      - +3.5 ps FF (sign-off)

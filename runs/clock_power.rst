@@ -171,8 +171,10 @@ part-final part-abstract`` and ``make top-route``, so this run is not one
 The partition's detailed route took 83 minutes (8,654 violations after the
 first pass, 0 at the end), and its ECO stage went from -76.6 to -28.4 ps of
 setup at SS in its own view with 206 Vt swaps. ``signoff run
-signoff/fct_subtable.toml`` on B8 (its own ``--out``) gave these failures,
-every other check to that point passing::
+signoff/fct_subtable.toml`` on B8 (its own ``--out``) ended with
+``SIGNOFF FAIL fct_subtable (not signed off): 26 passed; failed: slack,
+electrical, record``. The record check fails on the setup figure alone
+(cell area 2,321.1 um2 against B7's 2,314.7). The other two are::
 
     FAIL  electrical   16 of 19 items passed
             fail slew/func/FF: 7 pins over; worst u_record_stage.reccmp_key_syndrome[1]$_DFF_P_/SE 0.3235 ns (at most 0.32)
@@ -186,9 +188,26 @@ root gate's output, which the rebuild made a BUFx12f with no small cell,
 8.1 ps earlier at SS on the placement estimate. Those chains toggle only
 while the root gate is open and save little. The flow now leaves every
 chain behind a gate alone (flow/clock_edit.tcl), so that in the partition
-only the chain ahead of the three free registers is rebuilt. The seven
-slew pins lie on one scan enable net of the record stage, 3.5 ps over at
-FF (B7: 316.7 ps worst); neither cause has been tested by a run.
+only the chain ahead of the three free registers is rebuilt. Scratch run
+S7 took that flow to global routing on B8's placement. ``make part-slack
+PART_STAGE=5_1_grt`` (func, SS) then gave the following figures, against
+the release 1.1 flow at the same stage and scratch run S6 (B8's tree, whose
+figure is the flow's own report at that stage, which gave the same WNS as
+``part-slack`` in the other runs).
+
+=====================================  ================  ==========  ==========
+Figure at global route, func, SS       Release 1.1 flow  S6 (B8)     S7
+=====================================  ================  ==========  ==========
+setup WNS                              -35.0 ps          -47.7 ps    -37.9 ps
+setup TNS                              -278.0 ps         n/a         -265.2 ps
+``st_hit`` required time               1113.45 ps        n/a         1116.41 ps
+hold WNS                               +10.6 ps          n/a         +9.2 ps
+=====================================  ================  ==========  ==========
+
+The partition ECO closed the release 1.1 flow's figures to +2.8 ps at
+sign-off. S7 has not been routed. The seven slew pins lie on one scan
+enable net of the record stage, 3.5 ps over at FF (B7: 316.7 ps worst). No
+run has tested a cause for them.
 
 The top of this run reached detailed routing before the session's time ran
 out; no figure of its layout, of flat timing or of the own checks exists for
@@ -218,5 +237,5 @@ B8       chains behind gates rebuilt too                              8.1 ps ear
 
 No ``make own-power``, ``own-clock-tree``, flat timing or top sign-off has
 run on the new flow, so every power figure above is an estimate from the
-tree stage. The change to leave gated chains alone has not been run. The
-root gate's window (section 3) was not changed.
+tree stage. The change to leave gated chains alone has been run to global
+routing only (S7). The root gate's window (section 3) was not changed.
