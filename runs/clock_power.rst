@@ -210,8 +210,97 @@ enable net of the record stage, 3.5 ps over at FF (B7: 316.7 ps worst). No
 run has tested a cause for them.
 
 The top of this run reached detailed routing before the session's time ran
-out; no figure of its layout, of flat timing or of the own checks exists for
-the new flow.
+out; no figure of its layout, of flat timing or of the own checks exists
+from it.
+
+4.1 Scan-enable nets
+--------------------
+
+The seven slew pins of B8 lie on one net of the record stage's scan enable:
+61 SE pins in a box of 30 x 6 um behind one BUFx10 (SLVT), 25 ps at the
+driver and 321.8 ps at the pins at FF, with 107 ps of wire delay, where the
+placement estimate had given 178 ps. The ECO could not size the driver in
+place (its pins differ from the next size's), and the partition's ECO
+leaves its buffer round out. Commit 4ace6b2 split every net that drives SE
+pins alone and has more than 40 of them into groups of at most 32 by
+position, each behind a BUFx4f, ahead of detailed routing
+(flow/fct_subtable/hold.tcl, which the top's route reads too).
+
+A clean clone of 4ace6b2 ran ``make -j2 signoff`` from 23:53 on 22
+December; the machine was replaced during its detailed routes, and no
+figure of it is used. A second clean clone of 4ace6b2 on the new machine
+logged 420 warnings of the kind::
+
+    [WARNING STA-0363] pin 'u_fp_stage.fpcmp_word\\[93\\]$_DFF_P_/SE' not found.
+
+The split had named its pins by the database's names, in which the
+brackets of a bus bit are escaped, and the timer found none of them: 420
+of the 426 pins of the 8 nets stayed on their drivers. (The scratch check
+of the rule on B8's database, which found no slew violator after it, had
+the same fault.) That run was stopped after ten minutes. Commit 91a5616
+takes the timer's own pin objects of each net and stops with an error if a
+pin is missing or left behind; on the stopped run's global-route database
+it moved every pin (8 nets into 18 groups of 21 to 32).
+
+4.2 Release try at 91a5616
+--------------------------
+
+A clean clone of commit 91a5616 ran ``make -j2 signoff`` from 01:35 on 23
+December. The partition's detailed route took 28 minutes and ended with no
+violation, and its ECO went from -82.7 to -2.1 ps of setup at SS in its own
+extraction with 206 swaps, hold at FF -1.6 ps and 7 slew violators. ``signoff
+run signoff/fct_subtable.toml --only slack,electrical`` on that partition
+(its own ``--out``) gave::
+
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 7 pins over; worst place6104/A 0.329 ns (at most 0.32), place6101/A 0.3289 ns (at most 0.32)
+    FAIL  slack        51 of 54 items passed
+            fail hold/func/FF: -0.003195 ns (at least 0), cmd_insert to command_insert$_DFF_P_/D; 1 of 5748 endpoints miss, by 0.003195 ns in all
+    figures: period_ns=0.943 setup_slack_ns=0.002181 hold_slack_ns=-0.003195
+
+Setup passed at +2.2 ps. The two misses have the following causes, read
+from that run's databases with the sign-off run's SS extraction and the
+flow's own sessions.
+
+* **Slew.** All seven pins are on ``net289``, the scan-enable trunk behind
+  the ``scan_en`` input buffer (``input290``, BUFx12, RVT): 19 SE pins and
+  the inputs of 13 buffers of the enable tree, spread over 43 x 37 um with
+  the driver at one corner, 166 um of wire (73 um on M3, 60 um on M4,
+  22 um on M2). The driver's output slew is 75 ps at SS, and the far pins
+  read 329 ps. The rule of 91a5616 took nets of SE pins alone, and this net
+  has buffers among its loads.
+* **Hold.** ``cmd_insert`` reaches ``command_insert`` through the port's
+  BUFx2 alone. Its input delay is taken from a register clocked through
+  the entry gate's branch, and the capture clock comes through the command
+  gate's. On global routes the path had 16.2 ps at FF (the hold repair
+  keeps 10 ps) and 32.3 ps of setup at SS; after detailed routing the two
+  branches had moved 18 ps apart: -1.6 ps in the ECO's extraction, -3.2 ps
+  in sign-off. The ECO has no hold round at the partition, and a slower Vt
+  on the BUFx2, tried on a copy of the routed database with the top's hold
+  round, brings it to +1.7 ps in the ECO's extraction only.
+
+The run was stopped in the top's ECO stage, and no figure of its top is
+used. Commit 9a82696 makes three changes:
+
+* The split takes every net of the scan-enable tree (each load an SE pin
+  or a buffer's input, at least one SE pin, no port) with more than 40
+  loads or a box of more than 60 um (half perimeter, driver included), and
+  cuts its loads in two across the longer side of their box until each
+  group has at most 32 loads within 40 um, each group behind a BUFx4f
+  placed at its centre. On the stopped try's global-route database it
+  splits 25 nets of the partition, ``net289`` into four groups, and the
+  worst SE pin then reads 232.4 ps at SS on the global-route estimate
+  (``u_root_gate.u_icg/SE``, on a net of 33 loads within 60 um that is not
+  split); at the top it splits 27 nets.
+* A register fed from an input port keeps 20 ps of hold at the hold repair
+  ahead of detailed routing where its setup slack at SS is 30 ps or more.
+  On the same database that adds 37 buffers at the partition (396 in all)
+  and 20 at the top (64), ``command_insert`` goes to +29.3 ps of hold and
+  +4.3 ps of setup on global routes, and the worst setup of a path from a
+  port stays at -9.9 ps (``inject_bank[0]``, the same without the rule; the
+  routed paths of the try read +18 ps better at SS than on global routes).
+* The partition's ECO ends with the top's hold round by Vt (moved to
+  flow/eco.tcl), with a target of 6 ps in its own extraction.
 
 5 Tried and dropped
 ===================
