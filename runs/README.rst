@@ -367,7 +367,42 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - clock_power.rst
-
+   * - Partition run B9 (release try, clean clone of 91a5616)
+     - sign-off, slack and electrical only (FAIL: hold, slew)
+     - +2.2 ps (sign-off)
+     - 0
+     - -3.2 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - clock_power.rst
+   * - Partition run B10 (release try, clean clone of 9a82696)
+     - sign-off, slack and electrical only (FAIL: setup)
+     - -0.9 ps (sign-off)
+     - -0.9 ps
+     - +7.1 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - clock_power.rst
+   * - Partition run B11 (release 1.2, clean clone of 24d4bea)
+     - sign-off (PASS, 29 checks)
+     - +2.9 ps (sign-off)
+     - 0
+     - +2.3 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - release_1_2.rst
+   * - Top run P (release 1.2 run, same clone)
+     - sign-off (FAIL: setup, slew)
+     - -6.5 ps (sign-off)
+     - -57.4 ps
+     - passes
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - release_1_2.rst
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at
 both levels (16 at the top, 14 at the partition, ``bench_descriptors_per_kcycle``
@@ -399,7 +434,10 @@ partition caught 30 of 30 mutants and 18 of 20 control mutants, and the top
 29 of 30 and 18 of 20 (views of the placed partition). Coverage was 100% of
 lines and 99.1% of branches at the partition, 99.2% and 93.5% at the top.
 Top mutant 24 is now caught by a sweep of core resets against a flow in the
-record stage. The survivors are given in the following table.
+record stage. The survivors are given in the following table, with the
+numbers of the release runs' sign-off (releases 1.1 and 1.2 draw the same
+survivors: top 17, 93 and 104, partition 101 and 107). The run on commit
+f5ab3e3 and runs/mutant_proofs.rst number them 16, 93, 104, 102 and 108.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +448,7 @@ record stage. The survivors are given in the following table.
      - Change
      - Why it survives
    * - top
-     - 16
+     - 17
      - test enable of ``u_sub1``'s root gate inverted
      - the gate stays open, which changes power only
    * - top
@@ -423,18 +461,19 @@ record stage. The survivors are given in the following table.
      - the banks' engines take 2,560 cycles against the FIFO's 1,280, so the
        sequencer never waits on the FIFO's done
    * - partition
-     - 102
+     - 101
      - ``inject_fire`` stuck at 1 in the injection copy's gate enable
      - the copy is clocked whenever the root gate is open, power only
    * - partition
-     - 108
+     - 107
      - ``bist_start`` stuck at 0 in the bitmap clear
      - the clear starts one cycle later, before any lookup can read it
 
 Each is proved unobservable at the ports on the RTL by ``make proofs``
 (mutant_proofs.rst), which sign-off does not read, so they stay survivors
 in its report. The clock-gate idle probe (doc/checks.rst, section 12)
-catches 16, 93 and 102, outside the sign-off bench.
+catches 17, 93 and 101 (16, 93 and 102 in that record), outside the
+sign-off bench.
 
 Pictures
 ========

@@ -302,6 +302,50 @@ used. Commit 9a82696 makes three changes:
 * The partition's ECO ends with the top's hold round by Vt (moved to
   flow/eco.tcl), with a target of 6 ps in its own extraction.
 
+4.3 Release try at 9a82696
+--------------------------
+
+A clean clone of commit 9a82696 ran ``make -j2 signoff`` from 03:05. The
+partition's route split 25 scan-enable nets and added 396 hold buffers
+ahead of detailed routing, which took 31 minutes and ended with no
+violation. Its ECO went from -70.9 to -3.7 ps of setup at SS in its own
+extraction (309 swaps), with hold at FF +5.9 ps before and +7.1 ps after
+one swap of its hold round, and no slew violator. ``signoff run
+signoff/fct_subtable.toml --only slack,electrical`` on that partition (its
+own ``--out``) gave::
+
+    PASS  electrical   19 of 19 items passed, 131 s
+    FAIL  slack        52 of 54 items passed, 132 s
+            fail setup/func/SS: -0.000944 ns (at least 0), scan_in[5] to command_key[51]$_DFF_P_/SI; 1 of 5748 endpoints miss, by 0.000944 ns in all
+    figures: period_ns=0.943 setup_slack_ns=-0.000944 hold_slack_ns=0.007065
+
+The slew pins are gone and hold passes at +7.1 ps. The setup path runs
+from the port through four BUFx2 (the port's buffer and three hold
+buffers, RVT) to the scan input of ``command_key[51]``; each had less than
+the 20 ps of hold at its output that the ECO's setup rounds keep, so none
+was swapped. Commit 24d4bea gives what still fails after the eight rounds
+four more rounds that take cells with 10 ps of hold. On a copy of this
+try's routed database (``5_3_fillcell.odb``) that ECO gives +0.2 ps of
+setup at SS and +2.8 ps of hold at FF in its own extraction (329 swaps),
+where this try's ECO had read -3.7 and +7.1 ps, and sign-off -0.9 and
++7.1 ps. This try was left to run at the lowest priority beside the release run
+that followed it, and was stopped in its top's ECO stage to keep the
+machine's memory for that run.
+
+4.4 Release run at 24d4bea
+--------------------------
+
+A clean clone of commit 24d4bea ran ``make -j2 signoff`` from 04:05
+(runs/release_1_2.rst). Its partition (run B11) repeated B10 up to the ECO,
+whose second setup pass brought it to +0.2 ps in its own extraction, and
+it is signed off: **SIGNOFF PASS** at ``fct_subtable`` with 29 checks,
+setup +2.9 ps at SS, hold +2.3 ps at FF, worst slew 285.9 ps at FF. Its
+top (run P) failed sign-off on setup (-6.5 ps at SS, ``exp_tready`` into
+``u_fifo.exp_tdata``, 19 endpoints) and slew (one pin at 327.8 ps); the
+causes known are in runs/release_1_2.rst, section 6.
+The run's own checks had not ended when this record was written, so no
+power figure of the final netlists exists for the new flow.
+
 5 Tried and dropped
 ===================
 
@@ -319,12 +363,22 @@ S4, S6   small cells counted 1.2 ps late                              ``bist_sta
 S2       whole estimate for each trial of the sizing                  the same sizes, in 729 s against 96 s
                                                                       with the two nets estimated alone
 B8       chains behind gates rebuilt too                              8.1 ps earlier capture, -28.4 ps setup
+B9       SE-only nets over 40 pins split, pins taken by name          420 of 426 pins not found (bus bits);
+                                                                      then by pin object: the scan_en trunk,
+                                                                      with buffers among its loads, 329 ps
+B10      second setup pass not yet in the ECO                         -0.9 ps on ``scan_in[5]`` to
+                                                                      ``command_key[51]`` (SI)
 =======  ==========================================================  ===========================================
 
 6 Not checked
 =============
 
-No ``make own-power``, ``own-clock-tree``, flat timing or top sign-off has
-run on the new flow, so every power figure above is an estimate from the
-tree stage. The change to leave gated chains alone has been run to global
-routing only (S7). The root gate's window (section 3) was not changed.
+Release 1.2 is not signed off at the top (section 4.4). No fix of its
+setup and slew misses has been tried. The root gate's window (section 3)
+was not changed. The rule that splits the scan-enable nets was judged on
+the partition; at the top it put a BUFx4f on a 154 um net of 5 loads,
+which lengthened the paths from ``scan_en`` in the flow's constraints
+(runs/release_1_2.rst, section 6). No ``make own-power``, ``own-clock-tree``
+or flat timing figure of the new flow's final netlists has been read, so
+every power figure above is an estimate from the tree stage, and the
+release's own targets are not measured.

@@ -100,22 +100,27 @@ not change.
 
 | Target of release 1.2 | Limit | Status |
 |---|---|---|
-| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | not yet measured |
-| Hierarchy quarter-load ratio, same run | at most 0.37 | not yet measured |
-| Full-load standard-cell power at TT | at most 16.89 mW (release 1.1) | not yet measured |
-| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | not yet run |
-| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | not yet run |
+| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | not measured: the own checks of the run from 24d4bea had not ended when it was recorded (tree-stage estimate about 0.072) |
+| Hierarchy quarter-load ratio, same run | at most 0.37 | not measured (estimate about 0.365) |
+| Full-load standard-cell power at TT | at most 16.89 mW (release 1.1) | not measured (estimate about 16.22 mW) |
+| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | missed: the run from 24d4bea passed the partition (29 checks) and failed the top on setup (-6.5 ps) and slew (327.8 ps, one pin) |
+| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | partition setup +2.9 ps (1.1: +2.8), hold +2.3 ps (1.1: +3.2; lost on `scan_in[6]` to `command_key[56]` SI, runs/release_1_2.rst section 6); top setup -6.5 ps (missed); flat timing not measured |
 
-The flow of release 1.2 is on main. Its first `make -j2 signoff` from a
-clean checkout (commit 795672c) stopped in the top's tree stage on EST-0104,
-which commit b1b143f mends, and was continued stage by stage. Its partition
-(run B8) failed sign-off on setup (-28.4 ps at SS into `st_hit`, whose
-capture clock a rebuilt chain behind the root gate had moved 8 ps earlier)
-and on slew (7 pins 3.5 ps over at FF); the flow now leaves chains behind a
-gate alone, which no run has tested yet. Its top reached detailed routing.
-The tree-stage estimates put the hierarchy at about 0.072 idle and 0.365
-quarter-load ratios (runs/clock_power.rst). The figures below are release
-1.1's.
+The flow of release 1.2 is on main at commit 24d4bea. Its first release
+tries missed at the partition: run B8 (commit 795672c) on setup and slew,
+B9 (91a5616) on hold and slew, B10 (9a82696) on setup by 0.9 ps; each
+cause and fix is in runs/clock_power.rst, section 4. A clean clone of
+24d4bea ran `make -j2 signoff` from 04:05 on 23 December
+(runs/release_1_2.rst). Its partition (run B11) is signed off: **SIGNOFF
+PASS** at `fct_subtable` (29 checks) from `signoff run` on the run's
+partition files, setup +2.9 ps at SS and hold +2.3 ps at FF, 13.66 mW on
+the storm run. Its top (run P) is not: the run's sign-off of `fct`
+failed setup by 6.5 ps at SS on 19 paths from `exp_tready` into
+`u_fifo.exp_tdata` (the port's input delay is taken from a register whose
+clock runs through one of the rebuilt delay chains) and slew at one pin
+(`_13633_/A`, 327.8 ps at SS). Release 1.2 is not released; the figures
+below are release 1.1's, and the power figures of run P are in
+runs/release_1_2.rst.
 
 ## 6 Targets and results of release 1.1
 
@@ -162,10 +167,14 @@ the top open on slew at two pins (runs/release_1_0.rst).
 
 ## 7 Open items
 
-Release 1.2 is not released: no `make signoff` of its flow has run to the
-end, so none of its own targets is measured at the final netlists. The
-partition of its first run missed setup and slew (section 5). What follows
-concerns release 1.1.
+Release 1.2 is not released. Its run from a clean checkout of 24d4bea
+signed off the partition and failed the top on setup (-6.5 ps at SS,
+`exp_tready` to `u_fifo.exp_tdata`) and slew (one pin at 327.8 ps); the
+flow's split of the scan-enable nets also lengthened the top's enable tree
+(a BUFx4f on a net of 5 loads over 154 um), which sign-off does not time
+in the functional mode, but whose paths the top's ECO took for its worst
+(-126.4 ps at SS in the flow's constraints, which leave `scan_en` free)
+(runs/release_1_2.rst, section 6). What follows concerns release 1.1.
 
 Each miss of the release run's sign-off would stand in `signoff/pending`
 with its figure and cause, and each miss of the own checks in
