@@ -398,7 +398,7 @@ was left unchecked.
      - sign-off (FAIL: setup, slew)
      - -6.5 ps (sign-off)
      - -57.4 ps
-     - passes
+     - +4.5 ps FF (sign-off)
      - 0
      - n/a
      - 141,688 um2 die

@@ -66,29 +66,27 @@ Figure                                     Partition B11                   Top P
 =========================================  ==============================  ==============================
 setup, worst at SS, every mode             +2.9 ps (``cfg_we`` to          -6.5 ps, FAIL (``exp_tready``
                                            ``inject_kind[0]``)              to ``u_fifo.exp_tdata``)
-hold, worst (FF)                           +2.3 ps (``scan_in[6]`` to      passes (figure not read)
-                                           ``command_key[56]``, SI)
-slew, worst at SS / FF                     281.0 / 285.9 ps, none over     327.8 ps at SS, one pin, FAIL
-clock pin slew, TT (at most 60 ps)         52.7 ps                         passes (33 clock items)
-port register skew, SS (at most 47.2 ps)   27.9 ps                         passes
-static drop, storm run, VDD / VSS          0.348% / 0.524%                 passes
-power, storm run, TT (kit's macro views)   13.66 mW                        passes (figure not read)
-pins annotated                             100% of 58,214                  not read
-DRC, routing, LVS, grid                    pass                            routing, LVS, grid pass; DRC
-                                                                           still running
-mutants, all / control                     30 of 30 / 18 of 20             pass; survivors below
-coverage, lines / branches                 100% / 99.1%                    passes
-synthesized cells                          12,996                          not read
-cell area                                  2,330.8 um2                     not read
+hold, worst (FF)                           +2.3 ps (``scan_in[6]`` to      +4.5 ps (``in_desc[52]`` to
+                                           ``command_key[56]``, SI)         ``hold0_desc[52]``)
+slew, worst at SS / FF                     281.0 / 285.9 ps, none over     327.8 / 289.7 ps, one pin, FAIL
+clock pin slew, TT (at most 60 ps)         52.7 ps                         50.4 ps
+port register skew, SS (at most 47.2 ps)   27.9 ps                         39.4 ps
+static drop, storm run, VDD / VSS          0.348% / 0.524%                 0.844% / 0.946%
+power, storm run, TT (kit's macro views)   13.66 mW                        80.10 mW
+pins annotated                             100% of 58,214                  100% of 53,709
+DRC, routing, LVS, grid                    pass                            pass
+mutants, all / control                     30 of 30 / 18 of 20             29 of 30 / 18 of 20
+coverage, lines / branches                 100% / 99.1%                    99.2% / 93.6%
+synthesized cells                          12,996                          11,044
+cell area                                  2,330.8 um2                     2,490.4 um2
 =========================================  ==============================  ==============================
 
 The partition's mutant survivors are 101 (``inject_fire`` stuck at 1 in
 the injection copy's gate enable) and 107 (``bist_start`` stuck at 0 in
 the bitmap clear), as in release 1.1. The top's survivors are 17 (the test enable
 of ``u_sub1``'s root gate inverted), 93 and 104, as in release 1.1. The
-top's column gives what its sign-off log printed by 07:00, when its
-``drc`` and ``record`` checks were still running and its ``report.json``
-did not yet exist; the figures marked not read are in that report. Paths through the
+top's sign-off ended ``SIGNOFF FAIL fct (not signed off): 28 passed;
+failed: slack, electrical``. Paths through the
 banks and the FIFO macros rest on typical-only views, and the power on the
 kit's macro views, so those figures are estimates.
 
