@@ -167,7 +167,7 @@ ECO_LONG_NETS ?= 1
 # over that many um (scratch run Y1 at 80 um passed slew where run M had two
 # pins over); 0 leaves them out, as release 1.0 was built.
 ECO_WEAK_FAR ?= 80
-$(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/extract.tcl flow/eco.tcl)
+$(TOP)/5_route.odb: $(TOP)/5_3_fillcell.odb $(PART_VIEWS) $(call stamp,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_common.tcl $(TOP_DIR)/eco_late.tcl $(TOP_DIR)/clock_floor.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/extract.tcl flow/eco.tcl)
 	$(TOP_ROUTE_ORFS) FCT_ECO_BUFFERS=$(ECO_BUFFERS) FCT_ECO_LONG_NETS=$(ECO_LONG_NETS) FCT_ECO_WEAK_FAR=$(ECO_WEAK_FAR) FCT_ABSTRACT=$(CURDIR)/$(PART_ABSTRACT) RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_ROUTE_ORFS) do-5_route.sdc
 
