@@ -403,6 +403,24 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - release_1_2.rst
+   * - Top scratch run E1 (P's routed top, ECO of 9a55904 in part: weak drivers to strength 3, setup swaps after the route in the same session)
+     - ECO (stopped after its route: the incremental route could not be opened again)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - clock_power.rst
+   * - Top scratch run E2 (P's routed top, the ECO of 9a55904, finished in a copy of P's build)
+     - sign-off, slack and electrical only (PASS); flat timing and clock tree pass
+     - +25.6 ps (sign-off)
+     - 0
+     - +3.5 ps SS, +5.3 ps FF (sign-off)
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - clock_power.rst
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at
 both levels (16 at the top, 14 at the partition, ``bench_descriptors_per_kcycle``

@@ -343,8 +343,91 @@ setup +2.9 ps at SS, hold +2.3 ps at FF, worst slew 285.9 ps at FF. Its
 top (run P) failed sign-off on setup (-6.5 ps at SS, ``exp_tready`` into
 ``u_fifo.exp_tdata``, 19 endpoints) and slew (one pin at 327.8 ps); the
 causes known are in runs/release_1_2.rst, section 6.
-The run's own checks had not ended when this record was written, so no
-power figure of the final netlists exists for the new flow.
+The run's own checks were stopped with the session; they were run again
+on its build folder on 23 December from 07:11 (``make -j4 signoff-own``,
+36 own figures passed, 6 failed), and gave the first power figures of the
+new flow on final netlists (section 7).
+
+4.5 The top after run P
+-----------------------
+
+Run P's own checks failed three figures besides sign-off's two: flat setup
+at SS (-23.9 ps on 98 endpoints, the same ``exp_tready`` paths, since flat
+timing takes the mean clock arrival over the copies' registers too, which
+lies later), flat hold at FF (-5.9 ps on five endpoints from
+``u_ingress.part_byte_thresh`` and ``part_pkt_thresh`` into ``u_sub1``'s
+threshold registers) and the clock tree's skew at FF (103.3 ps against
+100; 93.9 ps at SS). The causes, read on P's databases:
+
+* **exp_tready.** Its input buffer (a BUFx2) stood 94 um from the port,
+  next to its load: the port's driver took 69.6 ps into 32.4 fF of wire,
+  and two cells of regular Vt followed ahead of the registers. In the
+  ECO's own extraction the paths had +6.3 ps ahead of the ECO's route,
+  and its only setup round ran ahead of that route, which moves every
+  wire. The flow's and sign-off's reference registers for the input
+  delays were clocked within 0.4 ps of each other at SS (473.7 and
+  474.1 ps), so the ECO's view of the port was sound.
+* **Slew.** ``place4797`` (a BUFx3) drove one load 134 um away; the
+  ECO's far-net rule took 135 um, or 80 um for drivers of strength 2 or
+  less, and the route of every net took it to 327.8 ps.
+* **Hold into the copies.** The views read +5.9 ps on
+  ``u_sub1/cfg_byte_thresh[3]`` at FF where flat timing read -5.9 ps.
+* **Skew at FF.** The six earliest registers of the hierarchy are the
+  top's third register group (two request and one start synchronizer,
+  ``ack_core``, ``capture``, ``core_access``) at 271.6 to 272.5 ps; the
+  tree stage had sized their four buffers down (BUFx24 and BUFx12 to
+  BUFx2 and BUFx4f), 5.9 ps earlier at FF. The latest register is
+  ``u_sub1``'s ``victim_count[28]`` at 374.8 ps, 12 ps later than in
+  release 1.1, since the chains behind the copies' gates are left as built.
+
+Commit 9a55904 changes the top's ECO (flow/fct/eco.tcl, clock_floor.tcl,
+eco_common.tcl, eco_late.tcl); the partition is not touched:
+
+* An input port whose worst path has less than 30 ps of setup at SS and
+  whose one load is a buffer over 30 um away gets that buffer at the port,
+  as a BUFx6f of its Vt (``scan_en`` aside, whose SE paths fail only in
+  the flow's constraints).
+* Each copy input with less than 15 ps of hold at FF in the ECO's view and
+  40 ps of setup gets a BUFx2 (RVT) at the pin.
+* Clock buffers whose registers all lie under a floor 80 ps before the
+  latest register at FF get the next slower Vt. The latest register is
+  estimated in a session of the fast corner alone, as the copies' clock
+  pin arrival plus the fast view's clock-tree path with 5% OCV: 360.8 ps
+  on P's routed database, 14.0 ps under the clock-tree check's figure.
+* Drivers of strength 3 or less (fractional strengths among them) count
+  as weak for the far-net rule.
+* After the route, setup paths within 10 ps of failing get faster Vt cells
+  where hold keeps 20 ps, and the hold round follows, in a session of its
+  own: scratch run E1 (the first and last items alone, on P's
+  ``5_3_fillcell.odb``) stopped with ``can't read guide`` at the first
+  incremental global route opened after its detailed route, which a swap
+  needs.
+
+Scratch run E2 took the whole ECO on P's ``5_3_fillcell.odb``: 1,171 long
+nets buffered (871 in P), the ``exp_tready`` buffer moved, 11 copy inputs
+buffered (the worst at +7.1 ps), 8 clock buffers of the second and third
+register groups to RVT, and 3 hold swaps after the route; in its own
+extraction setup at SS -66.3 ps on the four ``scan_en`` paths, hold +3.5 ps
+at SS and +5.3 ps at FF, no slew violator. Its routed top, finished by
+``make top-final`` in a copy of P's build folder at commit 9a55904, gave:
+
+==========================================  ====================  ====================
+Figure                                      Run P                 E2
+==========================================  ====================  ====================
+sign-off setup, worst at SS                 -6.5 ps               +25.6 ps
+sign-off hold, worst                        +4.5 ps (FF)          +3.5 ps (SS; +5.3 FF)
+sign-off slew, electrical                   one pin, 327.8 ps     pass
+flat setup, SS                              -23.9 ps              +5.5 ps (a bank read
+                                                                  in ``u_sub1``, estimate)
+flat hold, SS / FF                          +26.7 / -5.9 ps       +3.5 / +2.2 ps
+insertion and skew, SS                      525.0 / 93.9 ps       522.9 / 89.9 ps
+insertion and skew, FF                      374.8 / 103.3 ps      373.2 / 91.2 ps
+==========================================  ====================  ====================
+
+The sign-off figures of E2 are from ``signoff run signoff/fct.toml --only
+slack,electrical`` (its own ``--out``), the others from ``make
+own-flat-timing own-clock-tree`` on those files. The release run of
+9a55904 follows in section 7.
 
 5 Tried and dropped
 ===================
@@ -368,6 +451,8 @@ B9       SE-only nets over 40 pins split, pins taken by name          420 of 426
                                                                       with buffers among its loads, 329 ps
 B10      second setup pass not yet in the ECO                         -0.9 ps on ``scan_in[5]`` to
                                                                       ``command_key[51]`` (SI)
+E1       top: setup swaps after the route in the ECO's own session   stopped with ``can't read guide`` at the
+                                                                      incremental route it opened
 =======  ==========================================================  ===========================================
 
 6 Not checked
