@@ -395,7 +395,7 @@ eco_common.tcl, eco_late.tcl); the partition is not touched:
   pin arrival plus the fast view's clock-tree path with 5% OCV: 360.8 ps
   on P's routed database, 14.0 ps under the clock-tree check's figure.
 * Drivers of strength 3 or less (fractional strengths among them) count
-  as weak for the far-net rule.
+  as weak for the far-net rule (taken back after E2, below).
 * After the route, setup paths within 10 ps of failing get faster Vt cells
   where hold keeps 20 ps, and the hold round follows, in a session of its
   own: scratch run E1 (the first and last items alone, on P's
@@ -426,8 +426,26 @@ insertion and skew, FF                      374.8 / 103.3 ps      373.2 / 91.2 p
 
 The sign-off figures of E2 are from ``signoff run signoff/fct.toml --only
 slack,electrical`` (its own ``--out``), the others from ``make
-own-flat-timing own-clock-tree`` on those files. The release run of
-9a55904 follows in section 7.
+own-flat-timing own-clock-tree`` on those files. A whole sign-off run of
+E2 then failed ``routing``::
+
+    fail rules/Short/M6: 1 in .../routing/violations.txt: eco_slew_net_4947759 and obstruction: at 216.573 127.760 um
+
+and was stopped before its DRC step to keep the machine's memory for the
+release run. The ECO's own route had ended with that one violation after
+64 passes. The net joins two buffers of one chain (``net4165``, one load
+120.6 um from a driver of strength 3), both asked inside the lower-left copy's outline and
+put by the legalizer in the channel at its edge; its global route ran on
+M7 down the copy's edge and stepped onto M6 across it. The strength-3 rule
+had added 300 buffers (1,171 against P's 871), 38 of them asked inside a
+copy's outline (11 in P). A route of that net alone on a copy of E2's
+routed database, with the other nets' guides cleared (scratch run E3),
+counted 193 violations at half of its first pass and was stopped.
+
+Commit e994302 takes drivers of strength 2 or less as weak again, as in P,
+and takes far nets from 120 um instead of 135 um, which covers P's BUFx3
+net at 134 um; the ECO now prints the violations that its route leaves.
+Scratch run E4 ran that ECO on P's ``5_3_fillcell.odb``.
 
 5 Tried and dropped
 ===================
@@ -453,6 +471,9 @@ B10      second setup pass not yet in the ECO                         -0.9 ps on
                                                                       ``command_key[51]`` (SI)
 E1       top: setup swaps after the route in the ECO's own session   stopped with ``can't read guide`` at the
                                                                       incremental route it opened
+E2       top: drivers of strength 3 weak for long nets             300 more buffers, 38 in all asked inside
+                                                                      copies; one M6 short at a copy's edge
+E3       top: E2's shorted net routed alone, other guides cleared     193 violations at half of the first pass
 =======  ==========================================================  ===========================================
 
 6 Not checked

@@ -31,6 +31,13 @@ part   102     ``inject_fire`` stuck at 1 in the injection copy's gate enable   
 part   108     ``bist_start`` stuck at 0 in the bitmap clear                    bitmap clear starts one cycle later
 =====  ======  ==============================================================  =====================================================
 
+The release runs of 1.1 and 1.2 number the same five mutants top 17, 93
+and 104 and partition 101 and 107: their sign-off reports (release 1.2's
+runs P and B11 read for this) give the same lines and changes as the
+table, 16 and 17 both the SE pin of ``u_sub1.u_root_gate``'s ICG inverted,
+102 and 101 ``inject_fire`` stuck at 1, 108 and 107 ``bist_start`` stuck
+at 0.
+
 Top mutant 24 (``u_sub3.u_record_stage.update_valid`` without its reset)
 survived the earlier runs and is now caught by the ``reset`` run, which
 finds a count bank written in the fifth edge of a core reset.
