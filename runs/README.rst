@@ -421,6 +421,33 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - clock_power.rst
+   * - Top scratch run E4 (P's routed top, the ECO of e994302)
+     - ECO (route 0 violations; one slew pin at 320.01 ps in its own extraction)
+     - -61.6 ps (ECO view, the four ``scan_en`` paths of the flow's constraints)
+     - n/a
+     - +4.0 ps SS, +4.5 ps FF (ECO view)
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - clock_power.rst
+   * - Partition run B12 (release 1.2 run, clone of 9a55904 moved to e994302; the same files as B11)
+     - sign-off (PASS, 29 checks)
+     - +2.9 ps (sign-off)
+     - 0
+     - +2.3 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - release_1_2.rst
+   * - Top run Q (same run)
+     - sign-off (FAIL: electrical, one slew pin at 320.013 ps; 29 checks pass)
+     - +19.4 ps (sign-off)
+     - 0
+     - +4.0 ps SS, +4.5 ps FF (sign-off)
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - release_1_2.rst
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at
 both levels (16 at the top, 14 at the partition, ``bench_descriptors_per_kcycle``

@@ -342,11 +342,11 @@ it is signed off: **SIGNOFF PASS** at ``fct_subtable`` with 29 checks,
 setup +2.9 ps at SS, hold +2.3 ps at FF, worst slew 285.9 ps at FF. Its
 top (run P) failed sign-off on setup (-6.5 ps at SS, ``exp_tready`` into
 ``u_fifo.exp_tdata``, 19 endpoints) and slew (one pin at 327.8 ps); the
-causes known are in runs/release_1_2.rst, section 6.
+causes are in section 4.5.
 The run's own checks were stopped with the session; they were run again
 on its build folder on 23 December from 07:11 (``make -j4 signoff-own``,
 36 own figures passed, 6 failed), and gave the first power figures of the
-new flow on final netlists (section 7).
+new flow on final netlists (section 5 gives the release run's).
 
 4.5 The top after run P
 -----------------------
@@ -427,7 +427,6 @@ insertion and skew, FF                      374.8 / 103.3 ps      373.2 / 91.2 p
 The sign-off figures of E2 are from ``signoff run signoff/fct.toml --only
 slack,electrical`` (its own ``--out``), the others from ``make
 own-flat-timing own-clock-tree`` on those files. A whole sign-off run of
-E2 then failed ``routing``::
 
     fail rules/Short/M6: 1 in .../routing/violations.txt: eco_slew_net_4947759 and obstruction: at 216.573 127.760 um
 
@@ -446,8 +445,61 @@ Commit e994302 takes drivers of strength 2 or less as weak again, as in P,
 and takes far nets from 120 um instead of 135 um, which covers P's BUFx3
 net at 134 um; the ECO now prints the violations that its route leaves.
 Scratch run E4 ran that ECO on P's ``5_3_fillcell.odb``.
+Its route ended with no violation (938 long-net buffers), and its own
+extraction read hold +4.0 ps at SS and +4.5 ps at FF after four hold swaps,
+and one slew violator, ``scan_in_entry_25078/A`` at 320.01 ps at SS: the
+entry buffer of ``scan_in[5]``, 139 um from its port, on a net that the
+far-net rule does not take since a port drives it. The release run of
+e994302 (section 5) repeated E4's ECO figure for figure.
 
-5 Tried and dropped
+5 Release run and results
+=========================
+
+The release run (runs/release_1_2.rst) is a clean clone of 9a55904 moved
+to e994302 before any stage read the changed file. Its partition B12
+repeats B11 and is signed off (SIGNOFF PASS, 29 checks). Its top Q failed
+sign-off on one slew pin (320.013 ps against 320 ps, above), and its own
+checks failed flat hold at FF by 0.8 ps on one path into ``u_sub0``; 39
+own figures passed. Both misses stand in the pending lists.
+
+The idle power by branch, from each release run's
+``own-power-breakdown.txt`` (hierarchy, TT, the bench's idle run):
+
+==================================================================  ===================  ===================
+Branch at idle                                                      Release 1.1          Release 1.2 (Q)
+==================================================================  ===================  ===================
+``clk`` buffers ahead of any gate, whole hierarchy                  102, 1.4253 mW       103, 0.7427 mW
+of which each copy's pin buffer and chain to its three free         9, 0.1400 mW a copy  10, 0.0449 mW a copy
+registers
+of which the top's trunk, hub, gate drivers, delay buffers and      66, 0.8655 mW        63, 0.5630 mW
+subtrees
+``mgmt_clk`` and ``tck`` buffers                                    31, 0.0836 mW        31, 0.0828 mW
+registers on an ungated clock at the top                            187, 0.0738 mW       187, 0.0738 mW
+hierarchy at idle                                                   1.8386 mW            1.1561 mW
+==================================================================  ===================  ===================
+
+=====================================  =======================  =======================
+Figure                                 Release 1.1 (B7, N)      Release 1.2 (B12, Q)
+=====================================  =======================  =======================
+hierarchy idle / quarter / full, TT    1.8386 / 6.5925 /        1.1561 / 5.9285 /
+                                       16.8926 mW               16.2769 mW
+ratios idle, quarter                   0.1088, 0.3903           0.0710, 0.3642
+partition alone, ratios                0.0391, 0.3593           0.0195, 0.3461 (0.0918 /
+                                                                1.6281 / 4.7034 mW)
+insertion, skew at SS                  533.6, 90.9 ps           526.3, 90.3 ps
+insertion, skew at FF                  362.6, 67.3 ps           375.9, 94.4 ps
+partition setup / hold (sign-off)      +2.8 / +3.2 ps           +2.9 / +2.3 ps
+top setup / hold (sign-off)            +9.9 / +3.0 ps           +19.4 / +4.0 ps
+flat setup SS / hold SS / hold FF      +7.2 / +2.6 / +3.0 ps    +1.6 / +4.0 / -0.8 ps
+=====================================  =======================  =======================
+
+The paths that lost slack against release 1.1 are named in
+runs/release_1_2.rst, section 5. The three power targets of release 1.2
+are met on the final netlists with every pin annotated; the timing and
+slew targets are not (one slew pin at the top, flat hold at FF).
+
+
+6 Tried and dropped
 ===================
 
 =======  ==========================================================  ===========================================
@@ -469,22 +521,23 @@ B9       SE-only nets over 40 pins split, pins taken by name          420 of 426
                                                                       with buffers among its loads, 329 ps
 B10      second setup pass not yet in the ECO                         -0.9 ps on ``scan_in[5]`` to
                                                                       ``command_key[51]`` (SI)
-E1       top: setup swaps after the route in the ECO's own session   stopped with ``can't read guide`` at the
+E1       top: setup swaps after the route in the ECO's own session    stopped with ``can't read guide`` at the
                                                                       incremental route it opened
-E2       top: drivers of strength 3 weak for long nets             300 more buffers, 38 in all asked inside
+E2       top: drivers of strength 3 weak for long nets                300 more buffers, 38 in all asked inside
                                                                       copies; one M6 short at a copy's edge
 E3       top: E2's shorted net routed alone, other guides cleared     193 violations at half of the first pass
 =======  ==========================================================  ===========================================
 
-6 Not checked
+7 Not checked
 =============
 
-Release 1.2 is not signed off at the top (section 4.4). No fix of its
-setup and slew misses has been tried. The root gate's window (section 3)
-was not changed. The rule that splits the scan-enable nets was judged on
-the partition; at the top it put a BUFx4f on a 154 um net of 5 loads,
-which lengthened the paths from ``scan_en`` in the flow's constraints
-(runs/release_1_2.rst, section 6). No ``make own-power``, ``own-clock-tree``
-or flat timing figure of the new flow's final netlists has been read, so
-every power figure above is an estimate from the tree stage, and the
-release's own targets are not measured.
+Release 1.2 is not signed off at the top (section 5): the fixes for the
+top's slew pin (a far-net rule for nets driven by a port) and for the
+flat hold miss into ``u_sub0`` have not been written or run. The root
+gate's window (section 3) was not changed. The rule that splits the
+scan-enable nets was judged on the partition; at the top it put a BUFx4f
+on a 154 um net of 5 loads, which lengthened the paths from ``scan_en`` in
+the flow's constraints (runs/release_1_2.rst, section 6). The clock floor
+of the top's ECO rests on an estimate of the latest register (the fast
+view's clock-tree path plus 5%), which read 14.0 ps under the clock-tree
+check on run P, and on an 80 ps span chosen from that one run.

@@ -1,147 +1,149 @@
 .. ============================================================================
 .. release_1_2.rst
-.. Release 1.2: clock power ahead of the gates, from a clean checkout
+.. Release 1.2: clock power ahead of the gates, the release run
 .. ============================================================================
 
-=========================================
-Release run 1.2: partition B11 and top P
-=========================================
+======================================
+Release run 1.2: partition B12, top Q
+======================================
 
 1 Command
 =========
 
-A clean clone of commit 24d4bea, with no ``build`` folder (the build
-folder a link to an empty folder under ``/var/cache``) and a link beside
-it that gives the lock check the lock folder, ran::
+A clean clone of commit 9a55904, with an empty build folder (a link to an
+empty folder under ``/var/cache``) and a link beside it that gives the
+lock check the lock folder, ran::
 
     make -j2 signoff
 
-from 04:05 on 23 December (log ``release12e.log`` beside the checkout):
-the whole flow of both levels at the thread counts that the Makefiles pin,
-the two sign-off runs and the own checks, in one command. The partition's
-layout of this run is called B11 and the top's P. Runs B9 and B10 are the
-release tries at commits 91a5616 and 9a82696 that failed at the partition
-(runs/clock_power.rst, sections 4.2 and 4.3); their tops were stopped in
-the ECO stage and no figure of them is used.
+from 08:47 on 23 December (log ``release12h.log`` beside the checkout).
+At 09:27, with the top in detailed routing and the partition in its tree
+stage, the checkout was moved to commit e994302, which changes
+``flow/fct/eco.tcl`` alone: the drivers taken as weak by the top ECO's
+far-net rule and its far bar (runs/clock_power.rst, section 4.5). No stage
+had read that file by then, and no earlier stage reads it, so the run's
+results are those of e994302; it is not, to the letter, one command on a
+clean checkout of that commit, and a run that is has not been made. The
+partition's layout of this run is called B12 and the top's Q. The
+partition repeats run B11 (release try at 24d4bea) file for file (the
+routed databases have the same checksum), and the top's database ahead of
+its ECO repeats run P's, on which scratch run E4 ran the same ECO with the
+same figures (section 2).
 
-Ahead of the run's own sign-off, ``signoff run signoff/fct_subtable.toml
--j 4`` was run on the partition's files of the same checkout as soon as
-they were written (its own ``--out``), with the top still routing:
-**SIGNOFF PASS fct_subtable**, 29 checks. Its figures are those of
-section 3.
-
-Both levels' flows reached GDS at 06:21; the run's sign-off of the
-partition passed at 06:31 with the figures of section 3, and its sign-off
-of the top ended in FAIL on slack and electrical (section 6). The own
-checks ran after it; they had not ended when this record was written (section 4).
+Runs P (release try at 24d4bea) and the scratch runs E1 to E4 on P's
+routed top are in runs/clock_power.rst, sections 4.4 and 4.5.
 
 2 Flow figures
 ==============
 
 =============================================  ============================  ============================
-Figure (the flow's own reports)                Partition B11                 Top P
+Figure (the flow's own reports)                Partition B12                 Top Q
 =============================================  ============================  ============================
 scan-enable nets split ahead of the route      25                            27
-hold buffers ahead of the route                396                           64
-detailed route                                 31 min, 0 violations          43.5 min, 0 violations
-ECO, setup at SS before / after (own view)     -70.9 / +0.2 ps               -126.4 / -66.3 ps
-ECO Vt swaps, setup / hold                     329 / 1                       238 / 0
-ECO hold at FF after (own view)                +2.8 ps                       +4.5 ps
+ECO, setup at SS before / after (own view)     -70.9 / +0.2 ps               -126.4 / -61.6 ps (the four
+                                                                             ``scan_en`` paths of the
+                                                                             flow's constraints)
+ECO long-net buffers / route violations left   n/a                           938 / 0
+ECO input buffers moved, copy inputs buffered  n/a                           1 (``exp_tready``), 11
+clock buffers to a slower Vt (clock floor)     n/a                           8
+ECO Vt swaps before / after the route          329 setup, 1 hold             238 / 2 setup, 4 hold
+ECO hold at SS / FF after (own view)           n/a / +2.8 ps                 +4.0 / +4.5 ps
 =============================================  ============================  ============================
-
-The partition's ECO took eight setup rounds at 20 ps of hold (309 swaps,
--3.7 ps), then the new rounds at 10 ps of hold (20 swaps, +0.2 ps); its
-hold round swapped one cell and found two paths with no cell to slow. The
-top's setup figure before its ECO is that of the flow's constraints, which
-leave ``scan_en`` free: its worst paths run from ``scan_en`` to SE pins of
-``u_ingress.in_desc`` through the enable tree (-86.0 ps at SS), which the
-split of the enable nets lengthened at the top (section 6); sign-off holds
-``scan_en`` by case analysis in the functional and MBIST modes.
 
 3 Sign-off
 ==========
 
 =========================================  ==============================  ==============================
-Figure                                     Partition B11                   Top P
+Figure                                     Partition B12                   Top Q
 =========================================  ==============================  ==============================
-setup, worst at SS, every mode             +2.9 ps (``cfg_we`` to          -6.5 ps, FAIL (``exp_tready``
-                                           ``inject_kind[0]``)              to ``u_fifo.exp_tdata``)
-hold, worst (FF)                           +2.3 ps (``scan_in[6]`` to      +4.5 ps (``in_desc[52]`` to
-                                           ``command_key[56]``, SI)         ``hold0_desc[52]``)
-slew, worst at SS / FF                     281.0 / 285.9 ps, none over     327.8 / 289.7 ps, one pin, FAIL
-clock pin slew, TT (at most 60 ps)         52.7 ps                         50.4 ps
-port register skew, SS (at most 47.2 ps)   27.9 ps                         39.4 ps
-static drop, storm run, VDD / VSS          0.348% / 0.524%                 0.844% / 0.946%
-power, storm run, TT (kit's macro views)   13.66 mW                        80.10 mW
-pins annotated                             100% of 58,214                  100% of 53,709
-DRC, routing, LVS, grid                    pass                            pass
-mutants, all / control                     30 of 30 / 18 of 20             29 of 30 / 18 of 20
-coverage, lines / branches                 100% / 99.1%                    99.2% / 93.6%
+verdict                                    SIGNOFF PASS, 29 checks         SIGNOFF FAIL, 29 passed;
+                                                                           failed: electrical
+setup, worst at SS, every mode             +2.9 ps (``cfg_we`` to          +19.4 ps (``exp_tready`` to
+                                           ``inject_kind[0]``)              ``u_fifo.exp_tdata[253]``)
+hold, worst                                +2.3 ps FF (``scan_in[6]`` to   +4.0 ps SS (``u_mbist`` wait
+                                           ``command_key[56]``, SI)        count to ``start_q``, SI),
+                                                                           +4.5 ps FF
+slew, worst at SS / TT / FF                281.0 / - / 285.9 ps            320.013 / 301.6 / 292.3 ps:
+                                                                           one pin over at SS, FAIL
+clock pin slew, TT (at most 60 ps)         52.7 ps                         39.8 ps
+port register skew, SS (at most 47.2 ps)   27.9 ps                         41.0 ps
+power, storm run, TT (kit's macro views)   13.66 mW                        80.11 mW
 synthesized cells                          12,996                          11,044
-cell area                                  2,330.8 um2                     2,490.4 um2
+cell area                                  2,330.8 um2                     2,501 um2
 =========================================  ==============================  ==============================
 
-The partition's mutant survivors are 101 (``inject_fire`` stuck at 1 in
-the injection copy's gate enable) and 107 (``bist_start`` stuck at 0 in
-the bitmap clear), as in release 1.1. The top's survivors are 17 (the test enable
-of ``u_sub1``'s root gate inverted), 93 and 104, as in release 1.1. The
-top's sign-off ended ``SIGNOFF FAIL fct (not signed off): 28 passed;
-failed: slack, electrical``. Paths through the
-banks and the FIFO macros rest on typical-only views, and the power on the
-kit's macro views, so those figures are estimates.
+The top's one slew pin is ``scan_in_entry_25078/A``, the entry buffer of
+``scan_in[5]``, 139 um from its port, at 320.013 ps against 320 ps. A
+port's net has no driver cell, so the ECO's far-net rule does not take it;
+it was under 90% of the limit ahead of the ECO's route of every net, and
+the ECO's own extraction read it at 320.01 ps after. It stands in
+``signoff/pending``. Paths through the banks and the FIFO macros rest on
+typical-only views, and the power on the kit's macro views, so those
+figures are estimates.
 
 4 Own checks
 ============
 
-The own checks (flat timing, clock tree, power at the three loads, drop,
-Vt share, utilization, scan shift, MBIST and reset) started after the
-top's sign-off, and had not ended when this record was written; no own
-figure of release 1.2 is given here, and the release's own targets (idle
-and quarter-load ratios, full-load power, tree and flat timing) are not
-measured.
+The run's own checks: ``signoff: FAIL, 39 own figures passed, 0 open, 4
+failed``, the top's sign-off log and flat hold at FF in three modes.
 
-5 Against release 1.1
-=====================
+=============================================  ====================================================
+Check                                          Release 1.2 run (B12 and Q)
+=============================================  ====================================================
+flat timing, SS, every mode                    setup +1.6 ps (``exp_tready`` into
+                                               ``u_fifo.exp_tdata[253]``), hold +4.0 ps
+flat timing, FF                                setup +131.4 ps; hold -0.8 ps on one endpoint,
+                                               ``u_ingress.cmd_key[90]`` to ``u_sub0``'s
+                                               ``command_key[90]`` (FAIL, ``signoff/own_pending``)
+insertion delay and skew, SS                   526.3 ps, 90.3 ps over 11,661 registers
+insertion delay and skew, FF                   375.9 ps, 94.4 ps
+cell power at TT, hierarchy                    idle 1.1561, quarter 5.9285, full 16.2769 mW:
+                                               ratios 0.0710 and 0.3642; 100% of pins annotated
+cell power at TT, partition alone              idle 0.0918, quarter 1.6281, full 4.7034 mW:
+                                               ratios 0.0195 and 0.3461
+SLVT share                                     partition 11.81%, top 7.50%, hierarchy 10.98%
+                                               of 81,899 instances
+scan shift, MBIST through the TAP, four-state  pass
+reset, utilization, drop at 1.25 x storm
+=============================================  ====================================================
 
-The partition against release 1.1's B7: setup +2.9 ps against +2.8 ps at
-SS, hold +2.3 ps against +3.2 ps at FF (section 6 names the path), worst
-slew 285.9 ps against 316.7 ps at FF, cell area 2,330.8 um2 against
-2,314.7 um2 (the split's buffers and the added hold buffers), storm power
-13.66 mW against 13.73 mW, static drop VDD 0.348% and VSS 0.524% against
-0.324% and 0.488%; the record check passed on every figure. The top missed
-setup and slew, where release 1.1's top N passed at +9.9 ps and 292.7 ps.
+5 Against release 1.1 and the targets of 1.2
+============================================
+
+* Idle ratio 0.0710 (at most 0.08) and quarter-load ratio 0.3642 (at
+  most 0.37), against release 1.1's 0.1088 and 0.3903; full load
+  16.2769 mW against 16.8926 mW. The three power targets are met.
+* Partition: setup +2.9 ps against +2.8 ps; hold +2.3 ps against +3.2 ps
+  at FF, lost on ``scan_in[6]`` to the scan input of ``command_key[56]``,
+  whose cells the ECO's second setup pass (10 ps of hold kept) took to a
+  faster Vt to mend ``scan_in[5]`` to ``command_key[51]``.
+* Top: setup +19.4 ps against +9.9 ps; hold +4.0 ps at SS and +4.5 ps at
+  FF against +3.0 ps at FF; slew missed by 0.013 ps on one pin (release
+  1.1: 292.7 ps worst).
+* Flat timing: setup +1.6 ps at SS against +7.2 ps, on ``exp_tready`` into
+  the FIFO's beat registers: flat timing takes the mean clock arrival over
+  the copies' registers too, which lies later than the top's own, and the
+  beat registers are clocked at about 399 ps at SS against a mean of about
+  474 ps; hold at SS +4.0 ps against +2.6 ps; hold at FF -0.8 ps against
+  +3.0 ps (missed, section 4).
+* Tree: 526.3 ps and 90.3 ps of skew at SS, 375.9 ps and 94.4 ps at FF,
+  against 533.6 / 90.9 and 362.6 / 67.3 ps; the latest register is later
+  at FF because the chains behind the copies' gates are left as built.
 
 6 What this run does not settle
 ===============================
 
-* **The top is not signed off.** Its sign-off missed setup at SS by
-  6.5 ps on 19 paths (57.4 ps in all) from ``exp_tready`` into
-  ``u_fifo.exp_tdata``: the port's input delay is taken from
-  ``u_regs.g_counter[6].count[21]``, whose clock runs through the rebuilt
-  delay chain ``slimdelay_1`` (two BUFx2 and a BUFx12f) to 474.1 ps, while
-  the FIFO's beat registers are clocked at 398.8 ps through another branch
-  of the sized-down gate drivers. No run has tested a fix. It also missed
-  slew at one pin, ``_13633_/A`` (a NAND2x1 input on ``net4795``),
-  327.8 ps at SS, where release 1.1's worst top pin was 292.7 ps.
-* **The split of the scan-enable nets at the top.** The rule of commit
-  9a82696, written for the partition, runs in the top's route too, and
-  splits 27 of its nets. One of them, ``net5039`` (5 loads over 154 um),
-  went behind a BUFx4f that takes 123.4 ps at SS, and the top's ECO read
-  the paths from ``scan_en`` to ``u_ingress.in_desc`` SE pins at -86 to
-  -126 ps in the flow's constraints, which leave ``scan_en`` free. Sign-off
-  holds ``scan_en`` by case analysis in the functional and MBIST modes, and
-  its shift mode has nanoseconds of slack, so no sign-off figure shows it,
-  but the ECO's setup rounds spend their swaps on those paths first. The
-  rule should size the group buffer for its wire, or leave nets with few
-  loads alone; that was not done.
-* **Hold at the partition** is +2.3 ps at FF, against release 1.1's
-  +3.2 ps, on ``scan_in[6]`` to the scan input of ``command_key[56]``: the
-  ECO's second setup pass (10 ps of hold kept) took cells of the scan-input
-  paths from the ports to a faster Vt to mend ``scan_in[5]`` to
-  ``command_key[51]``, and these paths have only a few ps of setup and hold
-  between them.
+* **The top is not signed off** (one slew pin, 0.013 ps over) and flat
+  hold at FF misses by 0.8 ps on one path; both stand in the pending lists
+  with their causes. The ECO's far-net rule does not take nets driven by a
+  port, and its copy-input hold bar (15 ps in its view) left this path.
+  Neither fix has been written or run.
+* The run is not one command on a clean checkout of e994302 (section 1).
+* The split of the scan-enable nets at the top (a BUFx4f on a 154 um net
+  of 5 loads) is unchanged; sign-off does not time it in the functional
+  mode, and the ECO's setup rounds find nothing to swap on its four paths.
 * The mutant survivors stand with the proofs of ``make proofs``
-  (runs/mutant_proofs.rst), which sign-off does not read; ``make proofs``
-  and the gate probe were not run again, since no RTL changed.
+  (runs/mutant_proofs.rst); no RTL changed, so ``make proofs`` and the
+  gate probe were not run again.
 * No scan pattern set exists; the macro power figures rest on the kit's
   views (estimates).

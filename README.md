@@ -92,7 +92,7 @@ flow stage reads.
 |---|---|---|---|
 | 1.0 | c05abfd | runs/release_1_0.rst | first release; partition signed off, top open on slew at two pins |
 | 1.1 | 931c65f | runs/release_1_1.rst, from a654652 | top ECO with a hold round by Vt and long-net buffers; both levels signed off |
-| 1.2 | not released | runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down |
+| 1.2 | not released (flow on main from e994302; release run B12 and Q: partition signed off, top one slew pin over, flat hold at FF -0.8 ps) | runs/release_1_2.rst, runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, copy-input hold buffers, clock floor by Vt, Vt rounds after the route |
 
 Release 1.2 has the following targets of its own, beside the
 specification's, whose limits and the own checks' bars (0.15 and 0.40) do
@@ -100,27 +100,31 @@ not change.
 
 | Target of release 1.2 | Limit | Status |
 |---|---|---|
-| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | not measured: the own checks of the run from 24d4bea had not ended when it was recorded (tree-stage estimate about 0.072) |
-| Hierarchy quarter-load ratio, same run | at most 0.37 | not measured (estimate about 0.365) |
-| Full-load standard-cell power at TT | at most 16.89 mW (release 1.1) | not measured (estimate about 16.22 mW) |
-| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | missed: the run from 24d4bea passed the partition (29 checks) and failed the top on setup (-6.5 ps) and slew (327.8 ps, one pin) |
-| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | partition setup +2.9 ps (1.1: +2.8), hold +2.3 ps (1.1: +3.2; lost on `scan_in[6]` to `command_key[56]` SI, runs/release_1_2.rst section 6); top setup -6.5 ps (missed); flat timing not measured |
+| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | met: 0.0710 (1.1561 mW idle of 16.2769 mW), release run Q (runs/release_1_2.rst) |
+| Hierarchy quarter-load ratio, same run | at most 0.37 | met: 0.3642 (5.9285 mW) |
+| Full-load standard-cell power at TT | at most 16.89 mW (release 1.1) | met: 16.2769 mW |
+| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | missed: partition B12 SIGNOFF PASS (29 checks); top Q SIGNOFF FAIL on slew, one pin at 320.013 ps against 320 ps; own checks 39 passed, flat hold at FF -0.8 ps on one path; the run's checkout was moved from 9a55904 to e994302 before any stage read the changed file |
+| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | partition +2.9 / +2.3 ps (hold lost on `scan_in[6]` to `command_key[56]` SI); top +19.4 / +4.0 ps; flat setup +1.6 ps at SS (`exp_tready` into the FIFO's beat registers), flat hold +4.0 ps at SS and -0.8 ps at FF (missed); runs/release_1_2.rst section 5 |
 
-The flow of release 1.2 is on main at commit 24d4bea. Its first release
-tries missed at the partition: run B8 (commit 795672c) on setup and slew,
-B9 (91a5616) on hold and slew, B10 (9a82696) on setup by 0.9 ps; each
-cause and fix is in runs/clock_power.rst, section 4. A clean clone of
-24d4bea ran `make -j2 signoff` from 04:05 on 23 December
-(runs/release_1_2.rst). Its partition (run B11) is signed off: **SIGNOFF
-PASS** at `fct_subtable` (29 checks) from `signoff run` on the run's
-partition files, setup +2.9 ps at SS and hold +2.3 ps at FF, 13.66 mW on
-the storm run. Its top (run P) is not: the run's sign-off of `fct`
-failed setup by 6.5 ps at SS on 19 paths from `exp_tready` into
-`u_fifo.exp_tdata` (the port's input delay is taken from a register whose
-clock runs through one of the rebuilt delay chains) and slew at one pin
-(`_13633_/A`, 327.8 ps at SS). Release 1.2 is not released; the figures
-below are release 1.1's, and the power figures of run P are in
-runs/release_1_2.rst.
+The flow of release 1.2 is on main from commit e994302. Its release run
+(runs/release_1_2.rst) is a clean clone of 9a55904 that ran `make -j2
+signoff` from 08:47 on 23 December; at 09:27 its checkout was moved to
+e994302, which changes the top's ECO script alone, before any stage had
+read it. Its partition (run B12, the same files as B11 of the run at
+24d4bea) is signed off: **SIGNOFF PASS** at `fct_subtable` (29 checks),
+setup +2.9 ps at SS, hold +2.3 ps at FF. Its top (run Q) is not: the
+sign-off of `fct` passed 29 checks and failed `electrical` on one pin,
+`scan_in_entry_25078/A` (the entry buffer of `scan_in[5]`, 139 um from its
+port) at 320.013 ps against 320 ps at SS; setup +19.4 ps at SS, hold
++4.0 ps at SS and +4.5 ps at FF. The own checks passed 39 figures and
+failed flat hold at FF by 0.8 ps on `u_ingress.cmd_key[90]` into
+`u_sub0`. Both misses stand in `signoff/pending` and `signoff/own_pending`.
+The power targets of release 1.2 are met: idle ratio 0.0710, quarter-load
+ratio 0.3642, full load 16.2769 mW, with insertion delay 526.3 ps and skew
+90.3 ps at SS, 375.9 ps and 94.4 ps at FF. Release 1.2 is not released;
+the figures below are release 1.1's. The recovery, the runs that led to
+it and the fixes of the top's ECO after the first release try (run P,
+commit 24d4bea) are in runs/clock_power.rst.
 
 ## 6 Targets and results of release 1.1
 
@@ -167,18 +171,22 @@ the top open on slew at two pins (runs/release_1_0.rst).
 
 ## 7 Open items
 
-Release 1.2 is not released. Its run from a clean checkout of 24d4bea
-signed off the partition and failed the top on setup (-6.5 ps at SS,
-`exp_tready` to `u_fifo.exp_tdata`) and slew (one pin at 327.8 ps); the
-flow's split of the scan-enable nets also lengthened the top's enable tree
-(a BUFx4f on a net of 5 loads over 154 um), which sign-off does not time
-in the functional mode, but whose paths the top's ECO took for its worst
-(-126.4 ps at SS in the flow's constraints, which leave `scan_en` free)
-(runs/release_1_2.rst, section 6). What follows concerns release 1.1.
+Release 1.2 is not released. Its release run (partition B12, top Q,
+commit e994302) signed off the partition and missed at the top on one
+slew pin (320.013 ps against 320 ps, `scan_in_entry_25078/A`: the ECO's
+far-net rule does not take nets driven by a port) and in flat hold at FF
+(-0.8 ps on `u_ingress.cmd_key[90]` into `u_sub0`: the ECO's copy-input
+hold bar of 15 ps in its own view left that path); neither fix has been
+written or run, and the run was not one command on a clean checkout of
+e994302 (runs/release_1_2.rst, section 6). The split of the scan-enable
+nets at the top put a BUFx4f on a net of 5 loads over 154 um, which
+sign-off does not time in the functional mode. What follows concerns
+release 1.1.
 
 Each miss of the release run's sign-off would stand in `signoff/pending`
 with its figure and cause, and each miss of the own checks in
-`signoff/own_pending`; both are empty. What is left:
+`signoff/own_pending`; for release 1.1 both were empty (the rows they
+hold now are release 1.2's two misses). What is left:
 
 - The hold margin at the top is thin: +3.0 ps at FF on the `in_desc` to
   `hold1_desc` paths, which the ECO's hold round takes to its 3 ps target,
