@@ -448,6 +448,7 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - release_1_2.rst
+
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at
 both levels (16 at the top, 14 at the partition, ``bench_descriptors_per_kcycle``
