@@ -430,6 +430,24 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - clock_power.rst
+   * - Top scratch run E5 (P's routed top, the ECO of e537ca0; a release try of e537ca0 stopped the same way)
+     - ECO (stopped with signal 11 at the far-net rule's first call)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 141,688 um2 die
+     - clock_power.rst
+   * - Top scratch run E6 (P's routed top, the ECO of bc41777)
+     - ECO (route 0 violations, no slew violator in its own extraction)
+     - -72.7 ps (ECO view, the four ``scan_en`` paths of the flow's constraints)
+     - n/a
+     - +6.1 ps SS, +3.4 ps FF (ECO view)
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - clock_power.rst
    * - Partition run B12 (release 1.2 run, clone of 9a55904 moved to e994302; the same files as B11)
      - sign-off (PASS, 29 checks)
      - +2.9 ps (sign-off)
@@ -444,6 +462,24 @@ was left unchecked.
      - +19.4 ps (sign-off)
      - 0
      - +4.0 ps SS, +4.5 ps FF (sign-off)
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - release_1_2.rst
+   * - Partition run B13 (release 1.2 run, clone of bc41777 moved to a46ca39; the same final database as B11 and B12)
+     - sign-off (PASS, 29 checks)
+     - +2.9 ps (sign-off)
+     - 0
+     - +2.3 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - release_1_2.rst
+   * - Top run R (same run)
+     - sign-off (FAIL on the stale pending row of Q's slew pin alone; PASS, 30 checks, with the row removed)
+     - +21.5 ps (sign-off)
+     - 0
+     - +3.4 ps SS, +4.0 ps FF (sign-off)
      - 0
      - n/a
      - 141,688 um2 die

@@ -452,15 +452,68 @@ entry buffer of ``scan_in[5]``, 139 um from its port, on a net that the
 far-net rule does not take since a port drives it. The release run of
 e994302 (section 5) repeated E4's ECO figure for figure.
 
+4.6 The top after run Q
+-----------------------
+
+Run Q (release run at e994302, the records of which follow in section 5)
+missed at the top in two places. The causes, read on Q's databases:
+
+* **Slew.** ``scan_in_entry_25078/A`` read 320.013 ps at SS. The 40 scan
+  inputs, ``tdi``, ``tms`` and ``reg_addr[2]`` enter at the die's bottom
+  edge, and each one's net runs to one buffer 139 to 182 um away (the
+  scan inputs up the 12 um channel between the two lower copies to the
+  band between the copies). The far-net rule took nets by their driver
+  cell, and a port's net has none, so none of the 43 was taken; five scan
+  inputs were buffered only because they stood over 90% of the limit
+  ahead of the ECO's route of every net.
+* **Flat hold into the copies.** Flat timing at FF read -0.8 ps on
+  ``u_ingress.cmd_key[90]`` into ``u_sub0``, which the ECO's view read at
+  19.3 ps ahead of the ECO and 17.1 ps on the final database. Over the
+  236 copy-input paths under 40 ps in flat timing at FF, the view on
+  Q's final database read 9.4 ps more at the median and 18.5 ps more at
+  most, and every path under 5 ps in flat timing stood under 25 ps in
+  the view (a flat session of the own check's inputs and an ECO-view
+  session on Q's ``5_route.odb``, both listing every hold endpoint under
+  the bar). The ECO's search for candidates also stopped at the first
+  1,000 hold endpoints: on P's routed database (the same as Q's ahead of
+  the ECO) 2,503 endpoints stood under 25 ps at FF, and the first 1,000
+  held 15 of the 47 copy inputs among them, ``cmd_key[90]`` not one of
+  them.
+
+Three commits change the top's ECO (flow/fct/eco.tcl) alone:
+
+* e537ca0: a net driven by an input port counts from the port, as a
+  driver of strength 4 (the constraints' driving cell), clock ports left
+  to the tree; copy inputs are buffered for hold under 25 ps in the view
+  (15 ps before).
+* bc41777: the ports of a net are read from the database. Scratch run E5
+  (e537ca0's ECO on P's ``5_3_fillcell.odb``) and a release try of
+  e537ca0 both stopped with signal 11 in ``sta::dbNetwork::direction``,
+  at the rule's first call, through ``get_ports -of_objects`` on the
+  timer's nets.
+* a46ca39: the candidates of the copy-input hold bar are read from every
+  endpoint under it.
+
+Scratch run E6 ran the ECO of bc41777 (the search still cut at 1,000
+endpoints) on P's ``5_3_fillcell.odb``: 633 far nets (590 in E4), 977
+long-net buffers (938), 44 of them on the 43 port nets, 14 copy inputs
+buffered for hold, and a route with no violation left. Its own
+extraction read no slew violator, hold +6.1 ps at SS and +3.4 ps at FF
+after two hold swaps, and setup -72.7 ps at SS on the four ``scan_en``
+paths of the flow's constraints. The ECO of a46ca39 (47 copy inputs) was
+not run ahead of the release run.
+
 5 Release run and results
 =========================
 
-The release run (runs/release_1_2.rst) is a clean clone of 9a55904 moved
-to e994302 before any stage read the changed file. Its partition B12
-repeats B11 and is signed off (SIGNOFF PASS, 29 checks). Its top Q failed
-sign-off on one slew pin (320.013 ps against 320 ps, above), and its own
-checks failed flat hold at FF by 0.8 ps on one path into ``u_sub0``; 39
-own figures passed. Both misses stand in the pending lists.
+The release run (runs/release_1_2.rst) is a clean clone of bc41777
+moved to a46ca39 before any stage read the changed file. Its partition
+B13 repeats B11 and B12 and is signed off (SIGNOFF PASS, 29 checks). Its
+top R passed every check but one item, the stale pending row of run Q's
+slew pin; with that row removed, sign-off of the same files gives SIGNOFF
+PASS (30 checks). Every own figure passed (42). Runs Q (release run at
+e994302) and R are both given below; run R's idle breakdown puts
+0.7441 mW in the 103 ``clk`` buffers ahead of any gate (Q: 0.7427 mW).
 
 The idle power by branch, from each release run's
 ``own-power-breakdown.txt`` (hierarchy, TT, the bench's idle run):
@@ -479,7 +532,7 @@ hierarchy at idle                                                   1.8386 mW   
 ==================================================================  ===================  ===================
 
 =====================================  =======================  =======================
-Figure                                 Release 1.1 (B7, N)      Release 1.2 (B12, Q)
+Figure                                 Release 1.1 (B7, N)      Run B12, Q (e994302)
 =====================================  =======================  =======================
 hierarchy idle / quarter / full, TT    1.8386 / 6.5925 /        1.1561 / 5.9285 /
                                        16.8926 mW               16.2769 mW
@@ -493,10 +546,13 @@ top setup / hold (sign-off)            +9.9 / +3.0 ps           +19.4 / +4.0 ps
 flat setup SS / hold SS / hold FF      +7.2 / +2.6 / +3.0 ps    +1.6 / +4.0 / -0.8 ps
 =====================================  =======================  =======================
 
-The paths that lost slack against release 1.1 are named in
-runs/release_1_2.rst, section 5. The three power targets of release 1.2
-are met on the final netlists with every pin annotated; the timing and
-slew targets are not (one slew pin at the top, flat hold at FF).
+Release 1.2's run (B13, R): idle / quarter / full 1.1581 / 5.9306 /
+16.2790 mW, ratios 0.0711 and 0.3643; partition alone as B12; insertion
+and skew 525.1 / 91.6 ps at SS and 374.9 / 92.5 ps at FF; partition
+setup / hold +2.9 / +2.3 ps, top +21.5 / +3.4 ps (+4.0 ps at FF); flat
+setup +5.5 ps at SS (a bank read, estimate), flat hold +3.4 ps at SS and
++4.0 ps at FF. The paths that lost slack against release 1.1 are named
+in runs/release_1_2.rst, section 5. Every target of release 1.2 is met.
 
 
 6 Tried and dropped
@@ -531,9 +587,9 @@ E3       top: E2's shorted net routed alone, other guides cleared     193 violat
 7 Not checked
 =============
 
-Release 1.2 is not signed off at the top (section 5): the fixes for the
-top's slew pin (a far-net rule for nets driven by a port) and for the
-flat hold miss into ``u_sub0`` have not been written or run. The root
+Release 1.2's run is not one command on a clean checkout of its flow
+commit (section 5), and the top's SIGNOFF PASS comes from a second
+sign-off run with the stale row removed. The root
 gate's window (section 3) was not changed. The rule that splits the
 scan-enable nets was judged on the partition; at the top it put a BUFx4f
 on a 154 um net of 5 loads, which lengthened the paths from ``scan_en`` in

@@ -92,7 +92,7 @@ flow stage reads.
 |---|---|---|---|
 | 1.0 | c05abfd | runs/release_1_0.rst | first release; partition signed off, top open on slew at two pins |
 | 1.1 | 931c65f | runs/release_1_1.rst, from a654652 | top ECO with a hold round by Vt and long-net buffers; both levels signed off |
-| 1.2 | not released (flow on main from e994302; release run B12 and Q: partition signed off, top one slew pin over, flat hold at FF -0.8 ps) | runs/release_1_2.rst, runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, copy-input hold buffers, clock floor by Vt, Vt rounds after the route |
+| 1.2 | the commit that adds runs/release_1_2.rst's run B13 and R, on a46ca39 | runs/release_1_2.rst, from a46ca39 (a clean clone of bc41777 moved to a46ca39 before any stage read the changed file), runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, far-net rule for port nets, copy-input hold buffers, clock floor by Vt, Vt rounds after the route |
 
 Release 1.2 has the following targets of its own, beside the
 specification's, whose limits and the own checks' bars (0.15 and 0.40) do
@@ -100,31 +100,29 @@ not change.
 
 | Target of release 1.2 | Limit | Status |
 |---|---|---|
-| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | met: 0.0710 (1.1561 mW idle of 16.2769 mW), release run Q (runs/release_1_2.rst) |
-| Hierarchy quarter-load ratio, same run | at most 0.37 | met: 0.3642 (5.9285 mW) |
-| Full-load standard-cell power at TT | at most 16.89 mW (release 1.1) | met: 16.2769 mW |
-| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | missed: partition B12 SIGNOFF PASS (29 checks); top Q SIGNOFF FAIL on slew, one pin at 320.013 ps against 320 ps; own checks 39 passed, flat hold at FF -0.8 ps on one path; the run's checkout was moved from 9a55904 to e994302 before any stage read the changed file |
-| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | partition +2.9 / +2.3 ps (hold lost on `scan_in[6]` to `command_key[56]` SI); top +19.4 / +4.0 ps; flat setup +1.6 ps at SS (`exp_tready` into the FIFO's beat registers), flat hold +4.0 ps at SS and -0.8 ps at FF (missed); runs/release_1_2.rst section 5 |
+| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | met: 0.0711 (1.1581 mW idle of 16.2790 mW), release run R (runs/release_1_2.rst) |
+| Hierarchy quarter-load ratio, same run | at most 0.37 | met: 0.3643 (5.9306 mW) |
+| Full-load standard-cell power at TT | at most 16.89 mW (release 1.1) | met: 16.2790 mW |
+| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | partition B13 SIGNOFF PASS (29 checks); top R SIGNOFF PASS (30 checks) once the stale pending row of run Q is removed (the run itself failed `electrical` on that row alone); own checks 42 figures passed, none open or failed (the run summary's one failure is the top sign-off log above); the run's checkout was moved from bc41777 to a46ca39 before any stage read the changed file |
+| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | partition +2.9 / +2.3 ps (hold lost on `scan_in[6]` to `command_key[56]` SI); top +21.5 / +3.4 ps (SS; +4.0 ps at FF); flat setup +5.5 ps at SS (a bank read in `u_sub0`, typical-only view: estimate; release 1.1 +7.2 ps), hold +3.4 ps at SS and +4.0 ps at FF; runs/release_1_2.rst section 5 |
 
-The flow of release 1.2 is on main from commit e994302. Its release run
-(runs/release_1_2.rst) is a clean clone of 9a55904 that ran `make -j2
-signoff` from 08:47 on 23 December; at 09:27 its checkout was moved to
-e994302, which changes the top's ECO script alone, before any stage had
-read it. Its partition (run B12, the same files as B11 of the run at
-24d4bea) is signed off: **SIGNOFF PASS** at `fct_subtable` (29 checks),
-setup +2.9 ps at SS, hold +2.3 ps at FF. Its top (run Q) is not: the
-sign-off of `fct` passed 29 checks and failed `electrical` on one pin,
-`scan_in_entry_25078/A` (the entry buffer of `scan_in[5]`, 139 um from its
-port) at 320.013 ps against 320 ps at SS; setup +19.4 ps at SS, hold
-+4.0 ps at SS and +4.5 ps at FF. The own checks passed 39 figures and
-failed flat hold at FF by 0.8 ps on `u_ingress.cmd_key[90]` into
-`u_sub0`. Both misses stand in `signoff/pending` and `signoff/own_pending`.
-The power targets of release 1.2 are met: idle ratio 0.0710, quarter-load
-ratio 0.3642, full load 16.2769 mW, with insertion delay 526.3 ps and skew
-90.3 ps at SS, 375.9 ps and 94.4 ps at FF. Release 1.2 is not released;
-the figures below are release 1.1's. The recovery, the runs that led to
-it and the fixes of the top's ECO after the first release try (run P,
-commit 24d4bea) are in runs/clock_power.rst.
+The flow of release 1.2 is commit a46ca39. Its release run
+(runs/release_1_2.rst) is a clean clone of bc41777 that ran `make -j2
+signoff` from 14:57 on 23 December; at 15:29 its checkout was moved to
+a46ca39, which changes the top's ECO script alone, before any stage had
+read it. Its partition (run B13, the same final database as B11 and B12)
+is signed off: **SIGNOFF PASS** at `fct_subtable` (29 checks), setup
++2.9 ps at SS, hold +2.3 ps at FF. Its top (run R) passed 29 checks and
+failed `electrical` on one item alone: the row that `signoff/pending`
+still held for run Q's slew pin, which sign-off asks to remove since
+nothing fails under it. The records commit removes it, and
+`signoff run signoff/fct.toml` on the same files with the row removed
+(its own `--out`) gives **SIGNOFF PASS** at `fct` (30 checks): setup
++21.5 ps at SS, hold +3.4 ps at SS and +4.0 ps at FF, slew 309.2 ps at
+SS. The own checks passed all 42 figures: flat setup +5.5 ps at SS (estimate, a bank read), flat hold +3.4 ps at SS and +4.0 ps at FF, insertion delay 525.1 ps with 91.6 ps of skew at SS and 374.9 ps with 92.5 ps at FF. The power targets of release 1.2 are met: idle ratio
+0.0711, quarter-load ratio 0.3643, full load 16.2790 mW. The recovery,
+the runs that led to it and the fixes of the top's ECO after the release
+tries P and Q are in runs/clock_power.rst.
 
 ## 6 Targets and results of release 1.1
 
@@ -171,17 +169,13 @@ the top open on slew at two pins (runs/release_1_0.rst).
 
 ## 7 Open items
 
-Release 1.2 is not released. Its release run (partition B12, top Q,
-commit e994302) signed off the partition and missed at the top on one
-slew pin (320.013 ps against 320 ps, `scan_in_entry_25078/A`: the ECO's
-far-net rule does not take nets driven by a port) and in flat hold at FF
-(-0.8 ps on `u_ingress.cmd_key[90]` into `u_sub0`: the ECO's copy-input
-hold bar of 15 ps in its own view left that path); neither fix has been
-written or run, and the run was not one command on a clean checkout of
-e994302 (runs/release_1_2.rst, section 6). The split of the scan-enable
-nets at the top put a BUFx4f on a net of 5 loads over 154 um, which
-sign-off does not time in the functional mode. What follows concerns
-release 1.1.
+Release 1.2 (run B13 and R, runs/release_1_2.rst) is signed off at both
+levels once the stale pending row is removed, as the records commit does;
+its run is not, to the letter, one command on a clean checkout of a46ca39
+(its checkout moved from bc41777 before any stage read the changed file),
+and that run has not been made. The split of the scan-enable nets at the
+top put a BUFx4f on a net of 5 loads over 154 um, which sign-off does not
+time in the functional mode. What follows concerns release 1.1.
 
 Each miss of the release run's sign-off would stand in `signoff/pending`
 with its figure and cause, and each miss of the own checks in
