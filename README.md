@@ -92,7 +92,7 @@ flow stage reads.
 |---|---|---|---|
 | 1.0 | c05abfd | runs/release_1_0.rst | first release; partition signed off, top open on slew at two pins |
 | 1.1 | 931c65f | runs/release_1_1.rst, from a654652 | top ECO with a hold round by Vt and long-net buffers; both levels signed off |
-| 1.2 | the commit that adds runs/release_1_2.rst's run B13 and R, on a46ca39 | runs/release_1_2.rst, from a46ca39 (a clean clone of bc41777 moved to a46ca39 before any stage read the changed file), runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, far-net rule for port nets, copy-input hold buffers, clock floor by Vt, Vt rounds after the route |
+| 1.2 | bf9e928 (records of run B13 and R, on a46ca39; a clean run of it is still to be made) | runs/release_1_2.rst, from a46ca39 (a clean clone of bc41777 moved to a46ca39 before any stage read the changed file), runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, far-net rule for port nets, copy-input hold buffers, clock floor by Vt, Vt rounds after the route |
 
 Release 1.2 has the following targets of its own, beside the
 specification's, whose limits and the own checks' bars (0.15 and 0.40) do
