@@ -19,13 +19,16 @@ straps on M8 and M9.
 
 This document describes the new layout, a top outline of 435.132 x
 325.620 um around the partition outline of 206.55 x 137.70 um, built from
-the RTL after the freeze changes, as release 1.1 built it with one run of
-``make -j2 signoff`` from a clean checkout: the top's run N, routed on the
+the RTL after the freeze changes, as release 1.2 built it with one run of
+``make -j2 signoff`` from a clean checkout: the top's run T, routed on the
 placed partition's views and signed off on the routed partition's views,
-with four copies of the partition's run B7 (run record *Release run 1.1:
-partition B7 and top N*). Figures at global route are marked as such, and
-so are the first routed pass's (outline 442.152 x 330.480 um, RTL before
-the freeze). Both levels are signed off (section 9).
+with four copies of the partition's run B14 (run record *Release run 1.2:
+partition B14, top T*). Release 1.2 changes the clock network ahead of the
+gates and the top's ECO, not the RTL, the outline, the pins or the grid
+(run record *Clock power recovery ahead of the gates (1.2)*). Figures at
+global route are marked as such, and so are the first routed pass's
+(outline 442.152 x 330.480 um, RTL before the freeze). Both levels are
+signed off (section 9).
 
 2 Hand-off views
 ================
@@ -57,8 +60,8 @@ File                   Contents                                           Source
 ``fct_mbist.sdc``      constraints, memory BIST mode                      ``constraints/fct_mbist.sdc``
 =====================  =================================================  ============================================
 
-The set of the release run's layouts (the top's run N and the partition's
-run B7) is written by ``make handoff`` in about a minute (22 files); both
+The set of the release run's layouts (the top's run T and the partition's
+run B14) is written by ``make handoff`` in about a minute (22 files); both
 levels are signed off. Sets
 written before it (the first pass's, at the old size of 442.152 x 330.480
 um, and any with the partition's views of before commit afe933f) must not
@@ -153,8 +156,8 @@ in LVT at most 130 um apart, on a routing rule of double spacing (at the
 layers' own width) from the port to the copies' pins, and the global route
 takes it, like every clock net that drives only buffers, gates or the
 copies' pins, on M6 and M7. Its buffers are given in the following table,
-as placed in runs H and J (lower left corner; the names carry a number
-that the flow appends).
+as placed in run T (lower left corner; the names carry a number that the
+flow appends).
 
 =================  ==========  ===================  =========================================
 Buffer             Cell        Place (um)           Drives
@@ -162,20 +165,29 @@ Buffer             Cell        Place (um)           Drives
 ``clk_trunk_0``    BUFx24      5.076, 1.080         next repeater, beside the port
 ``clk_trunk_1``    BUFx24      5.076, 127.440       next repeater, west strip
 ``clk_trunk_2``    BUFx24      96.120, 162.810      hub, along the spine
-``clk_trunk_hub``  BUFx24      222.588, 162.810     the four copies' ``clk`` and the top root
+``clk_trunk_hub``  BUFx24      222.804, 162.810     the four copies' ``clk`` and the top root
 ``clk_top_root``   BUFx24      219.564, 162.810     the top's gates and registers
 =================  ==========  ===================  =========================================
 
-The top root drives one BUFx24 for each group of up to five of the top's
-41 clock gates, taken west to east, and one BUFx12 for each group of the
-25 registers on the ungated clock that lie within 40 um of each other (5
-groups in runs H and J). The FIFO macros' gates get BUFx4f ahead of them until
-their macros are clocked within 10 ps of the top registers' mean (21 in
-run H). Every top clock gate is an ICGx8DC in LVT. The tree
-builder balances the registers below these buffers, and leaves the trunk as
-built. Each copy's own tree starts at a BUFx24 beside its clock pin and runs
-through an LVT root gate to its bank and stage gates (run record
-*fct_subtable closure at the 54% outline*, section 3).
+The top root drives one buffer for each group of up to five of the top's
+41 clock gates, taken west to east, and one for each group of the 25
+registers on the ungated clock that lie within 40 um of each other. The
+FIFO macros' gates get buffers ahead of them until their macros are
+clocked within 10 ps of the top registers' mean. Every top clock gate is
+an ICGx8DC in LVT. The tree builder balances the registers below these
+buffers, and leaves the trunk as built. Since release 1.2 the tree stage
+then sizes the gate group drivers, the register group buffers and the
+builder's buffers below them down to the smallest cell that moves the mean
+arrival below by at most 5 ps (BUFx2 to BUFx16f), and rebuilds each chain
+of latency-balancing buffers from BUFx2 cells behind one driver sized to
+its loads (run record *Clock power recovery ahead of the gates (1.2)*,
+section 2). The timing repair after the tree adds buffers on the root's
+net (two BUFx12f in run T), and the top's ECO moves clock buffers with
+spare slew to a slower Vt (8 in run T). Each copy's own tree starts at a
+BUFx24 beside its clock pin and runs through an LVT root gate to its bank
+and stage gates (run record *fct_subtable closure at the 54% outline*,
+section 3); the chain from that buffer to the copy's three registers on
+its ungated clock is now eight BUFx2 and a BUFx4f at the registers.
 
 4.3 Insertion delay and skew
 ----------------------------
@@ -183,25 +195,28 @@ through an LVT root gate to its bank and stage gates (run record
 The requirement allows at most 595 ps of insertion delay from the corner to
 every register of both levels and 100 ps of skew over them, so that the
 parser and the DMA can be balanced to the block. The figures of the routed
-layouts of the release (the top's run N with four copies of the partition's
-run B7) are given in the following table, from the own clock-tree check
+layouts of the release (the top's run T with four copies of the partition's
+run B14) are given in the following table, from the own clock-tree check
 (``make own-clock-tree``: both netlists and their sign-off extractions,
 one corner a session).
 
 ==========================================  ====================  ====================
 Figure, routed                              SS (ps)               FF (ps)
 ==========================================  ====================  ====================
-Latest register of the hierarchy            533.6                 362.6
-Skew over all 11,661 registers              90.9                  67.3
-Top registers (2,717)                       448.1 to 533.6        295.2 to 357.7
-Each copy's registers (2,236)               442.7 to 510.3        301.5 to 362.6
-Partition alone, from its clock pin         231.8 to 297.1        149.2 to 208.1
-Macro clock pins (40)                       451.0 to 510.7        306.5 to 347.6
+Latest register of the hierarchy            525.1                 374.9
+Skew over all 11,661 registers              91.6                  92.5
+Top registers (2,717)                       433.5 to 514.3        282.4 to 345.0
+Each copy's registers (2,236)               461.7 to 525.1        309.2 to 374.9
+Partition alone, from its clock pin         249.8 to 310.7        155.7 to 219.2
+Macro clock pins (40)                       455.8 to 492.1        297.8 to 342.7
 ==========================================  ====================  ====================
 
-Both limits are met at both corners. Run J, whose bridge write data sat
-behind clock-pin slew buffers of the tree stage, gave 563.7 ps with 120.7
-ps of skew at SS. The 166 clock pins of the management and test clocks are
+Both limits are met at both corners. Release 1.1 (top run N, partition
+run B7) gave 533.6 ps with 90.9 ps of skew at SS and 362.6 ps with 67.3 ps
+at FF; the copies' registers now come later at FF, because the chains
+behind their gates are left as built while the branch ahead of the gates
+is smaller. Run J, whose bridge write data sat behind clock-pin slew
+buffers of the tree stage, gave 563.7 ps with 120.7 ps of skew at SS. The 166 clock pins of the management and test clocks are
 not on the core clock and are left out.
 
 The routed figures of the first pass are given in the following table for
@@ -393,26 +408,28 @@ the measured figures are given in the following table.
 ============================  ==============  ===============  ===================================  ============================
 Level                         Share at 1.25x  Sign-off limit   New layout                           First pass, 1.25x
 ============================  ==============  ===============  ===================================  ============================
-``fct_subtable``              1.0%            0.8% at 1.0x     0.407% VDD, 0.612% VSS               0.330% VDD, 0.328% VSS
-``fct`` grid                  2.0%            1.6% at 1.0x     0.577% VDD, 0.653% VSS               2.339% VDD, VSS not solved
-Both levels                   3.0%                             0.984% VDD, 1.265% VSS               2.669% VDD
+``fct_subtable``              1.0%            0.8% at 1.0x     0.436% VDD, 0.657% VSS               0.330% VDD, 0.328% VSS
+``fct`` grid                  2.0%            1.6% at 1.0x     0.488% VDD, 0.651% VSS               2.339% VDD, VSS not solved
+Both levels                   3.0%                             0.924% VDD, 1.309% VSS               2.669% VDD
 ============================  ==============  ===============  ===================================  ============================
 
 The new layout's figures are those of ``make own-ir`` at 1.25 times the
 storm load with the requirement's macro charges and the storm run's
-gate-level activity (52.2 mW), on the sign-off runs of the release (maps
-``runs/fct_ir_map.png`` and ``runs/fct_subtable_ir_map.png``). Run J's grid, with M8 and M9 pairs every
-12.5 um and the VSS bumps half a pitch off, gave 1.377% and 1.564% for both
-levels. Sign-off's own drop check of run N, on the storm run at 1.0 times
-with the kit's macro views, reads 0.844% on ``VDD`` and 0.946% on ``VSS``
-against its 1.6% limit (run J: 1.80% on ``VSS``), and the partition's
-passes. The first pass's figures are from the own checks on its recorded
+gate-level activity (51.5 mW), on the sign-off runs of release 1.2 (maps
+``runs/fct_ir_map.png`` and ``runs/fct_subtable_ir_map.png``); release
+1.1 gave 0.984% and 1.265% for both levels at 52.2 mW. Run J's grid, with
+M8 and M9 pairs every 12.5 um and the VSS bumps half a pitch off, gave
+1.377% and 1.564% for both levels. Sign-off's own drop check of run T, on
+the storm run at 1.0 times with the kit's macro views, reads 0.844% on
+``VDD`` and 0.946% on ``VSS`` against its 1.6% limit (run J: 1.80% on
+``VSS``), and the partition's passes (0.348% and 0.524% against 0.8%). The first pass's figures are from the own checks on its recorded
 runs. On that layout the top's feed points missed its M9 straps, so
 sign-off could not measure the top's drop, and the bottom row of the strip
 and the channel left ``VSS`` unsolved. The kit's macro views charge 1.45
 times (banks) and 2.46 times (FIFO macros) the requirement's macro power on
-the storm run, so the sign-off power figures are high: run N's top
-sign-off run drew 80.7 mW on the storm run.
+the storm run, so the sign-off power figures are high: run T's top
+sign-off run drew 80.11 mW on the storm run (release 1.1's run N 80.68
+mW).
 
 8 Test
 ======
@@ -499,17 +516,21 @@ stuck at 1 set that memory's fail bit alone (``make own-mbist-tap`` and
 ============
 
 Both levels are signed off (SIGNOFF PASS). The items that concern
-integration are these, from the release run's sign-off of the top's run N
-and the partition's run B7 and the own checks on them
-(runs/release_1_1.rst).
+integration are these, from the release run's sign-off of the top's run T
+and the partition's run B14 and the own checks on them
+(runs/release_1_2.rst).
 
 * Setup and hold pass in sign-off at both levels and in flat timing across
-  the hierarchy in every mode. The hold margin is thin: +3.0 ps at FF at
-  the top, on the ingress register paths that the ECO's hold round brings
+  the hierarchy in every mode. The hold margin is thin: +2.3 ps at FF in
+  the partition (``scan_in[6]`` to a scan input) and +3.4 ps at SS and
+  +4.0 ps at FF at the top, on the paths that the ECO's hold round brings
   to its 3 ps target. The partition's timing views give one
   clock-to-output arc for early and late paths, so hold through them reads
-  up to about 10 ps optimistic at the copies' outputs. Flat timing passes
-  hold on every path, with 2.6 ps at SS and 3.0 ps at FF at its worst.
+  up to about 10 ps optimistic at the copies' outputs; the top's ECO
+  therefore buffers each copy input that its own view puts under 25 ps of
+  hold at FF (47 in run T). Flat timing passes hold on every path, with
+  3.4 ps at SS and 4.0 ps at FF at its worst, and setup with 5.5 ps at SS
+  on a bank read (an estimate, on the bank's typical-only view).
 * Insertion delay and skew are within the requirement's limits at SS and
   FF (section 4.3), and the drop on the storm run passes at the top.
 * Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``

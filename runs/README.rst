@@ -484,6 +484,24 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - release_1_2.rst
+   * - Partition run B14 (release 1.2 run, clean clone of dd2507d)
+     - sign-off (PASS, 29 checks)
+     - +2.9 ps (sign-off)
+     - 0
+     - +2.3 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - release_1_2.rst
+   * - Top run T (same run; the letter S names scratch runs S1 to S6)
+     - sign-off (PASS, 30 checks)
+     - +21.5 ps (sign-off)
+     - 0
+     - +3.4 ps SS, +4.0 ps FF (sign-off)
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - release_1_2.rst
 
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at
@@ -564,8 +582,9 @@ Pictures
 part-image`` and ``make top-image`` from the placed databases.
 ``fct_place_small.png``, shown in the README, is ``fct_place.png`` scaled by
 ``convert runs/fct_place.png -resize 800x runs/fct_place_small.png``.
-``fct_final.png`` is the routed top of release 1.1 (run N), written by
-``make top-final-image`` in the release run's checkout, and ``fct_final_small.png``,
+``fct_final.png`` is the routed top of release 1.2 (run T), written by the
+OpenROAD command of ``make top-final-image`` in the release run's checkout,
+and ``fct_final_small.png``,
 shown in the README, is it scaled by ``convert runs/fct_final.png -resize
 800x runs/fct_final_small.png``. ``fct_ir_map.png`` and
 ``fct_subtable_ir_map.png`` are the own drop check's maps of the release

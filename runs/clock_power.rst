@@ -506,14 +506,15 @@ not run ahead of the release run.
 5 Release run and results
 =========================
 
-The release run (runs/release_1_2.rst) is a clean clone of bc41777
-moved to a46ca39 before any stage read the changed file. Its partition
-B13 repeats B11 and B12 and is signed off (SIGNOFF PASS, 29 checks). Its
-top R passed every check but one item, the stale pending row of run Q's
-slew pin; with that row removed, sign-off of the same files gives SIGNOFF
-PASS (30 checks). Every own figure passed (42). Runs Q (release run at
-e994302) and R are both given below; run R's idle breakdown puts
-0.7441 mW in the 103 ``clk`` buffers ahead of any gate (Q: 0.7427 mW).
+The release run (runs/release_1_2.rst) is one ``make -j2 signoff`` on a
+clean clone of dd2507d, whose flow is that of a46ca39. Its partition B14
+and its top T are signed off (SIGNOFF PASS, 29 and 30 checks), and every
+own figure passed (42). The run before it (B13, R: a clone of bc41777
+moved to a46ca39 before any stage read the changed file) made the same
+figures, its top failing only on the stale pending row of run Q's slew
+pin. Runs Q (release try at e994302) and T are both given below; run T's
+idle breakdown puts 0.7441 mW in the 103 ``clk`` buffers ahead of any
+gate (Q: 0.7427 mW).
 
 The idle power by branch, from each release run's
 ``own-power-breakdown.txt`` (hierarchy, TT, the bench's idle run):
@@ -546,7 +547,7 @@ top setup / hold (sign-off)            +9.9 / +3.0 ps           +19.4 / +4.0 ps
 flat setup SS / hold SS / hold FF      +7.2 / +2.6 / +3.0 ps    +1.6 / +4.0 / -0.8 ps
 =====================================  =======================  =======================
 
-Release 1.2's run (B13, R): idle / quarter / full 1.1581 / 5.9306 /
+Release 1.2's run (B14, T): idle / quarter / full 1.1581 / 5.9306 /
 16.2790 mW, ratios 0.0711 and 0.3643; partition alone as B12; insertion
 and skew 525.1 / 91.6 ps at SS and 374.9 / 92.5 ps at FF; partition
 setup / hold +2.9 / +2.3 ps, top +21.5 / +3.4 ps (+4.0 ps at FF); flat
@@ -587,9 +588,7 @@ E3       top: E2's shorted net routed alone, other guides cleared     193 violat
 7 Not checked
 =============
 
-Release 1.2's run is not one command on a clean checkout of its flow
-commit (section 5), and the top's SIGNOFF PASS comes from a second
-sign-off run with the stale row removed. The root
+The root
 gate's window (section 3) was not changed. The rule that splits the
 scan-enable nets was judged on the partition; at the top it put a BUFx4f
 on a 154 um net of 5 loads, which lengthened the paths from ``scan_en`` in

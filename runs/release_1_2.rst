@@ -3,35 +3,42 @@
 .. Release 1.2: clock power ahead of the gates, the release run
 .. ============================================================================
 
-======================================
-Release run 1.2: partition B13, top R
-======================================
+=====================================
+Release run 1.2: partition B14, top T
+=====================================
 
 1 Command
 =========
 
-A clean clone of commit bc41777, with an empty build folder (a link to an
+A clean clone of commit dd2507d, with an empty build folder (a link to an
 empty folder under ``/var/cache``) and a link beside it that gives the
 lock check the lock folder, ran::
 
     make -j2 signoff
 
-from 14:57 on 23 December (log ``release12k.log`` beside the checkout).
-At 15:29, with the top in its tree stage and the partition in detailed
-routing, the checkout was moved to commit a46ca39, which changes
-``flow/fct/eco.tcl`` alone: the search for the top ECO's copy-input hold
-candidates reads every endpoint under its bar instead of the first 1,000
-(runs/clock_power.rst, section 4.6). No stage had read that file by then,
-and no earlier stage reads it, so the run's results are those of a46ca39;
-it is not, to the letter, one command on a clean checkout of that commit,
-and a run that is has not been made. The partition's layout of this run is
-called B13 and the top's R. The partition repeats runs B11 and B12 (the
-final databases have the same checksum), and the top's database ahead of
-its ECO repeats run P's and Q's (``5_3_fillcell.odb``, same checksum).
+from 18:36 on 23 December (log ``release12m.log`` beside the checkout),
+and ended at 21:55 with ``RC=0`` (199 min 48 s wall, 1,130 min of
+user time). Commit dd2507d has the flow of a46ca39 (the commits
+after it change records and the README, and take the stale row of run Q's
+slew pin out of ``signoff/pending``). The partition's layout of this run is
+called B14 and the top's T (the letter S names the scratch runs S1 to S6).
+Each level's final database (``6_final.odb``) has the same checksum as in
+runs B13 and R, and so have the top's synthesized netlist and its databases
+after the tree stage, global route and fill; every own report in
+``build/own`` and both drop maps equal run R's byte for byte, and the
+routed top's picture (``runs/fct_final.png``) equals the one written from
+run R. ``make handoff`` in the same checkout then wrote its 22 files in
+43 s.
 
-An earlier try of this run, a clean clone of e537ca0 from 12:54, stopped
-in the top's ECO with signal 11 (section 4.6 of runs/clock_power.rst);
-commit bc41777 mends it.
+The run before it (partition B13, top R, log ``release12k.log``) was a
+clean clone of bc41777 whose checkout was moved to a46ca39 at 15:29,
+before any stage had read the changed ECO script. Its top failed
+``electrical`` on one item alone, the stale pending row (``nothing fails
+under the pending row fct:electrical:slew/*/SS: remove the row``), and a
+second ``signoff run signoff/fct.toml`` on the same files with the row
+removed gave ``SIGNOFF PASS fct: 30 passed``. An earlier try, a clean clone
+of e537ca0 from 12:54, stopped in the top's ECO with signal 11 (section 4.6
+of runs/clock_power.rst); commit bc41777 mends it.
 
 Runs P and Q and the scratch runs E1 to E6 on P's routed top are in
 runs/clock_power.rst, sections 4.4 to 4.6.
@@ -40,7 +47,7 @@ runs/clock_power.rst, sections 4.4 to 4.6.
 ==============
 
 =============================================  ============================  ============================
-Figure (the flow's own reports)                Partition B13                 Top R
+Figure (the flow's own reports)                Partition B14                 Top T
 =============================================  ============================  ============================
 scan-enable nets split ahead of the route      25                            27
 ECO, setup at SS before / after (own view)     -70.9 / +0.2 ps               -126.4 / -70.0 ps (the four
@@ -60,12 +67,9 @@ ECO slew violators after (own view)            0                             0
 ==========
 
 =========================================  ==============================  ==============================
-Figure                                     Partition B13                   Top R
+Figure                                     Partition B14                   Top T
 =========================================  ==============================  ==============================
-verdict of the run                         SIGNOFF PASS, 29 checks         SIGNOFF FAIL, 29 passed;
-                                                                           failed: electrical, on the
-                                                                           pending row alone (below)
-verdict with the row removed               n/a                             SIGNOFF PASS, 30 checks
+verdict of the run                         SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks
 setup, worst at SS, every mode             +2.9 ps (``cfg_we`` to          +21.5 ps (``exp_tready`` to
                                            ``inject_kind[0]``)              ``u_fifo.exp_tdata[253]``)
 hold, worst                                +2.3 ps FF (``scan_in[6]`` to   +3.4 ps SS (``u_mbist.state[4]``
@@ -84,22 +88,18 @@ synthesized cells                          12,996                          11,04
 cell area                                  2,330.8 um2                     2,509.3 um2
 =========================================  ==============================  ==============================
 
-The top's electrical check failed on one item alone: ``pending/slew/*/SS:
-nothing fails under the pending row fct:electrical:slew/*/SS: remove the
-row``. That row, in ``signoff/pending`` at a46ca39, carried run Q's slew
-pin; the ECO's port rule fixed the pin, and sign-off asks for the row to
-go. The records commit removes it; ``signoff run signoff/fct.toml -j 8`` with its own ``--out``, in a clone of a46ca39 with that row removed and the same build folder, gave ``SIGNOFF PASS fct: 30 passed`` (log ``so12k_top.log``). Paths through the banks and the
-FIFO macros rest on typical-only views, and the power on the kit's macro
-views, so those figures are estimates.
+Both levels' verdicts are those of ``make -j2 signoff`` itself. Paths
+through the banks and the FIFO macros rest on typical-only views, and the
+power on the kit's macro views, so those figures are estimates.
 
 4 Own checks
 ============
 
-The run's own checks: ``signoff: FAIL, 42 own figures passed, 0 open, 1
-failed``, the one failure being the top's sign-off log (section 3).
+The run's own checks: ``signoff: PASS, 42 own figures passed, 0 open, 0
+failed``.
 
 =============================================  ====================================================
-Check                                          Release 1.2 run (B13 and R)
+Check                                          Release 1.2 run (B14 and T)
 =============================================  ====================================================
 flat timing, SS, every mode                    setup +5.5 ps (a bank read in ``u_sub0`` into
                                                ``reccmp_count_syndrome[2]``; typical-only view,
@@ -142,18 +142,18 @@ and 0.0833 mW in the ``mgmt_clk`` and ``tck`` buffers.
 6 What this run does not settle
 ===============================
 
-* The run is not one command on a clean checkout of a46ca39 (section 1);
-  by the checksums of section 1 its stages repeat at a fixed thread count,
-  but that run has not been made.
-* The top's verdict of SIGNOFF PASS comes from a second sign-off run on
-  the same files with the stale row removed, not from ``make signoff``.
 * The split of the scan-enable nets at the top (a BUFx4f on a 154 um net
   of 5 loads) is unchanged; sign-off does not time it in the functional
   mode, and the ECO's setup rounds find nothing to swap on its four paths.
 * The mutant survivors (top 17, 93, 104; partition 101, 107) stand with
   the proofs of ``make proofs`` (runs/mutant_proofs.rst); no RTL changed,
   so ``make proofs`` and the gate probe were not run again.
-* The IR maps in runs/ are release 1.1's; the own drop check of this run
-  passed. doc/integration.rst still describes release 1.1's layouts.
+* The ECO scripts' shared hold and setup searches (flow/eco.tcl) read the
+  first 1,000 endpoints of each group; they were not changed, since that
+  would change the partition. The top's copy-input hold search reads every
+  endpoint under its bar.
+* ``runs/signoff.csv`` holds the figures recorded for release 1.1; the
+  record check compares this run's figures with them (each within 2%) and
+  passed at both levels. It was not written again.
 * No scan pattern set exists; the macro power figures rest on the kit's
   views (estimates).

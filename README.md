@@ -92,99 +92,77 @@ flow stage reads.
 |---|---|---|---|
 | 1.0 | c05abfd | runs/release_1_0.rst | first release; partition signed off, top open on slew at two pins |
 | 1.1 | 931c65f | runs/release_1_1.rst, from a654652 | top ECO with a hold round by Vt and long-net buffers; both levels signed off |
-| 1.2 | bf9e928 (records of run B13 and R, on a46ca39; a clean run of it is still to be made) | runs/release_1_2.rst, from a46ca39 (a clean clone of bc41777 moved to a46ca39 before any stage read the changed file), runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, far-net rule for port nets, copy-input hold buffers, clock floor by Vt, Vt rounds after the route |
+| 1.2 | the records commit of runs B14 and T | runs/release_1_2.rst, from dd2507d; runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, far-net rule for port nets, copy-input hold buffers, clock floor by Vt, Vt rounds after the route; both levels signed off |
 
 Release 1.2 has the following targets of its own, beside the
 specification's, whose limits and the own checks' bars (0.15 and 0.40) do
-not change.
+not change. Its figures come from one run of `make -j2 signoff` from a
+clean checkout of commit dd2507d (runs/release_1_2.rst): partition run
+B14, top run T.
 
 | Target of release 1.2 | Limit | Status |
 |---|---|---|
-| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | met: 0.0711 (1.1581 mW idle of 16.2790 mW), release run R (runs/release_1_2.rst) |
+| Hierarchy idle ratio, `make own-power` on the final netlists, 100% of pins annotated | at most 0.08 | met: 0.0711 (1.1581 mW idle of 16.2790 mW) |
 | Hierarchy quarter-load ratio, same run | at most 0.37 | met: 0.3643 (5.9306 mW) |
 | Full-load standard-cell power at TT | at most 16.89 mW (release 1.1) | met: 16.2790 mW |
-| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | partition B13 SIGNOFF PASS (29 checks); top R SIGNOFF PASS (30 checks) once the stale pending row of run Q is removed (the run itself failed `electrical` on that row alone); own checks 42 figures passed, none open or failed (the run summary's one failure is the top sign-off log above); the run's checkout was moved from bc41777 to a46ca39 before any stage read the changed file |
-| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | partition +2.9 / +2.3 ps (hold lost on `scan_in[6]` to `command_key[56]` SI); top +21.5 / +3.4 ps (SS; +4.0 ps at FF); flat setup +5.5 ps at SS (a bank read in `u_sub0`, typical-only view: estimate; release 1.1 +7.2 ps), hold +3.4 ps at SS and +4.0 ps at FF; runs/release_1_2.rst section 5 |
+| Every specification target and own check, one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, every own check passes | met: SIGNOFF PASS at `fct_subtable` (29 checks) and `fct` (30 checks), 42 own figures passed, none open or failed |
+| Setup and hold at each level and in flat timing | no lower than release 1.1's, or each path that lost slack named | partition +2.9 / +2.3 ps (hold lost 0.9 ps on `scan_in[6]` to the scan input of `command_key[56]`, whose cells the ECO's second setup pass took to a faster Vt); top +21.5 / +3.4 ps (SS; +4.0 ps at FF); flat setup +5.5 ps at SS (lost 1.7 ps, a bank read in `u_sub0` into `reccmp_count_syndrome[2]`, typical-only view: estimate), flat hold +3.4 ps at SS and +4.0 ps at FF; runs/release_1_2.rst section 5 |
 
-The flow of release 1.2 is commit a46ca39. Its release run
-(runs/release_1_2.rst) is a clean clone of bc41777 that ran `make -j2
-signoff` from 14:57 on 23 December; at 15:29 its checkout was moved to
-a46ca39, which changes the top's ECO script alone, before any stage had
-read it. Its partition (run B13, the same final database as B11 and B12)
-is signed off: **SIGNOFF PASS** at `fct_subtable` (29 checks), setup
-+2.9 ps at SS, hold +2.3 ps at FF. Its top (run R) passed 29 checks and
-failed `electrical` on one item alone: the row that `signoff/pending`
-still held for run Q's slew pin, which sign-off asks to remove since
-nothing fails under it. The records commit removes it, and
-`signoff run signoff/fct.toml` on the same files with the row removed
-(its own `--out`) gives **SIGNOFF PASS** at `fct` (30 checks): setup
-+21.5 ps at SS, hold +3.4 ps at SS and +4.0 ps at FF, slew 309.2 ps at
-SS. The own checks passed all 42 figures: flat setup +5.5 ps at SS (estimate, a bank read), flat hold +3.4 ps at SS and +4.0 ps at FF, insertion delay 525.1 ps with 91.6 ps of skew at SS and 374.9 ps with 92.5 ps at FF. The power targets of release 1.2 are met: idle ratio
-0.0711, quarter-load ratio 0.3643, full load 16.2790 mW. The recovery,
-the runs that led to it and the fixes of the top's ECO after the release
-tries P and Q are in runs/clock_power.rst.
+The recovery, the runs that led to it and the fixes of the top's ECO after
+the release tries P and Q are in runs/clock_power.rst.
 
-## 6 Targets and results of release 1.1
+## 6 Targets and results
 
-Release 1.1 is commit 931c65f. Its figures come from one run of
-`make -j2 signoff` from a clean checkout of commit a654652
-(runs/release_1_1.rst); commit 931c65f adds the records and changes nothing
-that a flow stage reads. The partition's layout of that
-run is called B7 and the top's N, since they repeat release 1.0's
-partition and the top that its ECO stage rebuilt with the hold round
-(runs/fct_closure.rst, section 14). Both levels are signed off:
-**SIGNOFF PASS** at `fct_subtable` (29 checks) and at `fct` (30 checks),
-and every own check passes. Paths through the banks and the FIFO macros
-rest on their typical-only views, and their power on the kit's views, so
-those figures are estimates. Release 1.0 (commit c05abfd, top run M) left
-the top open on slew at two pins (runs/release_1_0.rst).
+The figures of release 1.2 come from its release run (partition B14, top
+T; runs/release_1_2.rst): the sign-off of each level and the own checks on
+both (build/own). Release 1.1's come from one run of `make -j2 signoff` from
+a clean checkout of commit a654652 (partition B7, top N;
+runs/release_1_1.rst), which commit 931c65f records. Paths through the
+banks and the FIFO macros rest on their typical-only views, and their power
+on the kit's views, so those figures are estimates. Release 1.0 (commit
+c05abfd, top run M) left the top open on slew at two pins
+(runs/release_1_0.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.8 ps at SS; top +9.9 ps on the partition's views | sign-off of B7 and N |
-| Hold slack | at least 0 | partition +3.2 ps at FF; top +3.0 ps at FF on the partition's views | same |
-| Slew | at most 320 ps | both levels pass: partition 305.3 ps at SS and 316.7 ps at FF; top 292.7 ps at SS, 269.8 ps at TT, 257.7 ps at FF | same |
-| Clock pin slew | at most 60 ps at TT | both levels pass (partition 52.6 ps, top 47.4 ps) | same |
-| Port register skew | at most 47.2 ps | both levels pass (partition 26.2 ps, top 30.6 ps at SS) | same |
-| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | both pass: partition VDD 0.324%, VSS 0.488%; top VDD 0.844%, VSS 0.946% | same |
-| Power, storm run | reported | partition 13.73 mW, top with four copies 80.68 mW, 100% of pins annotated (kit's macro views: estimates) | same |
-| Grid, LVS | connected, clean | both levels pass | same |
-| DRC, routing | clean | both levels pass | same |
-| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 533.6 ps with 90.9 ps of skew at SS, 362.6 ps with 67.3 ps at FF, over all 11,661 registers of both levels (passes) | own checks of the release run (build/own) |
-| Flat setup and hold across the hierarchy | at least 0 | passes in every mode: setup +7.2 ps at SS, hold +2.6 ps at SS and +3.0 ps at FF; every net annotated | same |
-| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 0.984% (top 0.577% plus partition 0.407%), VSS 1.265% (0.653% plus 0.612%), with the requirement's macro charges and gate-level storm activity, both rails solved (passes); maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | same |
-| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 10.88% and 39.03% (1.8386, 6.5925 and 16.8926 mW at TT), partition alone 3.91% and 35.93%, 100% of pins annotated from the bench run on the final netlists (passes) | same |
-| SLVT share of instances | at most 28% | partition 11.93%, top 7.32%, hierarchy 11.02% of 81,137 (passes) | same |
-| Partition utilization | 54% | 53.72% of 28,071.3 um2 (passes) | same |
-| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,044 | sign-off of B7 and N |
-| Placed instances, whole hierarchy | about 103,000 (estimate) | 104,990: 4 x 20,603 (16,290 cells, 4,304 taps, 9 macros) and the top's 22,578 (15,977 cells, 6,593 taps, 8 macros), fill left out | routed databases of B7 and N |
-| SRAMs | 40 | 40 (36 banks in four copies, 4 FIFO macros) | routed databases |
-| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists (runs/fct_memory_enables.rst, section 4; the bench checks it in every run) | sign-off's gatesim of B7 and N |
-| MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | own checks of the release run |
-| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,482), every scan flop chained (passes) | same |
-| Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | same |
-| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 16 and 22); 500 descriptors per 1,000 cycles | sign-off of B7 and N |
-| Coverage, lines and branches | at least 90% | partition 100% and 99.1%, top 99.2% and 93.6% | same |
-| Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | same |
+| Target | Limit | Release 1.2 (B14, T) | Release 1.1 (B7, N) | Source |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | both levels: `fct_subtable` 29 checks, `fct` 30 | both levels: 29 and 30 checks | sign-off of each level |
+| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.9 ps at SS; top +21.5 ps on the partition's views | +2.8 ps; +9.9 ps | same |
+| Hold slack | at least 0 | partition +2.3 ps at FF; top +3.4 ps at SS and +4.0 ps at FF on the partition's views | +3.2 ps; +3.0 ps at FF | same |
+| Slew | at most 320 ps | both levels pass: partition 281.0 ps at SS, 275.8 ps at TT, 285.9 ps at FF; top 309.2, 253.2 and 259.7 ps | partition 305.3 ps at SS and 316.7 ps at FF; top 292.7, 269.8 and 257.7 ps | same |
+| Clock pin slew | at most 60 ps at TT | partition 52.7 ps, top 54.3 ps | 52.6 ps, 47.4 ps | same |
+| Port register skew | at most 47.2 ps | partition 27.9 ps, top 38.4 ps at SS | 26.2 ps, 30.6 ps | same |
+| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | partition VDD 0.348%, VSS 0.524%; top VDD 0.844%, VSS 0.946% | partition 0.324% and 0.488%; top 0.844% and 0.946% | same |
+| Power, storm run | reported | partition 13.66 mW, top with four copies 80.11 mW, 100% of pins annotated (kit's macro views: estimates) | 13.73 mW, 80.68 mW | same |
+| Grid, LVS; DRC, routing | connected, clean | both levels pass | both pass | same |
+| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 525.1 ps with 91.6 ps of skew at SS, 374.9 ps with 92.5 ps at FF, over all 11,661 registers of both levels | 533.6 / 90.9 ps at SS, 362.6 / 67.3 ps at FF | own checks (build/own) |
+| Flat setup and hold across the hierarchy | at least 0 | every mode: setup +5.5 ps at SS, hold +3.4 ps at SS and +4.0 ps at FF; every net annotated | +7.2 ps; +2.6 ps at SS, +3.0 ps at FF | same |
+| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 0.924% (top 0.488% plus partition 0.436%), VSS 1.309% (0.651% plus 0.657%), requirement's macro charges, gate-level storm activity, both rails solved; maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | VDD 0.984%, VSS 1.265% | same |
+| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 7.11% and 36.43% (1.1581, 5.9306 and 16.2790 mW at TT), partition alone 1.95% and 34.61% (0.0918, 1.6281 and 4.7034 mW), 100% of pins annotated from the bench run on the final netlists | 10.88% and 39.03% (1.8386, 6.5925, 16.8926 mW); partition 3.91% and 35.93% | same |
+| SLVT share of instances | at most 28% | partition 11.81%, top 7.47%, hierarchy 10.97% of 81,974 | 11.93%, 7.32%, 11.02% of 81,137 | same |
+| Partition utilization | 54% | 53.78% of 28,071.3 um2 | 53.72% | same |
+| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,044 | the same | sign-off of each level |
+| Placed instances, whole hierarchy | about 103,000 (estimate) | 105,827: 4 x 20,825 (16,512 cells, 4,304 taps, 9 macros) and the top's 22,527 (15,926 cells, 6,593 taps, 8 macros), fill left out | 104,990 | routed databases |
+| SRAMs | 40 | 40 (36 banks in four copies, 4 FIFO macros) | 40 | same |
+| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists (runs/fct_memory_enables.rst, section 4; the bench checks it in every run) | holds | sign-off's gatesim of each level |
+| MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | the same | own checks |
+| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,482), every scan flop chained | the same | same |
+| Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | the same | same |
+| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 16 and 22); 500 descriptors per 1,000 cycles | the same | sign-off of each level |
+| Coverage, lines and branches | at least 90% | partition 100% and 99.1%, top 99.2% and 93.6% | the same | same |
+| Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | the same | same |
 
 ## 7 Open items
 
-Release 1.2 (run B13 and R, runs/release_1_2.rst) is signed off at both
-levels once the stale pending row is removed, as the records commit does;
-its run is not, to the letter, one command on a clean checkout of a46ca39
-(its checkout moved from bc41777 before any stage read the changed file),
-and that run has not been made. The split of the scan-enable nets at the
-top put a BUFx4f on a net of 5 loads over 154 um, which sign-off does not
-time in the functional mode. What follows concerns release 1.1.
-
-Each miss of the release run's sign-off would stand in `signoff/pending`
+Each miss of a release run's sign-off would stand in `signoff/pending`
 with its figure and cause, and each miss of the own checks in
-`signoff/own_pending`; for release 1.1 both were empty (the rows they
-hold now are release 1.2's two misses). What is left:
+`signoff/own_pending`; for release 1.2 both are empty. What is left:
 
-- The hold margin at the top is thin: +3.0 ps at FF on the `in_desc` to
-  `hold1_desc` paths, which the ECO's hold round takes to its 3 ps target,
-  and +2.6 ps in flat timing at SS on `scan_in[34]`.
+- The hold margin is thin: +2.3 ps at FF in the partition on `scan_in[6]`
+  to a scan input, +3.4 ps at SS and +4.0 ps at FF at the top and in flat
+  timing, on the paths that the ECO's hold rounds take to their 3 ps
+  target.
+- Flat setup is +5.5 ps at SS on a bank read inside `u_sub0`, on the
+  bank's typical-only view with its derate (an estimate).
 - The kit's bank view charges 1.45 times, and the FIFO view 2.46 times,
   the requirement's macro power on the storm run (R7); the own drop check
   charges the macros by the requirement's rule.
@@ -192,10 +170,15 @@ hold now are release 1.2's two misses). What is left:
   the release run's sign-off). Each is proved unobservable at the ports by
   `make proofs` (runs/mutant_proofs.rst), which sign-off does not read; the
   clock-gate idle probe catches the open-gate ones outside the sign-off
-  bench.
+  bench. Release 1.2 changed no RTL, so neither was run again for it.
 - The partition's timing views give one clock-to-output arc for early and
   late paths; flat timing, which the own checks run on both netlists, is
   the judge of hold across the hierarchy.
+- The split of the scan-enable nets at the top put a BUFx4f on a net of 5
+  loads over 154 um, which sign-off does not time in the functional mode.
+- The ECO scripts' shared hold and setup searches (flow/eco.tcl) read the
+  first 1,000 endpoints of each group; the top's copy-input hold search
+  reads them all.
 - No test pattern set has been generated for the scan chains.
 
 The run records are in runs/ (runs/README.rst lists them), the review
