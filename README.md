@@ -92,7 +92,7 @@ flow stage reads.
 |---|---|---|---|
 | 1.0 | c05abfd | runs/release_1_0.rst | first release; partition signed off, top open on slew at two pins |
 | 1.1 | 931c65f | runs/release_1_1.rst, from a654652 | top ECO with a hold round by Vt and long-net buffers; both levels signed off |
-| 1.2 | the records commit of runs B14 and T | runs/release_1_2.rst, from dd2507d; runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, far-net rule for port nets, copy-input hold buffers, clock floor by Vt, Vt rounds after the route; both levels signed off |
+| 1.2 | aa282b6 | runs/release_1_2.rst, from dd2507d; runs/clock_power.rst | clock power ahead of the gates: latency-balancing chains from small cells, ungated top branches sized down; top ECO: input buffer at its port, far-net rule for port nets, copy-input hold buffers, clock floor by Vt, Vt rounds after the route; both levels signed off |
 
 Release 1.2 has the following targets of its own, beside the
 specification's, whose limits and the own checks' bars (0.15 and 0.40) do
