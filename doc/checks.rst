@@ -235,7 +235,53 @@ Setting          Default               Use
 ``OWN_CORNERS``  ``SS FF``             corners of the flat timing and the clock tree
 ===============  ====================  =====================================================
 
-6.3 Result lines
+6.3 Hierarchy after ECO 1
+-------------------------
+
+ECO 1 changes the top alone, so its hierarchy is release 1.2's partition
+under the ECO's top. ``make signoff-own-eco1`` runs every check of
+``SIGNOFF_OWN`` on the partition's views in ``build/signoff/fct_subtable``
+and the top's views in ``build/signoff/fct_eco1``, which
+``signoff run signoff/fct_eco1.toml --out build/signoff/fct_eco1`` writes,
+and closes with the summary of section 6.5 over its own reports. The top's
+keys are ``fct_eco1:CHECK:ITEM``. The partition's keys stay
+``fct_subtable:CHECK:ITEM``, because they measure the same partition, so a
+row of ``signoff/own_pending`` for the partition opens its lines in both
+runs. The entry calls ``make signoff-own`` with the settings in the
+following table, and each of them can also be given to a single target.
+
+======================  ==============================  ==========================  ========================================
+Setting                 Default                         ECO 1                       Use
+======================  ==============================  ==========================  ========================================
+``OWN_TOP_NAME``        ``fct``                         ``fct_eco1``                level name of the top's keys
+``OWN_DESIGN``          ``designs/fct.json``            ``designs/fct_eco1.json``   RTL of the four-state check, RTL
+                                                                                    packages and bench of the gate-level
+                                                                                    power runs
+``OWN_TOP_CONFIG``      ``signoff/fct.toml``            ``signoff/fct_eco1.toml``   the top's ``[power]`` table and design,
+                                                                                    read by the macro power check
+``OWN_TOP_OUT``         ``build/signoff/fct``           ``OWN_ECO1_OUT``,           the top's final views
+                                                        ``build/signoff/fct_eco1``
+``OWN_DIR``             ``build/own``                   ``OWN_ECO1_DIR``,           reports and maps, and the work of the
+                                                        ``build/own_eco1``          flat timing, utilization, power and
+                                                                                    drop
+``GLS_DIR``             ``build/gls``                   ``GLS_ECO1_DIR``,           scan shift, MBIST and four-state runs
+                                                        ``build/gls_eco1``
+``OWN_POWER_LEVELS``    ``fct_subtable OWN_TOP_NAME``   the same                    levels of the power, drop and macro
+                                                                                    checks
+======================  ==============================  ==========================  ========================================
+
+The ECO's design reads its RTL and bench from the patched copy in
+``build/fct_eco1/src`` (``make eco1-src``). The entry does not make the
+copy, so a missing one fails the four-state check and the power checks
+with ``cannot run``. The gate-level runs take the macro models from
+``tb/models``, as both sign-off configurations do, and the monitor package
+from the design's bench list, which the ECO's sign-off run hashes from the
+copy. The drop check adds the partition's drop to the top's within one run,
+so the power checks judge the partition again under the ECO's bench. The
+feed points stay ``build/fct/reports/bumps.txt``, because the ECO keeps the
+top's outline and grid.
+
+6.4 Result lines
 ----------------
 
 Every line of a report is one result, written as the verdict, the key and the
@@ -246,9 +292,9 @@ figure. The following line is one of the summary test's inputs.
     FAIL fct:own_demo:second 3.0 ps (at most 2 ps)
 
 The verdict is ``PASS``, ``FAIL`` or ``INFO``. The key is
-``LEVEL:CHECK:ITEM``, with the level ``fct_subtable`` or ``fct``, a check
-name that begins with ``own_``, and an item that may carry the mode and the
-corner (``fct:own_clock_tree:skew/SS``). The figure gives the measured value,
+``LEVEL:CHECK:ITEM``, with the level ``fct_subtable``, ``fct`` or
+``fct_eco1``, a check name that begins with ``own_``, and an item that may
+carry the mode and the corner (``fct:own_clock_tree:skew/SS``). The figure gives the measured value,
 the bar in parentheses and what the value rests on, and it is marked as an
 estimate where it rests on a typical-only macro view. An ``INFO`` line gives
 a figure for information and is never judged. A check that cannot run
@@ -262,7 +308,7 @@ judged alone as well as through the summary. The scripts write their lines,
 run their tools and set their exit status through ``tools/own_check.py``.
 A check of several runs (``own-scan-shift``) appends one line a run.
 
-6.4 Summary
+6.5 Summary
 -----------
 
 The summary prints the verdict of each sign-off run and every line of every
@@ -301,7 +347,7 @@ listed as open while it is still run and printed. The reports of
 ``SIGNOFF_OWN`` are removed before the checks start, so that a check which
 stops before writing shows as a missing report.
 
-6.5 Failures on bad inputs
+6.6 Failures on bad inputs
 --------------------------
 
 ``tests/test_signoff_summary.py`` runs ``make signoff-own`` with a stand-in
@@ -321,7 +367,7 @@ a line without a verdict                       ``unparsed line: second line with
                                                non-zero
 =============================================  ===========================================================
 
-6.6 Not checked
+6.7 Not checked
 ---------------
 
 The reading of the run logs has no test, because ``make signoff-own`` passes
@@ -995,7 +1041,10 @@ netlist file missing                        ``not run: netlist``
 ``tests/test_xcheck.py`` also holds the result line: the clean RTL writes
 ``PASS fct:own_xcheck:reset 0 misses over``, the bridge without the reset of
 ``reg_ack`` writes a ``FAIL`` line, and a missing design file writes
-``FAIL fct:own_xcheck:reset not run: design: cannot read``.
+``FAIL fct:own_xcheck:reset not run: design: cannot read``. A design given
+by ``--design``, whose register bridge is listed under a patched copy that
+is not there, writes the same line under its ``--key``,
+``FAIL fct_eco1:own_xcheck:reset not run: design: cannot read``.
 
 10.5 Not checked
 ----------------
@@ -1021,9 +1070,11 @@ times, with the bench's macro models and with cell models that
 ``tools/power/cells.py`` writes from the kit's TT Liberty (each output's
 function, each flip-flop's next state and clock edge, and the clock gates as
 latches that are open while the clock is low). The bench files and the RTL
-packages that it reads from ``OWN_SOURCE_ROOT`` must be those that the top's
-sign-off run hashed in its ``report.json``. Every pin of every cell, macro and partition copy is
-traced, and the bench's own variables are not. Each run must end in
+packages that ``OWN_DESIGN`` lists, read from ``OWN_SOURCE_ROOT``, must be
+those that the top's sign-off run hashed in its ``report.json``, and the
+monitor package that the macro models import is taken from the bench list.
+Every pin of every cell, macro and partition copy is traced, and the
+bench's own variables are not. Each run must end in
 ``BENCH PASS``. ``tools/power/saif.py`` turns the run's VCD into
 a SAIF of its power window, as the bench log's figures give it, and the VCD
 is then removed. The build, its runs and their SAIF stay in
@@ -1189,6 +1240,13 @@ power  an instance table without its end line                three ``cannot run`
 power  an unreadable summary                                 three ``cannot run`` lines
 power  no final views                                        six ``cannot run`` lines
 power  a bench file whose hash differs from the top's        ``1 bench files ... differ``
+power  an ECO design whose RTL and bench are a patched       the bench matches
+       copy, against a report that hashed the copy
+power  the same design against a report of the release's     three ``cannot run`` lines a level, the top's
+       files, with ``--top-name fct_eco1``                   under ``fct_eco1``, ``3 bench files ... differ``
+power  a design file that does not exist                     ``gls: cannot read the files of``
+power  no final views of the top, ``--top-name fct_eco1``    three ``fct_eco1`` ``cannot run`` lines
+power  ``--levels fct`` with ``--top-name fct_eco1``         refused with exit status 2, no report
 tcl    a SAIF of the five cells less one buffer              15 pins annotated, the buffer's two not,
                                                              classes and modules as expected
 tcl    the same SAIF under another scope                     no pin annotated, ``annotated`` ``FAIL``
@@ -1201,6 +1259,10 @@ macro  sign-off power at 1.368 of the charge                 ``INFO``, exit stat
 macro  no activity for the copy                              ``no activity for g_slot``
 macro  a report with another header                          ``unexpected header``
 macro  a SAIF of 16,000 ns against a report of 19,741 ns      ``the gate-level run gives 16000.0 ns``
+macro  the ECO's configuration                               design ``designs/fct_eco1.json``, workload
+                                                             ``test=storm``
+macro  a top configuration without a design, under           ``config: no design in``, exit non-zero
+       ``--top-name fct_eco1``
 ir     partition drops of 0.357% and 0.929% against 0.8%     ``PASS``, then VSS ``FAIL``, and the script
                                                              exits non-zero
 ir     top at 0.357% plus a partition share of 2.7%          VDD ``FAIL`` at 3.057%
@@ -1211,6 +1273,10 @@ ir     a solver log with 12.000 of 14.115 mW on VSS          ``VSS carries 12.00
 ir     an unreadable voltage file or bump line               ``unreadable line``
 ir     limits without ``ir_drop_pct``                        ``no ir_drop_pct``
 ir     no final views                                        four ``cannot run`` lines
+ir     no final views, ``--top-name fct_eco1``               four ``cannot run`` lines, the top's under
+                                                             ``fct_eco1``
+ir     a top named ``fct_eco1`` over partition drops of      partition VSS ``FAIL``, top VSS ``PASS`` at
+       0.357% and 0.929%                                     1.857%, map ``fct_eco1_ir_map.png``
 ir     a stand-in bench that leaves a six-cycle VCD          window and duty from the first descriptor
                                                              to the last, and over the whole run
 ir     the same bench ending in ``BENCH FAIL``               ``no BENCH PASS``, no SAIF

@@ -52,6 +52,8 @@ scan-shift-clean:
 # ============================================================================
 # The gate-level runs read the final netlists that signoff wrote. Each target
 # writes its result lines to $(OWN_DIR)/TARGET.txt.
+OWN_TOP_NAME     ?= fct
+OWN_DESIGN       ?= designs/fct.json
 OWN_DIR          ?= build/own
 OWN_PART_OUT     ?= build/signoff/fct_subtable
 OWN_TOP_OUT      ?= build/signoff/fct
@@ -87,7 +89,7 @@ own-scan-shift:
 	python3 tools/scan_shift/scan_shift.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
 	  --work $(GLS_DIR)/scan_top $(addprefix --macro-model ,$(GLS_MODELS)) --clock clk --clock mgmt_clk \
 	  --chains 40 --timeout $(GLS_TIMEOUT) \
-	  --key fct:own_scan_shift:chains --result $(OWN_DIR)/$@.txt || status=1; \
+	  --key $(OWN_TOP_NAME):own_scan_shift:chains --result $(OWN_DIR)/$@.txt || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -96,15 +98,15 @@ own-scan-shift:
 own-xcheck:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/$@.txt
-	python3 tools/xcheck/xcheck.py --work $(GLS_DIR)/xcheck --timeout $(XCHECK_TIMEOUT) \
-	  --key fct:own_xcheck:reset --result $(OWN_DIR)/$@.txt
+	python3 tools/xcheck/xcheck.py --design $(OWN_DESIGN) --work $(GLS_DIR)/xcheck --timeout $(XCHECK_TIMEOUT) \
+	  --key $(OWN_TOP_NAME):own_xcheck:reset --result $(OWN_DIR)/$@.txt
 
 own-xcheck-netlist:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/$@.txt
 	python3 tools/xcheck/xcheck.py --netlist $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
-	  --work $(GLS_DIR)/xcheck_netlist --timeout $(GLS_TIMEOUT) \
-	  --key fct:own_xcheck:netlist --result $(OWN_DIR)/$@.txt
+	  --design $(OWN_DESIGN) --work $(GLS_DIR)/xcheck_netlist --timeout $(GLS_TIMEOUT) \
+	  --key $(OWN_TOP_NAME):own_xcheck:netlist --result $(OWN_DIR)/$@.txt
 
 # ----------------------------------------------------------------------------
 # MBIST through the TAP on the top's final netlist
@@ -114,7 +116,7 @@ own-mbist-tap:
 	@rm -f $(OWN_DIR)/$@.txt
 	python3 tools/gls/mbist_tap.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
 	  --work $(GLS_DIR)/mbist_tap $(addprefix --macro-model ,$(GLS_MODELS)) --timeout $(GLS_TIMEOUT) \
-	  --key fct:own_mbist_tap:run --result $(OWN_DIR)/$@.txt
+	  --key $(OWN_TOP_NAME):own_mbist_tap:run --result $(OWN_DIR)/$@.txt
 
 # The same run with one memory faulty must report that memory and no other.
 # The check passes when it does.
@@ -123,4 +125,4 @@ mbist-tap-fault:
 	@rm -f $(OWN_DIR)/$@.txt
 	python3 tools/gls/mbist_tap.py $(OWN_TOP_NETLIST) --block $(OWN_PART_NETLIST) \
 	  --work $(GLS_DIR)/mbist_tap_fault $(addprefix --macro-model ,$(GLS_MODELS)) --timeout $(GLS_TIMEOUT) \
-	  --fault $(MBIST_TAP_FAULT) --key fct:own_mbist_tap:fault --result $(OWN_DIR)/$@.txt
+	  --fault $(MBIST_TAP_FAULT) --key $(OWN_TOP_NAME):own_mbist_tap:fault --result $(OWN_DIR)/$@.txt

@@ -3,6 +3,9 @@
 # Own power, drop and macro-charge checks of the final views
 # ============================================================================
 
+OWN_TOP_NAME      ?= fct
+OWN_DESIGN        ?= designs/fct.json
+OWN_TOP_CONFIG    ?= signoff/fct.toml
 OWN_PART_OUT      ?= build/signoff/fct_subtable
 OWN_TOP_OUT       ?= build/signoff/fct
 OWN_DIR           ?= build/own
@@ -12,7 +15,7 @@ OWN_PART_ABSTRACT ?= $(PART_ABSTRACT)
 OWN_BUMPS         ?= build/fct/reports/bumps.txt
 OWN_POWER_WORK    ?= $(OWN_DIR)/power
 OWN_IR_WORK       ?= $(OWN_DIR)/ir
-OWN_POWER_LEVELS  ?= fct_subtable fct
+OWN_POWER_LEVELS  ?= fct_subtable $(OWN_TOP_NAME)
 OWN_SOURCE_ROOT   ?= .
 
 SIGNOFF_OWN += own-power own-ir own-macro-power
@@ -22,7 +25,8 @@ SIGNOFF_OWN += own-power own-ir own-macro-power
 # final view does. The bench must be the one that signed the views off: point
 # OWN_SOURCE_ROOT at that checkout while the work tree moves on.
 OWN_POWER_ARGS = --power-work $(OWN_POWER_WORK) --part-out $(OWN_PART_OUT) --top-out $(OWN_TOP_OUT) \
-  --levels $(OWN_POWER_LEVELS) --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --source-root $(OWN_SOURCE_ROOT)
+  --top-name $(OWN_TOP_NAME) --design $(OWN_DESIGN) --levels $(OWN_POWER_LEVELS) \
+  --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --source-root $(OWN_SOURCE_ROOT)
 
 .PHONY: own-power own-ir own-macro-power own-power-clean
 
@@ -38,7 +42,8 @@ own-ir:
 
 # ---- sign-off macro power against the requirement's charge
 own-macro-power:
-	python3 tools/power/macro_power.py $(OWN_POWER_ARGS) --output $(OWN_DIR)/own-macro-power.txt
+	python3 tools/power/macro_power.py $(OWN_POWER_ARGS) --top-config $(OWN_TOP_CONFIG) \
+	  --output $(OWN_DIR)/own-macro-power.txt
 
 own-power-clean:
 	rm -rf $(OWN_POWER_WORK) $(OWN_IR_WORK)

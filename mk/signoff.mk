@@ -10,6 +10,10 @@ SIGNOFF_TOP     := signoff/fct.toml
 # checks' open items have a file of their own.
 SIGNOFF_PENDING := signoff/own_pending
 
+# The top's level name in the keys and its design file. An ECO of the top
+# is checked under its own name (signoff-own-eco1 below).
+OWN_TOP_NAME ?= fct
+OWN_DESIGN   ?= designs/fct.json
 OWN_PART_OUT ?= build/signoff/fct_subtable
 OWN_TOP_OUT  ?= build/signoff/fct
 OWN_DIR      ?= build/own
@@ -39,7 +43,7 @@ OWN_CORNERS      ?= SS FF
 # ----------------------------------------------------------------------------
 # The banks and the FIFO macros have a typical view only. The top's
 # constraints derate the FIFO macros, and the banks' derate is added here.
-OWN_FLAT_ARGS = --root . --name fct --top fct --netlist $(OWN_TOP_NETLIST) --spef '$(OWN_TOP_SPEF)' \
+OWN_FLAT_ARGS = --root . --name $(OWN_TOP_NAME) --top fct --netlist $(OWN_TOP_NETLIST) --spef '$(OWN_TOP_SPEF)' \
   --block-module fct_subtable --block-netlist $(OWN_PART_NETLIST) --block-spef '$(OWN_PART_SPEF)' --copies 4 \
   --libs-from '$(OWN_PART_LIBS)' --libs-from '$(OWN_TOP_LIBS)' --sdc 'constraints/fct_{mode}.sdc' \
   --typical-only fakeram_256x128 fakeregfile_128x64 --derate fakeram_256x128 \
@@ -62,7 +66,7 @@ own-flat-timing:
 own-clock-tree:
 	python3 tools/flat_timing/flat_timing.py $(OWN_FLAT_ARGS) --modes func --sessions-only; \
 	python3 tools/flat_timing/flat_timing.py $(OWN_ALONE_ARGS) --modes func --sessions-only; \
-	python3 tools/clock_tree/clock_tree.py --flat $(OWN_DIR)/flat --alone $(OWN_DIR)/alone \
+	python3 tools/clock_tree/clock_tree.py --name $(OWN_TOP_NAME) --flat $(OWN_DIR)/flat --alone $(OWN_DIR)/alone \
 	  --corners $(OWN_CORNERS) --report $(OWN_DIR)/own-clock-tree.txt
 
 # ----------------------------------------------------------------------------
@@ -70,11 +74,12 @@ own-clock-tree:
 # ----------------------------------------------------------------------------
 own-utilization:
 	python3 tools/utilization/utilization.py --name fct_subtable --odb $(OWN_PART_ODB) \
-	  --top-odb $(OWN_TOP_ODB) --work $(OWN_DIR)/utilization --report $(OWN_DIR)/own-utilization.txt
+	  --top-name $(OWN_TOP_NAME) --top-odb $(OWN_TOP_ODB) --work $(OWN_DIR)/utilization \
+	  --report $(OWN_DIR)/own-utilization.txt
 
 own-vt-mix:
-	python3 tools/vt_mix/vt_mix.py --block-netlist $(OWN_PART_NETLIST) --netlist $(OWN_TOP_NETLIST) \
-	  --report $(OWN_DIR)/own-vt-mix.txt
+	python3 tools/vt_mix/vt_mix.py --block-netlist $(OWN_PART_NETLIST) --name $(OWN_TOP_NAME) \
+	  --netlist $(OWN_TOP_NETLIST) --report $(OWN_DIR)/own-vt-mix.txt
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -172,3 +177,21 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-own-checks
 	@echo "signoff: runs and own checks"
 	@$(call signoff_summary,$(OWN_PART_OUT).log $(OWN_TOP_OUT).log)
+
+# ----------------------------------------------------------------------------
+# Own checks of the hierarchy after ECO 1
+# ----------------------------------------------------------------------------
+# The partition's views of its own run under the top's views of the ECO's
+# run (signoff/fct_eco1.toml), with the ECO's keys, design, configuration
+# and work folders. The drop check adds the partition's drop of the same
+# run to the top's, so the power checks take both levels again.
+OWN_ECO1_OUT ?= build/signoff/fct_eco1
+OWN_ECO1_DIR ?= build/own_eco1
+GLS_ECO1_DIR ?= build/gls_eco1
+
+OWN_ECO1_VARS = OWN_TOP_NAME=fct_eco1 OWN_DESIGN=designs/fct_eco1.json OWN_TOP_CONFIG=signoff/fct_eco1.toml \
+  OWN_TOP_OUT=$(OWN_ECO1_OUT) OWN_DIR=$(OWN_ECO1_DIR) GLS_DIR=$(GLS_ECO1_DIR)
+
+.PHONY: signoff-own-eco1
+signoff-own-eco1:
+	@$(MAKE) --no-print-directory signoff-own $(OWN_ECO1_VARS)

@@ -121,6 +121,20 @@ def test_ir_fails_without_final_views(tmp_path):
     assert all(line.startswith("FAIL") and "final.odb missing" in line for line in lines)
 
 
+def test_ir_names_the_top_by_its_option(tmp_path):
+    output = tmp_path / "own-ir.txt"
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "tools", "ir", "ir.py"),
+                             "--work", str(tmp_path), "--power-work", str(tmp_path),
+                             "--part-out", str(tmp_path / "none"), "--top-out", str(tmp_path / "none"),
+                             "--top-name", "fct_eco1", "--map-dir", str(tmp_path), "--output", str(output)],
+                            capture_output=True, text=True, cwd=ROOT, timeout=60)
+    assert result.returncode == 1
+    lines = output.read_text().splitlines()
+    assert [line.split()[1] for line in lines] == ["fct_subtable:own_ir:VDD", "fct_subtable:own_ir:VSS",
+                                                   "fct_eco1:own_ir:VDD", "fct_eco1:own_ir:VSS"]
+    assert all(line.startswith("FAIL") and "final.odb missing" in line for line in lines)
+
+
 # ---- storm activity from the gate-level run
 # The bench binary is replaced by a script that leaves the case's VCD and
 # the log line that the run must end with.
@@ -194,17 +208,17 @@ def test_instance_power_under_95_percent_annotated_fails(tmp_path, monkeypatch):
 
 
 # ---- exit status on a figure over its bar
-def run_main(tmp_path, monkeypatch, vss):
+def run_main(tmp_path, monkeypatch, vss, levels=("--levels", "fct_subtable")):
     monkeypatch.setattr(ir.gatelevel, "views", lambda *args: None)
     monkeypatch.setattr(ir.gatelevel, "check_bench", lambda *args: None)
     monkeypatch.setattr(ir.charges, "run_saif", lambda *args: "storm_descriptors.saif")
     monkeypatch.setattr(ir, "run_level", lambda *args: (rails(vss), 0.0125, "case feeds", "INFO case"))
+    monkeypatch.setattr(ir.workload, "TOP_NAME", ir.workload.TOP_NAME)
     output = tmp_path / "own-ir.txt"
     monkeypatch.setattr(sys, "argv", ["ir.py", "--work", str(tmp_path), "--power-work", str(tmp_path),
                                       "--part-out", str(tmp_path), "--top-out", str(tmp_path),
                                       "--part-limits", os.path.join(CASES, "power_ir_limits.toml"),
-                                      "--levels", "fct_subtable", "--map-dir", str(tmp_path),
-                                      "--output", str(output)])
+                                      *levels, "--map-dir", str(tmp_path), "--output", str(output)])
     return ir.main(), output.read_text().splitlines()
 
 
@@ -218,3 +232,13 @@ def test_ir_exits_non_zero_over_the_share(tmp_path, monkeypatch):
     code, lines = run_main(tmp_path, monkeypatch, "power_ir_bad_VSS.voltage.csv")
     assert code == 1, lines
     assert lines[1].startswith("FAIL fct_subtable:own_ir:VSS 0.929 %"), lines
+
+
+def test_renamed_top_adds_the_partition_drop(tmp_path, monkeypatch):
+    code, lines = run_main(tmp_path, monkeypatch, "power_ir_bad_VSS.voltage.csv", ("--top-name", "fct_eco1"))
+    assert code == 1, lines
+    assert lines[1].startswith("FAIL fct_subtable:own_ir:VSS 0.929 %"), lines
+    assert lines[2].startswith("PASS fct_eco1:own_ir:VDD 0.714 % of 0.7 V (at most 3.0; top 0.357 % plus "
+                               "partition 0.357 %;"), lines
+    assert lines[3].startswith("PASS fct_eco1:own_ir:VSS 1.857 %"), lines
+    assert (tmp_path / "fct_eco1_ir_map.png").exists()

@@ -180,3 +180,92 @@ def test_changed_bench_fails(tmp_path):
             gatelevel.check_bench(top_out)
     finally:
         workload.SOURCE_ROOT = workload.ROOT
+
+
+# ---- the top under another name and design
+def views(folder):
+    for name in ("layout/final.odb", "layout/final.v", "parasitics/TT.spef"):
+        (folder / name).parent.mkdir(parents=True, exist_ok=True)
+        (folder / name).write_text("")
+    return str(folder)
+
+
+def eco_root(tmp_path):
+    """A checkout whose ECO design takes its RTL and bench from a patched copy."""
+    source = tmp_path / "source"
+    files = ["build/eco/src/rtl/fct_pkg.sv", "build/eco/src/rtl/fct.sv"]
+    bench = ["build/eco/src/tb/models/fct_mem_monitor_pkg.sv", "build/eco/src/tb/fct_tb.sv"]
+    (source / "designs").mkdir(parents=True)
+    (source / "designs" / "eco.json").write_text(json.dumps({"files": files, "bench": {"files": bench}}))
+    inputs = {}
+    for name in [*files, *bench, *gatelevel.MODELS]:
+        text = f"// {name}\n".encode()
+        (source / name).parent.mkdir(parents=True, exist_ok=True)
+        (source / name).write_bytes(text)
+        inputs[name] = hashlib.sha256(text).hexdigest()
+    return source, inputs
+
+
+def eco_run(tmp_path, source, inputs, *options):
+    top_out = tmp_path / "top"
+    views(top_out)
+    (top_out / "report.json").write_text(json.dumps({"inputs": inputs}))
+    output = tmp_path / "own-power.txt"
+    code, text = run(POWER, "--power-work", str(tmp_path / "work"), "--part-out", views(tmp_path / "part"),
+                     "--top-out", str(top_out), "--source-root", str(source), "--output", str(output), *options)
+    return code, text, output
+
+
+def test_bench_of_the_eco_design_matches(tmp_path):
+    source, inputs = eco_root(tmp_path)
+    (tmp_path / "report.json").write_text(json.dumps({"inputs": inputs}))
+    workload.SOURCE_ROOT, workload.DESIGN = str(source), "designs/eco.json"
+    try:
+        gatelevel.check_bench(str(tmp_path))
+    finally:
+        workload.SOURCE_ROOT, workload.DESIGN = workload.ROOT, "designs/fct.json"
+
+
+def test_missing_design_fails(tmp_path):
+    source, inputs = eco_root(tmp_path)
+    (tmp_path / "report.json").write_text(json.dumps({"inputs": inputs}))
+    workload.SOURCE_ROOT, workload.DESIGN = str(source), "designs/none.json"
+    try:
+        with pytest.raises(workload.Miss, match="gls: cannot read the files of designs/none.json"):
+            gatelevel.check_bench(str(tmp_path))
+    finally:
+        workload.SOURCE_ROOT, workload.DESIGN = workload.ROOT, "designs/fct.json"
+
+
+def test_eco_bench_against_the_release_run_fails(tmp_path):
+    source, inputs = eco_root(tmp_path)
+    release = {name.replace("build/eco/src/", ""): digest for name, digest in inputs.items()}
+    code, text, output = eco_run(tmp_path, source, release, "--top-name", "fct_eco1", "--design", "designs/eco.json")
+    assert code == 1, text
+    lines = output.read_text().splitlines()
+    assert [line.split()[1] for line in lines] == [
+        f"{level}:own_power:{item}" for level in ("fct_subtable", "fct_eco1")
+        for item in ("idle_ratio", "quarter_ratio", "annotated")]
+    assert all("cannot run: fct_eco1: 3 bench files under" in line and
+               "first build/eco/src/rtl/fct_pkg.sv (not in the report)" in line for line in lines), lines
+
+
+def test_top_without_views_is_named_by_its_option(tmp_path):
+    output = tmp_path / "own-power.txt"
+    code, text = run(POWER, "--power-work", str(tmp_path), "--part-out", views(tmp_path / "part"),
+                     "--top-out", str(tmp_path / "none"), "--top-name", "fct_eco1", "--levels", "fct_eco1",
+                     "--output", str(output))
+    assert code == 1, text
+    lines = output.read_text().splitlines()
+    assert len(lines) == 3
+    assert all(line.startswith("FAIL fct_eco1:own_power:") and "cannot run: fct_eco1: " in line and
+               "none/layout/final.odb missing" in line for line in lines), lines
+
+
+def test_level_of_another_top_is_refused(tmp_path):
+    output = tmp_path / "own-power.txt"
+    code, text = run(POWER, "--power-work", str(tmp_path), "--part-out", str(tmp_path), "--top-out", str(tmp_path),
+                     "--top-name", "fct_eco1", "--levels", "fct", "--output", str(output))
+    assert code == 2, text
+    assert "--levels: fct is neither of fct_subtable and fct_eco1" in text
+    assert not output.exists()

@@ -72,3 +72,30 @@ def test_macro_power_exits_zero_over_the_charge(tmp_path, monkeypatch):
     assert code == 0, lines
     assert lines[0].startswith("INFO fct_subtable:own_macro_power:fakeram_256x128 1.368"), lines
     assert lines[1].startswith("INFO fct_subtable:own_macro_power:"), lines
+
+
+# ---- configuration of a renamed top
+def test_top_configuration_gives_the_design():
+    power, design = macro_power.config_power("signoff/fct_eco1.toml")
+    assert design == "designs/fct_eco1.json"
+    assert power["workload"] == "test=storm"
+
+
+def test_top_configuration_without_a_design_fails(tmp_path, monkeypatch):
+    config = tmp_path / "top.toml"
+    config.write_text('[power]\nworkload = "test=storm"\n')
+    top_out = tmp_path / "top"
+    (top_out / "power").mkdir(parents=True)
+    (top_out / "power" / "instances.tsv").write_text(open(os.path.join(CASES, "power_macro_within.tsv")).read())
+    (top_out / "report.json").write_text(
+        '{"checks": {"power": {"items": [{"name": "total", "text": "2.6 mW on the run test=storm, at TT"}]}}, '
+        '"figures": {"workload_ns": 16000.0}}')
+    output = tmp_path / "own-macro-power.txt"
+    monkeypatch.setattr(macro_power.workload, "TOP_NAME", macro_power.workload.TOP_NAME)
+    monkeypatch.setattr(sys, "argv", ["macro_power.py", "--power-work", str(tmp_path), "--part-out", str(tmp_path),
+                                      "--top-out", str(top_out), "--top-name", "fct_eco1", "--levels", "fct_eco1",
+                                      "--top-config", str(config), "--output", str(output)])
+    assert macro_power.main() == 1
+    lines = output.read_text().splitlines()
+    assert lines[0].startswith("FAIL fct_eco1:own_macro_power:fakeram_256x128 cannot run: report: "), lines
+    assert lines[1] == f"FAIL fct_eco1:own_macro_power:fakeregfile_128x64 cannot run: config: no design in {config}"

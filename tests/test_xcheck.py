@@ -3,6 +3,7 @@
 # Four-state reset check on broken design copies
 # ============================================================================
 
+import json
 import os
 import re
 import subprocess
@@ -72,6 +73,19 @@ def test_missing_source_fails(tmp_path):
     code, output = xcheck(tmp_path / "run", "--replace", f"{BRIDGE}={tmp_path / 'none.sv'}", "--result", str(result))
     assert code == 1 and "cannot read" in output, output
     assert result.read_text().startswith("FAIL fct:own_xcheck:reset not run: design: cannot read"), output
+
+
+def test_design_option_names_the_sources(tmp_path):
+    design = json.load(open(os.path.join(ROOT, "designs", "fct.json")))
+    design["files"] = [name.replace("rtl/", "build/eco/src/rtl/") if name == BRIDGE else name
+                       for name in design["files"]]
+    (tmp_path / "eco.json").write_text(json.dumps(design))
+    result = tmp_path / "own" / "result.txt"
+    code, output = xcheck(tmp_path / "run", "--design", str(tmp_path / "eco.json"),
+                          "--key", "fct_eco1:own_xcheck:reset", "--result", str(result))
+    assert code == 1, output
+    assert result.read_text().startswith("FAIL fct_eco1:own_xcheck:reset not run: design: cannot read "
+                                         f"{ROOT}/build/eco/src/rtl/fct_reg_bridge.sv"), output
 
 
 def test_clean_design_passes(tmp_path):

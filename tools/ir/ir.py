@@ -355,11 +355,11 @@ def main():
     lines = []
     notes = []
     partition_pct = {}
-    levels = [level for level in ("fct_subtable", "fct") if level in args.levels]
+    levels = [level for level in ("fct_subtable", workload.TOP_NAME) if level in args.levels]
     for level in levels:
         try:
             gatelevel.views(args.part_out, "fct_subtable")
-            gatelevel.views(args.top_out, "fct")
+            gatelevel.views(args.top_out, workload.TOP_NAME)
             gatelevel.check_bench(args.top_out)
             saif_path = charges.run_saif(args, "storm", charges.DESCRIPTORS)
             rails, total, feeds, note = run_level(level, args, saif_path)
@@ -371,7 +371,8 @@ def main():
                 continue
             path = os.path.join(args.map_dir, f"{level}_ir_map.png")
             try:
-                top = draw_map(path, rails, args.volts, 2.0 if level == "fct" else 1.0, 3 if level == "fct" else 4)
+                hierarchy = level == workload.TOP_NAME
+                top = draw_map(path, rails, args.volts, 2.0 if hierarchy else 1.0, 3 if hierarchy else 4)
             except (Miss, OSError) as error:
                 lines.append(own_check.cannot_run(f"{level}:own_ir:map", error))
                 continue

@@ -20,8 +20,12 @@ import workload  # noqa: E402
 from own_check import Miss  # noqa: E402
 
 SCOPE = "fct_tb.dut"
-MODELS = ["tb/models/fct_mem_monitor_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_128x64.sv"]
 TRACE = os.path.join(HERE, "gls_trace.vlt")
+
+# The macro models are those of the sign-off configurations. The monitor
+# package that they import comes with the design's bench, which an ECO
+# takes from its patched copy.
+MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_128x64.sv"]
 
 
 def netlist(out_dir, level):
@@ -42,17 +46,27 @@ def views(out_dir, level):
     return found
 
 
+def read_design():
+    root = workload.SOURCE_ROOT
+    try:
+        design = json.load(open(os.path.join(root, workload.DESIGN)))
+        return design["files"], design["bench"]["files"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Miss(f"gls: cannot read the files of {workload.DESIGN} under {root} ({error})")
+
+
 # The netlists carry the design, so only the bench's own files must be those
 # that the top's sign-off run simulated on them.
 def check_bench(top_out):
+    top = workload.TOP_NAME
     path = os.path.join(top_out, "report.json")
     try:
         inputs = json.load(open(path))["inputs"]
     except (OSError, ValueError, KeyError) as error:
-        raise Miss(f"fct: no source list in {path} ({error})")
+        raise Miss(f"{top}: no source list in {path} ({error})")
     root = workload.SOURCE_ROOT
-    design = json.load(open(os.path.join(root, workload.DESIGN)))
-    needed = [name for name in design["files"] if name.endswith("pkg.sv")] + design["bench"]["files"] + MODELS
+    files, bench = read_design()
+    needed = [name for name in files if name.endswith("pkg.sv")] + bench + MODELS
     differ = []
     for name in sorted(set(needed)):
         source = os.path.join(root, name)
@@ -61,7 +75,7 @@ def check_bench(top_out):
         elif not os.path.exists(source) or hashlib.sha256(open(source, "rb").read()).hexdigest() != inputs[name]:
             differ.append(name)
     if differ:
-        raise Miss(f"fct: {len(differ)} bench files under {root} differ from those of {path}, first {differ[0]}")
+        raise Miss(f"{top}: {len(differ)} bench files under {root} differ from those of {path}, first {differ[0]}")
 
 
 # ----------------------------------------------------------------------------
@@ -71,13 +85,11 @@ def check_bench(top_out):
 # netlist four times. Only the bench's packages come from the RTL.
 def sources(part_netlist, top_netlist, folder):
     root = workload.SOURCE_ROOT
-    try:
-        design = json.load(open(os.path.join(root, workload.DESIGN)))
-    except (OSError, ValueError) as error:
-        raise Miss(f"gls: cannot read {workload.DESIGN} under {root} ({error})")
-    packages = [os.path.join(root, path) for path in design["files"] if path.endswith("pkg.sv")]
-    bench = [os.path.join(root, path) for path in design["bench"]["files"] if not path.endswith("pkg.sv")]
-    models = [os.path.join(root, path) for path in MODELS]
+    files, bench_files = read_design()
+    packages = [os.path.join(root, path) for path in files if path.endswith("pkg.sv")]
+    bench = [os.path.join(root, path) for path in bench_files if not path.endswith("pkg.sv")]
+    models = [os.path.join(root, path) for path in bench_files if path.endswith("pkg.sv")]
+    models += [os.path.join(root, path) for path in MODELS]
     generated = os.path.join(folder, "cells.v")
     listed = [TRACE, *packages, *models, generated, part_netlist, top_netlist, *bench, os.path.join(HERE, "dump.sv")]
     for path in listed:
@@ -90,7 +102,7 @@ def build(work, part_out, top_out, flow_home, jobs, timeout):
     folder = os.path.abspath(os.path.join(work, "gls"))
     os.makedirs(folder, exist_ok=True)
     part_netlist = netlist(part_out, "fct_subtable")
-    top_netlist = netlist(top_out, "fct")
+    top_netlist = netlist(top_out, workload.TOP_NAME)
     listed = sources(part_netlist, top_netlist, folder)
     binary = os.path.join(folder, "obj", "bench")
     stamp = os.path.join(folder, "sources.txt")

@@ -50,11 +50,11 @@ def config_power(path):
     return power, data.get("design")
 
 
-def command_workload(side, out_dir):
+def command_workload(out_dir, config):
     test, window_ns = workload.report_run(out_dir)
-    power, design_path = config_power(CONFIGS[side])
+    power, design_path = config_power(config)
     if not design_path:
-        raise Miss(f"config: no design in {CONFIGS[side]}")
+        raise Miss(f"config: no design in {config}")
     design = json.load(open(os.path.join(workload.ROOT, design_path)))
     instance = design.get("bench", {}).get("instance", "")
     scope = "/".join(["fct_tb", *instance.split(".")]) if instance.startswith("dut.") else "fct_tb/dut"
@@ -113,9 +113,10 @@ def judge_item(level, cell, side, args, details):
     path = os.path.join(out_dir, "power", "instances.tsv")
     if not os.path.exists(path):
         raise Miss(f"report: {path} missing")
-    test, window_ns, window, scope = command_workload(side, out_dir)
+    config = args.top_config if side == "top" else CONFIGS["part"]
+    test, window_ns, window, scope = command_workload(out_dir, config)
     gatelevel.views(args.part_out, "fct_subtable")
-    gatelevel.views(args.top_out, "fct")
+    gatelevel.views(args.top_out, workload.TOP_NAME)
     gatelevel.check_bench(args.top_out)
     saif_path = charges.run_saif(args, test, window)
     return judge_cell(level, cell, path, saif_path, scope, test, details, window_ns)
@@ -123,13 +124,14 @@ def judge_item(level, cell, side, args, details):
 
 def main():
     parser = argparse.ArgumentParser(description="sign-off macro power against the requirement's charge")
-    workload.add_arguments(parser, SOURCES)
+    workload.add_arguments(parser)
+    parser.add_argument("--top-config", default=CONFIGS["top"], help="sign-off configuration of the top")
     args = workload.parse_arguments(parser)
 
     lines = []
     details = []
     for level in args.levels:
-        for cell, side in SOURCES[level]:
+        for cell, side in SOURCES[workload.level_entry(level)]:
             try:
                 lines.append(judge_item(level, cell, side, args, details))
             except Miss as miss:

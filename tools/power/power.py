@@ -53,7 +53,8 @@ def libraries(flow_home, level, extra):
             if len(found) != 1:
                 raise Miss(f"libraries: {len(found)} TT files for {group} {flavour} in {platform}")
             libs += found
-    for path in [os.path.join(platform, f"{macro}.lib") for macro in workload.LEVELS[level]["macros"]] + list(extra):
+    macros = workload.LEVELS[workload.level_entry(level)]["macros"]
+    for path in [os.path.join(platform, f"{macro}.lib") for macro in macros] + list(extra):
         if not os.path.exists(path):
             raise Miss(f"libraries: no {path}")
         libs.append(os.path.abspath(path))
@@ -79,7 +80,7 @@ def netlist_power(work, out_dir, level, load, saif_path, scope, flow_home, extra
                 "POWER_LIBS": " ".join(libs),
                 "POWER_ODB": odb,
                 "POWER_SPEF": spef,
-                "POWER_SDC": os.path.join(workload.ROOT, workload.LEVELS[level]["sdc"]),
+                "POWER_SDC": os.path.join(workload.ROOT, workload.LEVELS[workload.level_entry(level)]["sdc"]),
                 "POWER_SAIF": saif_path,
                 "POWER_SCOPE": scope,
                 "POWER_OUT": folder,
@@ -256,9 +257,9 @@ def judge_runs(level, results):
 # from the top's, whose own registers would otherwise share a row with them.
 def breakdown(results, column):
     table = collections.OrderedDict()
-    levels = {"fct_subtable" if "u_sub" in scope else "fct" for _, scope, _ in results}
+    levels = {"fct_subtable" if "u_sub" in scope else workload.TOP_NAME for _, scope, _ in results}
     for _, scope, run in results:
-        level = "fct_subtable" if "u_sub" in scope else "fct"
+        level = "fct_subtable" if "u_sub" in scope else workload.TOP_NAME
         for row in run["rows"]:
             if row[2] == "macro":
                 continue
@@ -333,7 +334,7 @@ def main():
                 results = saved_runs(args.run)
             else:
                 gatelevel.views(args.part_out, "fct_subtable")
-                gatelevel.views(args.top_out, "fct")
+                gatelevel.views(args.top_out, workload.TOP_NAME)
                 gatelevel.check_bench(args.top_out)
                 if files is None:
                     files = gatelevel.saif_files(args.power_work, args.part_out, args.top_out, LOADS,
@@ -346,10 +347,10 @@ def main():
             for load in LOADS:
                 chosen = [result for result in results if result[0] == load]
                 tables += breakdown_text(f"{level} at {load} load", chosen)
-                if level == "fct":
+                if level == workload.TOP_NAME:
                     top = [result for result in chosen if result[1] == "fct_tb/dut"]
                     if top:
-                        tables += breakdown_text(f"fct top cells alone at {load} load", top)
+                        tables += breakdown_text(f"{level} top cells alone at {load} load", top)
         except Miss as miss:
             lines += [f"FAIL {level}:own_power:{item} cannot run: {miss}" for item in ITEMS]
     if args.breakdown and tables:

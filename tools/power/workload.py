@@ -17,7 +17,11 @@ import own_check  # noqa: E402
 from own_check import Miss  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(HERE))
+
+# Level name of the top in the keys, and its design. An ECO of the top runs
+# under a name of its own, on the top's constraints and macros.
 DESIGN = "designs/fct.json"
+TOP_NAME = "fct"
 
 # The RTL, the bench and its data are read from here. A snapshot of the
 # sources that made the final views can stand in for the work tree.
@@ -39,15 +43,22 @@ def run(command, log, timeout, env=None, cwd=None):
     own_check.run(command, log, timeout, env, cwd or ROOT)
 
 
+def level_entry(level):
+    """Key of a level in the tables of levels, which hold the top as fct."""
+    return "fct" if level == TOP_NAME else level
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 # The power checks read the same views and share the bench and power runs.
-def add_arguments(parser, levels=LEVELS):
+def add_arguments(parser):
     parser.add_argument("--power-work", required=True, help="build folder of the bench runs and power runs")
     parser.add_argument("--part-out", required=True, help="sign-off output folder of the partition")
     parser.add_argument("--top-out", required=True, help="sign-off output folder of the top")
-    parser.add_argument("--levels", nargs="+", default=["fct_subtable", "fct"], choices=list(levels))
+    parser.add_argument("--top-name", default=TOP_NAME, help="level name of the top in the result keys")
+    parser.add_argument("--design", default=DESIGN, help="design file of the top, whose bench the runs take")
+    parser.add_argument("--levels", nargs="+", help="fct_subtable and the top's name (default both)")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -56,9 +67,16 @@ def add_arguments(parser, levels=LEVELS):
 
 
 def parse_arguments(parser):
-    global SOURCE_ROOT
+    global SOURCE_ROOT, DESIGN, TOP_NAME
     args = parser.parse_args()
+    names = ["fct_subtable", args.top_name]
+    args.levels = args.levels or names
+    for level in args.levels:
+        if level not in names:
+            parser.error(f"--levels: {level} is neither of {' and '.join(names)}")
     SOURCE_ROOT = os.path.abspath(args.source_root)
+    DESIGN = args.design
+    TOP_NAME = args.top_name
     return args
 
 

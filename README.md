@@ -63,9 +63,10 @@ report setup and hold of a stage one corner a session. With `-j2` the
 top's flow (6 threads) runs from the placed partition's views while the
 partition (8 threads) is routed; the sign-off runs then take 8 jobs each.
 
-    make handoff      # views for chip integration (doc/integration.rst, section 2), from the recorded runs
-    make proofs       # proofs that the mutant survivors are unobservable
-    make model        # the Murphi models
+    make handoff           # views for chip integration (doc/integration.rst, section 2), from the recorded runs
+    make proofs            # proofs that the mutant survivors are unobservable
+    make model             # the Murphi models
+    make signoff-own-eco1  # own checks on the partition under the top after ECO 1 (doc/checks.rst, section 6.3)
 
 None of these is part of CI.
 
