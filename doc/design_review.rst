@@ -210,3 +210,131 @@ The findings are given in the following table.
      - minor
      - The interface specification gives the outcome and the exact cycles.
      - Bench run ``mbist``, with the core clock at 10 ns during the abort.
+
+3 ECO 1 specification review
+============================
+
+The change of the interface specification for ECO 1 (section 4.1, the
+48-bit byte threshold applied in one cycle, from release 1.3) was read
+afresh against the requirements and the RTL of the register file, the
+register bridge and the ingress, by working cases with cycles counted from
+the access cycle: descriptors in flight around each write in both orders
+and across a ``2^32`` boundary, each reset and an access in the first cycle
+after it, the armed injection against every configuration write, back-to-
+back accesses and MBIST. The RTL after the change carries the 48 bits to the
+partitions in one register and one copy each, so no descriptor can see a
+mixed value. The findings below were taken into the specification as given,
+and the bench items that cover them are in run ``thresh`` of the ECO's
+patched bench (section 7 of the interface specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The threshold moves from 0x0_FFFF_0000 to 0x1_0000_8000 with
+       ``BYTE_THRESH_LO`` written first. The low half is applied with the
+       old upper half (0x0_0000_8000), which stays applied until some later
+       ``BYTE_THRESH_LO`` write, while reads show the new value of both
+       registers. The text gave the order as a description, not a rule.
+     - serious
+     - The order is a rule ("must"), and the outcome of the other order,
+       its duration and what reads return are stated.
+     - Bench run ``thresh``, ``threshold_moves``: the move in both write
+       orders and back across ``2^32`` in mid-traffic.
+   * - E2
+     - A ``BYTE_THRESH_HI`` write alone changed the threshold up to release
+       1.2 and no longer does.
+     - minor
+     - Stated, with the way to change the upper half alone.
+     - Bench run ``thresh``, ``threshold_moves``: a held write through
+       traffic until the next ``BYTE_THRESH_LO`` write.
+   * - E3
+     - "In use" named both the register value and the value the
+       descriptors compare with, which changes four cycles later.
+     - minor
+     - The applied threshold is defined once, with the timing of the
+       threshold write.
+     - Bench run ``regs``, ``threshold_delay_replay``.
+   * - E4
+     - Whether a ``PKT_THRESH`` or ``ERR_INJECT`` write, which reloads the
+       partitions, also applies the held half was left open.
+     - minor
+     - Only a ``BYTE_THRESH_LO`` write applies it.
+     - Bench run ``thresh``, ``held_half_outcomes``: held write, then
+       ``PKT_THRESH`` and ``ERR_INJECT`` writes, then ``BYTE_THRESH_LO``.
+   * - E5
+     - "A management reset leaves both halves as they are" contradicted
+       the rule that an access cut by that reset may or may not have been
+       carried out.
+     - minor
+     - The management and test resets change neither half, and an
+       abandoned access to either half is to be repeated.
+     - Bench run ``thresh``, ``held_half_resets``: each reset in traffic,
+       with an access in the first ``mgmt_clk`` cycle after it.
+   * - E6
+     - The rule was spread over several items, and "since the one before"
+       could name either register. A held write, a core reset and a
+       ``BYTE_THRESH_LO`` write needed two items together.
+     - minor
+     - The held half is defined once, with the core reset.
+     - Bench run ``thresh``, ``held_half_resets``: held write, core reset,
+       then ``BYTE_THRESH_LO``.
+   * - E7
+     - ``BYTE_THRESH`` in the crossing rule was no longer defined once the
+       register value and the applied value can differ.
+     - minor
+     - Section 3.4 names the applied threshold.
+     - Bench runs ``thresh`` (``threshold_moves``) and ``ecc`` (crossing
+       records of the preloaded threshold cases).
+   * - E8
+     - The bench still wrote ``BYTE_THRESH_LO`` first and modelled all 48
+       bits at once, and no bench item covered the new outcomes.
+     - serious
+     - The ECO's patched bench writes ``BYTE_THRESH_HI`` first, models the
+       held half and adds run ``thresh``.
+     - Run ``thresh`` passes on the patched RTL and fails on release
+       1.2's. Six faults of the new lines in the ECO's sign-off
+       configuration each fail the bench.
+   * - E9
+     - The cycle from which a threshold write cancels an armed injection
+       was not given, and the MBIST item did not except a cancel during
+       MBIST.
+     - note
+     - Both are stated.
+     - Bench runs ``ecc`` (``threshold_cancels_injection``) and ``thresh``
+       (``held_half_injection``, ``held_half_in_mbist``).
+   * - E10
+     - Software cannot read the applied upper half.
+     - note
+     - Stated. No status bit was added, since the change stays inside the
+       register file's existing registers.
+     - None: the outcome rests on the RTL as read.
+   * - E11
+     - A ``BYTE_THRESH_LO`` access waiting in the bridge across a core
+       reset applies an upper half of zero, and software sees a normal
+       acknowledge.
+     - note
+     - Software writes both halves again after a core reset.
+     - Bench run ``thresh``, ``held_half_resets``: held write, core reset,
+       then ``BYTE_THRESH_LO``.
+   * - E12
+     - The release was not named in section 1, and release history stood
+       among the rules of section 4.1.
+     - note
+     - Section 1 names release 1.3, and the changes from release 1.2 are
+       a paragraph at the end of section 4.1.
+     - Not applicable.
+   * - E13
+     - "From the access after the write" could be read as the next access
+       only.
+     - note
+     - Reworded to every later access.
+     - Bench run ``thresh``, ``threshold_moves`` and
+       ``held_half_outcomes``: reads of ``BYTE_THRESH_HI`` between the two
+       writes.

@@ -20,7 +20,7 @@ crossings and key collisions are exported as well. Software reads counters and
 sets thresholds over a register port on its own clock.
 
 The table holds ``4 x 256 x SLOTS`` flows. ``SLOTS`` is 4 in this release, so
-the table holds 4,096 flows.
+the table holds 4,096 flows. This specification is that of release 1.3.
 
 2 Ports
 =======
@@ -204,7 +204,10 @@ bytes ``desc_len``, packets 1, last seen ``desc_ts`` and flags
 A hit or insert exports a crossing record when bytes go from below
 ``BYTE_THRESH`` to at or above it, or packets from below ``PKT_THRESH`` to at
 or above it. An insert counts from zero. A threshold of zero never crosses.
-The crossing record carries the counters after the update.
+The crossing record carries the counters after the update. ``BYTE_THRESH`` is
+the applied 48-bit byte threshold (section 4.1), which differs from the value
+read from its two registers between a ``BYTE_THRESH_HI`` write and the next
+``BYTE_THRESH_LO`` write.
 
 3.5 Records
 -----------
@@ -290,14 +293,14 @@ The registers are given in the following table. Counters are 32 bits wide,
 wrap at ``2^32`` and are cleared by writing 1 to ``CTRL.clear`` or by a core
 reset.
 
-=======  ===============  ====  ==========  ================================================
+=======  ===============  ====  ==========  ==========================================================
 Addr     Name             Acc   Reset       Description
-=======  ===============  ====  ==========  ================================================
+=======  ===============  ====  ==========  ==========================================================
 0x000    ID               RO    0x46435401  block identifier
 0x004    CTRL             WO    0           bit 0 clear: clears every counter
 0x008    PKT_THRESH       RW    0           packet threshold
 0x00C    BYTE_THRESH_LO   RW    0           byte threshold bits 31:0
-0x010    BYTE_THRESH_HI   RW    0           byte threshold bits 47:32 in bits 15:0
+0x010    BYTE_THRESH_HI   RW    0           byte threshold bits 47:32 in bits 15:0, held (section 4.1)
 0x014    ERR_INJECT       RW    0           error injection, see below
 0x018    STATUS           RO    0           bits 7:0 FIFO level (0 to 128), bit 8 MBIST active
 0x040    DESCRIPTORS      RO    0           descriptors taken
@@ -310,7 +313,7 @@ Addr     Name             Acc   Reset       Description
 0x05C    DESC_DROP        RO    0           descriptors dropped
 0x060    ECC_CORR         RO    0           words corrected
 0x064    ECC_UNCORR       RO    0           uncorrectable words
-=======  ===============  ====  ==========  ================================================
+=======  ===============  ====  ==========  ==========================================================
 
 The fields of ``ERR_INJECT`` are given in the following table. Writing it with
 ``kind`` non-zero arms an injection. ``armed`` reads 1 until the word has been
@@ -334,25 +337,66 @@ value from the cycle after the access cycle. The outcome of an access that
 meets traffic on the same register or configuration is given below, with
 cycles counted from the access cycle.
 
-* A threshold write applies to every descriptor whose update stage (cycle 10)
-  comes five or more cycles after the access cycle, and to no earlier
-  descriptor. The partitions' copies of the thresholds hold the new value
-  from the fourth cycle, and the compare in cycle 9 reads them. A descriptor
+* A threshold write (``PKT_THRESH``, or ``BYTE_THRESH_LO`` with the held
+  upper half, see the next item) applies to every descriptor whose update
+  stage (cycle 10) comes five or more cycles after the access cycle, and to
+  no earlier descriptor. The partitions' copies of the thresholds hold the
+  new value from the fourth cycle, and the compare in cycle 9 reads them. A descriptor
   on the descriptor port after ``reg_ack`` rises therefore sees the new
-  value. ``BYTE_THRESH_LO`` and ``BYTE_THRESH_HI`` are written by two
-  accesses, and a descriptor between them is compared with the new half and
-  the old half.
+  value.
+* The 48-bit byte threshold is applied in one cycle. The applied threshold
+  is the value that the register file sends to the partitions, and the
+  descriptors use it with the timing of the threshold write above. A
+  ``BYTE_THRESH_HI`` write is held: the held half takes the written value in
+  the cycle after the access cycle, and the applied threshold, the
+  partitions' copies and every descriptor's compare stay as they were. A
+  ``BYTE_THRESH_LO`` write applies its low half together with the held half,
+  both from the cycle after its access cycle. Only a ``BYTE_THRESH_LO`` write
+  applies the held half: a write to any other register, ``PKT_THRESH`` and
+  ``ERR_INJECT`` included, leaves the held half held and the applied byte
+  threshold unchanged.
+* The held half is the value of the last ``BYTE_THRESH_HI`` write since the
+  last core reset, or zero if there has been none. With no
+  ``BYTE_THRESH_HI`` write since the last ``BYTE_THRESH_LO`` write or core
+  reset, the held half equals the applied upper half, so software that
+  writes ``BYTE_THRESH_LO`` alone sees the upper half kept, as in release
+  1.2. A second ``BYTE_THRESH_HI`` write before the ``BYTE_THRESH_LO`` write
+  replaces the held half, and a ``BYTE_THRESH_HI`` write alone never changes
+  the applied threshold.
+* Software must write ``BYTE_THRESH_HI`` first and ``BYTE_THRESH_LO`` second.
+  Every descriptor is then compared with the whole old threshold or the
+  whole new one. To change only the upper half, software writes
+  ``BYTE_THRESH_HI`` and then ``BYTE_THRESH_LO`` with the current low half.
+  If the pair is written the other way round, the new low half is applied
+  with the previous upper half, which is neither threshold. That value stays
+  applied until the next ``BYTE_THRESH_LO`` write, while reads return the new
+  value of both registers.
+* A read of ``BYTE_THRESH_HI`` returns the held half: a read whose access
+  cycle follows a ``BYTE_THRESH_HI`` write's access cycle returns the written
+  value. The applied upper half cannot be read, and it equals the held half
+  except between a ``BYTE_THRESH_HI`` write and the next ``BYTE_THRESH_LO``
+  write. A read of ``BYTE_THRESH_LO`` returns the applied low half.
+* A core reset clears the held half and the applied threshold. A
+  ``BYTE_THRESH_HI`` write held before a core reset is lost, and a
+  ``BYTE_THRESH_LO`` write after the reset applies an upper half of zero, so
+  software writes both halves again after a core reset, ``BYTE_THRESH_HI``
+  first. A management reset or a test reset changes neither half, but an
+  access to either half that a management reset abandons may or may not have
+  been carried out (section 5.2), so software then writes both halves again.
 * An ``ERR_INJECT`` write arms the chosen subtable from the fourth cycle: the
   first word of the chosen bank kind that the subtable writes at the end of
   that cycle or later is flipped. A word written earlier is not. Writing
   ``ERR_INJECT`` again replaces an injection that has not fired, and a
   write with ``kind`` zero cancels it.
-* A write to ``PKT_THRESH``, ``BYTE_THRESH_LO`` or ``BYTE_THRESH_HI`` also
-  cancels an injection that has not fired, because every configuration write
-  reloads the injection fields of all four subtables. No word is flipped,
-  ``ECC_CORR`` and ``ECC_UNCORR`` are not affected, and ``armed`` still reads
-  1 until ``ERR_INJECT`` is written again. Software must therefore write the
-  thresholds before it arms an injection.
+* A write to ``PKT_THRESH`` or ``BYTE_THRESH_LO`` also cancels an injection
+  that has not fired, because such a configuration write reloads the
+  injection fields of all four subtables. The cancel acts from the fourth
+  cycle, so a word written at the end of the third cycle or earlier is still
+  flipped. No word is flipped after it, ``ECC_CORR`` and ``ECC_UNCORR`` are
+  not affected, and ``armed`` still reads 1 until ``ERR_INJECT`` is written
+  again. Software must therefore write the thresholds before it arms an
+  injection. A held ``BYTE_THRESH_HI`` write reloads nothing, so an armed
+  injection stays armed and fires as if the write had not been made.
 * A read returns the register, counter or status as it stands at the start
   of the access cycle. An increment, a FIFO write or take, or an injection
   that fires in that cycle is not in the value read and shows in the next
@@ -365,9 +409,18 @@ cycles counted from the access cycle.
   above. ``STATUS`` bit 8 reads 1 from the cycle in which descriptors start
   to be dropped (section 6.1, step 1) until the cycle in which they are taken
   again. A threshold write during MBIST reaches the partitions and applies
-  to the first descriptors after it. An injection armed during MBIST, or
+  to the first descriptors after it; a ``BYTE_THRESH_HI`` write during MBIST
+  is held as at any other time. An injection armed during MBIST, or
   before it, is not used by the March writes and fires on the first
-  functional write of its bank kind after traffic resumes.
+  functional write of its bank kind after traffic resumes, unless a
+  ``PKT_THRESH`` or ``BYTE_THRESH_LO`` write cancels it first.
+
+The byte threshold's hold and the injection rules of a ``BYTE_THRESH_HI``
+write are as from release 1.3. Up to release 1.2 each half of the byte
+threshold was applied on its own write, so a descriptor between the two
+accesses was compared with the new half and the old half, and a
+``BYTE_THRESH_HI`` write cancelled an armed injection like the other
+threshold writes.
 
 5 Resets
 ========
@@ -469,27 +522,37 @@ three edges of ``clk``, a register access in the first ``mgmt_clk`` cycle and
 the TAP from the first edge of ``tck``. A run is selected with ``+test=NAME``
 and the item is the task of ``tb/fct_tb.sv`` that applies the case.
 
-==========================================================  =====  =================================================
-Case                                                        Run    Bench item
-==========================================================  =====  =================================================
-Core reset in traffic, descriptors and register read next   reset  ``test_reset``, core reset in mid-traffic
-Core reset in traffic, register write and descriptors next  reset  ``core_reset_then_write``
-Core reset of an idle block, write and descriptor next      reset  ``test_reset``, core reset of an idle block
-Core reset with the DMA stalled and records queued          reset  ``test_reset``, core reset with the DMA stalled
-Core reset at each phase of a register handshake            regs   ``handshake_sweep``
-Management reset in traffic, access next                    reset  ``mgmt_reset_during_access``
-Management reset of an idle block, write abandoned          reset  ``test_reset``, management reset of an idle block
-Test reset in traffic and idle, TAP next                    reset  ``trst_then_idcode``
-Test reset in an MBIST scan during traffic, TAP next        reset  ``trst_in_scan``
-Threshold write against descriptors in flight               regs   ``threshold_delay_replay``
-Threshold write while every partition is idle               regs   ``threshold_when_idle``
-Threshold write while an injection is armed                 ecc    ``threshold_cancels_injection``
-Counter clear against increments                            regs   ``clear_under_traffic``
-MBIST start against traffic, ``STATUS`` read during it      mbist  ``test_mbist``
-MBIST aborted in the drain, by the level or ``trst_n``      mbist  ``abort_in_drain``
-Core reset during MBIST, descriptors next                   mbist  ``core_reset_in_mbist``
-FIFO full against DMA stalls and an eviction storm          fifo   ``test_fifo``
-==========================================================  =====  =================================================
+===================================================================================================  ======  =================================================
+Case                                                                                                 Run     Bench item
+===================================================================================================  ======  =================================================
+Core reset in traffic, descriptors and register read next                                            reset   ``test_reset``, core reset in mid-traffic
+Core reset in traffic, register write and descriptors next                                           reset   ``core_reset_then_write``
+Core reset of an idle block, write and descriptor next                                               reset   ``test_reset``, core reset of an idle block
+Core reset with the DMA stalled and records queued                                                   reset   ``test_reset``, core reset with the DMA stalled
+Core reset at each phase of a register handshake                                                     regs    ``handshake_sweep``
+Management reset in traffic, access next                                                             reset   ``mgmt_reset_during_access``
+Management reset of an idle block, write abandoned                                                   reset   ``test_reset``, management reset of an idle block
+Test reset in traffic and idle, TAP next                                                             reset   ``trst_then_idcode``
+Test reset in an MBIST scan during traffic, TAP next                                                 reset   ``trst_in_scan``
+Threshold write against descriptors in flight                                                        regs    ``threshold_delay_replay``
+Threshold write while every partition is idle                                                        regs    ``threshold_when_idle``
+Threshold write while an injection is armed                                                          ecc     ``threshold_cancels_injection``
+Byte threshold moved across 2^32 in traffic, ``BYTE_THRESH_HI`` and ``BYTE_THRESH_LO`` back to back  thresh  ``threshold_moves``, first move
+Byte threshold moved back across 2^32 in traffic, both halves read between the writes                thresh  ``threshold_moves``, second move
+Byte threshold moved in traffic, ``BYTE_THRESH_LO`` written first                                    thresh  ``threshold_moves``, third move
+Second ``BYTE_THRESH_HI`` write, ``BYTE_THRESH_LO`` written alone                                    thresh  ``held_half_outcomes``
+``BYTE_THRESH_HI`` and ``BYTE_THRESH_LO`` writes while an injection is armed                         thresh  ``held_half_injection``
+Core reset in traffic with a high half held, register read next                                      thresh  ``held_half_resets``, core reset in mid-traffic
+Core reset of an idle block, ``BYTE_THRESH_HI`` write next                                           thresh  ``held_half_resets``, core reset of an idle block
+Management reset in traffic with a high half held, read next                                         thresh  ``held_half_resets``, management reset
+Test reset in traffic with a high half held, read and TAP next                                       thresh  ``held_half_resets``, test reset
+``BYTE_THRESH_HI`` write during MBIST                                                                thresh  ``held_half_in_mbist``
+Counter clear against increments                                                                     regs    ``clear_under_traffic``
+MBIST start against traffic, ``STATUS`` read during it                                               mbist   ``test_mbist``
+MBIST aborted in the drain, by the level or ``trst_n``                                               mbist   ``abort_in_drain``
+Core reset during MBIST, descriptors next                                                            mbist   ``core_reset_in_mbist``
+FIFO full against DMA stalls and an eviction storm                                                   fifo    ``test_fifo``
+===================================================================================================  ======  =================================================
 
 No bench item aims a counter or ``STATUS`` read at the cycle of an update,
 a take from a full FIFO at the cycle of a record write, or a rising MBIST

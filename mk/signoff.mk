@@ -148,19 +148,47 @@ signoff_summary = python3 -c "$$SIGNOFF_SUMMARY_PY" $(OWN_DIR) $(SIGNOFF_PENDING
 # ----------------------------------------------------------------------------
 # Entries
 # ----------------------------------------------------------------------------
-# Both runs and every own check go ahead whatever the one before gave, and
-# the summary decides. Stale own reports are removed first, so that a check
-# that stops early shows as missing.
+# Release 1.3 is release 1.2's two levels rebuilt as they were and ECO 1 on
+# the routed top. The partition is signed off first, since both tops' level
+# checks read its run; the frozen top and the ECO's top then run side by
+# side. Every run and every own check goes ahead whatever the one before
+# gave, and the summary decides. The own checks take the hierarchy after
+# the ECO; signoff-own keeps release 1.2's. Stale own reports are removed
+# first, so that a check that stops early shows as missing.
 .PHONY: signoff signoff-build signoff-runs signoff-own signoff-own-checks
+.PHONY: signoff-run-part signoff-run-top signoff-run-eco1 signoff-checksums
+
+SIGNOFF_ECO1      := signoff/fct_eco1.toml
+SIGNOFF_TOP_CORES ?= 6
 
 # Everything the runs read, from the partition's synthesis to the top's GDS,
-# through both ECO stages, at the thread counts the Makefiles pin.
-signoff-build: $(PART)/6_final.gds $(PART_VIEWS) $(TOP)/6_final.gds
+# through both ECO stages and ECO 1, at the thread counts the Makefiles pin.
+signoff-build: $(PART)/6_final.gds $(PART_VIEWS) $(TOP)/6_final.gds $(ECO1)/6_final.gds
+
+signoff-run-part:
+	@mkdir -p $(dir $(OWN_PART_OUT))
+	-signoff run $(SIGNOFF_PART) -j $(SIGNOFF_CORES) --out $(OWN_PART_OUT) 2>&1 | tee $(OWN_PART_OUT).log
+
+signoff-run-top:
+	@mkdir -p $(dir $(OWN_TOP_OUT))
+	-signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_CORES) --out $(OWN_TOP_OUT) 2>&1 | tee $(OWN_TOP_OUT).log
+
+signoff-run-eco1:
+	@mkdir -p $(dir $(OWN_ECO1_OUT))
+	-signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_TOP_CORES) --out $(OWN_ECO1_OUT) 2>&1 | tee $(OWN_ECO1_OUT).log
 
 signoff-runs:
-	@mkdir -p $(sort $(dir $(OWN_PART_OUT)) $(dir $(OWN_TOP_OUT)))
-	-signoff run $(SIGNOFF_PART) -j $(SIGNOFF_CORES) --out $(OWN_PART_OUT) 2>&1 | tee $(OWN_PART_OUT).log
-	-signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_CORES) --out $(OWN_TOP_OUT) 2>&1 | tee $(OWN_TOP_OUT).log
+	@$(MAKE) --no-print-directory signoff-run-part
+	@$(MAKE) --no-print-directory -j2 signoff-run-top signoff-run-eco1
+
+# Checksums of the final databases and GDS of the three builds, for the
+# release record.
+SIGNOFF_CHECKSUMS := build/signoff/checksums.txt
+
+signoff-checksums:
+	@mkdir -p $(dir $(SIGNOFF_CHECKSUMS))
+	sha256sum $(PART)/6_final.odb $(PART)/6_final.gds $(TOP)/6_final.odb $(TOP)/6_final.gds \
+	  $(ECO1)/6_final.odb $(ECO1)/6_final.gds | tee $(SIGNOFF_CHECKSUMS)
 
 signoff-own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -173,10 +201,16 @@ signoff-own: signoff-own-checks
 
 signoff:
 	@$(MAKE) --no-print-directory signoff-build
+	@$(MAKE) --no-print-directory signoff-checksums
 	@$(MAKE) --no-print-directory signoff-runs
-	@$(MAKE) --no-print-directory signoff-own-checks
-	@echo "signoff: runs and own checks"
-	@$(call signoff_summary,$(OWN_PART_OUT).log $(OWN_TOP_OUT).log)
+	@$(MAKE) --no-print-directory signoff-own-checks $(OWN_ECO1_VARS)
+	@echo "signoff: runs, and own checks of the hierarchy after ECO 1"
+	@$(MAKE) --no-print-directory signoff-summary-eco1
+
+.PHONY: signoff-summary-eco1
+signoff-summary-eco1:
+	@python3 -c "$$SIGNOFF_SUMMARY_PY" $(OWN_ECO1_DIR) $(SIGNOFF_PENDING) '$(SIGNOFF_OWN)' \
+	  '$(OWN_PART_OUT).log $(OWN_TOP_OUT).log $(OWN_ECO1_OUT).log'
 
 # ----------------------------------------------------------------------------
 # Own checks of the hierarchy after ECO 1

@@ -178,3 +178,58 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# The start is release 1.2's final top as make rebuilds it. The netlist and
+# the logic change by design, so they are not kept. The new registers are
+# added sinks of the clock tree, and fill cells give way to the new cells
+# around their anchors; filler_placement fills the gaps again.
+[frozen]
+start  = "build/fct/results/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.byte_thresh_hi_held*", "FILLER*"]
+reason = "ports, pins, outline and every start cell's place are those of release 1.2; the 16 byte_thresh_hi_held flops are new sinks of the configuration clock, and fill cells near the new cells were removed to make room for them"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Faults of the held byte threshold
+# ----------------------------------------------------------------------------
+# Each script damages one new line of the patched register file in the
+# copy that make eco1-src lays out.
+[[fault]]
+name  = "eco1_high_half_at_once"
+build = "make --no-print-directory eco1-src && sh tests/faults/eco1_high_half_at_once.sh"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_held_half_kept_in_reset"
+build = "make --no-print-directory eco1-src && sh tests/faults/eco1_held_half_kept_in_reset.sh"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_high_read_applied"
+build = "make --no-print-directory eco1-src && sh tests/faults/eco1_high_read_applied.sh"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_high_write_wakes"
+build = "make --no-print-directory eco1-src && sh tests/faults/eco1_high_write_wakes.sh"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_low_write_drops_held"
+build = "make --no-print-directory eco1-src && sh tests/faults/eco1_low_write_drops_held.sh"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_held_half_cleared"
+build = "make --no-print-directory eco1-src && sh tests/faults/eco1_held_half_cleared.sh"
+fails = "bench"

@@ -1,0 +1,13 @@
+#!/bin/sh
+# ============================================================================
+# eco1_held_half_cleared.sh
+# Deliberate test bug: BYTE_THRESH_LO write clears the held half
+# ============================================================================
+# Run from the project's root after make eco1-src. It damages the patched
+# copy of the register file and stops if the line it changes is not there.
+
+set -e
+file=build/fct_eco1/src/rtl/fct_regs.sv
+grep -q '^          byte_thresh_hi <= byte_thresh_hi_held;' $file
+sed -i "s/^          byte_thresh_hi <= byte_thresh_hi_held;/&\n          byte_thresh_hi_held <= '0;/" $file
+grep -q "^          byte_thresh_hi_held <= '0;" $file
