@@ -95,81 +95,83 @@ foreach op $ops {
 puts "ECO patch: [llength $ops] operations, [llength $created] cells added, $removed removed"
 
 # ---- scan stitching
-# Each new flop joins the chain that holds most of the registers it was
-# clocked after, right behind the chain flop nearest to it whose output
-# feeds the next scan input directly. A chain inverts at every flop, and an
-# even number of new flops keeps the data's polarity at its end.
-proc eco_scan_next {inst} {
-  set net [[$inst findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [list $iterm 0]
+# The chains are read backwards from each top chain's output buffer: a scan
+# input's net leads back, through any repeaters, to the flop before it or to
+# the chain's input buffer. Each new flop joins the chain that holds most of
+# the registers it was clocked after, right behind the chain flop nearest to
+# it whose output feeds the next scan input directly. A chain inverts at
+# every flop, and an even number of new flops keeps the data's polarity at
+# its end.
+proc eco_scan_source {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is open"
     }
-  }
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      return [list [$load findITerm Y] 1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "ECO: net [$net getName] on a scan path has no driver"
     }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match scan_in_port_* [$inst getName]]} {
+      return [list $inst [expr {[$iterm getNet] eq [[$inst findITerm [expr {[string match SDFH* $master] ? "QN" : "Y"}]] getNet]}]]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "ECO: scan path through [$inst getName] ($master)"
+    }
+    set iterm [$inst findITerm A]
   }
-  return {}
 }
 
-proc eco_chain_of {inst} {
-  for {set step 0} {$step < 2000} {incr step} {
-    set next [eco_scan_next $inst]
-    if {![llength $next]} {
-      error "ECO: the scan path from [$inst getName] ends at no chain output"
+set chains [dict create]
+for {set chain 32} {$chain < 40} {incr chain} {
+  set exit [$block findInst scan_out_port_$chain]
+  if {$exit eq "NULL"} {
+    error "ECO: no output buffer of chain $chain"
+  }
+  set order {}
+  set iterm [$exit findITerm A]
+  while {1} {
+    lassign [eco_scan_source $iterm] source direct
+    if {[string match scan_in_port_* [$source getName]]} {
+      break
     }
-    lassign $next iterm buffered
-    set load [$iterm getInst]
-    if {[regexp {^scan_out_port_(\d+)$} [$load getName] -> chain]} {
-      return $chain
-    }
-    if {$buffered} {
-      set net [$iterm getNet]
-      set found ""
-      foreach sink [$net getITerms] {
-        if {[[$sink getMTerm] getName] eq "SI" || [string match scan_out_port_* [[$sink getInst] getName]]} {
-          set found [$sink getInst]
-        }
-      }
-      if {$found eq ""} {
-        error "ECO: a scan repeater after [$inst getName] feeds no scan input"
-      }
-      if {[regexp {^scan_out_port_(\d+)$} [$found getName] -> chain]} {
-        return $chain
-      }
-      set inst $found
-    } else {
-      set inst $load
+    # Flop, and whether its output net is the next scan input's own
+    lappend order [list $source $direct $iterm]
+    set iterm [$source findITerm SI]
+    if {[llength $order] > 2000} {
+      error "ECO: chain $chain does not end"
     }
   }
-  error "ECO: no chain end within 2000 steps of [$inst getName]"
+  dict set chains $chain [lreverse $order]
+}
+set chain_of [dict create]
+dict for {chain order} $chains {
+  foreach step $order {
+    dict set chain_of [[lindex $step 0] getName] $chain
+  }
 }
 
-set new_flops [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} \
-  [lmap inst $created {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+set new_flops [lmap name [lsort -dictionary [lmap inst $created {
+  expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]] {$block findInst $name}]
 set votes [dict create]
 foreach flop $new_flops {
-  dict incr votes [eco_chain_of [dict get $anchors [$flop getName]]]
+  set donor [[dict get $anchors [$flop getName]] getName]
+  if {![dict exists $chain_of $donor]} {
+    error "ECO: $donor, the clock donor of [$flop getName], is on no chain of the top"
+  }
+  dict incr votes [dict get $chain_of $donor]
 }
 set chain [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-puts "ECO scan: [llength $new_flops] new flops into chain $chain (donor chains: $votes)"
-
-# Flops of that chain whose output drives the next scan input directly
-set members {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_flops} {
-    continue
-  }
-  set next [eco_scan_next $inst]
-  if {[llength $next] && ![lindex $next 1]} {
-    lappend members $inst
+set chain_members {}
+foreach step [dict get $chains $chain] {
+  lassign $step member direct successor
+  if {$direct && [[$successor getInst] getName] ne "scan_out_port_$chain"} {
+    lappend chain_members [list $member $successor]
   }
 }
-set chain_members [lmap inst $members {expr {[eco_chain_of $inst] == $chain ? $inst : [continue]}}]
-puts "ECO scan: chain $chain holds [llength $chain_members] flops that feed their successor directly"
+puts "ECO scan: [llength $new_flops] new flops into chain $chain of [llength [dict get $chains $chain]] flops (donor chains: $votes), [llength $chain_members] places with a direct link"
 
 # ---- placement
 # Each new cell starts on its anchor. Fill gives way in a window around the
@@ -230,28 +232,35 @@ foreach flop $new_flops {
   set box [$flop getBBox]
   set best ""
   set best_distance 0
-  foreach member $chain_members {
+  foreach pair $chain_members {
+    lassign $pair member successor
     if {$member in $used} {
       continue
     }
     set other [$member getBBox]
     set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+    # A flop on the new flop's own clock net comes first, for the shift
+    # path's hold.
+    if {[[$member findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+      incr distance [fct::dbu 1000.0]
+    }
     if {$best eq "" || $distance < $best_distance} {
-      set best $member
+      set best $pair
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "ECO: chain $chain has no flop left to stitch [$flop getName] behind"
+    error "ECO: chain $chain has no place left to stitch [$flop getName] into"
   }
-  lappend used $best
-  lassign [eco_scan_next $best] successor
-  set source [[$best findITerm QN] getNet]
+  lassign $best member successor
+  lappend used $member
+  set source [[$member findITerm QN] getNet]
   $successor disconnect
   [$flop findITerm SI] connect $source
   $successor connect [[$flop findITerm QN] getNet]
-  puts [format "ECO scan: %s behind %s (%.2f um), before %s" [$flop getName] [$best getName] \
-    [fct::um $best_distance] [[$successor getInst] getName]]
+  puts [format "ECO scan: %s behind %s (%.2f um%s), before %s" [$flop getName] [$member getName] \
+    [fct::um [expr {$best_distance % [fct::dbu 1000.0]}]] \
+    [expr {$best_distance >= [fct::dbu 1000.0] ? ", on another clock net" : ""}] [[$successor getInst] getName]]
 }
 global_connect
 
