@@ -199,6 +199,14 @@ reason = "ports, pins, outline and every start cell's place are those of release
 figure = "cells_moved"
 max    = 0
 
+# The change's own nets: 136 nets gain or lose a pin when the patch and the
+# scan stitching were tried on the top after its tree stage, and only those
+# nets are routed again. The bar leaves 3% for the repeaters that the routed
+# top holds beyond that stage.
+[[goal]]
+figure = "nets_rerouted"
+max    = 140
+
 # ----------------------------------------------------------------------------
 # Faults of the held byte threshold
 # ----------------------------------------------------------------------------

@@ -287,17 +287,13 @@ global_route -end_incremental
 
 # ---- timing of the touched paths ahead of the route
 estimate_parasitics -global_routing
-set endpoints {}
-foreach inst $created {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend endpoints [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-}
+# The timer is given the new cells by pattern: their database names hold
+# escaped brackets.
+set endpoints [get_pins -quiet -of_objects [get_cells [list u_regs.byte_thresh_hi_held* eco1_cell_*]] \
+  -filter "direction == input"]
 foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay min -through [get_pins $endpoints] -format end -endpoint_count 10
-  report_checks -corner $corner -path_delay max -through [get_pins $endpoints] -format end -endpoint_count 10
+  report_checks -corner $corner -path_delay min -through $endpoints -format end -endpoint_path_count 10
+  report_checks -corner $corner -path_delay max -through $endpoints -format end -endpoint_path_count 10
 }
 
 # ---- detailed route of the touched nets
