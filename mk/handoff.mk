@@ -5,16 +5,20 @@
 
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_PART_OUT  ?= build/signoff/fct_subtable
-HANDOFF_TOP_OUT   ?= build/signoff/fct
+HANDOFF_TOP_OUT   ?= build/signoff/fct_eco1
 HANDOFF_CORNERS   := SS FF
 HANDOFF_MODES     := func shift mbist
 
 # The flow's databases are read, never built from here, so that a missing or
-# stale one stops the target instead of starting the flow.
-HANDOFF_PART_ODB  ?= $(PART)/6_final.odb
-HANDOFF_PART_GDS  ?= $(PART)/6_final.gds
-HANDOFF_TOP_ODB   ?= $(TOP)/6_final.odb
-HANDOFF_TOP_GDS   ?= $(TOP)/6_final.gds
+# stale one stops the target instead of starting the flow. The top is the
+# one after ECO 1; release 1.2's is handed over with
+# HANDOFF_TOP_OUT=build/signoff/fct HANDOFF_TOP_RESULTS=$(TOP).
+HANDOFF_PART_ODB    ?= $(PART)/6_final.odb
+HANDOFF_PART_GDS    ?= $(PART)/6_final.gds
+HANDOFF_TOP_RESULTS ?= $(ECO1)
+HANDOFF_TOP_ODB     ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS     ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
+HANDOFF_TOP_SDC     ?= $(HANDOFF_TOP_RESULTS)/6_final.sdc
 HANDOFF_VIEWS     ?= $(PART_ABSTRACT)
 
 # Liberty corner names of the kit against the sign-off corners
@@ -31,7 +35,7 @@ HANDOFF_PART_INPUTS = $(HANDOFF_PART_ODB) $(HANDOFF_PART_GDS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART_OUT)/parasitics/$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),constraints/fct_subtable_$(mode).sdc)
 
-HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(TOP)/6_final.sdc \
+HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_SDC) \
   $(HANDOFF_TOP_OUT)/layout/final.odb $(HANDOFF_TOP_OUT)/layout/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_OUT)/parasitics/$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),constraints/fct_$(mode).sdc)
@@ -121,7 +125,7 @@ export HANDOFF_VIEW_TCL
 handoff-top: handoff-inputs
 	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
-	grep -v '^set_driving_cell' $(TOP)/6_final.sdc > $(HANDOFF_WORK)/fct.sdc
+	grep -v '^set_driving_cell' $(HANDOFF_TOP_SDC) > $(HANDOFF_WORK)/fct.sdc
 	$(HANDOFF_TOP_ORFS) HANDOFF_VIEW=lef HANDOFF_FILE=$(CURDIR)/$(HANDOFF_TOP)/fct.lef \
 	  RUN_LOG_NAME_STEM=view_lef run <<< "$$HANDOFF_VIEW_TCL"
 	@grep -q '^MACRO fct$$' $(HANDOFF_TOP)/fct.lef || { echo "handoff: FAIL no MACRO fct in the LEF"; exit 1; }
