@@ -18,15 +18,15 @@ fct,wire_length_um,325409
 fct_subtable,bench_activity_end_ns,15348
 fct_subtable,bench_activity_start_ns,258
 fct_subtable,bench_descriptors_per_kcycle,500
-fct_subtable,cell_area_um2,2314.65
+fct_subtable,cell_area_um2,2330.79
 fct_subtable,core_area_um2,28071.3
 fct_subtable,die_area_um2,28441.9
 fct_subtable,excepted_endpoints,0
 fct_subtable,exceptions,6
-fct_subtable,hold_slack_ns,0.003171
+fct_subtable,hold_slack_ns,0.002335
 fct_subtable,period_ns,0.943
-fct_subtable,power_mw,13.7266
-fct_subtable,setup_slack_ns,0.002821
+fct_subtable,power_mw,13.6609
+fct_subtable,setup_slack_ns,0.002867
 fct_subtable,synth_cells,12996
 fct_subtable,timed_endpoints,18057
-fct_subtable,wire_length_um,337201
+fct_subtable,wire_length_um,337646

@@ -319,7 +319,9 @@ dict for {name guides} $kept {
 }
 
 # ---- fill and result
-filler_placement $::env(FILL_CELLS)
+# New fill takes a prefix of its own, so that its names never meet those of
+# the fill that stayed.
+filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 set unrouted 0
