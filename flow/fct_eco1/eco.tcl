@@ -311,6 +311,10 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $report_dir/5_4_eco1_drc.rpt -verbose 1
+set drc_in [open $report_dir/5_4_eco1_drc.rpt]
+set left [regexp -all -line {^violation type:} [read $drc_in]]
+close $drc_in
+puts "ECO route: $left violations left"
 dict for {name guides} $kept {
   set net [$block findNet $name]
   foreach guide $guides {
