@@ -264,6 +264,83 @@ foreach flop $new_flops {
 }
 global_connect
 
+# ---- hold on the new paths
+# A new flop stitched one or two microns ahead of its successor gave that
+# scan input 1.8 ps of hold at FF on the global route of the trial on the
+# routed top, under the 3.4 ps of release 1.2's worst hold. Every input pin
+# on a net that a new cell drives, and every input of a new cell, that comes
+# under the target on the placement estimate gets a buffer ahead of it, in
+# up to three rounds, and the buffers are legalized as the new cells were.
+set hold_target 5.0
+set new_names [lmap inst $created {$inst getName}]
+set hold_pins {}
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend hold_pins $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "CLK"} {
+          lappend hold_pins $load
+        }
+      }
+    }
+  }
+}
+set hold_buffers {}
+for {set round 1} {$round <= 3} {incr round} {
+  set before [llength $hold_buffers]
+  estimate_parasitics -placement
+  foreach iterm [lsort -unique $hold_pins] {
+    # The timer's names of escaped brackets differ from the database's, so
+    # the cell is found by pattern and the pin by its database object.
+    set pattern [string map {\\[ * \\] *} [[$iterm getInst] getName]]
+    set pin ""
+    foreach candidate [get_pins -quiet -of_objects [get_cells -quiet $pattern] \
+                         -filter "name == [[$iterm getMTerm] getName]"] {
+      if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      error "ECO hold: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] not found by the timer"
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack >= $hold_target} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set count [expr {[llength $hold_buffers] + 1}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [fct::um $x] [fct::um $y]] \
+      -buffer_name eco1_hold_$count -net_name eco1_hold_net_$count
+    lappend hold_buffers [$block findInst eco1_hold_$count]
+    puts [format "ECO hold: %s/%s at %.1f ps, BUFx2 ahead" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack]
+  }
+  if {[llength $hold_buffers] == $before} {
+    break
+  }
+}
+if {[llength $hold_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $hold_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  lappend created {*}$hold_buffers
+  global_connect
+}
+puts "ECO hold: [llength $hold_buffers] buffers for a target of $hold_target ps"
+
 # ---- nets to route
 set touched {}
 foreach net [$block getNets] {
@@ -289,7 +366,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 # The timer is given the new cells by pattern: their database names hold
 # escaped brackets.
-set endpoints [get_pins -quiet -of_objects [get_cells [list u_regs.byte_thresh_hi_held* eco1_cell_*]] \
+set endpoints [get_pins -quiet -of_objects [get_cells [list u_regs.byte_thresh_hi_held* eco1_cell_* eco1_hold_*]] \
   -filter "direction == input"]
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay min -through $endpoints -format end -endpoint_path_count 10
