@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1.mk
+# fct_eco1.mk
 # Functional ECO 1 on the routed top of release 1.2: the 48-bit byte
 # threshold applied in one cycle
 # ============================================================================

@@ -1,0 +1,107 @@
+.. ============================================================================
+.. eco1.rst
+.. Functional ECO 1 on the routed top: build and trials
+.. ============================================================================
+
+===========================================
+ECO 1: the byte threshold applied in one go
+===========================================
+
+1 Change
+========
+
+ECO 1 holds a ``BYTE_THRESH_HI`` write and applies it with the next
+``BYTE_THRESH_LO`` write (interface specification, section 4.1, from release
+1.3). The change is confined to the top's register file: 16 new registers
+``u_regs.byte_thresh_hi_held[15:0]``, the applied upper half loaded from them
+on a ``BYTE_THRESH_LO`` write, the read of ``BYTE_THRESH_HI`` taken from
+them, and ``BYTE_THRESH_HI`` taken out of the configuration wake, so that a
+held write reloads nothing. The partition and every port stay as they are.
+
+The build keeps release 1.2 whole. ``make eco1-src`` lays the patch
+``eco/fct_eco1.patch`` (register file and bench) over a copy of ``rtl/``,
+``tb/`` and ``model/`` in ``build/fct_eco1/src``; ``make eco1-synth``
+synthesizes the patched RTL in the top's own ORFS setup, which gives the
+ECO's ``files.synth``; the stage then runs on release 1.2's final top
+(``build/fct/results/6_final.odb``):
+
+1. ``tools/eco/functional_eco.py`` writes the start database's netlist
+   against the resynthesized one and finds the patch. Registers, ports and
+   macro pins are matched by name, and every net of both netlists gets a
+   signature from one random simulation of 4,096 patterns, in blocks in
+   which each bus is either at a density of ones or a small integer, so
+   that address decodes are hit. The patch takes new registers as scan
+   twins of the target's flops, clocked as the nearest-named register of
+   the same clock, then lets a new register take over a changed register's
+   input cone where that cone computes its function, moves single pins onto
+   a new register's output, tries one two-input gate of a point's present
+   net and an existing net, and last copies the target's cone down to nets
+   that the start already holds.
+2. ``flow/fct_eco1/eco.tcl`` applies the patch with the incremental global
+   route open, places the new cells on their anchors with every start cell
+   locked and the fill within 6 um of each anchor removed, stitches each new
+   flop into the chain that holds its clock donor, behind the nearest chain
+   flop on its own clock net, buffers new-path inputs under 5 ps of hold on
+   the placement estimate, ends the incremental global route and routes
+   only the nets whose pins changed, with every other net's guides set
+   aside. New fill takes the prefix ``ECO1_FILLER_``.
+3. The routed netlist is compared with the resynthesized one again with
+   patterns of another seed (``build/fct_eco1/reports/eco1_check.txt``),
+   and the top's own final and GDS steps run on the result.
+
+2 Patch
+=======
+
+On the netlist of release 1.2's top after its tree stage, after its global
+route and after its detailed route (the trials below), the tool found the
+same patch, given in the following table. 49 comparison points differed
+ahead of it (16 new registers, ``byte_thresh_hi[15:0]``,
+``reg_rdata[15:0]`` and ``cfg_wake``) and none after it, over 5,022
+points.
+
+=====================================  ==================================================  ==============
+Point                                  Edit                                                Cells
+=====================================  ==================================================  ==============
+``byte_thresh_hi_held[k]``             new SDFHx1 (L), takes over ``byte_thresh_hi[k]``'s   16
+                                       input cone (2 cells, 1 feedback pin moved)
+``byte_thresh_hi[k]``                  cone copied from the target: INV, NAND2, OA211      48
+``reg_rdata[k]``                       one read-mux pin moved from ``byte_thresh_hi[k]``   0
+                                       to ``byte_thresh_hi_held[k]``
+``cfg_wake``                           AND2 of its present input and the decode           1
+                                       ``word_addr != BYTE_THRESH_HI``
+=====================================  ==================================================  ==============
+
+Nothing was removed: the takeover keeps the old cones in use. The 16 new
+flops went into chain 37 (388 flops, 404 after the ECO), each within 4.2 um
+of the chain flop it follows. On the tree-stage trial the nets whose pins
+changed numbered 136, and the goal for ``nets_rerouted`` was set at 140
+from that count before any routed run.
+
+3 Trials
+========
+
+Three scratch runs of the stage tried its parts on release 1.2's top before
+the final database was built on this machine. None of them is a result of
+the ECO.
+
+===========================  ================================================================
+Start                        Outcome
+===========================  ================================================================
+After the tree (4_cts)       patch applied, new cells at most 2.05 um from their anchors; the
+                             first try stopped on a functional buffer read as a scan
+                             repeater, and the chains are now read backwards from each
+                             chain's output buffer
+After global route (5_1)     136 nets routed with 0 violations in about 8 min (4 threads);
+                             the other nets had no wires, so the stage's last check stopped
+                             it as planned for this trial. Hold at FF on the global route:
+                             1.8 ps on a stitched scan input (``reg_rdata[0]/SI``), which led
+                             to the hold buffers of step 2; new-path setup at SS 356 ps
+After detailed route (5_3)   3,493 fill cells removed, new cells at most 3.67 um from their
+                             anchors, 137 nets to route; the detailed route of those nets
+                             among the routed ones ran slowly (see section 4)
+===========================  ================================================================
+
+4 What failed or went unchecked
+===============================
+
+To be completed with the stage's run on the rebuilt final top.
