@@ -154,6 +154,8 @@ Step           Command                                                          
 pytest         pytest of ``model/test_model.py`` and ``tests``                        1
 bench_fct      ``signoff run signoff/fct.toml --only lock,design,bench,mutants``      4
 bench_sub      the same for ``signoff/fct_subtable.toml``                             4
+bench_eco1     ``make eco1-src``, then ``signoff run signoff/fct_eco1.toml            4
+               --only lock,design,bench`` on the ECO's patched copy
 part_gp        ``make part-gp``, the partition to global placement                    6
 floorplan_sub  the floorplan check on the partition's ``3_3_place_gp.odb``            1
 early_sub      ``signoff run signoff/fct_subtable.toml --early`` on that odb          4
@@ -177,10 +179,15 @@ another's product fails at once when that step failed.
 6.1 Runs
 --------
 
-``make signoff`` runs the sign-off of the partition and then of the top,
-each on eight cores (``SIGNOFF_CORES``; the flow is done by then), then every own check named in
-``SIGNOFF_OWN``, and closes with a summary. Each step is started whatever
-the step before gave, and the summary alone gives the result.
+``make signoff`` builds both levels of release 1.2 and ECO 1 on the routed
+top, writes the checksums of the three final databases and GDS files
+(``build/signoff/checksums.txt``), runs the sign-off of the partition on
+eight cores (``SIGNOFF_CORES``) and then those of release 1.2's top and of
+the top after ECO 1 side by side on six each (``SIGNOFF_TOP_CORES``), then
+every own check named in ``SIGNOFF_OWN`` on the hierarchy after the ECO
+(section 6.3), and closes with a summary of the three runs and those
+checks. Each step is started whatever the step before gave, and the
+summary alone gives the result.
 ``make signoff-own`` runs the own checks and the summary on the views that
 are already there. The runs are given in the following table.
 
@@ -191,6 +198,8 @@ partition  ``signoff run signoff/fct_subtable.toml``   ``build/signoff/fct_subta
                                                        ``build/signoff/fct_subtable.log``
 top        ``signoff run signoff/fct.toml``            ``build/signoff/fct``,
                                                        ``build/signoff/fct.log``
+ECO 1      ``signoff run signoff/fct_eco1.toml``       ``build/signoff/fct_eco1``,
+                                                       ``build/signoff/fct_eco1.log``
 =========  ==========================================  ==================================
 
 The own checks read the final views that the runs leave in their output
@@ -1388,4 +1397,32 @@ An enable pin is sampled once a cycle, at the falling edge of ``clk``, so a
 pulse shorter than half a cycle is not seen. Macro clock edges that come
 without an enable, such as the FIFO read clock while a record waits for
 ``exp_tready``, are left to the clock gate probe of section 12.
+
+12 ECO patch comparison
+=======================
+
+``tools/eco/functional_eco.py`` finds the netlist patch of a functional ECO
+(runs/eco1.rst, section 1) and, with ``--check``, compares a netlist with
+the resynthesized one. Registers, latches, output ports and macro inputs
+are the comparison points, matched by name, and a point passes when its
+net's signature from one random simulation (4,096 patterns, seed given by
+``--seed``) equals the target's. The ECO's make rules run it on the routed
+netlist with a second seed and stop the build on a difference
+(``build/fct_eco1/reports/eco1_check.txt``, last line ``ECO CHECK PASS``).
+Random signatures are not a proof: the sign-off command's ``equiv`` check
+proves the final netlist against the resynthesized one.
+
+The tests in ``tests/test_functional_eco.py`` give it the inputs in the
+following table, from ``tests/cases/eco``.
+
+=============================================  ===========================================================
+Input                                          Result
+=============================================  ===========================================================
+start netlist against itself                   ``ECO CHECK PASS``, exit 0
+start against a target with a held register    ``ECO CHECK FAIL`` naming both changed registers, exit 1
+the same, patch written                        no point differs after the patch; the new register is a
+                                               scan twin and the dead mux is removed
+a target whose output port differs             refused (ports are not patched), exit 2
+a cell without Liberty                         ``no Liberty cell``, exit 2
+=============================================  ===========================================================
 
