@@ -97,6 +97,22 @@ the propagated tree, so every arc includes the clock insertion from the
   its own M6 routing obstruction over each copy. It is meant for the top
   only.
 
+2.3 ECO 1
+---------
+
+Release 1.3 adds ECO 1 to the top: a ``BYTE_THRESH_HI`` write is held and
+applied with the next ``BYTE_THRESH_LO`` write (interface specification,
+section 4.1). The ECO is a scripted stage on release 1.2's routed top
+(runs/eco1.rst), which ``make signoff`` rebuilds as it was and then patches:
+16 new scan flops and 49 cells in the register file, placed on free sites
+near the register file with no start cell moved, and only the nets whose
+pins changed routed again. The partition, the outline, the pins, the grid
+and the constraints are those of release 1.2. Chip integration must take
+again the top's database, GDS, LEF, timing views, netlist and parasitics,
+which ``make handoff`` now writes from the ECO's final database and its
+sign-off run, and the new length of scan chain 37 (section 8.2). Software
+must write ``BYTE_THRESH_HI`` ahead of ``BYTE_THRESH_LO``.
+
 3 Outline
 =========
 
@@ -460,11 +476,13 @@ partition's run B2 and the top's run C.
 Chains      Clock           Flops a chain                           Through
 ==========  ==============  ======================================  ==============================
 0 to 31     ``clk``         at most 278 (2,221 in 8 chains)         ``u_sub<k>``, chain ``8k + j``
-32 to 38    ``clk``         387, 388, 388, 387, 388, 388, 388       top
+32 to 38    ``clk``         387, 388, 388, 387, 388, 404, 388       top
 39          ``mgmt_clk``    83                                      top
 ==========  ==============  ======================================  ==============================
 
-The kit's scan flop has an inverted output only, so a chain of odd length
+Chain 37 holds 388 flops in release 1.2 and 404 after ECO 1, whose 16 new
+flops each follow a flop of that chain on the same clock net. The kit's
+scan flop has an inverted output only, so a chain of odd length
 returns its input inverted. At the top these are chains 32, 35 and 39, and
 the length of each partition chain has not been listed for the new layout.
 While ``scan_en`` is high every clock gate is open and every reset is held
