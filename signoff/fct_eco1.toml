@@ -199,13 +199,13 @@ reason = "ports, pins, outline and every start cell's place are those of release
 figure = "cells_moved"
 max    = 0
 
-# The change's own nets: 136 nets gain or lose a pin when the patch and the
-# scan stitching were tried on the top after its tree stage, and only those
-# nets are routed again. The bar leaves 3% for the repeaters that the routed
-# top holds beyond that stage.
+# The change's own nets: 137 nets gain or lose a pin when the patch and the
+# scan stitching were tried on release 1.2's routed top (136 after its tree
+# stage), and each hold buffer adds its own net; the tree-stage trial of the
+# hold round took 17. Only those nets are routed again.
 [[goal]]
 figure = "nets_rerouted"
-max    = 140
+max    = 154
 
 # ----------------------------------------------------------------------------
 # Faults of the held byte threshold
