@@ -502,6 +502,33 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - release_1_2.rst
+   * - Partition run B15 (release 1.2's flow rebuilt on a new machine, for ECO 1)
+     - sign-off (PASS, 28 checks; record written)
+     - +2.9 ps (sign-off)
+     - 0
+     - +2.3 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - eco1.rst
+   * - Top run U (same rebuild; start of ECO 1)
+     - GDS; sign-off started
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - eco1.rst
+   * - ECO 1 trials on run U's tree, global route and detailed route
+     - patch and placement; 136 nets routed on the global route's trial
+     - +356 ps on new paths (global route)
+     - n/a
+     - +1.8 ps FF on a stitched scan input (global route)
+     - n/a
+     - 0 on the routed nets (global route's trial)
+     - 65 cells added
+     - eco1.rst
 
 The commands of each run are in its record. Function runs are kept apart,
 because their figures are of another kind: the bench passes every item at

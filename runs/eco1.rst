@@ -103,7 +103,68 @@ After detailed route (5_3)   3,493 fill cells removed, new cells at most 3.67 um
                              among the routed ones ran slowly (see section 4)
 ===========================  ================================================================
 
-4 What failed or went unchecked
+4 Release 1.2 rebuilt
+=====================
+
+The machine was new, so ``make -j2 signoff-build`` rebuilt release 1.2's
+two levels from the checkout of commit 955c397 (its flow is release 1.2's)
+from 22:18 on 23 December: the partition (run B15) reached GDS at 00:07 and
+the top (run U) at 02:44. The sign-off of the partition,
+``signoff run signoff/fct_subtable.toml -j 6 --record``, gave::
+
+    SIGNOFF PASS fct_subtable: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +2.867 ps, hold +2.335 ps, 13.66 mW on the storm run, clock pin
+slew 52.7 ps and 0.524% of drop, against release 1.2's +2.9 ps, +2.3 ps,
+13.66 mW, 52.7 ps and 0.524%; its figures are now in runs/signoff.csv. The
+release record gives no checksums, so equality of the databases with run
+B14's and run T's is not shown. This rebuild's checksums (sha256), for a
+later clean run to match, are:
+
+================================================================  ==============================================
+Checksum                                                          File
+================================================================  ==============================================
+9cbbbd0e515d080d3240818dac2b71e7cb8d656d4ce2f0e3b14ecf325a08252f  ``build/fct_subtable/results/6_final.odb``
+1d98bdaabf2a92851c08f2d9996c781de6e6d6fae7279225a3869dd3a2951616  ``build/fct_subtable/results/6_final.gds``
+1d267426d3e71cb16f2235d090a20b2184ce4d906cd1cbe7b2c0151e6b16ba1a  ``build/fct/results/6_final.odb``
+5d9d91507bcca5a6853ca5c3fb41031abf95d2e4e85c6b990947d19ab119ef58  ``build/fct/results/6_final.gds``
+================================================================  ==============================================
+
+5 The stage on the rebuilt top
+==============================
+
+``make eco1-final`` started at 02:44 on run U's final top. The patch was the
+one of section 2. Stitching took 16 places in chain 37, the widest step
+6.91 um. The hold round put 15 BUFx2 ahead of scan inputs behind new flops,
+which the placement estimate read between -23.0 and -1.0 ps at FF, and
+after them the global route read the new paths' worst hold at +16.3 ps at
+FF. 156 nets had pins changed, two more than the goal of 154 set before the
+run (137 on the routed trial and 17 buffers; the stitching on the final
+database took other places and two more nets). The detailed route of
+those nets was in its first pass at 474 violations after 15 minutes.
+
+6 What failed or went unchecked
 ===============================
 
-To be completed with the stage's run on the rebuilt final top.
+* The stage's run had not ended when this record was written, so nothing
+  after its detailed route exists: no routed result, no comparison with
+  the second seed, no final database or GDS.
+* No sign-off of ``fct_eco1`` has run, so equivalence, the frozen items and
+  their figures (cells added, removed, resized and moved, nets rerouted),
+  timing before and after, and the function group on the final netlist
+  are all unmeasured. The own checks on the hierarchy after the ECO have
+  not run.
+* ``nets_rerouted`` will likely miss its goal: 156 nets were routed again
+  against at most 154.
+* The detailed route of 137 to 156 nets among the routed ones ran about as
+  long as a pass over the whole top (about 30 min for the first pass on
+  the routed trial, which was stopped at its second pass with 769
+  violations after the first), where the trial on the global route, with
+  no other wires, routed them in 8 minutes.
+* The fill within 6 um of each anchor is removed (3,493 cells on the
+  routed trial); a smaller window was not tried.
+* The hold round judges on the placement estimate, which read the stitched
+  scan inputs 20 ps worse than the global route did on the routed trial,
+  so some of its buffers may not be needed.
+* The release 1.2 top's own sign-off on this rebuild was started at 02:47;
+  see runs/README.rst for whether it finished.

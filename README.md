@@ -112,6 +112,18 @@ B14, top run T.
 The recovery, the runs that led to it and the fixes of the top's ECO after
 the release tries P and Q are in runs/clock_power.rst.
 
+Release 1.3 is under way and not released. It adds ECO 1 to the top: a
+`BYTE_THRESH_HI` write is held and applied with the next `BYTE_THRESH_LO`
+write (doc/interface.rst, section 4.1). Release 1.2's RTL, constraints and
+flow stay as they are, and `make signoff` rebuilds both of its levels, then
+runs the ECO as a scripted stage on the routed top (mk/fct_eco1.mk,
+flow/fct_eco1/, tools/eco/), with the RTL and bench changes as the patch
+eco/fct_eco1.patch, which `make eco1-src` lays over a copy. The ECO has its
+own sign-off configuration, signoff/fct_eco1.toml, with the top's locked
+limits, a `[frozen]` table against release 1.2's final top and the goals
+`cells_moved` at most 0 and `nets_rerouted` at most 154. Where it stands is
+in runs/eco1.rst and section 7.
+
 ## 6 Targets and results
 
 The figures of release 1.2 come from its release run (partition B14, top
@@ -181,6 +193,26 @@ with its figure and cause, and each miss of the own checks in
   first 1,000 endpoints of each group; the top's copy-input hold search
   reads them all.
 - No test pattern set has been generated for the scan chains.
+
+Release 1.3 (ECO 1) stands as follows; runs/eco1.rst has the figures.
+
+- Done: the patch and the patched bench (12 runs pass on the patched RTL,
+  run `thresh` fails on release 1.2's; mutants 29 of 30 and 18 of 20, none
+  drawn in the new lines, which six faults in signoff/fct_eco1.toml cover),
+  the specification's change with its review (doc/design_review.rst,
+  section 3), the ECO's synthesis, patch finder, stage script, sign-off
+  configuration, own checks on the hierarchy after the ECO
+  (`make signoff-own-eco1`) and hand-off from the ECO's top. CI runs `lock`,
+  `design` and `bench` of `fct_eco1`.
+- Release 1.2 was rebuilt on this machine (partition run B15, top run U).
+  The partition's sign-off passed with release 1.2's figures; the frozen
+  top's sign-off and the checksums against a release record are not done:
+  runs/release_1_2.rst records no checksum, so this rebuild's are in
+  runs/eco1.rst for the next one to match.
+- Open: the ECO stage's first run on the rebuilt top was still in its
+  detailed route (156 nets whose pins changed, against the goal of 154
+  set before it) when this was written; no sign-off of `fct_eco1`, own
+  check on the ECO'd hierarchy or release run of 1.3 has been made.
 
 The run records are in runs/ (runs/README.rst lists them), the review
 findings in doc/design_review.rst.
