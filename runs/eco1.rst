@@ -59,17 +59,17 @@ ahead of it (16 new registers, ``byte_thresh_hi[15:0]``,
 ``reg_rdata[15:0]`` and ``cfg_wake``) and none after it, over 5,022
 points.
 
-=====================================  ==================================================  ==============
-Point                                  Edit                                                Cells
-=====================================  ==================================================  ==============
-``byte_thresh_hi_held[k]``             new SDFHx1 (L), takes over ``byte_thresh_hi[k]``'s   16
-                                       input cone (2 cells, 1 feedback pin moved)
-``byte_thresh_hi[k]``                  cone copied from the target: INV, NAND2, OA211      48
-``reg_rdata[k]``                       one read-mux pin moved from ``byte_thresh_hi[k]``   0
-                                       to ``byte_thresh_hi_held[k]``
-``cfg_wake``                           AND2 of its present input and the decode           1
-                                       ``word_addr != BYTE_THRESH_HI``
-=====================================  ==================================================  ==============
+==========================  ==================================================  =====
+Point                       Edit                                                Cells
+==========================  ==================================================  =====
+``byte_thresh_hi_held[k]``  new SDFHx1 (L), takes over ``byte_thresh_hi[k]``'s  16
+                            input cone (2 cells, 1 feedback pin moved)
+``byte_thresh_hi[k]``       cone copied from the target: INV, NAND2, OA211      48
+``reg_rdata[k]``            one read-mux pin moved from ``byte_thresh_hi[k]``   0
+                            to ``byte_thresh_hi_held[k]``
+``cfg_wake``                AND2 of its present input and the decode            1
+                            ``word_addr != BYTE_THRESH_HI``
+==========================  ==================================================  =====
 
 Nothing was removed: the takeover keeps the old cones in use. The 16 new
 flops went into chain 37 (388 flops, 404 after the ECO), each within 4.2 um
