@@ -141,7 +141,8 @@ after them the global route read the new paths' worst hold at +16.3 ps at
 FF. 156 nets had pins changed, two more than the goal of 154 set before the
 run (137 on the routed trial and 17 buffers; the stitching on the final
 database took other places and two more nets). The detailed route of
-those nets was in its first pass at 474 violations after 15 minutes.
+those nets ended its first pass with 868 violations after about 28
+minutes (``[INFO DRT-0199]   Number of violations = 868.``) and went on.
 
 6 What failed or went unchecked
 ===============================
