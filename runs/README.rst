@@ -512,13 +512,22 @@ was left unchecked.
      - 28,442 um2 die
      - eco1.rst
    * - Top run U (same rebuild; start of ECO 1)
-     - GDS; sign-off started
+     - sign-off: 26 checks passed, none failed; drc, levels, goals and record not reached
      - n/a
      - n/a
      - n/a
      - 0
      - n/a
      - 141,688 um2 die
+     - eco1.rst
+   * - ECO 1 stage on run U (make eco1-final)
+     - detailed route of 156 nets, 868 violations after the first pass; stopped with the session
+     - n/a
+     - n/a
+     - +16.3 ps FF on new paths (global route)
+     - n/a
+     - n/a
+     - 65 cells and 15 hold buffers added
      - eco1.rst
    * - ECO 1 trials on run U's tree, global route and detailed route
      - patch and placement; 136 nets routed on the global route's trial

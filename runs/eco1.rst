@@ -167,5 +167,11 @@ minutes (``[INFO DRT-0199]   Number of violations = 868.``) and went on.
 * The hold round judges on the placement estimate, which read the stitched
   scan inputs 20 ps worse than the global route did on the routed trial,
   so some of its buffers may not be needed.
-* The release 1.2 top's own sign-off on this rebuild was started at 02:47;
-  see runs/README.rst for whether it finished.
+* The release 1.2 top's own sign-off on this rebuild
+  (``signoff run signoff/fct.toml -j 6 --record``, from 02:47) had passed
+  26 checks with none failed by 03:45 (lock, size, structure, design,
+  equiv, rtl, crossings, placement, grid, routing, macros, antenna, lvs,
+  bench, gatesim, coverage, mutants, parasitics, corners, slack with 54 of
+  54 items, clocks, electrical, constrained, exceptions, sdc, power, ir).
+  It had not reached drc, levels, goals or record, and it ended with the
+  session, so the top's rows of runs/signoff.csv were not renewed.

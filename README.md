@@ -205,8 +205,10 @@ Release 1.3 (ECO 1) stands as follows; runs/eco1.rst has the figures.
   (`make signoff-own-eco1`) and hand-off from the ECO's top. CI runs `lock`,
   `design` and `bench` of `fct_eco1`.
 - Release 1.2 was rebuilt on this machine (partition run B15, top run U).
-  The partition's sign-off passed with release 1.2's figures; the frozen
-  top's sign-off and the checksums against a release record are not done:
+  The partition's sign-off passed with release 1.2's figures. The frozen
+  top's sign-off passed 26 checks with none failed before the session
+  ended, short of drc, levels, goals and record. The checksums against a
+  release record are not done:
   runs/release_1_2.rst records no checksum, so this rebuild's are in
   runs/eco1.rst for the next one to match.
 - Open: the ECO stage's first run on the rebuilt top was still in its
