@@ -92,7 +92,7 @@ $(ECO1)/eco1_edits.json: $(ECO1)/5_4_start.v $(ECO1)/1_synth.odb $(call stamp,ec
 	  --edits $@ --report $(ECO1_BUILD)/reports/eco1_patch.txt
 
 # ---- the stage on the routed database
-$(ECO1)/5_route.odb: $(ECO1)/eco1_edits.json $(PART_VIEWS) $(call stamp,eco1_stage,$(ECO1_DIR)/eco.tcl)
+$(ECO1)/5_route.odb: $(ECO1)/eco1_edits.json $(PART_VIEWS) $(call stamp,eco1_stage,$(ECO1_DIR)/eco.tcl $(ECO1_DIR)/sites.tcl $(ECO1_DIR)/route.tcl)
 	$(ECO1_ROUTE_ORFS) FCT_ECO1_EDITS=$(CURDIR)/$(ECO1)/eco1_edits.json \
 	  RUN_SCRIPT=$(CURDIR)/$(ECO1_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 run
 	cp $(ECO1)/5_4_start.sdc $(ECO1)/5_route.sdc

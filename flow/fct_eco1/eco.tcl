@@ -7,6 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_start.odb 5_4_start.sdc
 source $::env(FCT_BLOCK_DIR)/setup.tcl
 source $::env(FCT_ROOT)/flow/fct/names.tcl
+source $::env(FCT_ROOT)/flow/fct_eco1/sites.tcl
+source $::env(FCT_ROOT)/flow/fct_eco1/route.tcl
 package require json
 set_propagated_clock [all_clocks]
 
@@ -174,57 +176,30 @@ foreach step [dict get $chains $chain] {
 puts "ECO scan: [llength $new_flops] new flops into chain $chain of [llength [dict get $chains $chain]] flops (donor chains: $votes), [llength $chain_members] places with a direct link"
 
 # ---- placement
-# Each new cell starts on its anchor. Fill gives way in a window around the
-# anchors, every other cell is locked, and the legalizer places only the
-# new cells, two sites clear on either side so that neighbouring pins keep
-# their access.
-set window [fct::dbu 6.0]
+# Each new cell goes to free sites near its anchor, the register or gate it
+# takes over from or feeds (sites.tcl): fill only, two sites clear of any
+# other cell, no other net's M1 or via on the pin layer across it, and few
+# M2 tracks of other nets over it, so that the new pins get access points
+# without moving any wire around them. Only the fill under a new cell is
+# removed, and no start cell moves. The first run of this stage, which
+# legalized the new cells into a 6 um window cleared of fill, left 868
+# violations after the router's first pass.
+set points [lmap inst $created {
+  set box [[dict get $anchors [$inst getName]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}]
+eco_sites::index $points 8.0
 set fill_removed 0
-set boxes {}
-foreach inst $created {
-  set anchor [dict get $anchors [$inst getName]]
-  set box [$anchor getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setOrient [$anchor getOrient]
-  $inst setPlacementStatus PLACED
-  lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
-    [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
-}
-foreach inst [$block getInsts] {
-  if {![string match FILLER* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
-    }
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $created} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set masters [lsort -unique [lmap inst $created {[$inst getMaster] getName}]]
-set_placement_padding -masters $masters -left 2 -right 2
-detailed_placement
-set_placement_padding -masters $masters -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 set far 0
-foreach inst $created {
-  set anchor [[dict get $anchors [$inst getName]] getBBox]
-  set box [$inst getBBox]
-  set far [expr {max($far, [fct::um [expr {abs([$box xMin] - [$anchor xMin]) + abs([$box yMin] - [$anchor yMin])}]])}]
+set over_most 0
+foreach inst $created point $points {
+  lassign [eco_sites::place $inst $point] distance removed over
+  incr fill_removed $removed
+  set far [expr {max($far, $distance)}]
+  set over_most [expr {max($over_most, $over)}]
 }
-puts [format "ECO placement: %d fill cells removed, new cells at most %.2f um from their anchors" $fill_removed $far]
+puts [format "ECO placement: %d fill cells removed, new cells at most %.2f um from their anchors, at most %.1f M2 tracks of other nets over one" \
+  $fill_removed $far $over_most]
 
 # ---- stitch
 set used {}
@@ -265,83 +240,99 @@ foreach flop $new_flops {
 global_connect
 
 # ---- hold on the new paths
-# A new flop stitched one or two microns ahead of its successor gave that
-# scan input 1.8 ps of hold at FF on the global route of the trial on the
-# routed top, under the 3.4 ps of release 1.2's worst hold. Every input pin
-# on a net that a new cell drives, and every input of a new cell, that comes
-# under the target on the placement estimate gets a buffer ahead of it, in
-# up to three rounds, and the buffers are legalized as the new cells were.
-set hold_target 5.0
-set new_names [lmap inst $created {$inst getName}]
-set hold_pins {}
-foreach inst $created {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lappend hold_pins $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "CLK"} {
-          lappend hold_pins $load
+# The new nets are routed globally first, and hold is read on the global
+# routes: the placement estimate of the first run read the stitched scan
+# inputs 20 ps worse than the global route did (down to -23.0 ps at FF,
+# where the global route read +1.8 ps) and put in 15 buffers that the
+# route would not have needed. Every input pin on a net that a new cell
+# drives, and every input of a new cell, that comes under the target at
+# either corner gets a BUFx2 ahead of it on free sites beside it, in up to
+# three rounds. The target leaves 4 ps over release 1.2's worst hold at the
+# top (+4.0 ps at FF) for the estimate's error.
+set hold_target 8.0
+global_route -end_incremental
+
+proc eco_hold_pins {created} {
+  set pins {}
+  foreach inst $created {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [[$load getMTerm] getName] ne "CLK"} {
+            lappend pins $load
+          }
         }
       }
     }
   }
+  return [lsort -unique $pins]
 }
+
+# The timer's pin of a database pin: the timer's names of escaped brackets
+# differ from the database's, so the cell is found by pattern.
+proc eco_sta_pin {iterm} {
+  set pattern [string map {\\[ * \\] *} [[$iterm getInst] getName]]
+  foreach candidate [get_pins -quiet -of_objects [get_cells -quiet $pattern] \
+                       -filter "name == [[$iterm getMTerm] getName]"] {
+    if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+      return $candidate
+    }
+  }
+  error "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] not found by the timer"
+}
+
 set hold_buffers {}
+set hold_worst {}
 for {set round 1} {$round <= 3} {incr round} {
-  set before [llength $hold_buffers]
-  estimate_parasitics -placement
-  foreach iterm [lsort -unique $hold_pins] {
-    # The timer's names of escaped brackets differ from the database's, so
-    # the cell is found by pattern and the pin by its database object.
-    set pattern [string map {\\[ * \\] *} [[$iterm getInst] getName]]
-    set pin ""
-    foreach candidate [get_pins -quiet -of_objects [get_cells -quiet $pattern] \
-                         -filter "name == [[$iterm getMTerm] getName]"] {
-      if {[sta::sta_to_db_pin $candidate] eq $iterm} {
-        set pin $candidate
-      }
-    }
-    if {$pin eq ""} {
-      error "ECO hold: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] not found by the timer"
-    }
+  estimate_parasitics -global_routing
+  set short {}
+  set worst ""
+  foreach iterm [eco_hold_pins $created] {
+    set pin [eco_sta_pin $iterm]
     set slack [get_property $pin slack_min]
-    if {$slack >= $hold_target} {
-      continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
+    if {$slack < $hold_target} {
+      lappend short [list $iterm $pin $slack]
+    }
+  }
+  lappend hold_worst $worst
+  puts [format "ECO hold: round %d, worst %.1f ps on the global routes, %d pins under %.1f ps" \
+    $round $worst [llength $short] $hold_target]
+  if {![llength $short]} {
+    break
+  }
+  global_route -start_incremental
+  eco_sites::index [lmap item $short {lrange [[lindex $item 0] getAvgXY] 1 2}] 8.0
+  foreach item $short {
+    lassign $item iterm pin slack
     lassign [$iterm getAvgXY] found x y
     set count [expr {[llength $hold_buffers] + 1}]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [fct::um $x] [fct::um $y]] \
       -buffer_name eco1_hold_$count -net_name eco1_hold_net_$count
-    lappend hold_buffers [$block findInst eco1_hold_$count]
-    puts [format "ECO hold: %s/%s at %.1f ps, BUFx2 ahead" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack]
+    set buffer [$block findInst eco1_hold_$count]
+    lassign [eco_sites::place $buffer [list $x $y]] distance removed over
+    incr fill_removed $removed
+    lappend hold_buffers $buffer
+    lappend created $buffer
+    puts [format "ECO hold: %s/%s at %.1f ps, BUFx2 %.2f um from it" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $slack $distance]
   }
-  if {[llength $hold_buffers] == $before} {
-    break
-  }
-}
-if {[llength $hold_buffers]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $hold_buffers} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  lappend created {*}$hold_buffers
   global_connect
+  global_route -end_incremental
 }
 puts "ECO hold: [llength $hold_buffers] buffers for a target of $hold_target ps"
 
 # ---- nets to route
+# Those whose pins changed, and any that the incremental route left
+# without a wire.
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -351,16 +342,13 @@ foreach net [$block getNets] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    lappend touched $net
+    lappend touched $name
+  } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "ECO route: $name lost its wire in the incremental route"
+    lappend touched $name
   }
 }
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO route: [llength $touched] nets whose pins changed"
-global_route -end_incremental
+puts "ECO route: [llength $touched] nets whose pins changed or lost their wires"
 
 # ---- timing of the touched paths ahead of the route
 estimate_parasitics -global_routing
@@ -373,30 +361,12 @@ foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -through $endpoints -format end -endpoint_path_count 10
 }
 
-# ---- detailed route of the touched nets
-# Only nets with guides are routed, so the guides of every other net are set
-# aside for the route and their wires stay as they are.
-set names [lmap net $touched {$net getName}]
-set kept [dict create]
-foreach net [$block getNets] {
-  if {[$net getName] ni $names} {
-    foreach guide [$net getGuides] {
-      dict lappend kept [$net getName] \
-        [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    $net clearGuides
-  }
-}
-detailed_route -output_drc $report_dir/5_4_eco1_drc.rpt -verbose 1
-set drc_in [open $report_dir/5_4_eco1_drc.rpt]
-set left [regexp -all -line {^violation type:} [read $drc_in]]
-close $drc_in
-puts "ECO route: $left violations left"
-dict for {name guides} $kept {
-  set net [$block findNet $name]
-  foreach guide $guides {
-    odb::dbGuide_create $net {*}$guide
-  }
+# ---- detailed route
+lassign [eco_route::run $touched $report_dir/5_4_eco1_drc.rpt $::env(LOG_DIR)/5_4_eco1.log] left routed
+puts "ECO route: $left violations left, [llength $routed] nets routed again"
+if {$left != 0} {
+  write_db $::env(RESULTS_DIR)/5_4_eco1_unfinished.odb
+  error "ECO route: $left violations left (database in 5_4_eco1_unfinished.odb)"
 }
 
 # ---- fill and result
@@ -415,5 +385,5 @@ foreach net [$block getNets] {
 if {$unrouted} {
   error "ECO left $unrouted nets without wires"
 }
-puts "ECO result: [llength $created] cells added, $removed removed, $fill_removed fill cells removed, [llength $touched] nets routed again"
+puts "ECO result: [llength $created] cells added, $removed removed, $fill_removed fill cells removed, [llength $touched] nets with pins changed, [llength $routed] nets routed again"
 write_db $::env(RESULTS_DIR)/5_route.odb

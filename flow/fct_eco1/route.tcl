@@ -1,0 +1,130 @@
+# ============================================================================
+# route.tcl
+# Detailed route of an ECO's nets among the routed ones
+# ============================================================================
+# The detailed router takes every net with guides as its own, so only the
+# nets to route keep their guides and every other wire stays as it is. A
+# wire that stands in the way of a new route can then not move: such
+# routes stalled with violations on release 1.2's top (2,040 to 270 in two
+# passes, and 868 after the first pass of this ECO's first run). So the
+# route grows: a short run, then every other net named in a violation that
+# is left has its wire taken off and its guides back, and the router runs
+# again, until no violation is left or the last run has ended. A pin that
+# loses its access point (DRT-1231) has its net routed again the same way.
+
+namespace eval eco_route {}
+
+# names: the nets to route. report: the router's violation report.
+# log: the session's log, where the router's errors are read.
+# short_iters: passes of each run ahead of the last. runs: most runs.
+# Returns {violations routed_names}.
+proc eco_route::run {names report log {short_iters 6} {runs 4}} {
+  set block [ord::get_db_block]
+  set routed [dict create]
+  foreach name $names {
+    dict set routed $name 1
+  }
+  # The other nets' guides are set aside for the runs.
+  set kept [dict create]
+  foreach net [$block getNets] {
+    if {[dict exists $routed [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {![llength [$net getGuides]]} {
+        error "ECO route: net [$net getName] has no guides"
+      }
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    if {[llength $guides]} {
+      dict set kept [$net getName] $guides
+      $net clearGuides
+    }
+  }
+  set left -1
+  set failed 0
+  for {set attempt 1} {$attempt <= $runs} {incr attempt} {
+    set last [expr {$attempt == $runs}]
+    set args [list -output_drc $report -verbose 1]
+    if {!$last} {
+      lappend args -droute_end_iter $short_iters
+    }
+    puts "ECO route: run $attempt on [dict size $routed] nets[expr {$last ? "" : ", $short_iters passes"}]"
+    set more {}
+    if {[catch {detailed_route {*}$args} message]} {
+      # The error's text reaches the log, not the Tcl result.
+      set pin_name ""
+      if {$message eq "DRT-1231"} {
+        set log_in [open $log]
+        foreach line [split [read $log_in] \n] {
+          regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+        }
+        close $log_in
+      }
+      if {$pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+        error "ECO route: detailed_route failed: $message"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [[$inst findITerm $term_name] getNet] eq "NULL"} {
+        error "ECO route: DRT-1231 on $pin_name, which is not in the database"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {[dict exists $routed [$net getName]]} {
+        error "ECO route: DRT-1231 on $pin_name of [$net getName], a net routed already"
+      }
+      puts "ECO route: $pin_name has no access point, [$net getName] is routed again"
+      lappend more [$net getName]
+      # A failed run counts as no run, up to four of them.
+      if {[incr failed] > 4} {
+        error "ECO route: four runs failed on pins without access points"
+      }
+      incr runs
+    } else {
+      set drc_in [open $report]
+      set text [read $drc_in]
+      close $drc_in
+      set left [regexp -all -line {^\s*violation type:} $text]
+      puts "ECO route: run $attempt left $left violations"
+      if {$left == 0 || $last} {
+        break
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {![dict exists $routed $name] && [lsearch -exact $more $name] < 0} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend more $name
+          }
+        }
+      }
+      puts "ECO route: [llength $more] more nets named in the violations"
+      if {![llength $more]} {
+        # Nothing more to free: the next run is the last.
+        set runs [expr {$attempt + 1}]
+      }
+    }
+    foreach name $more {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $kept $name]} {
+        foreach guide [dict get $kept $name] {
+          odb::dbGuide_create $net {*}$guide
+        }
+        dict unset kept $name
+      }
+      dict set routed $name 1
+    }
+  }
+  dict for {name guides} $kept {
+    set net [$block findNet $name]
+    foreach guide $guides {
+      odb::dbGuide_create $net {*}$guide
+    }
+  }
+  return [list $left [dict keys $routed]]
+}
