@@ -38,13 +38,21 @@ ECO's ``files.synth``; the stage then runs on release 1.2's final top
    net and an existing net, and last copies the target's cone down to nets
    that the start already holds.
 2. ``flow/fct_eco1/eco.tcl`` applies the patch with the incremental global
-   route open, places the new cells on their anchors with every start cell
-   locked and the fill within 6 um of each anchor removed, stitches each new
-   flop into the chain that holds its clock donor, behind the nearest chain
-   flop on its own clock net, buffers new-path inputs under 5 ps of hold on
-   the placement estimate, ends the incremental global route and routes
-   only the nets whose pins changed, with every other net's guides set
-   aside. New fill takes the prefix ``ECO1_FILLER_``.
+   route open and places each new cell on free row sites near its anchor
+   (``flow/fct_eco1/sites.tcl``): fill only, two sites clear of any other
+   cell, no other net's M1 or V1 across it, and the fewest other nets' M2
+   tracks over it, traded against distance. Only the fill under a new cell
+   is removed, and no start cell moves. It stitches each new flop into the
+   chain that holds its clock donor, behind the nearest chain flop on its
+   own clock net, ends the incremental global route, and buffers new-path
+   inputs under 8 ps of hold on the global routes, the buffers placed the
+   same way. The detailed route (``flow/fct_eco1/route.tcl``) takes the
+   nets whose pins changed, with every other net's guides set aside and
+   its wire kept; where violations are left after a short run, the other
+   nets they name get their wires taken off and their guides back, and the
+   router runs again. New fill takes the prefix ``ECO1_FILLER_``. The
+   stage's first run (section 5) legalized the new cells into a 6 um
+   window cleared of fill and buffered on the placement estimate.
 3. The routed netlist is compared with the resynthesized one again with
    patterns of another seed (``build/fct_eco1/reports/eco1_check.txt``),
    and the top's own final and GDS steps run on the result.

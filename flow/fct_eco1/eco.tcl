@@ -105,6 +105,9 @@ puts "ECO patch: [llength $ops] operations, [llength $created] cells added, $rem
 # every flop, and an even number of new flops keeps the data's polarity at
 # its end.
 proc eco_scan_source {iterm} {
+  # Whether the flop found drives the first pin itself, with no repeater
+  # between: the walk below moves iterm back through repeaters.
+  set first $iterm
   while {1} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -117,7 +120,7 @@ proc eco_scan_source {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] || [string match scan_in_port_* [$inst getName]]} {
-      return [list $inst [expr {[$iterm getNet] eq [[$inst findITerm [expr {[string match SDFH* $master] ? "QN" : "Y"}]] getNet]}]]
+      return [list $inst [expr {[$first getNet] eq [[$inst findITerm [expr {[string match SDFH* $master] ? "QN" : "Y"}]] getNet]}]]
     }
     if {![regexp {^(BUF|HB)} $master]} {
       error "ECO: scan path through [$inst getName] ($master)"
@@ -289,6 +292,7 @@ proc eco_sta_pin {iterm} {
 
 set hold_buffers {}
 set hold_worst {}
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set short {}
@@ -315,9 +319,17 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign $item iterm pin slack
     lassign [$iterm getAvgXY] found x y
     set count [expr {[llength $hold_buffers] + 1}]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [fct::um $x] [fct::um $y]] \
-      -buffer_name eco1_hold_$count -net_name eco1_hold_net_$count
-    set buffer [$block findInst eco1_hold_$count]
+    # The buffer is made in the database: the resizer's insert_buffer
+    # legalizes through the detailed placer, which this session never
+    # starts (a floating point exception in pointOffMacro on the first
+    # try).
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $hold_master eco1_hold_$count]
+    set hold_net [odb::dbNet_create $block eco1_hold_net_$count]
+    $iterm disconnect
+    $iterm connect $hold_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $hold_net
     lassign [eco_sites::place $buffer [list $x $y]] distance removed over
     incr fill_removed $removed
     lappend hold_buffers $buffer
@@ -362,8 +374,9 @@ foreach corner {slow fast} {
 }
 
 # ---- detailed route
-lassign [eco_route::run $touched $report_dir/5_4_eco1_drc.rpt $::env(LOG_DIR)/5_4_eco1.log] left routed
-puts "ECO route: $left violations left, [llength $routed] nets routed again"
+lassign [eco_route::run $touched [lmap inst $created {$inst getName}] $report_dir/5_4_eco1_drc.rpt \
+  $::env(LOG_DIR)/5_4_eco1.log] left standing routed
+puts "ECO route: $left violations left on the ECO's nets and cells, $standing between other nets alone, [llength $routed] nets routed again"
 if {$left != 0} {
   write_db $::env(RESULTS_DIR)/5_4_eco1_unfinished.odb
   error "ECO route: $left violations left (database in 5_4_eco1_unfinished.odb)"

@@ -14,15 +14,22 @@
 
 namespace eval eco_route {}
 
-# names: the nets to route. report: the router's violation report.
-# log: the session's log, where the router's errors are read.
-# short_iters: passes of each run ahead of the last. runs: most runs.
-# Returns {violations routed_names}.
-proc eco_route::run {names report log {short_iters 6} {runs 4}} {
+# names: the nets to route. cells: the new cells. report: the router's
+# violation report. log: the session's log, where the router's errors are
+# read. short_iters: passes of each run ahead of the last. runs: most runs.
+# A violation counts against the ECO where it names a net routed here or a
+# new cell; one between other nets and cells alone stands in wiring that
+# this stage keeps as it was, and is counted apart.
+# Returns {violations standing routed_names}.
+proc eco_route::run {names cells report log {short_iters 6} {runs 4}} {
   set block [ord::get_db_block]
   set routed [dict create]
   foreach name $names {
     dict set routed $name 1
+  }
+  set new [dict create]
+  foreach name $cells {
+    dict set new $name 1
   }
   # The other nets' guides are set aside for the runs.
   set kept [dict create]
@@ -31,8 +38,14 @@ proc eco_route::run {names report log {short_iters 6} {runs 4}} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        # A net left with one pin is a cell left dangling by the edit (the
+        # first try of the stitch left four of release 1.2's hold buffers
+        # so), which no route mends.
+        error "ECO route: net [$net getName] is left with one pin"
+      }
       if {![llength [$net getGuides]]} {
-        error "ECO route: net [$net getName] has no guides"
+        error "ECO route: net [$net getName] ([llength [$net getITerms]] pins, [llength [$net getBTerms]] ports) has no guides"
       }
       continue
     }
@@ -46,6 +59,7 @@ proc eco_route::run {names report log {short_iters 6} {runs 4}} {
     }
   }
   set left -1
+  set standing -1
   set failed 0
   for {set attempt 1} {$attempt <= $runs} {incr attempt} {
     set last [expr {$attempt == $runs}]
@@ -87,18 +101,39 @@ proc eco_route::run {names report log {short_iters 6} {runs 4}} {
       set drc_in [open $report]
       set text [read $drc_in]
       close $drc_in
-      set left [regexp -all -line {^\s*violation type:} $text]
-      puts "ECO route: run $attempt left $left violations"
-      if {$left == 0 || $last} {
-        break
-      }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        if {![dict exists $routed $name] && [lsearch -exact $more $name] < 0} {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend more $name
+      set left 0
+      set standing 0
+      foreach item [lrange [split [regsub -all -line {^\s*violation type:} $text "\x01"] "\x01"] 1 end] {
+        set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $item] {set name}]
+        set insts [lmap {match name} [regexp -all -inline {inst:(\S+)} $item] {set name}]
+        set ours 0
+        foreach name $nets {
+          if {[dict exists $routed $name]} {
+            set ours 1
           }
         }
+        foreach name $insts {
+          if {[dict exists $new $name]} {
+            set ours 1
+          }
+        }
+        if {!$ours} {
+          incr standing
+          continue
+        }
+        incr left
+        foreach name $nets {
+          if {![dict exists $routed $name] && [lsearch -exact $more $name] < 0} {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              lappend more $name
+            }
+          }
+        }
+      }
+      puts "ECO route: run $attempt left $left violations on the ECO's nets and cells, $standing between other nets alone"
+      if {$left == 0 || $last} {
+        break
       }
       puts "ECO route: [llength $more] more nets named in the violations"
       if {![llength $more]} {
@@ -126,5 +161,5 @@ proc eco_route::run {names report log {short_iters 6} {runs 4}} {
       odb::dbGuide_create $net {*}$guide
     }
   }
-  return [list $left [dict keys $routed]]
+  return [list $left $standing [dict keys $routed]]
 }

@@ -11,7 +11,8 @@
 # fill under the chosen stretch is removed. No start cell moves.
 
 namespace eval eco_sites {
-  variable rows        ;# row yMin -> {x0 x1 site orient height}
+  variable rows        ;# row yMin -> list of {x0 x1 site orient height}, one
+                       ;# for each row that macros leave at that height
   variable used        ;# row yMin -> list of {x0 x1} taken by cells
   variable fill        ;# row yMin -> list of {x0 x1 inst}
   variable hard        ;# row yMin -> list of {x0 x1} of M1 and V1 shapes
@@ -55,7 +56,7 @@ proc eco_sites::index {points window_um} {
     if {![near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
       continue
     }
-    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] \
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] \
       [$row getOrient] [expr {[$box yMax] - [$box yMin]}]]
     dict set used [$box yMin] {}
     dict set fill [$box yMin] {}
@@ -66,7 +67,7 @@ proc eco_sites::index {points window_um} {
     error "ECO place: no row near the anchors"
   }
   set base [tcl::mathfunc::min {*}[dict keys $rows]]
-  set pitch [lindex [dict get $rows $base] 4]
+  set pitch [lindex [dict get $rows $base] 0 4]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {![near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
@@ -161,59 +162,67 @@ proc eco_sites::place {inst point {pad 2} {track_cost 3.0}} {
   set master [$inst getMaster]
   set width [$master getWidth]
   set best ""
-  foreach y [dict keys $rows] {
-    lassign [dict get $rows $y] x0 x1 site orient height
-    if {abs($y + $height / 2 - $ay) > $window} {
-      continue
-    }
-    if {[$master getHeight] != $height} {
-      error "ECO place: [$inst getName] is [$master getHeight] high, the rows $height"
-    }
-    # Site columns from lo to hi, with a count of blocked columns
-    set lo [expr {max($x0, $x0 + (($ax - $window - $x0) / $site) * $site)}]
-    set hi [expr {min($x1, $ax + $window)}]
-    set n [expr {($hi - $lo) / $site}]
-    if {$n <= 0} {
-      continue
-    }
-    set blocked [lrepeat $n 0]
-    set tracks [lrepeat $n 0]
-    set clear [expr {$pad * $site}]
-    foreach span [dict get $used $y] {
-      lassign $span s0 s1
-      set blocked [mark $blocked $lo $site [expr {$s0 - $clear}] [expr {$s1 + $clear}] 1]
-    }
-    foreach span [dict get $hard $y] {
-      lassign $span s0 s1
-      set blocked [mark $blocked $lo $site [expr {$s0 - $site}] [expr {$s1 + $site}] 1]
-    }
-    foreach span [dict get $soft $y] {
-      lassign $span s0 s1
-      set tracks [mark $tracks $lo $site $s0 $s1 1]
-    }
-    set cells [expr {($width + $site - 1) / $site}]
-    # Prefix sums over the columns
-    set bsum [list 0]
-    set tsum [list 0]
-    foreach b $blocked t $tracks {
-      lappend bsum [expr {[lindex $bsum end] + ($b > 0)}]
-      lappend tsum [expr {[lindex $tsum end] + $t}]
-    }
-    for {set i 0} {$i + $cells <= $n} {incr i} {
-      if {[lindex $bsum [expr {$i + $cells}]] - [lindex $bsum $i] > 0} {
-        continue
+  # The search reaches twice as far where the window holds no stretch.
+  foreach reach [list $window [expr {2 * $window}]] {
+    foreach {y segments} $rows {
+      foreach segment $segments {
+        lassign $segment x0 x1 site orient height
+        if {abs($y + $height / 2 - $ay) > $reach} {
+          continue
+        }
+        if {[$master getHeight] != $height} {
+          error "ECO place: [$inst getName] is [$master getHeight] high, the rows $height"
+        }
+        # Site columns from lo to hi, with a count of blocked columns
+        set lo [expr {max($x0, $x0 + (($ax - $reach - $x0) / $site) * $site)}]
+        set hi [expr {min($x1, $ax + $reach)}]
+        set n [expr {($hi - $lo) / $site}]
+        if {$n <= 0} {
+          continue
+        }
+        set blocked [lrepeat $n 0]
+        set tracks [lrepeat $n 0]
+        set clear [expr {$pad * $site}]
+        foreach span [dict get $used $y] {
+          lassign $span s0 s1
+          set blocked [mark $blocked $lo $site [expr {$s0 - $clear}] [expr {$s1 + $clear}] 1]
+        }
+        foreach span [dict get $hard $y] {
+          lassign $span s0 s1
+          set blocked [mark $blocked $lo $site [expr {$s0 - $site}] [expr {$s1 + $site}] 1]
+        }
+        foreach span [dict get $soft $y] {
+          lassign $span s0 s1
+          set tracks [mark $tracks $lo $site $s0 $s1 1]
+        }
+        set cells [expr {($width + $site - 1) / $site}]
+        # Prefix sums over the columns
+        set bsum [list 0]
+        set tsum [list 0]
+        foreach b $blocked t $tracks {
+          lappend bsum [expr {[lindex $bsum end] + ($b > 0)}]
+          lappend tsum [expr {[lindex $tsum end] + $t}]
+        }
+        for {set i 0} {$i + $cells <= $n} {incr i} {
+          if {[lindex $bsum [expr {$i + $cells}]] - [lindex $bsum $i] > 0} {
+            continue
+          }
+          set x [expr {$lo + $i * $site}]
+          set distance [fct::um [expr {abs($x + $width / 2 - $ax) + abs($y + $height / 2 - $ay)}]]
+          set over [expr {double([lindex $tsum [expr {$i + $cells}]] - [lindex $tsum $i]) / $cells}]
+          set cost [expr {$distance + $track_cost * $over}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x $y $orient $distance $over]
+          }
+        }
       }
-      set x [expr {$lo + $i * $site}]
-      set distance [fct::um [expr {abs($x + $width / 2 - $ax) + abs($y + $height / 2 - $ay)}]]
-      set over [expr {double([lindex $tsum [expr {$i + $cells}]] - [lindex $tsum $i]) / $cells}]
-      set cost [expr {$distance + $track_cost * $over}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $x $y $orient $distance $over]
-      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
-    error "ECO place: no free stretch for [$inst getName] within [fct::um $window] um"
+    error "ECO place: no free stretch for [$inst getName] within [fct::um [expr {2 * $window}]] um"
   }
   lassign $best cost x y orient distance over
   $inst setOrient $orient
