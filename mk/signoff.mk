@@ -165,17 +165,21 @@ SIGNOFF_TOP_CORES ?= 6
 # through both ECO stages and ECO 1, at the thread counts the Makefiles pin.
 signoff-build: $(PART)/6_final.gds $(PART_VIEWS) $(TOP)/6_final.gds $(ECO1)/6_final.gds
 
+# A release run writes each level's figures to runs/signoff.csv (the
+# command locks the file, so the two tops may write it side by side).
+SIGNOFF_RECORD ?= --record
+
 signoff-run-part:
 	@mkdir -p $(dir $(OWN_PART_OUT))
-	-signoff run $(SIGNOFF_PART) -j $(SIGNOFF_CORES) --out $(OWN_PART_OUT) 2>&1 | tee $(OWN_PART_OUT).log
+	-signoff run $(SIGNOFF_PART) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(OWN_PART_OUT) 2>&1 | tee $(OWN_PART_OUT).log
 
 signoff-run-top:
 	@mkdir -p $(dir $(OWN_TOP_OUT))
-	-signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_CORES) --out $(OWN_TOP_OUT) 2>&1 | tee $(OWN_TOP_OUT).log
+	-signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) --out $(OWN_TOP_OUT) 2>&1 | tee $(OWN_TOP_OUT).log
 
 signoff-run-eco1:
 	@mkdir -p $(dir $(OWN_ECO1_OUT))
-	-signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_TOP_CORES) --out $(OWN_ECO1_OUT) 2>&1 | tee $(OWN_ECO1_OUT).log
+	-signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) --out $(OWN_ECO1_OUT) 2>&1 | tee $(OWN_ECO1_OUT).log
 
 signoff-runs:
 	@$(MAKE) --no-print-directory signoff-run-part

@@ -114,29 +114,43 @@ After detailed route (5_3)   3,493 fill cells removed, new cells at most 3.67 um
 4 Release 1.2 rebuilt
 =====================
 
-The machine was new, so ``make -j2 signoff-build`` rebuilt release 1.2's
-two levels from the checkout of commit 955c397 (its flow is release 1.2's)
-from 22:18 on 23 December: the partition (run B15) reached GDS at 00:07 and
-the top (run U) at 02:44. The sign-off of the partition,
-``signoff run signoff/fct_subtable.toml -j 6 --record``, gave::
+The machine was new twice, so release 1.2's two levels were rebuilt twice
+with its own flow:
 
-    SIGNOFF PASS fct_subtable: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+* Runs B15 and U: ``make -j2 signoff-build`` from the checkout of commit
+  955c397, from 22:18 on 23 December; the partition reached GDS at 00:07
+  and the top at 02:44.
+* Runs B16 and V: a clean clone of commit 7114870 at 04:10 on 24 December,
+  ``make -j2`` of the partition's and the top's final GDS and the
+  partition's routed views; the partition's GDS was written at 05:03 and
+  the top's at 06:41.
 
-with setup +2.867 ps, hold +2.335 ps, 13.66 mW on the storm run, clock pin
-slew 52.7 ps and 0.524% of drop, against release 1.2's +2.9 ps, +2.3 ps,
-13.66 mW, 52.7 ps and 0.524%; its figures are now in runs/signoff.csv. The
-release record gives no checksums, so equality of the databases with run
-B14's and run T's is not shown. This rebuild's checksums (sha256), for a
-later clean run to match, are:
+Both rebuilds gave the same final databases, byte for byte. The GDS files
+carry the date they were written in their library and structure headers,
+so their checksums differ from one build to the next. The release record
+of 1.2 gives no checksums, so equality with runs B14 and T cannot be
+shown.
 
-================================================================  ==============================================
-Checksum                                                          File
-================================================================  ==============================================
-9cbbbd0e515d080d3240818dac2b71e7cb8d656d4ce2f0e3b14ecf325a08252f  ``build/fct_subtable/results/6_final.odb``
-1d98bdaabf2a92851c08f2d9996c781de6e6d6fae7279225a3869dd3a2951616  ``build/fct_subtable/results/6_final.gds``
-1d267426d3e71cb16f2235d090a20b2184ce4d906cd1cbe7b2c0151e6b16ba1a  ``build/fct/results/6_final.odb``
-5d9d91507bcca5a6853ca5c3fb41031abf95d2e4e85c6b990947d19ab119ef58  ``build/fct/results/6_final.gds``
-================================================================  ==============================================
+==================================================================  ================  ================  ==============================================
+sha256                                                              B15 / U           B16 / V           File
+==================================================================  ================  ================  ==============================================
+9cbbbd0e515d080d3240818dac2b71e7cb8d656d4ce2f0e3b14ecf325a08252f    yes               yes               ``build/fct_subtable/results/6_final.odb``
+1d267426d3e71cb16f2235d090a20b2184ce4d906cd1cbe7b2c0151e6b16ba1a    yes               yes               ``build/fct/results/6_final.odb``
+1d98bdaabf2a92851c08f2d9996c781de6e6d6fae7279225a3869dd3a2951616    yes               no                ``build/fct_subtable/results/6_final.gds``
+3b18b6d8757b36972aa7c875516b72f568eae1d6f8256452bd9f732858948bb8    no                yes               ``build/fct_subtable/results/6_final.gds``
+5d9d91507bcca5a6853ca5c3fb41031abf95d2e4e85c6b990947d19ab119ef58    yes               no                ``build/fct/results/6_final.gds``
+a29e37e88c69ec72d63b3c47abbaf61d44d40bb5fa4ae6a99a544a4a0bad7534    no                yes               ``build/fct/results/6_final.gds``
+==================================================================  ================  ================  ==============================================
+
+The partition's sign-off, ``signoff run signoff/fct_subtable.toml -j 8``
+(``make signoff-run-part``), gave on run B16::
+
+    SIGNOFF PASS fct_subtable: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +2.867 ps, hold +2.335 ps and 13.661 mW on the storm run, and
+its ``record`` check found every main figure within 2% of
+runs/signoff.csv, which run B15 had written. Run B15's sign-off, with
+``--record``, had given the same figures and 28 checks.
 
 5 The stage on the rebuilt top
 ==============================

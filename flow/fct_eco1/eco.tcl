@@ -374,8 +374,25 @@ foreach corner {slow fast} {
 }
 
 # ---- detailed route
-lassign [eco_route::run $touched [lmap inst $created {$inst getName}] $report_dir/5_4_eco1_drc.rpt \
-  $::env(LOG_DIR)/5_4_eco1.log] left standing routed
+# FCT_ECO1_ROUTE_ALL=1 routes every signal net again on its guides, as the
+# top's own ECO does, in one run: on release 1.2's top each pass of the
+# router among the kept wires took about 14 minutes at six threads, twice a
+# pass of the whole top's route, and a run of six passes left 364
+# violations, most between nets that the ECO does not touch.
+set route_names $touched
+set route_args {}
+if {[info exists ::env(FCT_ECO1_ROUTE_ALL)] && $::env(FCT_ECO1_ROUTE_ALL)} {
+  set route_names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend route_names [$net getName]
+    }
+  }
+  set route_args {6 1 {}}
+}
+lassign [eco_route::run $route_names [lmap inst $created {$inst getName}] $report_dir/5_4_eco1_drc.rpt \
+  $::env(LOG_DIR)/5_4_eco1.log {*}$route_args] left standing routed
 puts "ECO route: $left violations left on the ECO's nets and cells, $standing between other nets alone, [llength $routed] nets routed again"
 if {$left != 0} {
   write_db $::env(RESULTS_DIR)/5_4_eco1_unfinished.odb

@@ -17,11 +17,12 @@ namespace eval eco_route {}
 # names: the nets to route. cells: the new cells. report: the router's
 # violation report. log: the session's log, where the router's errors are
 # read. short_iters: passes of each run ahead of the last. runs: most runs.
+# last_iters: passes of the last run, or none for the router's own end.
 # A violation counts against the ECO where it names a net routed here or a
 # new cell; one between other nets and cells alone stands in wiring that
 # this stage keeps as it was, and is counted apart.
 # Returns {violations standing routed_names}.
-proc eco_route::run {names cells report log {short_iters 6} {runs 4}} {
+proc eco_route::run {names cells report log {short_iters 6} {runs 4} {last_iters 12}} {
   set block [ord::get_db_block]
   set routed [dict create]
   foreach name $names {
@@ -31,8 +32,13 @@ proc eco_route::run {names cells report log {short_iters 6} {runs 4}} {
   foreach name $cells {
     dict set new $name 1
   }
-  # The other nets' guides are set aside for the runs.
+  # The other nets' guides are set aside for the runs, and so are their
+  # non-default rules: the checker then measures a kept clock wire with the
+  # rule's double spacing against wiring that the first route laid at the
+  # rule's exceptions, and on a routed partition 141 of 171 violations left
+  # after the first pass named clock nets that no run touched.
   set kept [dict create]
+  set rules [dict create]
   foreach net [$block getNets] {
     if {[dict exists $routed [$net getName]]} {
       if {[$net getWire] ne "NULL"} {
@@ -49,6 +55,10 @@ proc eco_route::run {names cells report log {short_iters 6} {runs 4}} {
       }
       continue
     }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [$net getName] [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
     set guides {}
     foreach guide [$net getGuides] {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
@@ -64,10 +74,11 @@ proc eco_route::run {names cells report log {short_iters 6} {runs 4}} {
   for {set attempt 1} {$attempt <= $runs} {incr attempt} {
     set last [expr {$attempt == $runs}]
     set args [list -output_drc $report -verbose 1]
-    if {!$last} {
-      lappend args -droute_end_iter $short_iters
+    set iters [expr {$last ? $last_iters : $short_iters}]
+    if {$iters ne ""} {
+      lappend args -droute_end_iter $iters
     }
-    puts "ECO route: run $attempt on [dict size $routed] nets[expr {$last ? "" : ", $short_iters passes"}]"
+    puts "ECO route: run $attempt on [dict size $routed] nets[expr {$iters eq "" ? "" : ", $iters passes"}]"
     set more {}
     if {[catch {detailed_route {*}$args} message]} {
       # The error's text reaches the log, not the Tcl result.
@@ -152,6 +163,10 @@ proc eco_route::run {names cells report log {short_iters 6} {runs 4}} {
         }
         dict unset kept $name
       }
+      if {[dict exists $rules $name]} {
+        $net setNonDefaultRule [dict get $rules $name]
+        dict unset rules $name
+      }
       dict set routed $name 1
     }
   }
@@ -161,5 +176,9 @@ proc eco_route::run {names cells report log {short_iters 6} {runs 4}} {
       odb::dbGuide_create $net {*}$guide
     }
   }
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  puts "ECO route: [dict size $rules] kept nets' non-default rules set back"
   return [list $left $standing [dict keys $routed]]
 }
