@@ -520,6 +520,24 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - eco1.rst
+   * - Partition run B16 (release 1.2's flow rebuilt again, clean clone of 7114870; same database as B15)
+     - sign-off (PASS, 29 checks; record check passed)
+     - +2.9 ps (sign-off)
+     - 0
+     - +2.3 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - eco1.rst
+   * - Top run V (same rebuild; same database as U; start of ECO 1's stage)
+     - sign-off (PASS, 30 checks)
+     - +21.5 ps (sign-off)
+     - 0
+     - +3.4 ps SS, +4.0 ps FF (sign-off)
+     - 0
+     - n/a
+     - 141,688 um2 die
+     - eco1.rst
    * - ECO 1 stage on run U (make eco1-final)
      - detailed route of 156 nets, 868 violations after the first pass; stopped with the session
      - n/a

@@ -161,60 +161,76 @@ proc eco_sites::place {inst point {pad 2} {track_cost 3.0}} {
   lassign $point ax ay
   set master [$inst getMaster]
   set width [$master getWidth]
+  # A cell with metal of its own on M2 (the scan flop's pins and
+  # obstruction) shorts with any other net's M2 wire across it, which the
+  # router left standing on the first try of the route among the kept
+  # wires (19 shorts at the new flops): for such a cell those wires block
+  # the sites as the pin layer does, and are only weighed where no stretch
+  # is free of them.
+  set modes [expr {[has_m2 $master] ? {hard soft} : {soft}}]
   set best ""
-  # The search reaches twice as far where the window holds no stretch.
-  foreach reach [list $window [expr {2 * $window}]] {
-    foreach {y segments} $rows {
-      foreach segment $segments {
-        lassign $segment x0 x1 site orient height
-        if {abs($y + $height / 2 - $ay) > $reach} {
-          continue
-        }
-        if {[$master getHeight] != $height} {
-          error "ECO place: [$inst getName] is [$master getHeight] high, the rows $height"
-        }
-        # Site columns from lo to hi, with a count of blocked columns
-        set lo [expr {max($x0, $x0 + (($ax - $reach - $x0) / $site) * $site)}]
-        set hi [expr {min($x1, $ax + $reach)}]
-        set n [expr {($hi - $lo) / $site}]
-        if {$n <= 0} {
-          continue
-        }
-        set blocked [lrepeat $n 0]
-        set tracks [lrepeat $n 0]
-        set clear [expr {$pad * $site}]
-        foreach span [dict get $used $y] {
-          lassign $span s0 s1
-          set blocked [mark $blocked $lo $site [expr {$s0 - $clear}] [expr {$s1 + $clear}] 1]
-        }
-        foreach span [dict get $hard $y] {
-          lassign $span s0 s1
-          set blocked [mark $blocked $lo $site [expr {$s0 - $site}] [expr {$s1 + $site}] 1]
-        }
-        foreach span [dict get $soft $y] {
-          lassign $span s0 s1
-          set tracks [mark $tracks $lo $site $s0 $s1 1]
-        }
-        set cells [expr {($width + $site - 1) / $site}]
-        # Prefix sums over the columns
-        set bsum [list 0]
-        set tsum [list 0]
-        foreach b $blocked t $tracks {
-          lappend bsum [expr {[lindex $bsum end] + ($b > 0)}]
-          lappend tsum [expr {[lindex $tsum end] + $t}]
-        }
-        for {set i 0} {$i + $cells <= $n} {incr i} {
-          if {[lindex $bsum [expr {$i + $cells}]] - [lindex $bsum $i] > 0} {
+  foreach mode $modes {
+    # The search reaches twice as far where the window holds no stretch.
+    foreach reach [list $window [expr {2 * $window}]] {
+      foreach {y segments} $rows {
+        foreach segment $segments {
+          lassign $segment x0 x1 site orient height
+          if {abs($y + $height / 2 - $ay) > $reach} {
             continue
           }
-          set x [expr {$lo + $i * $site}]
-          set distance [fct::um [expr {abs($x + $width / 2 - $ax) + abs($y + $height / 2 - $ay)}]]
-          set over [expr {double([lindex $tsum [expr {$i + $cells}]] - [lindex $tsum $i]) / $cells}]
-          set cost [expr {$distance + $track_cost * $over}]
-          if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $x $y $orient $distance $over]
+          if {[$master getHeight] != $height} {
+            error "ECO place: [$inst getName] is [$master getHeight] high, the rows $height"
+          }
+          # Site columns from lo to hi, with a count of blocked columns
+          set lo [expr {max($x0, $x0 + (($ax - $reach - $x0) / $site) * $site)}]
+          set hi [expr {min($x1, $ax + $reach)}]
+          set n [expr {($hi - $lo) / $site}]
+          if {$n <= 0} {
+            continue
+          }
+          set blocked [lrepeat $n 0]
+          set tracks [lrepeat $n 0]
+          set clear [expr {$pad * $site}]
+          foreach span [dict get $used $y] {
+            lassign $span s0 s1
+            set blocked [mark $blocked $lo $site [expr {$s0 - $clear}] [expr {$s1 + $clear}] 1]
+          }
+          foreach span [dict get $hard $y] {
+            lassign $span s0 s1
+            set blocked [mark $blocked $lo $site [expr {$s0 - $site}] [expr {$s1 + $site}] 1]
+          }
+          foreach span [dict get $soft $y] {
+            lassign $span s0 s1
+            if {$mode eq "hard"} {
+            set blocked [mark $blocked $lo $site $s0 $s1 1]
+          } else {
+            set tracks [mark $tracks $lo $site $s0 $s1 1]
+          }
+          }
+          set cells [expr {($width + $site - 1) / $site}]
+          # Prefix sums over the columns
+          set bsum [list 0]
+          set tsum [list 0]
+          foreach b $blocked t $tracks {
+            lappend bsum [expr {[lindex $bsum end] + ($b > 0)}]
+            lappend tsum [expr {[lindex $tsum end] + $t}]
+          }
+          for {set i 0} {$i + $cells <= $n} {incr i} {
+            if {[lindex $bsum [expr {$i + $cells}]] - [lindex $bsum $i] > 0} {
+              continue
+            }
+            set x [expr {$lo + $i * $site}]
+            set distance [fct::um [expr {abs($x + $width / 2 - $ax) + abs($y + $height / 2 - $ay)}]]
+            set over [expr {double([lindex $tsum [expr {$i + $cells}]] - [lindex $tsum $i]) / $cells}]
+            set cost [expr {$distance + $track_cost * $over}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+              set best [list $cost $x $y $orient $distance $over]
+            }
           }
         }
+      }
+      if {$best ne ""} {
+        break
       }
     }
     if {$best ne ""} {
@@ -254,4 +270,23 @@ proc eco_sites::mark {columns lo site s0 s1 value} {
     lset columns $i [expr {[lindex $columns $i] + $value}]
   }
   return $columns
+}
+
+# Whether the master has pin or obstruction metal on M2
+proc eco_sites::has_m2 {master} {
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+      return 1
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
