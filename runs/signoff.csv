@@ -2,19 +2,19 @@ name,figure,value
 fct,bench_activity_end_ns,15348
 fct,bench_activity_start_ns,258
 fct,bench_descriptors_per_kcycle,500
-fct,cell_area_um2,2512.29
+fct,cell_area_um2,2509.32
 fct,core_area_um2,141688
 fct,die_area_um2,141688
 fct,excepted_endpoints,762
 fct,exceptions,45
-fct,hold_slack_ns,0.003026
+fct,hold_slack_ns,0.00342
 fct,max_delays_ns,14.943
 fct,period_ns,0.943
-fct,power_mw,80.6785
-fct,setup_slack_ns,0.009876
+fct,power_mw,80.1127
+fct,setup_slack_ns,0.021539
 fct,synth_cells,11044
 fct,timed_endpoints,22571
-fct,wire_length_um,325409
+fct,wire_length_um,325213
 fct_subtable,bench_activity_end_ns,15348
 fct_subtable,bench_activity_start_ns,258
 fct_subtable,bench_descriptors_per_kcycle,500
