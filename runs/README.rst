@@ -538,6 +538,24 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - eco1.rst
+   * - ECO 1 stage, fifth run, on run V (make eco1-final at 7833827)
+     - sign-off of fct_eco1 FAIL: electrical (43 pins up to 379.4 ps slew at SS), equiv (29 hash registers undecided), frozen (an except entry unused), goals (nets_rerouted 263, at most 154); 27 checks passed
+     - +21.6 ps SS (sign-off's report)
+     - 0
+     - +3.4 ps SS, +4.0 ps FF (sign-off's report)
+     - 43 pins (one net)
+     - 0 (stage's route)
+     - 65 cells and 6 hold buffers added, 139 nets routed again
+     - eco1.rst
+   * - ECO 1 stage, runs 2 to 4, on run V
+     - stopped: routes left 364 and 19 violations; route-all trial routed 17,590 nets clean, not taken
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see eco1.rst
+     - n/a
+     - eco1.rst
    * - ECO 1 stage on run U (make eco1-final)
      - detailed route of 156 nets, 868 violations after the first pass; stopped with the session
      - n/a

@@ -155,45 +155,115 @@ runs/signoff.csv, which run B15 had written. Run B15's sign-off, with
 5 The stage on the rebuilt top
 ==============================
 
-``make eco1-final`` started at 02:44 on run U's final top. The patch was the
-one of section 2. Stitching took 16 places in chain 37, the widest step
-6.91 um. The hold round put 15 BUFx2 ahead of scan inputs behind new flops,
-which the placement estimate read between -23.0 and -1.0 ps at FF, and
-after them the global route read the new paths' worst hold at +16.3 ps at
-FF. 156 nets had pins changed, two more than the goal of 154 set before the
-run (137 on the routed trial and 17 buffers; the stitching on the final
-database took other places and two more nets). The detailed route of
-those nets ended its first pass with 868 violations after about 28
-minutes (``[INFO DRT-0199]   Number of violations = 868.``) and went on.
+The stage ran five times on the rebuilt top. The first four were stopped,
+each for a cause that the next one mends; the fifth is the result, made by
+``make eco1-final`` in the clean clone of section 4 after ``git pull`` to
+commit 7833827. All used six threads.
 
-6 What failed or went unchecked
-===============================
+=====================  ==========================================================  ====================================
+Run (start, commit)    What it did                                                 Outcome
+=====================  ==========================================================  ====================================
+1 (02:44, the session  new cells legalized into a 6 um window cleared of fill      868 violations after the first
+before, run U)         (3,493 fill cells), hold on the placement estimate (15      pass (28 min), 694 in the second;
+                       buffers), only the 156 touched nets with guides             stopped by the session's end
+2 (06:48, 0f768cf,     new cells on free row sites (sites.tcl; 184 fill cells),    724 violations after pass 0, 364
+run V)                 hold on the global routes (6 buffers, 138 nets), route of   after pass 1, 14 min a pass;
+                       the touched nets, freeing nets named in violations          DRT-1231 on
+                       (route.tcl)                                                 ``u_ingress.hold0_desc[5]/D`` in
+                                                                                   pass 2; 1,091 after the next run's
+                                                                                   pass 0; stopped at 07:58
+3 (07:58, da8308c)     as 2, the kept nets' non-default rules set aside for the    412 after pass 0, 22 to 19 after
+                       route: most of run 2's violations were kept clock wires     passes 2 to 5 (pass 1's count was
+                       measured at the rule's double spacing                       not kept); no violation between kept
+                                                                                   nets alone; 19 M2 shorts at the new
+                                                                                   scan flops stayed through a second
+                                                                                   run on 153 nets; stopped at 08:40
+4 (07:32, trial,       as 2, every signal net routed again on its guides           0 violations, 17,590 nets routed
+FCT_ECO1_ROUTE_ALL=1)  (``FCT_ECO1_ROUTE_ALL=1``), as the top's own ECO does       again: not taken, since the ECO's
+                                                                                   own nets need no more
+5 (08:42, 7833827)     as 3, and a cell with M2 metal of its own (SDFHx1) takes    453, 35, 11, 1, 1, 0 violations in
+                       only sites that no other net's M2 wire crosses              six passes; result below
+=====================  ==========================================================  ====================================
 
-* The stage's run had not ended when this record was written, so nothing
-  after its detailed route exists: no routed result, no comparison with
-  the second seed, no final database or GDS.
-* No sign-off of ``fct_eco1`` has run, so equivalence, the frozen items and
-  their figures (cells added, removed, resized and moved, nets rerouted),
-  timing before and after, and the function group on the final netlist
-  are all unmeasured. The own checks on the hierarchy after the ECO have
-  not run.
-* ``nets_rerouted`` will likely miss its goal: 156 nets were routed again
-  against at most 154.
-* The detailed route of 137 to 156 nets among the routed ones ran about as
-  long as a pass over the whole top (about 30 min for the first pass on
-  the routed trial, which was stopped at its second pass with 769
-  violations after the first), where the trial on the global route, with
-  no other wires, routed them in 8 minutes.
-* The fill within 6 um of each anchor is removed (3,493 cells on the
-  routed trial); a smaller window was not tried.
-* The hold round judges on the placement estimate, which read the stitched
-  scan inputs 20 ps worse than the global route did on the routed trial,
-  so some of its buffers may not be needed.
-* The release 1.2 top's own sign-off on this rebuild
-  (``signoff run signoff/fct.toml -j 6 --record``, from 02:47) had passed
-  26 checks with none failed by 03:45 (lock, size, structure, design,
-  equiv, rtl, crossings, placement, grid, routing, macros, antenna, lvs,
-  bench, gatesim, coverage, mutants, parasitics, corners, slack with 54 of
-  54 items, clocks, electrical, constrained, exceptions, sdc, power, ir).
-  It had not reached drc, levels, goals or record, and it ended with the
-  session, so the top's rows of runs/signoff.csv were not renewed.
+Run 5, from its log (``build/fct_eco1/logs/5_4_eco1.log``)::
+
+    ECO patch: 422 operations, 65 cells added, 0 removed
+    ECO scan: 16 new flops into chain 37 of 388 flops (donor chains: 37 9 38 3 36 4), 301 places with a direct link
+    ECO placement: 266 fill cells removed, new cells at most 27.81 um from their anchors, at most 1.0 M2 tracks of other nets over one
+    ECO hold: round 1, worst -1.9 ps on the global routes, 6 pins under 8.0 ps
+    ECO hold: round 2, worst 8.4 ps on the global routes, 0 pins under 8.0 ps
+    ECO route: 139 nets whose pins changed or lost their wires
+    ECO route: run 1 left 0 violations on the ECO's nets and cells, 0 between other nets alone
+    ECO route: 125 kept nets' non-default rules set back
+    ECO result: 71 cells added, 3 removed, 279 fill cells removed, 139 nets with pins changed, 139 nets routed again
+
+The result line's "3 removed" is a fault of the script's report, not of the
+edit: the placement's loop reuses the variable that held the patch's count
+of removed cells (0), and prints the fill count of the last buffer placed.
+The frozen check of the sign-off gives the edit's own figures.
+
+The six hold buffers stand ahead of scan inputs behind new flops, which
+the global route read between -1.9 and +7.3 ps at FF before them. The new
+flops lie up to 27.81 um from the registers they take over, since a scan
+flop now needs a stretch of row with no other net's M2 over it. The
+comparison with the second seed after the route gave::
+
+    points compared: 5022, differing: 0
+    ECO CHECK PASS
+
+The top's final steps then wrote ``build/fct_eco1/results/6_final.odb`` and
+the GDS, at 09:14. runs/fct_eco1_area.png shows the routed area around the
+new cells (from 180, 136 to 220, 156 um, with 5 um around it).
+
+6 Sign-off of the ECO and what is open
+======================================
+
+``make signoff-run-eco1 SIGNOFF_TOP_CORES=14`` in the clean clone (that is
+``signoff run signoff/fct_eco1.toml -j 14 --record``) on the fifth run's
+top, from 09:16, ended::
+
+    SIGNOFF FAIL fct_eco1 (not signed off): 27 passed; failed: equiv, frozen, electrical, goals; not applicable: antenna, rebuilt, record
+
+The frozen check's figures of the edit: cells_added 71, cells_removed 0,
+cells_resized 0, cells_moved 0, nets_rerouted 263. Power on the storm run
+80.114 mW (release 1.2: 80.113 mW); the faults check passed its six
+entries. The checks that did not pass:
+
+* ``electrical``: 43 pins over the 320 ps slew limit at SS in every mode,
+  up to 379.4 ps (``eco1_cell_43/B``). They are the loads of one existing
+  net, ``_09550_``, driven by a NAND2x2, to which the copied cones add 32
+  pins (44 pins after the ECO). The stage has no slew round; a buffer
+  ahead of the new loads is the fix to make.
+* ``equiv`` (error): 29 of 2,903 registers' next states undecided, all in
+  the hashes (``u_ingress.lk_bucket``, ``lk_fp``). ``files.synth`` is the
+  patched RTL synthesized flat, whose hash cones come out in another
+  structure than release 1.2's layout holds; ``rtl``, which compares the
+  same netlist with the RTL, passed.
+* ``frozen``: ``FILLER*`` in ``except`` matched no change (the placement
+  item does not count removed fill). It is taken out of the configuration;
+  the check has not been run again.
+* ``goals``: ``nets_rerouted`` 263 against at most 154. The stage routed
+  139 nets again; the other 124 are likely among the 125 clock nets whose
+  non-default rules the route set aside and back. For three of them the
+  wire shapes were compared between the start and the final database and
+  are the same in number and place, so what the check counts on them is
+  not settled.
+
+Timing in the run's reports (``timing/func/SS`` and ``FF``): setup +21.6 ps
+at SS and hold +3.4 ps at SS and +4.0 ps at FF, no lower than release
+1.2's +21.5, +3.4 and +4.0 ps. Every other check that ran passed, among
+them ``slack`` (54 of 54 items),
+``routing``, ``lvs``, ``drc``, ``gatesim``, ``bench``, ``rtl``,
+``clocks`` and ``placement``; the frozen items ``placement`` (no start cell
+moved) and ``clock_tree`` (16 new sinks, excepted) passed. The run's
+figures are in runs/signoff.csv under ``fct_eco1``.
+
+Not run: the own checks on the hierarchy after the ECO (``make
+signoff-own-eco1``), so flat timing, the tree, scan shift through chain 37
+with its 404 flops, MBIST, the reset check, power ratios and drop are not
+measured on it; the release run of 1.3 as one ``make -j2 signoff``.
+
+Weaknesses seen and left: the stage's result line misreports the removed
+count (section 5); the new flops lie up to 27.81 um from the registers they
+take over; the route of the kept nets' rules is taken on the evidence of a
+partition trial and run 2, not a proof of the router's behaviour.

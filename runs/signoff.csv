@@ -15,6 +15,22 @@ fct,setup_slack_ns,0.021539
 fct,synth_cells,11044
 fct,timed_endpoints,22571
 fct,wire_length_um,325213
+fct_eco1,bench_activity_end_ns,15348
+fct_eco1,bench_activity_start_ns,258
+fct_eco1,bench_descriptors_per_kcycle,500
+fct_eco1,cell_area_um2,2519.64
+fct_eco1,core_area_um2,141688
+fct_eco1,die_area_um2,141688
+fct_eco1,excepted_endpoints,762
+fct_eco1,exceptions,45
+fct_eco1,hold_slack_ns,0.003388
+fct_eco1,max_delays_ns,14.943
+fct_eco1,period_ns,0.943
+fct_eco1,power_mw,80.1136
+fct_eco1,setup_slack_ns,0.021588
+fct_eco1,synth_cells,11138
+fct_eco1,timed_endpoints,22667
+fct_eco1,wire_length_um,326321
 fct_subtable,bench_activity_end_ns,15348
 fct_subtable,bench_activity_start_ns,258
 fct_subtable,bench_descriptors_per_kcycle,500

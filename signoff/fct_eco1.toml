@@ -189,8 +189,8 @@ driver = "BUFx4_ASAP7_75t_L"
 [frozen]
 start  = "build/fct/results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.byte_thresh_hi_held*", "FILLER*"]
-reason = "ports, pins, outline and every start cell's place are those of release 1.2; the 16 byte_thresh_hi_held flops are new sinks of the configuration clock, and fill cells near the new cells were removed to make room for them"
+except = ["u_regs.byte_thresh_hi_held*"]
+reason = "ports, pins, outline and every start cell's place are those of release 1.2; the 16 byte_thresh_hi_held flops are new sinks of the configuration clock (fill under the new cells is removed, which the placement item does not count: FILLER* in except matched no change on the stage's fifth run)"
 
 # ----------------------------------------------------------------------------
 # ECO targets

@@ -122,7 +122,8 @@ eco/fct_eco1.patch, which `make eco1-src` lays over a copy. The ECO has its
 own sign-off configuration, signoff/fct_eco1.toml, with the top's locked
 limits, a `[frozen]` table against release 1.2's final top and the goals
 `cells_moved` at most 0 and `nets_rerouted` at most 154. Where it stands is
-in runs/eco1.rst and section 7.
+in runs/eco1.rst and section 7: the stage runs, its sign-off does not pass
+yet.
 
 ## 6 Targets and results
 
@@ -195,26 +196,42 @@ with its figure and cause, and each miss of the own checks in
 - No test pattern set has been generated for the scan chains.
 
 Release 1.3 (ECO 1) stands as follows; runs/eco1.rst has the figures.
+It is not released.
 
 - Done: the patch and the patched bench (12 runs pass on the patched RTL,
   run `thresh` fails on release 1.2's; mutants 29 of 30 and 18 of 20, none
-  drawn in the new lines, which six faults in signoff/fct_eco1.toml cover),
-  the specification's change with its review (doc/design_review.rst,
+  drawn in the new lines; the six faults in signoff/fct_eco1.toml each
+  fail the bench: `signoff run signoff/fct_eco1.toml --only
+  lock,design,bench,coverage,mutants,faults`, 6 checks passed), the
+  specification's change with its review (doc/design_review.rst,
   section 3), the ECO's synthesis, patch finder, stage script, sign-off
-  configuration, own checks on the hierarchy after the ECO
-  (`make signoff-own-eco1`) and hand-off from the ECO's top. CI runs `lock`,
-  `design` and `bench` of `fct_eco1`.
-- Release 1.2 was rebuilt on this machine (partition run B15, top run U).
-  The partition's sign-off passed with release 1.2's figures. The frozen
-  top's sign-off passed 26 checks with none failed before the session
-  ended, short of drc, levels, goals and record. The checksums against a
-  release record are not done:
-  runs/release_1_2.rst records no checksum, so this rebuild's are in
-  runs/eco1.rst for the next one to match.
-- Open: the ECO stage's first run on the rebuilt top was still in its
-  detailed route (156 nets whose pins changed, against the goal of 154
-  set before it) when this was written; no sign-off of `fct_eco1`, own
-  check on the ECO'd hierarchy or release run of 1.3 has been made.
+  configuration, own checks' set-up for the hierarchy after the ECO
+  (`make signoff-own-eco1`) and hand-off from the ECO's top. CI runs
+  `lock`, `design` and `bench` of `fct_eco1`.
+- Release 1.2 was rebuilt twice on new machines, the second time in a
+  clean clone of commit 7114870 (partition run B16, top run V). Both
+  rebuilds gave the same final databases, byte for byte (the GDS files
+  differ by the dates in their headers). Run B16's sign-off passed 29
+  checks and run V's 30, with release 1.2's figures (top +21.5 ps setup,
+  +3.4 ps hold at SS and +4.0 ps at FF, 80.11 mW), and runs/signoff.csv's
+  top rows now hold run V's figures in place of release 1.1's. The
+  release record of 1.2 gives no checksums, so equality with its own
+  databases is not shown.
+- The ECO stage's fifth run (commit 7833827, `make eco1-final` in that
+  clone) placed 65 cells and 6 hold buffers without moving a start cell,
+  routed 139 nets among the kept wires with no violation left, and passed
+  the second-seed comparison (5,022 points, none differing). The four runs
+  before it and their causes are in runs/eco1.rst, section 5.
+- Open: the sign-off of `fct_eco1` on that run
+  (`make signoff-run-eco1 SIGNOFF_TOP_CORES=14`) failed three checks.
+  `electrical`: 43 pins over the 320 ps slew limit at SS, up to 379.4 ps,
+  all on one existing net that the copied cones load with 32 new pins
+  (the stage has no slew round yet). `equiv`: 29 of 2,903 registers
+  undecided, all in the hashes (`u_ingress.lk_bucket`, `lk_fp`), whose
+  cones the resynthesized netlist builds differently from release 1.2's
+  layout. `frozen`: `FILLER*` in `except` matched no change; it is taken
+  out of signoff/fct_eco1.toml, not yet run again. The own checks on the
+  hierarchy after the ECO and the release run of 1.3 have not been made.
 
 The run records are in runs/ (runs/README.rst lists them), the review
 findings in doc/design_review.rst.
