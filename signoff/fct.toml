@@ -71,8 +71,8 @@ reason = "reg_addr is a byte address of 32-bit registers, so its two low bits se
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.ack_core", "u_bridge.request", "u_mbist.mbist_done", "u_tap.mbist_start"]
-reason = "two-flop synchronizers on the register bridge's request and acknowledge and on the MBIST start and done levels"
+from   = ["u_bridge.ack_core", "u_bridge.request", "u_mbist.mbist_done", "u_mbist.mbist_taken", "u_tap.mbist_start"]
+reason = "two-flop synchronizers on the register bridge's request and acknowledge and on the MBIST start, done and start-taken levels"
 
 [[crossing]]
 scheme = "reset"
@@ -105,7 +105,7 @@ reason = "held on the core side until the request falls; the management side tak
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.mbist_fail"]
-reason = "stable once done is set; the test access port passes the fail bits only while its synchronized done is high"
+reason = "set at the clk edge that sets done and cleared only with done; the test access port loads them into its own register only while its synchronized done reads 0, a tck cycle after they settle, and holds them while it reads 1"
 
 # ----------------------------------------------------------------------------
 # Ports without a budget in the limits
