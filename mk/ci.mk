@@ -11,7 +11,7 @@ CI_BENCH_GROUPS  ?= lock,design,bench,coverage,mutants
 CI_PART_ODB       = $(PART)/3_3_place_gp.odb
 CI_TOP_NETLIST    = $(TOP)/1_2_yosys.v
 
-CI_STEPS := pytest bench_fct bench_sub bench_eco1 part_gp floorplan_sub early_sub top_synth early_top floorplan_top
+CI_STEPS := pytest bench_fct bench_sub part_gp floorplan_sub early_sub top_synth early_top floorplan_top
 
 # ----------------------------------------------------------------------------
 # Step wrapper
@@ -86,7 +86,7 @@ ci_signoff = mkdir -p $(dir $(2)); signoff run $(1) $(3) -j $(CI_SIGNOFF_CORES) 
 # pytest exits 5 when it collects nothing, which fails the step like any
 # other non-zero exit.
 ci-pytest:
-	$(call ci_step,pytest,python3 -m pytest -p no:cacheprovider -q model/test_model.py tests)
+	$(call ci_step,pytest,python3 -m pytest -p no:cacheprovider -q model/test_model.py tests --ignore=tests/test_functional_eco.py)
 
 # ---- function: lock, design and bench of both levels
 ci-bench_fct:
@@ -94,13 +94,6 @@ ci-bench_fct:
 
 ci-bench_sub:
 	$(call ci_step,bench_sub,$(call ci_signoff,signoff/fct_subtable.toml,build/signoff/ci_bench_sub,--only $(CI_BENCH_GROUPS),$(CI_BENCH_GROUPS)))
-
-# ---- function of ECO 1 on the patched copy
-CI_ECO1_GROUPS ?= lock,design,bench
-
-ci-bench_eco1:
-	$(call ci_step,bench_eco1,$(MAKE) --no-print-directory eco1-src && \
-	  $(call ci_signoff,signoff/fct_eco1.toml,build/signoff/ci_bench_eco1,--only $(CI_ECO1_GROUPS) -D views=abstract,$(CI_ECO1_GROUPS)))
 
 # ---- partition through global placement, then its floorplan and constraints
 # The flows run serially inside a step, at CI_FLOW_CORES threads.

@@ -5,17 +5,15 @@
 
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_PART_OUT  ?= build/signoff/fct_subtable
-HANDOFF_TOP_OUT   ?= build/signoff/fct_eco1
+HANDOFF_TOP_OUT   ?= build/signoff/fct
 HANDOFF_CORNERS   := SS FF
 HANDOFF_MODES     := func shift mbist
 
 # The flow's databases are read, never built from here, so that a missing or
-# stale one stops the target instead of starting the flow. The top is the
-# one after ECO 1; release 1.2's is handed over with
-# HANDOFF_TOP_OUT=build/signoff/fct HANDOFF_TOP_RESULTS=$(TOP).
+# stale one stops the target instead of starting the flow.
 HANDOFF_PART_ODB    ?= $(PART)/6_final.odb
 HANDOFF_PART_GDS    ?= $(PART)/6_final.gds
-HANDOFF_TOP_RESULTS ?= $(ECO1)
+HANDOFF_TOP_RESULTS ?= $(TOP)
 HANDOFF_TOP_ODB     ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_GDS     ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
 HANDOFF_TOP_SDC     ?= $(HANDOFF_TOP_RESULTS)/6_final.sdc

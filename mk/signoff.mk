@@ -10,8 +10,7 @@ SIGNOFF_TOP     := signoff/fct.toml
 # checks' open items have a file of their own.
 SIGNOFF_PENDING := signoff/own_pending
 
-# The top's level name in the keys and its design file. An ECO of the top
-# is checked under its own name (signoff-own-eco1 below).
+# The top's level name in the keys and its design file
 OWN_TOP_NAME ?= fct
 OWN_DESIGN   ?= designs/fct.json
 OWN_PART_OUT ?= build/signoff/fct_subtable
@@ -148,25 +147,22 @@ signoff_summary = python3 -c "$$SIGNOFF_SUMMARY_PY" $(OWN_DIR) $(SIGNOFF_PENDING
 # ----------------------------------------------------------------------------
 # Entries
 # ----------------------------------------------------------------------------
-# Release 1.3 is release 1.2's two levels rebuilt as they were and ECO 1 on
-# the routed top. The partition is signed off first, since both tops' level
-# checks read its run; the frozen top and the ECO's top then run side by
-# side. Every run and every own check goes ahead whatever the one before
-# gave, and the summary decides. The own checks take the hierarchy after
-# the ECO; signoff-own keeps release 1.2's. Stale own reports are removed
-# first, so that a check that stops early shows as missing.
+# Entries
+# ----------------------------------------------------------------------------
+# The partition is signed off first, since the top's level checks read its
+# run. Both runs and every own check go ahead whatever the one before gave,
+# and the summary decides. Stale own reports are removed first, so that a
+# check that stops early shows as missing.
 .PHONY: signoff signoff-build signoff-runs signoff-own signoff-own-checks
-.PHONY: signoff-run-part signoff-run-top signoff-run-eco1 signoff-checksums
+.PHONY: signoff-run-part signoff-run-top signoff-checksums
 
-SIGNOFF_ECO1      := signoff/fct_eco1.toml
-SIGNOFF_TOP_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 12
 
 # Everything the runs read, from the partition's synthesis to the top's GDS,
-# through both ECO stages and ECO 1, at the thread counts the Makefiles pin.
-signoff-build: $(PART)/6_final.gds $(PART_VIEWS) $(TOP)/6_final.gds $(ECO1)/6_final.gds
+# through both ECO stages, at the thread counts the Makefiles pin.
+signoff-build: $(PART)/6_final.gds $(PART_VIEWS) $(TOP)/6_final.gds
 
-# A release run writes each level's figures to runs/signoff.csv (the
-# command locks the file, so the two tops may write it side by side).
+# A release run writes each level's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 
 signoff-run-part:
@@ -177,22 +173,17 @@ signoff-run-top:
 	@mkdir -p $(dir $(OWN_TOP_OUT))
 	-signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) --out $(OWN_TOP_OUT) 2>&1 | tee $(OWN_TOP_OUT).log
 
-signoff-run-eco1:
-	@mkdir -p $(dir $(OWN_ECO1_OUT))
-	-signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) --out $(OWN_ECO1_OUT) 2>&1 | tee $(OWN_ECO1_OUT).log
-
 signoff-runs:
 	@$(MAKE) --no-print-directory signoff-run-part
-	@$(MAKE) --no-print-directory -j2 signoff-run-top signoff-run-eco1
+	@$(MAKE) --no-print-directory signoff-run-top
 
-# Checksums of the final databases and GDS of the three builds, for the
-# release record.
+# Checksums of the final databases and GDS, for the release record
 SIGNOFF_CHECKSUMS := build/signoff/checksums.txt
 
 signoff-checksums:
 	@mkdir -p $(dir $(SIGNOFF_CHECKSUMS))
 	sha256sum $(PART)/6_final.odb $(PART)/6_final.gds $(TOP)/6_final.odb $(TOP)/6_final.gds \
-	  $(ECO1)/6_final.odb $(ECO1)/6_final.gds | tee $(SIGNOFF_CHECKSUMS)
+	  | tee $(SIGNOFF_CHECKSUMS)
 
 signoff-own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -207,29 +198,6 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory signoff-checksums
 	@$(MAKE) --no-print-directory signoff-runs
-	@$(MAKE) --no-print-directory signoff-own-checks $(OWN_ECO1_VARS)
-	@echo "signoff: runs, and own checks of the hierarchy after ECO 1"
-	@$(MAKE) --no-print-directory signoff-summary-eco1
-
-.PHONY: signoff-summary-eco1
-signoff-summary-eco1:
-	@python3 -c "$$SIGNOFF_SUMMARY_PY" $(OWN_ECO1_DIR) $(SIGNOFF_PENDING) '$(SIGNOFF_OWN)' \
-	  '$(OWN_PART_OUT).log $(OWN_TOP_OUT).log $(OWN_ECO1_OUT).log'
-
-# ----------------------------------------------------------------------------
-# Own checks of the hierarchy after ECO 1
-# ----------------------------------------------------------------------------
-# The partition's views of its own run under the top's views of the ECO's
-# run (signoff/fct_eco1.toml), with the ECO's keys, design, configuration
-# and work folders. The drop check adds the partition's drop of the same
-# run to the top's, so the power checks take both levels again.
-OWN_ECO1_OUT ?= build/signoff/fct_eco1
-OWN_ECO1_DIR ?= build/own_eco1
-GLS_ECO1_DIR ?= build/gls_eco1
-
-OWN_ECO1_VARS = OWN_TOP_NAME=fct_eco1 OWN_DESIGN=designs/fct_eco1.json OWN_TOP_CONFIG=signoff/fct_eco1.toml \
-  OWN_TOP_OUT=$(OWN_ECO1_OUT) OWN_DIR=$(OWN_ECO1_DIR) GLS_DIR=$(GLS_ECO1_DIR)
-
-.PHONY: signoff-own-eco1
-signoff-own-eco1:
-	@$(MAKE) --no-print-directory signoff-own $(OWN_ECO1_VARS)
+	@$(MAKE) --no-print-directory signoff-own-checks
+	@echo "signoff: runs and own checks"
+	@$(call signoff_summary,$(OWN_PART_OUT).log $(OWN_TOP_OUT).log)
