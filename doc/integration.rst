@@ -385,19 +385,20 @@ top-level floorplan, section 6.
 7.2 Bumps
 ---------
 
-The block's grid is laid out for bumps at 50 um pitch over the whole
-outline, one array for each net. The bumps themselves are not drawn in the
-block. The chip places them at the sites given in the following table,
-which are relative to the block's lower left corner and centred on the
-outline. The VSS array shares the VDD array's rows and stands between its
-columns.
+The block's grid is laid out for one array of bumps at 50 um pitch over the
+whole outline, shared by ``VDD`` and ``VSS`` in a checkerboard. The bumps
+themselves are not drawn in the block. The chip places them at the sites
+given in the following table, which are relative to the block's lower left
+corner and centred on the outline. The array has 9 columns and 7 rows, the
+fewest at that pitch that cover the outline. The bump in column ``c`` and
+row ``r``, counted from 0 at the first site, is ``VDD`` when ``c + r`` is
+even and ``VSS`` when it is odd.
 
-=====  ==============  ==================  =========  ==================
-Net    Sites           First site (um)     Pitch      Last site (um)
-=====  ==============  ==================  =========  ==================
-VDD    9 x 7, 63       17.566, 12.810      50 um      417.566, 312.810
-VSS    8 x 7, 56       42.566, 12.810      50 um      392.566, 312.810
-=====  ==============  ==================  =========  ==================
+=========  ==========================  ==================  =========  ==================
+Nets       Sites                       First site (um)     Pitch      Last site (um)
+=========  ==========================  ==================  =========  ==================
+VDD, VSS   9 x 7, 63 (32 VDD, 31 VSS)  17.566, 12.810      50 um      417.566, 312.810
+=========  ==========================  ==================  =========  ==================
 
 A pair of M8 straps is centred on every bump row and a pair of M9 straps on
 every bump column, and seven more pairs stand between two rows or columns,
@@ -408,11 +409,11 @@ net, and each bump must land on its own net's straps.
 
 The feed points for drop analysis are taken from the grid as built. For
 each bump the flow puts five points on the centre line of every M9 strap of
-its own net that lies across the pad, which gave 1,190 points for the 119
-bumps in runs L and M (``reports/bumps.txt`` of the top's build). The flow stops if
-a bump covers no strap of its net. The sign-off power sources
+its own net that lies across the pad, which gives 630 points for the 63
+bumps (``reports/bumps.txt`` of the top's build). The flow stops if a bump
+covers no strap of its net. The sign-off power sources
 (``signoff/fct.power.toml``, written by ``make power-toml``) are these
-1,190 points.
+points.
 
 7.3 Drop shares
 ---------------
@@ -425,20 +426,18 @@ the measured figures are given in the following table.
 Level                         Share at 1.25x  Sign-off limit   New layout                           First pass, 1.25x
 ============================  ==============  ===============  ===================================  ============================
 ``fct_subtable``              1.0%            0.8% at 1.0x     0.436% VDD, 0.657% VSS               0.330% VDD, 0.328% VSS
-``fct`` grid                  2.0%            1.6% at 1.0x     0.488% VDD, 0.651% VSS               2.339% VDD, VSS not solved
-Both levels                   3.0%                             0.924% VDD, 1.309% VSS               2.669% VDD
+``fct`` grid                  2.0%            1.6% at 1.0x     to be measured                       2.339% VDD, VSS not solved
+Both levels                   3.0%                             to be measured                       2.669% VDD
 ============================  ==============  ===============  ===================================  ============================
 
-The new layout's figures are those of ``make own-ir`` at 1.25 times the
+The partition's figures are those of ``make own-ir`` at 1.25 times the
 storm load with the requirement's macro charges and the storm run's
-gate-level activity (51.5 mW), on the sign-off runs of release 1.2 (maps
-``runs/fct_ir_map.png`` and ``runs/fct_subtable_ir_map.png``); release
-1.1 gave 0.984% and 1.265% for both levels at 52.2 mW. Run J's grid, with
-M8 and M9 pairs every 12.5 um and the VSS bumps half a pitch off, gave
-1.377% and 1.564% for both levels. Sign-off's own drop check of run T, on
-the storm run at 1.0 times with the kit's macro views, reads 0.844% on
-``VDD`` and 0.946% on ``VSS`` against its 1.6% limit (run J: 1.80% on
-``VSS``), and the partition's passes (0.348% and 0.524% against 0.8%). The first pass's figures are from the own checks on its recorded
+gate-level activity (51.5 mW), on the partition's sign-off run of release
+1.2 (map ``runs/fct_subtable_ir_map.png``). The top's drop on the shared
+bump array is to be measured, both by ``make own-ir`` and by sign-off's own
+drop check on the storm run at 1.0 times with the kit's macro views against
+its 1.6% limit. The partition passes that check (0.348% and 0.524% against
+0.8%). The first pass's figures are from the own checks on its recorded
 runs. On that layout the top's feed points missed its M9 straps, so
 sign-off could not measure the top's drop, and the bottom row of the strip
 and the channel left ``VSS`` unsolved. The kit's macro views charge 1.45
@@ -514,12 +513,12 @@ by Capture-DR until done (bit 1) is set, with bit 0 kept at 1. The fail bits
 then name each failing memory, and loading 0 ends the run. Traffic stops
 while it runs, as Ventotene-FCT interface specification, section 6, states.
 
-The start level is synchronized to ``clk``, so descriptors are dropped from
-the fourth rising edge of ``clk`` after it rises. The pipeline then drains
-for 16 cycles and the FIFO's queued records are discarded before the
-engines start. Each partition registers ``bist_run`` on its ungated clock
-before the level opens its root clock gate, because a gate enable taken
-from the pin missed setup. The partitions' engines therefore start one
+The start level rises at the rising edge of ``tck`` that ends Update-DR and
+is synchronized to ``clk``, so descriptors are dropped from the fourth rising
+edge of ``clk`` after that edge. The pipeline then drains for 16 cycles and
+the FIFO's queued records are discarded before the engines start. Each
+partition registers ``bist_run`` on its ungated clock before the level opens
+its root clock gate, because a gate enable taken from the pin missed setup. The partitions' engines therefore start one
 cycle after the FIFO's engine. The banks' March takes 2,560 cycles against
 the FIFO's 1,280, so done follows the partitions' engines. The bench checks
 on the RTL that done is never captured earlier than 2,560 ``clk`` cycles
@@ -550,7 +549,8 @@ and the partition's run B14 and the own checks on them
   3.4 ps at SS and 4.0 ps at FF at its worst, and setup with 5.5 ps at SS
   on a bank read (an estimate, on the bank's typical-only view).
 * Insertion delay and skew are within the requirement's limits at SS and
-  FF (section 4.3), and the drop on the storm run passes at the top.
+  FF (section 4.3). The top's drop on the storm run is to be measured on
+  the shared bump array (section 7.3).
 * Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``
   short, its ``VSS`` open and its M6 markers are gone.
 * The supply pins of ``fct.lef`` are edge slivers. The bump landings on M9

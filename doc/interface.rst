@@ -64,6 +64,9 @@ Port                      Dir    Clock      Description
 ``scan_out[39:0]``        out    clk        scan chain outputs
 ========================  =====  =========  ==========================================
 
+Each clock may run slower than its rated frequency, with ``clk`` faster than
+``mgmt_clk`` and ``tck``.
+
 The scan ports are tied off in the RTL and stitched after synthesis. Chains
 0 to 31 pass through the partitions (chains ``8k`` to ``8k+7`` through
 ``u_sub<k>``), chains 32 to 38 hold the top's core flip-flops and chain 39 the
@@ -114,15 +117,24 @@ raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and
 holds them until ``reg_ack`` is high. The block then raises ``reg_ack``, with
 ``reg_rdata`` valid for a read (zero for a write). The requester lowers
 ``reg_req``, and the block lowers ``reg_ack`` within three ``mgmt_clk``
-cycles after that. A new request may be raised once ``reg_ack`` is low. An
-access takes about 12 ``mgmt_clk`` cycles. Addresses are byte addresses of
-32-bit registers, so bits 1 and 0 are ignored. An address with no register
-reads zero and ignores writes, and is acknowledged like any other.
+cycles after that. A new request may be raised once ``reg_ack`` is low. The
+block accepts ``reg_req`` at a rising edge of ``mgmt_clk`` once ``reg_ack``
+and the core's acknowledge of the previous access are low, the latter at the
+rated clocks up to three ``mgmt_clk`` cycles after ``reg_ack`` falls. The
+access cycle (section 4.1) is the ``clk`` cycle that ends at the fourth
+rising edge of ``clk`` after the accepting edge. The core's acknowledge is
+set at the end of the cycle after the access cycle, and ``reg_ack`` rises at
+the third rising edge of ``mgmt_clk`` after it. Addresses are byte
+addresses of 32-bit registers, so bits 1 and 0 are ignored. An address with
+no register reads zero and ignores writes, and is acknowledged like any other.
 
 2.5 Test access port
 --------------------
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register.
+The test access port follows IEEE 1149.1 with a 4-bit instruction register,
+except that ``trst_n`` acts only while ``tck`` runs and must be low for at
+least three rising edges of ``tck``, and that the MBIST start level changes
+at the rising edge of ``tck`` that ends Update-DR (bit 0 below).
 ``tdo`` changes on the falling edge of ``tck``. The instructions are given in
 the following table. Every unlisted code selects BYPASS.
 
@@ -140,7 +152,7 @@ LSB first. Its bits are given in the following table.
 =========  ======================================================================
 Bits       Meaning
 =========  ======================================================================
-0          start: Update-DR loads this bit into the start level; Capture-DR reads the level back
+0          start: the start level takes this bit, rising or falling, at the rising edge of ``tck`` that ends Update-DR; Capture-DR reads the level back
 1          done: every engine has finished since the start level rose
 2          fail: any bit of 45:6 set
 5:3        zero
@@ -224,9 +236,9 @@ Bits         Name    Contents
 251:250      sub     subtable index
 249:242      bucket  bucket index
 241:240      slot    slot index
-239          uncorr  the victim's record words were uncorrectable, data as read
-238          pktx    packets crossed ``PKT_THRESH`` (crossing records)
-237          bytex   bytes crossed ``BYTE_THRESH`` (crossing records)
+239          uncorr  a victim's record word was uncorrectable: its data bits as stored, the other word corrected
+238          pktx    packets crossed ``PKT_THRESH`` (crossing records), zero in victim and collision records
+237          bytex   bytes crossed ``BYTE_THRESH`` (crossing records), zero in victim and collision records
 236:224      zero
 223:120      key     flow key
 119:72       bytes   byte counter
@@ -269,8 +281,9 @@ Fingerprint       The bucket reads as empty (no valid slot, pointer 0) for that 
 Key or count,     The slot is rewritten as a new entry of the descriptor's
 lookup            flow. The subtable counts as a key match, so no collision is
                   exported, and ``INSERTS`` counts it in place of ``HITS``.
-Key or count,     The victim record is exported with ``uncorr`` set and the
-victim            words as read. The eviction proceeds.
+Key or count,     The victim record is exported with ``uncorr`` set, the
+victim            uncorrectable word's data bits as stored and the other word
+                  corrected. The eviction proceeds.
 ================  ==========================================================
 
 The partitions decide their updates alone, so an uncorrectable key or count
@@ -291,33 +304,40 @@ the chosen bank kind of the chosen subtable, and then disarms.
 
 The registers are given in the following table. Counters are 32 bits wide,
 wrap at ``2^32`` and are cleared by writing 1 to ``CTRL.clear`` or by a core
-reset.
+reset. The cycle column gives the cycle of a counter's increment, with
+``desc_valid`` high in cycle 0, and one cycle later for a descriptor aligned
+to the read phase (section 2.2) except in ``DESCRIPTORS`` and ``DESC_DROP``.
+The ECC counters count a fingerprint word in cycle 7 and a key or count word
+in cycle 11. ``EXP_DROP`` counts a drop at a full FIFO in the fourth cycle
+after the cycle of its record write.
 
-=======  ===============  ====  ==========  ==========================================================
-Addr     Name             Acc   Reset       Description
-=======  ===============  ====  ==========  ==========================================================
-0x000    ID               RO    0x46435401  block identifier
-0x004    CTRL             WO    0           bit 0 clear: clears every counter
-0x008    PKT_THRESH       RW    0           packet threshold
-0x00C    BYTE_THRESH_LO   RW    0           byte threshold bits 31:0
-0x010    BYTE_THRESH_HI   RW    0           byte threshold bits 47:32 in bits 15:0, held (section 4.1)
-0x014    ERR_INJECT       RW    0           error injection, see below
-0x018    STATUS           RO    0           bits 7:0 FIFO level (0 to 128), bit 8 MBIST active
-0x040    DESCRIPTORS      RO    0           descriptors taken
-0x044    HITS             RO    0           hits
-0x048    INSERTS          RO    0           inserts, with evictions
-0x04C    EVICTIONS        RO    0           victim records made
-0x050    COLLISIONS       RO    0           collision records made
-0x054    CROSSINGS        RO    0           crossing records made
-0x058    EXP_DROP         RO    0           records dropped at a full FIFO or by MBIST
-0x05C    DESC_DROP        RO    0           descriptors dropped
-0x060    ECC_CORR         RO    0           words corrected
-0x064    ECC_UNCORR       RO    0           uncorrectable words
-=======  ===============  ====  ==========  ==========================================================
+=======  ===============  ====  ==========  =========  ==========================================================
+Addr     Name             Acc   Reset       Cycle      Description
+=======  ===============  ====  ==========  =========  ==========================================================
+0x000    ID               RO    0x46435401             block identifier
+0x004    CTRL             WO    0                      bit 0 clear: clears every counter, reads 0
+0x008    PKT_THRESH       RW    0                      packet threshold
+0x00C    BYTE_THRESH_LO   RW    0                      byte threshold bits 31:0
+0x010    BYTE_THRESH_HI   RW    0                      byte threshold bits 47:32 in bits 15:0, held (section 4.1), bits 31:16 read 0
+0x014    ERR_INJECT       RW    0                      error injection, see below
+0x018    STATUS           RO    0                      bits 7:0 FIFO level (0 to 128), bit 8 MBIST active
+0x040    DESCRIPTORS      RO    0           2          descriptors taken
+0x044    HITS             RO    0           12         hits
+0x048    INSERTS          RO    0           12         inserts, with evictions
+0x04C    EVICTIONS        RO    0           14         victim records made
+0x050    COLLISIONS       RO    0           14         collision records made
+0x054    CROSSINGS        RO    0           15         crossing records made
+0x058    EXP_DROP         RO    0           write + 4  records dropped at a full FIFO or by MBIST
+0x05C    DESC_DROP        RO    0           2          descriptors dropped
+0x060    ECC_CORR         RO    0           7 or 11    words corrected
+0x064    ECC_UNCORR       RO    0           7 or 11    uncorrectable words
+=======  ===============  ====  ==========  =========  ==========================================================
 
 The fields of ``ERR_INJECT`` are given in the following table. Writing it with
-``kind`` non-zero arms an injection. ``armed`` reads 1 until the word has been
-written, or until ``ERR_INJECT`` is written again (see section 4.1).
+``kind`` non-zero arms an injection. ``armed`` reads 1 until ``ERR_INJECT``
+is written again (see section 4.1), or until the injection fires, after which
+it reads 0 from the third cycle after the cycle at whose end the word is
+written.
 
 ======  ======  ==========================================================
 Bits    Name    Meaning
@@ -327,6 +347,10 @@ Bits    Name    Meaning
 5:4     sub     subtable
 8       armed   read only
 ======  ======  ==========================================================
+
+``kind``, ``bank`` and ``sub`` read as last written, and only ``armed``
+changes when the injection fires or is cancelled. Kind 3 and bank 3 are
+reserved and must not be written.
 
 4.1 Accesses against traffic
 ----------------------------
@@ -398,10 +422,9 @@ cycles counted from the access cycle.
   injection. A held ``BYTE_THRESH_HI`` write reloads nothing, so an armed
   injection stays armed and fires as if the write had not been made.
 * A read returns the register, counter or status as it stands at the start
-  of the access cycle. An increment, a FIFO write or take, or an injection
-  that fires in that cycle is not in the value read and shows in the next
-  read, so a read never loses or repeats an event. A read of a 32-bit
-  counter is never split.
+  of the access cycle. An increment or a FIFO write or take in that cycle is
+  not in the value read and shows in the next read, so a read never loses or
+  repeats an event. A read of a 32-bit counter is never split.
 * A ``CTRL`` write with bit 0 set clears every counter at the end of the
   cycle after the access cycle. An increment in that cycle is lost, and every
   later one is counted.
@@ -446,19 +469,20 @@ management side of the register bridge. ``reg_ack`` is low from the third
 ``mgmt_clk`` edge after ``mgmt_rst_n`` falls until the reset ends, because the
 reset is synchronized before it acts. An access
 in progress is abandoned: a write may or may not have been carried out, and
-a read returns nothing. The core keeps running. An access raised in the first
+a read returns nothing. The core keeps running. The requester holds
+``reg_req`` low while ``mgmt_rst_n`` is low. An access raised in the first
 cycle after the reset ends is taken once the core side has dropped its
 acknowledge of any abandoned access.
 
 5.3 Test reset
 --------------
 
-``trst_n`` low resets the test access port to Test-Logic-Reset, which clears
-the MBIST start level. A scan cut by the test reset loads nothing, and a
-running MBIST is aborted, see section 6. The test reset is synchronized to
-``tck``, so the controller stays in Test-Logic-Reset through the first two
-rising edges of ``tck`` after ``trst_n`` rises and follows ``tms`` from the
-third.
+``trst_n`` low for at least three rising edges of ``tck`` resets the test
+access port to Test-Logic-Reset, which clears the MBIST start level. A scan
+cut by the test reset loads nothing, and a running MBIST is aborted, see
+section 6. The test reset is synchronized to ``tck``, so the controller
+stays in Test-Logic-Reset through the first two rising edges of ``tck`` after
+``trst_n`` rises and follows ``tms`` from the third.
 
 6 Memory BIST
 =============
@@ -470,8 +494,8 @@ MBIST starts when the start level of the MBIST data register rises. The core
 then takes these steps in order.
 
 1. Descriptors are dropped and counted from the fourth rising edge of
-   ``clk`` after the start level rises, because the level is synchronized
-   to ``clk``.
+   ``clk`` after the rising edge of ``tck`` at which the start level rises
+   (section 2.5), because the level is synchronized to ``clk``.
 2. The pipeline drains (16 cycles).
 3. The FIFO's queued records are discarded and counted in ``EXP_DROP``, one
    a cycle. A beat already on the export port stays valid until it is taken.
@@ -507,10 +531,10 @@ run.
 ----------
 
 Done and the fail bits hold after the start level falls, and are cleared
-when it rises again. The fail bit of a memory is set when any read during its
-March run differs from the expected word. Done crosses to ``tck`` through a
-synchronizer, so a capture near the end of the run may read done as 0 or 1,
-and every later capture reads 1.
+when it rises again or by a core or test reset. The fail bit of a memory is
+set when any read during its March run differs from the expected word. Done
+crosses to ``tck`` through a synchronizer, so a capture near the end of the
+run may read done as 0 or 1, and every later capture reads 1.
 
 7 Tests
 =======

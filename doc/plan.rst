@@ -175,7 +175,8 @@ Cycle  Stage     Level  Work
 Cycle 0 is the cycle in which ``desc_valid`` is high at the port. With the
 one-cycle skid at HASH the FIFO writes fall in cycles 13 and 14, inside the
 bound of 16 cycles. With an empty FIFO a record is read in the cycle after its
-write and reaches ``exp_tvalid`` two cycles after the write.
+write and reaches ``exp_tvalid`` in the third cycle after the cycle of its
+FIFO write.
 
 4.2 Forwarding
 --------------
