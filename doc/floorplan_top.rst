@@ -256,22 +256,21 @@ of both edges.
 7 Bumps
 =======
 
-The grid is fed from bumps at 50 um pitch over the whole outline, one array
-for each net. The arrays are given in the following table. Each is centred
-on the outline, and the VSS array shares the VDD array's rows and stands
-between its columns. Until run J it stood half a pitch off in both
-directions, one row short, and the FIFO macros at the spine's west end lay
-20 to 30 um from the nearest VSS bump.
+The grid is fed from one array of bumps at 50 um pitch over the whole
+outline, shared by VDD and VSS in a checkerboard. The array is given in the
+following table. It is centred on the outline, and the bump in column ``c``
+and row ``r`` (counted from the south-west site) is VDD when ``c + r`` is
+even and VSS otherwise, so each net has a bump every 70.7 um on the
+diagonals.
 
-=====  ========  ===============  =================================
-Net    Sites     First site (um)  Last site (um)
-=====  ========  ===============  =================================
-VDD    9 x 7     17.566 12.810    417.566 312.810
-VSS    8 x 7     42.566 12.810    392.566 312.810
-=====  ========  ===============  =================================
+=========  ========  ===============  =================================
+Nets       Sites     First site (um)  Last site (um)
+=========  ========  ===============  =================================
+VDD, VSS   9 x 7     17.566 12.810    417.566 312.810
+=========  ========  ===============  =================================
 
-An M8 pair and an M9 pair of straps are centred on every bump row and column
-of either array, and further pairs stand between them, 6.25 um apart, with
+An M8 pair and an M9 pair of straps are centred on every bump row and
+column, and further pairs stand between them, 6.25 um apart, with
 1.325 um between the two 1.8 um straps of a pair (VSS to the south or
 west, VDD to the north or east). A 16 um bump pad therefore covers two M9
 straps of each net, and each bump lands on its own net's straps.
@@ -279,7 +278,7 @@ straps of each net, and each bump lands on its own net's straps.
 The feed points for the drop analysis are read from the grid as built. For
 each bump the flow takes the M9 straps of its own net that lie across the
 pad and puts five points on each strap's centre line inside the pad,
-1,190 points in all. It writes them to ``reports/bumps.txt`` of the top's build
+630 points for the 63 bumps. It writes them to ``reports/bumps.txt`` of the top's build
 and stops if a bump covers no strap of its net. ``make power-toml`` turns
 the points into the sign-off power sources (``signoff/fct.power.toml``).
 

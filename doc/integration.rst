@@ -493,8 +493,9 @@ the partition, 40 of 40 at the top).
 8.3 Test access port
 --------------------
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register.
-Its instructions are given in the following table, and the MBIST register
+The test access port follows IEEE 1149.1 with a 4-bit instruction register,
+with the two exceptions given in Ventotene-FCT interface specification,
+section 2.5 (the test reset and the start level's edge). Its instructions are given in the following table, and the MBIST register
 is given in Ventotene-FCT interface specification, section 2.5.
 
 =========  ======  ======  =========================================
