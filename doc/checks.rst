@@ -1092,15 +1092,29 @@ is then removed. The build, its runs and their SAIF stay in
 ``own-ir`` and ``own-macro-power`` take their activity from the same build
 and the same folder. Each runs the bench test that it needs (``storm``) and
 keeps one SAIF for each window as ``OWN_POWER_WORK/gls/TEST_WINDOW.saif``.
-The storm run prints no window figures, so the drop is measured from the
-first rise of ``desc_valid`` to its last fall (``storm_descriptors.saif``).
-The macro power is measured over the sign-off command's window
-(``storm_whole.saif`` for the whole run). A SAIF is kept until the build
-changes, and the VCD is removed once the SAIF is written, so a check that
-needs another window of the same test runs the test again. The enable duty
-of each macro is its enable pin's share of time high in the SAIF. The cells
-have no delays, so the pin changes only at clock edges and this share is the
-share of enabled cycles.
+A SAIF is kept until the build changes, and the VCD is removed once the SAIF
+is written, so a check that needs another window of the same test runs the
+test again. The enable duty of each macro is its enable pin's share of time
+high in the SAIF. The cells have no delays, so the pin changes only at clock
+edges and this share is the share of enabled cycles.
+
+The storm case has two phases. The table fill comes first, with 4,096 new
+flows into the empty table, one for each entry, none of which evicts. The
+eviction phase follows, with 6,000 new flows that each evict in ``u_sub0``. The
+drop is measured over the eviction phase alone, so the fill is outside the
+window. The window runs from the bench's figure ``storm_evict_start_ns``
+(the first descriptor after the fill is presented) to
+``storm_evict_end_ns`` (the last descriptor is presented), and its SAIF is
+``storm_evictions.saif``. The sign-off configurations of both levels set
+their ``[power]`` window (``from_ns`` and ``to_ns``) to the same two
+figures, so the sign-off drop and the macro power check use this window
+too. The window is checked against the descriptor port before the SAIF is
+written. The port takes one descriptor in each cycle in which
+``desc_valid`` is high, and the count in a stretch is its high time over the
+clock period, rounded. Exactly 4,096 descriptors must come before the
+window, at least one inside it and at most one (the last) after it. A
+missing or unreadable figure, a window that ends before it starts or any
+other count stops the check with ``cannot run``.
 
 11.2 Standard-cell power
 ------------------------
@@ -1143,8 +1157,8 @@ instance table is cut short, stops the level with ``cannot run``.
 11.3 IR drop
 ------------
 
-``own-ir`` takes the storm run's activity on the final netlists, from the
-first descriptor to the last, scales every instance's power by 1.25 and
+``own-ir`` takes the storm run's activity on the final netlists over the
+eviction window of section 11.1, scales every instance's power by 1.25 and
 solves the static drop of VDD and VSS at 0.7 V with ``openroad``'s power grid
 analysis on the level's ``final.odb``. The cell power of each instance comes
 from ``saif_power.tcl`` as in section 11.2, in the runs
@@ -1161,8 +1175,9 @@ Level      Fed from                                  Bar
 =========  ========================================  ==============================
 partition  its block pins                            its share, ``ir_drop_pct`` of
                                                      its limits
-top        the bumps in ``build/fct/reports``,       3% for the top's drop plus
-           1.6 um feed points                        the partition's
+top        the feed points of the shared bump        3% for the top's drop plus
+           array in ``build/fct/reports``, each      the partition's
+           1.6 um square
 =========  ========================================  ==============================
 
 At the top, each copy's cell and macro power is put on its instance. The
@@ -1174,6 +1189,16 @@ the left and VSS on the right, with the worst drop of each bin from blue at
 zero to red at the worst. The ``INFO`` item ``LEVEL:own_ir:storm`` gives the
 storm power before scaling, split into standard cells and macro charges,
 with the annotated pins and the window.
+
+The requirement feeds the top from bumps at 50 um pitch over the whole
+outline, and VDD and VSS share one array. The item ``LEVEL:own_ir:bumps``
+of the top judges the feed points against that rule. The points of each net
+are grouped into bumps, those within one 16 um pad of each other. A bump's
+centre is known only to lie within half a pad of each of its points, which
+gives a box of possible centres. The item fails when two bumps of either
+net would be closer than 50 um even at the farthest centres in their boxes,
+or when a point of the outline (``IR-DIE`` in the solver's log) is farther
+than 35.4 um, half the diagonal of a 50 um cell, from every box.
 
 11.4 Macro power
 ----------------
@@ -1230,9 +1255,9 @@ and on top run H2 (run H's grid) 0.1131, 0.3894, 2.334% and 2.424%.
 
 The tests of the power checks use small inputs from ``tests/cases``:
 ``tests/test_power.py`` (power), ``test_power_tcl.py`` (tcl),
-``test_power_cells.py`` (cells), ``test_power_macro.py`` (macro) and
-``test_ir.py`` (ir). The inputs and results are given in the following
-table.
+``test_power_cells.py`` (cells), ``test_power_macro.py`` (macro),
+``test_power_toml.py`` (toml, the sign-off power table) and ``test_ir.py``
+(ir). The inputs and results are given in the following table.
 
 =====  ====================================================  =========================================
 Test   Input                                                 Result
@@ -1272,6 +1297,9 @@ macro  the ECO's configuration                               design ``designs/fc
                                                              ``test=storm``
 macro  a top configuration without a design, under           ``config: no design in``, exit non-zero
        ``--top-name fct_eco1``
+toml   the four checkerboard bumps of the ir tests           ``[power]`` with the storm's eviction window
+                                                             and 20 feed points a net
+toml   a bump line without its y                             ``cannot read``, no table
 ir     partition drops of 0.357% and 0.929% against 0.8%     ``PASS``, then VSS ``FAIL``, and the script
                                                              exits non-zero
 ir     top at 0.357% plus a partition share of 2.7%          VDD ``FAIL`` at 3.057%
@@ -1281,15 +1309,29 @@ ir     a rail that the solver could not solve                that rail ``cannot 
 ir     a solver log with 12.000 of 14.115 mW on VSS          ``VSS carries 12.000 mW``
 ir     an unreadable voltage file or bump line               ``unreadable line``
 ir     limits without ``ir_drop_pct``                        ``no ir_drop_pct``
-ir     no final views                                        four ``cannot run`` lines
-ir     no final views, ``--top-name fct_eco1``               four ``cannot run`` lines, the top's under
+ir     no final views                                        five ``cannot run`` lines, the bumps item
+                                                             among them
+ir     no final views, ``--top-name fct_eco1``               five ``cannot run`` lines, the top's under
                                                              ``fct_eco1``
 ir     a top named ``fct_eco1`` over partition drops of      partition VSS ``FAIL``, top VSS ``PASS`` at
        0.357% and 0.929%                                     1.857%, map ``fct_eco1_ir_map.png``
-ir     a stand-in bench that leaves a six-cycle VCD          window and duty from the first descriptor
-                                                             to the last, and over the whole run
+ir     a stand-in bench that leaves a six-cycle VCD with     window and duty of the second descriptor
+       two descriptors, a fill of one and figures at 3       alone, and over the whole run
+       and 4 ns
+ir     the same with the window opening at 0 ns              ``0 descriptors before``, no SAIF
+ir     the same with the window opening at 4 ns              ``2 descriptors before``
+ir     the same at a 0.25 ns period, a fill of four and      ``3 descriptors after``
+       the window closing at 3.25 ns
+ir     the same without ``storm_evict_start_ns``             ``no FIGURE storm_evict_start_ns``, no SAIF
+ir     the same with the window from 4 to 3 ns               ``not after its start``
 ir     the same bench ending in ``BENCH FAIL``               ``no BENCH PASS``, no SAIF
 ir     a VCD without ``desc_valid``                          ``no signal fct_tb.dut.desc_valid``
+ir     four bumps in a checkerboard at 50 um pitch on a      bumps ``PASS``, farthest point 31.9 um
+       100 um square
+ir     VDD and VSS arrays at 50 um pitch, 25 um apart        bumps ``FAIL``, ``at most 31.8 um apart``
+ir     the checkerboard on a 150 x 100 um outline            bumps ``FAIL``, farthest point 75.4 um
+ir     three points of one net 10 um apart in a row          ``spread over more than one 16 um pad``
+ir     a solver log without ``IR-DIE``                       ``no outline``
 ir     a SAIF cut short inside ``u_sub0``                    ``ends inside fct_tb/dut/u_sub0``
 ir     a saved power run and a SAIF of the bank enables      the bank at its charge, cells at their
                                                              power
@@ -1301,8 +1343,11 @@ ir     the same run with 90% of its pins annotated           ``900 of 1000 pins 
 
 Power is computed at TT alone. The gate-level runs have no cell delays, so
 glitch power is left out, and only the combinational cell models were
-compared with the kit's Verilog. The drop rests on the storm run alone,
-between its first and last descriptor, and is static. The macro figures rest
+compared with the kit's Verilog. The drop rests on the eviction phase of the
+storm run alone, and is static. Because a bump's centre is only bounded by
+its pad, the bump item fails a pitch below about 40 um along a row and
+47 um along a column, not one just under 50 um, and it does not judge which
+net each site carries. The macro figures rest
 on typical-only views. The exit status of ``ir.py`` and ``macro_power.py``
 on a figure over its bar is tested with the solver and the sign-off report
 replaced by the saved inputs, not on a run.

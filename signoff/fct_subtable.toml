@@ -108,6 +108,9 @@ reason = "scan flops are swapped in and stitched after synthesis; the RTL declar
 # Power
 # ----------------------------------------------------------------------------
 # The eviction storm, in which u_sub0 takes every eviction, sets the drop.
-# The grid is fed over the partition's M6 supply pins.
+# Its window leaves out the table fill that comes first. The grid is fed
+# over the partition's M6 supply pins.
 [power]
 workload = "test=storm"
+from_ns  = "storm_evict_start_ns"
+to_ns    = "storm_evict_end_ns"

@@ -83,16 +83,54 @@ def test_limits_without_a_drop_limit_fail():
 
 
 def test_bumps_become_feed_points(tmp_path):
-    counts = ir.write_sources(os.path.join(CASES, "power_ir_bumps.txt"), str(tmp_path), VOLTS, 1.6)
+    points = ir.read_feeds(os.path.join(CASES, "power_ir_bumps.txt"))
+    counts = ir.write_sources(points, str(tmp_path), VOLTS, 1.6)
     assert counts == {"VDD": 2, "VSS": 1}
     assert (tmp_path / "VDD.vsrc").read_text().splitlines() == [
         "18.6760,8.8400,1.6000,0.7000", "18.6760,12.0400,1.6000,0.7000"]
     assert (tmp_path / "VSS.vsrc").read_text() == "23.4760,58.8400,1.6000,0.0000\n"
 
 
-def test_bad_bump_line_fails(tmp_path):
+def test_bad_bump_line_fails():
     with pytest.raises(ir.Miss, match="unreadable line"):
-        ir.write_sources(os.path.join(CASES, "power_ir_bumps_bad.txt"), str(tmp_path), VOLTS, 1.6)
+        ir.read_feeds(os.path.join(CASES, "power_ir_bumps_bad.txt"))
+
+
+# ---- bump array
+# Four bumps in a checkerboard at 50 um pitch on a 100 um square, each with
+# five points on each of the two straps of its net under its 16 um pad.
+def test_shared_array_at_the_pitch_passes():
+    points = ir.read_feeds(os.path.join(CASES, "power_ir_bumps_shared.txt"))
+    assert [net for net, *_ in ir.pads(points, 16.0)] == ["VDD", "VDD", "VSS", "VSS"]
+    line = ir.judge_bumps("fct", points, (0.0, 0.0, 100.0, 100.0), 16.0, 50.0)
+    assert line.startswith("PASS fct:own_ir:bumps 4 bumps (2 VDD, 2 VSS) on the 100.0 x 100.0 um outline, "
+                           "none closer than the 50.0 um pitch, farthest point of the outline 31.9 um"), line
+
+
+def test_separate_arrays_half_a_pitch_apart_fail():
+    points = ir.read_feeds(os.path.join(CASES, "power_ir_bumps_apart.txt"))
+    line = ir.judge_bumps("fct", points, (0.0, 0.0, 100.0, 100.0), 16.0, 50.0)
+    assert line.startswith("FAIL fct:own_ir:bumps a VDD bump near (14.1, 25.0) um and a VSS bump near "
+                           "(35.9, 25.0) um are at most 31.8 um apart, under the 50.0 um pitch"), line
+
+
+def test_array_short_of_the_outline_fails():
+    points = ir.read_feeds(os.path.join(CASES, "power_ir_bumps_shared.txt"))
+    line = ir.judge_bumps("fct", points, (0.0, 0.0, 150.0, 100.0), 16.0, 50.0)
+    assert line.startswith("FAIL fct:own_ir:bumps 4 bumps"), line
+    assert "farthest point of the outline 75.4 um from a bump at (150.0, 0.0) um (at most 35.4)" in line
+
+
+def test_feed_points_wider_than_a_pad_fail():
+    points = {"VDD": [(10.0, 10.0), (20.0, 10.0), (30.0, 10.0)], "VSS": [(60.0, 10.0)]}
+    with pytest.raises(ir.Miss, match="VDD feed points around \\(10.0, 10.0\\) um spread over more than one"):
+        ir.pads(points, 16.0)
+
+
+def test_outline_from_the_solver_log():
+    assert ir.read_die("IR-POWER 3 instances\nIR-DIE 0.000 0.000 100.000 150.000\n", "case") == (0, 0, 100, 150)
+    with pytest.raises(ir.Miss, match="no outline in case"):
+        ir.read_die("IR-POWER 3 instances\n", "case")
 
 
 def test_map_is_a_png(tmp_path):
@@ -117,7 +155,7 @@ def test_ir_fails_without_final_views(tmp_path):
     assert result.returncode == 1
     lines = output.read_text().splitlines()
     assert [line.split()[1] for line in lines] == ["fct_subtable:own_ir:VDD", "fct_subtable:own_ir:VSS",
-                                                   "fct:own_ir:VDD", "fct:own_ir:VSS"]
+                                                   "fct:own_ir:VDD", "fct:own_ir:VSS", "fct:own_ir:bumps"]
     assert all(line.startswith("FAIL") and "final.odb missing" in line for line in lines)
 
 
@@ -131,46 +169,88 @@ def test_ir_names_the_top_by_its_option(tmp_path):
     assert result.returncode == 1
     lines = output.read_text().splitlines()
     assert [line.split()[1] for line in lines] == ["fct_subtable:own_ir:VDD", "fct_subtable:own_ir:VSS",
-                                                   "fct_eco1:own_ir:VDD", "fct_eco1:own_ir:VSS"]
+                                                   "fct_eco1:own_ir:VDD", "fct_eco1:own_ir:VSS",
+                                                   "fct_eco1:own_ir:bumps"]
     assert all(line.startswith("FAIL") and "final.odb missing" in line for line in lines)
 
 
 # ---- storm activity from the gate-level run
 # The bench binary is replaced by a script that leaves the case's VCD and
-# the log line that the run must end with.
-def bench_stand_in(tmp_path, monkeypatch, verdict="BENCH PASS"):
+# the log lines that the run ends with. The VCD has two descriptors, at 1 and
+# 3 ns, so with a fill of one the eviction window opens at 3 ns.
+def bench_stand_in(tmp_path, monkeypatch, verdict="BENCH PASS", start="3", end="4"):
     script = tmp_path / "bench"
+    figures = "".join(f"echo 'FIGURE {name} {value}'\n" for name, value in
+                      (("storm_evict_start_ns", start), ("storm_evict_end_ns", end)) if value is not None)
     script.write_text("#!/bin/sh\nfor argument; do\n  case $argument in +vcd=*) "
                       f"cp {os.path.join(CASES, 'ir_storm.vcd')} \"${{argument#+vcd=}}\" ;; esac\n"
-                      f"done\necho '{verdict}'\n")
+                      f"done\n{figures}echo '{verdict}'\n")
     script.chmod(0o755)
     monkeypatch.setattr(ir.gatelevel, "build", lambda *args: str(script))
+    monkeypatch.setattr(ir.workload, "TABLE_ENTRIES", 1)
     return argparse.Namespace(power_work=str(tmp_path), part_out="", top_out="", flow_home="", jobs=1, timeout=60)
 
 
-def test_storm_window_runs_from_the_first_descriptor_to_the_last(tmp_path, monkeypatch):
+def test_storm_window_holds_the_evictions_alone(tmp_path, monkeypatch):
     args = bench_stand_in(tmp_path, monkeypatch)
-    path = ir.charges.run_saif(args, "storm", ir.charges.DESCRIPTORS)
-    assert os.path.basename(path) == "storm_descriptors.saif"
+    path = ir.charges.run_saif(args, "storm", ir.workload.STORM_WINDOW)
+    assert os.path.basename(path) == "storm_evictions.saif"
     assert not (tmp_path / "gls" / "storm.vcd").exists()
     span, rows = ir.charges.read_saif(path, "fct_tb/dut/u_sub0", ["u_fp_bank.u_macro"])
-    assert span == 3.0
-    assert abs(rows["u_fp_bank.u_macro.ce_in"][1] - 2 / 3) < 1e-9
+    assert span == 1.0
+    assert rows["u_fp_bank.u_macro.ce_in"][1] == 1.0
     path = ir.charges.run_saif(args, "storm", ir.charges.WHOLE)
     span, rows = ir.charges.read_saif(path, "fct_tb/dut/u_sub0", ["u_fp_bank.u_macro"])
     assert (span, rows["u_fp_bank.u_macro.ce_in"][1]) == (6.0, 0.5)
 
 
+def test_storm_window_over_the_fill_fails(tmp_path, monkeypatch):
+    args = bench_stand_in(tmp_path, monkeypatch, start="0")
+    with pytest.raises(ir.Miss, match="0 descriptors before storm_evict_start_ns at 0.0 ns, where the table's "
+                                      "fill is 1"):
+        ir.charges.run_saif(args, "storm", ir.workload.STORM_WINDOW)
+    assert not (tmp_path / "gls" / "storm_evictions.saif").exists()
+
+
+def test_storm_window_past_the_fill_fails(tmp_path, monkeypatch):
+    args = bench_stand_in(tmp_path, monkeypatch, start="4", end="5")
+    with pytest.raises(ir.Miss, match="2 descriptors before storm_evict_start_ns at 4.0 ns"):
+        ir.charges.run_saif(args, "storm", ir.workload.STORM_WINDOW)
+
+
+# At a 0.25 ns period each 1 ns pulse stands for four descriptors.
+def test_storm_window_short_of_the_last_descriptor_fails(tmp_path, monkeypatch):
+    args = bench_stand_in(tmp_path, monkeypatch, start="2", end="3.25")
+    monkeypatch.setattr(ir.workload, "PERIOD_NS", 0.25)
+    monkeypatch.setattr(ir.workload, "TABLE_ENTRIES", 4)
+    with pytest.raises(ir.Miss, match="3 descriptors after storm_evict_end_ns at 3.2 ns, which must be the last"):
+        ir.charges.run_saif(args, "storm", ir.workload.STORM_WINDOW)
+
+
+def test_storm_run_without_window_figures_fails(tmp_path, monkeypatch):
+    args = bench_stand_in(tmp_path, monkeypatch, start=None)
+    with pytest.raises(ir.Miss, match="no FIGURE storm_evict_start_ns in .*run_storm.log"):
+        ir.charges.run_saif(args, "storm", ir.workload.STORM_WINDOW)
+    assert not (tmp_path / "gls" / "storm_evictions.saif").exists()
+
+
+def test_storm_window_ending_before_it_starts_fails(tmp_path, monkeypatch):
+    args = bench_stand_in(tmp_path, monkeypatch, start="4", end="3")
+    with pytest.raises(ir.Miss, match="ends at 3.0 ns, not after its start at 4.0 ns"):
+        ir.charges.run_saif(args, "storm", ir.workload.STORM_WINDOW)
+
+
 def test_storm_run_without_a_pass_fails(tmp_path, monkeypatch):
     args = bench_stand_in(tmp_path, monkeypatch, "BENCH FAIL")
     with pytest.raises(ir.Miss, match="no BENCH PASS"):
-        ir.charges.run_saif(args, "storm", ir.charges.DESCRIPTORS)
-    assert not (tmp_path / "gls" / "storm_descriptors.saif").exists()
+        ir.charges.run_saif(args, "storm", ir.workload.STORM_WINDOW)
+    assert not (tmp_path / "gls" / "storm_evictions.saif").exists()
 
 
-def test_vcd_without_descriptors_fails(tmp_path):
+def test_vcd_without_descriptors_fails():
+    lines = ["FIGURE storm_evict_start_ns 1", "FIGURE storm_evict_end_ns 2"]
     with pytest.raises(ir.Miss, match="no signal fct_tb.dut.desc_valid"):
-        ir.charges.bounds(ir.charges.DESCRIPTORS, os.path.join(CASES, "power_window.vcd"), [], "case")
+        ir.charges.bounds(ir.workload.STORM_WINDOW, os.path.join(CASES, "power_window.vcd"), lines, "case")
 
 
 def test_saif_cut_short_fails():
@@ -211,8 +291,8 @@ def test_instance_power_under_95_percent_annotated_fails(tmp_path, monkeypatch):
 def run_main(tmp_path, monkeypatch, vss, levels=("--levels", "fct_subtable")):
     monkeypatch.setattr(ir.gatelevel, "views", lambda *args: None)
     monkeypatch.setattr(ir.gatelevel, "check_bench", lambda *args: None)
-    monkeypatch.setattr(ir.charges, "run_saif", lambda *args: "storm_descriptors.saif")
-    monkeypatch.setattr(ir, "run_level", lambda *args: (rails(vss), 0.0125, "case feeds", "INFO case"))
+    monkeypatch.setattr(ir.charges, "run_saif", lambda *args: "storm_evictions.saif")
+    monkeypatch.setattr(ir, "run_level", lambda *args: (rails(vss), 0.0125, "case feeds", "INFO case", []))
     monkeypatch.setattr(ir.workload, "TOP_NAME", ir.workload.TOP_NAME)
     output = tmp_path / "own-ir.txt"
     monkeypatch.setattr(sys, "argv", ["ir.py", "--work", str(tmp_path), "--power-work", str(tmp_path),

@@ -32,6 +32,8 @@ with open(args.output, "w") as out:
     out.write("# (flow/fct/pdn_join.tcl). Do not edit: run make power-toml.\n\n")
     out.write("[power]\n")
     out.write('workload = "test=storm"\n')
+    out.write('from_ns = "storm_evict_start_ns"\n')
+    out.write('to_ns = "storm_evict_end_ns"\n')
     for net, found in points.items():
         out.write(f"sources.{net} = [\n")
         for index in range(0, len(found), 4):

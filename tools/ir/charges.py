@@ -4,6 +4,7 @@
 # Gate-level bench activity and the requirement's macro charges
 # ============================================================================
 
+import math
 import os
 import re
 import sys
@@ -17,7 +18,6 @@ import saif  # noqa: E402
 import workload  # noqa: E402
 from own_check import Miss  # noqa: E402
 
-DESCRIPTORS = "descriptors"
 WHOLE = (None, None)
 
 
@@ -48,13 +48,12 @@ def read_columns(path, what, columns, numbers=(), separator="\t"):
 # Bench runs on the final netlists
 # ----------------------------------------------------------------------------
 # The runs share own-power's build in the gls folder of --power-work and are
-# named as its runs are, with one SAIF for each window. A window is DESCRIPTORS (first
-# descriptor to last, since storm prints no window figures) or a pair of
+# named as its runs are, with one SAIF for each window. A window is a pair of
 # bounds, each a time in ns, a FIGURE name of the log or None for the end of
-# the run.
+# the run. The storm's eviction window is named for its phase.
 def window_name(window):
-    if window == DESCRIPTORS:
-        return DESCRIPTORS
+    if window == workload.STORM_WINDOW:
+        return "evictions"
     if window == WHOLE:
         return "whole"
     start, end = window
@@ -65,7 +64,10 @@ def figure(lines, name, log):
     for line in lines:
         match = re.match(rf"^FIGURE {re.escape(name)} (\S+)\s*$", line)
         if match:
-            return float(match.group(1))
+            try:
+                return float(match.group(1))
+            except ValueError:
+                raise Miss(f"gls: unreadable FIGURE {name} '{match.group(1)}' in {log}")
     raise Miss(f"gls: no FIGURE {name} in {log}")
 
 
@@ -86,10 +88,67 @@ def vcd_end_ns(path):
 
 
 def bounds(window, vcd, lines, log):
-    if window == DESCRIPTORS:
-        return activity.signal_window(vcd, workload.WINDOW_SIGNAL["storm"], gatelevel.SCOPE)
     start, end = (figure(lines, bound, log) if isinstance(bound, str) else bound for bound in window)
-    return start or 0.0, vcd_end_ns(vcd) if end is None else end
+    start, end = start or 0.0, vcd_end_ns(vcd) if end is None else end
+    if end <= start:
+        raise Miss(f"window: ends at {end:.1f} ns, not after its start at {start:.1f} ns, in {log}")
+    if window == workload.STORM_WINDOW:
+        check_fill(vcd, start, end)
+    return start, end
+
+
+# ----------------------------------------------------------------------------
+# Descriptors around the storm window
+# ----------------------------------------------------------------------------
+# The port takes one descriptor in each cycle that desc_valid is high, so
+# the count is its high time over the clock period. Rounding keeps a bound
+# printed in whole ns, up to half a cycle early or late, from moving it.
+def descriptor_counts(vcd, start, end):
+    """Descriptors before, inside and after the window."""
+    high = [0.0, 0.0, 0.0]
+
+    def add(rise, fall):
+        for index, (low, top) in enumerate(((0.0, start), (start, end), (end, math.inf))):
+            high[index] += max(0.0, min(fall, top) - max(rise, low))
+
+    try:
+        with open(vcd) as stream:
+            timescale_ps, _, signal = activity.read_header(stream, gatelevel.SCOPE, workload.DESCRIPTOR_SIGNAL)
+            now = 0.0
+            rise = None
+            for line in stream:
+                first = line[:1]
+                if first == "#":
+                    now = int(line[1:]) * timescale_ps / 1000.0
+                    continue
+                if first in "01xzXZ" and line[1:].strip() == signal:
+                    level = first == "1"
+                elif first in "bB" and line.split()[-1] == signal:
+                    level = activity.parse_value(line[1:].split()[0], 1) == 1
+                else:
+                    continue
+                if level and rise is None:
+                    rise = now
+                elif not level and rise is not None:
+                    add(rise, now)
+                    rise = None
+            if rise is not None:
+                add(rise, now)
+    except OSError as error:
+        raise Miss(f"vcd: cannot read {vcd} ({error.strerror})")
+    return [round(time / workload.PERIOD_NS) for time in high]
+
+
+def check_fill(vcd, start, end):
+    before, inside, after = descriptor_counts(vcd, start, end)
+    begin, finish = workload.STORM_WINDOW
+    if before != workload.TABLE_ENTRIES:
+        raise Miss(f"window: {before} descriptors before {begin} at {start:.1f} ns, "
+                   f"where the table's fill is {workload.TABLE_ENTRIES}")
+    if not inside:
+        raise Miss(f"window: no descriptor between {begin} and {finish}")
+    if after > 1:
+        raise Miss(f"window: {after} descriptors after {finish} at {end:.1f} ns, which must be the last")
 
 
 def run_saif(args, test, window):

@@ -79,24 +79,97 @@ def write_power(path, watts, scale):
 # ----------------------------------------------------------------------------
 # Feed points
 # ----------------------------------------------------------------------------
-# Each bump feeds its own net's top strap. The solver's source file takes
-# x, y, the size of the feed and its voltage, in um and volts.
-def write_sources(bumps, folder, volts, size):
+# Each bump feeds its own net's top straps under its pad. The solver's source
+# file takes x, y, the size of the feed and its voltage, in um and volts.
+def read_feeds(bumps):
     lines = own_check.read_text(bumps, "bumps").splitlines()
     points = {net: [] for net in NETS}
     for line in lines[1:]:
         fields = line.split()
-        if len(fields) != 4 or fields[0] not in points:
+        try:
+            if len(fields) != 4 or fields[0] not in points:
+                raise ValueError
+            points[fields[0]].append((float(fields[2]), float(fields[3])))
+        except ValueError:
             raise Miss(f"bumps: unreadable line '{line}' in {bumps}")
-        points[fields[0]].append((float(fields[2]), float(fields[3])))
     for net in NETS:
         if not points[net]:
             raise Miss(f"bumps: no feed point of {net} in {bumps}")
+    return points
+
+
+def write_sources(points, folder, volts, size):
+    for net in NETS:
         level = volts if net == "VDD" else 0.0
         with open(os.path.join(folder, f"{net}.vsrc"), "w") as out:
             for x, y in points[net]:
                 out.write(f"{x:.4f},{y:.4f},{size:.4f},{level:.4f}\n")
     return {net: len(points[net]) for net in NETS}
+
+
+# ----------------------------------------------------------------------------
+# Bump array
+# ----------------------------------------------------------------------------
+# The feed points do not give a bump's centre, only that it lies within half
+# a pad of each of its points. So a pair of bumps fails the pitch only when
+# the farthest two such centres are still closer than the pitch, and the
+# outline is covered when each of its points is within half a cell diagonal
+# of the nearest such centre.
+def pads(points, pad):
+    """The box of possible centres of each bump, as (net, x0, y0, x1, y1)."""
+    found = []
+    for net in NETS:
+        groups = []
+        for x, y in points[net]:
+            near = [group for group in groups
+                    if any(abs(x - u) <= pad and abs(y - v) <= pad for u, v in group)]
+            merged = [(x, y)] + [point for group in near for point in group]
+            groups = [group for group in groups if group not in near] + [merged]
+        for group in groups:
+            xs = [x for x, _ in group]
+            ys = [y for _, y in group]
+            box = (max(xs) - pad / 2, max(ys) - pad / 2, min(xs) + pad / 2, min(ys) + pad / 2)
+            if box[0] > box[2] or box[1] > box[3]:
+                raise Miss(f"bumps: the {net} feed points around ({min(xs):.1f}, {min(ys):.1f}) um "
+                           f"spread over more than one {pad} um pad")
+            found.append((net, *box))
+    return found
+
+
+def read_die(text, log):
+    match = re.search(r"^IR-DIE (\S+) (\S+) (\S+) (\S+)$", text, re.M)
+    if not match:
+        raise Miss(f"solver: no outline in {log}")
+    return tuple(float(value) for value in match.groups())
+
+
+def judge_bumps(level, points, die, pad, pitch):
+    key = f"{level}:own_ir:bumps"
+    found = pads(points, pad)
+    for index, (net, *box) in enumerate(found):
+        for other, *near in found[index + 1:]:
+            apart = math.hypot(max(box[2] - near[0], near[2] - box[0]), max(box[3] - near[1], near[3] - box[1]))
+            if apart < pitch - 1e-3:
+                return own_check.result(False, key, f"a {net} bump near ({(box[0] + box[2]) / 2:.1f}, "
+                                        f"{(box[1] + box[3]) / 2:.1f}) um and a {other} bump near "
+                                        f"({(near[0] + near[2]) / 2:.1f}, {(near[1] + near[3]) / 2:.1f}) um are "
+                                        f"at most {apart:.1f} um apart, under the {pitch} um pitch")
+    reach = pitch / math.sqrt(2.0)
+    x0, y0, x1, y1 = die
+    steps = [max(1, int(math.ceil((x1 - x0) / 2.0))), max(1, int(math.ceil((y1 - y0) / 2.0)))]
+    worst = (0.0, x0, y0)
+    for column in range(steps[0] + 1):
+        x = x0 + (x1 - x0) * column / steps[0]
+        for row in range(steps[1] + 1):
+            y = y0 + (y1 - y0) * row / steps[1]
+            gap = min(math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+                      for _, *box in found)
+            worst = max(worst, (gap, x, y))
+    counts = {net: sum(1 for bump in found if bump[0] == net) for net in NETS}
+    text = (f"{len(found)} bumps ({counts['VDD']} VDD, {counts['VSS']} VSS) on the {x1 - x0:.1f} x "
+            f"{y1 - y0:.1f} um outline, none closer than the {pitch} um pitch, farthest point of the outline "
+            f"{worst[0]:.1f} um from a bump at ({worst[1]:.1f}, {worst[2]:.1f}) um (at most {reach:.1f})")
+    return own_check.result(worst[0] <= reach + 1e-3, key, text)
 
 
 # ----------------------------------------------------------------------------
@@ -317,14 +390,23 @@ def run_level(level, args, saif_path):
         if missing:
             raise Miss(f"top: no power for block {missing[0]}")
         odb = os.path.join(args.top_out, "layout", "final.odb")
-        counts = write_sources(args.bumps, folder, args.volts, args.bump_size)
+        points = read_feeds(args.bumps)
+        counts = write_sources(points, folder, args.volts, args.bump_size)
         feeds = f"{counts['VDD']} VDD and {counts['VSS']} VSS feed points of {os.path.relpath(args.bumps)}"
     if not os.path.exists(odb):
         raise Miss(f"{level}: {odb} missing")
     power_path = os.path.join(folder, "power.tsv")
     total = write_power(power_path, watts, args.scale)
     rails = solve(odb, power_path, folder, args)
-    return rails, total, feeds, storm_note(level, runs, total, args.scale, saif_path)
+    checks = []
+    if level != "fct_subtable":
+        log = os.path.join(folder, "ir.log")
+        try:
+            die = read_die(own_check.read_text(log, "solver"), log)
+            checks.append(judge_bumps(level, points, die, args.pad_size, args.bump_pitch))
+        except Miss as miss:
+            checks.append(own_check.cannot_run(f"{level}:own_ir:bumps", miss))
+    return rails, total, feeds, storm_note(level, runs, total, args.scale, saif_path), checks
 
 
 # The macros are counted at their charge, not at the Liberty power that the
@@ -335,7 +417,8 @@ def storm_note(level, runs, total, scale, saif_path):
     pins = sum(run["pins"] for run in runs)
     return (f"INFO {level}:own_ir:storm {total * 1e3 / scale:.3f} mW at 1 x storm, of which {cells:.3f} mW "
             f"standard cells and {total * 1e3 / scale - cells:.3f} mW macro charges; {annotated} of {pins} pins "
-            f"annotated from {os.path.relpath(saif_path)} ({runs[0]['window_ns']:.1f} ns, first descriptor to last); "
+            f"annotated from {os.path.relpath(saif_path)} ({runs[0]['window_ns']:.1f} ns, eviction phase from "
+            f"{workload.STORM_WINDOW[0]} to {workload.STORM_WINDOW[1]}); "
             f"{', '.join(os.path.relpath(run['folder']) for run in runs)}")
 
 
@@ -347,6 +430,8 @@ def main():
     parser.add_argument("--part-limits", default="signoff/fct_subtable.limits.toml")
     parser.add_argument("--bumps", default="build/fct/reports/bumps.txt")
     parser.add_argument("--bump-size", type=float, default=1.6, help="side of each feed point in um")
+    parser.add_argument("--pad-size", type=float, default=16.0, help="side of a bump's pad in um")
+    parser.add_argument("--bump-pitch", type=float, default=50.0, help="required bump pitch in um")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--map-dir", required=True, help="folder for the PNG maps")
@@ -361,12 +446,12 @@ def main():
             gatelevel.views(args.part_out, "fct_subtable")
             gatelevel.views(args.top_out, workload.TOP_NAME)
             gatelevel.check_bench(args.top_out)
-            saif_path = charges.run_saif(args, "storm", charges.DESCRIPTORS)
-            rails, total, feeds, note = run_level(level, args, saif_path)
+            saif_path = charges.run_saif(args, "storm", workload.STORM_WINDOW)
+            rails, total, feeds, note, checks = run_level(level, args, saif_path)
             notes.append(note)
             limit = read_limit(args.part_limits) if level == "fct_subtable" else TOTAL_LIMIT_PCT
             where = f"{total * 1e3:.3f} mW at {args.scale} x storm, fed from {feeds}"
-            lines += judge(level, rails, args.volts, limit, partition_pct, where)
+            lines += judge(level, rails, args.volts, limit, partition_pct, where) + checks
             if all(isinstance(points, Miss) for points in rails.values()):
                 continue
             path = os.path.join(args.map_dir, f"{level}_ir_map.png")
@@ -379,7 +464,8 @@ def main():
             notes.append(f"INFO {level}:own_ir:map {os.path.relpath(path)}, VDD left, VSS right, "
                          f"worst drop in each bin from blue at 0 to red at {top * 1e3:.2f} mV")
         except Miss as miss:
-            lines += [own_check.cannot_run(f"{level}:own_ir:{net}", miss) for net in NETS]
+            items = NETS if level == "fct_subtable" else NETS + ["bumps"]
+            lines += [own_check.cannot_run(f"{level}:own_ir:{item}", miss) for item in items]
     return own_check.finish(lines + notes, args.output)
 
 

@@ -17,6 +17,12 @@ foreach {layer resistance} $::env(IR_LAYER_RC) {
 }
 set block [ord::get_db_block]
 
+# ---- outline
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "IR-DIE %.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] \
+  [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
 # ---- instance power
 # The table holds watts for each instance, already scaled. Its names are
 # those of the power reports, with the escapes of the database taken out,

@@ -29,9 +29,14 @@ SOURCE_ROOT = ROOT
 PERIOD_NS = 0.943
 COPIES = ["u_sub0", "u_sub1", "u_sub2", "u_sub3"]
 
-# Every run has an activity window of its own but storm, which is measured
-# from the first descriptor to the last.
-WINDOW_SIGNAL = {"storm": "fct_tb.dut.desc_valid"}
+# ---- storm window
+# The storm case fills the empty table first, a new flow for each of its
+# 4,096 entries, and none of these evicts. The drop is taken between the
+# bench's figures around the eviction phase, and exactly the fill must come
+# before them on the descriptor port.
+STORM_WINDOW      = ("storm_evict_start_ns", "storm_evict_end_ns")
+DESCRIPTOR_SIGNAL = "fct_tb.dut.desc_valid"
+TABLE_ENTRIES     = 4 * 256 * 4
 
 LEVELS = {
     "fct_subtable": {"sdc": "constraints/fct_subtable_func.sdc", "macros": ["fakeram_256x128"]},
