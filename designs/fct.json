@@ -86,7 +86,8 @@
       "+test=regs",
       "+test=reset",
       "+test=ecc",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=thresh"
     ],
     "timescale": "1ns/1ps"
   },

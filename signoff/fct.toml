@@ -171,3 +171,52 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------------
+# Faults of the top's RTL
+# ----------------------------------------------------------------------------
+# Each script damages one line or condition of rtl/ in the copy.
+[[fault]]
+name  = "tap_done_seen_low"
+build = "sh tests/faults/tap_done_seen_low.sh"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name  = "tap_fail_bits_live"
+build = "sh tests/faults/tap_fail_bits_live.sh"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name  = "bridge_ack_in_reset"
+build = "sh tests/faults/bridge_ack_in_reset.sh"
+fails = "bench:run/test=regs"
+
+[[fault]]
+name  = "regs_high_half_at_once"
+build = "sh tests/faults/regs_high_half_at_once.sh"
+fails = "bench:run/test=thresh"
+
+[[fault]]
+name  = "regs_held_half_kept_in_reset"
+build = "sh tests/faults/regs_held_half_kept_in_reset.sh"
+fails = "bench:run/test=thresh"
+
+[[fault]]
+name  = "regs_high_read_applied"
+build = "sh tests/faults/regs_high_read_applied.sh"
+fails = "bench:run/test=thresh"
+
+[[fault]]
+name  = "regs_high_write_wakes"
+build = "sh tests/faults/regs_high_write_wakes.sh"
+fails = "bench:run/test=thresh"
+
+[[fault]]
+name  = "regs_low_write_drops_held"
+build = "sh tests/faults/regs_low_write_drops_held.sh"
+fails = "bench:run/test=thresh"
+
+[[fault]]
+name  = "regs_held_half_cleared"
+build = "sh tests/faults/regs_held_half_cleared.sh"
+fails = "bench:run/test=thresh"
