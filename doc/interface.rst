@@ -554,6 +554,7 @@ Core reset in traffic, register write and descriptors next                      
 Core reset of an idle block, write and descriptor next                                               reset   ``test_reset``, core reset of an idle block
 Core reset with the DMA stalled and records queued                                                   reset   ``test_reset``, core reset with the DMA stalled
 Core reset at each phase of a register handshake                                                     regs    ``handshake_sweep``
+Core reset falling around a ``PKT_THRESH`` write's or read's access cycle                            regs    ``access_cycle_sweep``
 Management reset in traffic, access next                                                             reset   ``mgmt_reset_during_access``
 Management reset of an idle block, write abandoned                                                   reset   ``test_reset``, management reset of an idle block
 Test reset in traffic and idle, TAP next                                                             reset   ``trst_then_idcode``
@@ -575,6 +576,8 @@ Counter clear against increments                                                
 MBIST start against traffic, ``STATUS`` read during it                                               mbist   ``test_mbist``
 MBIST aborted in the drain, by the level or ``trst_n``                                               mbist   ``abort_in_drain``
 Core reset during MBIST, descriptors next                                                            mbist   ``core_reset_in_mbist``
+MBIST started with ``tck`` stopped at 0 for 4,000 ``clk`` cycles after Update-DR, captures next      mbist   ``mbist_after_tck_stop``
+Core reset after a failing MBIST run, Capture-DR within two ``tck`` cycles                           mbist   ``core_reset_after_failing_run``
 FIFO full against DMA stalls and an eviction storm                                                   fifo    ``test_fifo``
 ===================================================================================================  ======  =================================================
 

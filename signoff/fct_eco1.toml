@@ -112,7 +112,7 @@ reason = "held on the core side until the request falls; the management side tak
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.mbist_fail"]
-reason = "stable once done is set; the test access port passes the fail bits only while its synchronized done is high"
+reason = "set with done; the test access port of this layout passes them only while its synchronized done is high, so a core reset, which clears them two tck edges before that done falls, can be captured as done with no fail bits"
 
 # ----------------------------------------------------------------------------
 # Ports without a budget in the limits
