@@ -17,18 +17,19 @@ asynchronous resets, one supply pair (``VDD`` and ``VSS``) fed from bumps
 over the whole outline, and routes signals on M1 to M7, with its supply
 straps on M8 and M9.
 
-This document describes the new layout, a top outline of 435.132 x
-325.620 um around the partition outline of 206.55 x 137.70 um, built from
-the RTL after the freeze changes, as release 1.2 built it with one run of
-``make -j2 signoff`` from a clean checkout: the top's run T, routed on the
-placed partition's views and signed off on the routed partition's views,
-with four copies of the partition's run B14 (run record *Release run 1.2:
-partition B14, top T*). Release 1.2 changes the clock network ahead of the
-gates and the top's ECO, not the RTL, the outline, the pins or the grid
-(run record *Clock power recovery ahead of the gates (1.2)*). Figures at
-global route are marked as such, and so are the first routed pass's
-(outline 442.152 x 330.480 um, RTL before the freeze). Both levels are
-signed off (section 9).
+This document describes the current layout, a top outline of 435.132 x
+325.620 um around the partition outline of 206.55 x 137.70 um. The top's
+run W is laid out afresh from the RTL with ECO 1's register file change and
+the repairs of the run record *Top repairs laid out: partition B17, top W*,
+on a grid fed from one bump array shared by ``VDD`` and ``VSS`` (section
+7.2). It holds four copies of the partition's run B17, whose database is
+that of release 1.2's run B14 byte for byte. The runs were made target by
+target in one checkout, so release 1.3 has no release run yet. Figures of
+release 1.2's top (run T) that were not measured again on run W are marked
+as such, and so are figures at global route and the first routed pass's
+(outline 442.152 x 330.480 um, RTL before the freeze). The partition is
+signed off, and the top's sign-off fails on the drop on ``VDD`` alone
+(section 9).
 
 2 Hand-off views
 ================
@@ -60,12 +61,10 @@ File                   Contents                                           Source
 ``fct_mbist.sdc``      constraints, memory BIST mode                      ``constraints/fct_mbist.sdc``
 =====================  =================================================  ============================================
 
-The set of the release run's layouts (the top's run T and the partition's
-run B14) is written by ``make handoff`` in about a minute (22 files); both
-levels are signed off. Sets
-written before it (the first pass's, at the old size of 442.152 x 330.480
-um, and any with the partition's views of before commit afe933f) must not
-be used.
+The set of runs W and B17 (22 files) was written by ``make handoff`` in
+49 s. Release 1.2's top views (run T) must not be used with run W. Sets
+written before it (the first pass's, at the old size of 442.152 x 330.480 um, and any with
+the partition's views of before commit afe933f) must not be used either.
 
 The partition's LEF and timing views are written from its routed database
 (``make part-abstract``), each timing view with the extraction read into
@@ -102,16 +101,13 @@ the propagated tree, so every arc includes the clock insertion from the
 
 Release 1.3 adds ECO 1 to the top: a ``BYTE_THRESH_HI`` write is held and
 applied with the next ``BYTE_THRESH_LO`` write (interface specification,
-section 4.1). The ECO is a scripted stage on release 1.2's routed top
-(runs/eco1.rst), which ``make signoff`` rebuilds as it was and then patches:
-16 new scan flops and 49 cells in the register file, placed on free sites
-near the register file with no start cell moved, and only the nets whose
-pins changed routed again. The partition, the outline, the pins, the grid
-and the constraints are those of release 1.2. Chip integration must take
-again the top's database, GDS, LEF, timing views, netlist and parasitics,
-which ``make handoff`` now writes from the ECO's final database and its
-sign-off run, and the new length of scan chain 37 (section 8.2). Software
-must write ``BYTE_THRESH_HI`` ahead of ``BYTE_THRESH_LO``.
+section 4.1). The change is in the RTL, and run W lays the whole top out
+again from it, so the top's cells, tree and scan chains are new. The
+partition, the outline and the constraints are those of release 1.2, and
+the bump array is new (section 7.2). Chip integration must take again the
+top's database, GDS, LEF, timing views, netlist and parasitics, and the
+top's scan chain lengths (section 8.2). Software must write
+``BYTE_THRESH_HI`` ahead of ``BYTE_THRESH_LO``.
 
 3 Outline
 =========
@@ -145,9 +141,10 @@ nothing over the block.
 4.1 Clock ports
 ---------------
 
-The clocks are given in the following table, with the pin centres of the
-new layout. ``mgmt_clk`` and ``tck`` are asynchronous to ``clk`` and to
-each other, and every crossing between them is inside the block.
+The clocks are given in the following table, with the pin centres read from
+run C's database at global route (section 5.1). ``mgmt_clk`` and ``tck`` are
+asynchronous to ``clk`` and to each other, and every crossing between them
+is inside the block.
 
 ============  ===========================================  =========  =========  =========
 Clock         Entry                                        func       mbist      shift
@@ -172,8 +169,8 @@ in LVT at most 130 um apart, on a routing rule of double spacing (at the
 layers' own width) from the port to the copies' pins, and the global route
 takes it, like every clock net that drives only buffers, gates or the
 copies' pins, on M6 and M7. Its buffers are given in the following table,
-as placed in run T (lower left corner; the names carry a number that the
-flow appends).
+as placed in release 1.2's run T (lower left corner; the names carry a
+number that the flow appends). Their places were not read again in run W.
 
 =================  ==========  ===================  =========================================
 Buffer             Cell        Place (um)           Drives
@@ -185,25 +182,29 @@ Buffer             Cell        Place (um)           Drives
 ``clk_top_root``   BUFx24      219.564, 162.810     the top's gates and registers
 =================  ==========  ===================  =========================================
 
-The top root drives one buffer for each group of up to five of the top's
-41 clock gates, taken west to east, and one for each group of the 25
-registers on the ungated clock that lie within 40 um of each other. The
-FIFO macros' gates get buffers ahead of them until their macros are
-clocked within 10 ps of the top registers' mean. Every top clock gate is
-an ICGx8DC in LVT. The tree builder balances the registers below these
-buffers, and leaves the trunk as built. Since release 1.2 the tree stage
-then sizes the gate group drivers, the register group buffers and the
-builder's buffers below them down to the smallest cell that moves the mean
-arrival below by at most 5 ps (BUFx2 to BUFx16f), and rebuilds each chain
-of latency-balancing buffers from BUFx2 cells behind one driver sized to
-its loads (run record *Clock power recovery ahead of the gates (1.2)*,
-section 2). The timing repair after the tree adds buffers on the root's
-net (two BUFx12f in run T), and the top's ECO moves clock buffers with
-spare slew to a slower Vt (8 in run T). Each copy's own tree starts at a
-BUFx24 beside its clock pin and runs through an LVT root gate to its bank
-and stage gates (run record *fct_subtable closure at the 54% outline*,
-section 3); the chain from that buffer to the copy's three registers on
-its ungated clock is now eight BUFx2 and a BUFx4f at the registers.
+The top root drives one buffer for each group of up to five of the top's 41
+clock gates, taken west to east, and one for each group of the 26 registers
+on the ungated clock that lie within 40 um of each other. The FIFO macros'
+gates get buffers ahead of them until their macros are clocked within 10 ps
+of the top registers' mean. Every top clock gate is an ICGx8DC in LVT. The
+tree builder balances the registers below these buffers, and leaves the
+trunk as built. The tree stage then sizes the gate group drivers, the
+register group buffers and the builder's buffers below them down to the
+smallest cell that moves the mean arrival below by at most 5 ps (BUFx2 to
+BUFx16f), and rebuilds each chain of latency-balancing buffers from BUFx2
+cells behind one driver sized to its loads (run record *Clock power recovery
+ahead of the gates (1.2)*, section 2). The timing repair after the tree adds
+buffers on the root's net (two BUFx12f in run T, not counted in run W), and
+the top's ECO moves clock buffers to a slower Vt (28 in run W). The 256
+``exp_tdata`` registers hang one buffer level deeper below the FIFO beat
+gate than the other port registers below their gates, so the final stage
+takes the 31 clock cells from that gate down to those registers to SLVT
+(same footprints, no new routing) to keep the port register skew within its
+limit. Each copy's own tree starts at a BUFx24 beside its clock pin and runs
+through an LVT root gate to its bank and stage gates (run record
+*fct_subtable closure at the 54% outline*, section 3); the chain from that
+buffer to the copy's three registers on its ungated clock is now eight BUFx2
+and a BUFx4f at the registers.
 
 4.3 Insertion delay and skew
 ----------------------------
@@ -211,29 +212,28 @@ its ungated clock is now eight BUFx2 and a BUFx4f at the registers.
 The requirement allows at most 595 ps of insertion delay from the corner to
 every register of both levels and 100 ps of skew over them, so that the
 parser and the DMA can be balanced to the block. The figures of the routed
-layouts of the release (the top's run T with four copies of the partition's
-run B14) are given in the following table, from the own clock-tree check
-(``make own-clock-tree``: both netlists and their sign-off extractions,
-one corner a session).
+layouts (the top's run W with four copies of the partition's run B17) are
+given in the following table, from the own clock-tree check (``make
+own-clock-tree``: both netlists and their sign-off extractions, one corner
+a session).
 
 ==========================================  ====================  ====================
 Figure, routed                              SS (ps)               FF (ps)
 ==========================================  ====================  ====================
-Latest register of the hierarchy            525.1                 374.9
-Skew over all 11,661 registers              91.6                  92.5
-Top registers (2,717)                       433.5 to 514.3        282.4 to 345.0
-Each copy's registers (2,236)               461.7 to 525.1        309.2 to 374.9
+Latest register of the hierarchy            526.8                 376.2
+Skew over all 11,678 registers              81.7                  84.9
+Top registers (2,734)                       445.1 to 524.2        291.3 to 370.2
+Each copy's registers (2,236)               461.6 to 526.8        308.6 to 376.2
 Partition alone, from its clock pin         249.8 to 310.7        155.7 to 219.2
-Macro clock pins (40)                       455.8 to 492.1        297.8 to 342.7
+Macro clock pins (40)                       462.1 to 499.2        305.6 to 344.0
 ==========================================  ====================  ====================
 
-Both limits are met at both corners. Release 1.1 (top run N, partition
-run B7) gave 533.6 ps with 90.9 ps of skew at SS and 362.6 ps with 67.3 ps
-at FF; the copies' registers now come later at FF, because the chains
-behind their gates are left as built while the branch ahead of the gates
-is smaller. Run J, whose bridge write data sat behind clock-pin slew
-buffers of the tree stage, gave 563.7 ps with 120.7 ps of skew at SS. The 166 clock pins of the management and test clocks are
-not on the core clock and are left out.
+Both limits are met at both corners. Release 1.2's run T gave 525.1 ps with
+91.6 ps of skew at SS and 374.9 ps with 92.5 ps at FF. The 208 clock pins
+that ``clk`` does not reach (the management and test clocks, or held
+constant) are left out. The top's sign-off gives a spread of 38.7 ps at SS,
+41.2 ps at TT and 45.3 ps at FF over the port registers on ``clk``, against
+a limit of 47.2 ps.
 
 The routed figures of the first pass are given in the following table for
 comparison only. They belong to the old outline, trunk and partition tree,
@@ -419,32 +419,39 @@ points.
 ---------------
 
 The requirement allows 3% of static drop on each rail at 1.25 times the
-eviction-storm load, and the drops of the two levels add. The shares and
-the measured figures are given in the following table.
+eviction-storm load, and the drops of the two levels add. The load is taken
+on the storm run's eviction phase (from ``storm_evict_start_ns`` to
+``storm_evict_end_ns``, after the 4,096 inserts that fill the table). The
+shares and the measured figures are given in the following table.
 
 ============================  ==============  ===============  ===================================  ============================
-Level                         Share at 1.25x  Sign-off limit   New layout                           First pass, 1.25x
+Level                         Share at 1.25x  Sign-off limit   Runs W and B17, 1.25x                First pass, 1.25x
 ============================  ==============  ===============  ===================================  ============================
-``fct_subtable``              1.0%            0.8% at 1.0x     0.436% VDD, 0.657% VSS               0.330% VDD, 0.328% VSS
-``fct`` grid                  2.0%            1.6% at 1.0x     to be measured                       2.339% VDD, VSS not solved
-Both levels                   3.0%                             to be measured                       2.669% VDD
+``fct_subtable``              1.0%            0.8% at 1.0x     0.437% VDD, 0.658% VSS               0.330% VDD, 0.328% VSS
+``fct`` grid                  2.0%            1.6% at 1.0x     0.902% VDD, 1.208% VSS               2.339% VDD, VSS not solved
+Both levels                   3.0%                             1.338% VDD, 1.865% VSS               2.669% VDD
 ============================  ==============  ===============  ===================================  ============================
 
-The partition's figures are those of ``make own-ir`` at 1.25 times the
-storm load with the requirement's macro charges and the storm run's
-gate-level activity (51.5 mW), on the partition's sign-off run of release
-1.2 (map ``runs/fct_subtable_ir_map.png``). The top's drop on the shared
-bump array is to be measured, both by ``make own-ir`` and by sign-off's own
-drop check on the storm run at 1.0 times with the kit's macro views against
-its 1.6% limit. The partition passes that check (0.348% and 0.524% against
-0.8%). The first pass's figures are from the own checks on its recorded
-runs. On that layout the top's feed points missed its M9 straps, so
-sign-off could not measure the top's drop, and the bottom row of the strip
-and the channel left ``VSS`` unsolved. The kit's macro views charge 1.45
-times (banks) and 2.46 times (FIFO macros) the requirement's macro power on
-the storm run, so the sign-off power figures are high: run T's top
-sign-off run drew 80.11 mW on the storm run (release 1.1's run N 80.68
-mW).
+The figures of runs W and B17 are those of ``make own-ir`` with the
+requirement's macro charges and the eviction phase's gate-level activity,
+45.265 mW for the hierarchy and 15.450 mW for the partition at 1.0 times
+(maps ``runs/fct_ir_map.png`` and ``runs/fct_subtable_ir_map.png``).
+Sign-off's own drop check on the same phase at 1.0 times, with the kit's
+macro views, gives 0.35% on ``VDD`` and 0.524% on ``VSS`` for the
+partition against 0.8%, and 1.6246% on ``VDD`` and 1.4373% on ``VSS`` for
+the top against 1.6%. The top misses on ``VDD`` at the FIFO macro
+``u_fifo.g_macro[1]`` at (32.54, 162.96) um (section 9). The first pass's
+figures are from the own checks on its recorded runs. On that layout the
+top's feed points missed its M9 straps, so sign-off could not measure the
+top's drop, and the bottom row of the strip and the channel left ``VSS``
+unsolved.
+
+The kit's macro views charge 1.44 times (banks) and 2.44 times (FIFO
+macros) the requirement's macro power on the eviction phase, so the
+sign-off power figures are high. Run W's top sign-off run drew 106.56 mW
+on the eviction phase (100% of 54,978 pins annotated), and the partition's
+18.77 mW. Release 1.2's run T drew 80.11 mW over the whole storm run with
+the table fill, so the two figures cannot be compared.
 
 8 Test
 ======
@@ -467,36 +474,37 @@ mbist      0            March runs at speed on ``clk``
 ---------------
 
 Every functional flop of the core and management domains is a scan flop,
-apart from the first stages of the synchronizers. The 40 chains of the new
-layout are given in the following table, from the stitching of the
-partition's run B2 and the top's run C.
+apart from the first stages of the synchronizers. The 40 chains are given
+in the following table, from the own scan shift check on the final
+netlists of runs B17 and W.
 
 ==========  ==============  ======================================  ==============================
 Chains      Clock           Flops a chain                           Through
 ==========  ==============  ======================================  ==============================
-0 to 31     ``clk``         at most 278 (2,221 in 8 chains)         ``u_sub<k>``, chain ``8k + j``
-32 to 38    ``clk``         387, 388, 388, 387, 388, 404, 388       top
-39          ``mgmt_clk``    83                                      top
+0 to 31     ``clk``         at most 280 (2,236 in 8 chains)         ``u_sub<k>``, chain ``8k + j``
+32 to 38    ``clk``         at most 391 (2,814 in chains 32 to 39)  top
+39          ``mgmt_clk``                                            top
 ==========  ==============  ======================================  ==============================
 
-Chain 37 holds 388 flops in release 1.2 and 404 after ECO 1, whose 16 new
-flops each follow a flop of that chain on the same clock net. The kit's
-scan flop has an inverted output only, so a chain of odd length
-returns its input inverted. At the top these are chains 32, 35 and 39, and
-the length of each partition chain has not been listed for the new layout.
-While ``scan_en`` is high every clock gate is open and every reset is held
-inactive. The 77 flops of the test access port are in no chain. No test
-pattern set has been generated. On the release's final netlists every
-chain shifted with no wrong bit (``make own-scan-shift``: 8 of 8 chains at
-the partition, 40 of 40 at the top).
+Run W stitches the top's chains again, so the length of each top chain and
+each partition chain is not listed here and must be read from the netlists.
+The kit's scan flop has an inverted output only, so a chain of odd length
+returns its input inverted. While ``scan_en`` is high every clock gate is
+open and every reset is held inactive. The test access port's flops are in
+no chain (77 in release 1.2, not counted again for run W). No test pattern
+set has been generated. On the final netlists of runs B17 and W every chain
+shifted with no wrong bit and every scan flop is chained (``make
+own-scan-shift``: 8 of 8 chains and 0 of 4,472 bits wrong at the partition,
+40 of 40 and 0 of 23,516 at the top).
 
 8.3 Test access port
 --------------------
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction register,
 with the two exceptions given in Ventotene-FCT interface specification,
-section 2.5 (the test reset and the start level's edge). Its instructions are given in the following table, and the MBIST register
-is given in Ventotene-FCT interface specification, section 2.5.
+section 2.5 (the test reset and the start level's edge). Its instructions
+are given in the following table, and the MBIST register is given in
+Ventotene-FCT interface specification, section 2.5.
 
 =========  ======  ======  =========================================
 Name       Code    Length  Data register
@@ -515,17 +523,17 @@ then name each failing memory, and loading 0 ends the run. Traffic stops
 while it runs, as Ventotene-FCT interface specification, section 6, states.
 
 The start level rises at the rising edge of ``tck`` that ends Update-DR and
-is synchronized to ``clk``, so descriptors are dropped from the fourth rising
-edge of ``clk`` after that edge. The pipeline then drains for 16 cycles and
-the FIFO's queued records are discarded before the engines start. Each
-partition registers ``bist_run`` on its ungated clock before the level opens
-its root clock gate, because a gate enable taken from the pin missed setup. The partitions' engines therefore start one
-cycle after the FIFO's engine. The banks' March takes 2,560 cycles against
-the FIFO's 1,280, so done follows the partitions' engines. The bench checks
-on the RTL that done is never captured earlier than 2,560 ``clk`` cycles
-after the start.
+is synchronized to ``clk``, so descriptors are dropped from the fourth
+rising edge of ``clk`` after that edge. The pipeline then drains for 16
+cycles and the FIFO's queued records are discarded before the engines start.
+Each partition registers ``bist_run`` on its ungated clock before the level
+opens its root clock gate, because a gate enable taken from the pin missed
+setup. The partitions' engines therefore start one cycle after the FIFO's
+engine. The banks' March takes 2,560 cycles against the FIFO's 1,280, so
+done follows the partitions' engines. The bench checks on the RTL that done
+is never captured earlier than 2,560 ``clk`` cycles after the start.
 
-On the release run's final netlists, done was read 3,450 ``clk`` cycles
+On the final netlists of runs B17 and W, done was read 3,450 ``clk`` cycles
 after the start with no fail bit, and bit 37 of memory 3 of ``u_sub1``
 stuck at 1 set that memory's fail bit alone (``make own-mbist-tap`` and
 ``make mbist-tap-fault``, run by ``make signoff``).
@@ -533,25 +541,40 @@ stuck at 1 set that memory's fail bit alone (``make own-mbist-tap`` and
 9 Open items
 ============
 
-Both levels are signed off (SIGNOFF PASS). The items that concern
-integration are these, from the release run's sign-off of the top's run T
-and the partition's run B14 and the own checks on them
-(runs/release_1_2.rst).
+The partition's run B17 is signed off (SIGNOFF PASS, 28 checks). The top's
+run W passes 29 checks and fails one, the static drop on ``VDD``, which is
+listed with its figure and cause among the pending misses of sign-off.
+Release 1.3 has no release run yet, because runs B17 and W were made target
+by target in one checkout and not by one ``make -j2 signoff`` from a clean
+checkout. The items that concern integration are these, from the sign-off
+runs of W and B17 and the own checks on them (run record *Top repairs laid
+out: partition B17, top W*).
 
+* The top's static drop on ``VDD`` is 1.6246% against its 1.6% limit on
+  the storm run's eviction phase with the kit's macro views, at the FIFO
+  macro ``u_fifo.g_macro[1]`` at (32.54, 162.96) um, at the spine's west
+  end. The checkerboard puts a ``VSS`` bump beside it, and the nearest
+  ``VDD`` bumps lie 35 um east and 52 um north and south. ``VSS`` reads
+  1.4373%. The own check at 1.25 times the eviction storm, which charges
+  the macros by the requirement's rule, passes on both rails (section 7.3).
+  A bump array that gives that corner a ``VDD`` bump needs a new top
+  layout.
 * Setup and hold pass in sign-off at both levels and in flat timing across
-  the hierarchy in every mode. The hold margin is thin: +2.3 ps at FF in
-  the partition (``scan_in[6]`` to a scan input) and +3.4 ps at SS and
-  +4.0 ps at FF at the top, on the paths that the ECO's hold round brings
-  to its 3 ps target. The partition's timing views give one
-  clock-to-output arc for early and late paths, so hold through them reads
-  up to about 10 ps optimistic at the copies' outputs; the top's ECO
-  therefore buffers each copy input that its own view puts under 25 ps of
-  hold at FF (47 in run T). Flat timing passes hold on every path, with
-  3.4 ps at SS and 4.0 ps at FF at its worst, and setup with 5.5 ps at SS
-  on a bank read (an estimate, on the bank's typical-only view).
-* Insertion delay and skew are within the requirement's limits at SS and
-  FF (section 4.3). The top's drop on the storm run is to be measured on
-  the shared bump array (section 7.3).
+  the hierarchy in every mode. Setup at SS is +2.9 ps in the partition and
+  +24.3 ps at the top. The hold margin is thin: +2.3 ps at FF in the
+  partition (``scan_in[6]`` to a scan input) and +2.2 ps at SS and +3.6 ps
+  at FF at the top, both on scan inputs of the register bridge, on the
+  paths that the ECO's hold round brings to its 3 ps target. The
+  partition's timing views give one clock-to-output arc for early and late
+  paths, so hold through them reads up to about 10 ps optimistic at the
+  copies' outputs. The top's ECO therefore buffers each copy input that its
+  own view puts under 25 ps of hold at FF (24 in run W). Flat timing passes
+  hold on every path, with 2.2 ps at SS and 3.6 ps at FF at its worst, and
+  setup with 5.5 ps at SS on a bank read inside ``u_sub0`` (an estimate, on
+  the bank's typical-only view).
+* The top's port register skew is 38.7 ps at SS, 41.2 ps at TT and 45.3 ps
+  at FF against 47.2 ps. Insertion delay and skew are within the
+  requirement's limits at SS and FF (section 4.3).
 * Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``
   short, its ``VSS`` open and its M6 markers are gone.
 * The supply pins of ``fct.lef`` are edge slivers. The bump landings on M9

@@ -520,6 +520,24 @@ was left unchecked.
      - n/a
      - 141,688 um2 die
      - eco1.rst
+   * - Partition run B17 (partition of the repaired top; same database as B15 and B16)
+     - sign-off (PASS, 28 checks passed)
+     - +2.9 ps (sign-off)
+     - 0
+     - +2.3 ps FF (sign-off)
+     - 0
+     - 0
+     - 28,442 um2 die
+     - fct_repairs.rst
+   * - Top run W (repaired RTL, shared bump array; final stage's clock swap in its second sign-off)
+     - sign-off FAIL on ``ir`` alone (VDD 1.6246%, limit 1.6%; pending row); first sign-off also failed port register skew (63.0 ps SS)
+     - +24.3 ps (sign-off)
+     - 0
+     - +2.2 ps SS, +3.6 ps FF (sign-off)
+     - 0
+     - 0
+     - 141,688 um2 die
+     - fct_repairs.rst
    * - Partition run B16 (release 1.2's flow rebuilt again, clean clone of 7114870; same database as B15)
      - sign-off (PASS, 29 checks; record check passed)
      - +2.9 ps (sign-off)
@@ -654,10 +672,10 @@ Pictures
 part-image`` and ``make top-image`` from the placed databases.
 ``fct_place_small.png``, shown in the README, is ``fct_place.png`` scaled by
 ``convert runs/fct_place.png -resize 800x runs/fct_place_small.png``.
-``fct_final.png`` is the routed top of release 1.2 (run T), written by the
-OpenROAD command of ``make top-final-image`` in the release run's checkout,
+``fct_final.png`` is the routed top of run W, written by the OpenROAD
+command of ``make top-final-image``,
 and ``fct_final_small.png``,
 shown in the README, is it scaled by ``convert runs/fct_final.png -resize
 800x runs/fct_final_small.png``. ``fct_ir_map.png`` and
-``fct_subtable_ir_map.png`` are the own drop check's maps of the release
-run (``build/own`` of its checkout).
+``fct_subtable_ir_map.png`` are the own drop check's maps of runs B17 and
+W (``build/own``).

@@ -55,26 +55,27 @@ one timing view a corner each in a session of its own, then the top through
 its ECO to GDS), then runs the full sign-off of both levels and the
 project's own checks: flat timing across the hierarchy, insertion delay and
 skew, utilization, Vt mix, standard-cell power ratios, drop at 1.25 times
-the storm load, macro power, scan shift through every chain and MBIST
-through the TAP on the final netlists (with a stuck-bit run that must
+the eviction storm's load, macro power, scan shift through every chain and
+MBIST through the TAP on the final netlists (with a stuck-bit run that must
 fail), and the four-state reset check on the netlist. The flow's stages can
 be run one by one (`make help`); `make part-slack` and `make top-slack`
-report setup and hold of a stage one corner a session. With `-j2` the
-top's flow (6 threads) runs from the placed partition's views while the
-partition (8 threads) is routed; the sign-off runs then take 8 jobs each.
+report setup and hold of a stage one corner a session. With `-j2` the top's
+flow (6 threads) runs from the placed partition's views while the partition
+(8 threads) is routed; the sign-off runs then take 8 jobs at the partition
+and 12 at the top.
 
     make handoff           # views for chip integration (doc/integration.rst, section 2), from the recorded runs
     make proofs            # proofs that the mutant survivors are unobservable
     make model             # the Murphi models
-    make signoff-own-eco1  # own checks on the partition under the top after ECO 1 (doc/checks.rst, section 6.3)
 
 None of these is part of CI.
 
 ## 4 RTL
 
-The RTL was frozen at commit 10c0392. Four changes followed, each from a
-report of the closure runs (runs/fct_subtable_closure.rst, sections 1 and
-9):
+The RTL was frozen at commit 10c0392. The changes that followed are given
+in the following table. The first four come from reports of the closure
+runs (runs/fct_subtable_closure.rst, sections 1 and 9) and leave the
+function as it was; the last two change the top's function.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -82,6 +83,8 @@ report of the closure runs (runs/fct_subtable_closure.rst, sections 1 and
 | d60e384 | four copies of the record stage's one-hot slot select, one per half word, each on its own gate | bank reads into `reccmp_*`, -70.9 ps at global route |
 | 855ff41 | threshold copies load on every wake cycle, without the `cfg_we` select; the injection copy keeps it | `cfg_we` selecting 84 loads, -66.1 ps; the new threshold still applies five cycles after the write (interface specification, section 4.1) |
 | 26ca949, b135b73 | the record stage registers the selected code words with their syndromes in RECQ and corrects them in RECCMP; the forwarding select has four copies, each on its own gate; same latency | bank reads through select, syndrome and correction, and the forwarding select's 150 loads: -60.2 ps in run B5's sign-off |
+| 679992c | a `BYTE_THRESH_HI` write is held and applied with the next `BYTE_THRESH_LO` write (ECO 1's change, eco/fct_eco1.patch, now in rtl/fct_regs.sv) | the 48-bit byte threshold must change in one cycle (doc/interface.rst, section 4.1) |
+| aa74ae7 | MBIST done counts once the controller's start-taken level has crossed to `tck`; the TAP holds the fail bits while done reads 1; the register bridge withholds its acknowledge when the core reset is asserted in the capture cycle | done never read 1 when TCK stopped right after a start; a core reset after a failing run could be captured as a pass; a write just ahead of a core reset was acknowledged and wiped (doc/interface.rst, sections 4.1, 5.1, 6.2, 6.3) |
 
 ## 5 Releases
 
@@ -112,126 +115,117 @@ B14, top run T.
 The recovery, the runs that led to it and the fixes of the top's ECO after
 the release tries P and Q are in runs/clock_power.rst.
 
-Release 1.3 is under way and not released. It adds ECO 1 to the top: a
-`BYTE_THRESH_HI` write is held and applied with the next `BYTE_THRESH_LO`
-write (doc/interface.rst, section 4.1). Release 1.2's RTL, constraints and
-flow stay as they are, and `make signoff` rebuilds both of its levels, then
-runs the ECO as a scripted stage on the routed top (mk/fct_eco1.mk,
-flow/fct_eco1/, tools/eco/), with the RTL and bench changes as the patch
-eco/fct_eco1.patch, which `make eco1-src` lays over a copy. The ECO has its
-own sign-off configuration, signoff/fct_eco1.toml, with the top's locked
-limits, a `[frozen]` table against release 1.2's final top and the goals
-`cells_moved` at most 0 and `nets_rerouted` at most 154. Where it stands is
-in runs/eco1.rst and section 7: the stage runs, its sign-off does not pass
-yet.
+Release 1.3 is not released yet. Its RTL holds ECO 1's register file
+change and three repairs of the top (section 4), and the top is laid out
+again from that RTL, with one bump array at 50 um pitch shared by VDD and
+VSS in a checkerboard in place of two arrays 25 um apart. The partition
+does not change. Both levels were built and signed off target by target in
+one working checkout (partition run B17, top run W; runs/fct_repairs.rst),
+not yet by one `make -j2 signoff` from a clean checkout. The partition
+passes, and the top passes every check but the drop on `VDD`, which stands
+in `signoff/pending` (section 7).
+
+ECO 1 as a scripted stage on release 1.2's routed top is no longer built.
+Its stage, patch and make rules (flow/fct_eco1/, eco/fct_eco1.patch,
+eco/fct_eco1.mk, tools/eco/, signoff/fct_eco1.toml) stay in the tree and
+run at commit 7d28488, where eco/fct_eco1.mk stood as mk/fct_eco1.mk; their
+record is runs/eco1.rst.
 
 ## 6 Targets and results
 
-The figures of release 1.2 come from its release run (partition B14, top
-T; runs/release_1_2.rst): the sign-off of each level and the own checks on
-both (build/own). Release 1.1's come from one run of `make -j2 signoff` from
-a clean checkout of commit a654652 (partition B7, top N;
-runs/release_1_1.rst), which commit 931c65f records. Paths through the
-banks and the FIFO macros rest on their typical-only views, and their power
-on the kit's views, so those figures are estimates. Release 1.0 (commit
-c05abfd, top run M) left the top open on slew at two pins
-(runs/release_1_0.rst).
+The figures of the repaired top come from runs B17 and W
+(runs/fct_repairs.rst): the sign-off of each level and the own checks on
+both (build/own), made target by target in one checkout. Release 1.2's come
+from its release run (partition B14, top T; runs/release_1_2.rst). The
+drop and power of runs B17 and W are taken on the storm run's eviction
+phase alone, and release 1.2's over the whole storm run with the table
+fill, so the two columns differ there by the window as well. Paths through
+the banks and the FIFO macros rest on their typical-only views, and their
+power on the kit's views, so those figures are estimates. Releases 1.0 and
+1.1 are in runs/release_1_0.rst and runs/release_1_1.rst.
 
-| Target | Limit | Release 1.2 (B14, T) | Release 1.1 (B7, N) | Source |
+| Target | Limit | Runs B17 and W | Release 1.2 (B14, T) | Source |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | both levels: `fct_subtable` 29 checks, `fct` 30 | both levels: 29 and 30 checks | sign-off of each level |
-| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.9 ps at SS; top +21.5 ps on the partition's views | +2.8 ps; +9.9 ps | same |
-| Hold slack | at least 0 | partition +2.3 ps at FF; top +3.4 ps at SS and +4.0 ps at FF on the partition's views | +3.2 ps; +3.0 ps at FF | same |
-| Slew | at most 320 ps | both levels pass: partition 281.0 ps at SS, 275.8 ps at TT, 285.9 ps at FF; top 309.2, 253.2 and 259.7 ps | partition 305.3 ps at SS and 316.7 ps at FF; top 292.7, 269.8 and 257.7 ps | same |
-| Clock pin slew | at most 60 ps at TT | partition 52.7 ps, top 54.3 ps | 52.6 ps, 47.4 ps | same |
-| Port register skew | at most 47.2 ps | partition 27.9 ps, top 38.4 ps at SS | 26.2 ps, 30.6 ps | same |
-| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | partition VDD 0.348%, VSS 0.524%; top VDD 0.844%, VSS 0.946% | partition 0.324% and 0.488%; top 0.844% and 0.946% | same |
-| Power, storm run | reported | partition 13.66 mW, top with four copies 80.11 mW, 100% of pins annotated (kit's macro views: estimates) | 13.73 mW, 80.68 mW | same |
+| Verdict | SIGNOFF PASS | `fct_subtable` PASS (28 checks); `fct` SIGNOFF OPEN: 30 checks passed, `ir` open on the `VDD` drop (pending row) | both levels: 29 and 30 checks | sign-off of each level |
+| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.9 ps at SS; top +24.3 ps on the partition's views | +2.9 ps; +21.5 ps | same |
+| Hold slack | at least 0 | partition +2.3 ps at FF; top +2.2 ps at SS and +3.6 ps at FF on the partition's views | +2.3 ps; +3.4 ps at SS, +4.0 ps at FF | same |
+| Slew | at most 320 ps | partition 281.0 ps at SS, 275.8 ps at TT, 285.9 ps at FF; top 284.4, 269.9 and 274.5 ps | partition the same; top 309.2, 253.2 and 259.7 ps | same |
+| Clock pin slew | at most 60 ps at TT | partition 52.7 ps, top 52.7 ps | 52.7 ps, 54.3 ps | same |
+| Port register skew | at most 47.2 ps | partition 30.9 ps, top 38.7 ps at SS, 41.2 ps at TT, 45.3 ps at FF | 27.9 ps, 38.4 ps | same |
+| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | partition VDD 0.35%, VSS 0.524%; top VDD 1.6246% (missed, section 7), VSS 1.4373%, shared 50 um bump array | partition 0.348% and 0.524%; top 0.844% and 0.946%, two arrays 25 um apart | same |
+| Power, storm run | reported | partition 18.77 mW, top with four copies 106.56 mW, 100% of pins annotated (eviction phase; kit's macro views: estimates) | 13.66 mW, 80.11 mW (whole storm run) | same |
 | Grid, LVS; DRC, routing | connected, clean | both levels pass | both pass | same |
-| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 525.1 ps with 91.6 ps of skew at SS, 374.9 ps with 92.5 ps at FF, over all 11,661 registers of both levels | 533.6 / 90.9 ps at SS, 362.6 / 67.3 ps at FF | own checks (build/own) |
-| Flat setup and hold across the hierarchy | at least 0 | every mode: setup +5.5 ps at SS, hold +3.4 ps at SS and +4.0 ps at FF; every net annotated | +7.2 ps; +2.6 ps at SS, +3.0 ps at FF | same |
-| Drop at 1.25 times the storm load (own check) | at most 3% a rail | VDD 0.924% (top 0.488% plus partition 0.436%), VSS 1.309% (0.651% plus 0.657%), requirement's macro charges, gate-level storm activity, both rails solved; maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | VDD 0.984%, VSS 1.265% | same |
-| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 7.11% and 36.43% (1.1581, 5.9306 and 16.2790 mW at TT), partition alone 1.95% and 34.61% (0.0918, 1.6281 and 4.7034 mW), 100% of pins annotated from the bench run on the final netlists | 10.88% and 39.03% (1.8386, 6.5925, 16.8926 mW); partition 3.91% and 35.93% | same |
-| SLVT share of instances | at most 28% | partition 11.81%, top 7.47%, hierarchy 10.97% of 81,974 | 11.93%, 7.32%, 11.02% of 81,137 | same |
-| Partition utilization | 54% | 53.78% of 28,071.3 um2 | 53.72% | same |
-| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,044 | the same | sign-off of each level |
-| Placed instances, whole hierarchy | about 103,000 (estimate) | 105,827: 4 x 20,825 (16,512 cells, 4,304 taps, 9 macros) and the top's 22,527 (15,926 cells, 6,593 taps, 8 macros), fill left out | 104,990 | routed databases |
+| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 526.8 ps with 81.7 ps of skew at SS, 376.2 ps with 84.9 ps at FF, over all 11,678 registers of both levels | 525.1 / 91.6 ps at SS, 374.9 / 92.5 ps at FF | own checks (build/own) |
+| Flat setup and hold across the hierarchy | at least 0 | every mode: setup +5.5 ps at SS (a bank read in `u_sub0` into `reccmp_count_syndrome[2]`, typical-only view: estimate), hold +2.2 ps at SS and +3.6 ps at FF; every net annotated | setup +5.5 ps at SS, hold +3.4 ps at SS and +4.0 ps at FF | same |
+| Drop at 1.25 times the eviction storm's load (own check) | at most 3% a rail | VDD 1.338% (top 0.902% plus partition 0.437%), VSS 1.865% (1.208% plus 0.658%), requirement's macro charges, gate-level activity of the eviction phase, shared 50 um bump array; maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | VDD 0.924%, VSS 1.309% (whole storm run, two arrays) | same |
+| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 7.37% and 36.64% (1.1966, 5.9509 and 16.2433 mW at TT), partition alone 1.95% and 34.61% (0.0918, 1.6281 and 4.7034 mW), 100% of pins annotated from the bench run on the final netlists | hierarchy 7.11% and 36.43% | same |
+| SLVT share of instances | at most 28% | partition 11.81%, top 5.45%, hierarchy 10.55% of 82,349 | partition 11.81%, top 7.47%, hierarchy 10.97% | same |
+| Partition utilization | 54% | 53.78% of 28,071.3 um2 | 53.78% | same |
+| Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,229 | 12,996, 11,044 | sign-off of each level |
+| Placed instances, whole hierarchy | about 103,000 (estimate) | 106,202: 4 x 20,825 (16,512 cells, 4,304 taps, 9 macros) and the top's 22,902 (16,301 cells, 6,593 taps, 8 macros), fill left out | 105,827 | routed databases |
 | SRAMs | 40 | 40 (36 banks in four copies, 4 FIFO macros) | 40 | same |
-| Macro enables | none while idle; per descriptor the four fingerprint banks and the two record banks of the matched or target slot | holds on the RTL and on the final netlists (runs/fct_memory_enables.rst, section 4; the bench checks it in every run) | holds | sign-off's gatesim of each level |
 | MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | the same | own checks |
-| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,482), every scan flop chained | the same | same |
-| Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | the same | same |
-| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 16 and 22); 500 descriptors per 1,000 cycles | the same | sign-off of each level |
+| Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,516), every scan flop chained | partition 8 of 8, top 40 of 40 | same |
+| Four-state reset check, RTL and final netlist | no unknown output after reset | passes on both (1,799 and 1,774 samples) | passes | same |
+| Bench, gate-level simulation | passes | both levels pass every run (partition 14 items and 22, top 17 and 24); 500 descriptors per 1,000 cycles | partition 14 and 22, top 16 and 22 | sign-off of each level |
 | Coverage, lines and branches | at least 90% | partition 100% and 99.1%, top 99.2% and 93.6% | the same | same |
 | Mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | the same | same |
+| Faults planted in the top's RTL | each caught | 9 of 9 (three repairs undone, six faults of the held byte threshold) | none listed | sign-off of the top |
 
 ## 7 Open items
 
-Each miss of a release run's sign-off would stand in `signoff/pending`
-with its figure and cause, and each miss of the own checks in
-`signoff/own_pending`; for release 1.2 both are empty. What is left:
+Each miss of a sign-off run stands in `signoff/pending` with its figure and
+cause, and each miss of the own checks in `signoff/own_pending`. For runs
+B17 and W the own list is empty and the sign-off list holds one row. What
+is left:
 
-- The hold margin is thin: +2.3 ps at FF in the partition on `scan_in[6]`
-  to a scan input, +3.4 ps at SS and +4.0 ps at FF at the top and in flat
-  timing, on the paths that the ECO's hold rounds take to their 3 ps
-  target.
+- The top's static drop on `VDD` is 1.6246% against the top's share of
+  1.6% (run W's sign-off, eviction phase of the storm run). The worst point
+  is the FIFO macro `u_fifo.g_macro[1]` at the spine's west end. The
+  checkerboard puts a VSS bump beside it, the nearest VDD bumps lie 35 um
+  east and 52 um north and south, and sign-off charges the FIFO macros by
+  the kit's view, 2.44 times the requirement's macro power. `VSS` reads
+  1.4373%. The own check at 1.25 times the eviction storm, which charges
+  the macros by the requirement's rule, passes on both rails (1.338% and
+  1.865% of 3%). A placement of the array that gives that corner a VDD
+  bump needs a new top layout, which was not run.
+- Release 1.3 has no release run yet: the figures above come from targets
+  run one by one in one checkout (runs/fct_repairs.rst, section 1), not
+  from one `make -j2 signoff` on a clean checkout.
+- The hold margin is thin: +2.2 ps at SS and +3.6 ps at FF at the top and
+  in flat timing (release 1.2: +3.4 and +4.0 ps), both on scan inputs of
+  the register bridge, and +2.3 ps at FF in the partition on `scan_in[6]`
+  to a scan input. The top's port register skew at FF is 45.3 ps against
+  47.2 ps.
 - Flat setup is +5.5 ps at SS on a bank read inside `u_sub0`, on the
   bank's typical-only view with its derate (an estimate).
-- The kit's bank view charges 1.45 times, and the FIFO view 2.46 times,
-  the requirement's macro power on the storm run (R7); the own drop check
-  charges the macros by the requirement's rule.
+- The kit's bank view charges 1.44 times, and the FIFO view 2.44 times,
+  the requirement's macro power on the eviction phase of the storm run;
+  the own drop check charges the macros by the requirement's rule.
 - Mutant survivors: top 17, 93, 104 and partition 101, 107 (numbers of
-  the release run's sign-off). Each is proved unobservable at the ports by
-  `make proofs` (runs/mutant_proofs.rst), which sign-off does not read; the
-  clock-gate idle probe catches the open-gate ones outside the sign-off
-  bench. Release 1.2 changed no RTL, so neither was run again for it.
-- The partition's timing views give one clock-to-output arc for early and
-  late paths; flat timing, which the own checks run on both netlists, is
-  the judge of hold across the hierarchy.
-- The split of the scan-enable nets at the top put a BUFx4f on a net of 5
-  loads over 154 um, which sign-off does not time in the functional mode.
+  runs W and B17). `make proofs` (runs/mutant_proofs.rst) proved each
+  unobservable at the ports on release 1.2's RTL; it was not run again on
+  the repaired RTL, whose changes lie outside the survivors' modules.
+- The bench places a register access's access cycle at three `clk` edges
+  after the first `mgmt_clk` edge that samples `reg_req`, a count it
+  measures rather than one the interface specification gives. The core
+  reset after a failing MBIST run is tested at one `tck` phase in two
+  variants, and the stopped `tck` at one stop length, with the run ended
+  before `tck` runs again. The core reset term of the controller's
+  start-taken level cannot be observed at the ports.
+- The own drop check bounds the bump pitch from the feed points, which
+  give a bump's position only to within its pad: a pitch down to about
+  40 um along a row would pass, and a bump's net is not checked against
+  the checkerboard. The eviction window's edges are the bench's figures in
+  whole ns.
+- tests/test_scan_shift.py skips its placed-netlist case where no placed
+  netlist has been written, as in CI.
 - The ECO scripts' shared hold and setup searches (flow/eco.tcl) read the
   first 1,000 endpoints of each group; the top's copy-input hold search
   reads them all.
+- `signoff/fct_eco1.toml` and its locked limits stay in the tree for
+  ECO 1's stage at commit 7d28488 and are no longer run.
 - No test pattern set has been generated for the scan chains.
-
-Release 1.3 (ECO 1) stands as follows; runs/eco1.rst has the figures.
-It is not released.
-
-- Done: the patch and the patched bench (12 runs pass on the patched RTL,
-  run `thresh` fails on release 1.2's; mutants 29 of 30 and 18 of 20, none
-  drawn in the new lines; the six faults in signoff/fct_eco1.toml each
-  fail the bench: `signoff run signoff/fct_eco1.toml --only
-  lock,design,bench,coverage,mutants,faults`, 6 checks passed), the
-  specification's change with its review (doc/design_review.rst,
-  section 3), the ECO's synthesis, patch finder, stage script, sign-off
-  configuration, own checks' set-up for the hierarchy after the ECO
-  (`make signoff-own-eco1`) and hand-off from the ECO's top. CI runs
-  `lock`, `design` and `bench` of `fct_eco1`.
-- Release 1.2 was rebuilt twice on new machines, the second time in a
-  clean clone of commit 7114870 (partition run B16, top run V). Both
-  rebuilds gave the same final databases, byte for byte (the GDS files
-  differ by the dates in their headers). Run B16's sign-off passed 29
-  checks and run V's 30, with release 1.2's figures (top +21.5 ps setup,
-  +3.4 ps hold at SS and +4.0 ps at FF, 80.11 mW), and runs/signoff.csv's
-  top rows now hold run V's figures in place of release 1.1's. The
-  release record of 1.2 gives no checksums, so equality with its own
-  databases is not shown.
-- The ECO stage's fifth run (commit 7833827, `make eco1-final` in that
-  clone) placed 65 cells and 6 hold buffers without moving a start cell,
-  routed 139 nets among the kept wires with no violation left, and passed
-  the second-seed comparison (5,022 points, none differing). The four runs
-  before it and their causes are in runs/eco1.rst, section 5.
-- Open: the sign-off of `fct_eco1` on that run
-  (`make signoff-run-eco1 SIGNOFF_TOP_CORES=14`) failed three checks.
-  `electrical`: 43 pins over the 320 ps slew limit at SS, up to 379.4 ps,
-  all on one existing net that the copied cones load with 32 new pins
-  (the stage has no slew round yet). `equiv`: 29 of 2,903 registers
-  undecided, all in the hashes (`u_ingress.lk_bucket`, `lk_fp`), whose
-  cones the resynthesized netlist builds differently from release 1.2's
-  layout. `frozen`: `FILLER*` in `except` matched no change; it is taken
-  out of signoff/fct_eco1.toml, not yet run again. The own checks on the
-  hierarchy after the ECO and the release run of 1.3 have not been made.
 
 The run records are in runs/ (runs/README.rst lists them), the review
 findings in doc/design_review.rst.
