@@ -138,7 +138,13 @@ bump beside it at (17.6, 162.8) um, and the nearest VDD bumps lie 35 um
 east and 52 um north and south. Sign-off charges the FIFO macros by the
 kit's view, 2.44 times the requirement's macro power on the eviction phase (own macro power check). The row stands
 in ``signoff/pending``. A placement of the array that gives that corner a
-VDD bump needs a new top layout and was not run. The third run of the
+VDD bump needs a new top layout and was not run. A scratch solve with
+OpenROAD's ``analyze_power_grid`` on the placed top (uniform cell power,
+18.8 mW a copy and 5.85 mW a FIFO macro, 16 um sources at the bumps) read
+VDD 10.1 mV and VSS 8.3 mV as built, and VDD 7.3 mV and VSS 9.0 mV with the
+checkerboard's phase swapped (VDD where column plus row is odd). Scaled to
+the sign-off figures that is about 1.17% and 1.56%, an estimate with
+little margin on VSS. The third run of the
 top's sign-off (``build/signoff/fct_w3``, same files, the pending row in
 place) gave the verdict of section 6.
 

@@ -188,7 +188,11 @@ is left:
   1.4373%. The own check at 1.25 times the eviction storm, which charges
   the macros by the requirement's rule, passes on both rails (1.338% and
   1.865% of 3%). A placement of the array that gives that corner a VDD
-  bump needs a new top layout, which was not run.
+  bump needs a new top layout, which was not run. A scratch solve on the
+  placed top with uniform cell power and the sign-off's macro powers read
+  the worst rail 11% lower with the checkerboard's phase swapped (VDD
+  7.3 mV, VSS 9.0 mV, against 10.1 and 8.3 mV as built): an estimate,
+  which scaled to the sign-off figures gives about 1.17% and 1.56%.
 - Release 1.3 has no release run yet: the figures above come from targets
   run one by one in one checkout (runs/fct_repairs.rst, section 1), not
   from one `make -j2 signoff` on a clean checkout.
