@@ -192,8 +192,8 @@ M2     0.018       0.54         horizontal  rows
 M5     0.12        2.7 a pair   vertical    spine, strip and channel
 M6     0.288       5.4 a pair   horizontal  spine, strip and channel
 M7     0.544       10.8 a pair  vertical    whole die, edge to edge
-M8     1.8         6.25 a pair  horizontal  whole die
-M9     1.8         6.25 a pair  vertical    whole die
+M8     1.98        6.25 a pair  horizontal  whole die
+M9     1.98        6.25 a pair  vertical    whole die
 =====  ==========  ===========  ==========  =====================================
 
 The M7 straps of the two nets are 5.4 um apart, so they take about a tenth of
@@ -202,8 +202,22 @@ M7 to M8 and M8 to M9. The via arrays between M6 and M7 are set to a cut
 pitch of 0.078 um and those between M8 and M9 to 0.114 um, because the kit's
 rules deck needs wider cut spacing there than its LEF states. The M7 straps
 run from the south to the north edge, so that they also cross the copies'
-outermost M6 pins. The FIFO macros' supply pins are M4 rails across their
-width, which the M5 straps cross.
+outermost M6 pins.
+
+The FIFO macros' supply pins are M4 rails across their width. The four
+macros draw about a fifth of the block's power on the storm's eviction
+phase from 1,100 um2 at the spine's west end, so each macro and its 1 um
+halo has a grid of its own that replaces the core's M5 to M7 straps there,
+given in the following table. It is joined from the macro's M4 rails up
+to the core's M8 straps.
+
+=====  ==========  ===========  ==========
+Layer  Width (um)  Pitch (um)   Direction
+=====  ==========  ===========  ==========
+M5     0.12        1.35 a pair  vertical
+M6     0.288       2.7 a pair   horizontal
+M7     0.544       2.7 a pair   vertical
+=====  ==========  ===========  ==========
 
 The kit gives M8 and M9 no resistance, so any drop analysis of this grid in
 the flow needs ``set_layer_rc`` on both layers first (the extraction rules'
@@ -260,8 +274,9 @@ The grid is fed from one array of bumps at 50 um pitch over the whole
 outline, shared by VDD and VSS in a checkerboard. The array is given in the
 following table. It is centred on the outline, and the bump in column ``c``
 and row ``r`` (counted from the south-west site) is VDD when ``c + r`` is
-even and VSS otherwise, so each net has a bump every 70.7 um on the
-diagonals.
+odd and VSS otherwise, so each net has a bump every 70.7 um on the
+diagonals. With this phase the FIFO at the spine's west end has a VDD bump
+at its west end and a VSS bump at its east end.
 
 =========  ========  ===============  =================================
 Nets       Sites     First site (um)  Last site (um)
@@ -271,7 +286,7 @@ VDD, VSS   9 x 7     17.566 12.810    417.566 312.810
 
 An M8 pair and an M9 pair of straps are centred on every bump row and
 column, and further pairs stand between them, 6.25 um apart, with
-1.325 um between the two 1.8 um straps of a pair (VSS to the south or
+1.145 um between the two 1.98 um straps of a pair (VSS to the south or
 west, VDD to the north or east). A 16 um bump pad therefore covers two M9
 straps of each net, and each bump lands on its own net's straps.
 

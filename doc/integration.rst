@@ -392,17 +392,17 @@ given in the following table, which are relative to the block's lower left
 corner and centred on the outline. The array has 9 columns and 7 rows, the
 fewest at that pitch that cover the outline. The bump in column ``c`` and
 row ``r``, counted from 0 at the first site, is ``VDD`` when ``c + r`` is
-even and ``VSS`` when it is odd.
+odd and ``VSS`` when it is even.
 
 =========  ==========================  ==================  =========  ==================
 Nets       Sites                       First site (um)     Pitch      Last site (um)
 =========  ==========================  ==================  =========  ==================
-VDD, VSS   9 x 7, 63 (32 VDD, 31 VSS)  17.566, 12.810      50 um      417.566, 312.810
+VDD, VSS   9 x 7, 63 (31 VDD, 32 VSS)  17.566, 12.810      50 um      417.566, 312.810
 =========  ==========================  ==================  =========  ==================
 
 A pair of M8 straps is centred on every bump row and a pair of M9 straps on
 every bump column, and seven more pairs stand between two rows or columns,
-so that a pair comes every 6.25 um. The straps are 1.8 um wide with 1.325
+so that a pair comes every 6.25 um. The straps are 1.98 um wide with 1.145
 um between the two straps of a pair (VSS to the south or west, VDD to the
 north or east). A 16 um bump pad therefore covers two M9 straps of each
 net, and each bump must land on its own net's straps.

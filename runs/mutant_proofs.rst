@@ -13,7 +13,8 @@ waits on, so no port shows them. The bench cannot watch a clock gate,
 because sign-off refuses a bench that reaches inside the design (its design
 check names the ``bind`` as ``bench/inside``). Each survivor is therefore
 answered by a proof on the RTL, made by ``tb/formal/prove.sh``. The RTL is
-that of commit f5ab3e3, unchanged in ``rtl/`` since 855ff41. Sign-off does
+that of commit 78bcf2d, unchanged in ``rtl/`` since aa74ae7, the repaired
+RTL of runs W and X; section 3 gives ``make proofs`` on it. Sign-off does
 not read these proofs, so the mutants stay survivors in its report.
 
 1 Survivors
@@ -96,19 +97,22 @@ read.
 3 Results
 =========
 
-The results of ``tb/formal/prove.sh`` are given in the following table. The last four runs take bad inputs and must fail.
+The results of ``make proofs`` (``tb/formal/prove.sh``) on commit 78bcf2d
+are given in the following table, with the times of a run beside the top's
+layout on the same machine. The last four runs take bad inputs and must
+fail, and fail at the same steps as on release 1.2's RTL.
 
 ==================  =====  ============================================  =============  =====
 Run                 Mode   Model and environment                         Result         Time
 ==================  =====  ============================================  =============  =====
-root                prove  partition, ``u_root_gate`` lemma              PASS           15 s
-inject              prove  partition, ``u_inject_gate`` lemma            PASS           7 s
-top_protocol        prove  top with four partitions                      PASS           39 s
-fifo_done           prove  top with four partitions                      PASS           327 s
-root_strict         bmc    root lemma without the five read-later flops  FAIL, step 10  12 s
-inject_cfg_free     bmc    ``tests/cases/partition_env_cfg_free.sv``     FAIL, step 5   6 s
-top_protocol_early  bmc    ``tests/cases/top_protocol_early.sv``         FAIL, step 12  37 s
-fifo_done_even      bmc    ``tests/cases/fifo_done_even.sv``             FAIL, step 27  90 s
+root                prove  partition, ``u_root_gate`` lemma              PASS           8 s
+inject              prove  partition, ``u_inject_gate`` lemma            PASS           3 s
+top_protocol        prove  top with four partitions                      PASS           180 s
+fifo_done           prove  top with four partitions                      PASS           77 s
+root_strict         bmc    root lemma without the five read-later flops  FAIL, step 10  5 s
+inject_cfg_free     bmc    ``tests/cases/partition_env_cfg_free.sv``     FAIL, step 5   3 s
+top_protocol_early  bmc    ``tests/cases/top_protocol_early.sv``         FAIL, step 12  15 s
+fifo_done_even      bmc    ``tests/cases/fifo_done_even.sv``             FAIL, step 27  31 s
 ==================  =====  ============================================  =============  =====
 
 The tool's own lines for the four proofs read::

@@ -4,19 +4,19 @@ fct,bench_activity_start_ns,258
 fct,bench_descriptors_per_kcycle,500
 fct,bench_storm_evict_end_ns,19298
 fct,bench_storm_evict_start_ns,7984
-fct,cell_area_um2,2556.98
+fct,cell_area_um2,2557
 fct,core_area_um2,141688
 fct,die_area_um2,141688
 fct,excepted_endpoints,762
 fct,exceptions,45
-fct,hold_slack_ns,0.00217
+fct,hold_slack_ns,0.003001
 fct,max_delays_ns,14.943
 fct,period_ns,0.943
-fct,power_mw,106.561
-fct,setup_slack_ns,0.024284
+fct,power_mw,106.557
+fct,setup_slack_ns,0.015271
 fct,synth_cells,11229
 fct,timed_endpoints,22799
-fct,wire_length_um,325141
+fct,wire_length_um,325806
 fct_eco1,bench_activity_end_ns,15348
 fct_eco1,bench_activity_start_ns,258
 fct_eco1,bench_descriptors_per_kcycle,500
