@@ -19,17 +19,18 @@ straps on M8 and M9.
 
 This document describes the current layout, a top outline of 435.132 x
 325.620 um around the partition outline of 206.55 x 137.70 um. The top's
-run W is laid out afresh from the RTL with ECO 1's register file change and
+run X is laid out afresh from the RTL with ECO 1's register file change and
 the repairs of the run record *Top repairs laid out: partition B17, top W*,
 on a grid fed from one bump array shared by ``VDD`` and ``VSS`` (section
-7.2). It holds four copies of the partition's run B17, whose database is
+7.2), with the grid of the run record *Top grid for the static drop: run
+X*. It holds four copies of the partition's run B17, whose database is
 that of release 1.2's run B14 byte for byte. The runs were made target by
 target in one checkout, so release 1.3 has no release run yet. Figures of
-release 1.2's top (run T) that were not measured again on run W are marked
-as such, and so are figures at global route and the first routed pass's
-(outline 442.152 x 330.480 um, RTL before the freeze). The partition is
-signed off, and the top's sign-off fails on the drop on ``VDD`` alone
-(section 9).
+release 1.2's top (run T) or of run W (the same RTL on the earlier grid)
+that were not measured again on run X are marked as such, and so are
+figures at global route and the first routed pass's (outline 442.152 x
+330.480 um, RTL before the freeze). Both levels are signed off (section
+9).
 
 2 Hand-off views
 ================
@@ -61,8 +62,9 @@ File                   Contents                                           Source
 ``fct_mbist.sdc``      constraints, memory BIST mode                      ``constraints/fct_mbist.sdc``
 =====================  =================================================  ============================================
 
-The set of runs W and B17 (22 files) was written by ``make handoff`` in
-49 s. Release 1.2's top views (run T) must not be used with run W. Sets
+The set of runs X and B17 (22 files) was written by ``make handoff`` in
+58 s. Release 1.2's top views (run T) and run W's must not be used with run
+X. Sets
 written before it (the first pass's, at the old size of 442.152 x 330.480 um, and any with
 the partition's views of before commit afe933f) must not be used either.
 
@@ -101,8 +103,8 @@ the propagated tree, so every arc includes the clock insertion from the
 
 Release 1.3 adds ECO 1 to the top: a ``BYTE_THRESH_HI`` write is held and
 applied with the next ``BYTE_THRESH_LO`` write (interface specification,
-section 4.1). The change is in the RTL, and run W lays the whole top out
-again from it, so the top's cells, tree and scan chains are new. The
+section 4.1). The change is in the RTL, and runs W and X lay the whole top
+out again from it, so the top's cells, tree and scan chains are new. The
 partition, the outline and the constraints are those of release 1.2, and
 the bump array is new (section 7.2). Chip integration must take again the
 top's database, GDS, LEF, timing views, netlist and parasitics, and the
@@ -170,7 +172,8 @@ layers' own width) from the port to the copies' pins, and the global route
 takes it, like every clock net that drives only buffers, gates or the
 copies' pins, on M6 and M7. Its buffers are given in the following table,
 as placed in release 1.2's run T (lower left corner; the names carry a
-number that the flow appends). Their places were not read again in run W.
+number that the flow appends). Their places were not read again in runs W
+and X.
 
 =================  ==========  ===================  =========================================
 Buffer             Cell        Place (um)           Drives
@@ -194,8 +197,8 @@ smallest cell that moves the mean arrival below by at most 5 ps (BUFx2 to
 BUFx16f), and rebuilds each chain of latency-balancing buffers from BUFx2
 cells behind one driver sized to its loads (run record *Clock power recovery
 ahead of the gates (1.2)*, section 2). The timing repair after the tree adds
-buffers on the root's net (two BUFx12f in run T, not counted in run W), and
-the top's ECO moves clock buffers to a slower Vt (28 in run W). The 256
+buffers on the root's net (two BUFx12f in run T, not counted in run X), and
+the top's ECO moves clock buffers to a slower Vt (27 in run X). The 256
 ``exp_tdata`` registers hang one buffer level deeper below the FIFO beat
 gate than the other port registers below their gates, so the final stage
 takes the 31 clock cells from that gate down to those registers to SLVT
@@ -212,7 +215,7 @@ and a BUFx4f at the registers.
 The requirement allows at most 595 ps of insertion delay from the corner to
 every register of both levels and 100 ps of skew over them, so that the
 parser and the DMA can be balanced to the block. The figures of the routed
-layouts (the top's run W with four copies of the partition's run B17) are
+layouts (the top's run X with four copies of the partition's run B17) are
 given in the following table, from the own clock-tree check (``make
 own-clock-tree``: both netlists and their sign-off extractions, one corner
 a session).
@@ -220,19 +223,19 @@ a session).
 ==========================================  ====================  ====================
 Figure, routed                              SS (ps)               FF (ps)
 ==========================================  ====================  ====================
-Latest register of the hierarchy            526.8                 376.2
-Skew over all 11,678 registers              81.7                  84.9
-Top registers (2,734)                       445.1 to 524.2        291.3 to 370.2
-Each copy's registers (2,236)               461.6 to 526.8        308.6 to 376.2
+Latest register of the hierarchy            525.3                 374.3
+Skew over all 11,678 registers              87.9                  79.7
+Top registers (2,734)                       437.4 to 525.3        294.6 to 370.8
+Each copy's registers (2,236)               462.2 to 525.3        308.8 to 374.3
 Partition alone, from its clock pin         249.8 to 310.7        155.7 to 219.2
-Macro clock pins (40)                       462.1 to 499.2        305.6 to 344.0
+Macro clock pins (40)                       462.5 to 492.2        305.5 to 342.1
 ==========================================  ====================  ====================
 
 Both limits are met at both corners. Release 1.2's run T gave 525.1 ps with
 91.6 ps of skew at SS and 374.9 ps with 92.5 ps at FF. The 208 clock pins
 that ``clk`` does not reach (the management and test clocks, or held
-constant) are left out. The top's sign-off gives a spread of 38.7 ps at SS,
-41.2 ps at TT and 45.3 ps at FF over the port registers on ``clk``, against
+constant) are left out. The top's sign-off gives a spread of 40.1 ps at SS,
+42.7 ps at TT and 46.9 ps at FF over the port registers on ``clk``, against
 a limit of 47.2 ps.
 
 The routed figures of the first pass are given in the following table for
@@ -425,22 +428,24 @@ on the storm run's eviction phase (from ``storm_evict_start_ns`` to
 shares and the measured figures are given in the following table.
 
 ============================  ==============  ===============  ===================================  ============================
-Level                         Share at 1.25x  Sign-off limit   Runs W and B17, 1.25x                First pass, 1.25x
+Level                         Share at 1.25x  Sign-off limit   Runs X and B17, 1.25x                First pass, 1.25x
 ============================  ==============  ===============  ===================================  ============================
 ``fct_subtable``              1.0%            0.8% at 1.0x     0.437% VDD, 0.658% VSS               0.330% VDD, 0.328% VSS
-``fct`` grid                  2.0%            1.6% at 1.0x     0.902% VDD, 1.208% VSS               2.339% VDD, VSS not solved
-Both levels                   3.0%                             1.338% VDD, 1.865% VSS               2.669% VDD
+``fct`` grid                  2.0%            1.6% at 1.0x     0.831% VDD, 1.166% VSS               2.339% VDD, VSS not solved
+Both levels                   3.0%                             1.268% VDD, 1.823% VSS               2.669% VDD
 ============================  ==============  ===============  ===================================  ============================
 
-The figures of runs W and B17 are those of ``make own-ir`` with the
+The figures of runs X and B17 are those of ``make own-ir`` with the
 requirement's macro charges and the eviction phase's gate-level activity,
-45.265 mW for the hierarchy and 15.450 mW for the partition at 1.0 times
+45.266 mW for the hierarchy and 15.450 mW for the partition at 1.0 times
 (maps ``runs/fct_ir_map.png`` and ``runs/fct_subtable_ir_map.png``).
 Sign-off's own drop check on the same phase at 1.0 times, with the kit's
 macro views, gives 0.35% on ``VDD`` and 0.524% on ``VSS`` for the
-partition against 0.8%, and 1.6246% on ``VDD`` and 1.4373% on ``VSS`` for
-the top against 1.6%. The top misses on ``VDD`` at the FIFO macro
-``u_fifo.g_macro[1]`` at (32.54, 162.96) um (section 9). The first pass's
+partition against 0.8%, and 1.054% on ``VDD`` and 1.3663% on ``VSS`` for
+the top against 1.6%, both at their worst among the cells just south of the
+FIFO macros, at about (53.1, 150.0) um. On the earlier grid of run W the top
+read 1.6246% on ``VDD`` at the FIFO macro ``u_fifo.g_macro[1]``, over its
+limit (run record *Top grid for the static drop: run X*). The first pass's
 figures are from the own checks on its recorded runs. On that layout the
 top's feed points missed its M9 straps, so sign-off could not measure the
 top's drop, and the bottom row of the strip and the channel left ``VSS``
@@ -448,8 +453,8 @@ unsolved.
 
 The kit's macro views charge 1.44 times (banks) and 2.44 times (FIFO
 macros) the requirement's macro power on the eviction phase, so the
-sign-off power figures are high. Run W's top sign-off run drew 106.56 mW
-on the eviction phase (100% of 54,978 pins annotated), and the partition's
+sign-off power figures are high. Run X's top sign-off run drew 106.56 mW
+on the eviction phase (100% of 54,980 pins annotated), and the partition's
 18.77 mW. Release 1.2's run T drew 80.11 mW over the whole storm run with
 the table fill, so the two figures cannot be compared.
 
@@ -476,7 +481,7 @@ mbist      0            March runs at speed on ``clk``
 Every functional flop of the core and management domains is a scan flop,
 apart from the first stages of the synchronizers. The 40 chains are given
 in the following table, from the own scan shift check on the final
-netlists of runs B17 and W.
+netlists of runs B17 and X.
 
 ==========  ==============  ======================================  ==============================
 Chains      Clock           Flops a chain                           Through
@@ -486,13 +491,13 @@ Chains      Clock           Flops a chain                           Through
 39          ``mgmt_clk``                                            top
 ==========  ==============  ======================================  ==============================
 
-Run W stitches the top's chains again, so the length of each top chain and
+Runs W and X stitch the top's chains again, so the length of each top chain and
 each partition chain is not listed here and must be read from the netlists.
 The kit's scan flop has an inverted output only, so a chain of odd length
 returns its input inverted. While ``scan_en`` is high every clock gate is
 open and every reset is held inactive. The test access port's flops are in
-no chain (77 in release 1.2, not counted again for run W). No test pattern
-set has been generated. On the final netlists of runs B17 and W every chain
+no chain (77 in release 1.2, not counted again for run X). No test pattern
+set has been generated. On the final netlists of runs B17 and X every chain
 shifted with no wrong bit and every scan flop is chained (``make
 own-scan-shift``: 8 of 8 chains and 0 of 4,472 bits wrong at the partition,
 40 of 40 and 0 of 23,516 at the top).
@@ -533,7 +538,7 @@ engine. The banks' March takes 2,560 cycles against the FIFO's 1,280, so
 done follows the partitions' engines. The bench checks on the RTL that done
 is never captured earlier than 2,560 ``clk`` cycles after the start.
 
-On the final netlists of runs B17 and W, done was read 3,450 ``clk`` cycles
+On the final netlists of runs B17 and X, done was read 3,450 ``clk`` cycles
 after the start with no fail bit, and bit 37 of memory 3 of ``u_sub1``
 stuck at 1 set that memory's fail bit alone (``make own-mbist-tap`` and
 ``make mbist-tap-fault``, run by ``make signoff``).
@@ -541,40 +546,36 @@ stuck at 1 set that memory's fail bit alone (``make own-mbist-tap`` and
 9 Open items
 ============
 
-The partition's run B17 is signed off (SIGNOFF PASS, 28 checks). The top's
-run W passes 29 checks and fails one, the static drop on ``VDD``, which is
-listed with its figure and cause among the pending misses of sign-off.
-Release 1.3 has no release run yet, because runs B17 and W were made target
-by target in one checkout and not by one ``make -j2 signoff`` from a clean
-checkout. The items that concern integration are these, from the sign-off
-runs of W and B17 and the own checks on them (run record *Top repairs laid
-out: partition B17, top W*).
+The partition's run B17 is signed off (SIGNOFF PASS, 28 checks), and so
+is the top's run X (SIGNOFF PASS, 30 checks). Release 1.3 has no release
+run yet, because runs B17 and X were made target by target in one checkout
+and not by one ``make -j2 signoff`` from a clean checkout. The items that
+concern integration are these, from the sign-off runs of X and B17 and the
+own checks on them (run records *Top grid for the static drop: run X* and
+*Top repairs laid out: partition B17, top W*).
 
-* The top's static drop on ``VDD`` is 1.6246% against its 1.6% limit on
-  the storm run's eviction phase with the kit's macro views, at the FIFO
-  macro ``u_fifo.g_macro[1]`` at (32.54, 162.96) um, at the spine's west
-  end. The checkerboard puts a ``VSS`` bump beside it, and the nearest
-  ``VDD`` bumps lie 35 um east and 52 um north and south. ``VSS`` reads
-  1.4373%. The own check at 1.25 times the eviction storm, which charges
-  the macros by the requirement's rule, passes on both rails (section 7.3).
-  A bump array that gives that corner a ``VDD`` bump needs a new top
-  layout.
+* The top's static drop is 1.054% on ``VDD`` and 1.3663% on ``VSS``
+  against its 1.6% limit on the storm run's eviction phase with the kit's
+  macro views, at its worst among the cells just south of the FIFO macros.
+  It depends on the bump plan of section 7.2: each net's bumps at the
+  given sites, ``VDD`` where column plus row is odd.
 * Setup and hold pass in sign-off at both levels and in flat timing across
   the hierarchy in every mode. Setup at SS is +2.9 ps in the partition and
-  +24.3 ps at the top. The hold margin is thin: +2.3 ps at FF in the
-  partition (``scan_in[6]`` to a scan input) and +2.2 ps at SS and +3.6 ps
-  at FF at the top, both on scan inputs of the register bridge, on the
-  paths that the ECO's hold round brings to its 3 ps target. The
-  partition's timing views give one clock-to-output arc for early and late
-  paths, so hold through them reads up to about 10 ps optimistic at the
-  copies' outputs. The top's ECO therefore buffers each copy input that its
-  own view puts under 25 ps of hold at FF (24 in run W). Flat timing passes
-  hold on every path, with 2.2 ps at SS and 3.6 ps at FF at its worst, and
-  setup with 5.5 ps at SS on a bank read inside ``u_sub0`` (an estimate, on
-  the bank's typical-only view).
-* The top's port register skew is 38.7 ps at SS, 41.2 ps at TT and 45.3 ps
-  at FF against 47.2 ps. Insertion delay and skew are within the
-  requirement's limits at SS and FF (section 4.3).
+  +15.3 ps at the top. The hold margin is thin: +2.3 ps at FF in the
+  partition (``scan_in[6]`` to a scan input), and +3.3 ps at SS (a scan
+  input of the register bridge) and +3.0 ps at FF (``in_desc[28]`` to
+  ``hold0_desc[28]``) at the top, on the paths that the ECO's hold round
+  brings to its 3 ps target. The partition's timing views give one
+  clock-to-output arc for early and late paths, so hold through them reads
+  up to about 10 ps optimistic at the copies' outputs. The top's ECO
+  therefore buffers each copy input that its own view puts under 25 ps of
+  hold at FF (22 in run X). Flat timing passes hold on every path, with
+  3.3 ps at SS and 3.0 ps at FF at its worst, and setup with 5.5 ps at SS
+  on a bank read inside ``u_sub0`` (an estimate, on the bank's
+  typical-only view).
+* The top's port register skew is 40.1 ps at SS, 42.7 ps at TT and 46.9 ps
+  at FF against 47.2 ps, 0.3 ps of margin at FF. Insertion delay and skew
+  are within the requirement's limits at SS and FF (section 4.3).
 * Grid and LVS pass at both levels: the first pass's ``VDD`` to ``VSS``
   short, its ``VSS`` open and its M6 markers are gone.
 * The supply pins of ``fct.lef`` are edge slivers. The bump landings on M9

@@ -538,6 +538,15 @@ was left unchecked.
      - 0
      - 141,688 um2 die
      - fct_repairs.rst
+   * - Top run X (run W's RTL and partition, new grid: checkerboard phase swapped, wider M8 and M9, FIFO macro grid)
+     - sign-off (PASS, 30 checks; drop VDD 1.054%, VSS 1.3663%)
+     - +15.3 ps (sign-off)
+     - 0
+     - +3.3 ps SS, +3.0 ps FF (sign-off)
+     - 0
+     - 0
+     - 141,688 um2 die
+     - fct_drop.rst
    * - Partition run B16 (release 1.2's flow rebuilt again, clean clone of 7114870; same database as B15)
      - sign-off (PASS, 29 checks; record check passed)
      - +2.9 ps (sign-off)
@@ -672,10 +681,10 @@ Pictures
 part-image`` and ``make top-image`` from the placed databases.
 ``fct_place_small.png``, shown in the README, is ``fct_place.png`` scaled by
 ``convert runs/fct_place.png -resize 800x runs/fct_place_small.png``.
-``fct_final.png`` is the routed top of run W, written by the OpenROAD
+``fct_final.png`` is the routed top of run X, written by the OpenROAD
 command of ``make top-final-image``,
 and ``fct_final_small.png``,
 shown in the README, is it scaled by ``convert runs/fct_final.png -resize
 800x runs/fct_final_small.png``. ``fct_ir_map.png`` and
 ``fct_subtable_ir_map.png`` are the own drop check's maps of runs B17 and
-W (``build/own``).
+X (``build/own``).

@@ -7,6 +7,11 @@
 Top repairs laid out: partition B17, top W
 ==========================================
 
+The top's drop miss of this record was answered by run X, which lays the
+top out again on a reworked grid (run record *Top grid for the static
+drop: run X*); ``make proofs`` was then run on the repaired RTL (run record
+*Proofs of the mutant survivors*, section 3).
+
 1 Change and command
 ====================
 

@@ -118,12 +118,14 @@ the release tries P and Q are in runs/clock_power.rst.
 Release 1.3 is not released yet. Its RTL holds ECO 1's register file
 change and three repairs of the top (section 4), and the top is laid out
 again from that RTL, with one bump array at 50 um pitch shared by VDD and
-VSS in a checkerboard in place of two arrays 25 um apart. The partition
-does not change. Both levels were built and signed off target by target in
-one working checkout (partition run B17, top run W; runs/fct_repairs.rst),
-not yet by one `make -j2 signoff` from a clean checkout. The partition
-passes, and the top passes every check but the drop on `VDD`, which stands
-in `signoff/pending` (section 7).
+VSS in a checkerboard in place of two arrays 25 um apart (run W;
+runs/fct_repairs.rst). Run W missed the top's drop share on `VDD`, so the
+top was laid out once more with the checkerboard's phase swapped, wider M8
+and M9 straps and a denser grid over the FIFO macros (run X;
+runs/fct_drop.rst). The partition does not change (run B17). Both levels
+give SIGNOFF PASS and every own check passes, on runs made target by target
+in one working checkout, not yet by one `make -j2 signoff` from a clean
+checkout (section 7).
 
 ECO 1 as a scripted stage on release 1.2's routed top is no longer built.
 Its stage, patch and make rules (flow/fct_eco1/, eco/fct_eco1.patch,
@@ -133,36 +135,36 @@ record is runs/eco1.rst.
 
 ## 6 Targets and results
 
-The figures of the repaired top come from runs B17 and W
-(runs/fct_repairs.rst): the sign-off of each level and the own checks on
-both (build/own), made target by target in one checkout. Release 1.2's come
-from its release run (partition B14, top T; runs/release_1_2.rst). The
-drop and power of runs B17 and W are taken on the storm run's eviction
-phase alone, and release 1.2's over the whole storm run with the table
+The figures of the repaired top come from runs B17 and X
+(runs/fct_drop.rst, runs/fct_repairs.rst): the sign-off of each level and
+the own checks on both (build/own), made target by target in one checkout.
+Release 1.2's come from its release run (partition B14, top T;
+runs/release_1_2.rst). The drop and power of runs B17 and X are taken on
+the storm run's eviction phase alone, and release 1.2's over the whole storm run with the table
 fill, so the two columns differ there by the window as well. Paths through
 the banks and the FIFO macros rest on their typical-only views, and their
 power on the kit's views, so those figures are estimates. Releases 1.0 and
 1.1 are in runs/release_1_0.rst and runs/release_1_1.rst.
 
-| Target | Limit | Runs B17 and W | Release 1.2 (B14, T) | Source |
+| Target | Limit | Runs B17 and X | Release 1.2 (B14, T) | Source |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | `fct_subtable` PASS (28 checks); `fct` SIGNOFF OPEN: 30 checks passed, `ir` open on the `VDD` drop (pending row) | both levels: 29 and 30 checks | sign-off of each level |
-| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.9 ps at SS; top +24.3 ps on the partition's views | +2.9 ps; +21.5 ps | same |
-| Hold slack | at least 0 | partition +2.3 ps at FF; top +2.2 ps at SS and +3.6 ps at FF on the partition's views | +2.3 ps; +3.4 ps at SS, +4.0 ps at FF | same |
-| Slew | at most 320 ps | partition 281.0 ps at SS, 275.8 ps at TT, 285.9 ps at FF; top 284.4, 269.9 and 274.5 ps | partition the same; top 309.2, 253.2 and 259.7 ps | same |
-| Clock pin slew | at most 60 ps at TT | partition 52.7 ps, top 52.7 ps | 52.7 ps, 54.3 ps | same |
-| Port register skew | at most 47.2 ps | partition 30.9 ps, top 38.7 ps at SS, 41.2 ps at TT, 45.3 ps at FF | 27.9 ps, 38.4 ps | same |
-| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | partition VDD 0.35%, VSS 0.524%; top VDD 1.6246% (missed, section 7), VSS 1.4373%, shared 50 um bump array | partition 0.348% and 0.524%; top 0.844% and 0.946%, two arrays 25 um apart | same |
+| Verdict | SIGNOFF PASS | `fct_subtable` PASS (28 checks); `fct` PASS (30 checks) | both levels: 29 and 30 checks | sign-off of each level |
+| Setup slack at 0.943 ns, every mode | at least 0 | partition +2.9 ps at SS; top +15.3 ps on the partition's views | +2.9 ps; +21.5 ps | same |
+| Hold slack | at least 0 | partition +2.3 ps at FF; top +3.3 ps at SS and +3.0 ps at FF on the partition's views | +2.3 ps; +3.4 ps at SS, +4.0 ps at FF | same |
+| Slew | at most 320 ps | partition 281.0 ps at SS, 275.8 ps at TT, 285.9 ps at FF; top 307.8, 245.6 and 250.3 ps | partition the same; top 309.2, 253.2 and 259.7 ps | same |
+| Clock pin slew | at most 60 ps at TT | partition 52.7 ps, top 53.1 ps | 52.7 ps, 54.3 ps | same |
+| Port register skew | at most 47.2 ps | partition 30.9 ps, top 40.1 ps at SS, 42.7 ps at TT, 46.9 ps at FF | 27.9 ps, 38.4 ps | same |
+| Static drop, storm run (kit's macro views) | partition 0.8%, top 1.6% | partition VDD 0.35%, VSS 0.524%; top VDD 1.054%, VSS 1.3663%, shared 50 um bump array (run W: VDD 1.6246%, missed) | partition 0.348% and 0.524%; top 0.844% and 0.946%, two arrays 25 um apart | same |
 | Power, storm run | reported | partition 18.77 mW, top with four copies 106.56 mW, 100% of pins annotated (eviction phase; kit's macro views: estimates) | 13.66 mW, 80.11 mW (whole storm run) | same |
 | Grid, LVS; DRC, routing | connected, clean | both levels pass | both pass | same |
-| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 526.8 ps with 81.7 ps of skew at SS, 376.2 ps with 84.9 ps at FF, over all 11,678 registers of both levels | 525.1 / 91.6 ps at SS, 374.9 / 92.5 ps at FF | own checks (build/own) |
-| Flat setup and hold across the hierarchy | at least 0 | every mode: setup +5.5 ps at SS (a bank read in `u_sub0` into `reccmp_count_syndrome[2]`, typical-only view: estimate), hold +2.2 ps at SS and +3.6 ps at FF; every net annotated | setup +5.5 ps at SS, hold +3.4 ps at SS and +4.0 ps at FF | same |
-| Drop at 1.25 times the eviction storm's load (own check) | at most 3% a rail | VDD 1.338% (top 0.902% plus partition 0.437%), VSS 1.865% (1.208% plus 0.658%), requirement's macro charges, gate-level activity of the eviction phase, shared 50 um bump array; maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | VDD 0.924%, VSS 1.309% (whole storm run, two arrays) | same |
-| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 7.37% and 36.64% (1.1966, 5.9509 and 16.2433 mW at TT), partition alone 1.95% and 34.61% (0.0918, 1.6281 and 4.7034 mW), 100% of pins annotated from the bench run on the final netlists | hierarchy 7.11% and 36.43% | same |
-| SLVT share of instances | at most 28% | partition 11.81%, top 5.45%, hierarchy 10.55% of 82,349 | partition 11.81%, top 7.47%, hierarchy 10.97% | same |
+| Insertion delay from the corner, skew | at most 595 ps, 100 ps | 525.3 ps with 87.9 ps of skew at SS, 374.3 ps with 79.7 ps at FF, over all 11,678 registers of both levels | 525.1 / 91.6 ps at SS, 374.9 / 92.5 ps at FF | own checks (build/own) |
+| Flat setup and hold across the hierarchy | at least 0 | every mode: setup +5.5 ps at SS (a bank read in `u_sub0` into `reccmp_count_syndrome[2]`, typical-only view: estimate), hold +3.3 ps at SS and +3.0 ps at FF; every net annotated | setup +5.5 ps at SS, hold +3.4 ps at SS and +4.0 ps at FF | same |
+| Drop at 1.25 times the eviction storm's load (own check) | at most 3% a rail | VDD 1.268% (top 0.831% plus partition 0.437%), VSS 1.823% (1.166% plus 0.658%), requirement's macro charges, gate-level activity of the eviction phase, shared 50 um bump array; maps runs/fct_ir_map.png, runs/fct_subtable_ir_map.png | VDD 0.924%, VSS 1.309% (whole storm run, two arrays) | same |
+| Idle and quarter-load cell power | at most 15% and 40% of full | hierarchy 7.35% and 36.62% (1.1937, 5.9492 and 16.2446 mW at TT), partition alone 1.95% and 34.61% (0.0918, 1.6281 and 4.7034 mW), 100% of pins annotated from the bench run on the final netlists | hierarchy 7.11% and 36.43% | same |
+| SLVT share of instances | at most 28% | partition 11.81%, top 5.44%, hierarchy 10.55% of 82,350 | partition 11.81%, top 7.47%, hierarchy 10.97% | same |
 | Partition utilization | 54% | 53.78% of 28,071.3 um2 | 53.78% | same |
 | Synthesized cells | at most 44,000 and 30,000 | partition 12,996, top 11,229 | 12,996, 11,044 | sign-off of each level |
-| Placed instances, whole hierarchy | about 103,000 (estimate) | 106,202: 4 x 20,825 (16,512 cells, 4,304 taps, 9 macros) and the top's 22,902 (16,301 cells, 6,593 taps, 8 macros), fill left out | 105,827 | routed databases |
+| Placed instances, whole hierarchy | about 103,000 (estimate) | 106,203: 4 x 20,825 (16,512 cells, 4,304 taps, 9 macros) and the top's 22,903 (16,302 cells, 6,593 taps, 8 macros), fill left out | 105,827 | routed databases |
 | SRAMs | 40 | 40 (36 banks in four copies, 4 FIFO macros) | 40 | same |
 | MBIST through the TAP, final netlists | passes; a stuck bit fails and names its memory | passes (done after 3,450 cycles, no fail bit); with bit 37 of u_sub1 memory 3 stuck at 1 it reports that memory alone | the same | own checks |
 | Scan shift through every chain, final netlists | no wrong bit | partition 8 of 8 chains (0 of 4,472 bits wrong), top 40 of 40 (0 of 23,516), every scan flop chained | partition 8 of 8, top 40 of 40 | same |
@@ -176,40 +178,32 @@ power on the kit's views, so those figures are estimates. Releases 1.0 and
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
 cause, and each miss of the own checks in `signoff/own_pending`. For runs
-B17 and W the own list is empty and the sign-off list holds one row. What
-is left:
+B17 and X both lists are empty. What is left:
 
-- The top's static drop on `VDD` is 1.6246% against the top's share of
-  1.6% (run W's sign-off, eviction phase of the storm run). The worst point
-  is the FIFO macro `u_fifo.g_macro[1]` at the spine's west end. The
-  checkerboard puts a VSS bump beside it, the nearest VDD bumps lie 35 um
-  east and 52 um north and south, and sign-off charges the FIFO macros by
-  the kit's view, 2.44 times the requirement's macro power. `VSS` reads
-  1.4373%. The own check at 1.25 times the eviction storm, which charges
-  the macros by the requirement's rule, passes on both rails (1.338% and
-  1.865% of 3%). A placement of the array that gives that corner a VDD
-  bump needs a new top layout, which was not run. A scratch solve on the
-  placed top with uniform cell power and the sign-off's macro powers read
-  the worst rail 11% lower with the checkerboard's phase swapped (VDD
-  7.3 mV, VSS 9.0 mV, against 10.1 and 8.3 mV as built): an estimate,
-  which scaled to the sign-off figures gives about 1.17% and 1.56%.
 - Release 1.3 has no release run yet: the figures above come from targets
-  run one by one in one checkout (runs/fct_repairs.rst, section 1), not
-  from one `make -j2 signoff` on a clean checkout.
-- The hold margin is thin: +2.2 ps at SS and +3.6 ps at FF at the top and
-  in flat timing (release 1.2: +3.4 and +4.0 ps), both on scan inputs of
-  the register bridge, and +2.3 ps at FF in the partition on `scan_in[6]`
-  to a scan input. The top's port register skew at FF is 45.3 ps against
-  47.2 ps.
+  run one by one in one checkout (runs/fct_repairs.rst and
+  runs/fct_drop.rst, section 1 of each), not from one `make -j2 signoff`
+  on a clean checkout.
+- The top's port register skew at FF is 46.9 ps against 47.2 ps (run X;
+  run W 45.3 ps), 0.3 ps of margin, on the `exp_tdata` registers below the
+  FIFO beat gate.
+- The hold margin is thin: +3.3 ps at SS and +3.0 ps at FF at the top and
+  in flat timing (release 1.2: +3.4 and +4.0 ps), on a scan input of the
+  register bridge and on `in_desc[28]` to `hold0_desc[28]`, and +2.3 ps at
+  FF in the partition on `scan_in[6]` to a scan input.
+- The top's drop (VDD 1.054%, VSS 1.3663% against 1.6%) now peaks among
+  the cells just south of the FIFO macros. The grid that gave it was chosen
+  from scratch drop solves on run W's placed top, which read 12 to 16%
+  below sign-off on run X (runs/fct_drop.rst, section 2).
 - Flat setup is +5.5 ps at SS on a bank read inside `u_sub0`, on the
   bank's typical-only view with its derate (an estimate).
 - The kit's bank view charges 1.44 times, and the FIFO view 2.44 times,
   the requirement's macro power on the eviction phase of the storm run;
   the own drop check charges the macros by the requirement's rule.
 - Mutant survivors: top 17, 93, 104 and partition 101, 107 (numbers of
-  runs W and B17). `make proofs` (runs/mutant_proofs.rst) proved each
-  unobservable at the ports on release 1.2's RTL; it was not run again on
-  the repaired RTL, whose changes lie outside the survivors' modules.
+  runs W and B17; run X's sign-off names the same top survivors' changes).
+  `make proofs` (runs/mutant_proofs.rst) proves each unobservable at the
+  ports on the repaired RTL; sign-off does not read the proofs.
 - The bench places a register access's access cycle at three `clk` edges
   after the first `mgmt_clk` edge that samples `reg_req`, a count it
   measures rather than one the interface specification gives. The core
