@@ -85,19 +85,19 @@ reason = "two-flop synchronizers on the register bridge's request and acknowledg
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.u_sync.sync_meta"]
-reason = "core reset, asserted at once and released through its synchronizer"
+reason = "core reset, asserted and released through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["mgmt_rst_n"]
 to     = ["u_mgmt_reset.u_sync.sync_meta"]
-reason = "management reset, asserted at once and released through its synchronizer"
+reason = "management reset, asserted and released through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["trst_n"]
 to     = ["u_test_reset.u_sync.sync_meta"]
-reason = "test reset, asserted at once and released through its synchronizer"
+reason = "test reset, asserted and released through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

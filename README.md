@@ -205,12 +205,12 @@ B17 and X both lists are empty. What is left:
   `make proofs` (runs/mutant_proofs.rst) proves each unobservable at the
   ports on the repaired RTL; sign-off does not read the proofs.
 - The bench places a register access's access cycle at three `clk` edges
-  after the first `mgmt_clk` edge that samples `reg_req`, a count it
-  measures rather than one the interface specification gives. The core
-  reset after a failing MBIST run is tested at one `tck` phase in two
-  variants, and the stopped `tck` at one stop length, with the run ended
-  before `tck` runs again. The core reset term of the controller's
-  start-taken level cannot be observed at the ports.
+  after the first `mgmt_clk` edge that samples `reg_req`, as the interface
+  specification, section 2.4, gives it. The core reset after a failing
+  MBIST run is tested at one `tck` phase in two variants, and the stopped
+  `tck` at one stop length, with the run ended before `tck` runs again.
+  The core reset term of the controller's start-taken level cannot be
+  observed at the ports.
 - The own drop check bounds the bump pitch from the feed points, which
   give a bump's position only to within its pad: a pitch down to about
   40 um along a row would pass, and a bump's net is not checked against
